@@ -50,17 +50,134 @@ module bmc_store (
   output logic [7:0]  coef_address1
 );
 
-  assign ring_read_grant  = 1'b0;
-  assign init_done        = 1'b0;
-  assign acc_enable0      = 1'b0;
-  assign acc_address0     = 9'd0;
-  assign acc_write_data0  = 32'd0;
-  assign acc_enable1      = 1'b0;
-  assign acc_address1     = 9'd0;
-  assign coef_enable0     = 1'b0;
-  assign coef_address0    = 8'd0;
-  assign coef_write_data0 = 32'd0;
-  assign coef_enable1     = 1'b0;
-  assign coef_address1    = 8'd0;
+  // ============================================================================
+  // Initialization after core reset
+  // ============================================================================
+
+  // The macros keep no state across a reset, so every accumulator word and
+  // every coefficient is written once through port 0 before any unit runs.
+  logic [8:0] init_count;
+  logic       init_coef;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= 9'd0;
+      init_done  <= 1'b0;
+    end else begin
+      if (!init_done) begin
+        init_count <= init_count + 9'd1;
+      end
+      if (init_count == 9'd511) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  assign init_coef = ~init_done & ~init_count[8];
+
+  // ============================================================================
+  // Port checks
+  // ============================================================================
+
+  always_ff @(posedge clk) begin
+    if (init_done) begin
+      assert (!(lane_acc_read_en && update_acc_read_en));
+      assert (!(lane_acc_write_en && update_acc_write_en));
+      assert (!(lane_coef_read_en && update_coef_read_en));
+    end
+  end
+
+  // ============================================================================
+  // Accumulator ports
+  // ============================================================================
+
+  assign acc_enable0 = ~init_done | lane_acc_write_en | update_acc_write_en;
+
+  always_comb begin
+    if (!init_done) begin
+      acc_address0    = init_count;
+      acc_write_data0 = 32'd0;
+    end else if (lane_acc_write_en) begin
+      acc_address0    = lane_acc_write_address;
+      acc_write_data0 = lane_acc_write_data;
+    end else begin
+      acc_address0    = update_acc_write_address;
+      acc_write_data0 = update_acc_write_data;
+    end
+  end
+
+  // ============================================================================
+  // Coefficient ports
+  // ============================================================================
+
+  assign coef_enable0 = init_coef | update_coef_write_en;
+
+  always_comb begin
+    if (!init_done) begin
+      coef_address0    = init_count[7:0];
+      coef_write_data0 = (init_count < 9'd96) ? 32'h4000_0000 : 32'd0;
+    end else begin
+      coef_address0    = update_coef_write_address;
+      coef_write_data0 = update_coef_write_data;
+    end
+  end
+
+  // ============================================================================
+  // Read ports
+  // ============================================================================
+
+  // A ring read waits until the lane and the updater have left the memory
+  // alone for three cycles, because its data would replace theirs on the
+  // shared read bus while they may still be using it.
+  logic       acc_unit_read;
+  logic       coef_unit_read;
+  logic [2:0] acc_read_history;
+  logic [2:0] coef_read_history;
+  logic       acc_quiet;
+  logic       coef_quiet;
+  logic       ring_acc_read;
+  logic       ring_coef_read;
+
+  assign acc_unit_read  = lane_acc_read_en | update_acc_read_en;
+  assign coef_unit_read = lane_coef_read_en | update_coef_read_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_read_history  <= 3'd0;
+      coef_read_history <= 3'd0;
+    end else begin
+      acc_read_history  <= {acc_read_history[1:0], acc_unit_read};
+      coef_read_history <= {coef_read_history[1:0], coef_unit_read};
+    end
+  end
+
+  assign acc_quiet       = ~acc_unit_read & ~|acc_read_history;
+  assign coef_quiet      = ~coef_unit_read & ~|coef_read_history;
+  assign ring_acc_read   = ring_read_request & ~ring_read_memory & acc_quiet;
+  assign ring_coef_read  = ring_read_request & ring_read_memory & coef_quiet;
+  assign ring_read_grant = ring_acc_read | ring_coef_read;
+
+  assign acc_enable1  = acc_unit_read | ring_acc_read;
+  assign coef_enable1 = coef_unit_read | ring_coef_read;
+
+  always_comb begin
+    if (lane_acc_read_en) begin
+      acc_address1 = lane_acc_read_address;
+    end else if (update_acc_read_en) begin
+      acc_address1 = update_acc_read_address;
+    end else begin
+      acc_address1 = ring_read_address;
+    end
+  end
+
+  always_comb begin
+    if (lane_coef_read_en) begin
+      coef_address1 = lane_coef_read_address;
+    end else if (update_coef_read_en) begin
+      coef_address1 = update_coef_read_address;
+    end else begin
+      coef_address1 = ring_read_address[7:0];
+    end
+  end
 
 endmodule
