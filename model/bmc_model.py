@@ -239,14 +239,17 @@ def lane_terms(lower_bin, upper_bin, coefficient, statistics=None):
     return g_power, g_real, g_imaginary
 
 
-def nlms_step(power, real_sum, imaginary_sum, coefficient, step_shift):
-    """Coefficient step of one unheld pair"""
+def nlms_increment(power, real_sum, imaginary_sum, step_shift):
+    """Unsaturated step t of one unheld pair"""
     k = power.bit_length() - 1
     mantissa = power << (8 - k) if k <= 8 else power >> (k - 8)
     reciprocal = RECIPROCAL[mantissa - 256]
     shift = k + 2 + step_shift
-    step_real = (real_sum * reciprocal) >> shift
-    step_imaginary = (imaginary_sum * reciprocal) >> shift
+    return (real_sum * reciprocal) >> shift, (imaginary_sum * reciprocal) >> shift
+
+
+def nlms_step(power, real_sum, imaginary_sum, coefficient, step_shift):
+    step_real, step_imaginary = nlms_increment(power, real_sum, imaginary_sum, step_shift)
     return sat16(coefficient[0] + step_real), sat16(coefficient[1] + step_imaginary)
 
 
@@ -398,7 +401,11 @@ class Bmc:
             held = active["freeze"] or bool(active["masks"] >> p & 1) or power == 0 \
                 or (power & 0xFFFFFFFF) < active["floor"]
             if not held:
-                coefficient = nlms_step(power, real_sum, imaginary_sum, coefficient, active["step"])
+                step = nlms_increment(power, real_sum, imaginary_sum, active["step"])
+                stepped = (coefficient[0] + step[0], coefficient[1] + step[1])
+                coefficient = (sat16(stepped[0]), sat16(stepped[1]))
+                if coefficient != stepped:
+                    self.statistics["coefficient_saturations"] = self.statistics.get("coefficient_saturations", 0) + 1
             self.coefficients[p] = pack_complex(coefficient)
             words.append(coefficient_word(p, held, epoch, coefficient))
 

@@ -77,6 +77,7 @@ def random_set(rng, regions, amplitude=(50, 150), noise=6.0, weak=None, silent_b
 
 
 BASIC_REGIONS = ((0.92, 0.3, 1.5), (1.07, -0.8, -3.25), (0.85, 2.0, 6.0))
+LONG_REGIONS  = ((0.92, 0.3, 1.5), (1.07, -0.8, -100.0), (0.85, 2.0, 90.0))
 
 # ==============================================================================
 # Model run of a file case
@@ -208,7 +209,7 @@ def case_masks():
 
 def case_config():
     rng = np.random.default_rng(303)
-    sets = [random_set(rng, BASIC_REGIONS) for _ in range(8)]
+    sets = [random_set(rng, LONG_REGIONS) for _ in range(8)]
     config = [
         (0, 0, EPOCH_LENGTH, 1),
         (0, 0, STEP,         0),
@@ -223,7 +224,9 @@ def case_config():
     ]
     write_file_case("config", sets, config,
                     "epoch lengths 2, 3, 1, 2 and steps 0, 2, 3, 1, written while idle (W 0) and during "
-                    "the previous epoch (W 1), with unused bits set and writes to ID and an unmapped word.")
+                    "the previous epoch (W 1), with unused bits set and writes to ID and an unmapped word. "
+                    "Regions 1 and 2 have delays of -100 and 90 samples, so their phase sums have a negative "
+                    "real part.")
 
 
 def full_scale_pattern(rng, kind):
