@@ -158,6 +158,8 @@ module bmc_regs (
       read_delay        <= 2'd0;
       response_valid    <= 1'b0;
     end else begin
+      // The ring node holds one request at a time
+      assert (!(request_valid && (ring_read_request || read_delay != 2'd0)));
       if (table_read) begin
         ring_read_request <= 1'b1;
       end else if (ring_read_grant) begin

@@ -198,6 +198,8 @@ module bmc_ring #(
       slot          <= SLOT_IDLE;
       request_valid <= 1'b0;
     end else begin
+      // The register file answers each request once
+      assert (!response_valid || slot == SLOT_WAIT);
       request_valid <= issue_read | issue_write;
 
       // A header always opens a packet and ends the one before it

@@ -64,6 +64,10 @@ module bmc_store (
       init_count <= 9'd0;
       init_done  <= 1'b0;
     end else begin
+      // The lane and the updater never share a port
+      assert (!(lane_acc_read_en && update_acc_read_en));
+      assert (!(lane_acc_write_en && update_acc_write_en));
+      assert (!(lane_coef_read_en && update_coef_read_en));
       if (!init_done) begin
         init_count <= init_count + 9'd1;
       end
@@ -74,18 +78,6 @@ module bmc_store (
   end
 
   assign init_coef = ~init_done & ~init_count[8];
-
-  // ============================================================================
-  // Port checks
-  // ============================================================================
-
-  always_ff @(posedge clk) begin
-    if (init_done) begin
-      assert (!(lane_acc_read_en && update_acc_read_en));
-      assert (!(lane_acc_write_en && update_acc_write_en));
-      assert (!(lane_coef_read_en && update_coef_read_en));
-    end
-  end
 
   // ============================================================================
   // Accumulator ports

@@ -65,6 +65,8 @@ module bmc_updater (
       phase        <= 2'd0;
       read_address <= 9'd0;
     end else begin
+      // Sets are far longer than an update, so an epoch never ends during one
+      assert (!(epoch_end && update_busy));
       coef_epoch <= epoch_end;
       if (coef_epoch) begin
         busy         <= 1'b1;
@@ -198,14 +200,11 @@ module bmc_updater (
   end
 
   // Cycle 3p+3: mantissa below the leading one
-  logic [31:0] power_aligned;
-  logic [7:0]  mantissa;
-
-  assign power_aligned = power << ~power_log;
+  logic [7:0] mantissa;
 
   always_ff @(posedge clk_update) begin
     if (phase == 2'd0) begin
-      mantissa <= power_aligned[30:23];
+      mantissa <= 8'((power << ~power_log) >> 23);
     end
   end
 
@@ -383,7 +382,7 @@ module bmc_updater (
     if (phase == 2'd2) begin
       fit_first <= fit_product;
     end
-    fit_term <= fit_difference[33:16];
+    fit_term <= 18'(fit_difference >>> 16);
     if (fit_term_valid && phase == 2'd1) begin
       delay_imaginary <= fit_region_first ? 21'(fit_term) : delay_imaginary + 21'(fit_term);
     end
