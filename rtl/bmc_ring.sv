@@ -33,6 +33,11 @@ module bmc_ring #(
 
   // Head register and skid register, so that ring_in_ready comes from a flop
   // and a word per cycle still moves.
+  localparam logic [2:0] OPCODE_READ     = 3'd0;
+  localparam logic [2:0] OPCODE_WRITE    = 3'd1;
+  localparam logic [2:0] OPCODE_RESPONSE = 3'd2;
+  localparam logic [2:0] OPCODE_ACK      = 3'd3;
+
   logic        head_valid;
   logic [31:0] head_data;
   logic        in_skid_valid;
@@ -41,6 +46,7 @@ module bmc_ring #(
   logic        in_accept;
   logic        head_free;
   logic        in_skid_next;
+  logic        hold_next;
 
   assign in_accept    = ring_in_valid & ring_in_ready;
   assign head_free    = ~head_valid | take;
@@ -56,7 +62,7 @@ module bmc_ring #(
         head_valid <= in_skid_valid | in_accept;
       end
       in_skid_valid <= in_skid_next;
-      ring_in_ready <= ~in_skid_next;
+      ring_in_ready <= init_done & ~hold_next & ~in_skid_next;
     end
   end
 
@@ -70,6 +76,52 @@ module bmc_ring #(
   end
 
   // ============================================================================
+  // Requests at the port
+  // ============================================================================
+
+  // ring_in_ready is a flop, so a local request cannot be refused when it is
+  // seen. The port closes instead as soon as a complete request is taken, and
+  // opens again when its response has left ring_out, so that no further word
+  // is taken while a response waits. It stays closed during initialization.
+  logic       port_open;
+  logic [1:0] port_remaining;
+  logic       port_write;
+  logic       in_header;
+  logic       in_local;
+  logic [1:0] in_length;
+  logic [2:0] in_opcode;
+  logic       request_arrives;
+  logic       hold;
+  logic       response_sent;
+
+  assign in_header       = ring_in_data[31];
+  assign in_local        = (ring_in_data[30:27] == NODE_ADDRESS);
+  assign in_length       = ring_in_data[19:18];
+  assign in_opcode       = ring_in_data[22:20];
+  assign request_arrives = in_accept & (in_header ? (in_local & (in_opcode == OPCODE_READ) & (in_length == 2'd0))
+                                                  : (port_open & port_write & (port_remaining == 2'd1)));
+  assign hold_next       = hold ? ~response_sent : request_arrives;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open      <= 1'b0;
+      port_remaining <= 2'd0;
+      port_write     <= 1'b0;
+      hold           <= 1'b0;
+    end else begin
+      hold <= hold_next;
+      if (in_accept && in_header) begin
+        port_open      <= (in_length != 2'd0);
+        port_remaining <= in_length;
+        port_write     <= in_local & (in_opcode == OPCODE_WRITE) & (in_length == 2'd2);
+      end else if (in_accept && port_open) begin
+        port_open      <= (port_remaining != 2'd1);
+        port_remaining <= port_remaining - 2'd1;
+      end
+    end
+  end
+
+  // ============================================================================
   // Output buffer
   // ============================================================================
 
@@ -77,23 +129,33 @@ module bmc_ring #(
   logic        out_skid_valid;
   logic [31:0] out_skid_data;
   logic        push;
+  logic        push_last;
   logic [31:0] push_data;
   logic        out_free;
+  logic        out_last;
+  logic        out_skid_last;
 
   assign out_space = ~out_skid_valid;
   assign out_free  = ~ring_out_valid | ring_out_ready;
 
+  // The last word of each response is marked, to open the port once it leaves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
       out_skid_valid <= 1'b0;
+      out_last       <= 1'b0;
+      out_skid_last  <= 1'b0;
     end else if (out_free) begin
       ring_out_valid <= out_skid_valid | push;
       out_skid_valid <= 1'b0;
+      out_last       <= out_skid_valid ? out_skid_last : push_last;
     end else if (push) begin
       out_skid_valid <= 1'b1;
+      out_skid_last  <= push_last;
     end
   end
+
+  assign response_sent = ring_out_valid & ring_out_ready & out_last;
 
   always_ff @(posedge clk) begin
     if (out_free) begin
@@ -106,11 +168,6 @@ module bmc_ring #(
   // ============================================================================
   // Packet framing
   // ============================================================================
-
-  localparam logic [2:0] OPCODE_READ     = 3'd0;
-  localparam logic [2:0] OPCODE_WRITE    = 3'd1;
-  localparam logic [2:0] OPCODE_RESPONSE = 3'd2;
-  localparam logic [2:0] OPCODE_ACK      = 3'd3;
 
   logic       head_header;
   logic       head_local;
@@ -178,7 +235,7 @@ module bmc_ring #(
 
   assign take_forward      = head_valid & ~response_claim & out_space
                              & (head_header ? ~head_local : forward_open);
-  assign take_local_header = head_valid & head_header & head_local & (slot == SLOT_IDLE) & init_done;
+  assign take_local_header = head_valid & head_header & head_local;
   assign take_local_data   = head_valid & ~head_header & packet_open & packet_local;
   assign take_discard      = head_valid & ~head_header & ~packet_open;
   assign take              = take_forward | take_local_header | take_local_data | take_discard;
@@ -188,6 +245,7 @@ module bmc_ring #(
                        & (request_length == 2'd2);
 
   assign push      = response_push | take_forward;
+  assign push_last = response_push & ((slot == SLOT_LOW) | ((slot == SLOT_READY) & (request_opcode != OPCODE_READ)));
   assign push_data = response_push ? response_word : head_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -198,8 +256,10 @@ module bmc_ring #(
       slot          <= SLOT_IDLE;
       request_valid <= 1'b0;
     end else begin
-      // The register file answers each request once
+      // The register file answers each request once, and the closed port
+      // keeps local headers away while the slot is taken
       assert (!response_valid || slot == SLOT_WAIT);
+      assert (!take_local_header || slot == SLOT_IDLE);
       request_valid <= issue_read | issue_write;
 
       // A header always opens a packet and ends the one before it
