@@ -1,0 +1,532 @@
+// ==============================================================================
+// bmc_lane.sv    Correlation lane of the overlap bin pairs
+// ==============================================================================
+
+module bmc_lane #(
+  parameter int PIPES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Command from the sequencer
+  input  logic        command_valid,
+  input  logic [2:0]  command_pass,
+  input  logic [7:0]  command_step,
+  input  logic [1:0]  command_slot,
+  input  logic        command_round,
+  input  logic        command_copy,
+  input  logic        command_first,
+
+  // Bins from the pipes
+  input  logic [31:0] bin0,
+  input  logic [31:0] bin1,
+  input  logic        bin_read,
+
+  // Coefficient table
+  output logic        lane_coef_read_en,
+  output logic [7:0]  lane_coef_read_address,
+  input  logic [31:0] coef_read_data,
+
+  // Accumulator
+  output logic        lane_acc_read_en,
+  output logic [8:0]  lane_acc_read_address,
+  input  logic [31:0] acc_read_data,
+  output logic        lane_acc_write_en,
+  output logic [8:0]  lane_acc_write_address,
+  output logic [31:0] lane_acc_write_data,
+
+  // Cycle before the set's last accumulator write
+  output logic        final_write_next
+);
+
+  // Stage k of a pair holds it in the cycle after edge k, where edge 0 is the
+  // work-bank read of its upper bin. Reads of the power, real and imaginary
+  // words are taken at edges 4, 5 and 6 and their writes at 6, 7 and 8.
+  localparam int LAST_STAGE = 7;
+
+  // ============================================================================
+  // Pair decode
+  // ============================================================================
+
+  logic       pass8;
+  logic       pair_start;
+  logic [1:0] region;
+  logic [4:0] bin;
+  logic [6:0] pair;
+  logic [8:0] pair_word;
+  logic       pair_last;
+  logic       pair_swap;
+  logic       lower_read;
+  logic       copy_start;
+
+  always_comb begin
+    pass8     = command_valid & (command_pass == 3'd7);
+    region    = command_step[6:5];
+    bin       = command_step[4:0];
+    pair      = {region, bin};
+    pair_word = 9'(pair) * 9'd3;
+  end
+
+  if (PIPES == 2) begin : g_pairs_two
+    // Region 1 takes its lower bin from pipe 1 and its upper bin from pipe 0
+    always_comb begin
+      pair_start = pass8 & (command_slot == 2'd0);
+      pair_last  = (region == 2'd2) & (bin == 5'd31);
+      pair_swap  = region == 2'd1;
+      lower_read = 1'b0;
+      copy_start = 1'b0;
+    end
+  end else begin : g_pairs_one
+    // Region 1 reads band 1's lower bin from accumulator word 480 + i in
+    // slot 0, one cycle ahead of the upper bin's work-bank read
+    always_comb begin
+      pair_start = pass8 & (command_slot == 2'd1);
+      pair_last  = command_round & (region == 2'd2) & (bin == 5'd31);
+      pair_swap  = command_round & (region == 2'd1);
+      lower_read = pass8 & command_round & (region == 2'd1) & (command_slot == 2'd0);
+      copy_start = command_valid & (command_pass == 3'd0) & command_copy;
+    end
+  end
+
+  // ============================================================================
+  // Stage control
+  // ============================================================================
+
+  logic [LAST_STAGE:0]   stage_valid;
+  logic [2:0]            copy_valid;
+  logic                  clk_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      copy_valid  <= 3'd0;
+    end else begin
+      stage_valid <= {stage_valid[LAST_STAGE-1:0], pair_start};
+      copy_valid  <= {copy_valid[1:0], copy_start};
+    end
+  end
+
+  bmc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (pair_start | copy_start | lower_read | (|stage_valid) | (|copy_valid)),
+    .scan_en   (scan_en),
+    .clk_gated (clk_data)
+  );
+
+  // Index 0 is edge -1, when the coefficient read is requested
+  logic [8:0] stage_word  [LAST_STAGE+1];
+  logic [6:0] stage_pair  [2];
+  logic       stage_first [LAST_STAGE+1];
+  logic       stage_last  [LAST_STAGE+1];
+  logic       stage_swap  [3];
+  logic [4:0] copy_bin    [3];
+
+  always_ff @(posedge clk_data) begin
+    stage_word[0]  <= pair_word;
+    stage_pair[0]  <= pair;
+    stage_first[0] <= command_first;
+    stage_last[0]  <= pair_last;
+    stage_swap[0]  <= pair_swap;
+    stage_pair[1]  <= stage_pair[0];
+    for (int k = 1; k < LAST_STAGE + 1; k++) begin
+      stage_word[k]  <= stage_word[k-1];
+      stage_first[k] <= stage_first[k-1];
+      stage_last[k]  <= stage_last[k-1];
+    end
+    stage_swap[1]  <= stage_swap[0];
+    stage_swap[2]  <= stage_swap[1];
+    copy_bin[0]    <= bin;
+    copy_bin[1]    <= copy_bin[0];
+    copy_bin[2]    <= copy_bin[1];
+  end
+
+  // ============================================================================
+  // Bins and coefficient
+  // ============================================================================
+
+  // Coefficient read taken at edge 0, its Booth digits registered at edge 2
+  assign lane_coef_read_en      = stage_valid[0];
+  assign lane_coef_read_address = {1'b0, stage_pair[0]};
+
+  logic [31:0] lower;
+  logic [31:0] upper;
+  logic [31:0] upper_delayed;
+  logic [7:0]  coef_one       [2];
+  logic [7:0]  coef_two       [2];
+  logic [7:0]  coef_negative  [2];
+  logic [7:0]  c_one          [2];
+  logic [7:0]  c_two          [2];
+  logic [7:0]  c_negative     [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_coef
+    bmc_booth_encoder #(.WIDTH(16)) u_encoder (
+      .value    (coef_read_data[31-16*part -: 16]),
+      .one      (coef_one[part]),
+      .two      (coef_two[part]),
+      .negative (coef_negative[part])
+    );
+  end
+
+  if (PIPES == 2) begin : g_bins_two
+    always_ff @(posedge clk_data) begin
+      lower <= stage_swap[2] ? bin1 : bin0;
+      upper <= stage_swap[2] ? bin0 : bin1;
+    end
+  end else begin : g_bins_one
+    // The lower bin leaves the pipe one cycle ahead of the upper bin
+    logic [31:0] lower_early;
+
+    always_ff @(posedge clk_data) begin
+      lower_early <= stage_swap[1] ? acc_read_data : bin0;
+      lower       <= lower_early;
+      upper       <= bin0;
+    end
+  end
+
+  always_ff @(posedge clk_data) begin
+    upper_delayed <= upper;
+    c_one[0]      <= coef_one[0];
+    c_one[1]      <= coef_one[1];
+    c_two[0]      <= coef_two[0];
+    c_two[1]      <= coef_two[1];
+    c_negative[0] <= coef_negative[0];
+    c_negative[1] <= coef_negative[1];
+  end
+
+  // ============================================================================
+  // Residual e = sat16(l - c u)
+  // ============================================================================
+
+  // With z = c.re u.re - c.im u.im + (~l.re << 14), l.re - cu.re = ~(z >>> 14),
+  // so the lower bin joins the product rows and one add finishes the residual.
+  logic [32:0] residual_sum     [2];
+  logic [32:0] residual_carry   [2];
+  logic [32:0] residual_sum_q   [2];
+  logic [32:0] residual_carry_q [2];
+  logic [32:0] residual_total   [2];
+  logic [18:0] residual_wide    [2];
+  logic [15:0] residual         [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_residual
+    logic [15:0] multiplicand    [2];
+    logic [7:0]  one_digits      [2];
+    logic [7:0]  two_digits      [2];
+    logic [7:0]  negative_digits [2];
+    logic [15:0] inverted_lower;
+
+    // Real part: u.re by c.re and u.im by -c.im
+    // Imaginary part: u.im by c.re and u.re by c.im
+    always_comb begin
+      multiplicand[0]    = upper[31-16*part -: 16];
+      multiplicand[1]    = upper[15+16*part -: 16];
+      one_digits[0]      = c_one[0];
+      two_digits[0]      = c_two[0];
+      negative_digits[0] = c_negative[0];
+      one_digits[1]      = c_one[1];
+      two_digits[1]      = c_two[1];
+      negative_digits[1] = c_negative[1] ^ {8{part == 0}};
+      inverted_lower     = ~lower[31-16*part -: 16];
+    end
+
+    bmc_product_sum #(
+      .TERMS        (2),
+      .A_WIDTH      (16),
+      .DIGITS       (8),
+      .WIDTH        (33),
+      .ADDEND_WIDTH (16),
+      .ADDEND_SHIFT (14)
+    ) u_product (
+      .multiplicand (multiplicand),
+      .one          (one_digits),
+      .two          (two_digits),
+      .negative     (negative_digits),
+      .addend       (inverted_lower),
+      .sum          (residual_sum[part]),
+      .carry        (residual_carry[part])
+    );
+
+    always_ff @(posedge clk_data) begin
+      residual_sum_q[part]   <= residual_sum[part];
+      residual_carry_q[part] <= residual_carry[part];
+    end
+
+    always_comb begin
+      residual_total[part] = residual_sum_q[part] + residual_carry_q[part];
+      residual_wide[part]  = ~residual_total[part][32:14];
+      if (residual_wide[part][18] & ~&residual_wide[part][17:15]) begin
+        residual[part] = 16'h8000;
+      end else if (~residual_wide[part][18] & |residual_wide[part][17:15]) begin
+        residual[part] = 16'h7FFF;
+      end else begin
+        residual[part] = residual_wide[part][15:0];
+      end
+    end
+  end
+
+  logic [31:0] error;
+
+  always_ff @(posedge clk_data) begin
+    error <= {residual[0], residual[1]};
+  end
+
+  // ============================================================================
+  // Upper-bin digits
+  // ============================================================================
+
+  logic [7:0] upper_one      [2];
+  logic [7:0] upper_two      [2];
+  logic [7:0] upper_negative [2];
+  logic [7:0] u_one          [2][2];
+  logic [7:0] u_two          [2][2];
+  logic [7:0] u_negative     [2][2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_upper
+    bmc_booth_encoder #(.WIDTH(16)) u_encoder (
+      .value    (upper[31-16*part -: 16]),
+      .one      (upper_one[part]),
+      .two      (upper_two[part]),
+      .negative (upper_negative[part])
+    );
+
+    always_ff @(posedge clk_data) begin
+      u_one[0][part]      <= upper_one[part];
+      u_two[0][part]      <= upper_two[part];
+      u_negative[0][part] <= upper_negative[part];
+      u_one[1][part]      <= u_one[0][part];
+      u_two[1][part]      <= u_two[0][part];
+      u_negative[1][part] <= u_negative[0][part];
+    end
+  end
+
+  // ============================================================================
+  // Power |u|^2 >>> 9
+  // ============================================================================
+
+  logic [32:0] power_sum;
+  logic [32:0] power_carry;
+  logic [32:0] power_sum_q;
+  logic [32:0] power_carry_q;
+  logic [32:0] power_total;
+
+  logic [15:0] power_multiplicand [2];
+
+  always_comb begin
+    power_multiplicand[0] = upper_delayed[31:16];
+    power_multiplicand[1] = upper_delayed[15:0];
+  end
+
+  bmc_product_sum #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .DIGITS  (8),
+    .WIDTH   (33)
+  ) u_power (
+    .multiplicand (power_multiplicand),
+    .one          (u_one[0]),
+    .two          (u_two[0]),
+    .negative     (u_negative[0]),
+    .addend       (1'b0),
+    .sum          (power_sum),
+    .carry        (power_carry)
+  );
+
+  always_ff @(posedge clk_data) begin
+    power_sum_q   <= power_sum;
+    power_carry_q <= power_carry;
+  end
+
+  always_comb begin
+    power_total = power_sum_q + power_carry_q;
+  end
+
+  // ============================================================================
+  // Gradient e conj(u) >>> 9
+  // ============================================================================
+
+  logic [32:0] gradient_sum     [2];
+  logic [32:0] gradient_carry   [2];
+  logic [32:0] gradient_sum_q   [2];
+  logic [32:0] gradient_carry_q [2];
+  logic [32:0] gradient_total   [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_gradient
+    logic [15:0] multiplicand    [2];
+    logic [7:0]  one_digits      [2];
+    logic [7:0]  two_digits      [2];
+    logic [7:0]  negative_digits [2];
+
+    // Real part: e.re by u.re and e.im by u.im
+    // Imaginary part: e.im by u.re and e.re by -u.im
+    always_comb begin
+      multiplicand[0]    = error[31-16*part -: 16];
+      multiplicand[1]    = error[15+16*part -: 16];
+      one_digits[0]      = u_one[1][0];
+      two_digits[0]      = u_two[1][0];
+      negative_digits[0] = u_negative[1][0];
+      one_digits[1]      = u_one[1][1];
+      two_digits[1]      = u_two[1][1];
+      negative_digits[1] = u_negative[1][1] ^ {8{part == 1}};
+    end
+
+    bmc_product_sum #(
+      .TERMS   (2),
+      .A_WIDTH (16),
+      .DIGITS  (8),
+      .WIDTH   (33)
+    ) u_product (
+      .multiplicand (multiplicand),
+      .one          (one_digits),
+      .two          (two_digits),
+      .negative     (negative_digits),
+      .addend       (1'b0),
+      .sum          (gradient_sum[part]),
+      .carry        (gradient_carry[part])
+    );
+
+    always_ff @(posedge clk_data) begin
+      gradient_sum_q[part]   <= gradient_sum[part];
+      gradient_carry_q[part] <= gradient_carry[part];
+    end
+
+    always_comb begin
+      gradient_total[part] = gradient_sum_q[part] + gradient_carry_q[part];
+    end
+  end
+
+  // ============================================================================
+  // Accumulator reads and writes
+  // ============================================================================
+
+  // Reads are taken at edges 4, 5 and 6 and writes at 6, 7 and 8, each
+  // write adding its term to the word read two edges before. The first set
+  // of an epoch writes the terms and reads nothing.
+  logic [8:0]  next_read_address;
+  logic [8:0]  next_write_address;
+  logic [31:0] next_addend;
+  logic        next_first;
+  logic [31:0] gradient_im;
+  logic [31:0] addend;
+  logic        write_first;
+  logic        write_imaginary;
+
+  always_comb begin
+    if (stage_valid[3]) begin
+      next_read_address = stage_word[3];
+    end else if (stage_valid[4]) begin
+      next_read_address = stage_word[4] + 9'd1;
+    end else begin
+      next_read_address = stage_word[5] + 9'd2;
+    end
+    if (stage_valid[5]) begin
+      next_write_address = stage_word[5];
+      next_addend        = 32'(signed'(power_total[32:9]));
+      next_first         = stage_first[5];
+    end else if (stage_valid[6]) begin
+      next_write_address = stage_word[6] + 9'd1;
+      next_addend        = 32'(signed'(gradient_total[0][32:9]));
+      next_first         = stage_first[6];
+    end else begin
+      next_write_address = stage_word[7] + 9'd2;
+      next_addend        = gradient_im;
+      next_first         = stage_first[7];
+    end
+  end
+
+  logic       read_next;
+  logic       write_next;
+  logic [8:0] read_address_next;
+  logic [8:0] write_address_next;
+  logic [31:0] addend_next;
+  logic       first_next;
+
+  always_comb begin
+    read_next  = stage_valid[3] & ~stage_first[3]
+               | stage_valid[4] & ~stage_first[4]
+               | stage_valid[5] & ~stage_first[5];
+    write_next = stage_valid[5] | stage_valid[6] | stage_valid[7];
+  end
+
+  if (PIPES == 2) begin : g_access_two
+    always_comb begin
+      read_address_next  = next_read_address;
+      write_address_next = next_write_address;
+      addend_next        = next_addend;
+      first_next         = next_first;
+    end
+  end else begin : g_access_one
+    // Band 1's lower bins go to accumulator words 480 to 511, read back for
+    // region 1 one cycle ahead of the pair's work-bank read
+    logic [8:0] lower_address;
+    logic [8:0] copy_address;
+
+    always_comb begin
+      lower_address = 9'd480 + 9'(bin);
+      copy_address  = 9'd480 + 9'(copy_bin[2]);
+      if (lower_read) begin
+        read_address_next = lower_address;
+      end else begin
+        read_address_next = next_read_address;
+      end
+      if (copy_valid[2]) begin
+        write_address_next = copy_address;
+        addend_next        = bin0;
+        first_next         = 1'b1;
+      end else begin
+        write_address_next = next_write_address;
+        addend_next        = next_addend;
+        first_next         = next_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_acc_read_en  <= 1'b0;
+      lane_acc_write_en <= 1'b0;
+    end else begin
+      lane_acc_read_en  <= read_next | lower_read;
+      lane_acc_write_en <= write_next | copy_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk_data) begin
+    gradient_im            <= 32'(signed'(gradient_total[1][32:9]));
+    lane_acc_read_address  <= read_address_next;
+    lane_acc_write_address <= write_address_next;
+    addend                 <= addend_next;
+    write_first            <= first_next;
+    write_imaginary        <= stage_valid[7];
+  end
+
+  always_comb begin
+    lane_acc_write_data = addend + (write_first ? 32'd0 : acc_read_data);
+    final_write_next    = stage_valid[7] & stage_last[7];
+  end
+
+  // ============================================================================
+  // Schedule check
+  // ============================================================================
+
+  // The upper bin's work-bank read of a pair is followed, exactly eight
+  // edges later, by the write of the pair's imaginary word.
+  logic [7:0] read_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_history <= 8'd0;
+    end else begin
+      read_history <= {read_history[6:0], bin_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_acc_write_en && write_imaginary) begin
+      assert (read_history[7]);
+    end
+    if (read_history[7]) begin
+      assert (lane_acc_write_en && write_imaginary);
+    end
+  end
+
+endmodule
