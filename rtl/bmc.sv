@@ -196,7 +196,6 @@ module bmc #(
   logic       command_round;
   logic       command_copy;
   logic       command_first;
-  logic       pipes_active;
 
   bmc_sequencer #(.PIPES(PIPES)) u_sequencer (
     .clk                   (clk_core),
@@ -220,8 +219,7 @@ module bmc #(
     .command_half          (command_half),
     .command_round         (command_round),
     .command_copy          (command_copy),
-    .command_first         (command_first),
-    .pipes_active          (pipes_active)
+    .command_first         (command_first)
   );
 
   // ============================================================================
@@ -250,7 +248,6 @@ module bmc #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .active            (pipes_active),
     .command_valid     (command_valid),
     .command_pass      (command_pass),
     .command_frame     (command_frame),
@@ -325,7 +322,6 @@ module bmc #(
       .clk               (clk_core),
       .rst_n             (core_rst_n),
       .scan_en           (scan_en),
-      .active            (pipes_active),
       .command_valid     (command_valid),
       .command_pass      (command_pass),
       .command_frame     (command_frame),
@@ -463,7 +459,6 @@ module bmc #(
     .scan_en                (scan_en),
     .command_valid          (command_valid),
     .command_pass           (command_pass),
-    .command_frame          (command_frame),
     .command_step           (command_step),
     .command_slot           (command_slot),
     .command_round          (command_round),
