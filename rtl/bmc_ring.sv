@@ -284,8 +284,10 @@ module bmc_ring #(
           end
         end
         SLOT_READY: begin
-          if (response_push) begin
-            slot <= (request_opcode == OPCODE_READ) ? SLOT_HIGH : SLOT_IDLE;
+          if (response_push && request_opcode == OPCODE_READ) begin
+            slot <= SLOT_HIGH;
+          end else if (response_push) begin
+            slot <= SLOT_IDLE;
           end
         end
         SLOT_HIGH: begin
