@@ -185,12 +185,17 @@ module bmc_fft_pipe #(
   end
 
   // Stored-bin copy of a single pipe, during round 2's pass 1
-  logic copy_valid;
+  // Steps 16 to 47 copy bins 0 to 31, so that each stored bin is read
+  // before pass 1 of round 2 writes its point.
+  logic       copy_valid;
+  logic [7:0] copy_point;
 
   if (PIPES == 1) begin : g_copy
     assign copy_valid = pass1 & command_copy;
+    assign copy_point = {bin_reversed[4:1], ~bin_reversed[0], 3'b110};
   end else begin : g_no_copy
     assign copy_valid = 1'b0;
+    assign copy_point = 8'd0;
   end
 
   // ============================================================================
@@ -229,15 +234,17 @@ module bmc_fft_pipe #(
   logic       issue_lane_top;
   logic       issue_stored_read;
   logic       issue_swap;
+  logic [7:0] read_point;
+  logic       read_bank_frame;
   logic       read_swap;
   logic [1:0] read1_request;
   logic [1:0] read0_request;
 
+  // A copy reads frame Y's word of its point in place of a butterfly read
   always_comb begin
-    read_swap = ^read_top;
-    if (copy_valid) begin
-      read_swap = ^lower_point;
-    end
+    read_point       = read_top & ~{8{copy_valid}} | copy_point & {8{copy_valid}};
+    read_bank_frame  = read_frame | copy_valid;
+    read_swap        = ^read_point;
     read1_request[0] = read_both | copy_valid & ~read_swap;
     read1_request[1] = read_both | copy_valid & read_swap;
     read0_request[0] = read_port0 & ~read_swap;
@@ -277,12 +284,8 @@ module bmc_fft_pipe #(
     issue_swap        <= read_swap;
     snap_x_address    <= {command_half, command_step[0], command_step[7:1]};
     snap_y_address    <= snap_x_address;
-    bank0_address1    <= read_swap ? {read_frame, read_bottom[7:1]} : {read_frame, read_top[7:1]};
-    bank1_address1    <= read_swap ? {read_frame, read_top[7:1]} : {read_frame, read_bottom[7:1]};
-    if (copy_valid) begin
-      bank0_address1  <= {1'b1, lower_point[7:1]};
-      bank1_address1  <= {1'b1, lower_point[7:1]};
-    end
+    bank0_address1    <= read_swap ? {read_bank_frame, read_bottom[7:1]} : {read_bank_frame, read_point[7:1]};
+    bank1_address1    <= read_swap ? {read_bank_frame, read_point[7:1]} : {read_bank_frame, read_bottom[7:1]};
   end
 
   // Port 0 of a bank serves the butterfly writes and the stored-bin reads
@@ -563,16 +566,23 @@ module bmc_fft_pipe #(
   // Bins for the lane
   // Pass 8 scales by one half and multiplies by a unit twiddle, so both of
   // its outputs are plain halves of the sum and the difference.
+  logic [31:0] final_bin;
+
   always_comb begin
-    if (copy_read[1]) begin
-      lane_bin = bank_point;
-    end else if (token_stored_read[1]) begin
-      lane_bin = stored_bin;
+    if (token_stored_read[1]) begin
+      final_bin = stored_bin;
     end else if (token_lane_top[1]) begin
-      lane_bin = {sum_re[16:1], sum_im[16:1]};
+      final_bin = {sum_re[16:1], sum_im[16:1]};
     end else begin
-      lane_bin = {difference_re[16:1], difference_im[16:1]};
+      final_bin = {difference_re[16:1], difference_im[16:1]};
     end
+  end
+
+  // A copied bin goes to the lane as it was read
+  if (PIPES == 1) begin : g_copy_bin
+    assign lane_bin = copy_read[1] ? bank_point : final_bin;
+  end else begin : g_final_bin
+    assign lane_bin = final_bin;
   end
 
   // The upper bin's read is the reference of the lane schedule

@@ -136,7 +136,7 @@ module bmc_lane #(
     end
     stage_swap[1]  <= stage_swap[0];
     stage_swap[2]  <= stage_swap[1];
-    copy_bin[0]    <= bin;
+    copy_bin[0]    <= {~bin[4], bin[3:0]};
     copy_bin[1]    <= copy_bin[0];
     copy_bin[2]    <= copy_bin[1];
   end

@@ -118,7 +118,7 @@ module bmc_sequencer #(
     // Round 1 takes region 0, round 2 regions 1 and 2, and a region 1 pair
     // takes four cycles for its fourth accumulator read
     always_comb begin
-      slot_last        = {command_round & (command_step[6:5] == 2'd1), 1'b0} + 2'd2;
+      slot_last        = 2'd2 + 2'(command_round & (command_step[6:5] == 2'd1));
       final_end        = (command_slot == slot_last) & (command_step[4:0] == 5'd31)
                        & (~command_round | (command_step[6:5] == 2'd2));
       round_last       = command_round;
