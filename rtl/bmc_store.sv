@@ -118,35 +118,17 @@ module bmc_store (
   // Read ports
   // ============================================================================
 
-  // A ring read waits until the lane and the updater have left the memory
-  // alone for three cycles, because its data would replace theirs on the
-  // shared read bus while they may still be using it.
-  logic       acc_unit_read;
-  logic       coef_unit_read;
-  logic [2:0] acc_read_history;
-  logic [2:0] coef_read_history;
-  logic       acc_quiet;
-  logic       coef_quiet;
-  logic       ring_acc_read;
-  logic       ring_coef_read;
+  // Every reader takes its data in the cycle in which it arrives, so a ring
+  // read only has to find the read port free.
+  logic acc_unit_read;
+  logic coef_unit_read;
+  logic ring_acc_read;
+  logic ring_coef_read;
 
-  assign acc_unit_read  = lane_acc_read_en | update_acc_read_en;
-  assign coef_unit_read = lane_coef_read_en | update_coef_read_en;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_read_history  <= 3'd0;
-      coef_read_history <= 3'd0;
-    end else begin
-      acc_read_history  <= {acc_read_history[1:0], acc_unit_read};
-      coef_read_history <= {coef_read_history[1:0], coef_unit_read};
-    end
-  end
-
-  assign acc_quiet       = ~acc_unit_read & ~|acc_read_history;
-  assign coef_quiet      = ~coef_unit_read & ~|coef_read_history;
-  assign ring_acc_read   = ring_read_request & ~ring_read_memory & acc_quiet;
-  assign ring_coef_read  = ring_read_request & ring_read_memory & coef_quiet;
+  assign acc_unit_read   = lane_acc_read_en | update_acc_read_en;
+  assign coef_unit_read  = lane_coef_read_en | update_coef_read_en;
+  assign ring_acc_read   = ring_read_request & ~ring_read_memory & ~acc_unit_read;
+  assign ring_coef_read  = ring_read_request & ring_read_memory & ~coef_unit_read;
   assign ring_read_grant = ring_acc_read | ring_coef_read;
 
   assign acc_enable1  = acc_unit_read | ring_acc_read;

@@ -156,7 +156,7 @@ module bmc_updater (
   assign update_acc_write_address = 9'd286 + {1'b0, pair, phase[0]};
   assign update_acc_write_data    = acc_read_data;
 
-  assign update_coef_read_en       = busy & (phase == 2'd0) & (pair >= 7'd2) & (pair <= 7'd97);
+  assign update_coef_read_en       = busy & (phase == 2'd2) & (pair >= 7'd2) & (pair <= 7'd97);
   assign update_coef_read_address  = {1'b0, coef_read_pair};
   assign update_coef_write_en      = power_write | coef_write;
   assign update_coef_write_address = power_write ? {1'b1, pair} : {1'b0, coef_write_pair};
@@ -278,7 +278,7 @@ module bmc_updater (
     end
   end
 
-  // Cycle 3p+10: new coefficient, read in cycle 3p+6
+  // Cycle 3p+10: new coefficient, read in cycle 3p+8
   logic signed [15:0] coef_real;
   logic signed [15:0] coef_imaginary;
   logic signed [18:0] sum_real;
