@@ -142,91 +142,113 @@ module bmc_lane #(
   end
 
   // ============================================================================
-  // Bins and coefficient
+  // Bins and Booth digits
   // ============================================================================
 
-  // Coefficient read taken at edge 0, its Booth digits registered at edge 2
+  // Coefficient read taken at edge 0
   assign lane_coef_read_en      = stage_valid[0];
   assign lane_coef_read_address = {1'b0, stage_pair[0]};
 
   logic [31:0] lower;
   logic [31:0] upper;
-  logic [31:0] upper_delayed;
-  logic [7:0]  coef_one       [2];
-  logic [7:0]  coef_two       [2];
-  logic [7:0]  coef_negative  [2];
-  logic [7:0]  c_one          [2];
-  logic [7:0]  c_two          [2];
-  logic [7:0]  c_negative     [2];
-
-  for (genvar part = 0; part < 2; part++) begin : g_coef
-    bmc_booth_encoder #(.WIDTH(16)) u_encoder (
-      .value    (coef_read_data[31-16*part -: 16]),
-      .one      (coef_one[part]),
-      .two      (coef_two[part]),
-      .negative (coef_negative[part])
-    );
-  end
 
   if (PIPES == 2) begin : g_bins_two
     always_ff @(posedge clk_data) begin
-      lower <= stage_swap[2] ? bin1 : bin0;
-      upper <= stage_swap[2] ? bin0 : bin1;
+      if (stage_valid[2]) begin
+        lower <= stage_swap[2] ? bin1 : bin0;
+        upper <= stage_swap[2] ? bin0 : bin1;
+      end
     end
   end else begin : g_bins_one
     // The lower bin leaves the pipe one cycle ahead of the upper bin
     logic [31:0] lower_early;
 
     always_ff @(posedge clk_data) begin
-      lower_early <= stage_swap[1] ? acc_read_data : bin0;
-      lower       <= lower_early;
-      upper       <= bin0;
+      if (stage_valid[1]) begin
+        lower_early <= stage_swap[1] ? acc_read_data : bin0;
+      end
+      if (stage_valid[2]) begin
+        lower <= lower_early;
+        upper <= bin0;
+      end
     end
   end
 
-  always_ff @(posedge clk_data) begin
-    upper_delayed <= upper;
-    c_one[0]      <= coef_one[0];
-    c_one[1]      <= coef_one[1];
-    c_two[0]      <= coef_two[0];
-    c_two[1]      <= coef_two[1];
-    c_negative[0] <= coef_negative[0];
-    c_negative[1] <= coef_negative[1];
+  // The bins hold from edge 2 until the next pair. The digit registers take the coefficient's digits at edge 2 and the upper
+  // bin's at edge 3, which then serve both |u|^2 and e conj(u).
+  logic [7:0] coef_one       [2];
+  logic [7:0] coef_two       [2];
+  logic [7:0] coef_negative  [2];
+  logic [7:0] upper_one      [2];
+  logic [7:0] upper_two      [2];
+  logic [7:0] upper_negative [2];
+  logic [7:0] digit_one      [2];
+  logic [7:0] digit_two      [2];
+  logic [7:0] digit_negative [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_digits
+    bmc_booth_encoder #(.WIDTH(16)) u_coef_encoder (
+      .value    (coef_read_data[31-16*part -: 16]),
+      .one      (coef_one[part]),
+      .two      (coef_two[part]),
+      .negative (coef_negative[part])
+    );
+
+    bmc_booth_encoder #(.WIDTH(16)) u_upper_encoder (
+      .value    (upper[31-16*part -: 16]),
+      .one      (upper_one[part]),
+      .two      (upper_two[part]),
+      .negative (upper_negative[part])
+    );
+
+    always_ff @(posedge clk_data) begin
+      digit_one[part]      <= stage_valid[2] ? coef_one[part] : upper_one[part];
+      digit_two[part]      <= stage_valid[2] ? coef_two[part] : upper_two[part];
+      digit_negative[part] <= stage_valid[2] ? coef_negative[part] : upper_negative[part];
+    end
   end
 
   // ============================================================================
-  // Residual e = sat16(l - c u)
+  // Products
   // ============================================================================
 
-  // With z = c.re u.re - c.im u.im + (~l.re << 14), l.re - cu.re = ~(z >>> 14),
-  // so the lower bin joins the product rows and one add finishes the residual.
-  logic [32:0] residual_sum     [2];
-  logic [32:0] residual_carry   [2];
-  logic [32:0] residual_sum_q   [2];
-  logic [32:0] residual_carry_q [2];
-  logic [32:0] residual_total   [2];
-  logic [18:0] residual_wide    [2];
-  logic [15:0] residual         [2];
+  // One pair of product trees serves the three products of a pair in turn,
+  // since a pair enters only every third cycle:
+  //   after edge 2  c u with the lower bin, so that l - cu = ~(z >>> 14) for
+  //                 z = c.re u.re - c.im u.im + (~l.re << 14), and the same
+  //                 for the imaginary part
+  //   after edge 3  u.re u.re + u.im u.im, in tree 0
+  //   after edge 4  e.re u.re + e.im u.im and e.im u.re - e.re u.im
+  // Each tree gives a sum and a carry, and one add in the next cycle ends it.
+  logic [31:0] error;
+  logic [32:0] product_sum     [2];
+  logic [32:0] product_carry   [2];
+  logic [32:0] product_sum_q   [2];
+  logic [32:0] product_carry_q [2];
+  logic [32:0] product         [2];
+  logic [18:0] residual_wide   [2];
+  logic [15:0] residual        [2];
 
-  for (genvar part = 0; part < 2; part++) begin : g_residual
+  for (genvar part = 0; part < 2; part++) begin : g_product
     logic [15:0] multiplicand    [2];
     logic [7:0]  one_digits      [2];
     logic [7:0]  two_digits      [2];
     logic [7:0]  negative_digits [2];
     logic [15:0] inverted_lower;
 
-    // Real part: u.re by c.re and u.im by -c.im
-    // Imaginary part: u.im by c.re and u.re by c.im
+    // Tree 0: u.re by c.re and u.im by -c.im, or the same terms of |u|^2,
+    // or e.re by u.re and e.im by u.im
+    // Tree 1: u.im by c.re and u.re by c.im, or e.im by u.re and e.re by -u.im
     always_comb begin
-      multiplicand[0]    = upper[31-16*part -: 16];
-      multiplicand[1]    = upper[15+16*part -: 16];
-      one_digits[0]      = c_one[0];
-      two_digits[0]      = c_two[0];
-      negative_digits[0] = c_negative[0];
-      one_digits[1]      = c_one[1];
-      two_digits[1]      = c_two[1];
-      negative_digits[1] = c_negative[1] ^ {8{part == 0}};
-      inverted_lower     = ~lower[31-16*part -: 16];
+      multiplicand[0]    = stage_valid[5] ? error[31-16*part -: 16] : upper[31-16*part -: 16];
+      multiplicand[1]    = stage_valid[5] ? error[15+16*part -: 16] : upper[15+16*part -: 16];
+      one_digits[0]      = digit_one[0];
+      two_digits[0]      = digit_two[0];
+      negative_digits[0] = digit_negative[0];
+      one_digits[1]      = digit_one[1];
+      two_digits[1]      = digit_two[1];
+      negative_digits[1] = digit_negative[1] ^ {8{stage_valid[3+2*part]}};
+      inverted_lower     = ~lower[31-16*part -: 16] & {16{stage_valid[3]}};
     end
 
     bmc_product_sum #(
@@ -242,18 +264,19 @@ module bmc_lane #(
       .two          (two_digits),
       .negative     (negative_digits),
       .addend       (inverted_lower),
-      .sum          (residual_sum[part]),
-      .carry        (residual_carry[part])
+      .sum          (product_sum[part]),
+      .carry        (product_carry[part])
     );
 
     always_ff @(posedge clk_data) begin
-      residual_sum_q[part]   <= residual_sum[part];
-      residual_carry_q[part] <= residual_carry[part];
+      product_sum_q[part]   <= product_sum[part];
+      product_carry_q[part] <= product_carry[part];
     end
 
+    // e = sat16(~(z >>> 14))
     always_comb begin
-      residual_total[part] = residual_sum_q[part] + residual_carry_q[part];
-      residual_wide[part]  = ~residual_total[part][32:14];
+      product[part]       = product_sum_q[part] + product_carry_q[part];
+      residual_wide[part] = ~product[part][32:14];
       if (residual_wide[part][18] & ~&residual_wide[part][17:15]) begin
         residual[part] = 16'h8000;
       end else if (~residual_wide[part][18] & |residual_wide[part][17:15]) begin
@@ -264,134 +287,8 @@ module bmc_lane #(
     end
   end
 
-  logic [31:0] error;
-
   always_ff @(posedge clk_data) begin
     error <= {residual[0], residual[1]};
-  end
-
-  // ============================================================================
-  // Upper-bin digits
-  // ============================================================================
-
-  logic [7:0] upper_one      [2];
-  logic [7:0] upper_two      [2];
-  logic [7:0] upper_negative [2];
-  logic [7:0] u_one          [2][2];
-  logic [7:0] u_two          [2][2];
-  logic [7:0] u_negative     [2][2];
-
-  for (genvar part = 0; part < 2; part++) begin : g_upper
-    bmc_booth_encoder #(.WIDTH(16)) u_encoder (
-      .value    (upper[31-16*part -: 16]),
-      .one      (upper_one[part]),
-      .two      (upper_two[part]),
-      .negative (upper_negative[part])
-    );
-
-    always_ff @(posedge clk_data) begin
-      u_one[0][part]      <= upper_one[part];
-      u_two[0][part]      <= upper_two[part];
-      u_negative[0][part] <= upper_negative[part];
-      u_one[1][part]      <= u_one[0][part];
-      u_two[1][part]      <= u_two[0][part];
-      u_negative[1][part] <= u_negative[0][part];
-    end
-  end
-
-  // ============================================================================
-  // Power |u|^2 >>> 9
-  // ============================================================================
-
-  logic [32:0] power_sum;
-  logic [32:0] power_carry;
-  logic [32:0] power_sum_q;
-  logic [32:0] power_carry_q;
-  logic [32:0] power_total;
-
-  logic [15:0] power_multiplicand [2];
-
-  always_comb begin
-    power_multiplicand[0] = upper_delayed[31:16];
-    power_multiplicand[1] = upper_delayed[15:0];
-  end
-
-  bmc_product_sum #(
-    .TERMS   (2),
-    .A_WIDTH (16),
-    .DIGITS  (8),
-    .WIDTH   (33)
-  ) u_power (
-    .multiplicand (power_multiplicand),
-    .one          (u_one[0]),
-    .two          (u_two[0]),
-    .negative     (u_negative[0]),
-    .addend       (1'b0),
-    .sum          (power_sum),
-    .carry        (power_carry)
-  );
-
-  always_ff @(posedge clk_data) begin
-    power_sum_q   <= power_sum;
-    power_carry_q <= power_carry;
-  end
-
-  always_comb begin
-    power_total = power_sum_q + power_carry_q;
-  end
-
-  // ============================================================================
-  // Gradient e conj(u) >>> 9
-  // ============================================================================
-
-  logic [32:0] gradient_sum     [2];
-  logic [32:0] gradient_carry   [2];
-  logic [32:0] gradient_sum_q   [2];
-  logic [32:0] gradient_carry_q [2];
-  logic [32:0] gradient_total   [2];
-
-  for (genvar part = 0; part < 2; part++) begin : g_gradient
-    logic [15:0] multiplicand    [2];
-    logic [7:0]  one_digits      [2];
-    logic [7:0]  two_digits      [2];
-    logic [7:0]  negative_digits [2];
-
-    // Real part: e.re by u.re and e.im by u.im
-    // Imaginary part: e.im by u.re and e.re by -u.im
-    always_comb begin
-      multiplicand[0]    = error[31-16*part -: 16];
-      multiplicand[1]    = error[15+16*part -: 16];
-      one_digits[0]      = u_one[1][0];
-      two_digits[0]      = u_two[1][0];
-      negative_digits[0] = u_negative[1][0];
-      one_digits[1]      = u_one[1][1];
-      two_digits[1]      = u_two[1][1];
-      negative_digits[1] = u_negative[1][1] ^ {8{part == 1}};
-    end
-
-    bmc_product_sum #(
-      .TERMS   (2),
-      .A_WIDTH (16),
-      .DIGITS  (8),
-      .WIDTH   (33)
-    ) u_product (
-      .multiplicand (multiplicand),
-      .one          (one_digits),
-      .two          (two_digits),
-      .negative     (negative_digits),
-      .addend       (1'b0),
-      .sum          (gradient_sum[part]),
-      .carry        (gradient_carry[part])
-    );
-
-    always_ff @(posedge clk_data) begin
-      gradient_sum_q[part]   <= gradient_sum[part];
-      gradient_carry_q[part] <= gradient_carry[part];
-    end
-
-    always_comb begin
-      gradient_total[part] = gradient_sum_q[part] + gradient_carry_q[part];
-    end
   end
 
   // ============================================================================
@@ -420,11 +317,11 @@ module bmc_lane #(
     end
     if (stage_valid[5]) begin
       next_write_address = stage_word[5];
-      next_addend        = 32'(signed'(power_total[32:9]));
+      next_addend        = 32'(signed'(product[0][32:9]));
       next_first         = stage_first[5];
     end else if (stage_valid[6]) begin
       next_write_address = stage_word[6] + 9'd1;
-      next_addend        = 32'(signed'(gradient_total[0][32:9]));
+      next_addend        = 32'(signed'(product[0][32:9]));
       next_first         = stage_first[6];
     end else begin
       next_write_address = stage_word[7] + 9'd2;
@@ -491,7 +388,7 @@ module bmc_lane #(
   end
 
   always_ff @(posedge clk_data) begin
-    gradient_im            <= 32'(signed'(gradient_total[1][32:9]));
+    gradient_im            <= 32'(signed'(product[1][32:9]));
     lane_acc_read_address  <= read_address_next;
     lane_acc_write_address <= write_address_next;
     addend                 <= addend_next;
