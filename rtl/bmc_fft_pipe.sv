@@ -317,16 +317,6 @@ module bmc_fft_pipe #(
   always_ff @(posedge clk_data) begin
     bank0_address0    <= write_request[0] ? write_address[0] : stored_address;
     bank1_address0    <= write_request[1] ? write_address[1] : stored_address;
-    write_swap        <= ^token_top[3];
-    write_top         <= top_result[1];
-    write_bottom      <= {bottom_result[0], bottom_result[1]};
-  end
-
-  // The results are steered to their banks after the register, where the
-  // cycle holds nothing else, rather than after the saturation
-  always_comb begin
-    bank0_write_data0 = write_swap ? write_bottom : write_top;
-    bank1_write_data0 = write_swap ? write_top : write_bottom;
   end
 
   // ============================================================================
@@ -685,6 +675,19 @@ module bmc_fft_pipe #(
     write_request[1] = token_valid[3] & (token_write[3] | token_store[3] & ^token_top[3]);
     write_address[0] = {token_frame[3], ^token_top[3] ? token_bottom[3][7:1] : token_top[3][7:1]};
     write_address[1] = {token_frame[3], ^token_top[3] ? token_top[3][7:1] : token_bottom[3][7:1]};
+  end
+
+  always_ff @(posedge clk_data) begin
+    write_swap   <= ^token_top[3];
+    write_top    <= top_result[1];
+    write_bottom <= {bottom_result[0], bottom_result[1]};
+  end
+
+  // The results are steered to their banks after the register, where the
+  // cycle holds nothing else, rather than after the saturation
+  always_comb begin
+    bank0_write_data0 = write_swap ? write_bottom : write_top;
+    bank1_write_data0 = write_swap ? write_top : write_bottom;
   end
 
   // ============================================================================
