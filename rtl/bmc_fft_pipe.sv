@@ -533,7 +533,6 @@ module bmc_fft_pipe #(
   // Butterfly
   // ============================================================================
 
-  logic [31:0] bank_point;
   logic [31:0] point_a;
   logic [31:0] point_b;
   logic [31:0] stored_bin;
@@ -555,7 +554,6 @@ module bmc_fft_pipe #(
       point_a = bank0_read_data1;
       point_b = bank1_read_data1;
     end
-    bank_point    = swap[1] ? bank1_read_data1 : bank0_read_data1;
     stored_bin    = swap[1] ? bank1_read_data0 : bank0_read_data0;
     sum_re        = {point_a[31], point_a[31:16]} + {point_b[31], point_b[31:16]};
     sum_im        = {point_a[15], point_a[15:0]} + {point_b[15], point_b[15:0]};
@@ -580,7 +578,10 @@ module bmc_fft_pipe #(
 
   // A copied bin goes to the lane as it was read
   if (PIPES == 1) begin : g_copy_bin
-    assign lane_bin = copy_read[1] ? bank_point : final_bin;
+    logic [31:0] bank_point;
+
+    assign bank_point = swap[1] ? bank1_read_data1 : bank0_read_data1;
+    assign lane_bin   = copy_read[1] ? bank_point : final_bin;
   end else begin : g_final_bin
     assign lane_bin = final_bin;
   end

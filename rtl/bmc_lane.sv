@@ -40,9 +40,10 @@ module bmc_lane #(
   output logic        final_write_next
 );
 
-  // Stage k of a pair holds it in the cycle after edge k, where edge 0 is the
-  // work-bank read of its upper bin. Reads of the power, real and imaginary
-  // words are taken at edges 4, 5 and 6 and their writes at 6, 7 and 8.
+  // Edge 0 of a pair is the work-bank read of its upper bin, and stage k holds
+  // the pair in the cycle after edge k - 1. Reads of the power, real and
+  // imaginary words are taken at edges 4, 5 and 6 and their writes at 6, 7
+  // and 8.
   localparam int LAST_STAGE = 7;
 
   // ============================================================================
@@ -114,9 +115,9 @@ module bmc_lane #(
     .clk_gated (clk_data)
   );
 
-  // Index 0 is edge -1, when the coefficient read is requested
+  // Stage 0 requests the coefficient
   logic [8:0] stage_word  [LAST_STAGE+1];
-  logic [6:0] stage_pair  [2];
+  logic [6:0] stage_pair;
   logic       stage_first [LAST_STAGE+1];
   logic       stage_last  [LAST_STAGE+1];
   logic       stage_swap  [3];
@@ -124,11 +125,10 @@ module bmc_lane #(
 
   always_ff @(posedge clk_data) begin
     stage_word[0]  <= pair_word;
-    stage_pair[0]  <= pair;
+    stage_pair     <= pair;
     stage_first[0] <= command_first;
     stage_last[0]  <= pair_last;
     stage_swap[0]  <= pair_swap;
-    stage_pair[1]  <= stage_pair[0];
     for (int k = 1; k < LAST_STAGE + 1; k++) begin
       stage_word[k]  <= stage_word[k-1];
       stage_first[k] <= stage_first[k-1];
@@ -147,7 +147,7 @@ module bmc_lane #(
 
   // Coefficient read taken at edge 0
   assign lane_coef_read_en      = stage_valid[0];
-  assign lane_coef_read_address = {1'b0, stage_pair[0]};
+  assign lane_coef_read_address = {1'b0, stage_pair};
 
   logic [31:0] lower;
   logic [31:0] upper;
