@@ -1,0 +1,146 @@
+.. ==============================================================================
+.. design_review.rst    Design review findings and their coverage
+.. ==============================================================================
+
+==================================
+Gostyn-BMC Design Review Findings
+==================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below is a failing case that they
+worked through, with the fix that the specification now carries and the test
+or run that covers it. Test names are runs of the testbench (``+test=NAME``)
+or make targets, as listed in the Gostyn-BMC Verification Plan.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A frame that starts n samples later turns the paired-bin ratio by 7n/8 turn, so random starts cancel the coefficients.
+     - Captures start only on the combiner's sample-phase mark (see S1), which replaces the counter from reset.
+     - ``phase``, ``workload``
+   * - R2
+     - serious
+     - The lane's accumulator writes fell at cycles 9 and 10, past the 9-cycle bound.
+     - e·conj(u) done in cycle 6, writes in cycles 6 to 8, each sum straight to the write port.
+     - RTL assertion in the lane, placed timing
+   * - R3
+     - serious
+     - Accumulator words wrapped within an ordinary epoch, and masked pairs kept growing.
+     - e saturates at 16 bits and products are shifted by 9, so 256 sets reach at most 2^30. Every word restarts each epoch (L1).
+     - ``full_scale``, ``make bench-long``
+   * - R4
+     - serious
+     - SRAM contents are unknown after reset, so the first coefficients are X.
+     - 512-cycle initialization after core reset, local requests and frames wait for it.
+     - ``resets``, four-state run
+   * - R5
+     - serious
+     - Zero power divides by zero.
+     - A pair with power 0 or below the floor keeps its coefficient.
+     - ``silent``, ``masks``
+   * - R6
+     - serious
+     - A band reset in pass 1 tears a frame and takes a late acknowledge for a new frame.
+     - The core abandons the set, and the band side waits until it sees both acknowledges low.
+     - ``resets``
+   * - R7
+     - serious
+     - One pipe breaks the 2,200-cycle limit.
+     - Two pipes are kept (first synthesis counts both).
+     - runs/ first synthesis
+   * - R8
+     - moderate
+     - Bank by address bit 0 puts both operands of a pass-2 butterfly in one bank.
+     - Bank is the parity of all eight bits.
+     - RTL assertion in the lane and pipes
+   * - R9
+     - moderate
+     - Masked leading pairs delayed the first update past 14 cycles.
+     - Every pair is read and sent (S2), so the first word is always 12 cycles after the marker.
+     - ``masks``
+   * - R10
+     - moderate
+     - Port-1 address pins sit on the east and south sides, across from the read logic.
+     - Channels of at least 60 µm east and west, address registers at the east pins.
+     - first placed run
+   * - R11
+     - minor
+     - One-pipe parking collided with the lane on the accumulator ports.
+     - Copy during round 2's pass 1, region 1 pairs at four cycles.
+     - one-pipe synthesis
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan gave five more cases.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The modulo-8 count starts at the band reset, not at the combiner's phase, so a band reset alone can invert every coefficient.
+     - ``band_mark`` input carries the combiner's phase, and captures start on it.
+     - ``phase``, ``resets``
+   * - S2
+     - serious
+     - Frozen or masked pairs sent nothing, so the combiner alternated between two old coefficient sets.
+     - Every epoch end sends all 96 coefficients and three delays, held ones flagged.
+     - ``masks``
+   * - S3
+     - serious
+     - A core reset inside a ring packet loses the packet framing for good.
+     - Header bit and length field in every word; data words outside a packet are dropped.
+     - ``ring``, ``resets``
+   * - S4
+     - moderate
+     - Residual reads returned cleared or partial sums.
+     - The updater copies each pair's sums before the next epoch overwrites them.
+     - ``basic``, ``ring``
+   * - S5
+     - moderate
+     - A power floor of zero still divides by zero.
+     - Power 0 holds the pair whatever the floor.
+     - ``masks``
+
+3 Later findings
+================
+
+.. list-table:: Findings from the design work
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - minor
+     - Clearing 288 words at each epoch end costs three writes per pair and a pass over the masked pairs.
+     - The first set of an epoch writes its terms instead of adding them, so no clear pass is needed.
+     - ``basic``, ``config``
+   * - L2
+     - minor
+     - Saturating adds on the accumulator can never act, so their logic would be dead.
+     - The bound of 2^30 is derived in the specification, and the adds are plain.
+     - ``full_scale``
+   * - L3
+     - moderate
+     - Responses inserted between the words of a forwarded packet split it at the next node.
+     - Responses leave only between packets, which the length field delimits.
+     - ``ring``

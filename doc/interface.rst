@@ -1,0 +1,487 @@
+.. ==============================================================================
+.. interface.rst    Ports, protocols and registers of Gostyn-BMC
+.. ==============================================================================
+
+==================================
+Gostyn-BMC Interface Specification
+==================================
+
+1 Ports
+=======
+
+Gostyn-BMC connects to the band datapath on the west edge, to the chip's
+control ring and the test controller on the south edge, and to the band
+combiner on the north edge (the east edge after the port-retargeting ECO). The
+port names and prefixes are fixed, because the sign-off limits match on them.
+Every output is driven by a register, and no path runs from an input port to
+an output port without a register.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+   * - ``clk_band``
+     - in
+     - 1
+     -
+     - west, middle
+   * - ``rst_band_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+   * - ``band_mark``
+     - in
+     - 1
+     - ``clk_band``
+     - west
+   * - ``band0_sample`` to 3
+     - in
+     - 24
+     - ``clk_band``
+     - west
+   * - ``band0_valid`` to 3
+     - in
+     - 1
+     - ``clk_band``
+     - west
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south, middle
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``clk_core``
+     - south
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``clk_core``
+     - south
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+   * - ``coef_data``
+     - out
+     - 48
+     - ``clk_core``
+     - north (east after ECO)
+   * - ``coef_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - north (east after ECO)
+   * - ``coef_epoch``
+     - out
+     - 1
+     - ``clk_core``
+     - north (east after ECO)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+
+``clk_core`` runs at 75 MHz and ``clk_band`` at 100 MHz, and the two are
+asynchronous. The parameter ``NODE_ADDRESS`` (default 5) sets the ring node
+address.
+
+2 Band Ports
+============
+
+A band sample carries I in bits 23 to 12 and Q in bits 11 to 0, both two's
+complement. The four bands are produced in lockstep. A sample cycle is a
+``clk_band`` cycle in which all four ``bandN_valid`` inputs are high, and
+samples of other cycles are ignored.
+
+``band_mark`` is the combiner's sample-phase reference. It must be high in
+exactly every eighth sample cycle, in the cycles whose sample index in the
+combiner's own count is a multiple of 8, and its value in other cycles is
+ignored. A frame that started n samples away from the combiner's phase would
+turn the ratio of the paired bins by 7n/8 of a turn, because the bands sit 224
+bins apart. A capture therefore starts only in a sample cycle with
+``band_mark`` high, which keeps every set, and every coefficient, in the
+combiner's phase across resets of either domain.
+
+The block captures a set of four frames, one per band, in the same 256 sample
+cycles. It starts a capture at the first marked sample cycle in which a
+snapshot half is free, and it captures nothing while no half is free. The core
+takes a set about every 2,100 core cycles, while the band side offers a frame
+every 256 sample cycles, so most frames are dropped in continuous operation.
+When frames are offered as bursts of 256 sample cycles that start on a mark and
+are separated by at least 3,200 idle band cycles, every burst is captured whole
+and becomes one set, in order.
+
+3 Coefficient Stream
+====================
+
+The stream has no ready, so the combiner takes every word. ``coef_epoch`` is
+high for one cycle, in the cycle in which the epoch's last bin pair is
+accumulated. Call that cycle E. The coefficient word of pair p follows with
+``coef_valid`` high in cycle E + 12 + 3·p, for every p from 0 to 95, so the
+first word arrives exactly 12 cycles after the marker. The delay word of region
+r follows in cycle E + 336 + 3·r. ``coef_valid`` is low in every other cycle,
+and ``coef_data`` then holds its last value.
+
+Every epoch end sends all 96 coefficient words and the three delay words. A
+pair that was not stepped (masked, frozen, or below the power floor) sends its
+stored coefficient with the held flag set, so the combiner always switches to
+a complete and current set.
+
+.. list-table:: Stream word (``coef_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Coefficient word
+     - Delay word
+   * - 47
+     - 0
+     - 1
+   * - 46:40
+     - pair p (0 to 95)
+     - region r (0 to 2)
+   * - 39
+     - held
+     - 0
+   * - 38:32
+     - epoch number, modulo 128
+     - epoch number, modulo 128
+   * - 31:16
+     - coefficient real part
+     - region delay
+   * - 15:0
+     - coefficient imaginary part
+     - 0
+
+The epoch number counts the epochs completed since the release of
+``rst_core_n`` before this one, so the first epoch sends 0. Coefficients are
+signed Q2.14 (1 + j0 is 16384 and 0). The region delay is signed, in units of
+1/256 sample. The values follow the Gostyn-BMC Specification, section 3.
+
+4 Control Ring
+==============
+
+4.1 Words and packets
+---------------------
+
+The ring carries 32-bit words with a valid/ready handshake on each side. A word
+moves when valid and ready are both high at a rising edge of ``clk_core``. Bit
+31 of every word marks a header. A packet is one header and the number of data
+words that its length field gives.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - header
+     - 1
+   * - 30:27
+     - destination
+     - node address
+   * - 26:23
+     - source
+     - node address of the sender
+   * - 22:20
+     - opcode
+     - 0 read, 1 write, 2 read response, 3 write acknowledge, 4 to 7 reserved
+   * - 19:18
+     - length
+     - data words that follow (0 to 3)
+   * - 17:12
+     - tag
+     - returned unchanged in the response
+   * - 11:0
+     - address
+     - register word address
+
+A data word has bit 31 low and carries 16 bits in bits 15 to 0. Bits 30 to 16
+are sent as zero and ignored on receipt. A 32-bit register value travels as two
+data words, bits 31 to 16 first.
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - Packet
+     - Opcode
+     - Length
+     - Data words
+   * - Read request
+     - 0
+     - 0
+     - none
+   * - Write request
+     - 1
+     - 2
+     - value bits 31:16, then 15:0
+   * - Read response
+     - 2
+     - 2
+     - value bits 31:16, then 15:0
+   * - Write acknowledge
+     - 3
+     - 0
+     - none
+
+4.2 Forwarding and responses
+----------------------------
+
+A packet whose destination is not ``NODE_ADDRESS`` is forwarded to
+``ring_out`` unchanged, word by word and in order, one word per cycle when
+``ring_out_ready`` is high. A request for this node is consumed and answered
+with one response, whose destination is the request's source, whose source is
+``NODE_ADDRESS``, and whose tag and address are the request's. A write takes
+effect when its second data word is accepted, and its acknowledge is sent
+after that. Packets for this node with another opcode, or with a length that
+does not match the opcode, are consumed without a response.
+
+The node holds one response at a time. From the cycle after it accepts the
+last word of a complete local request until the last word of the response has
+left on ``ring_out``, ``ring_in_ready`` is low for every word, forwarded ones
+included. The node sends its response only between packets, never inside a
+forwarded packet. When a response and a forwarded header are ready in the same
+cycle, the response goes first.
+
+4.3 Framing
+-----------
+
+Framing is restored from the header bit. A data word that arrives outside a
+packet is discarded. A header that arrives before the current packet's data
+words are complete ends that packet. A local request cut short in this way is
+discarded without a response. A forwarded packet cut short has already passed
+its words on, and the next node discards it by the same rule.
+
+5 Registers
+===========
+
+Registers are 32 bits wide and addressed by word. Reads of unmapped addresses
+return 0, and writes to read-only or unmapped addresses are ignored. Both are
+still answered. A write keeps only the register's defined bits, and undefined
+bits read as 0. Reset values apply after every release of ``rst_core_n``.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x424D4301
+     - block identifier
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 freeze
+   * - 0x002
+     - ``STEP``
+     - RW
+     - 1
+     - bits 3:0 step shift s (μ = 2^-s)
+   * - 0x003
+     - ``EPOCH_LENGTH``
+     - RW
+     - 7
+     - bits 7:0 sets per epoch minus one
+   * - 0x004
+     - ``POWER_FLOOR``
+     - RW
+     - 64
+     - bits 31:0, unsigned
+   * - 0x005 to 007
+     - ``MASK0`` to 2
+     - RW
+     - 0
+     - bit i masks pair 32·r + i
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - 0x100 + p
+     - ``COEF``
+     - R
+     -
+     - coefficient of pair p, real part in 31:16
+   * - 0x200 + p
+     - ``RESIDUAL_RE``
+     - R
+     - 0
+     - Σ Re e·conj(u) of pair p
+   * - 0x300 + p
+     - ``RESIDUAL_IM``
+     - R
+     - 0
+     - Σ Im e·conj(u) of pair p
+   * - 0x400 + p
+     - ``RESIDUAL_POWER``
+     - R
+     - 0
+     - Σ \|u\|² of pair p
+
+The tables run over p = 0 to 95, and addresses 0x160 to 0x1FF and the like are
+unmapped. ``COEF`` reads 1 + j0 (0x40000000) after initialization.
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 0
+     - initialization after core reset has ended
+   * - 1
+     - an epoch is between its sets: set when a set completes that is not its epoch's last, cleared when the epoch's last set completes or a band reset abandons the epoch
+   * - 15:8
+     - completed epochs, modulo 256
+   * - 31:16
+     - completed sets, modulo 65,536
+
+The residual registers return the sums of the last completed epoch, copied by
+the updater before the next epoch overwrites them. They read 0 until the first
+epoch completes.
+
+6 Requests That Meet
+====================
+
+The cases below are the ones in which two requests can meet on one address or
+resource. Each gives the outcome, or states that the order is free.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Ring read of ``COEF`` or ``RESIDUAL_*`` while the lane or the updater uses the memory
+     - The read waits for a cycle in which the lane and the updater leave the read port free. It returns the word as last written before that cycle. The lane reads every cycle of pass 8, so such a read is answered after pass 8 at the latest.
+   * - Ring read of pair p during the update (cycles E to E + 300)
+     - Whether it returns the old or the new epoch's value is free. Outside that window it returns the last completed epoch's value.
+   * - Configuration write against the start of an epoch
+     - Freeze, step, epoch length, power floor and masks are copied into an active set when pass 1 of an epoch's first set starts, and the active set governs the whole epoch, its update included. A write acknowledged while no set is running applies to the next epoch. A write during an epoch applies to the next epoch. Within 16 cycles of an epoch start the order is free.
+   * - Two ring requests for this node
+     - They are served one at a time, in arrival order, because the second waits at ``ring_in_ready``.
+   * - Response and forwarded packet on ``ring_out``
+     - The response leaves between packets, and first when both are ready in one cycle.
+   * - Frame handshake against ``rst_band_n``
+     - See section 7. The set and epoch in progress are abandoned, and no half is ever both written and read.
+   * - Frame handshake against ``rst_core_n``
+     - See section 7. Ready frames are kept and read again.
+   * - Coefficient stream against ``rst_core_n``
+     - The stream stops at once and is not resumed. The next stream is that of the first epoch after reset.
+   * - Coefficient stream against ``rst_band_n``
+     - A stream already running completes.
+
+7 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer. After the release of ``rst_core_n``
+the core clears all 512 accumulator words and sets every coefficient to 1 + j0
+(512 cycles), and ``STATUS`` bit 0 is set when that ends. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_band_n``
+     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low, which takes at least two band cycles, and then starts with half 0 at the next mark. The core sees the reset through its own synchronizer, asserted at once and released two core cycles after ``rst_band_n``. It drops both acknowledges at once and abandons the set and the epoch in progress, with no ``coef_epoch`` and no stream for that epoch. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
+   * - ``rst_core_n``
+     - Every core register returns to its reset value at once. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends. The node then discards data words until a header arrives. No frame is acknowledged before initialization ends. The band side keeps its ready frames, and the core reads them again, starting with half 0.
+   * - both
+     - Both effects. The core initializes while the band side captures its first frames.
+
+The minimum length of ``rst_band_n`` is 30 ns (three band cycles) and of
+``rst_core_n`` 40 ns (three core cycles). Every flop that a reset clears is
+cleared asynchronously, each synchronizer needs two cycles of its own clock
+to release, and the handshake settles during the core's initialization, so
+no longer reset is needed for any clock, pipeline or handshake.
+
+8 Test Ports
+============
+
+``test_mode`` and ``scan_en`` are low in functional operation. Every
+flip-flop is a mux-D scan flop, and every clock gate is a
+``sky130_fd_sc_hd__sdlclkp`` cell whose test enable is ``scan_en``. Chain 0
+holds the band-domain flops and chains 1 to 7 the core-domain flops. No chain
+ends on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low,
+and the flow stitches the chains. In test mode the reset synchronizers are
+bypassed, so the reset pins control the flops directly.
+
+9 Timing at the Ports
+=====================
+
+Port budgets count from the mean clock arrival at the port registers, in the
+functional mode. In the test modes every port has 25% of the 40 ns period.
+Inputs are driven by ``sky130_fd_sc_hd__buf_2``, clock inputs by
+``sky130_fd_sc_hd__clkbuf_4``, and outputs drive 20 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - ECO revision
+   * - band ports
+     - 4.0 ns input
+     - 5.0 ns input
+   * - ring ports
+     - 6.0 ns input, output
+     - 6.0 ns input, output
+   * - coef ports
+     - 5.3 ns output (north)
+     - 7.3 ns output (east)
+
+The insertion delay is at most 3.5 ns on ``clk_core`` and 3.0 ns on
+``clk_band``, at every corner, because the combiner and the control ring close
+their boundary paths against it.
