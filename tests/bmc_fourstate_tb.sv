@@ -8,8 +8,8 @@ module bmc_fourstate_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_band = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_band_n = 1'b0;
+  logic        rst_core_n;
+  logic        rst_band_n;
   logic        band_mark = 1'b0;
   logic [23:0] band_sample = 24'd0;
   logic        band_valid = 1'b0;
@@ -85,7 +85,7 @@ module bmc_fourstate_tb;
   initial begin
     // A bad start for the check itself: no reset at all
     if (!$test$plusargs("skip_reset")) begin
-      #40;
+      #1;
       rst_band_n = 1'b0;
       rst_core_n = 1'b0;
     end else begin
