@@ -1,0 +1,101 @@
+# ==============================================================================
+# Makefile    Build targets of the Gostyn-BMC block
+# ==============================================================================
+
+PIPES   ?= 2
+THREADS ?= 8
+
+BUILD   := build/bmc
+LOGS    := $(BUILD)/logs
+STAMPS  := $(BUILD)/stamps
+SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+
+export PIPES THREADS
+
+.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+SOURCES := $(shell if [ -f design.json ]; then \
+             python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+           else ls rtl/*.sv; fi)
+
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+
+# Content stamps
+# A stage's stamp holds the hash of its inputs, the stamp of the stage before
+# it among them, and is rewritten only when that hash changes. A stage is
+# therefore redone when the content of an input changes, never for a date alone.
+stamp = $(shell mkdir -p $(STAMPS) && \
+          { echo '$(3)'; sha256sum $(2); } | sha256sum > $(STAMPS)/$(1).new && \
+          { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } ; \
+          rm -f $(STAMPS)/$(1).new; echo $(STAMPS)/$(1))
+
+SYNTH_STAMP        := $(call stamp,synth,flow/synth.tcl $(SOURCES),PIPES=$(PIPES))
+FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/setup.tcl flow/floorplan.tcl flow/bmc.pins constraints/bmc_func.sdc)
+PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
+PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
+
+# Tool runs
+# Each run writes its log and its time under build/bmc/logs.
+run_yosys    = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt \
+               yosys -q -l $(LOGS)/$(1).log -c flow/$(1).tcl > /dev/null \
+               || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+run_openroad = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt \
+               openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+               || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth:        $(BUILD)/synth.v
+floorplan:    $(BUILD)/floorplan.odb
+pdn:          $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+place:        $(BUILD)/place.odb
+
+$(LOGS):
+	mkdir -p $@
+
+# The SRAM views limit every input to 0.04 ns, which stops repair at the slow
+# corner. The flow reads copies without the pin limits, and the SDC sets one.
+$(BUILD)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed '/^ *max_transition *: *0.04 *;/d' $< > $@
+
+$(BUILD)/synth.v: $(SYNTH_STAMP) | $(LOGS)
+	$(call run_yosys,synth)
+
+$(BUILD)/floorplan.odb: $(FLOORPLAN_STAMP) $(BUILD)/synth.v $(SRAM_LIBS) | $(LOGS)
+	$(call run_openroad,floorplan)
+
+$(BUILD)/pdn.odb: $(PDN_STAMP) $(BUILD)/floorplan.odb | $(LOGS)
+	$(call run_openroad,pdn)
+
+$(BUILD)/global_place.odb: $(GLOBAL_PLACE_STAMP) $(BUILD)/pdn.odb | $(LOGS)
+	$(call run_openroad,global_place)
+
+$(BUILD)/place.odb: $(PLACE_STAMP) $(BUILD)/global_place.odb | $(LOGS)
+	$(call run_openroad,place)
+	DATABASE=$@ IMAGE=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# CI runs the flow through global placement and holds it to the floorplan
+ci-flow: $(BUILD)/global_place.odb
+	DATABASE=$< openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place.odb
+	DATABASE=$< openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,64 @@
+# ==============================================================================
+# place.tcl    Repair, detailed placement and placed reports of bmc
+# ==============================================================================
+
+read_db build/bmc/global_place.odb
+source flow/setup.tcl
+apply_settings
+read_sdc constraints/bmc_func.sdc
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+estimate_parasitics -placement
+
+# Case analysis holds test_mode and scan_en constant here, which hides their
+# nets from repair. They are freed while repair builds their buffer trees.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
+write_db build/bmc/place.odb.new
+file rename -force build/bmc/place.odb.new build/bmc/place.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report [open $reports/place_timing.rpt w]
+puts $report "Placed timing of bmc in func mode at ss_100C_1v60, ideal clocks\n"
+foreach clock {clk_core clk_band} {
+    set path [lindex [find_timing_paths -path_delay max -path_group $clock -group_path_count 1] 0]
+    puts $report [format "%-10s worst setup slack %8.3f ns" $clock [get_property $path slack]]
+}
+close $report
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach clock {clk_core clk_band} {
+    report_checks -path_delay max -path_group $clock -group_path_count 5 \
+        -fields {fanout cap slew input_pins} -digits 3 > $reports/place_$clock.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area
+
+# Congestion estimate
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
