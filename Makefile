@@ -99,3 +99,41 @@ check-floorplan: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Model and verification
+# ------------------------------------------------------------------------------
+
+.PHONY: model cases fourstate bench early ci
+
+# The reference model's own check, then the cases that the bench reads, which
+# must equal the committed ones
+model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py
+	git diff --quiet -- tests/cases || { echo "tests/cases differ from the generator's output"; exit 1; }
+
+cases:
+	python3 model/gen_cases.py
+
+FOURSTATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+fourstate:
+	mkdir -p build/fourstate
+	iverilog -g2012 -o build/fourstate/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
+	    tests/bmc_fourstate_tb.sv $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> build/fourstate/compile.log \
+	    || { tail -n 20 build/fourstate/compile.log; exit 1; }
+	vvp -n build/fourstate/sim | tee build/fourstate/run.log | grep -E 'FOURSTATE|unknown'
+	grep -q 'FOURSTATE PASS' build/fourstate/run.log
+
+bench:
+	signoff run signoff/bmc.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+early: $(BUILD)/global_place.odb
+	signoff run signoff/bmc.toml --early $< -j $(THREADS) --out build/signoff-early
+
+# Continuous integration: the model, the bench, the flow through global
+# placement with its floorplan check, and the early constraint check
+ci: model fourstate bench ci-flow early
+	@echo "5 passed, 0 failed"
