@@ -1,0 +1,62 @@
+.. ==============================================================================
+.. runs.rst    Table of the flow runs of Gostyn-BMC
+.. ==============================================================================
+
+=====================
+Gostyn-BMC Flow Runs
+=====================
+
+Each row is one run of the flow on the full design, with the stage that it
+reached and its figures at that stage. Setup and hold slack are the worst at
+ss_100C_1v60 in the ``func`` mode, with ideal clocks before the tree.
+Overflow is the global router's total, and area is the standard-cell area of
+the stage's netlist. A record of each run that decided something is listed in
+the last column.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS core / band (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - R01 trial, ripple adders
+     - 68b2543 (RTL)
+     - global placement
+     - 43,743
+     - −4.88 / +3.27
+     - −144.5
+     - not run
+     - not run
+     - not run
+     - 338,370
+     - ``placement-ripple-adders.rst``
+   * - R02 first synthesis count
+     - 9dc861a
+     - synthesis
+     - 35,656 (two pipes), 26,451 (one pipe)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 296,139 and 220,532
+     - ``synthesis-pipes.rst``
+   * - R03 first placement
+     - 779406a
+     - detailed placement, trial global route
+     - 35,656 before scan and repair
+     - +1.74 / +3.30
+     - 0.00
+     - +0.31
+     - 0
+     - not run
+     - 296,139 at synthesis
+     - ``placement-first.rst``
