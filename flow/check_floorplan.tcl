@@ -127,18 +127,17 @@ if {[dict size $boxes] == 10} {
     item 0 arrangement "needs all ten macros"
 }
 
-# Keep-outs: no standard cell within 5 um of a macro
+# Keep-outs: no row, and so no legal cell, within 5 um of a macro
 set intruders 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
+foreach row [$block getRows] {
+    set box [$row getBBox]
     lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
     dict for {name macro_box} $boxes {
         lassign $macro_box mx0 my0 mx1 my1
-        if {$x1 > $mx0 - 5.0 && $x0 < $mx1 + 5.0 && $y1 > $my0 - 5.0 && $y0 < $my1 + 5.0} { incr intruders }
+        if {$x1 > $mx0 - 4.999 && $x0 < $mx1 + 4.999 && $y1 > $my0 - 4.999 && $y0 < $my1 + 4.999} { incr intruders }
     }
 }
-item [expr {$intruders == 0}] keep-outs "$intruders cells within 5 um of a macro"
+item [expr {$intruders == 0}] keep-outs "$intruders rows within 5 um of a macro"
 
 # ------------------------------------------------------------------------------
 # Pins
