@@ -35,9 +35,33 @@ the throughput limit stays at 2,200 cycles per set. One pipe gives 3,911
 cycles per set in simulation, which is within the plan's one-pipe limit of
 4,400 but not within 2,200.
 
-The count moved during the first hour of design. The trial flow of run R01,
-with ripple adders, counted 43,743 cells for two pipes and was not run for one
-pipe. The RTL before the lane's product trees were shared (commit 7c2883a)
-counts 41,450 cells for two pipes and 32,091 for one with the committed flow,
-so two pipes were nearest there too, by 4,450 against 4,909. The sharing was
-made for area, and it did not change the choice.
+The count moved during the first hour of design, and the choice rests on
+which synthesis counts as the first.
+
+.. list-table:: Earlier counts
+   :header-rows: 1
+
+   * - Synthesis
+     - One pipe
+     - Two pipes
+     - Nearest
+   * - Trial flow with ABC's default script, RTL of commit 68b2543 (run R01)
+     - 33,781
+     - 43,743
+     - one pipe, by 3,219 against 6,743
+   * - Committed flow, RTL of commit 7c2883a
+     - 32,091
+     - 41,450
+     - two pipes, by 4,450 against 4,909
+   * - Committed flow, RTL of commit 9dc861a
+     - 26,451
+     - 35,656
+     - two pipes, by 1,344 against 10,549
+
+The very first synthesis used a trial flow whose adders were ripple carries
+and missed the core clock by 4.88 ns (run R01), and by its count one pipe was
+nearest. Every synthesis with the committed flow, which keeps the prefix
+adders, puts two pipes nearest, both before and after the lane's product trees
+were shared for area. Two pipes were kept, because the count of a netlist that
+misses the clock by a third of the period does not size the design that ships,
+and because two pipes meet the specification's throughput limit.
