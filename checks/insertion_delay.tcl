@@ -1,0 +1,86 @@
+# ==============================================================================
+# insertion_delay.tcl    Clock insertion delay of every sink against its cap
+# ==============================================================================
+
+set kit    $::env(PDK_ROOT)/sky130A/libs.ref
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+
+set_thread_count $::env(THREADS)
+
+# Views
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+}
+read_db $::env(DATABASE)
+read_spef $::env(SPEF)
+
+# The SDC propagates the clocks once the tree is built
+set ::clock_tree_built 1
+read_sdc constraints/bmc_$mode.sdc
+
+# Insertion caps in ns
+set caps {
+    clk_core  3.5
+    clk_band  3.0
+}
+
+# Sinks
+# Register clock pins include the SRAM clock pins, whose Liberty models
+# them as registers. Each must be reached by exactly one clock.
+set sinks {}
+set macro_pins 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} {
+        lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
+        continue
+    }
+    dict lappend sinks [lindex $clocks 0] $pin
+    if {[regexp {/clk[01]$} [get_full_name $pin]]} { incr macro_pins }
+}
+
+# Late arrival of the rising edge at each sink
+set failed 0
+proc item {ok text} {
+    global failed mode corner
+    if {!$ok} { set failed 1 }
+    puts [format "%-4s  %-7s %-13s %s" [expr {$ok ? "pass" : "FAIL"}] $mode $corner $text]
+}
+
+item [expr {![llength $unclocked]}] \
+    "sinks     [llength [all_registers -clock_pins]] clock pins, [llength $unclocked] without exactly one clock [lrange $unclocked 0 2]"
+item [expr {$macro_pins == 20}] "sinks     $macro_pins SRAM clock pins of 20"
+
+dict for {clock cap} $caps {
+    if {![dict exists $sinks $clock]} {
+        item 0 "$clock  reaches no sink"
+        continue
+    }
+    set edge [lindex [[get_clocks $clock] waveform] 0]
+    set total 0.0
+    set count 0
+    set worst -1.0
+    set worst_pin ""
+    foreach pin [dict get $sinks $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            item 0 "$clock  no arrival at [get_full_name $pin]"
+            continue
+        }
+        set latency [expr {$arrival - $edge}]
+        set total [expr {$total + $latency}]
+        incr count
+        if {$latency > $worst} {
+            set worst $latency
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    set mean [expr {$total / $count}]
+    item [expr {$worst <= $cap && $mean <= $cap}] [format "%-8s  max %.3f ns at %s, mean %.3f ns over %d sinks, cap %.1f ns" \
+        $clock $worst $worst_pin $mean $count $cap]
+}
+
+exit $failed
