@@ -122,7 +122,7 @@ FOURSTATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitiv
 fourstate:
 	mkdir -p build/fourstate
 	iverilog -g2012 -o build/fourstate/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
-	    tests/bmc_fourstate_tb.sv $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> build/fourstate/compile.log \
+	    checks/bmc_fourstate_tb.sv $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> build/fourstate/compile.log \
 	    || { tail -n 20 build/fourstate/compile.log; exit 1; }
 	vvp -n build/fourstate/sim | tee build/fourstate/run.log | grep -E 'FOURSTATE|unknown'
 	grep -q 'FOURSTATE PASS' build/fourstate/run.log
@@ -137,3 +137,66 @@ early: $(BUILD)/global_place.odb
 # placement with its floorplan check, and the early constraint check
 ci: model fourstate bench ci-flow early
 	@echo "5 passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff own-checks check-scan check-insertion check-utilization check-clock-slew fourstate-final
+
+CHECKS  := build/checks
+MODES   := func shift capture
+CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# The whole sign-off run, then the project's own checks. Each runs even when
+# an earlier one fails, and any failure fails the target.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
+	status=0; \
+	signoff run signoff/bmc.toml -j $(THREADS) --out build/signoff-full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-scan check-insertion check-utilization check-clock-slew fourstate fourstate-final
+
+check-scan: $(BUILD)/final.v
+	python3 checks/scan_shift.py $< --order $(BUILD)/scan_chains.txt --out $(CHECKS)/scan
+
+$(CHECKS)/parasitics/%.spef: $(BUILD)/final.odb
+	mkdir -p $(dir $@)
+	DATABASE=$< CORNER=$* SPEF=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(CHECKS)/parasitics/$*.log checks/extract.tcl > /dev/null \
+	    || { tail -n 20 $(CHECKS)/parasitics/$*.log; exit 1; }
+
+check-insertion: $(foreach corner,$(CORNERS),$(CHECKS)/parasitics/$(corner).spef)
+	@mkdir -p $(CHECKS)/insertion; \
+	status=0; \
+	for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	        log=$(CHECKS)/insertion/$$mode-$$corner.log; \
+	        DATABASE=$(BUILD)/final.odb MODE=$$mode CORNER=$$corner SPEF=$(CHECKS)/parasitics/$$corner.spef \
+	            openroad -no_init -no_splash -exit -threads $(THREADS) checks/insertion_delay.tcl > $$log 2>&1 \
+	            || { status=1; grep -q '^FAIL' $$log || echo "FAIL  $$mode $$corner  stopped, see $$log"; }; \
+	        grep -E '^(pass|FAIL) ' $$log; \
+	    done; \
+	done; \
+	exit $$status
+
+check-utilization: $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/final.odb
+	openroad -python -no_init -no_splash checks/utilization.py \
+	    --synth $(BUILD)/synth.v --floorplan $(BUILD)/floorplan.odb --final $(BUILD)/final.odb
+
+# No own check measures clock-path slew, so none may be limited in the SDC
+check-clock-slew:
+	@if grep -n -e '-clock_path' constraints/*.sdc; then \
+	    echo "FAIL  clock slew  the SDC limits clock-path slew, which no own check measures"; exit 1; \
+	else \
+	    echo "pass  clock slew  no SDC limits clock-path slew"; \
+	fi
+
+fourstate-final: $(BUILD)/final.v
+	mkdir -p $(CHECKS)/fourstate
+	iverilog -g2012 -o $(CHECKS)/fourstate/final.vvp -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
+	    checks/bmc_fourstate_tb.sv $< tb/models/*.v $(FOURSTATE_CELLS) 2> $(CHECKS)/fourstate/compile.log \
+	    || { tail -n 20 $(CHECKS)/fourstate/compile.log; exit 1; }
+	vvp -n $(CHECKS)/fourstate/final.vvp | tee $(CHECKS)/fourstate/run.log | grep -E 'FOURSTATE|unknown'
+	grep -q 'FOURSTATE PASS' $(CHECKS)/fourstate/run.log

@@ -56,17 +56,19 @@ module bmc_fourstate_tb;
     .scan_out       (scan_out)
   );
 
-  // Control outputs must be known from the first edge after reset
+  // Control outputs must be known from the first edge after reset. Once the
+  // chains are stitched, scan_out shows the last flop of its chain, which need
+  // not be reset, so it is left out.
   logic checking = 1'b0;
   int   errors   = 0;
 
   always @(negedge clk_core) begin
     if (checking) begin
-      if (^{ring_in_ready, ring_out_valid, coef_valid, coef_epoch, scan_out} === 1'bx) begin
+      if (^{ring_in_ready, ring_out_valid, coef_valid, coef_epoch} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 5) begin
-          $display("unknown control output at %0t ns: ring_in_ready=%b ring_out_valid=%b coef_valid=%b coef_epoch=%b scan_out=%b",
-                   $time, ring_in_ready, ring_out_valid, coef_valid, coef_epoch, scan_out);
+          $display("unknown control output at %0t ns: ring_in_ready=%b ring_out_valid=%b coef_valid=%b coef_epoch=%b",
+                   $time, ring_in_ready, ring_out_valid, coef_valid, coef_epoch);
         end
       end
     end
