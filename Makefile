@@ -146,7 +146,7 @@ ci: model fourstate bench ci-flow early
 
 CHECKS  := build/checks
 MODES   := func shift capture
-CORNERS := ss_100C_1v60 ff_n40C_1v95
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The whole sign-off run, then the project's own checks. Each runs even when
 # an earlier one fails, and any failure fails the target.
