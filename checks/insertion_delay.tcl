@@ -20,6 +20,17 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/bmc_$mode.sdc
 
+# Parasitics of the clock network
+# A net that shares its name with an instance can lose nodes of its SPEF, so
+# every driver in the clock network must be fully annotated.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+    if {$pin eq "" || [llength [get_property $pin clocks]]} { lappend bare $name }
+}
+
 # Insertion caps in ns
 set caps {
     clk_core  3.5
@@ -50,6 +61,7 @@ proc item {ok text} {
     puts [format "%-4s  %-7s %-13s %s" [expr {$ok ? "pass" : "FAIL"}] $mode $corner $text]
 }
 
+item [expr {![llength $bare]}] "parasitics [llength $bare] clock-network drivers not fully annotated [lrange $bare 0 2]"
 item [expr {![llength $unclocked]}] \
     "sinks     [llength [all_registers -clock_pins]] clock pins, [llength $unclocked] without exactly one clock [lrange $unclocked 0 2]"
 item [expr {$macro_pins == 20}] "sinks     $macro_pins SRAM clock pins of 20"
