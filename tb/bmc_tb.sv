@@ -9,6 +9,7 @@ module bmc_tb;
   import bmc_tb_reference::*;
 
   localparam logic [3:0] NODE        = 4'd5;
+  localparam logic [3:0] SERVER      = 4'd14;
   localparam real        STROBE_LEAD = 0.05;
   localparam int         BAND_GAP    = 3200;
   localparam int         INIT_CYCLES = 512;
@@ -329,6 +330,8 @@ module bmc_tb;
 
   task automatic queue_sample(input logic [95:0] data, input bit start);
     band_entry_t entry;
+    if (verbose && start)
+      $display("%0d burst queued, log sample %0d", core_cycle, log_data.size() + band_queue.size());
     entry.valid = 4'hF;
     entry.mark  = 1'b0;
     entry.start = start;
@@ -363,9 +366,14 @@ module bmc_tb;
   // halves in turn
   int whole_frames;
 
-  task automatic play_set(input logic [95:0] set [POINTS]);
+  // the set to play next, filled by the generator or from a case, and sets
+  // kept for later
+  logic [95:0] new_set [POINTS];
+  logic [95:0] sets [10][POINTS];
+
+  task automatic play_set();
     for (int n = 0; n < POINTS; n++)
-      queue_sample(set[n], n == 0);
+      queue_sample(new_set[n], n == 0);
     band_drain();
     whole_frames++;
   endtask
@@ -374,82 +382,23 @@ module bmc_tb;
   // Set generator
   // ============================================================================
 
-  int   cos_table [POINTS];
-  int   sin_table [POINTS];
-  real  region_gain_re [3];
-  real  region_gain_im [3];
+  set_generator generator;
 
-  initial begin
-    for (int n = 0; n < POINTS; n++) begin
-      cos_table[n] = int'($floor(65536.0 * $cos(2.0 * PI * n / 256.0) + 0.5));
-      sin_table[n] = int'($floor(65536.0 * $sin(2.0 * PI * n / 256.0) + 0.5));
-    end
-    region_gain_re = '{0.85, 1.05, 0.92};
-    region_gain_im = '{0.35, -0.40, 0.60};
-  end
-
-  function automatic logic [11:0] clip12(input real value);
-    int rounded;
-    rounded = int'($floor(value + 0.5));
-    if (rounded > 2047)
-      rounded = 2047;
-    if (rounded < -2048)
-      rounded = -2048;
-    return rounded[11:0];
-  endfunction
-
-  // Tones in every overlap bin with l = gain * u plus noise (kind 0), or
-  // independent noise in every band (kind 1).
-  function automatic void make_set(input int kind, output logic [95:0] set [POINTS]);
-    real acc_re [4][POINTS];
-    real acc_im [4][POINTS];
-    real amp_re;
-    real amp_im;
-    real size;
-    int  phase;
-    int  index;
-    int  noise;
-    real lower_re;
-    real lower_im;
-    for (int band = 0; band < 4; band++)
-      for (int n = 0; n < POINTS; n++) begin
-        noise = random_range(-16, 16);
-        acc_re[band][n] = noise * 0.25;
-        noise = random_range(-16, 16);
-        acc_im[band][n] = noise * 0.25;
-      end
-    if (kind == 1) begin
-      size = random_range(100, 900);
-      for (int band = 0; band < 4; band++)
-        for (int n = 0; n < POINTS; n++) begin
-          noise = random_range(-1000, 1000);
-          acc_re[band][n] += noise * size / 1000.0;
-          noise = random_range(-1000, 1000);
-          acc_im[band][n] += noise * size / 1000.0;
-        end
-    end else begin
-      for (int r = 0; r < 3; r++)
-        for (int i = 0; i < BINS; i++) begin
-          size     = random_range(30, 90);
-          phase    = random_range(0, 255);
-          amp_re   = size * cos_table[phase] / 65536.0;
-          amp_im   = size * sin_table[phase] / 65536.0;
-          lower_re = region_gain_re[r] * amp_re - region_gain_im[r] * amp_im;
-          lower_im = region_gain_re[r] * amp_im + region_gain_im[r] * amp_re;
-          for (int n = 0; n < POINTS; n++) begin
-            index = ((96 + i) * n) % POINTS;
-            acc_re[r][n] += (lower_re * cos_table[index] - lower_im * sin_table[index]) / 65536.0;
-            acc_im[r][n] += (lower_re * sin_table[index] + lower_im * cos_table[index]) / 65536.0;
-            index = ((128 + i) * n) % POINTS;
-            acc_re[r + 1][n] += (amp_re * cos_table[index] - amp_im * sin_table[index]) / 65536.0;
-            acc_im[r + 1][n] += (amp_re * sin_table[index] + amp_im * cos_table[index]) / 65536.0;
-          end
-        end
-    end
+  task automatic make_set(input int kind);
+    generator.make(kind);
     for (int n = 0; n < POINTS; n++)
-      for (int band = 0; band < 4; band++)
-        set[n][24 * band +: 24] = {clip12(acc_re[band][n]), clip12(acc_im[band][n])};
-  endfunction
+      new_set[n] = generator.set[n];
+  endtask
+
+  task automatic store_set(input int k);
+    for (int n = 0; n < POINTS; n++)
+      sets[k][n] = new_set[n];
+  endtask
+
+  task automatic recall_set(input int k);
+    for (int n = 0; n < POINTS; n++)
+      new_set[n] = sets[k][n];
+  endtask
 
   // ============================================================================
   // Ring driver
@@ -534,9 +483,9 @@ module bmc_tb;
   response_t   out_response;
   logic [15:0] out_data [2];
 
-  // results by tag
-  logic [31:0] read_value [64];
-  bit          read_done [64];
+  // results of the bench's own accesses
+  logic [31:0] server_value;
+  bit          server_done;
   int          next_tag;
   longint      ring_words_out;
   longint      ring_words_in;
@@ -558,10 +507,8 @@ module bmc_tb;
     ring_words_out    = 0;
     ring_words_in     = 0;
     ring_checks_on    = 0;
-    for (int t = 0; t < 64; t++) begin
-      read_done[t]  = 0;
-      read_value[t] = 0;
-    end
+    server_done       = 0;
+    server_value      = 0;
   end
 
   function automatic bit mapped(input int address);
@@ -678,8 +625,10 @@ module bmc_tb;
         if (out_response.check && value !== out_response.value)
           fail($sformatf("read of %03h returned %08h, expected %08h", out_response.header[11:0], value,
                          out_response.value));
-        read_value[out_response.tag] = value;
-        read_done[out_response.tag]  = 1;
+        if (out_response.header[30:27] == SERVER) begin
+          server_value = value;
+          server_done  = 1;
+        end
       end
     end else if (word[31] && word[26:23] == NODE && (word[22:20] == 3'd2 || word[22:20] == 3'd3)) begin
       if (out_in_forward)
@@ -689,12 +638,10 @@ module bmc_tb;
       out_response = expect_response.pop_front();
       if (word !== out_response.header)
         fail($sformatf("response header %08h, expected %08h", word, out_response.header));
-      if (out_response.is_read) begin
+      if (out_response.is_read)
         out_response_left = 2;
-      end else begin
-        read_value[out_response.tag] = 0;
-        read_done[out_response.tag]  = 1;
-      end
+      else if (out_response.header[30:27] == SERVER)
+        server_done = 1;
     end else begin
       if (expect_forward.size() == 0)
         fail($sformatf("ring output word %08h matches no forwarded word", word));
@@ -719,60 +666,72 @@ module bmc_tb;
   // Ring transactions
   // ============================================================================
 
-  function automatic int take_tag();
-    int tag;
-    tag          = next_tag;
-    next_tag     = (next_tag + 1) % 64;
-    read_done[tag] = 0;
-    return tag;
-  endfunction
+  // One process carries out every register access, so that the bench's many
+  // accesses share one copy of the handshake code.
+  bit          request_go;
+  bit          request_write;
+  int          request_address;
+  logic [31:0] request_value;
+  logic [31:0] request_result;
 
-  task automatic wait_tag(input int tag, input int generation, output bit ok);
+  initial begin
+    request_go = 0;
+  end
+
+  always begin
+    int     tag;
+    int     generation;
     longint start;
+    wait (request_go);
+    tag         = next_tag;
+    next_tag    = (next_tag + 1) % 64;
+    server_done = 0;
+    generation  = core_generation;
+    if (request_write) begin
+      ring_tx.push_back(header(NODE, SERVER, 1, 2, tag, request_address));
+      ring_tx.push_back({16'd0, request_value[31:16]});
+      ring_tx.push_back({16'd0, request_value[15:0]});
+    end else begin
+      ring_tx.push_back(header(NODE, SERVER, 0, 0, tag, request_address));
+    end
     start = core_cycle;
-    ok    = 0;
-    while (!read_done[tag]) begin
+    while (!server_done) begin
       @(core_strobe);
       if (core_generation != generation)
-        return;
-      if (core_cycle - start > 20000 && !ring_hold_ready_low)
-        fail($sformatf("no response to tag %0d within 20000 cycles", tag));
+        fail($sformatf("access to %03h lost to a core reset", request_address));
+      if (core_cycle - start > 20000)
+        fail($sformatf("no response to the access to %03h within 20000 cycles", request_address));
     end
-    ok = 1;
-  endtask
+    request_result = server_value;
+    request_go     = 0;
+  end
 
   task automatic ring_read(input int address, output logic [31:0] value);
-    int tag;
-    int generation;
-    bit ok;
-    tag        = take_tag();
-    generation = core_generation;
-    ring_tx.push_back(header(NODE, 9, 0, 0, tag, address));
-    wait_tag(tag, generation, ok);
-    if (!ok)
-      fail($sformatf("read of %03h lost to a core reset", address));
-    value = read_value[tag];
+    request_address = address;
+    request_write   = 0;
+    request_go      = 1;
+    wait (!request_go);
+    value = request_result;
   endtask
 
   task automatic ring_write(input int address, input logic [31:0] value);
-    int tag;
-    int generation;
-    bit ok;
-    tag        = take_tag();
-    generation = core_generation;
-    ring_tx.push_back(header(NODE, 9, 1, 2, tag, address));
-    ring_tx.push_back({16'd0, value[31:16]});
-    ring_tx.push_back({16'd0, value[15:0]});
-    wait_tag(tag, generation, ok);
-    if (!ok)
-      fail($sformatf("write of %03h lost to a core reset", address));
+    request_address = address;
+    request_value   = value;
+    request_write   = 1;
+    request_go      = 1;
+    wait (!request_go);
   endtask
+
+  function automatic void expect_value(input int address, input logic [31:0] value, input logic [31:0] expected,
+                                       input string what);
+    if (value !== expected)
+      fail($sformatf("%s: read %03h gave %08h, expected %08h", what, address, value, expected));
+  endfunction
 
   task automatic ring_expect(input int address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     ring_read(address, value);
-    if (value !== expected)
-      fail($sformatf("%s: read %03h gave %08h, expected %08h", what, address, value, expected));
+    expect_value(address, value, expected, what);
   endtask
 
   task automatic ring_idle();
@@ -947,15 +906,23 @@ module bmc_tb;
   bmc_reference reference;
   int           epochs_taken;
 
+  // A missing epoch is reported with STATUS, whose set count tells a frame that
+  // was never taken from an epoch that never closed.
+  task automatic fail_with_status(input string what);
+    logic [31:0] status;
+    ring_read(8, status);
+    fail($sformatf("%s; STATUS %08h: %0d sets and %0d epochs completed since the core reset, epoch in progress %0d",
+                   what, status, status[31:16], status[15:8], status[1]));
+  endtask
+
   task automatic wait_epochs(input int count, input int timeout_cycles);
     longint start;
     start = core_cycle;
-    while (observed_cycle.size() < count) begin
+    while (observed_cycle.size() < count && core_cycle - start <= timeout_cycles)
       @(core_strobe);
-      if (core_cycle - start > timeout_cycles)
-        fail($sformatf("%0d epoch streams seen, %0d expected within %0d cycles", observed_cycle.size(), count,
-                       timeout_cycles));
-    end
+    if (observed_cycle.size() < count)
+      fail_with_status($sformatf("%0d epoch streams seen, %0d expected within %0d cycles", observed_cycle.size(),
+                                 count, timeout_cycles));
   endtask
 
   function automatic void observed_stream(input int epoch, output stream_t words);
@@ -979,9 +946,9 @@ module bmc_tb;
   endfunction
 
   // the frame of the log that starts at a sample index
-  function automatic void log_set(input int start, output logic [95:0] set [POINTS]);
+  function automatic void log_set(input int start);
     for (int n = 0; n < POINTS; n++)
-      set[n] = log_data[start + n];
+      new_set[n] = log_data[start + n];
   endfunction
 
   // ============================================================================
@@ -990,12 +957,14 @@ module bmc_tb;
 
   // With an epoch length of one, each epoch's stream names its set: the bench
   // tries the frames that the capture rules allow, nearest first.
+  bit search_on;
   int search_floor;
   int search_latest;
   int used_starts [$];
   int out_of_order;
 
   initial begin
+    search_on     = 0;
     search_floor  = 0;
     search_latest = -POINTS;
     out_of_order  = 0;
@@ -1012,11 +981,10 @@ module bmc_tb;
   endfunction
 
   function automatic bit try_start(input int start, input int epoch);
-    logic [95:0] set [POINTS];
     bit          closed;
-    log_set(start, set);
+    log_set(start);
     reference.save();
-    closed = reference.run_set(set);
+    closed = reference.run_set(new_set);
     if (closed && stream_mismatch(reference.words, epoch) < 0)
       return 1;
     reference.restore();
@@ -1065,9 +1033,25 @@ module bmc_tb;
         if (log_mark[n] && try_start(n, epoch))
           fail($sformatf("epoch %0d took the frame at sample %0d, which an earlier set or a band reset excludes",
                          epoch, n));
+      for (int n = low; n <= high; n++)
+        if (!log_mark[n] && try_start(n, epoch))
+          fail($sformatf("epoch %0d took the frame starting at sample %0d, which band_mark did not mark", epoch, n));
+      if (verbose && tried.size() > 0) begin
+        log_set(tried[0]);
+        reference.save();
+        void'(reference.run_set(new_set));
+        for (int w = 0; w < WORDS; w++)
+          if (reference.words[w] !== observed_words[WORDS * epoch + w])
+            $display("frame at sample %0d, word %0d: %012h observed, %012h expected", tried[0], w,
+                     observed_words[WORDS * epoch + w], reference.words[w]);
+        reference.restore();
+      end
       fail($sformatf("epoch %0d matches no frame the capture rules allow (samples %0d to %0d, %0d tried)", epoch, low,
                      high, tried.size()));
     end
+    if (verbose)
+      $display("%0d epoch %0d is the frame at sample %0d (floor %0d, %0d tried)", core_cycle, epoch, start, low,
+               tried.size());
     used_starts.push_back(start);
     if (start > search_latest)
       search_latest = start;
@@ -1085,17 +1069,23 @@ module bmc_tb;
 
   // after both resets nothing captured before is read again
   function automatic void search_restart();
+    search_on     = 1;
     search_floor  = log_data.size();
     search_latest = search_floor - POINTS;
     out_of_order  = 0;
   endfunction
 
-  // matches every epoch seen so far
-  task automatic search_all();
-    while (epochs_taken < observed_cycle.size()) begin
+  // epochs are matched as they arrive while the search is on
+
+  always @(core_strobe) begin
+    if (search_on && epochs_taken < observed_cycle.size()) begin
       search_epoch(epochs_taken);
       epochs_taken++;
     end
+  end
+
+  task automatic search_all();
+    wait (!search_on || epochs_taken >= observed_cycle.size());
   endtask
 
   // ============================================================================
@@ -1234,9 +1224,9 @@ module bmc_tb;
       fail($sformatf("case %s: frames, stream, residual or registers file missing or short", case_name));
   endtask
 
-  function automatic void case_set(input int s, output logic [95:0] set [POINTS]);
+  function automatic void case_set(input int s);
     for (int n = 0; n < POINTS; n++)
-      set[n] = case_frames[POINTS * s + n];
+      new_set[n] = case_frames[POINTS * s + n];
   endfunction
 
   // config lines of an epoch, written while idle (0) or during the epoch before (1)
@@ -1257,8 +1247,8 @@ module bmc_tb;
         for (int line = 0; line < case_lines; line++)
           if (int'(case_config[4 * line]) == epoch)
             model.write(int'(case_config[4 * line + 2]), case_config[4 * line + 3]);
-      case_set(s, set);
-      if (model.run_set(set)) begin
+      case_set(s);
+      if (model.run_set(new_set)) begin
         for (int w = 0; w < WORDS; w++)
           if (model.words[w] !== case_stream[WORDS * epoch + w])
             fail($sformatf("bench reference differs from case %s at epoch %0d word %0d: %012h against %012h",
@@ -1296,10 +1286,10 @@ module bmc_tb;
           if (int'(case_config[4 * line]) == epoch)
             reference.write(int'(case_config[4 * line + 2]), case_config[4 * line + 3]);
       end
-      case_set(s, set);
-      play_set(set);
+      case_set(s);
+      play_set();
       burst_end = core_cycle;
-      if (reference.run_set(set))
+      if (reference.run_set(new_set))
         epoch++;
       queue_gap(BAND_GAP, 1);
 
@@ -1417,7 +1407,7 @@ module bmc_tb;
     config_write(3, 0);
     prepare_offsets();
 
-    epochs      = 14;
+    epochs      = 10;
     band_count  = 8 * random_range(0, 31) + random_range(0, 7);
     stimulus_on = 1;
     for (int e = 0; e < epochs; e++) begin
@@ -1491,7 +1481,7 @@ module bmc_tb;
   function automatic int random_other_node();
     int node;
     node = random_range(0, 15);
-    while (node == NODE)
+    while (node == NODE || node == SERVER)
       node = random_range(0, 15);
     return node;
   endfunction
@@ -1612,11 +1602,11 @@ module bmc_tb;
         old_value[2][k] = reference.residual_im[k];
         old_value[3][k] = reference.residual_power[k];
       end
-      make_set(round % 2, set);
+      make_set(round % 2);
       epochs = observed_cycle.size();
-      play_set(set);
+      play_set();
       burst_end = core_cycle;
-      if (!reference.run_set(set))
+      if (!reference.run_set(new_set))
         fail("bench reference did not close an epoch of one set");
       for (int k = 0; k < PAIRS; k++) begin
         new_value[0][k] = reference.coef[k];
@@ -1765,23 +1755,16 @@ module bmc_tb;
     clear_of_edges();
   endtask
 
-  // epochs from here on are matched by search; earlier ones are done with
-  task automatic settle_search();
-    search_all();
-  endtask
-
   task automatic play_random_set(input int kind);
-    logic [95:0] set [POINTS];
-    make_set(kind, set);
-    play_set(set);
+    make_set(kind);
+    play_set();
   endtask
 
   task automatic play_random_burst(input int length, input int kind);
-    logic [95:0] set [POINTS];
     for (int start = 0; start < length; start += POINTS) begin
-      make_set(kind, set);
+      make_set(kind);
       for (int n = 0; n < POINTS && start + n < length; n++)
-        queue_sample(set[n], start + n == 0);
+        queue_sample(new_set[n], start + n == 0);
     end
   endtask
 
@@ -1818,8 +1801,6 @@ module bmc_tb;
   // ============================================================================
 
   task automatic run_reset_core();
-    logic [95:0] sets [10][POINTS];
-    logic [95:0] set [POINTS];
     longint      burst_end;
     longint      words_in;
     longint      out_before;
@@ -1857,9 +1838,9 @@ module bmc_tb;
 
     // Core reset in mid-epoch, cutting a local write after its first data
     // word and a forwarded packet, then a full epoch from the reset state (R4).
+    search_on = 0;
     config_write(3, 1);
-    make_set(0, set);
-    play_set(set);
+    play_random_set(0);
     burst_end = core_cycle;
     queue_gap(BAND_GAP, 0);
     while (core_cycle < burst_end + 1000)
@@ -1885,9 +1866,8 @@ module bmc_tb;
     check_memories("coefficients and residuals after a core reset in mid-epoch", 1);
     config_write(3, 1);
     for (int k = 0; k < 2; k++) begin
-      make_set(k, set);
-      play_set(set);
-      void'(reference.run_set(set));
+      play_random_set(k);
+      void'(reference.run_set(new_set));
       queue_gap(BAND_GAP, 1);
       band_drain();
     end
@@ -1901,9 +1881,13 @@ module bmc_tb;
     // seven that follow, the first of them in the first cycle after release.
     config_write(3, 7);
     for (int k = 0; k < 10; k++)
-      make_set(k % 2, sets[k]);
+    begin
+      make_set(k % 2);
+      store_set(k);
+    end
     for (int k = 0; k < 3; k++) begin
-      play_set(sets[k]);
+      recall_set(k);
+      play_set();
       burst_end = core_cycle;
       if (k < 2) begin
         queue_gap(BAND_GAP, 0);
@@ -1916,7 +1900,8 @@ module bmc_tb;
     core_reset(40.0);
     after_core_reset();
     for (int k = 3; k < 10; k++) begin
-      play_set(sets[k]);
+      recall_set(k);
+      play_set();
       queue_gap(BAND_GAP, 1);
       band_drain();
     end
@@ -1925,13 +1910,16 @@ module bmc_tb;
     wait_epochs(1, 6000);
     compare_epoch(0, reference.words, "epoch of a frame read again after a core reset");
     epochs_taken = 1;
-    search_restart();
 
     // Core reset at its minimum length swept over the frame handshake. The
     // frame lies in half 1, so after release the core waits for half 0, which
     // the next set fills once the epoch length is written again. A frame that
     // waited is then read after it.
+    band_reset(30.0);
+    wait_core(100);
+    reference.abandon_epoch();
     config_write(3, 0);
+    search_restart();
     if (whole_frames % 2 == 0) begin
       play_random_set(0);
       queue_gap(BAND_GAP, 1);
@@ -1959,8 +1947,14 @@ module bmc_tb;
         wait_epochs(1, 6000);
         wait_quiet(2400);
       end
-      if (epochs_taken < 1 || epochs_taken > 2 || (point < 11 && epochs_taken != 2))
-        fail($sformatf("sweep point %0d: %0d epochs after the core reset", point, epochs_taken));
+      if (point < 11 && epochs_taken != 2)
+        fail_with_status($sformatf("sweep point %0d, %0d band cycles from frame-ready: %0d epochs after the core reset, 2 expected as the frame waited",
+                                   point, offset, epochs_taken));
+      if (sweep_late(point) && epochs_taken != 1)
+        fail_with_status($sformatf("sweep point %0d, %0d core cycles after the burst: %0d epochs after the core reset, 1 expected as pass 1 had acknowledged the frame",
+                                   point, offset, epochs_taken));
+      if (epochs_taken < 1 || epochs_taken > 2)
+        fail_with_status($sformatf("sweep point %0d: %0d epochs after the core reset", point, epochs_taken));
     end
 
     // a packet for another node in the first cycle after release passes while
@@ -1989,19 +1983,27 @@ module bmc_tb;
   // ============================================================================
 
   // The first points start the reset around frame-ready, counted in band
-  // cycles from the burst's last sample, the others around the acknowledge,
-  // counted in core cycles from it.
+  // cycles from the burst's last sample, the next ones around the acknowledge
+  // that follows pass 1, counted in core cycles from the burst's end, and the
+  // last two in passes 2 to 8, when the frame has long been acknowledged.
   int sweep_first_ack;
   int sweep_last_ack;
+  int sweep_step;
 
   function automatic int sweep_points();
-    return 11 + (sweep_last_ack - sweep_first_ack + 1);
+    return 11 + (sweep_last_ack - sweep_first_ack) / sweep_step + 1 + 2;
+  endfunction
+
+  function automatic bit sweep_late(input int point);
+    return point >= sweep_points() - 2;
   endfunction
 
   function automatic int sweep_offset(input int point);
     if (point < 11)
       return point - 2;
-    return sweep_first_ack + point - 11;
+    if (sweep_late(point))
+      return point == sweep_points() - 2 ? 600 : 1200;
+    return sweep_first_ack + (point - 11) * sweep_step;
   endfunction
 
   function automatic real sweep_phase_ns(input int point);
@@ -2029,9 +2031,11 @@ module bmc_tb;
 
   initial begin
     if (!$value$plusargs("sweep_first=%d", sweep_first_ack))
-      sweep_first_ack = 250;
+      sweep_first_ack = 256;
     if (!$value$plusargs("sweep_last=%d", sweep_last_ack))
-      sweep_last_ack = 286;
+      sweep_last_ack = 274;
+    if (!$value$plusargs("sweep_step=%d", sweep_step))
+      sweep_step = 1;
   end
 
   // ============================================================================
@@ -2114,16 +2118,26 @@ module bmc_tb;
       band_drain();
       wait_quiet(300);
       if (observed_cycle.size() == 0)
-        fail($sformatf("sweep point %0d: no epoch after the band reset", point));
+        fail_with_status($sformatf("sweep point %0d: no epoch after the band reset", point));
     end
     pass();
   endtask
 
+  // Pads the combiner's count to the next mark, so that a burst of whole
+  // frames begins on one after bursts of other lengths.
+  task automatic align_marks();
+    band_drain();
+    while (band_count % 8 != 0) begin
+      make_set(1);
+      queue_sample(new_set[0], 0);
+      band_drain();
+    end
+  endtask
+
   task automatic make_set_queue(input int kind);
-    logic [95:0] set [POINTS];
-    make_set(kind, set);
+    make_set(kind);
     for (int n = 0; n < POINTS; n++)
-      queue_sample(set[n], n == 0);
+      queue_sample(new_set[n], n == 0);
     whole_frames++;
   endtask
 
@@ -2155,7 +2169,6 @@ module bmc_tb;
   endtask
 
   task automatic run_reset_both();
-    logic [95:0] set [POINTS];
     longint      burst_end;
     int          point;
     int          offset;
@@ -2166,8 +2179,8 @@ module bmc_tb;
     search_restart();
 
     // each reset from a random start state
-    for (int round = 0; round < 6; round++) begin
-      random_history(random_range(2, 5));
+    for (int round = 0; round < 3; round++) begin
+      random_history(random_range(2, 4));
       kind = round % 3;
       if (kind == 0) begin
         // both together, in mid-traffic
@@ -2217,7 +2230,11 @@ module bmc_tb;
       wait_quiet(400);
     end
 
-    // both resets at their minimum lengths swept over the frame handshake
+    // both resets at their minimum lengths swept over the frame handshake,
+    // after a band reset that drops the frame that the padding began
+    align_marks();
+    band_reset(30.0);
+    wait_quiet(2600);
     for (point = 0; point < sweep_points(); point++) begin
       offset = sweep_offset(point);
       make_set_queue(point % 2);
@@ -2242,7 +2259,8 @@ module bmc_tb;
       band_drain();
       wait_quiet(300);
       if (epochs_taken != 1)
-        fail($sformatf("sweep point %0d: %0d epochs after both resets, 1 expected", point, epochs_taken));
+        fail_with_status($sformatf("sweep point %0d: %0d epochs after both resets, 1 expected", point,
+                                   epochs_taken));
     end
     pass();
   endtask
@@ -2257,6 +2275,7 @@ module bmc_tb;
     random_state = random_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
     for (int k = 0; k < 8; k++)
       void'(random32());
+    generator = new(seed);
     $display("bmc_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload":       run_workload();

@@ -485,4 +485,105 @@ package bmc_tb_reference;
 
   endclass
 
+  // ============================================================================
+  // Set generator
+  // ============================================================================
+
+  // Kind 0 puts a tone in every overlap bin with l = gain * u, kind 1 gives
+  // every band its own noise. Both add a little noise of their own.
+  class set_generator;
+
+    logic [95:0]     set [POINTS];
+    longint unsigned random_state;
+    int              cos_table [POINTS];
+    int              sin_table [POINTS];
+    real             gain_re [3];
+    real             gain_im [3];
+
+    function new(input int unsigned seed);
+      random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20);
+      for (int k = 0; k < 8; k++)
+        void'(random32());
+      for (int n = 0; n < POINTS; n++) begin
+        cos_table[n] = int'($floor(65536.0 * $cos(2.0 * PI * n / 256.0) + 0.5));
+        sin_table[n] = int'($floor(65536.0 * $sin(2.0 * PI * n / 256.0) + 0.5));
+      end
+      gain_re = '{0.85, 1.05, 0.92};
+      gain_im = '{0.35, -0.40, 0.60};
+    endfunction
+
+    function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0];
+    endfunction
+
+    function int random_range(input int low, input int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function logic [11:0] clip12(input real value);
+      int rounded;
+      rounded = int'($floor(value + 0.5));
+      if (rounded > 2047)
+        rounded = 2047;
+      if (rounded < -2048)
+        rounded = -2048;
+      return rounded[11:0];
+    endfunction
+
+    function void make(input int kind);
+      real acc_re [4][POINTS];
+      real acc_im [4][POINTS];
+      real amp_re;
+      real amp_im;
+      real size;
+      real lower_re;
+      real lower_im;
+      int  phase;
+      int  index;
+      int  noise;
+      for (int band = 0; band < 4; band++)
+        for (int n = 0; n < POINTS; n++) begin
+          noise = random_range(-16, 16);
+          acc_re[band][n] = noise * 0.25;
+          noise = random_range(-16, 16);
+          acc_im[band][n] = noise * 0.25;
+        end
+      if (kind == 1) begin
+        size = random_range(100, 900);
+        for (int band = 0; band < 4; band++)
+          for (int n = 0; n < POINTS; n++) begin
+            noise = random_range(-1000, 1000);
+            acc_re[band][n] += noise * size / 1000.0;
+            noise = random_range(-1000, 1000);
+            acc_im[band][n] += noise * size / 1000.0;
+          end
+      end else begin
+        for (int r = 0; r < 3; r++)
+          for (int i = 0; i < BINS; i++) begin
+            size     = random_range(30, 90);
+            phase    = random_range(0, 255);
+            amp_re   = size * cos_table[phase] / 65536.0;
+            amp_im   = size * sin_table[phase] / 65536.0;
+            lower_re = gain_re[r] * amp_re - gain_im[r] * amp_im;
+            lower_im = gain_re[r] * amp_im + gain_im[r] * amp_re;
+            for (int n = 0; n < POINTS; n++) begin
+              index = ((96 + i) * n) % POINTS;
+              acc_re[r][n] += (lower_re * cos_table[index] - lower_im * sin_table[index]) / 65536.0;
+              acc_im[r][n] += (lower_re * sin_table[index] + lower_im * cos_table[index]) / 65536.0;
+              index = ((128 + i) * n) % POINTS;
+              acc_re[r + 1][n] += (amp_re * cos_table[index] - amp_im * sin_table[index]) / 65536.0;
+              acc_im[r + 1][n] += (amp_re * sin_table[index] + amp_im * cos_table[index]) / 65536.0;
+            end
+          end
+      end
+      for (int n = 0; n < POINTS; n++)
+        for (int band = 0; band < 4; band++)
+          set[n][24 * band +: 24] = {clip12(acc_re[band][n]), clip12(acc_im[band][n])};
+    endfunction
+
+  endclass
+
 endpackage

@@ -1,0 +1,271 @@
+.. ==============================================================================
+.. verification.rst    Gostyn-BMC verification plan
+.. ==============================================================================
+
+=============================
+Gostyn-BMC Verification Plan
+=============================
+
+1 Testbench
+===========
+
+The top-level testbench ``bmc_tb`` (``tb/bmc_tb.sv``) holds one instance
+``dut`` of ``bmc`` with its default parameters and checks it through its ports
+alone. It is written from the Gostyn-BMC Block Specification and runs under
+Verilator 5 with ``--binary --timing`` from the project root. A run is chosen
+with ``+test=NAME``, and the sign-off appends ``+period_ns`` for the core
+clock. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the
+reason, the core and band cycle and the time.
+
+``clk_core`` runs at ``+period_ns`` (13.333 ns) and ``clk_band`` at 10 ns,
+started 3.71 ns later so that the two edges drift against each other.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. Every input is
+driven on the falling edge of its clock. Outputs and handshakes are judged at
+a strobe 50 ps ahead of each rising edge, where they hold the values that the
+edge samples, and a transfer is counted when valid and ready are both high at
+that strobe. Resets are started clear of the strobes, so a reset that falls
+before an edge also takes effect before the transfer it would have cut.
+
+The bench carries its own bit-accurate reference of the block
+(``tb/bmc_tb_reference.sv``), written from the specification's window, FFT,
+lane, updater and delay fit. Every file-case run first checks that this
+reference reproduces the case's stream word for word, so the reference and
+the Python model are seen to agree before the block is judged. With an epoch
+length of one set, the stream of an epoch then names the frame that was
+taken, and the bench searches the sample cycles that it played for that frame
+among the starts that the capture rules allow (section 4). This lets a run
+reset the block at any point and still check the following epochs exactly.
+
+The bench has a watchdog per run, writes no file, uses no DPI and does not
+reach inside ``dut``. Its random numbers come from its own generator, seeded
+by ``+seed``, so a run repeats whatever the simulator does with
+``$urandom``.
+
+2 Checks in every run
+=====================
+
+The monitors below run from the first reset to the end of every run, so each
+run checks them on whatever traffic it makes.
+
+.. table:: Checks made in every run
+
+   ==========================  ================================================
+   Interface                   Check
+   ==========================  ================================================
+   Coefficient stream          ``coef_epoch`` is a single-cycle pulse. After it,
+                               the word of pair p comes exactly 12 + 3p cycles
+                               later and the delay word of region r 336 + 3r
+                               cycles later, all 99 of them, and ``coef_valid``
+                               is low in every other cycle while ``coef_data``
+                               holds its value. Pair and region fields run in
+                               order, and the epoch field counts the epochs
+                               since the last core reset from 0. A held word
+                               carries the coefficient that the previous
+                               stream sent for its pair (1 + j0 after a core
+                               reset). Each delay word equals the delay fit of
+                               the 32 coefficients of its region in the same
+                               stream.
+   Ring output                 Every word is either the next word of a
+                               forwarded packet, unchanged and in order, or a
+                               word of a response. Stray data words and packets
+                               for this node never appear. A response follows a
+                               valid request of this node and has the request's
+                               source as destination, source 5, the request's
+                               tag and address, and opcode 2 with two data
+                               words or opcode 3 with none. It starts only
+                               between forwarded packets, where a header that
+                               cut a packet short also counts as its end, and
+                               its words are contiguous. Data words of a
+                               response have bits 31 to 16 low.
+   Ring input                  No valid local request is taken while a
+                               response waits, and none within 512 cycles of
+                               the release of ``rst_core_n``.
+   Registers                   Reads of ``ID``, the writable registers and
+                               unmapped addresses return the value that the
+                               bench's own copy of the register map gives,
+                               with unused bits low.
+   Core reset                  While ``rst_core_n`` is low, ``coef_valid``,
+                               ``coef_epoch`` and ``ring_out_valid`` are low.
+                               ``ring_in_ready`` is low during the reset and in
+                               the first three cycles after its release.
+   ==========================  ================================================
+
+3 Runs
+======
+
+The sign-off runs the eleven entries below, listed with their plusargs. Run
+times are user CPU seconds of the RTL on the development machine, with the
+machine shared, and total about 19 s.
+
+.. table:: Bench runs
+
+   ============================  ===========================================  ===========================  ======
+   Plusargs                      Stimulus and checks                          Findings                     Time
+   ============================  ===========================================  ===========================  ======
+   ``+test=workload``            Every band cycle a sample cycle, from the    R1, S1                       1.0
+                                 periodic stimulus of case ``workload``,
+                                 step as in the case and an epoch length of
+                                 one set. Each of ten epochs must equal the
+                                 reference for one of the 32 mark-aligned
+                                 frames of the stimulus, and epochs 2 on must
+                                 lie within the case's tolerance of
+                                 ``target.hex``. Prints ``FIGURE
+                                 frame_set_cycles``, the longest interval
+                                 between ``coef_epoch`` pulses after the first
+                                 two sets. Ends with every ``COEF`` and
+                                 residual register and ``STATUS`` read
+                                 against the reference.
+   ``+test=case +case=basic``    Gapped bursts of the case's sets with its     S4, L1                       0.5
+                                 configuration, written while idle or during
+                                 the epoch before as the case says. Every
+                                 stream word, ``ID`` to ``STATUS`` against
+                                 ``registers.hex``, and all 384 residual and
+                                 ``COEF`` reads against ``residual.hex``.
+   ``+test=case +case=masks``    As ``basic``: masked leading pairs, freeze,  R5, R9, S2, S5               0.5
+                                 a power floor at the median power, floor 0
+                                 with a silent band.
+   ``+test=case +case=config``   As ``basic``: epoch lengths and steps        L1                           0.7
+                                 changed while idle and within the epoch
+                                 before, unused bits, writes to ``ID`` and an
+                                 unmapped word.
+   ``+test=case                  As ``basic``: full-scale square tones with   R3, L2                       0.5
+   +case=full_scale``            l = −u, saturating e.
+   ``+test=case +case=silent``   As ``basic``: bands 1 to 3 silent for two    R5                           0.4
+                                 epochs, every pair held and unchanged.
+   ``+test=phase``               Continuous stimulus of case ``phase`` (one   R1, S1, R9                   2.1
+                                 tone per region with known gain and phase),
+                                 epochs of eight sets whose frames start
+                                 wherever a half frees. The combiner's count
+                                 is five samples ahead of the first sample
+                                 after the band reset. Pairs 0 to 3 are masked
+                                 and must be held while the first word still
+                                 comes 12 cycles after the marker. Epochs 2
+                                 to 4 within the tolerance of ``target.hex``.
+   ``+test=ring``                Register map, writes to read-only and        S3, L3                       0.4
+                                 unmapped words, a write cut after its first
+                                 data word, packets for the node with a wrong
+                                 opcode or length, three requests held behind
+                                 a stopped output, then 400 random packets
+                                 (forwarded, local, malformed, stray words,
+                                 cut short) with random input gaps and
+                                 back-pressure. Last, three epochs during
+                                 which ``COEF`` and residual reads run from
+                                 pass 8 through the update.
+   ``+test=reset_core``          Core resets at 40 ns. A local header and     R4, S3                       3.0
+                                 stray words in the first cycle after
+                                 release. A reset in mid-epoch that cuts a
+                                 write and a forwarded packet, followed by
+                                 the reset values of every register, ``COEF``
+                                 and residual, and an exact epoch of two
+                                 sets. A reset in pass 1 of a waiting frame
+                                 with the reset epoch length, after which
+                                 that frame and seven more sets, the first in
+                                 the first cycle after release, form one
+                                 exact epoch. The handshake sweep
+                                 (section 4). Last, a forwarded packet in the
+                                 first cycle after release must pass while
+                                 the core initializes.
+   ``+test=reset_band``          Band resets at 30 ns. A reset in mid-burst   R6, S1                       3.3
+                                 while the ring reads registers, a reset
+                                 during an epoch-end stream, which must
+                                 complete, and the handshake sweep, with a
+                                 burst in the first cycle after release at
+                                 every fourth point.
+   ``+test=reset_both``          Three random histories (bursts of random     R4, R6                       5.0
+                                 length and spacing, junk and stray marks
+                                 between them, random step, floor, masks and
+                                 freeze, forwarded packets), each ended by
+                                 both resets together in mid-traffic, the
+                                 core reset alone once the last frame was
+                                 taken, or the band reset alone anywhere,
+                                 followed by reset values and exact epochs.
+                                 Then the handshake sweep with both resets.
+   ============================  ===========================================  ===========================  ======
+
+The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
+time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
+(the file-case run on that case) from ``make bench-long``. Further plusargs
+serve debugging: ``+verbose`` prints ring transfers, epochs and the frame
+that each epoch was matched to, ``+watchdog_us`` changes the watchdog, and
+``+sweep_first``, ``+sweep_last`` and ``+sweep_step`` move the sweep's window
+around the acknowledge.
+
+4 Resets and the frame handshake
+================================
+
+Each reset sweep plays a frame A and starts the reset at a chosen distance
+from it. The first eleven points lie around frame-ready, from 2 band cycles
+before A's last sample to 8 after it. The next ones lie around the
+acknowledge that follows pass 1, from 256 to 274 core cycles after A's last
+sample, one cycle apart. The last two points, at 600 and 1,200 cycles, fall in
+passes 2 to 8. Each reset is at its minimum length, and its start has a random
+fraction of a cycle added. After each point a new set B is played and its
+epoch must be exact.
+
+.. table:: Outcome required at each sweep point
+
+   ============  ======================================================================
+   Reset         Outcome
+   ============  ======================================================================
+   band          A gives no epoch. B's epoch is exact.
+   core          A lies in half 1, so after release the core waits for half 0 and the
+                 rewritten epoch length applies. B's epoch is exact, and A's follows it
+                 when A waited. Around frame-ready A must be read again. In passes 2 to 8
+                 A was acknowledged and must not be read again.
+   both          A gives no epoch. B's epoch is exact.
+   ============  ======================================================================
+
+Epochs are matched to frames by the following rules from the specification. A
+capture starts at a sample cycle with ``band_mark`` high. A frame captured
+before a band reset gives no epoch that closes after the reset. Without a core
+reset, frames are taken in capture order and each once. After a core reset,
+the next two frames may come out of capture order (half 0 first), but none
+that an earlier epoch used. An epoch that matches no allowed frame fails the
+run, and the bench then names a frame that a rule excluded, or a start off the
+mark, if one matches.
+
+5 Design-review findings
+========================
+
+The findings of the Gostyn-BMC Design Review Findings are covered as listed
+below.
+
+.. table:: Findings and the runs that cover them
+
+   =======  ==============================================================================
+   Finding  Coverage
+   =======  ==============================================================================
+   R1, S1   ``phase`` (mark five samples off the band reset, frames at any mark,
+            converged and staying within tolerance), ``workload`` (every epoch exact
+            for a mark-aligned frame).
+   R2, R8   RTL assertions, not the bench.
+   R3, L2   ``full_scale`` exact. The 256-set epoch runs from ``make bench-long``.
+   R4       ``reset_core`` (mid-epoch reset, then every ``COEF`` at 1 + j0, every
+            residual 0 and an exact epoch), ``reset_both``.
+   R5, S5   ``silent``, ``masks``.
+   R6       ``reset_band`` sweep and mid-burst reset, ``reset_both``.
+   R9, S2   ``masks`` and ``phase``, with the 12-cycle offset checked in every run.
+   S3, L3   ``ring``, ``reset_core``.
+   S4, L1   Every file case reads all residuals after its last epoch.
+   =======  ==============================================================================
+
+6 Not covered
+=============
+
+The bench does not cover the items below.
+
+* The one-pipe build (``PIPES`` = 1) and other node addresses, since the
+  sign-off builds the block with its defaults.
+* Scan and test modes. ``test_mode`` and ``scan_en`` stay low.
+* The order of a response against a forwarded header that arrive together,
+  which the bench cannot see from the ports.
+* A ring read of a ``COEF`` or residual word issued while the updater works
+  on its pair is accepted with either the old or the new value, as the
+  specification leaves that order open. Reads answered before ``coef_epoch``
+  must give the old value and reads issued after the last stream word the
+  new one.
+* A write whose length does not match its opcode is checked for the absence
+  of a response only, not for its effect on the register.
+* The accumulator's bound over 256 sets runs only outside the sign-off runs.
+* Exact frame starts in ``phase``, whose epochs of eight sets are checked
+  against the target within its tolerance.
