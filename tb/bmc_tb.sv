@@ -1879,6 +1879,8 @@ module bmc_tb;
     // Core reset while a frame waits in pass 1. The epoch length stays at its
     // reset value, so the frame read again opens an epoch of eight sets with the
     // seven that follow, the first of them in the first cycle after release.
+    // Both frames then wait for the core, so the next burst comes only when the
+    // two have been taken, where an ordinary gap would find no half free.
     config_write(3, 7);
     for (int k = 0; k < 10; k++)
     begin
@@ -1902,7 +1904,7 @@ module bmc_tb;
     for (int k = 3; k < 10; k++) begin
       recall_set(k);
       play_set();
-      queue_gap(BAND_GAP, 1);
+      queue_gap(k == 3 ? 3 * BAND_GAP : BAND_GAP, 1);
       band_drain();
     end
     for (int k = 2; k < 10; k++)
