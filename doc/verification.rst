@@ -217,12 +217,13 @@ epoch must be exact.
 
 Epochs are matched to frames by the following rules from the specification. A
 capture starts at a sample cycle with ``band_mark`` high. A frame captured
-before a band reset gives no epoch that closes after the reset. Without a core
-reset, frames are taken in capture order and each once. After a core reset,
-the next two frames may come out of capture order (half 0 first), but none
-that an earlier epoch used. An epoch that matches no allowed frame fails the
-run, and the bench then names a frame that a rule excluded, or a start off the
-mark, if one matches.
+before a band reset gives no epoch that closes after the reset. Every frame is
+taken at most once. Until the first core reset, frames are taken in capture
+order. After a core reset the core starts again at half 0 while the band side
+goes on filling the halves in turn, so until the next band reset a frame may
+be taken one place out of capture order. An epoch that matches no allowed
+frame fails the run, and the bench then names a frame that a rule excluded, or
+a start off the mark, if one matches.
 
 5 Design-review findings
 ========================

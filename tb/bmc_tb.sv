@@ -26,7 +26,7 @@ module bmc_tb;
   int unsigned seed;
   int          watchdog_us;
   bit          verbose;
-  bit          started;
+  bit          started = 0;
 
   initial begin
     started     = 0;
@@ -147,13 +147,25 @@ module bmc_tb;
   // Verdict
   // ============================================================================
 
+  // The first failure ends the run. Code of the same time step still runs
+  // after $finish, so a later failure or a pass is not printed.
+  bit failed = 0;
+
+  initial begin
+    failed = 0;
+  end
+
   function automatic void fail(input string reason);
-    $display("BENCH FAIL: %s (core cycle %0d, band cycle %0d, %0.3f ns)", reason, core_cycle, band_cycle,
-             $realtime);
+    if (!failed)
+      $display("BENCH FAIL: %s (core cycle %0d, band cycle %0d, %0.3f ns)", reason, core_cycle, band_cycle,
+               $realtime);
+    failed = 1;
     $finish;
   endfunction
 
   task automatic pass();
+    if (failed)
+      return;
     $display("bmc_tb: %0d core cycles, %0d epoch streams since the last core reset, %0d ring words in, %0d out",
              core_cycle, observed_cycle.size(), ring_words_in, ring_words_out);
     $display("BENCH PASS");
@@ -260,7 +272,7 @@ module bmc_tb;
   band_entry_t band_queue [$];
   logic [95:0] stimulus [POINTS];
   logic [3:0]  stimulus_silent;
-  bit          stimulus_on;
+  bit          stimulus_on = 0;
   longint      band_count;
   logic        band_start;
 
@@ -668,7 +680,7 @@ module bmc_tb;
 
   // One process carries out every register access, so that the bench's many
   // accesses share one copy of the handshake code.
-  bit          request_go;
+  bit          request_go = 0;
   bit          request_write;
   int          request_address;
   logic [31:0] request_value;
@@ -763,7 +775,7 @@ module bmc_tb;
   realtime     stream_start_time;
   logic [47:0] last_coef_data;
   bit          last_coef_epoch;
-  bit          monitor_on;
+  bit          monitor_on = 0;
 
   initial begin
     for (int p = 0; p < PAIRS; p++) begin
@@ -957,18 +969,34 @@ module bmc_tb;
 
   // With an epoch length of one, each epoch's stream names its set: the bench
   // tries the frames that the capture rules allow, nearest first.
-  bit search_on;
-  int search_floor;
-  int search_latest;
-  int used_starts [$];
-  int out_of_order;
+  bit      search_on = 0;
+  int      search_floor;
+  int      search_latest;
+  int      used_starts [$];
+  realtime core_reset_time;
+  int      reordered_floor;
+  int      reordered_matches;
+  int      reordered_previous;
 
   initial begin
-    search_on     = 0;
-    search_floor  = 0;
-    search_latest = -POINTS;
-    out_of_order  = 0;
+    search_floor      = 0;
+    search_latest     = -POINTS;
+    core_reset_time   = 0;
+    reordered_floor   = 0;
+    reordered_matches = 0;
   end
+
+  // After a core reset the core starts again at half 0 while the band side
+  // goes on filling the halves in turn, so until the next band reset each set
+  // may come one place out of capture order. No set is taken twice.
+  function automatic bit reordered(input int epoch);
+    if (core_reset_time == 0)
+      return 0;
+    for (int k = 0; k < band_reset_time.size(); k++)
+      if (band_reset_time[k] > core_reset_time && band_reset_time[k] < observed_time[epoch] - 2.0 * core_period)
+        return 0;
+    return 1;
+  endfunction
 
   function automatic bit search_allowed(input int start, input int low, input int high);
     if (start < low || start > high)
@@ -998,12 +1026,13 @@ module bmc_tb;
     int candidates [$];
     bit found;
     int start;
-    low  = search_floor;
+    low  = reordered(epoch) ? reordered_floor : search_floor;
     for (int k = 0; k < band_reset_time.size(); k++)
       if (band_reset_time[k] < observed_time[epoch] - 2.0 * core_period && band_release_index[k] > low)
         low = band_release_index[k];
     high = log_data.size() - POINTS;
     candidates.push_back(low);
+    candidates.push_back(search_latest + POINTS);
     foreach (burst_start_index[k])
       if (burst_start_index[k] >= low)
         candidates.push_back(burst_start_index[k]);
@@ -1037,6 +1066,7 @@ module bmc_tb;
         if (!log_mark[n] && try_start(n, epoch))
           fail($sformatf("epoch %0d took the frame starting at sample %0d, which band_mark did not mark", epoch, n));
       if (verbose && tried.size() > 0) begin
+        tried[0] = search_latest + POINTS;
         log_set(tried[0]);
         reference.save();
         void'(reference.run_set(new_set));
@@ -1055,24 +1085,29 @@ module bmc_tb;
     used_starts.push_back(start);
     if (start > search_latest)
       search_latest = start;
-    if (out_of_order > 0)
-      out_of_order--;
-    if (out_of_order == 0)
-      search_floor = search_latest + POINTS;
+    search_floor = search_latest + POINTS;
+    if (reordered(epoch)) begin
+      reordered_matches++;
+      if (reordered_matches >= 2 && start < reordered_previous && start > reordered_floor)
+        reordered_floor = start;
+      if (reordered_matches >= 2 && reordered_previous < start && reordered_previous > reordered_floor)
+        reordered_floor = reordered_previous;
+      reordered_previous = start;
+    end
   endfunction
 
-  // After a core reset the frames still held are read again from half 0, so
-  // the next two sets may come out of capture order.
   function automatic void search_after_core_reset();
-    out_of_order = 2;
+    core_reset_time   = $realtime;
+    reordered_floor   = search_floor;
+    reordered_matches = 0;
   endfunction
 
   // after both resets nothing captured before is read again
   function automatic void search_restart();
-    search_on     = 1;
-    search_floor  = log_data.size();
-    search_latest = search_floor - POINTS;
-    out_of_order  = 0;
+    search_on       = 1;
+    search_floor    = log_data.size();
+    search_latest   = search_floor - POINTS;
+    core_reset_time = 0;
   endfunction
 
   // epochs are matched as they arrive while the search is on
