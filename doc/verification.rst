@@ -95,92 +95,89 @@ run checks them on whatever traffic it makes.
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
 times are user CPU seconds of the RTL on the development machine, with the
-machine shared, and total about 19 s.
+machine shared, and total about 14 s.
 
-.. table:: Bench runs
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 22 58 12 8
 
-   ============================  ===========================================  ===========================  ======
-   Plusargs                      Stimulus and checks                          Findings                     Time
-   ============================  ===========================================  ===========================  ======
-   ``+test=workload``            Every band cycle a sample cycle, from the    R1, S1                       1.0
-                                 periodic stimulus of case ``workload``,
-                                 step as in the case and an epoch length of
-                                 one set. Each of ten epochs must equal the
-                                 reference for one of the 32 mark-aligned
-                                 frames of the stimulus, and epochs 2 on must
-                                 lie within the case's tolerance of
-                                 ``target.hex``. Prints ``FIGURE
-                                 frame_set_cycles``, the longest interval
-                                 between ``coef_epoch`` pulses after the first
-                                 two sets. Ends with every ``COEF`` and
-                                 residual register and ``STATUS`` read
-                                 against the reference.
-   ``+test=case +case=basic``    Gapped bursts of the case's sets with its     S4, L1                       0.5
-                                 configuration, written while idle or during
-                                 the epoch before as the case says. Every
-                                 stream word, ``ID`` to ``STATUS`` against
-                                 ``registers.hex``, and all 384 residual and
-                                 ``COEF`` reads against ``residual.hex``.
-   ``+test=case +case=masks``    As ``basic``: masked leading pairs, freeze,  R5, R9, S2, S5               0.5
-                                 a power floor at the median power, floor 0
-                                 with a silent band.
-   ``+test=case +case=config``   As ``basic``: epoch lengths and steps        L1                           0.7
-                                 changed while idle and within the epoch
-                                 before, unused bits, writes to ``ID`` and an
-                                 unmapped word.
-   ``+test=case                  As ``basic``: full-scale square tones with   R3, L2                       0.5
-   +case=full_scale``            l = −u, saturating e.
-   ``+test=case +case=silent``   As ``basic``: bands 1 to 3 silent for two    R5                           0.4
-                                 epochs, every pair held and unchanged.
-   ``+test=phase``               Continuous stimulus of case ``phase`` (one   R1, S1, R9                   2.1
-                                 tone per region with known gain and phase),
-                                 epochs of eight sets whose frames start
-                                 wherever a half frees. The combiner's count
-                                 is five samples ahead of the first sample
-                                 after the band reset. Pairs 0 to 3 are masked
-                                 and must be held while the first word still
-                                 comes 12 cycles after the marker. Epochs 2
-                                 to 4 within the tolerance of ``target.hex``.
-   ``+test=ring``                Register map, writes to read-only and        S3, L3                       0.4
-                                 unmapped words, a write cut after its first
-                                 data word, packets for the node with a wrong
-                                 opcode or length, three requests held behind
-                                 a stopped output, then 400 random packets
-                                 (forwarded, local, malformed, stray words,
-                                 cut short) with random input gaps and
-                                 back-pressure. Last, three epochs during
-                                 which ``COEF`` and residual reads run from
-                                 pass 8 through the update.
-   ``+test=reset_core``          Core resets at 40 ns. A local header and     R4, S3                       3.0
-                                 stray words in the first cycle after
-                                 release. A reset in mid-epoch that cuts a
-                                 write and a forwarded packet, followed by
-                                 the reset values of every register, ``COEF``
-                                 and residual, and an exact epoch of two
-                                 sets. A reset in pass 1 of a waiting frame
-                                 with the reset epoch length, after which
-                                 that frame and seven more sets, the first in
-                                 the first cycle after release, form one
-                                 exact epoch. The handshake sweep
-                                 (section 4). Last, a forwarded packet in the
-                                 first cycle after release must pass while
-                                 the core initializes.
-   ``+test=reset_band``          Band resets at 30 ns. A reset in mid-burst   R6, S1                       3.3
-                                 while the ring reads registers, a reset
-                                 during an epoch-end stream, which must
-                                 complete, and the handshake sweep, with a
-                                 burst in the first cycle after release at
-                                 every fourth point.
-   ``+test=reset_both``          Three random histories (bursts of random     R4, R6                       5.0
-                                 length and spacing, junk and stray marks
-                                 between them, random step, floor, masks and
-                                 freeze, forwarded packets), each ended by
-                                 both resets together in mid-traffic, the
-                                 core reset alone once the last frame was
-                                 taken, or the band reset alone anywhere,
-                                 followed by reset values and exact epochs.
-                                 Then the handshake sweep with both resets.
-   ============================  ===========================================  ===========================  ======
+   * - Plusargs
+     - Stimulus and checks
+     - Findings
+     - Time
+   * - ``+test=workload``
+     - Every band cycle a sample cycle, from the periodic stimulus of case ``workload``, step as in
+       the case and an epoch length of one set. Each of ten epochs must equal the reference for one
+       of the 32 mark-aligned frames of the stimulus, and epochs 2 on must lie within the case's
+       tolerance of ``target.hex``. Prints ``FIGURE frame_set_cycles``, the longest interval between
+       ``coef_epoch`` pulses after the first two sets. Ends with every ``COEF`` and residual
+       register and ``STATUS`` read against the reference.
+     - R1, S1
+     - 0.5
+   * - ``+test=case +case=basic``
+     - Gapped bursts of the case's sets with its configuration, written while idle or during the
+       epoch before as the case says. Every stream word, ``ID`` to ``STATUS`` against
+       ``registers.hex``, and all 384 residual and ``COEF`` reads against ``residual.hex``.
+     - S4, L1
+     - 0.3
+   * - ``+test=case +case=masks``
+     - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
+       0 with a silent band.
+     - R5, R9, S2, S5
+     - 0.2
+   * - ``+test=case +case=config``
+     - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
+       unused bits, and writes to ``ID`` and an unmapped word.
+     - L1
+     - 0.4
+   * - ``+test=case +case=full_scale``
+     - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
+     - R3, L2
+     - 0.5
+   * - ``+test=case +case=silent``
+     - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
+     - R5
+     - 0.2
+   * - ``+test=phase``
+     - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
+       of eight sets whose frames start wherever a half frees. The combiner's count is five samples
+       ahead of the first sample after the band reset. Pairs 0 to 3 are masked and must be held
+       while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
+       the tolerance of ``target.hex``.
+     - R1, S1, R9
+     - 1.3
+   * - ``+test=ring``
+     - Register map, writes to read-only and unmapped words, a write cut after its first data word,
+       packets for the node with a wrong opcode or length, and three requests held behind a stopped
+       output. Then 400 random packets (forwarded, local, malformed, stray words, cut short) with
+       random input gaps and back-pressure. Last, three epochs during which ``COEF`` and residual
+       reads run from pass 8 through the update.
+     - S3, L3
+     - 0.3
+   * - ``+test=reset_core``
+     - Core resets at 40 ns. A local header and stray words in the first cycle after release. A
+       reset in mid-epoch that cuts a write and a forwarded packet, followed by the reset values of
+       every register, ``COEF`` and residual, and an exact epoch of two sets. A reset in pass 1 of a
+       waiting frame with the reset epoch length, after which that frame and seven more sets, the
+       first in the first cycle after release, form one exact epoch. The handshake sweep (section
+       4). Last, a forwarded packet in the first cycle after release must pass while the core
+       initializes.
+     - R4, S3
+     - 4.2
+   * - ``+test=reset_band``
+     - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
+       epoch-end stream, which must complete, and the handshake sweep, with a burst in the first
+       cycle after release at every fourth point.
+     - R6, S1
+     - 2.3
+   * - ``+test=reset_both``
+     - Three random histories (bursts of random length and spacing, junk and stray marks between
+       them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
+       together in mid-traffic, by the core reset alone once the last frame was taken, or by the
+       band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
+       sweep with both resets.
+     - R4, R6
+     - 3.3
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
