@@ -271,7 +271,6 @@ module bmc_tb;
 
   band_entry_t band_queue [$];
   logic [95:0] stimulus [POINTS];
-  logic [3:0]  stimulus_silent;
   bit          stimulus_on = 0;
   longint      band_count;
   logic        band_start;
@@ -279,8 +278,6 @@ module bmc_tb;
   // sample cycles as the block saw them
   logic [95:0] log_data [$];
   bit          log_mark [$];
-  bit          log_in_reset [$];
-  realtime     log_time [$];
   int          burst_start_index [$];
   bit          log_enable;
 
@@ -291,25 +288,15 @@ module bmc_tb;
     band_start      = 1'b0;
     band_count      = 0;
     stimulus_on     = 0;
-    stimulus_silent = 4'h0;
     log_enable      = 1;
   end
-
-  function automatic logic [95:0] silence(input logic [95:0] word, input logic [3:0] silent);
-    logic [95:0] result;
-    result = word;
-    for (int band = 0; band < 4; band++)
-      if (silent[band])
-        result[24 * band +: 24] = 24'd0;
-    return result;
-  endfunction
 
   always @(negedge clk_band) begin
     band_entry_t entry;
     band_start = 1'b0;
     if (stimulus_on) begin
       band_valid = 4'hF;
-      band_data  = silence(stimulus[band_count % POINTS], stimulus_silent);
+      band_data  = stimulus[band_count % POINTS];
       band_mark  = (band_count % 8 == 0);
       band_count = band_count + 1;
     end else if (band_queue.size() > 0) begin
@@ -335,8 +322,6 @@ module bmc_tb;
         burst_start_index.push_back(log_data.size());
       log_data.push_back(band_data);
       log_mark.push_back(band_mark);
-      log_in_reset.push_back(!rst_band_n);
-      log_time.push_back($realtime);
     end
   end
 
@@ -501,7 +486,6 @@ module bmc_tb;
   int          next_tag;
   longint      ring_words_out;
   longint      ring_words_in;
-  bit          ring_checks_on;
 
   function automatic void shadow_reset();
     shadow = '{32'h424D_4301, 0, 1, 7, 64, 0, 0, 0};
@@ -518,7 +502,6 @@ module bmc_tb;
     next_tag          = 0;
     ring_words_out    = 0;
     ring_words_in     = 0;
-    ring_checks_on    = 0;
     server_done       = 0;
     server_value      = 0;
   end
@@ -1131,10 +1114,6 @@ module bmc_tb;
     repeat (cycles) @(core_strobe);
   endtask
 
-  task automatic wait_band(input int cycles);
-    repeat (cycles) @(band_strobe);
-  endtask
-
   task automatic wait_initialized();
     logic [31:0] status;
     ring_read(8, status);
@@ -1147,8 +1126,7 @@ module bmc_tb;
     rst_core_n = 1'b0;
     rst_band_n = 1'b0;
     wait_core(4);
-    monitor_on     = 1;
-    ring_checks_on = 1;
+    monitor_on = 1;
     fork
       band_reset(30.0);
       core_reset(40.0);
@@ -1296,7 +1274,6 @@ module bmc_tb;
   endfunction
 
   task automatic run_file_case();
-    logic [95:0] set [POINTS];
     stream_t     expected;
     logic [31:0] value;
     int          epoch;
@@ -1375,7 +1352,7 @@ module bmc_tb;
     logic [95:0] set [POINTS];
     for (int k = 0; k < 32; k++) begin
       for (int n = 0; n < POINTS; n++)
-        set[n] = silence(stimulus[(8 * k + n) % POINTS], stimulus_silent);
+        set[n] = stimulus[(8 * k + n) % POINTS];
       reference.load_set(set);
       offset_lower_re[k] = reference.lower_re;
       offset_lower_im[k] = reference.lower_im;
@@ -1616,7 +1593,6 @@ module bmc_tb;
   // once the response precedes coef_epoch and after it once the request follows
   // the last stream word.
   task automatic ring_reads_across_update();
-    logic [95:0] set [POINTS];
     logic [31:0] old_value [4][PAIRS];
     logic [31:0] new_value [4][PAIRS];
     bit          seen_new [4][PAIRS];
