@@ -224,7 +224,27 @@ module bmc_tb;
     core_release_cycle = 0;
   end
 
+  // Reset edges keep clear of the strobes and rising edges of both clocks,
+  // where the bench could not tell which side of the edge they fell on.
+  function automatic bit near_edge(input realtime at);
+    realtime to_core;
+    realtime to_band;
+    to_core = next_core_edge - at;
+    while (to_core < 0)
+      to_core += core_period;
+    while (to_core >= core_period)
+      to_core -= core_period;
+    to_band = next_band_edge - at;
+    while (to_band < 0)
+      to_band += band_period;
+    while (to_band >= band_period)
+      to_band -= band_period;
+    return to_core < 0.12 || to_core > core_period - 0.02 || to_band < 0.12 || to_band > band_period - 0.02;
+  endfunction
+
   task automatic core_reset(input real length_ns);
+    while (near_edge($realtime) || near_edge($realtime + length_ns))
+      #0.13;
     if (verbose)
       $display("%0d core reset", core_cycle);
     rst_core_n = 1'b0;
@@ -234,6 +254,8 @@ module bmc_tb;
   endtask
 
   task automatic band_reset(input real length_ns);
+    while (near_edge($realtime) || near_edge($realtime + length_ns))
+      #0.13;
     if (verbose)
       $display("%0d band reset (band cycle %0d)", core_cycle, band_cycle);
     rst_band_n = 1'b0;
@@ -1755,10 +1777,9 @@ module bmc_tb;
   // Reset helpers
   // ============================================================================
 
-  // Moves a reset edge off the strobes, where the bench judges the edge to come.
   task automatic clear_of_edges();
-    while (next_core_edge - $realtime < 0.12 || next_band_edge - $realtime < 0.12)
-      #0.15;
+    while (near_edge($realtime))
+      #0.13;
   endtask
 
   task automatic random_delay(input real longest_ns);
