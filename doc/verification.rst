@@ -166,8 +166,8 @@ machine shared, and total about 14 s.
      - 4.2
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
-       epoch-end stream, which must complete, and the handshake sweep, with a burst in the first
-       cycle after release at every fourth point.
+       epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
+       ``ID`` in the first cycle after release at every fourth point.
      - R6, S1
      - 2.3
    * - ``+test=reset_both``
@@ -209,7 +209,9 @@ epoch must be exact.
                  rewritten epoch length applies. B's epoch is exact, and A's follows it
                  when A waited. Around frame-ready A must be read again. In passes 2 to 8
                  A was acknowledged and must not be read again.
-   both          A gives no epoch. B's epoch is exact.
+   both          A gives no epoch. The first cycle after release carries the write of the
+                 epoch length, and B follows its acknowledge, since a frame taken before the
+                 write could open an epoch of the reset length. B's epoch is exact.
    ============  ======================================================================
 
 Epochs are matched to frames by the following rules from the specification. A

@@ -2142,6 +2142,7 @@ module bmc_tb;
       random_delay(sweep_phase_ns(point));
       if (point % 4 == 3) begin
         band_reset(30.0);
+        ring_tx.push_back(header(NODE, 9, 0, 0, 13, 0));
         play_random_burst(POINTS + 64, point % 2);
       end else begin
         band_reset(30.0);
