@@ -1420,8 +1420,8 @@ module bmc_tb;
       for (int p = 0; p < PAIRS; p++) begin
         miss = target_miss(e, p, tolerance);
         if (miss > tolerance)
-          fail($sformatf("case %s epoch %0d pair %0d: coefficient %08h misses the target %08h by %0d LSB (tolerance %0d)",
-                         case_name, e, p, observed_words[WORDS * e + p][31:0], case_target[p], miss, tolerance));
+          fail($sformatf("case %s epoch %0d pair %0d: %08h is %0d LSB from the target %08h, tolerance %0d",
+                         case_name, e, p, observed_words[WORDS * e + p][31:0], miss, case_target[p], tolerance));
       end
   endtask
 
@@ -1982,10 +1982,10 @@ module bmc_tb;
         wait_quiet(2400);
       end
       if (point < 11 && epochs_taken != 2)
-        fail_with_status($sformatf("sweep point %0d, %0d band cycles from frame-ready: %0d epochs after the core reset, 2 expected as the frame waited",
+        fail_with_status($sformatf("sweep point %0d, %0d band cycles from frame-ready: %0d epochs, 2 expected",
                                    point, offset, epochs_taken));
       if (sweep_late(point) && epochs_taken != 1)
-        fail_with_status($sformatf("sweep point %0d, %0d core cycles after the burst: %0d epochs after the core reset, 1 expected as pass 1 had acknowledged the frame",
+        fail_with_status($sformatf("sweep point %0d, %0d core cycles after the burst, pass 1 done: %0d epochs, 1 expected",
                                    point, offset, epochs_taken));
       if (epochs_taken < 1 || epochs_taken > 2)
         fail_with_status($sformatf("sweep point %0d: %0d epochs after the core reset", point, epochs_taken));
