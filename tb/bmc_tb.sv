@@ -1834,6 +1834,7 @@ module bmc_tb;
 
   task automatic run_reset_core();
     longint      burst_end;
+    longint      waited;
     longint      words_in;
     longint      out_before;
     longint      released;
@@ -1979,7 +1980,10 @@ module bmc_tb;
         wait_quiet(300);
       end else begin
         wait_epochs(1, 6000);
-        wait_quiet(2400);
+        waited = core_cycle;
+        while (observed_cycle.size() < 2 && core_cycle - waited < 2400)
+          @(core_strobe);
+        wait_quiet(300);
       end
       if (point < 11 && epochs_taken != 2)
         fail_with_status($sformatf("sweep point %0d, %0d band cycles from frame-ready: %0d epochs, 2 expected",
