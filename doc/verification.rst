@@ -95,7 +95,7 @@ run checks them on whatever traffic it makes.
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
 times are wall seconds of the sign-off's bench run on the RTL, on a shared
-machine, and total about 18 s. The figure for ``reset_core`` stops short of its
+machine, and total about 15 s. The figure for ``reset_core`` stops short of its
 last two sweep points.
 
 .. list-table:: Bench runs
@@ -114,7 +114,7 @@ last two sweep points.
        ``coef_epoch`` pulses after the first two sets. Ends with every ``COEF`` and residual
        register and ``STATUS`` read against the reference.
      - R1, S1
-     - 0.8
+     - 0.6
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
        epoch before as the case says. Every stream word, ``ID`` to ``STATUS`` against
@@ -138,7 +138,7 @@ last two sweep points.
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
-     - 0.4
+     - 0.5
    * - ``+test=phase``
      - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
        of eight sets whose frames start wherever a half frees. The combiner's count is five samples
@@ -146,7 +146,7 @@ last two sweep points.
        while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
        the tolerance of ``target.hex``.
      - R1, S1, R9
-     - 1.4
+     - 2.1
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
@@ -154,7 +154,7 @@ last two sweep points.
        random input gaps and back-pressure. Last, three epochs during which ``COEF`` and residual
        reads run from pass 8 through the update.
      - S3, L3
-     - 0.4
+     - 0.3
    * - ``+test=reset_core``
      - Core resets at 40 ns. A local header and stray words in the first cycle after release. A
        reset in mid-epoch that cuts a write and a forwarded packet, followed by the reset values of
@@ -164,7 +164,7 @@ last two sweep points.
        4). Last, a forwarded packet in the first cycle after release must pass while the core
        initializes.
      - R4, S3
-     - 6.4
+     - 3.0
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
@@ -178,7 +178,7 @@ last two sweep points.
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 3.6
+     - 3.2
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
