@@ -1320,6 +1320,7 @@ module bmc_tb;
           if (int'(case_config[4 * line]) == epoch)
             reference.write(int'(case_config[4 * line + 2]), case_config[4 * line + 3]);
       end
+      check_status($sformatf("case %s STATUS before set %0d", case_name, s));
       case_set(s);
       play_set();
       burst_end = core_cycle;
@@ -1332,8 +1333,10 @@ module bmc_tb;
         while (core_cycle < burst_end + 600)
           @(core_strobe);
         for (int line = 0; line < case_lines; line++)
-          if (case_line(line, current + 1, 1))
+          if (case_line(line, current + 1, 1)) begin
             ring_write(int'(case_config[4 * line + 2]), case_config[4 * line + 3]);
+            ring_read(int'(case_config[4 * line + 2]), value);
+          end
       end
       band_drain();
     end
