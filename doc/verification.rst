@@ -117,8 +117,9 @@ last two sweep points.
      - 0.6
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
-       epoch before as the case says. Every stream word, ``ID`` to ``STATUS`` against
-       ``registers.hex``, and all 384 residual and ``COEF`` reads against ``residual.hex``.
+       epoch before as the case says, and read back at once. ``STATUS`` before each set against
+       the reference. Every stream word, ``ID`` to ``STATUS`` against ``registers.hex``, and all
+       384 residual and ``COEF`` reads against ``residual.hex``.
      - S4, L1
      - 0.5
    * - ``+test=case +case=masks``
