@@ -104,7 +104,7 @@ clean-flow:
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench early ci
+.PHONY: model cases fourstate bench bench-long early ci
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones
@@ -129,6 +129,19 @@ fourstate:
 
 bench:
 	signoff run signoff/bmc.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+# The 256-set full-scale epoch, too long for the sign-off's runs
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-long:
+	mkdir -p build/bench-long
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bmc_tb --timescale 1ns/1ps \
+	    -CFLAGS -O1 -j $(THREADS) -Mdir build/bench-long/obj -DFUNCTIONAL -DUNIT_DELAY= \
+	    $(BENCH_FILES) $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) > build/bench-long/build.log 2>&1 \
+	    || { tail -n 20 build/bench-long/build.log; exit 1; }
+	build/bench-long/obj/Vbmc_tb +test=full_scale_256 +period_ns=13.333 > build/bench-long/run.log 2>&1 || true
+	tail -n 3 build/bench-long/run.log
+	grep -q '^BENCH PASS' build/bench-long/run.log && ! grep -q 'BENCH FAIL' build/bench-long/run.log
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/bmc.toml --early $< -j $(THREADS) --out build/signoff-early

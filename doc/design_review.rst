@@ -12,8 +12,10 @@ Gostyn-BMC Design Review Findings
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below is a failing case that they
 worked through, with the fix that the specification now carries and the test
-or run that covers it. Test names are runs of the testbench (``+test=NAME``)
-or make targets, as listed in the Gostyn-BMC Verification Plan.
+or run that covers it. Test names are runs of the testbench (``+test=NAME``),
+case names are its file cases (``+test=case +case=NAME``), and the runs of the
+flow are those of the table of runs. All are listed in the Gostyn-BMC
+Verification Plan.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -32,17 +34,17 @@ or make targets, as listed in the Gostyn-BMC Verification Plan.
      - serious
      - The lane's accumulator writes fell at cycles 9 and 10, past the 9-cycle bound.
      - e·conj(u) done in cycle 6, writes in cycles 6 to 8, each sum straight to the write port.
-     - RTL assertion in the lane, placed timing
+     - RTL assertion in the lane, placed timing of run R03
    * - R3
      - serious
      - Accumulator words wrapped within an ordinary epoch, and masked pairs kept growing.
      - e saturates at 16 bits and products are shifted by 9, so 256 sets reach at most 2^30. Every word restarts each epoch (L1).
-     - ``full_scale``, ``make bench-long``
+     - ``case`` with ``full_scale``, ``make bench-long`` (``+test=full_scale_256``)
    * - R4
      - serious
      - SRAM contents are unknown after reset, so the first coefficients are X.
      - 512-cycle initialization after core reset, local requests and frames wait for it.
-     - ``resets``, four-state run
+     - ``reset_core``, ``reset_both``, four-state run
    * - R5
      - serious
      - Zero power divides by zero.
@@ -52,12 +54,12 @@ or make targets, as listed in the Gostyn-BMC Verification Plan.
      - serious
      - A band reset in pass 1 tears a frame and takes a late acknowledge for a new frame.
      - The core abandons the set, and the band side waits until it sees both acknowledges low.
-     - ``resets``
+     - ``reset_band``, ``reset_both``
    * - R7
      - serious
      - One pipe breaks the 2,200-cycle limit.
      - Two pipes are kept (first synthesis counts both).
-     - runs/ first synthesis
+     - run R02, cell counts for one and two pipes
    * - R8
      - moderate
      - Bank by address bit 0 puts both operands of a pass-2 butterfly in one bank.
@@ -72,12 +74,12 @@ or make targets, as listed in the Gostyn-BMC Verification Plan.
      - moderate
      - Port-1 address pins sit on the east and south sides, across from the read logic.
      - Channels of at least 60 µm east and west, address registers at the east pins.
-     - first placed run
+     - run R03, trial global route with no overflow at the macro corners
    * - R11
      - minor
      - One-pipe parking collided with the lane on the accumulator ports.
      - Copy during round 2's pass 1, region 1 pairs at four cycles.
-     - one-pipe synthesis
+     - run R02 synthesizes one pipe; its simulation is not among the bench's runs and is open
 
 2 Findings of the second review
 ===============================
@@ -96,7 +98,7 @@ A second reading of the plan gave five more cases.
      - serious
      - The modulo-8 count starts at the band reset, not at the combiner's phase, so a band reset alone can invert every coefficient.
      - ``band_mark`` input carries the combiner's phase, and captures start on it.
-     - ``phase``, ``resets``
+     - ``phase``, ``reset_band``
    * - S2
      - serious
      - Frozen or masked pairs sent nothing, so the combiner alternated between two old coefficient sets.
@@ -106,7 +108,7 @@ A second reading of the plan gave five more cases.
      - serious
      - A core reset inside a ring packet loses the packet framing for good.
      - Header bit and length field in every word; data words outside a packet are dropped.
-     - ``ring``, ``resets``
+     - ``ring``, ``reset_core``
    * - S4
      - moderate
      - Residual reads returned cleared or partial sums.
