@@ -146,3 +146,8 @@ A second reading of the plan gave five more cases.
      - Responses inserted between the words of a forwarded packet split it at the next node.
      - Responses leave only between packets, which the length field delimits.
      - ``ring``
+   * - L4
+     - moderate
+     - After a core reset the core restarts at half 0 while the band side keeps its alternation, so from then on each frame in the other half waits for the next frame, and sets are taken out of capture order until a band reset.
+     - Not fixed yet. The core should take the half that is ready when only one is, and the bench's model of the handshake must follow.
+     - ``reset_core`` (fails, listed as pending)
