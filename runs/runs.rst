@@ -60,3 +60,14 @@ the last column.
      - not run
      - 296,139 at synthesis
      - ``placement-first.rst``
+   * - R04 first route, trial
+     - 5bb65df and trial scripts
+     - GDS, first sign-off run
+     - 39,532 and 2,077 diodes
+     - +0.682 / +2.99 routed, propagated clocks
+     - 0 in func
+     - +0.031 at ff
+     - 0
+     - 0 from the router
+     - 384,496
+     - ``route-trial.rst``
