@@ -18,35 +18,46 @@ in the north-east corner.
 
 ## Targets and results
 
-The figures below come from commit 779406a unless a row names another run.
-The block is **not signed off**: no routed database exists yet, and no full
-`signoff` run has been made.
+Each figure names the run that made it; the runs are recorded under `runs/`.
+The block is **not signed off**: the first whole `signoff` run (R04, on a
+trial route) passed 13 checks and missed the others listed under Open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 13.333 ns at ss_100C_1v60 | +1.74 ns setup slack, placed, ideal clock | R03 |
-| Band clock | 10.0 ns | +3.30 ns setup slack, placed, ideal clock | R03 |
-| Hold | met at ss and ff | +0.31 ns at ss, placed, ideal clock; ff not run | R03 |
-| Throughput | at most 2,200 core cycles per set | 2,084 cycles per set, RTL simulation | bench workload |
-| Cells | about 37,000 | 35,656 after synthesis | R02 |
+| Core clock | 13.333 ns at ss_100C_1v60 | +0.682 ns setup slack in func, routed | R04 |
+| Band clock | 10.0 ns | +2.99 ns setup slack in func, routed | R04 |
+| Hold | met at ss and ff | +0.254 ns at ss, +0.031 ns at ff in func, routed | R04 |
+| Scan modes | 25 MHz shift and capture | −8.41 ns recovery from `rst_core_n` at ss (open) | R04 |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band | 2.40 ns core, 2.34 ns band at ss | R04 |
+| Throughput | at most 2,200 core cycles per set | 2,084 cycles per set, RTL bench | bench `workload` |
+| Cells | about 37,000 | 35,656 after synthesis, 39,532 routed | R02, R04 |
 | Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die, 45.01% | R03 |
-| Insertion delay | 3.5 ns core, 3.0 ns band | not measured (no clock tree yet) | none |
-| Port budgets | band 4.0 ns in, ring 6.0 ns, coef 5.3 ns out | in the SDC; not timed after the tree | none |
-| Layers | signals on met1 to met4 | trial global route on met1 to met4, no overflow | R03 |
+| Layers | signals on met1 to met4 | routed on met1 to met4, no overflow, 0 router violations | R04 |
+| LVS, antennas, routing | clean | pass | R04 |
 | Static IR drop | at most 3% per rail | not run | none |
-| Scan shift | 25 MHz, full scan | 4,323 scan flops placed; chains not stitched | R03 |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,205 core flops in 7 chains of 600 to 603 | R04 |
 
 ## Closed and open
 
+Figures are from commit 3b4abac and the runs that it records.
+
 Closed: the specification, the interface specification and the design review
 table; the bit-accurate reference model and its cases; the full-size RTL with
-two pipes (one pipe elaborates, synthesizes and matches the model); the
-constraints of the three modes; the flow through placement on the designed
-floorplan, with placed timing met at the slow corner.
+two pipes; the constraints of the three modes; the flow through placement on
+the designed floorplan; scan stitching, clock trees within their caps, routing
+and GDS in a trial run; ten of the bench's eleven runs.
 
-Open: scan stitching, clock trees, routing, GDS and the full sign-off run;
-the own sign-off scripts (scan shift, insertion delay, utilization); coverage
-and mutants; the port-retargeting ECO. Known misses stand in `signoff/pending`.
+Open, each in `signoff/pending` or in the record of run R04:
+- the bench's `reset_core` run, which finds that after a core reset the core
+  and the band side can take the snapshot halves out of step (design review
+  L4), and with it coverage and mutants, which need every run to pass;
+- recovery from `rst_core_n` in the scan modes, slew at the reset nets'
+  antenna diodes, SRAM read-data loads, clock-pin slew of the capture flops,
+  the clock trunk's parasitics, and a final netlist with a cell and a net of
+  one name;
+- power, IR drop and the own scan-shift, insertion-delay and utilization
+  scripts on a committed route;
+- the port-retargeting ECO.
 
 ## Use
 
@@ -56,6 +67,8 @@ The flow is driven by make, one stage a target, each saving a database under
     make synth floorplan pdn place   # flow through detailed placement
     make model                       # reference model check and test cases
     make bench                       # the testbench through signoff
+    make bench-long                  # the 256-set full-scale epoch
+    make signoff                     # the whole sign-off and the own checks
     make ci                          # what CI runs
 
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
