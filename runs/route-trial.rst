@@ -84,10 +84,17 @@ its cause, are these.
        ``clk_band_branch_0``
      - The tree script names each buffer and its output net alike. Give the
        nets their own names.
+   * - drc
+     - one ``npc.2`` marker
+     - A tie cell abutting another cell. Give ``conb_1`` placement padding
+       before each legalization after placement.
    * - bench, coverage, mutants
      - run ``reset_core`` fails
      - Finding L4 of the design review, listed as pending.
 
-DRC had not finished when this record was written. Power, IR drop, the own
-scan-shift, insertion-delay and utilization scripts were not run on this
-database.
+The kit's DRC deck found one marker, ``npc.2`` (n-well contact spacing) at
+(960.56, 670.72), the spacing that ``signoff help closing`` ties to a tie cell
+beside some cells. The ``record`` check failed because ``runs/signoff.csv``
+has no row yet, and the throughput goal passed. Power and IR drop stopped on
+the unreadable netlist. The own scan-shift, insertion-delay and utilization
+scripts were not run on this database.

@@ -68,6 +68,6 @@ the last column.
      - 0 in func
      - +0.031 at ff
      - 0
-     - 0 from the router
+     - 0 from the router, 1 from the kit's deck
      - 384,496
      - ``route-trial.rst``
