@@ -34,6 +34,7 @@ trial route) passed 13 checks and missed the others listed under Open.
 | Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die, 45.01% | R03 |
 | Layers | signals on met1 to met4 | routed on met1 to met4, no overflow, 0 router violations | R04 |
 | LVS, antennas, routing | clean | pass | R04 |
+| DRC | clean | one `npc.2` marker (open) | R04 |
 | Static IR drop | at most 3% per rail | not run | none |
 | Scan chains | full scan | 8 chains: 118 band flops, and 4,205 core flops in 7 chains of 600 to 603 | R04 |
 
@@ -55,6 +56,7 @@ Open, each in `signoff/pending` or in the record of run R04:
   antenna diodes, SRAM read-data loads, clock-pin slew of the capture flops,
   the clock trunk's parasitics, and a final netlist with a cell and a net of
   one name;
+- the DRC marker;
 - power, IR drop and the own scan-shift, insertion-delay and utilization
   scripts on a committed route;
 - the port-retargeting ECO.
