@@ -1,0 +1,441 @@
+# ==============================================================================
+# cts.tcl    Clock trunks, clock trees and timing repair of bmc
+# ==============================================================================
+
+read_db build/bmc/scan.odb
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/clock_report.tcl
+apply_settings
+read_sdc constraints/bmc_func.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um  {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+set clock_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set pad_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+
+proc place_near {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu [expr {$y - [um [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list [um $x] [um $y]]
+}
+
+# A buffer between a net and some of its loads
+proc buffer_loads {net loads master name x y} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    place_near $buffer $x $y
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_output]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
+# Pad cells ahead of a load pin, on the same net
+proc pad_pin {iterm count} {
+    lassign [pin_centre $iterm] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set name "[string map {. _ / _ [ _ ] _} [[$iterm getInst] getName]]_clock_pad"
+        set index 0
+        while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} { incr index }
+        buffer_loads [$iterm getNet] [list $iterm] $::pad_buffer ${name}_$index $x $y
+    }
+}
+
+# Regions of pins by k-means, seeded by angle around the centre
+proc regions {iterms count centre_x centre_y} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        lappend points [list [expr {atan2($y - $centre_y, $x - $centre_x)}] $x $y $iterm]
+    }
+    set points [lsort -real -index 0 $points]
+    set total  [llength $points]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set chunk [lrange $points [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $chunk { lindex $point 1 }]] / [llength $chunk]}] \
+                              [expr {[tcl::mathop::+ {*}[lmap point $chunk { lindex $point 2 }]] / [llength $chunk]}]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point angle x y
+            set best 0
+            set best_distance inf
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        foreach chunk $members {
+            if {![llength $chunk]} continue
+            lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $chunk { lindex $point 1 }]] / [llength $chunk]}] \
+                                  [expr {[tcl::mathop::+ {*}[lmap point $chunk { lindex $point 2 }]] / [llength $chunk]}]]
+        }
+        set count [llength $centres]
+    }
+    return [lmap chunk $members { if {![llength $chunk]} continue; lmap point $chunk { lindex $point 3 } }]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A gate with more than 100 registers is cloned, one gate for each region of
+# about 100, all on the same enable. A single gate's tree over a pipe's 900
+# registers took three stages and reached 4.1 ns at the slow corner.
+set gate_size 100
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+    set count [expr {int(ceil(double([llength $loads]) / $gate_size))}]
+    if {$count < 2} continue
+    lassign [pin_centre [$inst findITerm GCLK]] x y
+    set index 0
+    foreach region [lrange [regions $loads $count $x $y] 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+        foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $region {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    puts "gate [$inst getName]: [llength $loads] registers in [expr {$index + 1}] regions"
+}
+
+# Placement leaves a gate near its enable logic, up to a millimetre from its
+# registers. Each gate moves to the centre of the pins that it clocks, so that
+# its branch of the tree starts there.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set x_sum 0.0
+    set y_sum 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [pin_centre $iterm] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr loads
+    }
+    place_near $inst [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+    dict set gates $inst $loads
+}
+
+# ------------------------------------------------------------------------------
+# Trunks and branches
+# ------------------------------------------------------------------------------
+
+# A buffer at each clock pin drives the trunk to the centre of the clock's
+# leaves, where tap buffers drive the branch buffers beside them. Every gate
+# and every SRAM clock pin has a branch of its own, so that its tree starts
+# one stage after the taps. The ungated registers are cut into regions of
+# about 100 pins, each with its own branch. The trees below the branches are
+# built by the tree builder.
+set pin_inset   15.0
+set region_size 100
+set branches    {}
+set tree_nets   {}
+set fixed       {}
+
+foreach clock {clk_core clk_band} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set sinks    [$port_net getITerms]
+
+    set x_sum 0.0
+    set y_sum 0.0
+    set leaves [all_registers -clock $clock -clock_pins]
+    foreach pin $leaves {
+        lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    set centre_x [expr {$x_sum / [llength $leaves]}]
+    set centre_y [expr {$y_sum / [llength $leaves]}]
+
+    # Trunk buffer just inside the core from the pin
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max($pin_x, [um [$core xMin]] + $pin_inset), [um [$core xMax]] - $pin_inset)}]
+    set pin_y [expr {min(max($pin_y, [um [$core yMin]] + $pin_inset), [um [$core yMax]] - $pin_inset)}]
+    set trunk [buffer_loads $port_net $sinks $clock_buffer ${clock}_trunk $pin_x $pin_y]
+    set trunk_net [[$trunk findITerm X] getNet]
+
+    # Branches: one for each gate and each SRAM clock pin, and regions of the
+    # registers
+    set groups {}
+    set direct {}
+    foreach iterm [$trunk_net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $trunk} continue
+        if {[dict exists $gates $inst] || [[$inst getMaster] isBlock]} {
+            lappend groups [list $iterm]
+        } else {
+            lappend direct $iterm
+        }
+    }
+    set count [expr {max(1, int(round(double([llength $direct]) / $region_size)))}]
+    lappend groups {*}[regions $direct $count $centre_x $centre_y]
+
+    set index 0
+    foreach loads $groups {
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach iterm $loads {
+            lassign [pin_centre $iterm] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+        set toward_x [expr {$x_sum / [llength $loads] - $centre_x}]
+        set toward_y [expr {$y_sum / [llength $loads] - $centre_y}]
+        set distance [expr {max(1.0, hypot($toward_x, $toward_y))}]
+        set x [expr {$centre_x + 20.0 * $toward_x / $distance}]
+        set y [expr {$centre_y + 20.0 * $toward_y / $distance}]
+        set name ${clock}_branch_$index
+        set branch [buffer_loads $trunk_net $loads $clock_buffer $name $x $y]
+
+        # An SRAM pin's branch ends in a buffer beside the pin, which drives
+        # it and the pad cells that balance it later. The tree builder left
+        # these pins on one macro tree, 1.3 mm of wire from a buffer with a
+        # slew of 0.82 ns at the slow corner.
+        if {[[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            pad_pin [lindex $loads 0] 1
+            dict set fixed $branch 1
+        } else {
+            dict set branches $branch $clock
+        }
+        if {[llength $loads] > 1} { lappend tree_nets [[[$branch findITerm X] getNet] getName] }
+        puts [format "branch %-18s %4d loads toward (%.0f, %.0f): %s" $name [llength $loads] \
+            [expr {$centre_x + $toward_x}] [expr {$centre_y + $toward_y}] [[[lindex $loads 0] getInst] getName]]
+        incr index
+    }
+
+    # Tap buffers at the centre, each driving up to eight branch buffers
+    set inputs [lmap iterm [$trunk_net getITerms] { if {[$iterm getInst] eq $trunk} continue; set iterm }]
+    set taps [expr {int(ceil([llength $inputs] / 8.0))}]
+    for {set k 0} {$k < $taps} {incr k} {
+        set chunk [lrange $inputs [expr {$k * [llength $inputs] / $taps}] [expr {($k + 1) * [llength $inputs] / $taps - 1}]]
+        set tap [buffer_loads $trunk_net $chunk $clock_buffer ${clock}_tap_$k $centre_x $centre_y]
+        dict set fixed $tap 1
+    }
+    dict set fixed $trunk 1
+    puts [format "trunk %s: from (%.0f, %.0f) to the leaf centre (%.0f, %.0f), %d taps, %d branches" \
+        $clock $pin_x $pin_y $centre_x $centre_y $taps $index]
+}
+
+# Every gate's own clock net gets a tree
+dict for {inst loads} $gates {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+global_connect
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [concat [dict keys $branches] [dict keys $gates] [dict keys $fixed]] {
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -clk_nets  $tree_nets \
+    -root_buf  sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 100 \
+    -apply_ndr none \
+    -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree $reports/cts_unbalanced.txt
+
+# ------------------------------------------------------------------------------
+# Balancing
+# ------------------------------------------------------------------------------
+
+# Register clock pins below a net, through buffers and gates
+proc clock_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $::register_pins $iterm]} {
+            lappend leaves [dict get $::register_pins $iterm]
+        }
+        foreach output {X GCLK} {
+            set driver [$inst findITerm $output]
+            if {$driver ne "NULL" && [$driver getNet] ne "NULL"} { lappend leaves {*}[clock_leaves [$driver getNet]] }
+        }
+    }
+    return $leaves
+}
+
+proc latency_spread {pins clock} {
+    worst_slack -max
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $clock ss]
+        if {$time ne ""} { lappend times $time }
+    }
+    return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} { dict set register_pins $iterm $pin }
+}
+
+# Each branch is padded at its input towards the latest branch's mean at the
+# slow corner, in whole pad cells of about 0.2 ns that never pass it, three
+# rounds at most.
+set pad_step 0.2
+for {set round 0} {$round < 3} {incr round} {
+    set means {}
+    dict for {branch clock} $branches {
+        dict set spreads $branch [latency_spread [clock_leaves [[$branch findITerm X] getNet]] $clock]
+        dict set means $branch [lindex [dict get $spreads $branch] 1]
+    }
+    set padded 0
+    foreach clock {clk_core clk_band} {
+        set target 0.0
+        dict for {branch mean} $means {
+            if {[dict get $branches $branch] eq $clock} { set target [expr {max($target, $mean)}] }
+        }
+        dict for {branch mean} $means {
+            if {[dict get $branches $branch] ne $clock} continue
+            set count [expr {int(($target - $mean) / $pad_step)}]
+            puts [format "balance %s round %d: %-20s %.3f %.3f %.3f ns, target %.3f ns, %d pads" $clock $round [$branch getName] {*}[dict get $spreads $branch] $target $count]
+            if {$count > 0} {
+                pad_pin [$branch findITerm A] $count
+                incr padded $count
+            }
+        }
+    }
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# SRAM clock pins are padded towards the mean of their clock's registers,
+# never past it, in four rounds at most.
+report_clock_tree $reports/cts_branches.txt
+set macro_pins {}
+foreach clock {clk_core clk_band} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] && [clock_arrival $pin $clock ss] ne ""} {
+            dict lappend macro_pins $clock $pin
+        }
+    }
+}
+for {set round 0} {$round < 4} {incr round} {
+    set padded 0
+    foreach clock {clk_core clk_band} {
+        set registers [lmap pin [all_registers -clock $clock -clock_pins] {
+            if {![dict exists $register_pins [sta::sta_to_db_pin $pin]]} continue
+            set pin
+        }]
+        set mean [lindex [latency_spread $registers $clock] 1]
+        foreach pin [dict get $macro_pins $clock] {
+            set time  [clock_arrival $pin $clock ss]
+            set count [expr {int(($mean - $time) / $pad_step)}]
+            puts [format "balance %s round %d: %-40s %.3f ns against the mean %.3f ns, %d pads" \
+                $clock $round [get_full_name $pin] $time $mean $count]
+            if {$count > 0} {
+                pad_pin [sta::sta_to_db_pin $pin] $count
+                incr padded $count
+            }
+        }
+    }
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree is built
+set ::clock_tree_built 1
+read_sdc constraints/bmc_func.sdc
+estimate_parasitics -placement
+report_clock_tree $reports/cts_clocks.txt
+
+# Cloned gates put their enable and the scan enable on more pins. The case
+# analysis on the enable is lifted while repair buffers those nets. Slew is
+# repaired to 60% of the limit, since antenna diodes and extraction added the
+# rest in the first trial, where 166 pins broke the 0.75 ns limit at the slow
+# corner after routing, up to 1.9 ns on a 360 um net with 11 diodes. A margin
+# of 50% kept repair busy for over ten minutes.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 40 -cap_margin 30
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# The scan enable is freed for hold repair, so that shift paths from each
+# flop to the next one's scan input are repaired too. The delay cells kept
+# back during placement serve that repair.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+set_case_analysis 0 [get_ports scan_en]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db build/bmc/cts.odb.new
+file rename -force build/bmc/cts.odb.new build/bmc/cts.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+source flow/timing_report.tcl
+report_slack_table $reports/cts_timing.txt "Timing of bmc after the clock tree, placement parasitics"
+report_clock_tree $reports/cts_clocks.txt
+report_design_area

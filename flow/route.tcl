@@ -1,0 +1,107 @@
+# ==============================================================================
+# route.tcl    Global routing, antenna repair and detailed routing of bmc
+# ==============================================================================
+
+read_db build/bmc/cts.odb
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/clock_report.tcl
+source flow/timing_report.tcl
+apply_settings
+set ::clock_tree_built 1
+read_sdc constraints/bmc_func.sdc
+unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM antenna gate area
+# ------------------------------------------------------------------------------
+
+# The SRAM abstracts state no gate area, so long nets into them would pass the
+# antenna check unprotected. Each input pin is given the 0.06 um2 of a small
+# gate, which makes repair protect the nets that reach it.
+foreach sram $srams {
+    foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getDefaultAntennaModel] eq "NULL"} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router, heaviest on
+# the lower layers where the pins and rails are
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Clock nets may use met2 as well. Held to met3 and met4, the 750 leaf nets
+# left 162 gcells over capacity at the SRAM edges after five rounds, and each
+# further round took 40 s.
+set_routing_layers -signal met1-met4 -clock met2-met4
+
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $reports/route_congestion.rpt
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+report_slack_table $reports/route_global_timing.txt "Timing of bmc at global route, global-route parasitics"
+
+# The enable's case analysis is lifted so that its nets are repaired too
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# The scan enable is freed for hold repair, as in the tree stage
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/route_antennas_global.rpt
+global_connect
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Antennas on the routed wires
+# Detailed routing leaves the guides in places, and the first trial left 70
+# nets over the ratio. Each round repairs them on the real wires and routes
+# the changed nets again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+write_db build/bmc/route.odb.new
+file rename -force build/bmc/route.odb.new build/bmc/route.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_slack_table $reports/route_timing.txt "Timing of bmc after routing, global-route parasitics"
+report_clock_tree $reports/route_clocks.txt
+report_design_area
