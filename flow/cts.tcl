@@ -154,11 +154,11 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # A buffer at each clock pin drives the trunk to the centre of the clock's
-# leaves, where tap buffers drive the branch buffers beside them. Every gate
-# and every SRAM clock pin has a branch of its own, so that its tree starts
-# one stage after the taps. The ungated registers are cut into regions of
-# about 100 pins, each with its own branch. The trees below the branches are
-# built by the tree builder.
+# leaves, where the branch buffers sit, behind tap buffers of eight each when
+# there are more. Every gate and every SRAM clock pin has a branch of its
+# own, so that its tree starts one or two stages after the trunk. The ungated
+# registers are cut into regions of about 100 pins, each with its own branch.
+# The trees below the branches are built by the tree builder.
 set pin_inset   15.0
 set region_size 100
 set branches    {}
@@ -239,9 +239,10 @@ foreach clock {clk_core clk_band} {
         incr index
     }
 
-    # Tap buffers at the centre, each driving up to eight branch buffers
+    # Tap buffers at the centre, each driving up to eight branch buffers, where
+    # the trunk would drive more
     set inputs [lmap iterm [$trunk_net getITerms] { if {[$iterm getInst] eq $trunk} continue; set iterm }]
-    set taps [expr {int(ceil([llength $inputs] / 8.0))}]
+    set taps [expr {[llength $inputs] > 8 ? int(ceil([llength $inputs] / 8.0)) : 0}]
     for {set k 0} {$k < $taps} {incr k} {
         set chunk [lrange $inputs [expr {$k * [llength $inputs] / $taps}] [expr {($k + 1) * [llength $inputs] / $taps - 1}]]
         set tap [buffer_loads $trunk_net $chunk $clock_buffer ${clock}_tap_$k $centre_x $centre_y]
@@ -284,6 +285,66 @@ estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# Slow leaf nets
+# Where a clock buffer's registers see more than 0.12 ns of slew here, the
+# buffer is cloned beside itself and each copy drives one half of them, and a
+# buffer left with one distant register moves beside it. Four such nets
+# reached 0.16 to 0.19 ns at the typical corner after routing, over the 0.15 ns
+# allowed at register clock pins. Clones placed among their halves loaded the
+# buffers above them with the wire and cost 0.3 ns of insertion.
+set leaf_slew 0.12
+set splits    0
+for {set round 0} {$round < 2} {incr round} {
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $leaf_slew} {
+            dict set slow [$iterm getNet] 1
+        }
+    }
+    foreach net [dict keys $slow] {
+        set buffer ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$buffer eq "" || ![string match *__clkbuf_* [[$buffer getMaster] getName]]} continue
+        lassign [pin_centre [$buffer findITerm X]] x y
+        if {[llength $loads] == 1} {
+            place_near $buffer {*}[pin_centre [lindex $loads 0]]
+            incr splits
+            continue
+        }
+
+        set small [lindex [lsort -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} [regions $loads 2 $x $y]] 0]
+        if {![llength $small]} continue
+        set clone [buffer_loads [[$buffer findITerm A] getNet] {} [$buffer getMaster] clkbuf_split_$splits $x $y]
+        foreach iterm $small {
+            $iterm disconnect
+            $iterm connect [[$clone findITerm X] getNet]
+        }
+        incr splits
+    }
+    if {![dict size $slow]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# A register still over 0.14 ns after that is far from every other, and gets
+# a pad cell beside it
+set distant {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.14} { lappend distant $iterm }
+}
+foreach iterm $distant {
+    pad_pin $iterm 1
+    incr splits
+}
+detailed_placement
+estimate_parasitics -placement
+puts "leaf nets split: $splits"
 report_clock_tree $reports/cts_unbalanced.txt
 
 # ------------------------------------------------------------------------------
