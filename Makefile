@@ -12,7 +12,7 @@ SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
 export PIPES THREADS
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan pdn global_place place scan cts route finish views ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -40,6 +40,11 @@ FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/setup.tcl flow/
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
+SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
+CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl)
+ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
+FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/finish.tcl)
+VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
 
 # Tool runs
 # Each run writes its log and its time under build/bmc/logs.
@@ -49,6 +54,9 @@ run_yosys    = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt \
 run_openroad = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt \
                openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
                || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+run_corner   = CORNER=$(2) /usr/bin/time -f '$(1) $(2) %e s' -a -o $(LOGS)/times.txt \
+               openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(1)_$(2).log flow/$(1).tcl > /dev/null \
+               || { tail -n 20 $(LOGS)/$(1)_$(2).log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -59,6 +67,10 @@ floorplan:    $(BUILD)/floorplan.odb
 pdn:          $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place:        $(BUILD)/place.odb
+scan:         $(BUILD)/scan.odb
+cts:          $(BUILD)/cts.odb
+route:        $(BUILD)/route.odb
+finish:       $(BUILD)/final.gds
 
 $(LOGS):
 	mkdir -p $@
@@ -85,6 +97,68 @@ $(BUILD)/place.odb: $(PLACE_STAMP) $(BUILD)/global_place.odb | $(LOGS)
 	$(call run_openroad,place)
 	DATABASE=$@ IMAGE=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+$(BUILD)/scan.odb: $(SCAN_STAMP) $(BUILD)/place.odb | $(LOGS)
+	$(call run_openroad,scan)
+
+$(BUILD)/cts.odb: $(CTS_STAMP) $(BUILD)/scan.odb | $(LOGS)
+	$(call run_openroad,cts)
+
+$(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
+	$(call run_openroad,route)
+
+# The finish stage repairs slew on the extracted wires of the routed database
+$(BUILD)/route_ss_100C_1v60.spef: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
+	$(call run_openroad,extract)
+
+$(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/route_ss_100C_1v60.spef | $(LOGS)
+	$(call run_openroad,finish)
+	DATABASE=$@ IMAGE=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+
+# ------------------------------------------------------------------------------
+# Layout and hand-off views
+# ------------------------------------------------------------------------------
+
+KIT_DIR    := $(PDK_ROOT)/sky130A/libs.ref
+LAYOUT_LEF := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+              $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lef/$(sram).lef)
+LAYOUT_GDS := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+              $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/gds/$(sram).gds)
+
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS        := $(BUILD)/views/bmc.lef \
+                $(foreach corner,$(VIEW_CORNERS),$(foreach kind,lib spef sdc,$(BUILD)/views/bmc_$(corner).$(kind)))
+
+views: $(VIEWS)
+
+# KLayout reads the LEFs by absolute path, since a relative one counts from
+# the DEF's folder and a GDS streamed without them loses its vias with a
+# warning only. The cells come from the kit's GDS and the SRAMs' own.
+$(BUILD)/lib/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEF),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<read-lef-with-def>true|<read-lef-with-def>false|' $< > $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/lib/klayout.lyt | $(LOGS)
+	/usr/bin/time -f 'gds %e s' -a -o $(LOGS)/times.txt \
+	    klayout -zz -rd design_name=bmc -rd in_def=$(BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
+	        -rd tech_file=$(BUILD)/lib/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$(BUILD)/final.tmp.gds \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	mv $(BUILD)/final.tmp.gds $@
+
+# Parasitics, routed timing and SDC in one session for each corner, then the
+# timing model in another, and the abstract with the slow one
+$(BUILD)/views/bmc_%.spef $(BUILD)/views/bmc_%.sdc: $(VIEWS_STAMP) $(BUILD)/final.odb | $(LOGS)
+	$(call run_corner,views,$*)
+
+$(BUILD)/views/bmc_%.lib: $(BUILD)/views/bmc_%.spef
+	$(call run_corner,model,$*)
+
+$(BUILD)/views/bmc.lef: $(BUILD)/views/bmc_ss_100C_1v60.lib ;
 
 # ------------------------------------------------------------------------------
 # Checks
