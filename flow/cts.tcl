@@ -49,7 +49,7 @@ proc buffer_loads {net loads master name x y} {
 proc pad_pin {iterm count} {
     lassign [pin_centre $iterm] x y
     for {set i 0} {$i < $count} {incr i} {
-        set name "[string map {. _ / _ [ _ ] _} [[$iterm getInst] getName]]_clock_pad"
+        set name "[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock_pad"
         set index 0
         while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} { incr index }
         buffer_loads [$iterm getNet] [list $iterm] $::pad_buffer ${name}_$index $x $y
@@ -232,6 +232,16 @@ foreach clock {clk_core clk_band} {
             dict set fixed $branch 1
         } else {
             dict set branches $branch $clock
+        }
+
+        # So does the branch of a small gate over 500 um from the centre, an
+        # SRAM's read gate, whose branch is padded anyway. Without it a routed
+        # branch reached such a gate with a 0.32 ns edge, and the gate took
+        # 0.83 ns in place of 0.34 at the slow corner. The large gates' branches
+        # are the latest, and a buffer there raised every branch by 0.25 ns.
+        set gate [[lindex $loads 0] getInst]
+        if {[dict exists $gates $gate] && [dict get $gates $gate] <= 40 && hypot($toward_x, $toward_y) > 500.0} {
+            pad_pin [lindex $loads 0] 1
         }
         if {[llength $loads] > 1} { lappend tree_nets [[[$branch findITerm X] getNet] getName] }
         puts [format "branch %-18s %4d loads toward (%.0f, %.0f): %s" $name [llength $loads] \
