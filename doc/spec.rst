@@ -101,6 +101,12 @@ it. When the band side sees the acknowledge, it lowers frame-ready. The half
 is free again when frame-ready is low and the band side sees its acknowledge
 low. Ready and acknowledge each cross through a two-flop synchronizer.
 
+The core takes the halves in turn as well. When the half it expects is not
+ready and the other one is, it takes the other one and goes on in turn from
+there. This only happens after a core reset, which restarts the core at half
+0 while the band side keeps its own turn, and it brings the two sides back
+into step within one set.
+
 The band side produces a frame every 256 sample cycles, far faster than the
 core takes sets, so samples arriving while no half is free are dropped. A set
 therefore covers four frames of the same 256 sample cycles, and the sets of an
@@ -232,7 +238,9 @@ SRAM contents survive no reset on their own terms, so after the release of
 ``rst_core_n`` the core writes all 512 accumulator words to 0, and
 coefficient-table words 0 to 95 to 1 + j0 and words 96 to 255 to 0, through
 port 0. This takes 512 cycles. Until it ends, local ring requests wait and no
-frame is acknowledged.
+frame is acknowledged. The first set starts no earlier than 32 cycles after
+initialization ends, so that a configuration write held at the ring input
+during initialization is applied before the first epoch copies its settings.
 
 4 Schedule
 ==========

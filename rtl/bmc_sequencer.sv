@@ -61,6 +61,28 @@ module bmc_sequencer #(
   );
 
   // ============================================================================
+  // Hold-off after initialization
+  // ============================================================================
+
+  // The first set waits 32 cycles after initialization, so that a
+  // configuration write held at the ring input during initialization lands
+  // before the first epoch copies its settings.
+  localparam int SETTLE_CYCLES = 32;
+
+  logic       settled;
+  logic [5:0] settle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 6'd0;
+    end else if (init_done && !settled) begin
+      settle_count <= settle_count + 6'd1;
+    end
+  end
+
+  assign settled = settle_count == 6'(SETTLE_CYCLES);
+
+  // ============================================================================
   // Phases of a set
   // ============================================================================
 
@@ -86,8 +108,16 @@ module bmc_sequencer #(
   logic [7:0] set_count;
   logic [7:0] epoch_length;
 
+  // After a core reset the band side may be a frame ahead of half 0, so a
+  // half that is ready is taken while the expected one is not, and the halves
+  // are then taken in turn from there.
+  logic take_expected;
+  logic take_other;
+
   always_comb begin
-    start    = (phase == IDLE) & init_done & ready[command_half] & ~frame_ack[command_half];
+    take_expected = ready[command_half] & ~frame_ack[command_half];
+    take_other    = ready[~command_half] & ~frame_ack[~command_half] & ~ready[command_half];
+    start    = (phase == IDLE) & settled & (take_expected | take_other);
     pass_end = command_step[6:0] == 7'd127;
     set_last = set_count == epoch_length;
   end
@@ -145,6 +175,7 @@ module bmc_sequencer #(
         IDLE: begin
           if (start) begin
             phase         <= WINDOW;
+            command_half  <= command_half ^ take_other;
             command_pass  <= 3'd0;
             command_frame <= 1'b0;
             command_step  <= 8'd0;
