@@ -89,14 +89,13 @@ set_input_delay  {*}$band_arrival -max $quarter [get_ports scan_en] -add_delay
 set_input_delay  {*}$band_arrival -min 0.0      [get_ports scan_en] -add_delay
 
 # ------------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ------------------------------------------------------------------------------
 
-# In the test modes the resets reach the flops straight from their pins, and
-# the tester moves them only while both clocks are stopped. Only their delay
-# to the flops is bounded, and they have no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_band_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_band_n}]
+# In the test modes the resets reach the flops of their own domain straight
+# from their pins, past the synchronizers. The tester drives them like any
+# other input, so recovery and removal are timed against the port budgets
+# above, and no 10 ns bound applies, which that budget would use up.
 
 # ------------------------------------------------------------------------------
 # Crossings between clk_core and clk_band

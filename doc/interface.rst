@@ -437,7 +437,7 @@ transfer while the logic behind it is in reset.
    * - ``rst_band_n``
      - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low, which takes at least two band cycles, and then starts with half 0 at the next mark. The core sees the reset through its own synchronizer, asserted at once and released two core cycles after ``rst_band_n``. It drops both acknowledges at once and abandons the set and the epoch in progress, with no ``coef_epoch`` and no stream for that epoch. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
    * - ``rst_core_n``
-     - Every core register returns to its reset value at once. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again. It starts with half 0 if half 0 is ready and otherwise with the ready half, and then takes the halves in turn. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so one set can be taken out of capture order. A frame that was acknowledged before the reset is not read again.
+     - Every core register returns to its reset value at once. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again, in capture order. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so the first two sets after the release can be taken in reverse order. A frame that was acknowledged before the reset is not read again.
    * - both
      - Both effects. The core initializes while the band side captures its first frames.
 
@@ -456,7 +456,11 @@ flip-flop is a mux-D scan flop, and every clock gate is a
 holds the band-domain flops and chains 1 to 7 the core-domain flops. No chain
 ends on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low,
 and the flow stitches the chains. In test mode the reset synchronizers are
-bypassed, so the reset pins control the flops directly.
+bypassed, so the reset pins control the flops directly. Each domain then
+takes every reset from its own pin. ``rst_core_n`` clears the core flops that
+a band reset clears in functional operation, and ``rst_band_n`` reaches no
+core flop, so no reset path crosses between the test clocks. The tester
+moves a reset like any other input, within its port budget.
 
 9 Timing at the Ports
 =====================

@@ -101,11 +101,13 @@ it. When the band side sees the acknowledge, it lowers frame-ready. The half
 is free again when frame-ready is low and the band side sees its acknowledge
 low. Ready and acknowledge each cross through a two-flop synchronizer.
 
-The core takes the halves in turn as well. When the half it expects is not
-ready and the other one is, it takes the other one and goes on in turn from
-there. This only happens after a core reset, which restarts the core at half
-0 while the band side keeps its own turn, and it brings the two sides back
-into step within one set.
+The core takes the ready half whose frame-ready it saw rise first, so sets
+are taken in capture order. A half counts as ready from the rise of its
+frame-ready, as seen through the synchronizer, until the core acknowledges it.
+When both frame-ready signals are seen to rise in the same cycle, which
+happens only when both halves are ready at the release of ``rst_core_n``, half
+0 is taken first. That set and the next can then be out of capture order, and
+every later set is in order.
 
 The band side produces a frame every 256 sample cycles, far faster than the
 core takes sets, so samples arriving while no half is free are dropped. A set

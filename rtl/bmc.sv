@@ -55,24 +55,27 @@ module bmc #(
   logic band_rst_core_n;
 
   bmc_reset_sync u_band_reset (
-    .clk       (clk_band),
-    .rst_in_n  (rst_band_n),
-    .test_mode (test_mode),
-    .rst_out_n (band_rst_n)
+    .clk        (clk_band),
+    .rst_in_n   (rst_band_n),
+    .rst_test_n (rst_band_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (band_rst_n)
   );
 
   bmc_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_test_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n)
   );
 
   bmc_reset_sync u_band_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_band_n),
-    .test_mode (test_mode),
-    .rst_out_n (band_rst_core_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_band_n),
+    .rst_test_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (band_rst_core_n)
   );
 
   // ============================================================================

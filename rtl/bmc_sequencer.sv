@@ -83,6 +83,42 @@ module bmc_sequencer #(
   assign settled = settle_count == 6'(SETTLE_CYCLES);
 
   // ============================================================================
+  // Frame order
+  // ============================================================================
+
+  // The core takes the ready half whose frame-ready it saw rise first, which
+  // keeps capture order after a core reset, when the band side may be a frame
+  // ahead of half 0. Both rise together only when both are ready at a
+  // release, and half 0 is then taken first.
+  logic [1:0] ready_seen;
+  logic [1:0] available;
+  logic [1:0] rising;
+  logic       older_half;
+  logic       next_half;
+
+  always_comb begin
+    available = ready & ~frame_ack;
+    rising    = ready & ~ready_seen;
+    next_half = (available == 2'b11) ? older_half : available[1];
+  end
+
+  always_ff @(posedge clk or negedge set_rst_n) begin
+    if (!set_rst_n) begin
+      ready_seen <= 2'b00;
+      older_half <= 1'b0;
+    end else begin
+      ready_seen <= ready;
+      if (rising == 2'b11) begin
+        older_half <= 1'b0;
+      end else if (rising[0] && ready_seen[1]) begin
+        older_half <= 1'b1;
+      end else if (rising[1] && ready_seen[0]) begin
+        older_half <= 1'b0;
+      end
+    end
+  end
+
+  // ============================================================================
   // Phases of a set
   // ============================================================================
 
@@ -108,16 +144,8 @@ module bmc_sequencer #(
   logic [7:0] set_count;
   logic [7:0] epoch_length;
 
-  // After a core reset the band side may be a frame ahead of half 0, so a
-  // half that is ready is taken while the expected one is not, and the halves
-  // are then taken in turn from there.
-  logic take_expected;
-  logic take_other;
-
   always_comb begin
-    take_expected = ready[command_half] & ~frame_ack[command_half];
-    take_other    = ready[~command_half] & ~frame_ack[~command_half] & ~ready[command_half];
-    start    = (phase == IDLE) & settled & (take_expected | take_other);
+    start    = (phase == IDLE) & settled & (available != 2'b00);
     pass_end = command_step[6:0] == 7'd127;
     set_last = set_count == epoch_length;
   end
@@ -130,7 +158,6 @@ module bmc_sequencer #(
   logic       final_frame;
   phase_t     end_phase;
   logic       end_round;
-  logic       end_half;
 
   if (PIPES == 2) begin : g_two
     // Region 0 pairs the X frames, regions 1 and 2 the Y frames
@@ -142,7 +169,6 @@ module bmc_sequencer #(
       final_frame      = command_frame | (command_slot == 2'd2) & (command_step[6:0] == 7'd31);
       end_phase        = IDLE;
       end_round        = 1'b0;
-      end_half         = ~command_half;
     end
   end else begin : g_one
     // Round 1 takes region 0, round 2 regions 1 and 2, and a region 1 pair
@@ -156,7 +182,6 @@ module bmc_sequencer #(
       final_frame      = command_frame;
       end_phase        = command_round ? IDLE : WINDOW;
       end_round        = ~command_round;
-      end_half         = command_half ^ command_round;
     end
   end
 
@@ -175,7 +200,7 @@ module bmc_sequencer #(
         IDLE: begin
           if (start) begin
             phase         <= WINDOW;
-            command_half  <= command_half ^ take_other;
+            command_half  <= next_half;
             command_pass  <= 3'd0;
             command_frame <= 1'b0;
             command_step  <= 8'd0;
@@ -222,7 +247,6 @@ module bmc_sequencer #(
           if (final_end) begin
             phase         <= end_phase;
             command_round <= end_round;
-            command_half  <= end_half;
             command_pass  <= 3'd0;
             command_frame <= 1'b0;
             command_step  <= 8'd0;
