@@ -78,8 +78,7 @@ run checks them on whatever traffic it makes.
                                its words are contiguous. Data words of a
                                response have bits 31 to 16 low.
    Ring input                  No valid local request is taken while a
-                               response waits, and none within 512 cycles of
-                               the release of ``rst_core_n``.
+                               response waits.
    Registers                   Reads of ``ID``, the writable registers and
                                unmapped addresses return the value that the
                                bench's own copy of the register map gives,
@@ -87,7 +86,8 @@ run checks them on whatever traffic it makes.
    Core reset                  While ``rst_core_n`` is low, ``coef_valid``,
                                ``coef_epoch`` and ``ring_out_valid`` are low.
                                ``ring_in_ready`` is low during the reset and in
-                               the first three cycles after its release.
+                               the first 512 cycles after its release, so no
+                               word is taken before initialization ends.
    ==========================  ================================================
 
 3 Runs
@@ -95,8 +95,7 @@ run checks them on whatever traffic it makes.
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
 times are wall seconds of the sign-off's bench run on the RTL, on a shared
-machine, and total about 15 s. The figure for ``reset_core`` stops short of its
-last two sweep points.
+machine, and total about 10 s.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -114,32 +113,32 @@ last two sweep points.
        ``coef_epoch`` pulses after the first two sets. Ends with every ``COEF`` and residual
        register and ``STATUS`` read against the reference.
      - R1, S1
-     - 0.6
+     - 0.4
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
        epoch before as the case says, and read back at once. ``STATUS`` before each set against
        the reference. Every stream word, ``ID`` to ``STATUS`` against ``registers.hex``, and all
        384 residual and ``COEF`` reads against ``residual.hex``.
      - S4, L1
-     - 0.5
+     - 0.4
    * - ``+test=case +case=masks``
      - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
        0 with a silent band.
      - R5, R9, S2, S5
-     - 0.4
+     - 0.2
    * - ``+test=case +case=config``
      - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
        unused bits, and writes to ``ID`` and an unmapped word.
      - L1
-     - 0.6
+     - 0.3
    * - ``+test=case +case=full_scale``
      - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
      - R3, L2
-     - 0.5
+     - 0.2
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
-     - 0.5
+     - 0.2
    * - ``+test=phase``
      - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
        of eight sets whose frames start wherever a half frees. The combiner's count is five samples
@@ -147,7 +146,7 @@ last two sweep points.
        while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
        the tolerance of ``target.hex``.
      - R1, S1, R9
-     - 2.1
+     - 1.1
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
@@ -155,23 +154,24 @@ last two sweep points.
        random input gaps and back-pressure. Last, three epochs during which ``COEF`` and residual
        reads run from pass 8 through the update.
      - S3, L3
-     - 0.3
+     - 0.2
    * - ``+test=reset_core``
      - Core resets at 40 ns. A local header and stray words in the first cycle after release. A
        reset in mid-epoch that cuts a write and a forwarded packet, followed by the reset values of
        every register, ``COEF`` and residual, and an exact epoch of two sets. A reset in pass 1 of a
        waiting frame with the reset epoch length, after which that frame and seven more sets, the
-       first in the first cycle after release, form one exact epoch. The handshake sweep (section
-       4). Last, a forwarded packet in the first cycle after release must pass while the core
-       initializes.
+       first in the first cycle after release, form one exact epoch. The handshake sweep and two
+       resets in mid-set under continuous frames (section 4). Last, a forwarded packet and a local
+       read in the first cycle after release must wait for the end of initialization and then
+       pass.
      - R4, S3
-     - 3.0
+     - 3.6
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
        ``ID`` in the first cycle after release at every fourth point.
      - R6, S1
-     - 3.2
+     - 1.7
    * - ``+test=reset_both``
      - Three random histories (bursts of random length and spacing, junk and stray marks between
        them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
@@ -179,7 +179,7 @@ last two sweep points.
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 3.2
+     - 1.9
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
@@ -198,8 +198,8 @@ before A's last sample to 8 after it. The next ones lie around the
 acknowledge that follows pass 1, from 256 to 274 core cycles after A's last
 sample, one cycle apart. The last two points, at 600 and 1,200 cycles, fall in
 passes 2 to 8. Each reset is at its minimum length, and its start has a random
-fraction of a cycle added. After each point a new set B is played and its
-epoch must be exact.
+fraction of a cycle added. After each point a new set B is played, during the
+core's initialization when the core is reset, and its epoch must be exact.
 
 .. table:: Outcome required at each sweep point
 
@@ -207,24 +207,46 @@ epoch must be exact.
    Reset         Outcome
    ============  ======================================================================
    band          A gives no epoch. B's epoch is exact.
-   core          A lies in half 1, so after release the core waits for half 0 and the
-                 rewritten epoch length applies. B's epoch is exact, and A's follows it
-                 when A waited. Around frame-ready A must be read again. In passes 2 to 8
-                 A was acknowledged and must not be read again.
+   core          A lies in half 1 and B in half 0. The first cycle after release carries
+                 the write of the epoch length, which applies to the first epoch. Around
+                 frame-ready A must be read again, and before B, because its frame-ready
+                 rose first. Around the acknowledge A is read again before B or not at
+                 all. In passes 2 to 8 A was acknowledged and must not be read again.
+                 Every epoch is exact.
    both          A gives no epoch. The first cycle after release carries the write of the
-                 epoch length, and B follows its acknowledge, since a frame taken before the
-                 write could open an epoch of the reset length. B's epoch is exact.
+                 epoch length, and B is captured during initialization, so its epoch is
+                 exact only if the write applies to it.
    ============  ======================================================================
+
+After a core reset the first epoch must close no sooner than 544 cycles after
+the release plus the latency of a set taken at once, less four cycles. The
+latency is measured early in ``reset_core`` from a burst's last sample to its
+``coef_epoch``, and the four cycles cover the frame-ready register and its
+synchronizer, which that latency includes. The check is made at the sweep
+points around frame-ready and after each reset under continuous frames.
 
 Epochs are matched to frames by the following rules from the specification. A
 capture starts at a sample cycle with ``band_mark`` high. A frame captured
 before a band reset gives no epoch that closes after the reset. Every frame is
-taken at most once. Until the first core reset, frames are taken in capture
-order. After a core reset the core starts again at half 0 while the band side
-goes on filling the halves in turn, so until the next band reset a frame may
-be taken one place out of capture order. An epoch that matches no allowed
-frame fails the run, and the bench then names a frame that a rule excluded, or
-a start off the mark, if one matches.
+taken at most once, and sets are taken in capture order. The one exception
+follows a core reset. When both halves were ready at the release, the first
+set reads half 0, which may hold the newer frame, so the second set after the
+release may take an older frame. This is accepted only if the first set's
+frame ended before the release, where a frame that ended up to eight samples
+after it still counts because frame-ready reaches the core through a
+synchronizer. An epoch that matches no allowed frame fails the run, and the
+bench then names a frame that a rule excluded, or a start off the mark, if one
+matches.
+
+Under continuous frames the exception is checked exactly. Every band cycle is
+a sample cycle with a mark every eighth, a new random frame starts every 256
+samples, and the epoch length is one set. After a band reset the halves fill
+in turn from half 0 and every capture is taken, so after n epochs the core is
+reset 700 to 1,600 cycles after the n-th ``coef_epoch``. Capture n is then
+past its acknowledge, and captures n + 1 and n + 2 fill the halves. For an
+even n half 0 holds the newer one, and the first two sets after the release
+must be swapped. For an odd n they must be in capture order. The run does
+this once for each parity, and every later set must be in capture order.
 
 5 Design-review findings
 ========================

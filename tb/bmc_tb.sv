@@ -302,6 +302,7 @@ module bmc_tb;
   bit          log_mark [$];
   int          burst_start_index [$];
   bit          log_enable;
+  longint      last_sample_cycle;
 
   initial begin
     band_mark       = 1'b0;
@@ -344,6 +345,7 @@ module bmc_tb;
         burst_start_index.push_back(log_data.size());
       log_data.push_back(band_data);
       log_mark.push_back(band_mark);
+      last_sample_cycle = core_cycle;
     end
   end
 
@@ -770,6 +772,7 @@ module bmc_tb;
   realtime     observed_time  [$];
   int          observed_generation [$];
   longint      epoch_cycles   [$];
+  int          epoch_log_index [$];
   int          stream_offset  [WORDS];
   bit          collecting;
   longint      stream_start;
@@ -848,6 +851,7 @@ module bmc_tb;
       stream_start_time = $realtime;
       stream_count = 0;
       epoch_cycles.push_back(core_cycle);
+      epoch_log_index.push_back(log_data.size());
     end
     last_coef_epoch = coef_epoch;
     if (coef_valid) begin
@@ -886,9 +890,10 @@ module bmc_tb;
 
   always @(core_strobe) begin
     if (monitor_on) begin
-      if (!rst_core_n || core_cycle <= core_release_cycle + 3) begin
+      if (!rst_core_n || core_cycle - core_release_cycle < INIT_CYCLES) begin
         if (ring_in_ready !== 1'b0)
-          fail("ring_in_ready high while the core is in reset or within 3 cycles of its release");
+          fail($sformatf("ring_in_ready high %0d cycles after the release of rst_core_n, before initialization ended",
+                         core_cycle - core_release_cycle));
         if (!rst_core_n && ring_out_valid !== 1'b0)
           fail("ring_out_valid high while rst_core_n is low");
       end
@@ -978,33 +983,29 @@ module bmc_tb;
   int      search_floor;
   int      search_latest;
   int      used_starts [$];
-  realtime core_reset_time;
-  int      reordered_floor;
-  int      reordered_matches;
-  int      reordered_previous;
+  int      matched_starts [$];
+  bit      core_reset_seen;
+  int      reset_floor;
+  int      release_index;
+  int      swap_high;
+
+  // a frame that ends this many samples after the release of rst_core_n can
+  // still be seen ready in the same core cycle as one that ended before it
+  localparam int READY_SLACK = 8;
 
   initial begin
-    search_floor      = 0;
-    search_latest     = -POINTS;
-    core_reset_time   = 0;
-    reordered_floor   = 0;
-    reordered_matches = 0;
+    search_floor    = 0;
+    search_latest   = -POINTS;
+    core_reset_seen = 0;
+    reset_floor     = 0;
+    release_index   = 0;
+    swap_high       = -1;
   end
 
-  // After a core reset the core starts again at half 0 while the band side
-  // goes on filling the halves in turn, so until the next band reset each set
-  // may come one place out of capture order. No set is taken twice.
-  function automatic bit reordered(input int epoch);
-    if (core_reset_time == 0)
+  function automatic bit search_allowed(input int start, input int low, input int high, input int older_low);
+    if (start > high)
       return 0;
-    for (int k = 0; k < band_reset_time.size(); k++)
-      if (band_reset_time[k] > core_reset_time && band_reset_time[k] < observed_time[epoch] - 2.0 * core_period)
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic bit search_allowed(input int start, input int low, input int high);
-    if (start < low || start > high)
+    if (start < low && (start < older_low || start > swap_high))
       return 0;
     if (!log_mark[start])
       return 0;
@@ -1024,17 +1025,30 @@ module bmc_tb;
     return 0;
   endfunction
 
+  // Sets come in capture order. When both halves were ready at the release of
+  // rst_core_n, the first set after it reads half 0, which may hold the newer
+  // frame, so the second set may then take the older one. A band reset since
+  // excludes both.
   function automatic void search_epoch(input int epoch);
     int low;
     int high;
+    int band_low;
+    int older_low;
+    int oldest;
     int tried [$];
     int candidates [$];
     bit found;
     int start;
-    low  = reordered(epoch) ? reordered_floor : search_floor;
+    band_low = 0;
     for (int k = 0; k < band_reset_time.size(); k++)
-      if (band_reset_time[k] < observed_time[epoch] - 2.0 * core_period && band_release_index[k] > low)
-        low = band_release_index[k];
+      if (band_reset_time[k] < observed_time[epoch] - 2.0 * core_period && band_release_index[k] > band_low)
+        band_low = band_release_index[k];
+    low = search_floor > band_low ? search_floor : band_low;
+    if (epoch != 1)
+      swap_high = -1;
+    older_low = reset_floor > band_low ? reset_floor : band_low;
+    if (swap_high < older_low)
+      swap_high = -1;
     high = log_data.size() - POINTS;
     candidates.push_back(low);
     candidates.push_back(search_latest + POINTS);
@@ -1045,12 +1059,22 @@ module bmc_tb;
       for (int n = band_release_index[k]; n < band_release_index[k] + 80; n++)
         if (n >= low)
           candidates.push_back(n);
+
+    // Under continuous frames a half frees at the acknowledge after pass 1,
+    // which starts close to the last coef_epoch, and the next capture starts
+    // at the mark after that.
+    oldest = swap_high >= 0 ? older_low : low;
+    for (int k = epoch_log_index.size() - 1; k >= 0 && epoch_log_index[k] + 512 > oldest; k--)
+      for (int n = epoch_log_index[k] + 256; n < epoch_log_index[k] + 512; n++)
+        candidates.push_back(n);
     for (int n = low; n <= high; n++)
+      candidates.push_back(n);
+    for (int n = swap_high; n >= older_low && swap_high >= 0; n--)
       candidates.push_back(n);
     found = 0;
     foreach (candidates[k]) begin
       start = candidates[k];
-      if (!search_allowed(start, low, high))
+      if (!search_allowed(start, low, high, older_low))
         continue;
       if (start inside {tried})
         continue;
@@ -1059,7 +1083,7 @@ module bmc_tb;
         found = 1;
         break;
       end
-      if (tried.size() > 600)
+      if (tried.size() > 2000)
         break;
     end
     if (!found) begin
@@ -1088,23 +1112,26 @@ module bmc_tb;
       $display("%0d epoch %0d is the frame at sample %0d (floor %0d, %0d tried)", core_cycle, epoch, start, low,
                tried.size());
     used_starts.push_back(start);
+    matched_starts.push_back(start);
     if (start > search_latest)
       search_latest = start;
     search_floor = search_latest + POINTS;
-    if (reordered(epoch)) begin
-      reordered_matches++;
-      if (reordered_matches >= 2 && start < reordered_previous && start > reordered_floor)
-        reordered_floor = start;
-      if (reordered_matches >= 2 && reordered_previous < start && reordered_previous > reordered_floor)
-        reordered_floor = reordered_previous;
-      reordered_previous = start;
-    end
+
+    // the first set after a core reset leaves room for an older frame only if
+    // it ended before the release
+    swap_high = -1;
+    if (epoch == 0 && core_reset_seen && start + POINTS <= release_index && start - POINTS >= older_low)
+      swap_high = start - POINTS;
   endfunction
 
+  // An older frame that the first set after the last release skipped may
+  // still wait, so a second core reset before it comes keeps its floor.
   function automatic void search_after_core_reset();
-    core_reset_time   = $realtime;
-    reordered_floor   = search_floor;
-    reordered_matches = 0;
+    if (swap_high >= 0)
+      search_floor = reset_floor;
+    reset_floor     = search_floor;
+    release_index   = log_data.size() + READY_SLACK;
+    core_reset_seen = 1;
   endfunction
 
   // after both resets nothing captured before is read again
@@ -1112,7 +1139,8 @@ module bmc_tb;
     search_on       = 1;
     search_floor    = log_data.size();
     search_latest   = search_floor - POINTS;
-    core_reset_time = 0;
+    core_reset_seen = 0;
+    swap_high       = -1;
   endfunction
 
   // epochs are matched as they arrive while the search is on
@@ -1835,7 +1863,10 @@ module bmc_tb;
   // Core reset
   // ============================================================================
 
+  longint set_latency;
+
   task automatic run_reset_core();
+    longint      last_sample;
     longint      burst_end;
     longint      waited;
     longint      words_in;
@@ -1861,10 +1892,15 @@ module bmc_tb;
     ring_idle();
     search_restart();
 
-    // sets of one epoch each
+    // sets of one epoch each, which also give the latency of a set taken at once
     config_write(3, 0);
+    set_latency = 0;
     for (int k = 0; k < 2; k++) begin
       play_random_set(k % 2);
+      last_sample = last_sample_cycle;
+      wait_epochs(k + 1, 4000);
+      if (k == 0 || observed_cycle[k] - last_sample < set_latency)
+        set_latency = observed_cycle[k] - last_sample;
       queue_gap(BAND_GAP, 1);
       band_drain();
     end
@@ -1949,10 +1985,11 @@ module bmc_tb;
     compare_epoch(0, reference.words, "epoch of a frame read again after a core reset");
     epochs_taken = 1;
 
-    // Core reset at its minimum length swept over the frame handshake. The
-    // frame lies in half 1, so after release the core waits for half 0, which
-    // the next set fills once the epoch length is written again. A frame that
-    // waited is then read after it.
+    // Core reset at its minimum length swept over the frame handshake. Frame A
+    // lies in half 1 and B, played during initialization, fills half 0. The
+    // frame-ready of A rose first, so A is read again first unless it was
+    // acknowledged, and the epoch length written in the first cycle after
+    // release applies to it.
     band_reset(30.0);
     wait_core(100);
     reference.abandon_epoch();
@@ -1975,9 +2012,9 @@ module bmc_tb;
       ring_tx.push_back({16'd0, 16'd0});
       ring_tx.push_back({16'd0, 16'd0});
       reference.write(3, 0);
-      ring_idle();
       band_drain();
       play_random_set(point % 2);
+      ring_idle();
       if (point < 11) begin
         wait_epochs(2, 8000);
         wait_quiet(300);
@@ -1996,10 +2033,17 @@ module bmc_tb;
                                    point, offset, epochs_taken));
       if (epochs_taken < 1 || epochs_taken > 2)
         fail_with_status($sformatf("sweep point %0d: %0d epochs after the core reset", point, epochs_taken));
+      if (point < 11)
+        check_first_set_held(observed_cycle[0], $sformatf("sweep point %0d", point));
     end
 
-    // a packet for another node in the first cycle after release passes while
-    // the core initializes, and the local request behind it waits
+    // continuous frames, once with the first two sets after release swapped and once in order
+    continuous_core_reset(2 * random_range(1, 2));
+    continuous_core_reset(2 * random_range(1, 2) + 1);
+
+    // A packet for another node in the first cycle after release waits at
+    // ring_in_ready until initialization ends and then passes, and the local
+    // read behind it is answered.
     core_phase(random_range(0, 100));
     core_reset(40.0);
     after_core_reset();
@@ -2012,11 +2056,96 @@ module bmc_tb;
     ring_tx.push_back(header(NODE, 9, 0, 0, 6, 0));
     while (ring_words_out < out_before + 4) begin
       @(core_strobe);
-      if (core_cycle - released > INIT_CYCLES - 32)
-        fail("a packet for another node was not forwarded while the core initialized");
+      if (core_cycle - released > INIT_CYCLES + 64)
+        fail("a packet for another node was not forwarded within 64 cycles of the end of initialization");
     end
     ring_idle();
     pass();
+  endtask
+
+  // The first set after a release starts no sooner than 32 cycles after the
+  // 512 of initialization. Its epoch therefore closes no sooner than that plus
+  // the latency of a set taken at once, less the four cycles by which a
+  // frame's last sample can lead the start of its set.
+  task automatic check_first_set_held(input longint epoch_cycle, input string what);
+    if (verbose)
+      $display("%s: first epoch %0d cycles after the release, a set taken at once %0d", what,
+               epoch_cycle - core_release_cycle, set_latency);
+    if (epoch_cycle - core_release_cycle < INIT_CYCLES + 32 + set_latency - 4)
+      fail($sformatf("%s: first epoch after the release closed %0d cycles after it, a set taken at once needs %0d",
+                     what, epoch_cycle - core_release_cycle, set_latency));
+  endtask
+
+  // A new random frame every 256 samples with a mark every eighth, so that
+  // both halves are full for most of each set
+  bit feed_on = 0;
+
+  task automatic feed_frames();
+    while (feed_on) begin
+      make_set(random_range(0, 1));
+      for (int n = 0; n < POINTS; n++)
+        queue_sample(new_set[n], n == 0);
+      while (feed_on && band_queue.size() > POINTS)
+        @(band_strobe);
+    end
+  endtask
+
+  // Core reset in mid-set under continuous frames. Counted from a band reset,
+  // sets 0 to count - 1 take captures 0 to count - 1, and capture count is
+  // past its acknowledge when the core is reset. The halves then hold
+  // captures count + 1 and count + 2, both ready at the release, and half 0
+  // goes first. For an even count that is the newer capture, so the first two
+  // sets after release are swapped, and for an odd count they are in order.
+  // Every later set follows in capture order.
+  task automatic continuous_core_reset(input int count);
+    int     base;
+    int     taken [$];
+    longint epoch_at;
+    longint start;
+
+    wait_quiet(400);
+    band_reset(30.0);
+    wait_core(10);
+    reference.abandon_epoch();
+    search_restart();
+    matched_starts.delete();
+    base    = observed_cycle.size();
+    feed_on = 1;
+    fork
+      feed_frames();
+    join_none
+    start = core_cycle;
+    while (observed_cycle.size() < base + count) begin
+      @(core_strobe);
+      if (core_cycle - start > 2400 * (count + 2))
+        fail_with_status($sformatf("continuous frames: %0d of %0d epochs before the core reset",
+                                   observed_cycle.size() - base, count));
+    end
+    search_all();
+    epoch_at = observed_cycle[base + count - 1];
+    if (matched_starts.size() != count)
+      fail($sformatf("continuous frames: %0d epochs matched before the core reset, %0d seen", matched_starts.size(),
+                     count));
+    wait_core(int'(epoch_at + random_range(700, 1600) - core_cycle));
+    core_phase(random_range(0, 100));
+    core_reset(40.0);
+    after_core_reset();
+    config_write(3, 0);
+    wait_epochs(4, 12000);
+    feed_on = 0;
+    search_all();
+    check_first_set_held(observed_cycle[0], "continuous frames");
+    taken = matched_starts;
+    if (taken.size() < count + 4)
+      fail($sformatf("continuous frames: %0d epochs matched, %0d expected", taken.size(), count + 4));
+    if (count % 2 == 0 && taken[count] < taken[count + 1])
+      fail($sformatf("continuous frames, %0d sets before the core reset: the first set after it took sample %0d %s",
+                     count, taken[count], "ahead of the second, but half 0 held the newer frame"));
+    if (count % 2 == 1 && taken[count] > taken[count + 1])
+      fail($sformatf("continuous frames, %0d sets before the core reset: the first set after it took sample %0d %s",
+                     count, taken[count], "after the second, but half 0 held the older frame"));
+    band_drain();
+    wait_quiet(400);
   endtask
 
   // ============================================================================
@@ -2294,9 +2423,10 @@ module bmc_tb;
       ring_tx.push_back({16'd0, 16'd0});
       ring_tx.push_back({16'd0, 16'd0});
       reference.write(3, 0);
-      ring_idle();
       band_drain();
+      queue_gap(16, 0);
       play_random_set(point % 2);
+      ring_idle();
       queue_gap(BAND_GAP, 1);
       band_drain();
       wait_quiet(300);
