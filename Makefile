@@ -43,7 +43,7 @@ PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl fl
 SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
 CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl)
 ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
-FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/finish.tcl)
+FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/repair.tcl flow/finish.tcl)
 VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
 
 # Tool runs
@@ -107,11 +107,20 @@ $(BUILD)/cts.odb: $(CTS_STAMP) $(BUILD)/scan.odb | $(LOGS)
 $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 	$(call run_openroad,route)
 
-# The finish stage repairs slew on the extracted wires of the routed database
-$(BUILD)/route_ss_100C_1v60.spef: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
-	$(call run_openroad,extract)
+# Electrical repair on the extracted wires of the routed database, in up to
+# four rounds, each extracted again, since antenna diodes load the nets that
+# a round routes again
+$(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
+	cp $(BUILD)/route.odb $@
+	for round in 1 2 3 4; do \
+	    $(call run_openroad,extract); \
+	    ROUND=$$round $(call run_openroad,repair); \
+	    cp $(LOGS)/repair.log $(LOGS)/repair_$$round.log; \
+	    if grep -q "round $$round: clean" $(LOGS)/repair.log; then break; fi; \
+	    if [ $$round = 4 ]; then echo "repair: violations left after four rounds, see $(LOGS)/repair_4.log"; fi; \
+	done
 
-$(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/route_ss_100C_1v60.spef | $(LOGS)
+$(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/repair.odb | $(LOGS)
 	$(call run_openroad,finish)
 	DATABASE=$@ IMAGE=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1

@@ -149,5 +149,15 @@ A second reading of the plan gave five more cases.
    * - L4
      - moderate
      - After a core reset the core restarts at half 0 while the band side keeps its alternation, so from then on each frame in the other half waits for the next frame, and sets are taken out of capture order until a band reset.
-     - Not fixed yet. The core should take the half that is ready when only one is, and the bench's model of the handshake must follow.
-     - ``reset_core`` (fails, listed as pending)
+     - The core takes the ready half whose frame-ready it saw rise first. Taking the only ready half was not enough, because with continuous input both halves are full at every set boundary. When both rise together at a release, half 0 goes first, so at most the first two sets after a core reset are swapped. A configuration write held during initialization applies to the first epoch, because the first set waits 32 cycles after initialization.
+     - ``reset_core``
+   * - L5
+     - serious
+     - In the test modes the resets bypass their synchronizers, and each had a 10 ns bound from its pin on top of a 10 ns input budget, so recovery failed by 9 ns at ss. ``rst_band_n`` also reached the core flops that follow a band reset, a path between the two test clocks.
+     - In test mode the core flops take ``rst_core_n`` in place of the band reset, and both resets are timed like other inputs, with recovery and removal against their budgets.
+     - sign-off ``slack`` in ``shift`` and ``capture``
+   * - L6
+     - moderate
+     - Global placement pulled SRAM read registers up to 100 um from their data pins, and after routing three ``dout1`` pins drove up to 69 fF against the macro's 27.6 fF.
+     - Each read register is moved to its data pin, off the macro edge, before repair at placement.
+     - sign-off ``electrical``

@@ -8,6 +8,41 @@ apply_settings
 read_sdc constraints/bmc_func.sdc
 
 # ------------------------------------------------------------------------------
+# SRAM read registers
+# ------------------------------------------------------------------------------
+
+# Read data leaves a macro half a cycle after its clock, and a data pin may
+# drive no more than 27.6 fF. Global placement pulls the read registers
+# towards their consumers, up to 100 um away, so each one is moved to its
+# pin, just off the macro edge, and the legalizer finds it a site there.
+set block [ord::get_db_block]
+set moved 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $srams} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
+        set load [lindex $loads 0]
+        set register [$load getInst]
+        if {[[$load getMTerm] getName] ne "D" || [$register isFixed]} continue
+
+        lassign [$iterm getAvgXY] found x y
+        set height [[$register getMaster] getHeight]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $height - 2000}]
+        } else {
+            set y [expr {[$box yMax] + 2000}]
+        }
+        $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+        incr moved
+    }
+}
+puts "read registers moved to their SRAM pins: $moved"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
