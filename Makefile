@@ -41,7 +41,7 @@ PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
 SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
-CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl)
+CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/test_hold.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl constraints/bmc_shift.sdc constraints/bmc_capture.sdc)
 ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
 FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/repair.tcl flow/finish.tcl)
 VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
@@ -101,8 +101,11 @@ $(BUILD)/place.odb: $(PLACE_STAMP) $(BUILD)/global_place.odb | $(LOGS)
 $(BUILD)/scan.odb: $(SCAN_STAMP) $(BUILD)/place.odb | $(LOGS)
 	$(call run_openroad,scan)
 
+# Hold and removal are then repaired in each test mode, one process per mode
 $(BUILD)/cts.odb: $(CTS_STAMP) $(BUILD)/scan.odb | $(LOGS)
 	$(call run_openroad,cts)
+	MODE=shift $(call run_corner,test_hold,shift)
+	MODE=capture $(call run_corner,test_hold,capture)
 
 $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 	$(call run_openroad,route)
@@ -211,7 +214,7 @@ fourstate:
 	grep -q 'FOURSTATE PASS' build/fourstate/run.log
 
 bench:
-	signoff run signoff/bmc.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+	signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
 # The 256-set full-scale epoch, too long for the sign-off's runs
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -74,7 +74,7 @@ The flow is driven by make, one stage a target, each saving a database under
     make ci                          # what CI runs
 
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
-run, `signoff run signoff/bmc.toml --only lock,design,bench`, the flow
+run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its floorplan check, and `signoff run --early`
 on the placed database.
 
