@@ -95,7 +95,7 @@ run checks them on whatever traffic it makes.
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
 times are wall seconds of the sign-off's bench run on the RTL, on a shared
-machine, and total about 10 s.
+machine, and total about 16 s.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -110,31 +110,35 @@ machine, and total about 10 s.
        the case and an epoch length of one set. Each of ten epochs must equal the reference for one
        of the 32 mark-aligned frames of the stimulus, and epochs 2 on must lie within the case's
        tolerance of ``target.hex``. Prints ``FIGURE frame_set_cycles``, the longest interval between
-       ``coef_epoch`` pulses after the first two sets. Ends with every ``COEF`` and residual
-       register and ``STATUS`` read against the reference.
+       ``coef_epoch`` pulses after the first two sets. Five more epochs follow under the same
+       stimulus, and after the stream of each of the first four the run writes a new freeze bit,
+       step and ``MASK1``. The next set has then already started, so each write applies to the
+       epoch after next, and every epoch must equal the reference with the settings of its own
+       start. Ends with every ``COEF`` and residual register and ``STATUS`` read against the
+       reference.
      - R1, S1
-     - 0.4
+     - 1.0
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
        epoch before as the case says, and read back at once. ``STATUS`` before each set against
        the reference. Every stream word, ``ID`` to ``STATUS`` against ``registers.hex``, and all
        384 residual and ``COEF`` reads against ``residual.hex``.
      - S4, L1
-     - 0.4
+     - 0.5
    * - ``+test=case +case=masks``
      - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
        0 with a silent band.
      - R5, R9, S2, S5
-     - 0.2
+     - 0.4
    * - ``+test=case +case=config``
      - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
        unused bits, and writes to ``ID`` and an unmapped word.
      - L1
-     - 0.3
+     - 0.7
    * - ``+test=case +case=full_scale``
      - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
      - R3, L2
-     - 0.2
+     - 0.5
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
@@ -146,7 +150,7 @@ machine, and total about 10 s.
        while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
        the tolerance of ``target.hex``.
      - R1, S1, R9
-     - 1.1
+     - 2.0
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
@@ -165,13 +169,13 @@ machine, and total about 10 s.
        read in the first cycle after release must wait for the end of initialization and then
        pass.
      - R4, S3
-     - 3.6
+     - 6.0
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
        ``ID`` in the first cycle after release at every fourth point.
      - R6, S1
-     - 1.7
+     - 1.6
    * - ``+test=reset_both``
      - Three random histories (bursts of random length and spacing, junk and stray marks between
        them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
@@ -179,7 +183,7 @@ machine, and total about 10 s.
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 1.9
+     - 2.8
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
@@ -293,3 +297,65 @@ The bench does not cover the items below.
 * The accumulator's bound over 256 sets runs only outside the sign-off runs.
 * Exact frame starts in ``phase``, whose epochs of eight sets are checked
   against the target within its tolerance.
+
+7 Mutation check
+================
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic. The runs catch 28 of the 30 and 17 of the 20, and the check
+proves two more of the control mutants equivalent. Five mutants survive. Each
+is listed below with its status, together with mutant 26, which ``workload``
+catches by changing the settings between back-to-back epochs.
+
+.. list-table:: Surviving mutants and mutant 26
+   :header-rows: 1
+   :widths: 8 24 12 56
+
+   * - Mutant
+     - Change
+     - Status
+     - Reason
+   * - 26
+     - The condition of ``epoch_closing`` in the sequencer inverted.
+     - Caught by ``workload``
+     - The updater then copies the active settings in every cycle of an epoch's last set but one,
+       so an update takes the settings of the epoch that has already started. The run fails at
+       epoch 11, whose stream matches no frame with the settings of its start.
+   * - 5
+     - ``u_band_reset_core.stage1`` never reset.
+     - Equivalent
+     - The core sees the end of a band reset one cycle sooner. That reset holds only the
+       sequencer, and frame-ready stays low for at least 256 band cycles after any band reset, so
+       in the extra cycle every sequencer register keeps its reset value. In test mode the
+       synchronizer is bypassed.
+   * - 12
+     - The enable of the updater's clock gate ``u_update_gate`` stuck at 1.
+     - Equivalent
+     - The gated registers also load between updates. Each of them is loaded again during an
+       update before the stream uses it, and ``coef_data`` loads only during an update, so no
+       output changes.
+   * - 92
+     - ``u_regs.ring_read_request`` never reset.
+     - Equivalent for resets of the specified length
+     - A table read that waits at a core reset stays requested. The lane and the updater are held
+       in reset and leave the read ports free, so the read is granted and the request cleared at
+       the first core edge within the reset, while the read delay and ``response_valid`` stay at
+       0. A core reset of the minimum 40 ns spans at least two core edges.
+   * - 104
+     - ``command_slot == 2'd2`` inverted in ``final_end``.
+     - Miss
+     - Pass 8 ends in the first slot of the last pair instead of the third. That pair reads the
+       work banks only in its first slot, so every result stays the same and each set is two
+       cycles shorter. Under continuous frames ``workload`` then prints a set period of 2,082
+       cycles instead of 2,084. The Gostyn-BMC Block Specification, section 4.1, gives the set
+       period only as about 2,100 cycles, so no check can require either value.
+   * - 106
+     - ``frame_ready[next_half]`` stuck at 0 in ``sample_enable``.
+     - Miss
+     - The sample gate also opens while the half to be filled next is still ready. A capture
+       changes only when a core reset cuts the acknowledge of that half so soon after its rise
+       that the band side sees it for one cycle, and a marked sample comes in the cycle at whose
+       end frame-ready falls. The capture then starts one mark earlier, in a sample cycle in which
+       frame-ready was still high. Neither the acknowledge nor frame-ready reaches a port, and the
+       specification does not give the cycle of the acknowledge, so both starts meet every rule
+       that the bench can check.

@@ -1456,6 +1456,41 @@ module bmc_tb;
       end
   endtask
 
+  // Under continuous frames the next set starts before coef_epoch, so a write
+  // made after an epoch's stream lands in the epoch that already runs and
+  // applies to the one after it. The bench's copy takes each write only once
+  // the epoch in progress at the write has been matched.
+  task automatic workload_settings_between_epochs(input int first_epoch, input int count);
+    logic [31:0] control;
+    logic [31:0] step;
+    logic [31:0] mask;
+    bit          waiting;
+
+    waiting = 0;
+    for (int e = first_epoch; e < first_epoch + count; e++) begin
+      wait_epochs(e + 1, 6000);
+      if (match_offset(e) < 0)
+        fail($sformatf("workload epoch %0d matches none of the 32 frames with the settings of its start", e));
+      if (waiting) begin
+        reference.write(1, control);
+        reference.write(2, step);
+        reference.write(6, mask);
+        waiting = 0;
+      end
+      if (e == first_epoch + count - 1)
+        break;
+
+      // freeze, step and region 1 mask for the epoch after next
+      control = (e - first_epoch == 2);
+      step    = random_range(0, 3);
+      mask    = random32();
+      ring_write(1, control);
+      ring_write(2, step);
+      ring_write(6, mask);
+      waiting = 1;
+    end
+  endtask
+
   task automatic run_workload();
     int     epochs;
     int     match;
@@ -1481,7 +1516,6 @@ module bmc_tb;
       if (match < 0)
         fail($sformatf("workload epoch %0d matches none of the 32 mark-aligned frames of the stimulus", e));
     end
-    stimulus_on = 0;
 
     longest  = 0;
     shortest = 1 << 30;
@@ -1496,10 +1530,12 @@ module bmc_tb;
              longest);
     $display("FIGURE frame_set_cycles %0d", longest);
     check_target(int'(case_meta[3]), epochs - 1);
+    workload_settings_between_epochs(epochs, 5);
+    stimulus_on = 0;
 
     // frames still held finish their epochs before the registers are read
     wait_core(7000);
-    for (int e = epochs; e < observed_cycle.size(); e++)
+    for (int e = epochs + 5; e < observed_cycle.size(); e++)
       if (match_offset(e) < 0)
         fail($sformatf("workload epoch %0d matches none of the 32 mark-aligned frames", e));
     check_memories("workload registers", 1);
