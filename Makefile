@@ -43,7 +43,7 @@ PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl fl
 SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
 CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/test_hold.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl constraints/bmc_shift.sdc constraints/bmc_capture.sdc)
 ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
-FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/repair.tcl flow/finish.tcl)
+FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/route_hold.tcl flow/finish.tcl)
 VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
 
 # Tool runs
@@ -112,7 +112,7 @@ $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 
 # Electrical repair on the extracted wires of the routed database, in up to
 # four rounds, each extracted again, since antenna diodes load the nets that
-# a round routes again
+# a round routes again. Hold and removal in each mode follow.
 $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	cp $(BUILD)/route.odb $@
 	for round in 1 2 3 4; do \
@@ -122,6 +122,12 @@ $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	    if grep -q "round $$round: clean" $(LOGS)/repair.log; then break; fi; \
 	    if [ $$round = 4 ]; then echo "repair: violations left after four rounds, see $(LOGS)/repair_4.log"; fi; \
 	done
+	FAST=1 $(call run_openroad,extract)
+	MODE=func $(call run_corner,route_hold,func)
+	FAST=1 $(call run_openroad,extract)
+	MODE=shift $(call run_corner,route_hold,shift)
+	FAST=1 $(call run_openroad,extract)
+	MODE=capture $(call run_corner,route_hold,capture)
 
 $(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/repair.odb | $(LOGS)
 	$(call run_openroad,finish)

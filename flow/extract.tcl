@@ -1,8 +1,15 @@
 # ==============================================================================
-# extract.tcl    Slow-corner parasitics of the routed bmc under repair
+# extract.tcl    Parasitics of the routed bmc under repair
 # ==============================================================================
 
+# The slow corner always, and the fast one where FAST is set
 read_db build/bmc/repair.odb
 set_thread_count $::env(THREADS)
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+extract_parasitics -ext_model_file $rules.max.calibre
 write_spef build/bmc/repair_ss_100C_1v60.spef
+
+if {[info exists ::env(FAST)]} {
+    extract_parasitics -ext_model_file $rules.min.calibre
+    write_spef build/bmc/repair_ff_n40C_1v95.spef
+}

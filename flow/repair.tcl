@@ -5,11 +5,7 @@
 read_db build/bmc/repair.odb
 source flow/setup.tcl
 apply_settings
-set_routing_layers -signal met1-met4 -clock met2-met4
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+source flow/eco.tcl
 set ::clock_tree_built 1
 read_sdc constraints/bmc_func.sdc
 read_spef build/bmc/repair_ss_100C_1v60.spef
@@ -27,7 +23,16 @@ set slew     [sta::max_slew_violation_count]
 set capacity [sta::max_capacitance_violation_count]
 puts "round $round: $slew slew and $capacity capacitance violations at ss_100C_1v60"
 report_check_types -max_slew -max_capacitance -violators > $reports/repair_$round.rpt
-if {$slew + $capacity == 0} {
+
+# Register clock pins are held to 0.2 ns here, about 150 ps at the typical
+# corner, which the tree met before routing
+set clock_slew 0.20
+set slow_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew} { lappend slow_clocks [get_full_name $pin] }
+}
+puts "round $round: [llength $slow_clocks] register clock pins over $clock_slew ns: $slow_clocks"
+if {$slew + $capacity + [llength $slow_clocks] == 0} {
     puts "round $round: clean"
     exit
 }
@@ -42,36 +47,167 @@ if {$slew + $capacity == 0} {
 # the channel between u_work10 and u_work11 that was routed with 1.7 mm of met1
 # and met2 where its guide took 450 um of met4. Repair runs on the extracted
 # wires, and only the nets that it touches are routed again.
-set places {}
-foreach inst [$block getInsts] {
-    dict set places $inst [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
+eco_begin
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-    if {[dict exists $places $inst] && [dict get $places $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+# ------------------------------------------------------------------------------
+# Long legs that repair leaves
+# ------------------------------------------------------------------------------
+
+# repair_design sizes the driver and buffers near it, but on a routed net
+# it leaves the far leg alone: in one trial 29 input pins stayed between
+# 0.76 and 1.0 ns, on nets that run 250 to 400 um up the channels between
+# the work SRAMs from a buf_12. Each such pin gets a buffer halfway between
+# its driver and the late loads, which takes them off the net, and the
+# antenna diodes of the net go, so that the old route no longer has to
+# reach them; the antenna repair below puts back what the new routes need.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+
+proc find_iterm {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} { return NULL }
+    return [sta::sta_to_db_pin [lindex $pins 0]]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set late {}
+foreach line [split $violators "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    set iterm [find_iterm $name]
+    if {$iterm eq "NULL"} {
+        puts "round $round: no pin $name in the database"
+        continue
     }
+    if {[$iterm isOutputSignal] || [sta::is_clock [get_pins $name]]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend late $net [list $iterm $name]
 }
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split 0
+dict for {net loads} $late {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [pin_location $driver] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+        lassign [pin_location [lindex $load 0]] x y
+        set lx [expr {$lx + $x / double([llength $loads])}]
+        set ly [expr {$ly + $y / double([llength $loads])}]
+    }
+    set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+    if {$length < 150.0} {
+        puts "round $round: [$net getName] left as it is, its late loads lie $length um from the driver"
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { odb::dbInst_destroy $inst }
+    }
+    set names [lmap load $loads { lindex $load 1 }]
+    set x [expr {($dx + $lx) / 2.0}]
+    set y [expr {($dy + $ly) / 2.0}]
+
+    # A leg that ends on an SRAM pin goes round the macro, so its buffer
+    # stands just off the pin instead, where the pin needs no diodes
+    set first [lindex $loads 0 0]
+    if {[llength $loads] == 1 && [[[$first getInst] getMaster] isBlock]} {
+        set box [[$first getInst] getBBox]
+        set sides [list [expr {$ly - [$box yMin]}] [expr {[$box yMax] - $ly}] [expr {$lx - [$box xMin]}] [expr {[$box xMax] - $lx}]]
+        set offset [expr {5.0 * $dbu}]
+        switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+            0 { set x $lx; set y [expr {[$box yMin] - $offset}] }
+            1 { set x $lx; set y [expr {[$box yMax] + $offset}] }
+            2 { set x [expr {[$box xMin] - $offset}]; set y $ly }
+            3 { set x [expr {[$box xMax] + $offset}]; set y $ly }
+        }
+    }
+    insert_buffer -net [$net getName] -load_pins [get_pins $names] \
+        -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name leg_${round}_$split -net_name leg_${round}_${split}_net
+    incr split
 }
-puts "round $round: nets routed again: [dict size $touched]"
-global_route -end_incremental
-detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
+puts "round $round: long legs split: $split"
+
+# ------------------------------------------------------------------------------
+# SRAM read data
+# ------------------------------------------------------------------------------
+
+# A read register that the legalizer or the diodes left over the macro's
+# 27.6 fF gets a buffer just off the data pin, which then drives only that
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set off 0
+foreach line [split $violators "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    set driver [find_iterm $name]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_fd_sc_hd__diode_2"} continue
+        lappend loads $pin
+    }
+    set net [$driver getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { odb::dbInst_destroy $inst }
+    }
+    lassign [pin_location $driver] x y
+    set box [[$driver getInst] getBBox]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 5.0 * $dbu : [$box yMax] + 5.0 * $dbu}]
+    insert_buffer -net [$net getName] -load_pins $loads \
+        -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name read_${round}_$off -net_name read_${round}_${off}_net
+    incr off
 }
-check_antennas -report_file $reports/repair_antennas.rpt
+puts "round $round: SRAM data pins buffered: $off"
+
+# ------------------------------------------------------------------------------
+# Register clock pins
+# ------------------------------------------------------------------------------
+
+# A leaf net that the router took round a channel, such as 1.5 mm of mostly
+# met1 up the channel between u_work10 and u_work11 to a single register,
+# gets a clock buffer halfway along. Hold is repaired after the rounds.
+set clock_split 0
+foreach name $slow_clocks {
+    set iterm [find_iterm $name]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [pin_location $driver] dx dy
+    lassign [pin_location $iterm] lx ly
+    insert_buffer -net [$net getName] -load_pins [get_pins $name] \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+        -buffer_name leaf_${round}_$clock_split -net_name leaf_${round}_${clock_split}_net
+    incr clock_split
+}
+puts "round $round: register clock pins split: $clock_split"
+
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+eco_route repair
 
 write_db build/bmc/repair.odb.new
 file rename -force build/bmc/repair.odb.new build/bmc/repair.odb

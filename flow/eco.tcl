@@ -1,0 +1,60 @@
+# ==============================================================================
+# eco.tcl    Incremental routing of cells changed on the routed bmc
+# ==============================================================================
+
+set_routing_layers -signal met1-met4 -clock met2-met4
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Place and master of every cell before the edits
+proc eco_begin {} {
+    set ::eco_places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_places $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+}
+
+proc eco_unchanged {inst} {
+    return [expr {[dict exists $::eco_places $inst]
+                  && [dict get $::eco_places $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# Cells that the edits left alone stay where they are, and only the nets of
+# new, resized or moved cells are routed again
+proc eco_route {label} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[eco_unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[eco_unchanged $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "$label: nets routed again: [dict size $touched]"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+        detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $::reports/${label}_antennas.rpt
+}
