@@ -147,8 +147,8 @@ puts "round $round: long legs split: $split"
 # SRAM read data
 # ------------------------------------------------------------------------------
 
-# A read register that the legalizer or the diodes left over the macro's
-# 27.6 fF gets a buffer just off the data pin, which then drives only that
+# A data pin that the legalizer or the diodes left over the macro's 27.6 fF
+# gets a buffer just off the pin, which then drives only that
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set violators [sta::redirect_string_end]
@@ -165,9 +165,9 @@ foreach line [split $violators "\n"] {
         lappend loads $pin
     }
     set net [$driver getNet]
+    set diodes {}
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { odb::dbInst_destroy $inst }
+        if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend diodes $iterm }
     }
     lassign [pin_location $driver] x y
     set box [[$driver getInst] getBBox]
@@ -176,6 +176,14 @@ foreach line [split $violators "\n"] {
         -buffer_cell sky130_fd_sc_hd__buf_4 \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name read_${round}_$off -net_name read_${round}_${off}_net
+
+    # The diodes guard the loads, so they follow them to the new net. Destroyed
+    # here, they crashed the antenna repair below.
+    set load_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    foreach iterm $diodes {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
     incr off
 }
 puts "round $round: SRAM data pins buffered: $off"
