@@ -85,7 +85,11 @@ foreach line [split $violators "\n"] {
         puts "round $round: no pin $name in the database"
         continue
     }
-    if {[$iterm isOutputSignal] || [sta::is_clock [get_pins $name]]} continue
+    if {[$iterm isOutputSignal]} continue
+    if {[sta::is_clock [get_pins $name]]} {
+        if {$name ni $slow_clocks} { lappend slow_clocks $name }
+        continue
+    }
     if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
@@ -189,12 +193,13 @@ foreach line [split $violators "\n"] {
 puts "round $round: SRAM data pins buffered: $off"
 
 # ------------------------------------------------------------------------------
-# Register clock pins
+# Clock pins
 # ------------------------------------------------------------------------------
 
 # A leaf net that the router took round a channel, such as 1.5 mm of mostly
 # met1 up the channel between u_work10 and u_work11 to a single register,
-# gets a clock buffer halfway along. Hold is repaired after the rounds.
+# gets a clock buffer halfway along, and so does a clock gate's branch over
+# the slew limit. Hold is repaired after the rounds.
 set clock_split 0
 foreach name $slow_clocks {
     set iterm [find_iterm $name]
@@ -212,7 +217,7 @@ foreach name $slow_clocks {
         -buffer_name leaf_${round}_$clock_split -net_name leaf_${round}_${clock_split}_net
     incr clock_split
 }
-puts "round $round: register clock pins split: $clock_split"
+puts "round $round: clock pins split: $clock_split"
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_route repair
