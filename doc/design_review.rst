@@ -161,3 +161,8 @@ A second reading of the plan gave five more cases.
      - Global placement pulled SRAM read registers up to 100 um from their data pins, and after routing three ``dout1`` pins drove up to 69 fF against the macro's 27.6 fF.
      - Each read register is moved to its data pin, off the macro edge, before repair at placement.
      - sign-off ``electrical``
+   * - L7
+     - moderate
+     - The write-data pins of ``u_acc`` face the south edge and the logic lies to the north, and the channel between ``u_work10`` and ``u_work11`` carries most traffic between the centre and the north edge. Nets there were routed about twice their length, mostly on met1 and met2, and after the routed repair three pins stayed over the slew limit and one register clock pin reached 470 ps at tt.
+     - The repair on the routed wires buffers a net beside the SRAM pin that it reaches, buffers a read-data pin over its load limit, and splits a register clock leaf that is over 0.2 ns at ss, then repairs hold in each mode. The floorplan is unchanged.
+     - sign-off ``electrical`` and ``clocks``

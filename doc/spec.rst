@@ -413,3 +413,12 @@ The grid has met1 rails, met4 straps and met5 straps running east to west over
 the macros, joined to the macro rings. Supplies are fed at the west and east
 ends of the met5 straps. Static IR drop is at most 3% of the supply (54 mV at
 1.8 V) on each rail, with 5 mW added for each macro.
+
+6.3 Design freeze
+-----------------
+
+The RTL is frozen at commit 3abac57, the last change to ``rtl/``. The
+outline that 45% starting utilization gave with two pipes is a die of
+3,103.16 x 1,947.52 µm (6.044 mm²) with a core of 3,082.92 x 1,925.76 µm
+(45.02% at the first synthesis). From the freeze on, an RTL change needs a
+reason from a sign-off report, a review finding or a failing test.

@@ -71,3 +71,36 @@ the last column.
      - 0 from the router, 1 from the kit's deck
      - 384,496
      - ``route-trial.rst``
+   * - R05 routed repair
+     - f21a705
+     - GDS, whole sign-off run
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - clean
+     - not recorded
+     - ``route-repair.rst``
+   * - R06 read registers at the SRAM pins
+     - 3abac57 with the scripts of f3285cb
+     - GDS, whole sign-off run
+     - 39,599 and 2,081 diodes
+     - +0.754 / not recorded, routed, propagated clocks
+     - 0 in func
+     - met in func, −0.479 removal in shift and capture
+     - 0
+     - clean
+     - not recorded
+     - ``route-repair.rst``
+   * - R07 test-mode hold, long legs split
+     - 33e6589 with the scripts of 4a3ff48, first long-leg rule
+     - GDS, whole sign-off run
+     - 39,692 and 2,107 diodes
+     - +0.837 / not recorded, routed, propagated clocks
+     - 0 in every mode
+     - +0.072 at ff in every mode
+     - 0
+     - clean
+     - 402,315
+     - ``route-repair.rst``

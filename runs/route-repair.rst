@@ -1,0 +1,146 @@
+.. ==============================================================================
+.. route-repair.rst    Runs R05 to R07, repair on the routed wires
+.. ==============================================================================
+
+===============================================
+Runs R05 to R07: Repair on the Routed Wires
+===============================================
+
+1. Cause
+========
+
+Run R04 left pins up to 2.75 ns over the 0.75 ns slew limit at ss_100C_1v60. Antenna
+diodes were added on long nets after the last electrical repair, and the
+detailed router took some nets in the channels between the work SRAMs far
+from their guides (1.7 mm of met1 and met2 where the guide took 450 µm of
+met4). Three SRAM ``dout1`` pins drove up to 69 fF against the macro's
+27.6 fF, because global placement pulls the read registers towards their
+consumers. In the test modes the reset synchronizers are bypassed, and the
+10 ns bound on the reset pins used up the port budget, so recovery failed by
+8.4 ns.
+
+2. Fixes
+========
+
+Run R05 (commit f21a705) added a repair stage on the extracted routed wires,
+which routes only the nets that it touches again, and padded the tie cells
+there. Run R06 (commit 3abac57 with the scripts of commit f3285cb) moved each
+SRAM read register to its data pin before repair at placement, repeated the
+routed repair in up to four rounds, each extracted again, and in the RTL gave
+every test-mode domain its own reset pin (review finding L5), timed with
+recovery and removal against the port budgets.
+
+3. Results
+==========
+
+The whole ``signoff`` run was made on each final database. The table gives
+the checks that changed.
+
+.. list-table:: Before and after, whole sign-off runs
+   :header-rows: 1
+
+   * - Item
+     - R04
+     - R05
+     - R06
+   * - Pins over the slew limit at ss
+     - up to 2.75 ns
+     - 20, all antenna diodes
+     - 29, up to 0.996 ns
+   * - SRAM ``dout`` load
+     - up to 61.8 fF
+     - not recorded
+     - no pin over 27.6 fF
+   * - Test-mode recovery from the reset pins
+     - −8.41 ns
+     - not recorded
+     - met
+   * - Test-mode removal at ``u_band_reset``
+     - met
+     - not recorded
+     - −0.479 ns at ss, −0.194 ns at ff
+   * - DRC
+     - one ``npc.2`` marker
+     - clean
+     - clean
+   * - Clock-pin slew at tt (limit 150 ps)
+     - 178 ps
+     - met
+     - 592 ps at ``g_pipe1.u_pipe1.bank0_enable0``
+   * - Worst setup slack in ``func`` at ss
+     - +0.682 ns
+     - not recorded
+     - +0.754 ns
+
+In R06 the run passed lock, design, size, structure, equiv, crossings,
+placement, grid, antenna, parasitics, corners, macros, constrained,
+exceptions, sdc, routing, power (124.09 mW, an estimate, since the SRAM power
+comes from the typical view), ir, rtl, lvs and goals. The bench, coverage,
+mutants and gatesim checks read an unfinished bench edit and are not counted.
+``record`` failed because no ``runs/signoff.csv`` had been written.
+
+Repair on the routed wires stopped at 29 pins after its second round. The
+pins sit on nets of 250 to 400 µm that run up the channel between
+``u_work10`` and ``u_work11`` from a ``buf_12`` (net8337, 0.996 ns at
+``g_pipe1.u_pipe1.bank0_enable0/D``, and ``u_acc`` ``din0`` pins at 0.76 to
+0.85 ns). ``repair_design`` sizes drivers but leaves such far legs alone. A
+trial of ``repair_design -max_wire_length 300`` on the extracted wires had not
+ended after 20 minutes and was stopped. The removal miss comes from the test
+modes, which no repair had seen.
+
+4. Run R07
+==========
+
+Run R07 (commit 33e6589, scripts of commit 4a3ff48 with the first long-leg
+rule) repaired hold and removal in each test mode after the clock tree, in a
+process per mode so that no exception of another mode stays loaded. On
+placement parasitics the shift mode showed the miss at the band reset
+synchronizer, and ten delay cells cleared it.
+
+.. code-block:: text
+
+   u_band_reset.stage1/RESET_B (sky130_fd_sc_hd__sdfrtp_1)    3.27    3.09   -0.18 (VIOLATED)
+   u_band_reset.stage2/RESET_B (sky130_fd_sc_hd__sdfrtp_1)    3.27    3.09   -0.18 (VIOLATED)
+   shift: worst hold and removal slack after repair 0.100 ns
+
+A first trial with a 0.2 ns margin put 1,113 delay cells on shift paths that
+sat between 0.1 and 0.2 ns, so the functional margin of 0.1 ns was kept.
+After routing, a second pass on the extracted wires at both corners found
+0.042 ns in shift and routed 110 nets again. The repair on the routed wires
+split each long leg with a buffer halfway between driver and late loads, and
+fell from 117 slew and 2 capacitance violations to 3 and 1 in four rounds.
+
+The whole ``signoff`` run passed 24 checks, slack in every mode and corner
+among them (setup +0.837 ns in ``func`` at ss, hold +0.072 ns at ff), DRC,
+LVS, IR drop (0.36%, 6.46 mV) and power (125.9 mW, an estimate, since 88.0 mW
+of it is the SRAMs' typical view). Three items stayed open.
+
+.. list-table:: Open items of run R07
+   :header-rows: 1
+
+   * - Check
+     - What was seen
+     - Cause
+   * - electrical, slew
+     - 3 pins over 0.75 ns at ss, worst ``u_acc`` ``din0[23]`` at 0.866 ns
+     - The write-data pins of ``u_acc`` lie on its south edge, so the nets
+       go round the macro, about 1 mm mostly on met1 and met2. The halfway
+       buffer could not stand inside the macro and was legalized to its
+       north edge, beside the previous one.
+   * - electrical, capacitance
+     - 30.66 fF against 27.56 fF at ``u_work00`` ``dout1[0]``
+     - A repeater that repair put on the read-data net, with two diodes.
+   * - clocks, slew
+     - 470 ps against 150 ps at tt at ``u_work11.u_work11.g_read0.read0_issued/CLK``
+     - One register on a leaf net of 1.5 mm, 902 µm of it met1, up the
+       channel between ``u_work10`` and ``u_work11``, where the straight
+       distance is about 500 µm.
+
+The channel between ``u_work10`` and ``u_work11`` carries most of the
+traffic between the centre and the north edge, and the global router put
+most long nets on met1 and met2 (demand of 121,842 and 107,671 against
+47,269 and 20,778 on met3 and met4). A trial of ``global_route
+-resistance_aware`` on the same database gave the same routes for the nets
+above. The next run places a buffer beside an SRAM pin in place of halfway,
+buffers a read-data pin over its limit, and splits a register clock leaf
+over 0.2 ns at ss.
