@@ -192,6 +192,8 @@ check-floorplan: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+include checks/selftest.mk
+
 # ------------------------------------------------------------------------------
 # Model and verification
 # ------------------------------------------------------------------------------

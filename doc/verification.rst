@@ -359,3 +359,62 @@ catches by changing the settings between back-to-back epochs.
        frame-ready was still high. Neither the acknowledge nor frame-ready reaches a port, and the
        specification does not give the cycle of the acknowledge, so both starts meet every rule
        that the bench can check.
+
+8 Self-test of the own checks
+=============================
+
+``make selftest`` runs each of the project's own checks on a bad copy of its
+input and requires the check to fail. Each case copies the Makefile and the
+flow files into a folder of its own under ``build/selftest``, puts the bad
+input into that copy's build folder and runs the check's own make target
+there. A case passes only when the check stops with an error and prints the
+line that names the fault, so a crash or a failure of another item does not
+count. ``own-checks`` includes the self-test, and ``ci`` includes
+``selftest-early``, which holds the three cases that need no routed database.
+
+The table below gives each case with the line that its check printed in a run
+on the outputs of the last routed build. The seven cases took 54 s together,
+with OpenROAD on four threads.
+
+.. list-table:: Self-test cases
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``check-scan``
+     - The final netlist with ``scan_in[2]`` and ``scan_in[3]`` swapped at
+       every pin that they drive.
+     - ``FAIL  chain 2    scan_out[2] does not trace back to scan_in[2]: the
+       chain starts at port scan_in[3]``
+   * - ``check-insertion``, func at ss_100C_1v60
+     - The slow-corner parasitics with the resistance of every ``clk_band``
+       net scaled by 20.
+     - ``FAIL  func    ss_100C_1v60  clk_band  max 6.781 ns at
+       u_snap3.g_2kbyte.u_macro/clk0, mean 2.464 ns over 122 sinks, cap 3.0 ns``
+   * - ``check-utilization``
+     - The floorplan database with its core 1/30 narrower.
+     - ``FAIL  start    46.58% = (296,808 um2 of cells + 2,376,255 um2 of
+       macros) / 5,739,065 um2 of core, target 45 +- 0.1``
+   * - ``check-clock-slew``
+     - The functional SDC with ``set_max_transition 0.5 -clock_path
+       [all_clocks]`` added.
+     - ``FAIL  clock slew  the SDC limits clock-path slew, which no own check
+       measures``
+   * - ``fourstate``
+     - The RTL with the reset value of ``u_store.init_done`` removed.
+     - ``FOURSTATE FAIL: 6698 cycles with an unknown control output``
+   * - ``fourstate-final``
+     - The final netlist with the flop ``u_store.init_done`` changed to a scan
+       flop without reset.
+     - ``FOURSTATE FAIL: 6698 cycles with an unknown control output``
+   * - ``check-floorplan``
+     - The global placement with ``u_acc`` moved 40 µm west.
+     - ``FAIL keep-outs              158 rows within 5 um of a macro``
+
+The insertion case slows the band clock, because on the last routed build the
+core clock was already over its cap in that mode and corner, at 3.700 ns
+against 3.5 ns. A check that cannot read its input is not among the cases. The
+clock-slew check reports a pass when its folder holds no SDC file, since the
+Makefile takes grep's status for a missing file as no match.
