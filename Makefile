@@ -243,7 +243,7 @@ early: $(BUILD)/global_place.odb
 # Continuous integration: the model, the bench, the flow through global
 # placement with its floorplan check, and the early constraint check
 ci: model fourstate bench ci-flow early
-	@echo "5 passed, 0 failed"
+	@echo "ci: every target passed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -294,11 +294,12 @@ check-utilization: $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/final.odb
 
 # No own check measures clock-path slew, so none may be limited in the SDC
 check-clock-slew:
-	@if grep -n -e '-clock_path' constraints/*.sdc; then \
-	    echo "FAIL  clock slew  the SDC limits clock-path slew, which no own check measures"; exit 1; \
-	else \
-	    echo "pass  clock slew  no SDC limits clock-path slew"; \
-	fi
+	@status=0; grep -n -e '-clock_path' constraints/bmc_func.sdc constraints/bmc_shift.sdc constraints/bmc_capture.sdc || status=$$?; \
+	case $$status in \
+	    0) echo "FAIL  clock slew  the SDC limits clock-path slew, which no own check measures"; exit 1 ;; \
+	    1) echo "pass  clock slew  no SDC limits clock-path slew" ;; \
+	    *) echo "FAIL  clock slew  the SDCs could not be read"; exit 1 ;; \
+	esac
 
 fourstate-final: $(BUILD)/final.v
 	mkdir -p $(CHECKS)/fourstate

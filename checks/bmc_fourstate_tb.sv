@@ -67,8 +67,8 @@ module bmc_fourstate_tb;
       if (^{ring_in_ready, ring_out_valid, coef_valid, coef_epoch} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 5) begin
-          $display("unknown control output at %0t ns: ring_in_ready=%b ring_out_valid=%b coef_valid=%b coef_epoch=%b",
-                   $time, ring_in_ready, ring_out_valid, coef_valid, coef_epoch);
+          $display("unknown control output at %0.3f ns: ring_in_ready=%b ring_out_valid=%b coef_valid=%b coef_epoch=%b",
+                   $realtime, ring_in_ready, ring_out_valid, coef_valid, coef_epoch);
         end
       end
     end
