@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. route-repair.rst    Runs R05 to R07, repair on the routed wires
+.. route-repair.rst    Runs R05 to R09, repair on the routed wires
 .. ==============================================================================
 
 ===============================================
-Runs R05 to R07: Repair on the Routed Wires
+Runs R05 to R09: Repair on the Routed Wires
 ===============================================
 
 1. Cause
@@ -144,3 +144,71 @@ most long nets on met1 and met2 (demand of 121,842 and 107,671 against
 above. The next run places a buffer beside an SRAM pin in place of halfway,
 buffers a read-data pin over its limit, and splits a register clock leaf
 over 0.2 ns at ss.
+
+5. Run R09
+==========
+
+Run R09 took the routed database of R07, which the later scripts leave
+unchanged, through the repair of commit 5bfc47d. The first round buffered
+the ``dout1[0]`` net of ``u_work00`` beside its pin, split ten long legs,
+and split the leaf of ``read0_issued`` and the branch of
+``g_pipe1.u_pipe1.u_gate.u_cell_4`` with a clock buffer each. Destroying the
+antenna diodes of the SRAM data net had crashed the antenna repair of the
+next detailed route (signal 11 in ``RepairAntennas::setDiodeLoc``), so the
+diodes move to the buffer's net instead.
+
+.. code-block:: text
+
+   round 1: 117 slew and 2 capacitance violations at ss_100C_1v60
+   round 2: 3 slew and 0 capacitance violations at ss_100C_1v60
+   round 3: 0 slew and 0 capacitance violations at ss_100C_1v60
+   round 3: clean
+   func: worst hold and removal slack on the routed wires 0.042 ns
+
+The whole ``signoff`` run with ``--record`` wrote ``runs/signoff.csv`` and
+failed only on the pending rows that no longer matched a miss. With the rows
+removed, a second whole run ended in SIGNOFF PASS with 30 checks passed.
+
+.. code-block:: text
+
+   figures: ... power_mw=125.81 period_ns=13.333 setup_slack_ns=0.83487 hold_slack_ns=0.041979 ...
+   SIGNOFF PASS bmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Worst slack in ns from the sign-off run of R09 (setup / hold)
+   :header-rows: 1
+
+   * - Mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - func
+     - +0.835 / +0.126
+     - +3.546 / +0.057
+     - +4.604 / +0.042
+   * - shift
+     - +7.532 / +0.126
+     - +8.772 / +0.057
+     - +9.224 / +0.042
+   * - capture
+     - +7.532 / +0.126
+     - +8.772 / +0.057
+     - +9.224 / +0.042
+
+The own insertion check, on its own extraction of the final database, found
+``clk_core`` over its 3.5 ns cap at ss in every mode (3.601 ns at
+``g_pipe1.u_pipe1.top_result[1][9]/CLK``, mean 3.286 ns over 4,230 sinks);
+``clk_band`` reached 2.699 ns against 3.0 ns. The latest path runs through
+both pad cells of ``clk_core_branch_37``, which balanced that branch before
+routing, and then through the clock buffer that the repair had added.
+
+.. code-block:: text
+
+   0.775   14.474 ^ clk_core_tap_4/X (sky130_fd_sc_hd__clkbuf_16)
+   0.217   14.691 ^ clk_core_branch_37_clock_pad_0/X (sky130_fd_sc_hd__clkbuf_8)
+   0.199   14.890 ^ clk_core_branch_37_clock_pad_1/X (sky130_fd_sc_hd__clkbuf_8)
+   0.289   15.179 ^ clk_core_branch_37/X (sky130_fd_sc_hd__clkbuf_16)
+   0.407   15.586 ^ leaf_1_113444/X (sky130_fd_sc_hd__clkbuf_8)
+   0.388   15.974 ^ g_pipe1.u_pipe1.u_gate.u_cell_4/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+The picture ``runs/route.png`` is the flow's ``final.png`` of R09, reduced
+to 720 pixels wide and 64 colours with ImageMagick's ``convert``.

@@ -7,8 +7,9 @@ Gostyn-BMC Flow Runs
 =====================
 
 Each row is one run of the flow on the full design, with the stage that it
-reached and its figures at that stage. Setup and hold slack are the worst at
-ss_100C_1v60 in the ``func`` mode, with ideal clocks before the tree.
+reached and its figures at that stage. Setup slack is the worst at
+ss_100C_1v60 in the ``func`` mode, with ideal clocks before the tree and
+propagated clocks after it, and hold slack is given at the corner named.
 Overflow is the global router's total, and area is the standard-cell area of
 the stage's netlist. A record of each run that decided something is listed in
 the last column.
@@ -103,4 +104,15 @@ the last column.
      - 0
      - clean
      - 402,315
+     - ``route-repair.rst``
+   * - R09 whole sign-off pass
+     - 5bfc47d (flow), 3abac57 (RTL)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 39,635 and 2,086 diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.042 at ff in every mode
+     - 0
+     - clean
+     - 401,724
      - ``route-repair.rst``

@@ -9,57 +9,65 @@ results to the band combiner. It is one flat sky130hd block, `bmc`, with ten
 SRAM macros and about 36,000 standard cells, clocked at 75 MHz (core) and
 100 MHz (band).
 
-![Placed block](runs/place.png)
+![Routed block](runs/route.png)
 
-The picture is the placed block of run R03 (commit 779406a): the four
-snapshot buffers on the west edge, the two pipes' work banks north and south of
-the central logic, the accumulator in the south-east and the coefficient table
-in the north-east corner.
+The picture is the routed block of run R09: the four snapshot buffers on the
+west edge, the two pipes' work banks north and south of the central logic,
+the accumulator in the south-east and the coefficient table in the north-east
+corner. The vertical band between the north and south work banks is the
+channel that carries most nets between the centre and the north edge.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-The block is **not signed off**: the first whole `signoff` run (R04, on a
-trial route) passed 13 checks and missed the others listed under Open.
+Run R09's whole `signoff` run ended in SIGNOFF PASS (see Closed and open for
+the commit). Figures that involve the SRAMs are estimates, because the
+macros have a typical timing and power view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 13.333 ns at ss_100C_1v60 | +0.682 ns setup slack in func, routed | R04 |
-| Band clock | 10.0 ns | +2.99 ns setup slack in func, routed | R04 |
-| Hold | met at ss and ff | +0.254 ns at ss, +0.031 ns at ff in func, routed | R04 |
-| Scan modes | 25 MHz shift and capture | −8.41 ns recovery from `rst_core_n` at ss (open) | R04 |
-| Insertion delay | at most 3.5 ns core, 3.0 ns band | 2.40 ns core, 2.34 ns band at ss | R04 |
+| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.835 ns worst setup slack in func at ss, +3.546 ns at tt, +4.604 ns at ff | R09 |
+| Hold | met at every corner | +0.042 ns at ff, +0.057 ns at tt, +0.126 ns at ss, in every mode | R09 |
+| Scan modes | 25 MHz shift and capture | +7.532 ns setup at ss; recovery and removal met | R09 |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.601 ns at ss (missed by 0.101 ns), 2.005 ns at tt; clk_band 2.699 ns at ss | R09, own check |
+| Port-register skew | reported | 0.268 ns | R09 |
 | Throughput | at most 2,200 core cycles per set | 2,084 cycles per set, RTL bench | bench `workload` |
-| Cells | about 37,000 | 35,656 after synthesis, 39,532 routed | R02, R04 |
-| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die, 45.01% | R03 |
-| Layers | signals on met1 to met4 | routed on met1 to met4, no overflow, 0 router violations | R04 |
-| LVS, antennas, routing | clean | pass | R04 |
-| DRC | clean | one `npc.2` marker (open) | R04 |
-| Static IR drop | at most 3% per rail | not run | none |
-| Scan chains | full scan | 8 chains: 118 band flops, and 4,205 core flops in 7 chains of 600 to 603 | R04 |
+| Cells | about 37,000 | 35,666 after synthesis, 39,635 and 2,086 diodes routed | R02, R09 |
+| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.044 mm²), 45.02% starting, 47.86% final | R09 |
+| Layers | signals on met1 to met4 | routed on met1 to met4, 2.10 m of wire, 0 router violations | R09 |
+| DRC, LVS, antennas | clean | pass | R09 |
+| Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | R09 |
+| Clock-pin slew | 150 ps at tt | pass | R09 |
+| Static IR drop | at most 3% per rail | 0.36% (6.46 mV) | R09 |
+| Power | reported with the workload's activity | 125.8 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | R09 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | R09 |
+| Mutants | the specification's bars | 93.3% of 30 over all modules, 85% of 20 in control | R09 |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,214 core flops in 7 chains | R09 |
 
 ## Closed and open
 
-Figures are from commit 3b4abac and the runs that it records.
+The design figures above are from run R09, built in the working tree from
+the flow of commit 5bfc47d on the RTL frozen at commit 3abac57; later commits
+change only documents, records and checks. The RTL is frozen at commit
+3abac57 (section 6.3 of the Gostyn-BMC Block Specification).
 
-Closed: the specification, the interface specification and the design review
-table; the bit-accurate reference model and its cases; the full-size RTL with
-two pipes; the constraints of the three modes; the flow through placement on
-the designed floorplan; scan stitching, clock trees within their caps, routing
-and GDS in a trial run; ten of the bench's eleven runs.
+Closed: the specification, the interface specification and the design
+review table; the bit-accurate reference model and its cases; the full-size
+RTL with two pipes; the bench, with coverage and mutants in CI; the
+constraints of the three modes; the flow from synthesis to GDS and the
+hand-off views; the whole sign-off run (R09) with no pending item; a self-test
+that shows each own check failing on a bad input.
 
-Open, each in `signoff/pending` or in the record of run R04:
-- the bench's `reset_core` run, which finds that after a core reset the core
-  and the band side can take the snapshot halves out of step (design review
-  L4), and with it coverage and mutants, which need every run to pass;
-- recovery from `rst_core_n` in the scan modes, slew at the reset nets'
-  antenna diodes, SRAM read-data loads, clock-pin slew of the capture flops,
-  the clock trunk's parasitics, and a final netlist with a cell and a net of
-  one name;
-- the DRC marker;
-- power, IR drop and the own scan-shift, insertion-delay and utilization
-  scripts on a committed route;
-- the port-retargeting ECO.
+Open:
+- the core clock's insertion delay, 3.601 ns at ss against the 3.5 ns cap,
+  measured by the own check on run R09; `signoff` does not judge it;
+- a `make signoff` from a clean checkout (R08, commit cd40864) had not ended
+  at this commit;
+- mutants 104 and 106 survive the bench, and are listed as misses with their
+  reasons in section 7 of the Gostyn-BMC Verification Plan;
+- the SRAM macros have a typical view only, so every SRAM path and the power
+  figure are estimates;
+- the port-retargeting ECO has not been started.
 
 ## Use
 
