@@ -8,8 +8,9 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# Place and master of every cell before the edits
+# Place and master of every cell before the edits, and nets rewired by hand
 proc eco_begin {} {
+    set ::eco_nets {}
     set ::eco_places {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set ::eco_places $inst [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -45,6 +46,7 @@ proc eco_route {label} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
         }
     }
+    foreach net $::eco_nets { dict set touched $net 1 }
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }

@@ -211,9 +211,44 @@ foreach name $slow_clocks {
     if {$driver eq "NULL"} continue
     lassign [pin_location $driver] dx dy
     lassign [pin_location $iterm] lx ly
+    set x [expr {($dx + $lx) / 2.0}]
+    set y [expr {($dy + $ly) / 2.0}]
+
+    # Where the branch buffer is led by a pad cell, that pad moves out to the
+    # middle of the leg instead of a new buffer, so the latency stays. A new
+    # buffer on a padded branch raised the core insertion to 3.60 ns at ss.
+    set branch [$driver getInst]
+    set branch_input [$branch findITerm A]
+    set pad_net [expr {$branch_input eq "NULL" ? "NULL" : [$branch_input getNet]}]
+    set pad NULL
+    if {$pad_net ne "NULL" && [llength [$pad_net getITerms]] == 2} {
+        foreach other [$pad_net getITerms] {
+            if {[$other isOutputSignal] && [string match *_clock_pad_* [[$other getInst] getName]]} { set pad [$other getInst] }
+        }
+    }
+    if {$pad ne "NULL"} {
+        set feed [[$pad findITerm A] getNet]
+        $branch_input disconnect
+        $branch_input connect $feed
+        [$pad findITerm A] disconnect
+        [$pad findITerm A] connect $net
+        foreach other [$net getITerms] {
+            if {$other eq $iterm || [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                $other disconnect
+                $other connect $pad_net
+            }
+        }
+        set master [$pad getMaster]
+        $pad setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+        $pad setPlacementStatus PLACED
+        lappend ::eco_nets $feed
+        puts "round $round: [$pad getName] moved to the middle of the leg to $name"
+        incr clock_split
+        continue
+    }
     insert_buffer -net [$net getName] -load_pins [get_pins $name] \
         -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name leaf_${round}_$clock_split -net_name leaf_${round}_${clock_split}_net
     incr clock_split
 }
