@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. route-repair.rst    Runs R05 to R09, repair on the routed wires
+.. route-repair.rst    Runs R05 to R10, repair on the routed wires
 .. ==============================================================================
 
 ===============================================
-Runs R05 to R09: Repair on the Routed Wires
+Runs R05 to R10: Repair on the Routed Wires
 ===============================================
 
 1. Cause
@@ -210,5 +210,71 @@ routing, and then through the clock buffer that the repair had added.
    0.407   15.586 ^ leaf_1_113444/X (sky130_fd_sc_hd__clkbuf_8)
    0.388   15.974 ^ g_pipe1.u_pipe1.u_gate.u_cell_4/GCLK (sky130_fd_sc_hd__sdlclkp_4)
 
-The picture ``runs/route.png`` is the flow's ``final.png`` of R09, reduced
+The picture ``runs/route.png`` is the flow's ``final.png`` of R10, reduced
 to 720 pixels wide and 64 colours with ImageMagick's ``convert``.
+
+6. Run R08, make signoff from a clean checkout
+==============================================
+
+A clean clone at commit cd40864 ran ``make signoff`` to the end in 5,728 s
+on 8 threads, while other runs shared the machine. Its route and the route
+of R07 took the same time (1,866 s) and gave the same repair log, so the
+pinned thread count repeats the flow. The stage times were synthesis 31 s,
+global placement 363 s, placement 121 s, clock trees 126 s, test-mode hold
+40 s, routing 1,866 s, routed repair 1,089 s in four rounds with 142 s of
+extraction, and mode hold 68 s.
+
+The whole ``signoff`` run judged every check and ended in SIGNOFF FAIL with
+26 passed. Slack, DRC, LVS, IR, power and gatesim passed. Electrical failed
+on one pin (``g_pipe1.u_pipe1.u_gate.u_cell_4/CLK`` at 0.779 ns at ss), which
+that commit's repair did not split, and electrical and clocks failed on
+pending rows that no longer matched a miss. The own checks passed the scan
+shift of all eight chains, starting (45.02%) and final (46.88% without taps)
+utilization, the clock-slew rule and both four-state runs, and failed the
+insertion cap at ss (3.694 ns on ``clk_core``). The lock check was not
+applicable in the clone, which has no locked copy beside it.
+
+7. Run R10
+==========
+
+Run R10 took the same routed database through the repair of commit 55f24d9.
+Where a slow clock leg is led by a branch's pad cell, the repair now moves
+that pad to the middle of the leg instead of adding a buffer, so the branch
+keeps its latency.
+
+.. code-block:: text
+
+   round 1: clk_core_branch_37_clock_pad_1 moved to the middle of the leg to g_pipe1.u_pipe1.u_gate.u_cell_4/CLK
+   round 3: 0 slew and 0 capacitance violations at ss_100C_1v60
+   SIGNOFF PASS bmc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The whole run with ``--record`` renewed ``runs/signoff.csv``. Slack, power
+and IR drop equal those of R09 within 2 ps and 0.01 mW. The largest
+``clk_core`` insertion at ss fell from 3.601 ns to 3.565 ns, now at
+``g_pipe1.u_pipe1.bank0_write0/CLK``, and stays over the 3.5 ns cap. The mean
+over the 4,230 core sinks is 3.28 ns at ss on the routed wires, and the
+clock-tree stage's own report already gave a mean of 3.21 ns and a largest
+of 3.51 ns on placement parasitics, so the cap needs a shorter tree (the
+trunk to the tap buffers alone takes 0.78 ns) rather than repair.
+
+The own checks on R10 passed the self-test (all seven checks failed on their
+bad inputs, 56 s), the scan shift of all eight chains, starting (45.02%) and
+final (46.88% without taps) utilization, the clock-slew rule and both
+four-state runs, and failed only the ``clk_core`` insertion cap at ss in each
+mode.
+
+.. list-table:: Core clock insertion at ss, own check
+   :header-rows: 1
+
+   * - Run
+     - Largest
+     - Mean
+   * - R08
+     - 3.694 ns
+     - 3.289 ns
+   * - R09
+     - 3.601 ns
+     - 3.286 ns
+   * - R10
+     - 3.565 ns
+     - 3.282 ns

@@ -116,3 +116,25 @@ the last column.
      - clean
      - 401,724
      - ``route-repair.rst``
+   * - R08 make signoff, clean checkout
+     - cd40864
+     - GDS, whole sign-off run and own checks, 1 h 35 min
+     - 41,720 with diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.042 at ff in every mode
+     - 0
+     - clean
+     - 406,930 (utilization check)
+     - ``route-repair.rst``
+   * - R10 pad moved on the slow branch
+     - 55f24d9 (flow), 3abac57 (RTL)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 39,634 and 2,084 diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.042 at ff in every mode
+     - 0
+     - clean
+     - 401,710
+     - ``route-repair.rst``

@@ -11,7 +11,7 @@ SRAM macros and about 36,000 standard cells, clocked at 75 MHz (core) and
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run R09: the four snapshot buffers on the
+The picture is the routed block of run R10: the four snapshot buffers on the
 west edge, the two pipes' work banks north and south of the central logic,
 the accumulator in the south-east and the coefficient table in the north-east
 corner. The vertical band between the north and south work banks is the
@@ -20,34 +20,35 @@ channel that carries most nets between the centre and the north edge.
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-Run R09's whole `signoff` run ended in SIGNOFF PASS (see Closed and open for
+Run R10's whole `signoff` run ended in SIGNOFF PASS (see Closed and open for
 the commit). Figures that involve the SRAMs are estimates, because the
 macros have a typical timing and power view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.835 ns worst setup slack in func at ss, +3.546 ns at tt, +4.604 ns at ff | R09 |
-| Hold | met at every corner | +0.042 ns at ff, +0.057 ns at tt, +0.126 ns at ss, in every mode | R09 |
-| Scan modes | 25 MHz shift and capture | +7.532 ns setup at ss; recovery and removal met | R09 |
-| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.601 ns at ss (missed by 0.101 ns), 2.005 ns at tt; clk_band 2.699 ns at ss | R09, own check |
-| Port-register skew | reported | 0.268 ns | R09 |
+| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.835 ns worst setup slack in func at ss, +3.548 ns at tt, +4.606 ns at ff | R10 |
+| Hold | met at every corner | +0.042 ns at ff, +0.057 ns at tt, +0.126 ns at ss, in every mode | R10 |
+| Scan modes | 25 MHz shift and capture | +7.532 ns setup at ss; recovery and removal met | R10 |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.565 ns at ss (missed by 0.065 ns), 2.003 ns at tt; clk_band 2.699 ns at ss | R10, own check |
+| Port-register skew | reported | 0.269 ns | R10 |
 | Throughput | at most 2,200 core cycles per set | 2,084 cycles per set, RTL bench | bench `workload` |
-| Cells | about 37,000 | 35,666 after synthesis, 39,635 and 2,086 diodes routed | R02, R09 |
-| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.044 mm²), 45.02% starting, 47.86% final | R09 |
-| Layers | signals on met1 to met4 | routed on met1 to met4, 2.10 m of wire, 0 router violations | R09 |
-| DRC, LVS, antennas | clean | pass | R09 |
-| Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | R09 |
-| Clock-pin slew | 150 ps at tt | pass | R09 |
-| Static IR drop | at most 3% per rail | 0.36% (6.46 mV) | R09 |
-| Power | reported with the workload's activity | 125.8 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | R09 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | R09 |
-| Mutants | the specification's bars | 93.3% of 30 over all modules, 85% of 20 in control | R09 |
-| Scan chains | full scan | 8 chains: 118 band flops, and 4,214 core flops in 7 chains | R09 |
+| Cells | about 37,000 | 35,666 after synthesis, 39,634 and 2,084 diodes routed | R02, R10 |
+| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.044 mm²), 45.02% starting, 47.86% final | R10 |
+| Layers | signals on met1 to met4 | routed on met1 to met4, 2.10 m of wire, 0 router violations | R10 |
+| DRC, LVS, antennas | clean | pass | R10 |
+| Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | R10 |
+| Clock-pin slew | 150 ps at tt | pass | R10 |
+| Static IR drop | at most 3% per rail | 0.36% (6.46 mV) | R10 |
+| Power | reported with the workload's activity | 125.8 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | R10 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | R10 |
+| Mutants | the specification's bars | 93.3% of 30 over all modules, 85% of 20 in control | R10 |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,214 core flops in 7 chains of 601 to 605, each shifted in simulation | R10, own check |
 
 ## Closed and open
 
-The design figures above are from run R09, built in the working tree from
-the flow of commit 5bfc47d on the RTL frozen at commit 3abac57; later commits
+The design figures above are from run R10, built in the working tree from
+the flow of commit 55f24d9 on the RTL frozen at commit 3abac57, on the routed
+database that the same scripts gave before the repair stage; later commits
 change only documents, records and checks. The RTL is frozen at commit
 3abac57 (section 6.3 of the Gostyn-BMC Block Specification).
 
@@ -55,14 +56,19 @@ Closed: the specification, the interface specification and the design
 review table; the bit-accurate reference model and its cases; the full-size
 RTL with two pipes; the bench, with coverage and mutants in CI; the
 constraints of the three modes; the flow from synthesis to GDS and the
-hand-off views; the whole sign-off run (R09) with no pending item; a self-test
-that shows each own check failing on a bad input.
+hand-off views; the whole sign-off run (R10) with no pending item; a
+self-test that shows each own check failing on a bad input; `make signoff`
+from a clean checkout (R08, commit cd40864), which ran to the end in 1 h 35
+min with every check judged.
 
 Open:
-- the core clock's insertion delay, 3.601 ns at ss against the 3.5 ns cap,
-  measured by the own check on run R09; `signoff` does not judge it;
-- a `make signoff` from a clean checkout (R08, commit cd40864) had not ended
-  at this commit;
+- the core clock's insertion delay, 3.565 ns at ss against the 3.5 ns cap,
+  measured by the own check on run R10; `signoff` does not judge it, and the
+  mean over the registers is already 3.28 ns, so the tree itself has to get
+  shorter;
+- R08 at commit cd40864 predates the last two repair rules, so its sign-off
+  run left one slew pin (0.779 ns at a clock gate) that R10 cleared; no
+  clean-checkout run was made at the final commit;
 - mutants 104 and 106 survive the bench, and are listed as misses with their
   reasons in section 7 of the Gostyn-BMC Verification Plan;
 - the SRAM macros have a typical view only, so every SRAM path and the power
@@ -81,10 +87,15 @@ The flow is driven by make, one stage a target, each saving a database under
     make signoff                     # the whole sign-off and the own checks
     make ci                          # what CI runs
 
+`make signoff` from a clean checkout takes about 1 h 35 min on 8 threads
+(R08), of which routing is 31 min, the routed repair 18 min and the whole
+`signoff` run 26 min.
+
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
 run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its floorplan check, and `signoff run --early`
-on the placed database.
+through global placement with its floorplan check, `signoff run --early`
+on the placed database, and the self-test of the checks that need no routed
+database. From a clean clone with an empty HOME it took 13 min 19 s.
 
 ## Tools
 
