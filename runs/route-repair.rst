@@ -248,7 +248,9 @@ keeps its latency.
    round 3: 0 slew and 0 capacitance violations at ss_100C_1v60
    SIGNOFF PASS bmc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The whole run with ``--record`` renewed ``runs/signoff.csv``. Slack, power
+The whole run with ``--record`` renewed ``runs/signoff.csv``, and a second
+whole run compared its figures with it and ended in SIGNOFF PASS with 30
+checks passed, ``record`` among them. Slack, power
 and IR drop equal those of R09 within 2 ps and 0.01 mW. The largest
 ``clk_core`` insertion at ss fell from 3.601 ns to 3.565 ns, now at
 ``g_pipe1.u_pipe1.bank0_write0/CLK``, and stays over the 3.5 ns cap. The mean
