@@ -81,3 +81,8 @@ load_ff    = 20.0
 [[goal]]
 figure = "bench_frame_set_cycles"   # steady-state core cycles per set of four frames
 max    = 2200                       # about 2,100 with two pipes
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 3,103.16 x 1,947.52 um,
+min    = 6043000                    # 1.6:1 at 45% starting utilization
+max    = 6044000
