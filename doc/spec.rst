@@ -389,6 +389,21 @@ five 479.78 x 397.5 µm). The four snapshot buffers stacked at the west edge
 are 1,666 µm tall, so five channels of at least 60 µm need a core at least
 1,966 µm tall.
 
+The frozen outline gives a core 1,925.76 µm tall, which leaves 259.6 µm beside
+the snapshot column. An SRAM's top edge is held 0.8 µm above a multiple of
+6.9 µm, so the channels between the buffers can be 59.56 or 66.46 µm. The three
+channels between them take 66.46 µm, the narrowest step of at least 60 µm, and
+leave 28.78 µm to the south core edge and 31.44 µm to the north. Channels of
+59.56 µm would widen those gaps to about 40 µm and break the 60 µm rule between
+the buffers. The gaps are therefore narrower than the plan's 60 µm. Each faces
+the port-0 edge of one buffer (``u_snap0`` to the south and ``u_snap3`` to the
+north), which carries its write data, write mask and two address bits. In run
+R10 the south gap held 17 logic cells and 17 diodes besides taps and fill and
+was crossed by 48 nets, with 3.6 mm of met1 and 2.5 mm of met3, and the north
+gap held 26 cells and 20 diodes and was crossed by 58 nets, with 2.4 mm of met1
+and 2.9 mm of met3. Every macro keeps at least 28 µm to the north and south
+core edges and 60 µm elsewhere, which the floorplan check holds.
+
 The macros follow the data flow from west to east. The snapshot buffers form
 the west column, south to north ``u_snap0`` (R0), ``u_snap2`` (MX),
 ``u_snap1`` (R0) and ``u_snap3`` (MX), so that the port-1 read data of

@@ -101,10 +101,10 @@ dict for {name box} $boxes {
     foreach side {west east south north} edge_room $edge macro_room $apart {
         set least [expr {min($edge_room, $macro_room)}]
         lappend room [format "%s %.2f" $side $least]
-        # 60 um to any macro and on the east and west; pin room north and south of the core edge
-        if {$macro_room < 60.0 || ($side in {west east} && $edge_room < 60.0) || $edge_room < 25.0} { set passed 0 }
+        # 60 um to any macro and on the east and west; 28 um north and south of the core edge, where the snapshot column leaves no more
+        if {$macro_room < 60.0 || ($side in {west east} && $edge_room < 60.0) || $edge_room < 28.0} { set passed 0 }
     }
-    item $passed "$name channels" "[join $room {, }] um (60; 25 to the core north and south)"
+    item $passed "$name channels" "[join $room {, }] um (60; 28 to the core north and south)"
 }
 
 # Data-flow arrangement: the snapshot column on the west edge from south to
