@@ -199,7 +199,7 @@ a complete and current set.
 The epoch number counts the epochs completed since the release of
 ``rst_core_n`` before this one, so the first epoch sends 0. Coefficients are
 signed Q2.14 (1 + j0 is 16384 and 0). The region delay is signed, in units of
-1/256 sample. The values follow the Gostyn-BMC Specification, section 3.
+1/256 sample. The values follow the Gostyn-BMC Block Specification, section 3.
 
 4 Control Ring
 ==============
@@ -466,7 +466,9 @@ moves a reset like any other input, within its port budget.
 =====================
 
 Port budgets count from the mean clock arrival at the port registers, in the
-functional mode. In the test modes every port has 25% of the 40 ns period.
+functional mode. In the functional mode the test ports and the resets have
+25% of their own clock's period (3.333 ns on ``clk_core``, 2.5 ns on
+``clk_band``), and in the test modes every port has 25% of the 40 ns period.
 Inputs are driven by ``sky130_fd_sc_hd__buf_2``, clock inputs by
 ``sky130_fd_sc_hd__clkbuf_4``, and outputs drive 20 fF.
 

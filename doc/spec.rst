@@ -2,9 +2,9 @@
 .. spec.rst    Gostyn-BMC block specification
 .. ==============================================================================
 
-==========================================
-Gostyn-BMC Band-Mismatch Estimator
-==========================================
+==============================
+Gostyn-BMC Block Specification
+==============================
 
 1 Description
 =============

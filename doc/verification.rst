@@ -415,6 +415,6 @@ with OpenROAD on four threads.
 
 The insertion case slows the band clock, because on the last routed build the
 core clock was already over its cap in that mode and corner, at 3.700 ns
-against 3.5 ns. A check that cannot read its input is not among the cases. The
-clock-slew check reports a pass when its folder holds no SDC file, since the
-Makefile takes grep's status for a missing file as no match.
+against 3.5 ns. A check that cannot read its input is not among the cases.
+The clock-slew check fails when it cannot read the SDC files, since grep's
+status for a missing file is told apart from no match.
