@@ -1,0 +1,434 @@
+.. ==============================================================================
+.. integration.rst    Chip integration datasheet of Gostyn-BMC
+.. ==============================================================================
+
+============================
+Gostyn-BMC Integration Notes
+============================
+
+1 Description
+=============
+
+Gostyn-BMC is the background band-mismatch estimator of the four-band
+digitizer. It takes the four 100 MHz complex bands on its west edge, estimates
+a correction coefficient for each of the 96 overlap bin pairs and a delay for
+each of the three overlap regions, and streams them to the band combiner. The
+control ring and the test controller connect on the south edge. The block is
+one flat sky130hd level with ten SRAM macros, and run R10 routed it with
+39,634 cells and 2,084 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
+core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
+100 MHz, and the two are asynchronous.
+
+Two revisions ship, and they differ only as the table below shows.
+
+.. table:: Revisions
+
+   ===========  ==================  ====================================  =====================
+   Revision     Coefficient stream  Band input and coefficient budgets    Sign-off
+   ===========  ==================  ====================================  =====================
+   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R10
+   ``bmc_eco``  east edge, met3     longer (section 3)                    not signed off
+   ===========  ==================  ====================================  =====================
+
+The ECO revision is made by a script from the routed database of the base.
+It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
+``coef_valid`` and ``coef_epoch``) to the east edge and routes their nets
+again. The logic, the clock tree, the macro placement, the outline and every
+other pin keep their place and shape in the base, and the ECO may add or
+move at most 1,000 cells.
+
+The chip takes the revision whose stream edge faces the band combiner in its
+floorplan. A combiner north of the block takes ``bmc``. A combiner east of the
+block takes ``bmc_eco``, and its floorplan must then allow the longer band and
+coefficient budgets of section 3.
+
+2 Pins
+======
+
+Every pin lies on the die edge, centred on a routing track. In run R10 the
+west pins are met3 shapes of 0.80 x 0.30 µm and the south and north pins met2
+shapes of 0.14 x 0.49 µm, and the ECO places its east pins on met3 in the
+same way. Each revision has a pin-order file that gives every edge a span,
+as a fraction of the edge from its west or south end, and the ports in order
+within it. A bus takes its bits in order from bit 0, and each clock sits at
+the middle of its span. The file of the ECO lists only the ports that move.
+Positions are in µm from the south-west corner of the die, along the edge
+(y on the west and east edges, x on the south and north edges). The spans
+are listed below.
+
+.. table:: Pin spans by edge
+
+   ===========  =====  =====  ============  ======================  ==========================
+   Revision     Edge   Layer  Span          Span (µm)               Ports
+   ===========  =====  =====  ============  ======================  ==========================
+   both         west   met3   0.03 to 0.97  58.43 to 1,889.09       band ports, ``clk_band``
+   both         south  met2   0.27 to 0.32  837.85 to 993.01        scan and test ports
+   both         south  met2   0.34 to 0.66  1,055.07 to 2,048.09    ring ports, ``clk_core``
+   ``bmc``      north  met2   0.55 to 0.97  1,706.74 to 3,010.07    coefficient stream
+   ``bmc_eco``  east   met3   0.54 to 0.69  1,051.66 to 1,343.79    coefficient stream
+   ===========  =====  =====  ============  ======================  ==========================
+
+The port groups of the base revision are listed below in order along each
+edge, as the routed database of run R10 holds them.
+
+.. table:: Port groups of ``bmc``, run R10
+
+   =====  =====  ====================  ===  ======  ============  ======================
+   Edge   Order  Port                  Dir  Width   Clock         Position (µm)
+   =====  =====  ====================  ===  ======  ============  ======================
+   west   1      ``band0_sample``      in   24      ``clk_band``  58.14 to 470.90
+   west   2      ``band0_valid``       in   1       ``clk_band``  489.26
+   west   3      ``band2_sample``      in   24      ``clk_band``  506.94 to 919.70
+   west   4      ``band2_valid``       in   1       ``clk_band``  938.06
+   west   5      ``band_mark``         in   1       ``clk_band``  955.74
+   west   6      ``clk_band``          in   1                     974.10
+   west   7      ``rst_band_n``        in   1       asynchronous  991.78
+   west   8      ``band1_sample``      in   24      ``clk_band``  1,009.46 to 1,422.22
+   west   9      ``band1_valid``       in   1       ``clk_band``  1,440.58
+   west   10     ``band3_sample``      in   24      ``clk_band``  1,458.26 to 1,871.02
+   west   11     ``band3_valid``       in   1       ``clk_band``  1,889.38
+   south  1      ``scan_in``           in   8       both          842.03 to 902.29
+   south  2      ``scan_out``          out  8       both          911.03 to 971.29
+   south  3      ``test_mode``         in   1       static        980.03
+   south  4      ``scan_en``           in   1       both          988.77
+   south  5      ``ring_in_data``      in   32      ``clk_core``  1,055.01 to 1,507.65
+   south  6      ``ring_in_valid``     in   1       ``clk_core``  1,522.37
+   south  7      ``ring_in_ready``     out  1       ``clk_core``  1,537.09
+   south  8      ``clk_core``          in   1                     1,551.35
+   south  9      ``rst_core_n``        in   1       asynchronous  1,565.61
+   south  10     ``ring_out_data``     out  32      ``clk_core``  1,579.87 to 2,019.63
+   south  11     ``ring_out_valid``    out  1       ``clk_core``  2,033.89
+   south  12     ``ring_out_ready``    in   1       ``clk_core``  2,048.15
+   north  1      ``coef_data``         out  48      ``clk_core``  1,719.71 to 2,944.69
+   north  2      ``coef_valid``        out  1       ``clk_core``  2,970.91
+   north  3      ``coef_epoch``        out  1       ``clk_core``  2,997.13
+   =====  =====  ====================  ===  ======  ============  ======================
+
+The east edge of the base has no signal pins. Bit n of ``scan_in`` and
+``scan_out`` belongs to scan chain n (section 6).
+
+In the ECO revision only the coefficient stream moves, and the north edge is
+left without signal pins. The rule that places the pins puts the stream on
+the met3 tracks below, 5.44 or 6.12 µm apart. No ECO layout has been
+recorded yet, so these positions come from that rule and not from a run.
+
+.. table:: Port groups of ``bmc_eco`` that differ from ``bmc``
+
+   =====  =====  ====================  ===  ======  ============  ======================
+   Edge   Order  Port                  Dir  Width   Clock         Position (µm)
+   =====  =====  ====================  ===  ======  ============  ======================
+   east   1      ``coef_data``         out  48      ``clk_core``  1,054.34 to 1,329.06
+   east   2      ``coef_valid``        out  1       ``clk_core``  1,335.18
+   east   3      ``coef_epoch``        out  1       ``clk_core``  1,340.62
+   =====  =====  ====================  ===  ======  ============  ======================
+
+3 Port Budgets
+==============
+
+A budget is the external delay that the constraints allow a port, counted
+from the mean clock arrival at the port registers of the block (section
+4.3). Every minimum delay is 0. In every mode and revision the inputs are
+driven by ``sky130_fd_sc_hd__buf_2``, the clock inputs by
+``sky130_fd_sc_hd__clkbuf_4``, and every output drives 20 fF. The maximum
+delays are given below, in ns, with the clock that each port is timed
+against.
+
+.. table:: Maximum external delay by mode and revision (ns)
+
+   ============  ===  =========  ===========  ===========  ==========================================
+   Clock         Dir  ``func``   ``func``     ``shift``,   Ports
+                      ``bmc``    ``bmc_eco``  ``capture``
+   ============  ===  =========  ===========  ===========  ==========================================
+   ``clk_band``  in   4.0        5.0          10.0         ``band*_sample``, ``band*_valid``,
+                                                           ``band_mark``
+   ``clk_core``  in   6.0        6.0          10.0         ``ring_in_data``, ``ring_in_valid``,
+                                                           ``ring_out_ready``
+   ``clk_core``  out  6.0        6.0          10.0         ``ring_out_data``, ``ring_out_valid``,
+                                                           ``ring_in_ready``
+   ``clk_core``  out  5.3        7.3          10.0         ``coef_data``, ``coef_valid``,
+                                                           ``coef_epoch``
+   ``clk_core``  in   3.333      3.333        10.0         ``rst_core_n``, ``test_mode``,
+                                                           ``scan_en``, ``scan_in[7:1]``
+   ``clk_core``  out  3.333      3.333        10.0         ``scan_out[7:1]``
+   ``clk_band``  in   2.5        2.5          10.0         ``rst_band_n``, ``scan_in[0]``
+   ``clk_band``  out  2.5        2.5          10.0         ``scan_out[0]``
+   ============  ===  =========  ===========  ===========  ==========================================
+
+The test and reset ports have a quarter of the period of their clock in
+every mode. In the test modes ``scan_en`` is also timed against ``clk_band``
+with the same budget, because it reaches chain 0. In ``func`` each reset pin is
+bounded by a 10 ns maximum delay to its synchronizer and has no hold check.
+In the test modes the resets bypass the synchronizers, and recovery and
+removal are timed against the 10 ns budget instead. The test-mode constraints
+of the two revisions are the same.
+
+4 Clocks
+========
+
+4.1 Clock definitions
+---------------------
+
+The two clocks are defined as follows. Each enters at the middle of its
+span, at the position given in section 2.
+
+.. table:: Clocks
+
+   ============  =====  ===========  ===========  ===============================  ===========  =========
+   Clock         Entry  ``func``     Test modes   Setup uncertainty                Hold         Insertion
+                        period       period                                        uncertainty  cap
+   ============  =====  ===========  ===========  ===============================  ===========  =========
+   ``clk_core``  south  13.333 ns    40 ns        0.40 ns, 1.20 ns in test modes   0.05 ns      3.5 ns
+   ``clk_band``  west   10.0 ns      40 ns        0.30 ns, 1.20 ns in test modes   0.05 ns      3.0 ns
+   ============  =====  ===========  ===========  ===============================  ===========  =========
+
+The clocks are asynchronous in every mode, and every crossing between them
+ends in a two-flop synchronizer whose first stage is bounded at 10 ns with no
+hold check. Timing is signed off at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 with an on-chip variation of 5% on cells and nets and a larger
+one on the SRAMs (section 8). The insertion caps apply at every corner,
+because the combiner and the control ring close their boundary paths against
+them (Gostyn-BMC Interface Specification, section 9).
+
+4.2 Insertion delay
+-------------------
+
+The figures in this section were measured in run R10, the last sign-off of
+the base revision. The base will be signed off again with a new clock tree,
+and the figures of that run will then replace those of R10 in sections 4.2
+and 4.3.
+
+The project's own insertion check measured the late arrival of the rising
+edge at every register and SRAM clock pin on its own extraction of the R10
+database, in ``func``. The test modes gave the same figures.
+
+.. table:: Insertion delay at the clock sinks, own check, run R10
+
+   ============  ==============  ========  ========  =====
+   Clock         Corner          Largest   Mean      Sinks
+   ============  ==============  ========  ========  =====
+   ``clk_core``  ss_100C_1v60    3.565 ns  3.282 ns  4,230
+   ``clk_core``  tt_025C_1v80    2.003 ns  1.821 ns  4,230
+   ``clk_core``  ff_n40C_1v95    1.323 ns  1.200 ns  4,230
+   ``clk_band``  ss_100C_1v60    2.699 ns  2.319 ns  122
+   ``clk_band``  tt_025C_1v80    1.486 ns  1.280 ns  122
+   ``clk_band``  ff_n40C_1v95    0.980 ns  0.857 ns  122
+   ============  ==============  ========  ========  =====
+
+The largest ``clk_core`` arrival is at ``g_pipe1.u_pipe1.bank0_write0/CLK``,
+and at ss it exceeds its cap by 0.065 ns. The SRAM clock pins are sinks of
+both trees, and their load comes from the typical view of the SRAMs. The
+largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
+``clk_band`` figures are estimates.
+
+4.3 Port registers
+------------------
+
+The sign-off run of R10 measured the mean clock arrival and the skew over the
+registers that face the ports, in ``func``. The mean arrival is the reference
+of every budget in section 3.
+
+.. table:: Clock arrival at the port registers in ``func``, run R10
+
+   ============  ==============  =========  ============  ========
+   Clock         Corner          Registers  Mean arrival  Skew
+   ============  ==============  =========  ============  ========
+   ``clk_core``  ss_100C_1v60    202        3.128 ns      0.236 ns
+   ``clk_core``  tt_025C_1v80    202        1.736 ns      0.125 ns
+   ``clk_core``  ff_n40C_1v95    202        1.143 ns      0.084 ns
+   ``clk_band``  ss_100C_1v60    98         2.203 ns      0.239 ns
+   ``clk_band``  tt_025C_1v80    98         1.216 ns      0.135 ns
+   ``clk_band``  ff_n40C_1v95    98         0.814 ns      0.095 ns
+   ============  ==============  =========  ============  ========
+
+The skew limit is 0.5 ns in ``func`` and 1.2 ns in the test modes. With the
+scan ports counted (515 core and 118 band registers), the same run measured a
+skew of 0.269 ns on ``clk_core`` and 0.239 ns on ``clk_band`` at ss in
+``shift`` and ``capture``. No clock figure has been measured on the ECO
+revision, whose tree is that of the base.
+
+5 Resets
+========
+
+Each domain has an active-low reset pin. A reset is asserted asynchronously
+and released through a two-flop synchronizer on the second edge of that
+synchronizer's clock. The minimum lengths and effects below are those of the
+Gostyn-BMC Interface Specification, section 7.
+
+.. table:: Resets
+
+   ==============  ==========  ===================================================
+   Reset           Minimum     Effect
+   ==============  ==========  ===================================================
+   ``rst_band_n``  30 ns       The band side stops at once, frees both snapshot
+                               halves and loses the frame being captured. The
+                               core sees the reset through its own synchronizer,
+                               drops both acknowledges and abandons the set and
+                               the epoch in progress, with no ``coef_epoch``. A
+                               stream already running completes, and the ring
+                               and the registers are not affected.
+   ``rst_core_n``  40 ns       Every core register returns to its reset value
+                               at once. ``coef_valid``, ``coef_epoch``,
+                               ``ring_in_ready`` and ``ring_out_valid`` fall, so
+                               a stream or ring packet in progress is cut. After
+                               the release the core clears the 512 accumulator
+                               words and sets every coefficient to 1 + j0 in
+                               512 cycles, with ``ring_in_ready`` low. Ready
+                               frames of the band side are kept.
+   ==============  ==========  ===================================================
+
+The minimum lengths are three cycles of each clock. Both resets may be
+asserted together, and the core then initializes while the band side captures
+its first frames. The SRAM contents survive every reset, and only the
+accumulator and the coefficient table are written by the initialization.
+
+The three synchronizers are listed below.
+
+.. table:: Reset synchronizers
+
+   =====================  ==============  ============  ==============================
+   Instance               From            Clock         Resets
+   =====================  ==============  ============  ==============================
+   ``u_band_reset``       ``rst_band_n``  ``clk_band``  the band side
+   ``u_core_reset``       ``rst_core_n``  ``clk_core``  every core register
+   ``u_band_reset_core``  ``rst_band_n``  ``clk_core``  the sequencer
+   =====================  ==============  ============  ==============================
+
+With ``test_mode`` high every synchronizer is bypassed, and each domain takes
+its reset straight from its own pin. ``u_band_reset_core`` then follows
+``rst_core_n``, so no reset path crosses between the test clocks.
+
+6 Scan and Test Modes
+=====================
+
+Every flip-flop is a mux-D scan flop and every clock gate a
+``sky130_fd_sc_hd__sdlclkp`` cell. ``test_mode`` bypasses the reset
+synchronizers (section 5). ``scan_en`` selects the scan input of every flop
+and opens every clock gate. Both are low in functional operation. The block
+is signed off in the three modes below.
+
+.. table:: Modes
+
+   ===========  =============  ===========  =========================================
+   Mode         ``test_mode``  ``scan_en``  Clocks
+   ===========  =============  ===========  =========================================
+   ``func``     0              0            ``clk_core`` 75 MHz, ``clk_band`` 100 MHz
+   ``shift``    1              1            both 25 MHz
+   ``capture``  1              0            both 25 MHz
+   ===========  =============  ===========  =========================================
+
+The flow stitches eight chains after placement, ordered by location from the
+scan input pin, and buffers each chain at both of its pins. Chain 0 holds the
+band flops and shifts on ``clk_band``. Chains 1 to 7 hold the core flops in
+seven strips from west to east and shift on ``clk_core``. No chain mixes the
+clocks, and no chain ends on the first stage of a synchronizer. The lengths
+below are those of run R10, in which the own scan check shifted every chain
+in simulation of the final netlist and found all 4,332 flops on the chains.
+
+.. table:: Scan chains, run R10
+
+   =====  ============  ===============  ================  =====
+   Chain  Clock         Input            Output            Flops
+   =====  ============  ===============  ================  =====
+   0      ``clk_band``  ``scan_in[0]``   ``scan_out[0]``   118
+   1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   601
+   2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   605
+   3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   602
+   4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   601
+   5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   602
+   6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   601
+   7      ``clk_core``  ``scan_in[7]``   ``scan_out[7]``   602
+   =====  ============  ===============  ================  =====
+
+The ECO revision keeps the chains of the base, and a flop that the ECO moves
+stays on its chain.
+
+7 Supplies
+==========
+
+The block has two supply nets, ``VPWR`` and ``VGND``, to which the SRAMs'
+``vccd1`` and ``vssd1`` are joined. Their pins are met5 straps 1.6 µm wide that
+run east to west across the whole die at a pitch of 27.2 µm, with a 1.6 µm
+square at each die edge. The straps alternate, and the table gives the
+centres of the first and last of each net in run R10.
+
+.. table:: met5 supply straps, run R10
+
+   ========  =======  ============  ============
+   Net       Straps   First y (µm)  Last y (µm)
+   ========  =======  ============  ============
+   ``VPWR``  70       38.08         1,914.88
+   ``VGND``  71       24.48         1,928.48
+   ========  =======  ============  ============
+
+Below met5 the grid has met4 straps 1.6 µm wide at a pitch of 27.14 µm and
+met1 rails, and the met4 ring of each SRAM is joined by the met5 straps that
+cross it. One more ``VPWR`` met5 pin, 137.3 µm long at y = 18.70 µm between
+x = 280.72 and 418.02 µm, lies south of ``u_snap0`` inside the die and has no
+feed point.
+
+The chip must feed every strap at both ends. The sign-off takes ideal
+supplies at x = 0.80 and 3,102.36 µm on each strap, 140 points on ``VPWR``
+and 142 on ``VGND``. Static IR drop may reach 3% of the 1.8 V supply (54 mV)
+on each rail, with 5 mW counted for each macro (Gostyn-BMC Block
+Specification, section 6.2). The drops below were measured with the activity
+of the ``workload`` bench run at tt_025C_1v80. The SRAM power comes from the
+typical view, so they are estimates.
+
+.. table:: Static IR drop, run R10 (estimates)
+
+   ========  ===============  ==============================
+   Rail      Largest drop     Where
+   ========  ===============  ==============================
+   ``VPWR``  0.36% (6.46 mV)  ``u_work00``, (1,248.67, 326.45)
+   ``VGND``  0.36% (6.40 mV)  ``u_work10``, (1,248.67, 1,616.75)
+   ========  ===============  ==============================
+
+The same run gave 125.8 mW for the block, of which 88.0 mW is the SRAMs'
+typical view, so that figure is an estimate too.
+
+8 SRAM Views
+============
+
+The block holds five ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (the four
+snapshot buffers ``u_snap0`` to ``u_snap3`` and the accumulator ``u_acc``) and
+five ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (the work banks
+``u_work00``, ``u_work01``, ``u_work10``, ``u_work11`` and the coefficient
+table ``u_coef``). Their timing and power views exist at TT_1p8V_25C only,
+and every corner uses that view. Every figure that rests on it is an
+estimate. Among them are every path into or out of an SRAM, the power and IR
+drop of section 7, and the largest ``clk_band`` insertion of section 4.2. The
+worst hold slack of run R10, +0.042 ns at ff_n40C_1v95, ends at
+``u_snap3`` pin ``din0[13]`` and is an estimate as well.
+
+The constraints and the sign-off limits give the SRAMs these margins in
+place of a corner view:
+
+* an on-chip variation of 10% on SRAM delays (early 0.90, late 1.10), twice
+  the 5% of the cells and nets,
+* a slew limit of 0.75 ns on the ``addr0``, ``addr1`` and ``wmask0`` pins in
+  place of the view's 0.04 ns, which no kit cell meets at the slow corner,
+* a fixed power for each macro in the IR-drop analysis (section 7).
+
+9 Not Checked
+=============
+
+The items below have not been checked, or were checked only in part.
+
+* The ECO revision has not been signed off, and no run of it is recorded.
+  Its timing, clock, DRC, LVS and IR figures are not known, and its pin
+  positions are those of its pin-order rule.
+* The ``clk_core`` insertion delay of the base exceeds its cap at ss (own
+  check, run R10, section 4.2). The ``signoff`` run does not judge it, and it
+  stays open until the new clock tree is signed off.
+* No flat timing was run with the combiner, the control ring or the chip. The
+  boundary rests on the budgets of section 3 and the insertion caps.
+* The SRAMs were not timed at ss or ff, for want of views (section 8).
+* No test patterns were generated and no fault coverage was measured. The
+  testbench holds ``test_mode`` and ``scan_en`` low, and only the shift of
+  each chain was simulated.
+* IR drop is static only. The DRC run did not check density, and DRC and
+  LVS treat the SRAMs as black boxes.
+* The crossing check does not see the crossing inside the snapshot SRAMs,
+  whose two ports take different clocks. That the two sides use a half in
+  disjoint intervals is checked by the testbench only.
+* The one-pipe build (``PIPES`` = 1) was not laid out or signed off.
