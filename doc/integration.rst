@@ -47,14 +47,14 @@ coefficient budgets of section 3.
 
 Every pin lies on the die edge, centred on a routing track. In run R10 the
 west pins are met3 shapes of 0.80 x 0.30 µm and the south and north pins met2
-shapes of 0.14 x 0.49 µm, and the ECO places its east pins on met3 in the
-same way. Each revision has a pin-order file that gives every edge a span,
-as a fraction of the edge from its west or south end, and the ports in order
-within it. A bus takes its bits in order from bit 0, and each clock sits at
-the middle of its span. The file of the ECO lists only the ports that move.
-Positions are in µm from the south-west corner of the die, along the edge
-(y on the west and east edges, x on the south and north edges). The spans
-are listed below.
+shapes of 0.14 x 0.49 µm, and the ECO places its east pins on met3 in the same
+way. Each revision has a pin-order file, in which every line gives an edge, a
+span as a fraction of the edge from its west or south end, and the ports in
+order within it. A bus takes its bits in order from bit 0, and each clock sits
+at the middle of its span. The file of the ECO lists only the ports that move.
+Positions are in µm from the south-west corner of the die, along the edge (y
+on the west and east edges, x on the south and north edges). The spans are
+listed below.
 
 .. table:: Pin spans by edge
 
