@@ -17,6 +17,8 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 set clock_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set pad_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set trunk_driver [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set tap_driver   [$db findMaster sky130_fd_sc_hd__clkinv_8]
 
 proc place_near {inst x y} {
     set master [$inst getMaster]
@@ -30,7 +32,7 @@ proc pin_centre {iterm} {
     return [list [um $x] [um $y]]
 }
 
-# A buffer between a net and some of its loads
+# A buffer or inverter between a net and some of its loads
 proc buffer_loads {net loads master name x y} {
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
     place_near $buffer $x $y
@@ -41,7 +43,7 @@ proc buffer_loads {net loads master name x y} {
         $iterm connect $output
     }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    [$buffer findITerm [expr {[$buffer findITerm X] eq "NULL" ? "Y" : "X"}]] connect $output
     return $buffer
 }
 
@@ -180,23 +182,19 @@ foreach clock {clk_core clk_band} {
     set centre_x [expr {$x_sum / [llength $leaves]}]
     set centre_y [expr {$y_sum / [llength $leaves]}]
 
-    # Trunk buffer just inside the core from the pin
+    # Trunk position just inside the core from the pin
     set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set core [$block getCoreArea]
     set pin_x [expr {min(max($pin_x, [um [$core xMin]] + $pin_inset), [um [$core xMax]] - $pin_inset)}]
     set pin_y [expr {min(max($pin_y, [um [$core yMin]] + $pin_inset), [um [$core yMax]] - $pin_inset)}]
-    set trunk [buffer_loads $port_net $sinks $clock_buffer ${clock}_trunk $pin_x $pin_y]
-    set trunk_net [[$trunk findITerm X] getNet]
-
     # Branches: one for each gate and each SRAM clock pin, and regions of the
     # registers
     set groups {}
     set direct {}
-    foreach iterm [$trunk_net getITerms] {
+    foreach iterm $sinks {
         set inst [$iterm getInst]
-        if {$inst eq $trunk} continue
         if {[dict exists $gates $inst] || [[$inst getMaster] isBlock]} {
             lappend groups [list $iterm]
         } else {
@@ -205,6 +203,13 @@ foreach clock {clk_core clk_band} {
     }
     set count [expr {max(1, int(round(double([llength $direct]) / $region_size)))}]
     lappend groups {*}[regions $direct $count $centre_x $centre_y]
+
+    # Where there are taps, the trunk and the taps are inverters, which
+    # switch in about half the time of a buffer of the same drive. A buffered
+    # trunk and taps took 1.19 ns at the slow corner to reach the branches.
+    set taps [expr {[llength $groups] > 8 ? int(ceil([llength $groups] / 8.0)) : 0}]
+    set trunk [buffer_loads $port_net $sinks [expr {$taps ? $trunk_driver : $clock_buffer}] ${clock}_trunk $pin_x $pin_y]
+    set trunk_net [[$trunk findITerm [expr {$taps ? "Y" : "X"}]] getNet]
 
     set index 0
     foreach loads $groups {
@@ -252,10 +257,13 @@ foreach clock {clk_core clk_band} {
     # Tap buffers at the centre, each driving up to eight branch buffers, where
     # the trunk would drive more
     set inputs [lmap iterm [$trunk_net getITerms] { if {[$iterm getInst] eq $trunk} continue; set iterm }]
-    set taps [expr {[llength $inputs] > 8 ? int(ceil([llength $inputs] / 8.0)) : 0}]
+    set inputs [lmap item [lsort -real -index 0 [lmap iterm $inputs {
+        lassign [pin_centre $iterm] x y
+        list [expr {atan2($y - $centre_y, $x - $centre_x)}] $iterm
+    }]] { lindex $item 1 }]
     for {set k 0} {$k < $taps} {incr k} {
         set chunk [lrange $inputs [expr {$k * [llength $inputs] / $taps}] [expr {($k + 1) * [llength $inputs] / $taps - 1}]]
-        set tap [buffer_loads $trunk_net $chunk $clock_buffer ${clock}_tap_$k $centre_x $centre_y]
+        set tap [buffer_loads $trunk_net $chunk $tap_driver ${clock}_tap_$k $centre_x $centre_y]
         dict set fixed $tap 1
     }
     dict set fixed $trunk 1
@@ -342,15 +350,36 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # A register still over 0.14 ns after that is far from every other, and gets
-# a pad cell beside it
+# a pad cell beside it. Where its leaf buffer's input is a clock net, the pad
+# takes the place of that buffer and hangs on the same net. Padded behind the
+# leaf buffer, four such registers stood 0.3 ns after the rest.
 set distant {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.14} { lappend distant $iterm }
 }
 foreach iterm $distant {
-    pad_pin $iterm 1
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match *__clkbuf_* [[$leaf getMaster] getName]]} {
+        set name "[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock_pad"
+        set index 0
+        while {[$block findInst ${name}_$index] ne "NULL"} { incr index }
+        buffer_loads [[$leaf findITerm A] getNet] [list $iterm] $pad_buffer ${name}_$index {*}[pin_centre $iterm]
+    } else {
+        pad_pin $iterm 1
+    }
     incr splits
+}
+
+# A clock buffer left with a single register stands beside it
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match *__clkbuf_* [[$driver getMaster] getName]] && ![dict exists $fixed $driver]} {
+        place_near $driver {*}[pin_centre $iterm]
+    }
 }
 detailed_placement
 estimate_parasitics -placement
