@@ -164,5 +164,5 @@ A second reading of the plan gave five more cases.
    * - L7
      - moderate
      - The write-data pins of ``u_acc`` face the south edge and the logic lies to the north, and the channel between ``u_work10`` and ``u_work11`` carries most traffic between the centre and the north edge. Nets there were routed about twice their length, mostly on met1 and met2, and after the routed repair three pins stayed over the slew limit and one register clock pin reached 470 ps at tt.
-     - The repair on the routed wires buffers a net beside the SRAM pin that it reaches, buffers a read-data pin over its load limit, and splits a register clock leaf that is over 0.2 ns at ss, then repairs hold in each mode. The floorplan is unchanged.
+     - The repair on the routed wires buffers a net beside the SRAM pin that it reaches, buffers a read-data pin over its load limit, and splits a register clock leaf that is over 0.2 ns at ss, then repairs hold in each mode. Global routing holds back no met4, which gives the channel one more met4 track a gcell and shortened the detours there at global route (runs GR1 and GR10). The floorplan is unchanged.
      - sign-off ``electrical`` and ``clocks``

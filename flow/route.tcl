@@ -35,11 +35,14 @@ foreach sram $srams {
 # ------------------------------------------------------------------------------
 
 # Share of each layer's tracks held back from the global router, heaviest on
-# the lower layers where the pins and rails are
+# the lower layers where the pins and rails are. met4 is not held back. A gcell
+# has only seven or eight met4 tracks, so any adjustment takes a whole one, and
+# the channel between u_work10 and u_work11 then filled its met4 and sent long
+# nets round the macros on met1 and met2.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met4 0.00
 
 # Clock nets may use met2 as well. Held to met3 and met4, the 750 leaf nets
 # left 162 gcells over capacity at the SRAM edges after five rounds, and each

@@ -138,3 +138,14 @@ the last column.
      - clean
      - 401,710
      - ``route-repair.rst``
+   * - GR1 to GR21 global-route trials
+     - 0e65479, and the route stage with met4 not held back
+     - global route of R10's clock-tree database
+     - not recorded
+     - +0.216 / +2.607 (GR1), +0.254 / +2.599 (GR10), global-route parasitics
+     - not recorded
+     - −0.037 (GR1), +0.100 (GR10, an SRAM pin, estimate) at ff, before repair
+     - 0 in GR1 and GR10
+     - not run
+     - not recorded
+     - ``global-route-layers.rst``
