@@ -3,7 +3,7 @@
 .. ==============================================================================
 
 ==========================================================
-Runs GR1 to GR21: Layers of the Long Nets at Global Route
+Runs GR1 to GR22: Layers of the Long Nets at Global Route
 ==========================================================
 
 The ten SRAMs of bmc obstruct met1 to met4 over their whole area, so every
@@ -203,6 +203,9 @@ The trials are listed in the order they were made, each against GR1.
    * - GR20, GR21
      - worst paths of GR1 and GR10
      - the slack rows above
+   * - GR22
+     - the global-route part of the committed ``flow/route.tcl``
+     - the demand, wire length, slack and violations of GR10
 
 5. Congestion pictures
 ======================

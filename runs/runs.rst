@@ -138,7 +138,7 @@ the last column.
      - clean
      - 401,710
      - ``route-repair.rst``
-   * - GR1 to GR21 global-route trials
+   * - GR1 to GR22 global-route trials
      - 0e65479, and the route stage with met4 not held back
      - global route of R10's clock-tree database
      - not recorded
