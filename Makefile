@@ -198,7 +198,7 @@ include checks/selftest.mk
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench bench-long early ci
+.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones
@@ -224,25 +224,44 @@ fourstate:
 bench:
 	signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
-# The 256-set full-scale epoch, too long for the sign-off's runs
+# Bench builds outside the sign-off, each in a folder of its own
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+verilate_bench = mkdir -p $(1) && \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bmc_tb --timescale 1ns/1ps \
+        -CFLAGS -O1 -j $(THREADS) -Mdir $(1)/obj -DFUNCTIONAL -DUNIT_DELAY= \
+        $(BENCH_FILES) $(2) tb/models/*.v $(FOURSTATE_CELLS) > $(1)/build.log 2>&1 \
+    || { tail -n 20 $(1)/build.log; exit 1; }
+
+run_bench = $(1)/obj/Vbmc_tb $(2) +period_ns=13.333 > $(1)/run.log 2>&1 || true; \
+    grep -E '^(FIGURE|BENCH)' $(1)/run.log || tail -n 3 $(1)/run.log; \
+    grep -q '^BENCH PASS' $(1)/run.log && ! grep -q 'BENCH FAIL' $(1)/run.log
+
+# The 256-set full-scale epoch, too long for the sign-off's runs
 bench-long:
-	mkdir -p build/bench-long
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bmc_tb --timescale 1ns/1ps \
-	    -CFLAGS -O1 -j $(THREADS) -Mdir build/bench-long/obj -DFUNCTIONAL -DUNIT_DELAY= \
-	    $(BENCH_FILES) $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) > build/bench-long/build.log 2>&1 \
-	    || { tail -n 20 build/bench-long/build.log; exit 1; }
-	build/bench-long/obj/Vbmc_tb +test=full_scale_256 +period_ns=13.333 > build/bench-long/run.log 2>&1 || true
-	tail -n 3 build/bench-long/run.log
-	grep -q '^BENCH PASS' build/bench-long/run.log && ! grep -q 'BENCH FAIL' build/bench-long/run.log
+	$(call verilate_bench,build/bench-long,$(SOURCES))
+	$(call run_bench,build/bench-long,+test=full_scale_256)
+
+# The one-pipe build through the workload run. The sign-off builds the block
+# with its defaults only, so the top is copied with PIPES set to 1, and the
+# copy must differ from rtl/bmc.sv in exactly that line.
+ONE_PIPE := build/bench-one-pipe
+
+bench-one-pipe:
+	mkdir -p $(ONE_PIPE)
+	sed 's/^\(  parameter int  *PIPES  *= \)2,$$/\11,/' rtl/bmc.sv > $(ONE_PIPE)/bmc.sv
+	test "$$(diff rtl/bmc.sv $(ONE_PIPE)/bmc.sv | grep '^[<>]' | tr -d ' \n')" = '<parameterintPIPES=2,>parameterintPIPES=1,' \
+	    || { echo "bench-one-pipe: no default of PIPES to change in rtl/bmc.sv"; exit 1; }
+	$(call verilate_bench,$(ONE_PIPE),$(filter-out rtl/bmc.sv,$(SOURCES)) $(ONE_PIPE)/bmc.sv)
+	$(call run_bench,$(ONE_PIPE),+test=workload)
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/bmc.toml --early $< -j $(THREADS) --out build/signoff-early
 
-# Continuous integration: the model, the bench, the flow through global
-# placement with its floorplan check, and the early constraint check
-ci: model fourstate bench ci-flow early
+# Continuous integration: the model, the bench and its one-pipe run, the flow
+# through global placement with its floorplan check, and the early constraint
+# check
+ci: model fourstate bench bench-one-pipe ci-flow early
 	@echo "ci: every target passed"
 
 # ------------------------------------------------------------------------------

@@ -1533,8 +1533,10 @@ module bmc_tb;
     workload_settings_between_epochs(epochs, 5);
     stimulus_on = 0;
 
-    // frames still held finish their epochs before the registers are read
-    wait_core(7000);
+    // Frames still held finish their epochs before the registers are read.
+    // Two sets can still wait, which with one pipe takes longer than 7,000
+    // cycles.
+    wait_core(2 * longest + 1000 > 7000 ? int'(2 * longest + 1000) : 7000);
     for (int e = epochs + 5; e < observed_cycle.size(); e++)
       if (match_offset(e) < 0)
         fail($sformatf("workload epoch %0d matches none of the 32 mark-aligned frames", e));
