@@ -14,8 +14,18 @@ requirements and the plan. Each finding below is a failing case that they
 worked through, with the fix that the specification now carries and the test
 or run that covers it. Test names are runs of the testbench (``+test=NAME``),
 case names are its file cases (``+test=case +case=NAME``), and the runs of the
-flow are those of the table of runs. All are listed in the Gostyn-BMC
-Verification Plan.
+flow are those of the table of runs. Make targets are named as such. All are
+listed in the Gostyn-BMC Verification Plan.
+
+Every test named below passed on the RTL in the sign-off bench run
+``signoff-tests``, or in its own make target where the table says so. The
+last column gives where the finding is checked on the final netlist. The
+sign-off's gate-level check (``gatesim``) runs each of the eleven bench runs
+on the synthesized and the final netlist. It last passed in the whole
+sign-off run R10, on the bench of that run, so the bench changes made since
+then have not yet run on the netlist. RTL assertions are not part of a
+netlist, which the sign-off's ``equiv`` and ``rtl`` checks hold to the RTL
+instead.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -25,61 +35,73 @@ Verification Plan.
      - Failing case
      - Fix
      - Covered by
+     - Final netlist
    * - R1
      - serious
      - A frame that starts n samples later turns the paired-bin ratio by 7n/8 turn, so random starts cancel the coefficients.
      - Captures start only on the combiner's sample-phase mark (see S1), which replaces the counter from reset.
      - ``phase``, ``workload``
+     - ``gatesim``, the same runs
    * - R2
      - serious
      - The lane's accumulator writes fell at cycles 9 and 10, past the 9-cycle bound.
      - e·conj(u) done in cycle 6, writes in cycles 6 to 8, each sum straight to the write port.
-     - RTL assertion in the lane, placed timing of run R03
+     - RTL assertion in the lane (last write 8 cycles after the work-bank read), placed timing of run R03
+     - sign-off ``slack`` of run R10
    * - R3
      - serious
      - Accumulator words wrapped within an ordinary epoch, and masked pairs kept growing.
      - e saturates at 16 bits and products are shifted by 9, so 256 sets reach at most 2^30. Every word restarts each epoch (L1).
-     - ``case`` with ``full_scale``, ``make bench-long`` (``+test=full_scale_256``)
+     - ``full_scale``, ``make bench-long`` (``+test=full_scale_256``)
+     - ``gatesim`` runs ``full_scale``, and the 256-set epoch runs on the RTL only
    * - R4
      - serious
      - SRAM contents are unknown after reset, so the first coefficients are X.
      - 512-cycle initialization after core reset, local requests and frames wait for it.
-     - ``reset_core``, ``reset_both``, four-state run
+     - ``reset_core``, ``reset_both``, ``make fourstate``
+     - ``gatesim`` runs both, and ``make fourstate-final`` is the four-state run on the final netlist (R10)
    * - R5
      - serious
      - Zero power divides by zero.
      - A pair with power 0 or below the floor keeps its coefficient.
      - ``silent``, ``masks``
+     - ``gatesim``, the same runs
    * - R6
      - serious
      - A band reset in pass 1 tears a frame and takes a late acknowledge for a new frame.
      - The core abandons the set, and the band side waits until it sees both acknowledges low.
      - ``reset_band``, ``reset_both``
+     - ``gatesim``, the same runs
    * - R7
      - serious
      - One pipe breaks the 2,200-cycle limit.
      - Two pipes are kept (first synthesis counts both).
-     - run R02, cell counts for one and two pipes
+     - run R02 (cell counts for one and two pipes), ``workload`` (2,084 cycles per set with two pipes, against the 2,200-cycle goal) and ``make bench-one-pipe`` (3,911 cycles per set with one pipe)
+     - ``gatesim`` runs ``workload``
    * - R8
      - moderate
      - Bank by address bit 0 puts both operands of a pass-2 butterfly in one bank.
      - Bank is the parity of all eight bits.
-     - RTL assertion in the lane and pipes
+     - RTL assertion in the pipes (the two reads of a butterfly in different banks)
+     - none, the assertion is in the RTL only
    * - R9
      - moderate
      - Masked leading pairs delayed the first update past 14 cycles.
      - Every pair is read and sent (S2), so the first word is always 12 cycles after the marker.
-     - ``masks``
+     - ``masks``, ``phase``
+     - ``gatesim``, the same runs
    * - R10
      - moderate
      - Port-1 address pins sit on the east and south sides, across from the read logic.
      - Channels of at least 60 µm east and west, address registers at the east pins.
      - run R03, trial global route with no overflow at the macro corners
+     - sign-off ``routing`` and ``slack`` of run R10
    * - R11
      - minor
      - One-pipe parking collided with the lane on the accumulator ports.
      - Copy during round 2's pass 1, region 1 pairs at four cycles.
-     - run R02 synthesizes one pipe; its simulation is not among the bench's runs and is open
+     - ``make bench-one-pipe`` (``workload`` on the one-pipe build), run R02 for its cell count
+     - none, the sign-off builds two pipes only
 
 2 Findings of the second review
 ===============================
@@ -94,31 +116,37 @@ A second reading of the plan gave five more cases.
      - Failing case
      - Fix
      - Covered by
+     - Final netlist
    * - S1
      - serious
      - The modulo-8 count starts at the band reset, not at the combiner's phase, so a band reset alone can invert every coefficient.
      - ``band_mark`` input carries the combiner's phase, and captures start on it.
      - ``phase``, ``reset_band``
+     - ``gatesim``, the same runs
    * - S2
      - serious
      - Frozen or masked pairs sent nothing, so the combiner alternated between two old coefficient sets.
      - Every epoch end sends all 96 coefficients and three delays, held ones flagged.
      - ``masks``
+     - ``gatesim``, the same runs
    * - S3
      - serious
      - A core reset inside a ring packet loses the packet framing for good.
      - Header bit and length field in every word; data words outside a packet are dropped.
      - ``ring``, ``reset_core``
+     - ``gatesim``, the same runs
    * - S4
      - moderate
      - Residual reads returned cleared or partial sums.
      - The updater copies each pair's sums before the next epoch overwrites them.
      - ``basic``, ``ring``
+     - ``gatesim``, the same runs
    * - S5
      - moderate
      - A power floor of zero still divides by zero.
      - Power 0 holds the pair whatever the floor.
      - ``masks``
+     - ``gatesim``, the same runs
 
 3 Later findings
 ================
@@ -131,38 +159,46 @@ A second reading of the plan gave five more cases.
      - Failing case
      - Fix
      - Covered by
+     - Final netlist
    * - L1
      - minor
      - Clearing 288 words at each epoch end costs three writes per pair and a pass over the masked pairs.
      - The first set of an epoch writes its terms instead of adding them, so no clear pass is needed.
      - ``basic``, ``config``
+     - ``gatesim``, the same runs
    * - L2
      - minor
      - Saturating adds on the accumulator can never act, so their logic would be dead.
      - The bound of 2^30 is derived in the specification, and the adds are plain.
      - ``full_scale``
+     - ``gatesim``, the same runs
    * - L3
      - moderate
      - Responses inserted between the words of a forwarded packet split it at the next node.
      - Responses leave only between packets, which the length field delimits.
      - ``ring``
+     - ``gatesim``, the same runs
    * - L4
      - moderate
      - After a core reset the core restarts at half 0 while the band side keeps its alternation, so from then on each frame in the other half waits for the next frame, and sets are taken out of capture order until a band reset.
      - The core takes the ready half whose frame-ready it saw rise first. Taking the only ready half was not enough, because with continuous input both halves are full at every set boundary. When both rise together at a release, half 0 goes first, so at most the first two sets after a core reset are swapped. A configuration write held during initialization applies to the first epoch, because the first set waits 32 cycles after initialization.
      - ``reset_core``
+     - ``gatesim``, the same runs
    * - L5
      - serious
      - In the test modes the resets bypass their synchronizers, and each had a 10 ns bound from its pin on top of a 10 ns input budget, so recovery failed by 9 ns at ss. ``rst_band_n`` also reached the core flops that follow a band reset, a path between the two test clocks.
      - In test mode the core flops take ``rst_core_n`` in place of the band reset, and both resets are timed like other inputs, with recovery and removal against their budgets.
      - sign-off ``slack`` in ``shift`` and ``capture``
+     - layout run R10 alone, since the bench holds ``test_mode`` low
    * - L6
      - moderate
      - Global placement pulled SRAM read registers up to 100 um from their data pins, and after routing three ``dout1`` pins drove up to 69 fF against the macro's 27.6 fF.
      - Each read register is moved to its data pin, off the macro edge, before repair at placement.
      - sign-off ``electrical``
+     - layout run R10
    * - L7
      - moderate
      - The write-data pins of ``u_acc`` face the south edge and the logic lies to the north, and the channel between ``u_work10`` and ``u_work11`` carries most traffic between the centre and the north edge. Nets there were routed about twice their length, mostly on met1 and met2, and after the routed repair three pins stayed over the slew limit and one register clock pin reached 470 ps at tt.
      - The repair on the routed wires buffers a net beside the SRAM pin that it reaches, buffers a read-data pin over its load limit, and splits a register clock leaf that is over 0.2 ns at ss, then repairs hold in each mode. The floorplan is unchanged.
-     - sign-off ``electrical`` and ``clocks``
+     - sign-off ``electrical`` and ``clocks`` on the routed runs R09 and R10, and runs/global-route-layers.rst
+     - layout run R10

@@ -94,8 +94,8 @@ run checks them on whatever traffic it makes.
 ======
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
-times are wall seconds of the sign-off's bench run on the RTL, on a shared
-machine, and total about 16 s.
+times are wall seconds of the bench runs on the RTL in the sign-off run
+``signoff-tests``, on a shared machine, and total 13.8 s.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -114,9 +114,10 @@ machine, and total about 16 s.
        stimulus, and after the stream of each of the first four the run writes a new freeze bit,
        step and ``MASK1``. The next set has then already started, so each write applies to the
        epoch after next, and every epoch must equal the reference with the settings of its own
-       start. Ends with every ``COEF`` and residual register and ``STATUS`` read against the
-       reference.
-     - R1, S1
+       start. After the stimulus stops, the run waits at least 7,000 cycles, and twice the set period
+       and 1,000 more when that is longer, so that the frames still held give their epochs. It ends
+       with every ``COEF`` and residual register and ``STATUS`` read against the reference.
+     - R1, R7, S1
      - 1.0
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
@@ -129,7 +130,7 @@ machine, and total about 16 s.
      - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
        0 with a silent band.
      - R5, R9, S2, S5
-     - 0.4
+     - 0.3
    * - ``+test=case +case=config``
      - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
        unused bits, and writes to ``ID`` and an unmapped word.
@@ -138,11 +139,11 @@ machine, and total about 16 s.
    * - ``+test=case +case=full_scale``
      - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
      - R3, L2
-     - 0.5
+     - 0.3
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
-     - 0.2
+     - 0.3
    * - ``+test=phase``
      - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
        of eight sets whose frames start wherever a half frees. The combiner's count is five samples
@@ -150,7 +151,7 @@ machine, and total about 16 s.
        while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
        the tolerance of ``target.hex``.
      - R1, S1, R9
-     - 2.0
+     - 1.4
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
@@ -168,14 +169,14 @@ machine, and total about 16 s.
        resets in mid-set under continuous frames (section 4). Last, a forwarded packet and a local
        read in the first cycle after release must wait for the end of initialization and then
        pass.
-     - R4, S3
-     - 6.0
+     - R4, S3, L4
+     - 4.4
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
        ``ID`` in the first cycle after release at every fourth point.
      - R6, S1
-     - 1.6
+     - 2.0
    * - ``+test=reset_both``
      - Three random histories (bursts of random length and spacing, junk and stray marks between
        them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
@@ -183,11 +184,39 @@ machine, and total about 16 s.
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 2.8
+     - 2.6
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
-(the file-case run on that case) from ``make bench-long``. Further plusargs
+(the file-case run on that case) from ``make bench-long``, which passed at
+this revision in 8.5 s of simulation after a 45 s build on three threads.
+
+The one-pipe build (``PIPES`` = 1) is not among the sign-off runs either,
+because the sign-off builds the block with its default parameters and the
+bench may not override them. ``make bench-one-pipe`` therefore copies the
+top level into ``build/bench-one-pipe`` with the default of ``PIPES`` set to
+1, stops unless the copy differs from the RTL in that line alone, and runs
+``+test=workload`` on it. Every epoch must then match the reference exactly,
+so region 1, whose lower bins wait in the accumulator between the two rounds,
+covers review finding R11. CI includes the target. At this revision it
+printed ``FIGURE frame_set_cycles 3911``, within the 4,400-cycle limit of the
+one-pipe build, and took 50 s, of which the run was 1.2 s. The table below
+gives the bad input that it was seen to fail on, in a folder of its own with
+the Makefile's ``SOURCES`` and ``ONE_PIPE`` set on the command line.
+
+.. list-table:: One-pipe run on a bad input
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Line printed
+   * - The sequencer's copy of band 1's bins moved from round 2's pass 1 to
+       round 1's pass 1, the collision of finding R11.
+     - ``%Error: bmc_store.sv:69: Assertion failed in bmc_tb.dut.u_store``,
+       the store's check that the lane and the updater never write the
+       accumulator in the same cycle.
+
+Further plusargs
 serve debugging: ``+verbose`` prints ring transfers, epochs and the frame
 that each epoch was matched to, ``+watchdog_us`` changes the watchdog, and
 ``+sweep_first``, ``+sweep_last`` and ``+sweep_step`` move the sweep's window
@@ -256,7 +285,8 @@ this once for each parity, and every later set must be in capture order.
 ========================
 
 The findings of the Gostyn-BMC Design Review Findings are covered as listed
-below.
+below. The findings that layout runs cover, and where each finding is checked
+on the final netlist, are given in that document.
 
 .. table:: Findings and the runs that cover them
 
@@ -266,15 +296,22 @@ below.
    R1, S1   ``phase`` (mark five samples off the band reset, frames at any mark,
             converged and staying within tolerance), ``workload`` (every epoch exact
             for a mark-aligned frame).
-   R2, R8   RTL assertions, not the bench.
+   R2, R8   Assertions in the lane (R2) and the pipes (R8), evaluated in every run on
+            the RTL.
    R3, L2   ``full_scale`` exact. The 256-set epoch runs from ``make bench-long``.
    R4       ``reset_core`` (mid-epoch reset, then every ``COEF`` at 1 + j0, every
-            residual 0 and an exact epoch), ``reset_both``.
+            residual 0 and an exact epoch), ``reset_both``, and the four-state run of
+            ``make fourstate``.
    R5, S5   ``silent``, ``masks``.
    R6       ``reset_band`` sweep and mid-burst reset, ``reset_both``.
+   R7       ``workload`` prints the set period with two pipes (2,084 cycles in
+            ``signoff-tests``), and ``make bench-one-pipe`` the period with one
+            (3,911 cycles).
    R9, S2   ``masks`` and ``phase``, with the 12-cycle offset checked in every run.
+   R11      ``make bench-one-pipe``, every epoch exact on the one-pipe build.
    S3, L3   ``ring``, ``reset_core``.
    S4, L1   Every file case reads all residuals after its last epoch.
+   L4       ``reset_core`` sweep and resets under continuous frames (section 4).
    =======  ==============================================================================
 
 6 Not covered
@@ -282,8 +319,8 @@ below.
 
 The bench does not cover the items below.
 
-* The one-pipe build (``PIPES`` = 1) and other node addresses, since the
-  sign-off builds the block with its defaults.
+* Other node addresses, since the sign-off builds the block with its
+  defaults. The one-pipe build runs ``workload`` alone (section 3).
 * Scan and test modes. ``test_mode`` and ``scan_en`` stay low.
 * The order of a response against a forwarded header that arrive together,
   which the bench cannot see from the ports.
@@ -302,10 +339,11 @@ The bench does not cover the items below.
 ================
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in
-control logic. The runs catch 28 of the 30 and 17 of the 20, and the check
-proves two more of the control mutants equivalent. Five mutants survive. Each
-is listed below with its status, together with mutant 26, which ``workload``
-catches by changing the settings between back-to-back epochs.
+control logic. In the run ``signoff-tests`` the bench runs catch 28 of the 30
+and 17 of the 20, and the check proves two more of the control mutants
+equivalent. Five mutants survive. Each is listed below with its status,
+together with mutant 26, which ``workload`` catches by changing the settings
+between back-to-back epochs.
 
 .. list-table:: Surviving mutants and mutant 26
    :header-rows: 1
@@ -343,22 +381,38 @@ catches by changing the settings between back-to-back epochs.
        0. A core reset of the minimum 40 ns spans at least two core edges.
    * - 104
      - ``command_slot == 2'd2`` inverted in ``final_end``.
-     - Miss
-     - Pass 8 ends in the first slot of the last pair instead of the third. That pair reads the
-       work banks only in its first slot, so every result stays the same and each set is two
-       cycles shorter. Under continuous frames ``workload`` then prints a set period of 2,082
-       cycles instead of 2,084. The Gostyn-BMC Block Specification, section 4.1, gives the set
-       period only as about 2,100 cycles, so no check can require either value.
+     - Miss, the set period is not specified exactly
+     - Pass 8 ends in the first slot of the last pair instead of the third. The pipes read the
+       work banks for that pair in its first slot only, and the lane, ``coef_epoch`` and the
+       stream follow the pair's start, so the one change is that the next set starts two cycles
+       sooner. Under continuous frames the set period falls from 2,084 to 2,082 cycles, which
+       ``workload`` printed on the mutant in the run ``signoff-tests``, and the acknowledge moves
+       by as much, and with it the mark at which the next capture can start. The Gostyn-BMC Block
+       Specification, section 4.1, gives the set period as about 2,100 cycles, with about 20 for
+       fill and drain, and both periods meet the 2,200-cycle goal. A check of the exact period
+       would hold the RTL to its own schedule and not to the specification, so none was added.
    * - 106
      - ``frame_ready[next_half]`` stuck at 0 in ``sample_enable``.
-     - Miss
+     - Miss, both starts meet the specification
      - The sample gate also opens while the half to be filled next is still ready. A capture
        changes only when a core reset cuts the acknowledge of that half so soon after its rise
-       that the band side sees it for one cycle, and a marked sample comes in the cycle at whose
-       end frame-ready falls. The capture then starts one mark earlier, in a sample cycle in which
-       frame-ready was still high. Neither the acknowledge nor frame-ready reaches a port, and the
-       specification does not give the cycle of the acknowledge, so both starts meet every rule
-       that the bench can check.
+       that the band side sees it for one cycle. Frame-ready then falls at the edge at which the
+       half becomes free. If that edge samples a marked sample, the mutant starts the capture
+       there, while the RTL, whose gate was still closed, starts at the next mark. When the band
+       side saw the acknowledge for two cycles or more, frame-ready had fallen before and both
+       start at that edge. The ports show neither the acknowledge nor its length, and the
+       Gostyn-BMC Interface Specification, section 2, starts a capture at the first marked sample
+       cycle in which a half is free, which allows both starts. A check held to the start after a
+       longer acknowledge would fail the RTL and pass the mutant, so none was added.
+
+For mutant 106 the two starts were also seen in a simulation of
+``bmc_capture`` alone, with the acknowledge driven directly and cut after
+sample 542, and marks at samples 544 and 552. After a one-cycle acknowledge
+the RTL started at sample 552 and the mutant at 544, and after a two-cycle
+acknowledge both started at 544. The RTL therefore takes one mark more in
+that corner than after a longer acknowledge. Every set stays mark-aligned
+and in capture order, so no rule of the specification is broken, and the
+frozen RTL is left as it is. This simulation is not one of the bench runs.
 
 8 Self-test of the own checks
 =============================

@@ -84,6 +84,7 @@ The flow is driven by make, one stage a target, each saving a database under
     make model                       # reference model check and test cases
     make bench                       # the testbench through signoff
     make bench-long                  # the 256-set full-scale epoch
+    make bench-one-pipe              # the workload run on the one-pipe build
     make signoff                     # the whole sign-off and the own checks
     make ci                          # what CI runs
 
@@ -92,10 +93,14 @@ The flow is driven by make, one stage a target, each saving a database under
 `signoff` run 26 min.
 
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
-run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the flow
+run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`,
+the workload run on the one-pipe build, the flow
 through global placement with its floorplan check, `signoff run --early`
 on the placed database, and the self-test of the checks that need no routed
-database. From a clean clone with an empty HOME it took 13 min 19 s.
+database. From a clean clone with an empty HOME it took 13 min 19 s, before
+the one-pipe run was added. With that run, `make ci THREADS=3` took 16 min
+56 s in a working tree whose flow databases had not been built, and the
+one-pipe target alone takes 50 s from an empty folder.
 
 ## Tools
 
