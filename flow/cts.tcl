@@ -100,6 +100,47 @@ proc regions {iterms count centre_x centre_y} {
     return [lmap chunk $members { if {![llength $chunk]} continue; lmap point $chunk { lindex $point 3 } }]
 }
 
+# Centre of a set of pins
+proc centroid {iterms} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    return [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+}
+
+proc half_perimeter {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Leaf buffers of about twenty registers each on a net, each group halved
+# until it spans at most 150 um
+proc build_leaves {net loads name} {
+    set pending [regions $loads [expr {int(ceil([llength $loads] / 20.0))}] {*}[centroid $loads]]
+    set index 0
+    while {[llength $pending]} {
+        set group   [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength $group] > 1 && [half_perimeter $group] > 150.0} {
+            lappend pending {*}[regions $group 2 {*}[centroid $group]]
+            continue
+        }
+        buffer_loads $net $group $::clock_buffer ${name}_leaf_$index {*}[centroid $group]
+        incr index
+    }
+    return $index
+}
+
 # ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
@@ -159,8 +200,10 @@ foreach inst [$block getInsts] {
 # leaves, where the branch buffers sit, behind tap buffers of eight each when
 # there are more. Every gate and every SRAM clock pin has a branch of its
 # own, so that its tree starts one or two stages after the trunk. The ungated
-# registers are cut into regions of about 100 pins, each with its own branch.
-# The trees below the branches are built by the tree builder.
+# registers are cut into regions of about 100 pins, each with its own branch
+# that drives leaf buffers of about 20 registers. The tree builder built three
+# levels below such a branch, 0.2 ns after the gated registers. The trees
+# below the large gates are built by the tree builder.
 set pin_inset   15.0
 set region_size 100
 set branches    {}
@@ -248,7 +291,7 @@ foreach clock {clk_core clk_band} {
         if {[dict exists $gates $gate] && [dict get $gates $gate] <= 40 && hypot($toward_x, $toward_y) > 500.0} {
             pad_pin [lindex $loads 0] 1
         }
-        if {[llength $loads] > 1} { lappend tree_nets [[[$branch findITerm X] getNet] getName] }
+        if {[llength $loads] > 1} { build_leaves [[$branch findITerm X] getNet] $loads $name }
         puts [format "branch %-18s %4d loads toward (%.0f, %.0f): %s" $name [llength $loads] \
             [expr {$centre_x + $toward_x}] [expr {$centre_y + $toward_y}] [[[lindex $loads 0] getInst] getName]]
         incr index
@@ -271,9 +314,18 @@ foreach clock {clk_core clk_band} {
         $clock $pin_x $pin_y $centre_x $centre_y $taps $index]
 }
 
-# Every gate's own clock net gets a tree
+# Every gate's own clock net gets a tree. A gate of 30 registers or fewer
+# drives one buffer beside it in place of a tree, whose root and leaf levels
+# took 0.56 ns at the slow corner.
 dict for {inst loads} $gates {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$loads <= 30} {
+        set sinks [lmap iterm [$net getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+        lassign [pin_centre [$inst findITerm GCLK]] x y
+        buffer_loads $net $sinks $clock_buffer "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_leaf" $x $y
+    } else {
+        lappend tree_nets [$net getName]
+    }
 }
 global_connect
 
