@@ -6,7 +6,7 @@ set_routing_layers -signal met1-met4 -clock met2-met4
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met4 0.00
 
 # Place and master of every cell before the edits, and nets rewired by hand
 proc eco_begin {} {
@@ -25,7 +25,7 @@ proc eco_unchanged {inst} {
 
 # Cells that the edits left alone stay where they are, and only the nets of
 # new, resized or moved cells are routed again
-proc eco_route {label} {
+proc eco_place_and_route {label} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -54,6 +54,50 @@ proc eco_route {label} {
     global_route -end_incremental
 
     detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+}
+
+# Macro input pins over the antenna ratio on the routed wires
+proc macro_antenna_pins {report} {
+    check_antennas -report_file $report
+    set pins {}
+    set pin ""
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name mterm]} {
+            set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
+            set pin [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? [$inst findITerm [string map {\\ ""} $mterm]] : ""}]
+        } elseif {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return $pins
+}
+
+proc eco_route {label} {
+    eco_place_and_route $label
+
+    # A macro pin over the ratio gets a buffer just off the macro's edge
+    # instead of a diode, which the antenna repair crashed placing beside an
+    # SRAM. The buffer drives only that pin.
+    set pins [macro_antenna_pins $::reports/${label}_antennas_macro.rpt]
+    if {[llength $pins]} {
+        eco_begin
+        set index 0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            set box [[$iterm getInst] getBBox]
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 5000 : [$box yMax] + 5000}]
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            insert_buffer -net [string map {[ \\[ ] \\]} [[$iterm getNet] getName]] -load_pins [get_pins $name] \
+                -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${label}_antenna_$index -net_name ${label}_antenna_${index}_net
+            incr index
+        }
+        puts "$label: macro pins over the antenna ratio buffered: $index"
+        eco_place_and_route ${label}_antenna
+    }
+
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
