@@ -421,8 +421,23 @@ Signals use met1 to met4, and met5 carries power straps only.
 --------------------
 
 The core clock enters at the middle of the south edge and the band clock at
-the middle of the west edge. Both trees meet their insertion delay caps at the
-slow corner, with the SRAM clock pins balanced against the register leaves.
+the middle of the west edge. Both trees must meet their insertion delay caps
+at the slow corner, with the SRAM clock pins balanced against the register
+leaves.
+
+Each tree is built by the flow's own script from the floorplan. A trunk cell
+beside the pin drives a wire to the centre of the clock's registers, where
+tap cells each drive up to eight branch buffers, sorted by direction. Where a
+clock has taps, the trunk and the taps are inverters (``clkinv_16`` and
+``clkinv_8``), since an inverter switches in about half the time of a buffer
+of the same drive. Every clock gate and every SRAM clock pin has a branch of
+its own, and the ungated registers are cut into regions of about 100 with a
+branch each. A branch of ungated registers and a gate of 30 registers or fewer
+drive leaf buffers of about 20 registers directly. Below a larger gate, which
+is cloned once for each 100 registers, the tree builder adds a root and leaf
+level. Branches are balanced at the slow corner by pad buffers at their
+inputs, towards the latest branch, and SRAM clock pins by pad buffers towards
+the mean of the register leaves.
 
 The grid has met1 rails, met4 straps and met5 straps running east to west over
 the macros, joined to the macro rings. Supplies are fed at the west and east
