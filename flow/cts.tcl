@@ -403,8 +403,9 @@ for {set round 0} {$round < 2} {incr round} {
 
 # A register still over 0.14 ns after that is far from every other, and gets
 # a pad cell beside it. Where its leaf buffer's input is a clock net, the pad
-# takes the place of that buffer and hangs on the same net. Padded behind the
-# leaf buffer, four such registers stood 0.3 ns after the rest.
+# takes the place of that buffer and hangs on the same net, and a leaf buffer
+# left without a load is removed. Padded behind the leaf buffer, four such
+# registers stood 0.3 ns after the rest.
 set distant {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -417,6 +418,11 @@ foreach iterm $distant {
         set index 0
         while {[$block findInst ${name}_$index] ne "NULL"} { incr index }
         buffer_loads [[$leaf findITerm A] getNet] [list $iterm] $pad_buffer ${name}_$index {*}[pin_centre $iterm]
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $leaf_net
+        }
     } else {
         pad_pin $iterm 1
     }
