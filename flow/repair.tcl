@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 read_sdc constraints/bmc_func.sdc
 read_spef build/bmc/repair_ss_100C_1v60.spef
 
+# Slew is held to 0.73 ns here, under the SDC's 0.75 ns, since sign-off's own
+# extraction of run R11 read 0.7507 ns at a pin that this stage read under 0.75
+set_max_transition 0.73 [current_design]
+
 set block [ord::get_db_block]
 set round $::env(ROUND)
 

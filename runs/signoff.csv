@@ -3,7 +3,7 @@ bmc,bench_frame_set_cycles,2084
 bmc,cell_area_um2,406925
 bmc,core_area_um2,5.93696e+06
 bmc,die_area_um2,6.04347e+06
-bmc,excepted_endpoints,78
+bmc,excepted_endpoints,80
 bmc,exceptions,20
 bmc,hold_slack_ns,0.041979
 bmc,max_delays_ns,10
