@@ -149,3 +149,14 @@ the last column.
      - not run
      - not recorded
      - ``global-route-layers.rst``
+   * - R11 shorter core clock tree
+     - 41d789d (flow), 3abac57 (RTL)
+     - GDS, whole sign-off run, SIGNOFF FAIL on one slew pin and the record
+     - 39,556 and 2,332 diodes
+     - +0.892 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.029 at ff
+     - 0
+     - clean
+     - 405,930
+     - ``clock-tree.rst``
