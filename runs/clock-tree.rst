@@ -124,4 +124,4 @@ new tree. The own insertion check also failed one item, since
 so had no parasitics. The tree stage now removes such a buffer. Every other
 own check passed on R11: the scan shift through the eight chains, both
 four-state runs, utilization (46.86% final without taps) and clock slew.
-These three fixes were first built together in run R12.
+These three fixes were first built together in run R12 (see the record of that run).

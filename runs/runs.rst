@@ -160,3 +160,14 @@ the last column.
      - clean
      - 405,930
      - ``clock-tree.rst``
+   * - R12 base sign-off from a clean checkout
+     - 202d1c6
+     - GDS, whole sign-off run, SIGNOFF PASS, own checks pass
+     - 39,568 and 2,296 diodes
+     - +0.826 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.021 at ff in every mode
+     - 0
+     - clean
+     - 406,043
+     - ``base-signoff.rst``
