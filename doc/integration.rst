@@ -14,8 +14,8 @@ digitizer. It takes the four 100 MHz complex bands on its west edge, estimates
 a correction coefficient for each of the 96 overlap bin pairs and a delay for
 each of the three overlap regions, and streams them to the band combiner. The
 control ring and the test controller connect on the south edge. The block is
-one flat sky130hd level with ten SRAM macros, and run R10 routed it with
-39,634 cells and 2,084 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
+one flat sky130hd level with ten SRAM macros, and run R12 routed it with
+39,568 cells and 2,296 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
 core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 100 MHz, and the two are asynchronous.
 
@@ -26,7 +26,7 @@ Two revisions ship, and they differ only as the table below shows.
    ===========  ==================  ====================================  =====================
    Revision     Coefficient stream  Band input and coefficient budgets    Sign-off
    ===========  ==================  ====================================  =====================
-   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R10
+   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R12
    ``bmc_eco``  east edge, met3     longer (section 3)                    not signed off
    ===========  ==================  ====================================  =====================
 
@@ -192,30 +192,27 @@ them (Gostyn-BMC Interface Specification, section 9).
 4.2 Insertion delay
 -------------------
 
-The figures in this section were measured in run R10, the last sign-off of
-the base revision. The base will be signed off again with a new clock tree,
-and the figures of that run will then replace those of R10 in sections 4.2
-and 4.3.
+The figures in this section were measured in run R12, the sign-off of the
+base revision from a clean checkout. The project's own insertion check
+measured the late arrival of the rising edge at every register and SRAM
+clock pin on its own extraction of the R12 database, in ``func``. The test
+modes gave the same figures.
 
-The project's own insertion check measured the late arrival of the rising
-edge at every register and SRAM clock pin on its own extraction of the R10
-database, in ``func``. The test modes gave the same figures.
-
-.. table:: Insertion delay at the clock sinks, own check, run R10
+.. table:: Insertion delay at the clock sinks, own check, run R12
 
    ============  ==============  ========  ========  =====
    Clock         Corner          Largest   Mean      Sinks
    ============  ==============  ========  ========  =====
-   ``clk_core``  ss_100C_1v60    3.565 ns  3.282 ns  4,230
-   ``clk_core``  tt_025C_1v80    2.003 ns  1.821 ns  4,230
-   ``clk_core``  ff_n40C_1v95    1.323 ns  1.200 ns  4,230
-   ``clk_band``  ss_100C_1v60    2.699 ns  2.319 ns  122
-   ``clk_band``  tt_025C_1v80    1.486 ns  1.280 ns  122
-   ``clk_band``  ff_n40C_1v95    0.980 ns  0.857 ns  122
+   ``clk_core``  ss_100C_1v60    3.062 ns  2.849 ns  4,230
+   ``clk_core``  tt_025C_1v80    1.737 ns  1.602 ns  4,230
+   ``clk_core``  ff_n40C_1v95    1.168 ns  1.077 ns  4,230
+   ``clk_band``  ss_100C_1v60    2.701 ns  2.371 ns  122
+   ``clk_band``  tt_025C_1v80    1.487 ns  1.307 ns  122
+   ``clk_band``  ff_n40C_1v95    0.981 ns  0.872 ns  122
    ============  ==============  ========  ========  =====
 
-The largest ``clk_core`` arrival is at ``g_pipe1.u_pipe1.bank0_write0/CLK``,
-and at ss it exceeds its cap by 0.065 ns. The SRAM clock pins are sinks of
+The largest ``clk_core`` arrival at ss is at
+``u_work11.u_work11.read_data0[16]/CLK``, 0.438 ns under its cap. The SRAM clock pins are sinks of
 both trees, and their load comes from the typical view of the SRAMs. The
 largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
 ``clk_band`` figures are estimates.
@@ -223,26 +220,26 @@ largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
 4.3 Port registers
 ------------------
 
-The sign-off run of R10 measured the mean clock arrival and the skew over the
+The sign-off run of R12 measured the mean clock arrival and the skew over the
 registers that face the ports, in ``func``. The mean arrival is the reference
 of every budget in section 3.
 
-.. table:: Clock arrival at the port registers in ``func``, run R10
+.. table:: Clock arrival at the port registers in ``func``, run R12
 
    ============  ==============  =========  ============  ========
    Clock         Corner          Registers  Mean arrival  Skew
    ============  ==============  =========  ============  ========
-   ``clk_core``  ss_100C_1v60    202        3.128 ns      0.236 ns
-   ``clk_core``  tt_025C_1v80    202        1.736 ns      0.125 ns
-   ``clk_core``  ff_n40C_1v95    202        1.143 ns      0.084 ns
-   ``clk_band``  ss_100C_1v60    98         2.203 ns      0.239 ns
-   ``clk_band``  tt_025C_1v80    98         1.216 ns      0.135 ns
-   ``clk_band``  ff_n40C_1v95    98         0.814 ns      0.095 ns
+   ``clk_core``  ss_100C_1v60    202        2.715 ns      0.197 ns
+   ``clk_core``  tt_025C_1v80    202        1.527 ns      0.129 ns
+   ``clk_core``  ff_n40C_1v95    202        1.027 ns      0.087 ns
+   ``clk_band``  ss_100C_1v60    98         2.251 ns      0.195 ns
+   ``clk_band``  tt_025C_1v80    98         1.240 ns      0.109 ns
+   ``clk_band``  ff_n40C_1v95    98         0.828 ns      0.079 ns
    ============  ==============  =========  ============  ========
 
 The skew limit is 0.5 ns in ``func`` and 1.2 ns in the test modes. With the
 scan ports counted (515 core and 118 band registers), the same run measured a
-skew of 0.269 ns on ``clk_core`` and 0.239 ns on ``clk_band`` at ss in
+skew of 0.197 ns on ``clk_core`` and 0.196 ns on ``clk_band`` at ss in
 ``shift`` and ``capture``. No clock figure has been measured on the ECO
 revision, whose tree is that of the base.
 
@@ -321,10 +318,10 @@ scan input pin, and buffers each chain at both of its pins. Chain 0 holds the
 band flops and shifts on ``clk_band``. Chains 1 to 7 hold the core flops in
 seven strips from west to east and shift on ``clk_core``. No chain mixes the
 clocks, and no chain ends on the first stage of a synchronizer. The lengths
-below are those of run R10, in which the own scan check shifted every chain
+below are those of run R12, in which the own scan check shifted every chain
 in simulation of the final netlist and found all 4,332 flops on the chains.
 
-.. table:: Scan chains, run R10
+.. table:: Scan chains, run R12
 
    =====  ============  ===============  ================  =====
    Chain  Clock         Input            Output            Flops
@@ -374,16 +371,16 @@ Specification, section 6.2). The drops below were measured with the activity
 of the ``workload`` bench run at tt_025C_1v80. The SRAM power comes from the
 typical view, so they are estimates.
 
-.. table:: Static IR drop, run R10 (estimates)
+.. table:: Static IR drop, run R12 (estimates)
 
    ========  ===============  ==============================
    Rail      Largest drop     Where
    ========  ===============  ==============================
-   ``VPWR``  0.36% (6.46 mV)  ``u_work00``, (1,248.67, 326.45)
-   ``VGND``  0.36% (6.40 mV)  ``u_work10``, (1,248.67, 1,616.75)
+   ``VPWR``  0.36% (6.43 mV)  ``u_work00``, (1,248.67, 326.45)
+   ``VGND``  0.35% (6.36 mV)  ``u_work10``, (1,248.67, 1,616.75)
    ========  ===============  ==============================
 
-The same run gave 125.8 mW for the block, of which 88.0 mW is the SRAMs'
+The same run gave 124.9 mW for the block, of which 88.0 mW is the SRAMs'
 typical view, so that figure is an estimate too.
 
 8 SRAM Views
@@ -397,8 +394,9 @@ table ``u_coef``). Their timing and power views exist at TT_1p8V_25C only,
 and every corner uses that view. Every figure that rests on it is an
 estimate. Among them are every path into or out of an SRAM, the power and IR
 drop of section 7, and the largest ``clk_band`` insertion of section 4.2. The
-worst hold slack of run R10, +0.042 ns at ff_n40C_1v95, ends at
-``u_snap3`` pin ``din0[13]`` and is an estimate as well.
+worst hold slack of run R12, +0.021 ns at ff_n40C_1v95, ends at
+``u_snap3`` pin ``din0`` from ``u_capture.sample_word3[15]`` and is an
+estimate as well.
 
 The constraints and the sign-off limits give the SRAMs these margins in
 place of a corner view:
@@ -417,9 +415,6 @@ The items below have not been checked, or were checked only in part.
 * The ECO revision has not been signed off, and no run of it is recorded.
   Its timing, clock, DRC, LVS and IR figures are not known, and its pin
   positions are those of its pin-order rule.
-* The ``clk_core`` insertion delay of the base exceeds its cap at ss (own
-  check, run R10, section 4.2). The ``signoff`` run does not judge it, and it
-  stays open until the new clock tree is signed off.
 * No flat timing was run with the combiner, the control ring or the chip. The
   boundary rests on the budgets of section 3 and the insertion caps.
 * The SRAMs were not timed at ss or ff, for want of views (section 8).
