@@ -30,10 +30,11 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 # A stage's stamp holds the hash of its inputs, the stamp of the stage before
 # it among them, and is rewritten only when that hash changes. A stage is
 # therefore redone when the content of an input changes, never for a date alone.
-stamp = $(shell mkdir -p $(STAMPS) && \
-          { echo '$(3)'; sha256sum $(2); } | sha256sum > $(STAMPS)/$(1).new && \
-          { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } ; \
-          rm -f $(STAMPS)/$(1).new; echo $(STAMPS)/$(1))
+# A fourth argument names another revision's stamp folder.
+stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
+          { echo '$(3)'; sha256sum $(2); } | sha256sum > $$folder/$(1).new && \
+          { cmp -s $$folder/$(1).new $$folder/$(1) || mv $$folder/$(1).new $$folder/$(1); } ; \
+          rm -f $$folder/$(1).new; echo $$folder/$(1))
 
 SYNTH_STAMP        := $(call stamp,synth,flow/synth.tcl $(SOURCES),PIPES=$(PIPES))
 FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/setup.tcl flow/floorplan.tcl flow/bmc.pins constraints/bmc_func.sdc)
@@ -46,8 +47,15 @@ ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
 FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/route_hold.tcl flow/finish.tcl)
 VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
 
+# ECO revision
+ECO := build/bmc_eco
+ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/corners.tcl flow/timing_report.tcl checks/extract.tcl \
+              flow/bmc.pins flow/bmc_eco.pins constraints/bmc_eco_func.sdc constraints/bmc_eco_shift.sdc constraints/bmc_eco_capture.sdc
+RETARGET_STAMP   := $(call stamp,retarget,$(FINISH_STAMP) flow/retarget_unfill.tcl flow/retarget.tcl flow/retarget_route.tcl flow/retarget_repair.tcl $(ECO_INPUTS),,$(ECO)/stamps)
+ECO_FINISH_STAMP := $(call stamp,finish,$(RETARGET_STAMP) flow/retarget_finish.tcl flow/retarget_count.py flow/image.tcl,,$(ECO)/stamps)
+
 # Tool runs
-# Each run writes its log and its time under build/bmc/logs.
+# Each run writes its log and its time under the revision's logs folder.
 run_yosys    = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt \
                yosys -q -l $(LOGS)/$(1).log -c flow/$(1).tcl > /dev/null \
                || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
@@ -137,6 +145,43 @@ $(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/repair.odb | $(LOGS)
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 
 # ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+
+.PHONY: eco
+
+eco: $(ECO)/final.gds $(ECO)/final.v
+
+$(ECO)/logs:
+	mkdir -p $@
+
+$(ECO)/retarget.odb $(ECO)/final.odb $(ECO)/final.gds: LOGS := $(ECO)/logs
+
+# Parasitics of a routed database at one corner: database, corner, file
+run_extract = DATABASE=$(1) CORNER=$(2) SPEF=$(3) /usr/bin/time -f 'extract $(2) %e s' -a -o $(LOGS)/times.txt \
+              openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/extract_$(2).log checks/extract.tcl > /dev/null \
+              || { tail -n 20 $(LOGS)/extract_$(2).log; exit 1; }
+
+# The coefficient pins move and their nets are routed in a first round. Each
+# mode is then repaired on the extracted wires, as in the base flow.
+$(ECO)/retarget.odb: $(RETARGET_STAMP) $(BUILD)/final.odb | $(ECO)/logs
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call run_extract,$(BUILD)/final.odb,$(corner),$(ECO)/base_$(corner).spef);)
+	$(call run_openroad,retarget_unfill)
+	$(call run_openroad,retarget)
+	for mode in func shift capture; do \
+	    $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call run_extract,$@,$(corner),$(ECO)/retarget_$(corner).spef);) \
+	    MODE=$$mode $(call run_corner,retarget_repair,$$mode); \
+	done
+
+$(ECO)/final.odb: $(ECO_FINISH_STAMP) $(ECO)/retarget.odb | $(ECO)/logs
+	$(call run_openroad,retarget_finish)
+	python3 flow/retarget_count.py $(BUILD)/final.def $(ECO)/final.def --out $(ECO)/reports/retarget_count.txt
+	DATABASE=$@ IMAGE=$(ECO)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/scan_chains.txt $(ECO)/bmc_eco.pins: $(ECO)/final.odb ;
+
+# ------------------------------------------------------------------------------
 # Layout and hand-off views
 # ------------------------------------------------------------------------------
 
@@ -146,9 +191,12 @@ LAYOUT_LEF := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT
 LAYOUT_GDS := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
               $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/gds/$(sram).gds)
 
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS        := $(BUILD)/views/bmc.lef \
-                $(foreach corner,$(VIEW_CORNERS),$(foreach kind,lib spef sdc,$(BUILD)/views/bmc_$(corner).$(kind)))
+# Views of a revision: build folder
+VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+revision_views  = $(1)/views/bmc.lef $(1)/views/bmc.gds $(1)/views/bmc.v $(1)/views/bmc.pins \
+                  $(foreach corner,$(VIEW_CORNERS),$(foreach kind,lib spef sdc,$(1)/views/bmc_$(corner).$(kind))) \
+                  $(foreach mode,func shift capture,$(1)/views/modes/bmc_$(mode).sdc)
+VIEWS          := $(call revision_views,$(BUILD)) $(call revision_views,$(ECO))
 
 views: $(VIEWS)
 
@@ -160,23 +208,80 @@ $(BUILD)/lib/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEF),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<read-lef-with-def>true|<read-lef-with-def>false|' $< > $@
 
+# The stream of a revision's final DEF: build folder
+stream_gds = /usr/bin/time -f 'gds %e s' -a -o $(LOGS)/times.txt \
+                 klayout -zz -rd design_name=bmc -rd in_def=$(1)/final.def -rd in_files="$(LAYOUT_GDS)" \
+                     -rd tech_file=$(BUILD)/lib/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$(1)/final.tmp.gds \
+                     -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+                 || { tail -n 20 $(LOGS)/gds.log; exit 1; }; \
+             mv $(1)/final.tmp.gds $(1)/final.gds
+
 $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/lib/klayout.lyt | $(LOGS)
-	/usr/bin/time -f 'gds %e s' -a -o $(LOGS)/times.txt \
-	    klayout -zz -rd design_name=bmc -rd in_def=$(BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
-	        -rd tech_file=$(BUILD)/lib/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$(BUILD)/final.tmp.gds \
-	        -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
-	    || { tail -n 20 $(LOGS)/gds.log; exit 1; }
-	mv $(BUILD)/final.tmp.gds $@
+	$(call stream_gds,$(BUILD))
+
+$(ECO)/final.gds: $(ECO)/final.def $(BUILD)/lib/klayout.lyt | $(ECO)/logs
+	$(call stream_gds,$(ECO))
 
 # Parasitics, routed timing and SDC in one session for each corner, then the
 # timing model in another, and the abstract with the slow one
 $(BUILD)/views/bmc_%.spef $(BUILD)/views/bmc_%.sdc: $(VIEWS_STAMP) $(BUILD)/final.odb | $(LOGS)
 	$(call run_corner,views,$*)
 
+# The SRAMs' arcs in a timing model come from their typical view at every
+# corner, so each model says that it is an estimate
+estimate_note = sed -i '1i /* Estimate: the SRAM arcs come from the macros typical-only view at every corner */' $(1)
+
 $(BUILD)/views/bmc_%.lib: $(BUILD)/views/bmc_%.spef
 	$(call run_corner,model,$*)
+	$(call estimate_note,$@)
 
 $(BUILD)/views/bmc.lef: $(BUILD)/views/bmc_ss_100C_1v60.lib ;
+
+# The view scripts read the base's folder and functional SDC by name, so the
+# ECO revision's views are made in a folder of its own in which both are the
+# ECO's. Its logs folder is named from there.
+ECO_VIEW_RUN := $(ECO)/view_run
+
+$(ECO_VIEW_RUN)/constraints/bmc_func.sdc: constraints/bmc_eco_func.sdc
+	mkdir -p $(ECO_VIEW_RUN)/build $(ECO_VIEW_RUN)/constraints
+	ln -sfn $(CURDIR)/flow $(ECO_VIEW_RUN)/flow
+	ln -sfn $(CURDIR)/$(ECO) $(ECO_VIEW_RUN)/build/bmc
+	ln -sfn $(CURDIR)/$(BUILD)/lib $(ECO)/lib
+	cp $< $@
+
+$(ECO)/views/%: LOGS := build/bmc/logs
+
+$(ECO)/views/bmc_%.spef $(ECO)/views/bmc_%.sdc: $(VIEWS_STAMP) $(ECO)/final.odb $(ECO_VIEW_RUN)/constraints/bmc_func.sdc | $(ECO)/logs
+	cd $(ECO_VIEW_RUN) && $(call run_corner,views,$*)
+
+$(ECO)/views/bmc_%.lib: $(ECO)/views/bmc_%.spef
+	cd $(ECO_VIEW_RUN) && $(call run_corner,model,$*)
+	$(call estimate_note,$@)
+
+$(ECO)/views/bmc.lef: $(ECO)/views/bmc_ss_100C_1v60.lib ;
+
+# Copies that complete a revision's hand-off: build folder, SDC prefix and
+# pin order
+define handoff_views
+$(1)/views/bmc.gds: $(1)/final.gds
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(1)/views/bmc.v: $(1)/final.v
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(1)/views/bmc.pins: $(3)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(1)/views/modes/bmc_%.sdc: constraints/$(2)_%.sdc
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_views,$(BUILD),bmc,flow/bmc.pins))
+$(eval $(call handoff_views,$(ECO),bmc_eco,$(ECO)/bmc_eco.pins))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -249,62 +354,89 @@ ci: model fourstate bench ci-flow early
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff own-checks check-scan check-insertion check-utilization check-clock-slew fourstate-final
+.PHONY: signoff own-checks own-checks-eco check-floorplan-eco check-macros-eco
 
 CHECKS  := build/checks
 MODES   := func shift capture
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# The whole sign-off run, then the project's own checks. Each runs even when
-# an earlier one fails, and any failure fails the target.
+# The whole sign-off run and the project's own checks of each revision. Each
+# runs even when an earlier one fails, and any failure fails the target.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	status=0; \
 	signoff run signoff/bmc.toml -j $(THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/bmc_eco.toml -j $(THREADS) --out build/signoff-eco || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
-own-checks: check-scan check-insertion check-utilization check-clock-slew fourstate fourstate-final
+# Own checks of a revision: target suffix, build folder, checks folder and
+# the revision's name, which its SDCs carry
+define own_checks
+.PHONY: check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate-final$(1)
 
-check-scan: $(BUILD)/final.v
-	python3 checks/scan_shift.py $< --order $(BUILD)/scan_chains.txt --out $(CHECKS)/scan
+own-checks$(1): check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate fourstate-final$(1)
 
-$(CHECKS)/parasitics/%.spef: $(BUILD)/final.odb
-	mkdir -p $(dir $@)
-	DATABASE=$< CORNER=$* SPEF=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
-	    -log $(CHECKS)/parasitics/$*.log checks/extract.tcl > /dev/null \
-	    || { tail -n 20 $(CHECKS)/parasitics/$*.log; exit 1; }
+check-scan$(1): $(2)/final.v
+	python3 checks/scan_shift.py $$< --order $(2)/scan_chains.txt --out $(3)/scan
 
-check-insertion: $(foreach corner,$(CORNERS),$(CHECKS)/parasitics/$(corner).spef)
-	@mkdir -p $(CHECKS)/insertion; \
+$(3)/parasitics/%.spef: $(2)/final.odb
+	mkdir -p $$(dir $$@)
+	DATABASE=$$< CORNER=$$* SPEF=$$@ openroad -no_init -no_splash -exit -threads $$(THREADS) \
+	    -log $(3)/parasitics/$$*.log checks/extract.tcl > /dev/null \
+	    || { tail -n 20 $(3)/parasitics/$$*.log; exit 1; }
+
+check-insertion$(1): $$(foreach corner,$$(CORNERS),$(3)/parasitics/$$(corner).spef)
+	@mkdir -p $(3)/insertion; \
 	status=0; \
-	for mode in $(MODES); do \
-	    for corner in $(CORNERS); do \
-	        log=$(CHECKS)/insertion/$$mode-$$corner.log; \
-	        DATABASE=$(BUILD)/final.odb MODE=$$mode CORNER=$$corner SPEF=$(CHECKS)/parasitics/$$corner.spef \
-	            openroad -no_init -no_splash -exit -threads $(THREADS) checks/insertion_delay.tcl > $$log 2>&1 \
-	            || { status=1; grep -q '^FAIL' $$log || echo "FAIL  $$mode $$corner  stopped, see $$log"; }; \
-	        grep -E '^(pass|FAIL) ' $$log; \
+	for mode in $$(MODES); do \
+	    for corner in $$(CORNERS); do \
+	        log=$(3)/insertion/$$$$mode-$$$$corner.log; \
+	        DATABASE=$(2)/final.odb REVISION=$(4) MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/$$$$corner.spef \
+	            openroad -no_init -no_splash -exit -threads $$(THREADS) checks/insertion_delay.tcl > $$$$log 2>&1 \
+	            || { status=1; grep -q '^FAIL' $$$$log || echo "FAIL  $$$$mode $$$$corner  stopped, see $$$$log"; }; \
+	        grep -E '^(pass|FAIL) ' $$$$log; \
 	    done; \
 	done; \
-	exit $$status
+	exit $$$$status
 
-check-utilization: $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/final.odb
+check-utilization$(1): $$(BUILD)/synth.v $$(BUILD)/floorplan.odb $(2)/final.odb
 	openroad -python -no_init -no_splash checks/utilization.py \
-	    --synth $(BUILD)/synth.v --floorplan $(BUILD)/floorplan.odb --final $(BUILD)/final.odb
+	    --synth $$(BUILD)/synth.v --floorplan $$(BUILD)/floorplan.odb --final $(2)/final.odb
 
 # No own check measures clock-path slew, so none may be limited in the SDC
-check-clock-slew:
-	@status=0; grep -n -e '-clock_path' constraints/bmc_func.sdc constraints/bmc_shift.sdc constraints/bmc_capture.sdc || status=$$?; \
-	case $$status in \
+check-clock-slew$(1):
+	@status=0; grep -n -e '-clock_path' constraints/$(4)_func.sdc constraints/$(4)_shift.sdc constraints/$(4)_capture.sdc || status=$$$$?; \
+	case $$$$status in \
 	    0) echo "FAIL  clock slew  the SDC limits clock-path slew, which no own check measures"; exit 1 ;; \
 	    1) echo "pass  clock slew  no SDC limits clock-path slew" ;; \
 	    *) echo "FAIL  clock slew  the SDCs could not be read"; exit 1 ;; \
 	esac
 
-fourstate-final: $(BUILD)/final.v
-	mkdir -p $(CHECKS)/fourstate
-	iverilog -g2012 -o $(CHECKS)/fourstate/final.vvp -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
-	    checks/bmc_fourstate_tb.sv $< tb/models/*.v $(FOURSTATE_CELLS) 2> $(CHECKS)/fourstate/compile.log \
-	    || { tail -n 20 $(CHECKS)/fourstate/compile.log; exit 1; }
-	vvp -n $(CHECKS)/fourstate/final.vvp | tee $(CHECKS)/fourstate/run.log | grep -E 'FOURSTATE|unknown'
-	grep -q 'FOURSTATE PASS' $(CHECKS)/fourstate/run.log
+fourstate-final$(1): $(2)/final.v
+	mkdir -p $(3)/fourstate
+	iverilog -g2012 -o $(3)/fourstate/final.vvp -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
+	    checks/bmc_fourstate_tb.sv $$< tb/models/*.v $$(FOURSTATE_CELLS) 2> $(3)/fourstate/compile.log \
+	    || { tail -n 20 $(3)/fourstate/compile.log; exit 1; }
+	vvp -n $(3)/fourstate/final.vvp | tee $(3)/fourstate/run.log | grep -E 'FOURSTATE|unknown'
+	grep -q 'FOURSTATE PASS' $(3)/fourstate/run.log
+endef
+
+$(eval $(call own_checks,,$(BUILD),$(CHECKS),bmc))
+$(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco))
+
+# The ECO's floorplan check
+# The floorplan check reads the pin order by a fixed name, so it runs in a
+# folder of its own whose order is the ECO revision's.
+own-checks-eco: check-floorplan-eco check-macros-eco
+
+check-floorplan-eco: $(ECO)/final.odb $(ECO)/bmc_eco.pins
+	mkdir -p $(CHECKS)/bmc_eco/floorplan/flow
+	cp $(ECO)/bmc_eco.pins $(CHECKS)/bmc_eco/floorplan/flow/bmc.pins
+	cd $(CHECKS)/bmc_eco/floorplan && DATABASE=$(CURDIR)/$(ECO)/final.odb \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/check_floorplan.tcl
+
+# The macros stay where the base placed them, which [frozen] cannot hold alone
+check-macros-eco: $(BUILD)/final.odb $(ECO)/final.odb
+	openroad -python -no_init -no_splash checks/macro_placement.py --start $(BUILD)/final.odb --final $(ECO)/final.odb

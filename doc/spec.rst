@@ -422,3 +422,20 @@ outline that 45% starting utilization gave with two pipes is a die of
 3,103.16 x 1,947.52 µm (6.044 mm²) with a core of 3,082.92 x 1,925.76 µm
 (45.02% at the first synthesis). From the freeze on, an RTL change needs a
 reason from a sign-off report, a review finding or a failing test.
+
+6.4 Port-retargeting revision
+-----------------------------
+
+Both revisions ship. The ECO revision ``bmc_eco`` is made from the routed
+base by a script. The coefficient stream moves from the north edge to the
+east edge, where the combiner of the next chip floorplan faces the block, and
+the band and coefficient budgets change as in section 9 of the Gostyn-BMC
+Interface Specification. The logic, the clock tree, the macros and every
+other pin keep the base's place.
+
+The registers that drive the stream lie between y = 1,074 and 1,316 µm in the
+base layout. The east pins therefore take 0.54 to 0.69 of the edge's height
+(1,052 to 1,344 µm), bit 0 of ``coef_data`` at the south end and
+``coef_epoch`` at the north end. At a pitch of about 5.8 µm the 50 pins sit
+on every eighth or ninth met3 track. The ECO may add or move at most 1,000
+cells, and a flop that moves stays on its clock leaf and its scan chain.

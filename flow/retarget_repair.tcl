@@ -1,0 +1,69 @@
+# ==============================================================================
+# retarget_repair.tcl    Repair of the retargeted bmc in one mode
+# ==============================================================================
+
+# The moved nets are first timed here, on their extracted routes. Slew,
+# capacitance and setup are repaired in the functional mode, and hold and
+# removal in each mode, each in a process of its own as in the base flow.
+
+set mode $::env(MODE)
+read_db build/bmc_eco/retarget.odb
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/timing_report.tcl
+apply_settings
+source flow/eco.tcl
+source flow/retarget_route.tcl
+set ::clock_tree_built 1
+read_sdc constraints/bmc_eco_$mode.sdc
+read_spef -corner ss build/bmc_eco/retarget_ss_100C_1v60.spef
+read_spef -corner ff build/bmc_eco/retarget_ff_n40C_1v95.spef
+
+set build   build/bmc_eco
+set reports $build/reports
+
+report_slack_table $reports/retarget_${mode}_before.txt "Timing of the retargeted bmc in $mode before repair, extracted parasitics"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set cells [llength [$block getInsts]]
+eco_begin
+
+# The test ports are freed, so that nets which only the test modes use count too
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    puts "$mode: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations at ss"
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+    puts "$mode: worst setup slack [format %.3f [worst_slack -max]] ns"
+    repair_timing -setup -setup_margin 0.05
+}
+
+set hold [worst_slack -min]
+puts "$mode: worst hold and removal slack [format %.3f $hold] ns"
+if {$hold < 0.02} {
+    unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+}
+
+# ------------------------------------------------------------------------------
+# Routing of what changed
+# ------------------------------------------------------------------------------
+
+set changed 0
+foreach inst [$block getInsts] {
+    if {![eco_unchanged $inst]} { incr changed }
+}
+puts "$mode: cells added or changed: $changed, cells before: $cells"
+if {$changed == 0} {
+    puts "$mode: clean"
+    exit
+}
+
+retarget_route retarget_$mode
+write_db $build/retarget.odb.new
+file rename -force $build/retarget.odb.new $build/retarget.odb
