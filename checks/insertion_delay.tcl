@@ -2,9 +2,10 @@
 # insertion_delay.tcl    Clock insertion delay of every sink against its cap
 # ==============================================================================
 
-set kit    $::env(PDK_ROOT)/sky130A/libs.ref
-set mode   $::env(MODE)
-set corner $::env(CORNER)
+set kit      $::env(PDK_ROOT)/sky130A/libs.ref
+set mode     $::env(MODE)
+set corner   $::env(CORNER)
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "bmc"}]
 
 set_thread_count $::env(THREADS)
 
@@ -18,7 +19,7 @@ read_spef $::env(SPEF)
 
 # The SDC propagates the clocks once the tree is built
 set ::clock_tree_built 1
-read_sdc constraints/bmc_$mode.sdc
+read_sdc constraints/${revision}_$mode.sdc
 
 # Parasitics of the clock network
 # A net that shares its name with an instance can lose nodes of its SPEF, so

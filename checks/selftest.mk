@@ -2,7 +2,7 @@
 # selftest.mk    Self-test targets of the project's own checks
 # ==============================================================================
 
-.PHONY: selftest selftest-early
+.PHONY: selftest selftest-early selftest-eco
 
 # Every own check on a bad copy of its input, which it must fail
 selftest: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/global_place.odb \
@@ -13,5 +13,10 @@ selftest: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/floorpla
 selftest-early: $(BUILD)/global_place.odb
 	BUILD=$(BUILD) bash checks/selftest.sh clock-slew fourstate floorplan
 
+# The ECO revision's own cases
+selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins
+	BUILD=$(BUILD) ECO=$(ECO) bash checks/selftest.sh macros floorplan-eco
+
 own-checks: selftest
+own-checks-eco: selftest-eco
 ci: selftest-early

@@ -6,9 +6,10 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-final and floorplan, all of them by default. BUILD names the build
-# folder to copy from, PARASITICS the slow-corner parasitics of its final
-# database, and WORK the scratch folder.
+# fourstate-final and floorplan, all of them by default, and the ECO
+# revision's macros and floorplan-eco. BUILD names the build folder to copy
+# from, ECO the ECO revision's, PARASITICS the slow-corner parasitics of the
+# base's final database, and WORK the scratch folder.
 #
 # Each case copies the Makefile and the flow files into a folder of its own,
 # puts one bad input into that copy's build folder and runs the check's own
@@ -20,6 +21,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=$(realpath -m "${BUILD:-build/bmc}")
+eco=$(realpath -m "${ECO:-build/bmc_eco}")
 parasitics=$(realpath -m "${PARASITICS:-build/checks/parasitics/ss_100C_1v60.spef}")
 work=$(realpath -m "${WORK:-build/selftest}")
 
@@ -32,7 +34,7 @@ fi
 # Case folders
 prepare() {
     rm -rf "$1"
-    mkdir -p "$1/build/bmc" "$1/build/checks/parasitics"
+    mkdir -p "$1/build/bmc" "$1/build/bmc_eco" "$1/build/checks/parasitics"
     cp -r Makefile design.json checks constraints flow rtl tb "$1"
 }
 
@@ -144,7 +146,8 @@ open(sys.argv[2], "w").write(text)
 EOF
 }
 
-bad_floorplan() {
+# A copy of a database with u_acc moved 40 um west: case folder, database, copy
+move_accumulator() {
     cat > "$1/move.py" <<'EOF'
 import os
 import sys
@@ -170,7 +173,21 @@ print(f"{macros[0].getName()} moved 40 um west")
 sys.stdout.flush()
 os._exit(0)
 EOF
-    openroad -python -no_init -no_splash "$1/move.py" "$build/global_place.odb" "$1/build/bmc/place.odb"
+    openroad -python -no_init -no_splash "$1/move.py" "$2" "$3"
+}
+
+bad_floorplan() {
+    move_accumulator "$1" "$build/global_place.odb" "$1/build/bmc/place.odb"
+}
+
+bad_macros() {
+    move_accumulator "$1" "$eco/final.odb" "$1/build/bmc_eco/final.odb"
+    ln -s "$build/final.odb" "$1/build/bmc/final.odb"
+}
+
+bad_floorplan_eco() {
+    ln -s "$build/final.odb" "$1/build/bmc_eco/final.odb"
+    ln -s "$eco/bmc_eco.pins" "$1/build/bmc_eco/bmc_eco.pins"
 }
 
 # Cases
@@ -204,6 +221,14 @@ expected[fourstate-final]='^FOURSTATE FAIL'
 input[floorplan]="a global placement with u_acc moved 40 um west"
 target[floorplan]="-o build/bmc/place.odb check-floorplan"
 expected[floorplan]='^FAIL keep-outs '
+
+input[macros]="an ECO database with u_acc moved 40 um west"
+target[macros]="-o build/bmc/final.odb -o build/bmc_eco/final.odb check-macros-eco"
+expected[macros]='^FAIL  placement +u_acc'
+
+input[floorplan-eco]="the base's final database, whose coefficient pins are on the north edge"
+target[floorplan-eco]="-o build/bmc_eco/final.odb -o build/bmc_eco/bmc_eco.pins check-floorplan-eco"
+expected[floorplan-eco]='^FAIL pin sides '
 
 # Runs
 # The case's make is cleared of the caller's flags and variables, which could
