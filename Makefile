@@ -163,14 +163,20 @@ run_extract = DATABASE=$(1) CORNER=$(2) SPEF=$(3) /usr/bin/time -f 'extract $(2)
               || { tail -n 20 $(LOGS)/extract_$(2).log; exit 1; }
 
 # The coefficient pins move and their nets are routed in a first round. Each
-# mode is then repaired on the extracted wires, as in the base flow.
+# mode is then repaired on the extracted wires, as in the base flow, in up to
+# four rounds until one has nothing to change.
 $(ECO)/retarget.odb: $(RETARGET_STAMP) $(BUILD)/final.odb | $(ECO)/logs
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call run_extract,$(BUILD)/final.odb,$(corner),$(ECO)/base_$(corner).spef);)
 	$(call run_openroad,retarget_unfill)
 	$(call run_openroad,retarget)
 	for mode in func shift capture; do \
-	    $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call run_extract,$@,$(corner),$(ECO)/retarget_$(corner).spef);) \
-	    MODE=$$mode $(call run_corner,retarget_repair,$$mode); \
+	    for round in 1 2 3 4; do \
+	        $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call run_extract,$@,$(corner),$(ECO)/retarget_$(corner).spef);) \
+	        MODE=$$mode ROUND=$$round $(call run_corner,retarget_repair,$$mode); \
+	        cp $(LOGS)/retarget_repair_$$mode.log $(LOGS)/retarget_repair_$${mode}_$$round.log; \
+	        if grep -q "round $$round: nothing to change" $(LOGS)/retarget_repair_$$mode.log; then break; fi; \
+	        if [ $$round = 4 ]; then echo "retarget_repair: $$mode still changed cells in round 4"; fi; \
+	    done; \
 	done
 
 $(ECO)/final.odb: $(ECO_FINISH_STAMP) $(ECO)/retarget.odb | $(ECO)/logs
@@ -428,13 +434,17 @@ $(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco))
 
 # The ECO's floorplan check
 # The floorplan check reads the pin order by a fixed name, so it runs in a
-# folder of its own whose order is the ECO revision's.
+# folder of its own whose order is the ECO revision's, on the final database
+# without its signal wires.
 own-checks-eco: check-floorplan-eco check-macros-eco
 
 check-floorplan-eco: $(ECO)/final.odb $(ECO)/bmc_eco.pins
 	mkdir -p $(CHECKS)/bmc_eco/floorplan/flow
 	cp $(ECO)/bmc_eco.pins $(CHECKS)/bmc_eco/floorplan/flow/bmc.pins
-	cd $(CHECKS)/bmc_eco/floorplan && DATABASE=$(CURDIR)/$(ECO)/final.odb \
+	DATABASE=$(ECO)/final.odb COPY=$(CHECKS)/bmc_eco/floorplan/placed.odb \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(CHECKS)/bmc_eco/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
+	    || { tail -n 20 $(CHECKS)/bmc_eco/floorplan/copy.log; exit 1; }
+	cd $(CHECKS)/bmc_eco/floorplan && DATABASE=placed.odb \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/check_floorplan.tcl
 
 # The macros stay where the base placed them, which [frozen] cannot hold alone

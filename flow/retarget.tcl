@@ -157,6 +157,32 @@ puts "retarget: pins moved: $moved_pins"
 # The placer strung each port's buffers from its register towards the old pin,
 # some of them along the north edge. The last buffer moves beside the new pin
 # and the others are spread evenly on the line from the register to it.
+# A chain gets a buf_4 ahead of its first buffer for each 200 um of the line
+# from its register to the new pin that it cannot cover. Left to repair_design
+# on the routed nets, registers and the buffers that it added drove 700 um to
+# the pin at up to 2.3 ns in three rounds of run E02.
+proc chain_start {chain} {
+    lassign $chain cells start
+    return [expr {$start eq "NULL" ? [[lindex $cells 0] getLocation] : [[$start getInst] getLocation]}]
+}
+set segment [expr {200.0 * $dbu}]
+set repeaters 0
+dict for {bterm chain} $chains {
+    lassign $chain cells start
+    if {![llength $cells]} continue
+    lassign [chain_start $chain] x0 y0
+    lassign [pin_centre $bterm] x1 y1
+    set needed [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $segment))}]
+    while {[llength $cells] < $needed} {
+        set first [lindex $cells 0]
+        insert_buffer -net [[[$first findITerm A] getNet] getName] -load_pins [get_pins [$first getName]/A] \
+            -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name retarget_repeater_$repeaters -net_name retarget_repeater_${repeaters}_net
+        set cells [linsert $cells 0 [[driver_of [[$first findITerm A] getNet]] getInst]]
+        incr repeaters
+    }
+    dict set chains $bterm [list $cells $start]
+}
+
 # Each antenna diode on the chain's nets guards the load nearest to it, and
 # follows that load where it moves
 proc distance {a b} { return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}] }
@@ -185,11 +211,7 @@ set moved_cells 0
 dict for {bterm chain} $chains {
     lassign $chain cells start
     if {![llength $cells]} continue
-    if {$start eq "NULL"} {
-        lassign [[lindex $cells 0] getLocation] x0 y0
-    } else {
-        lassign [[$start getInst] getLocation] x0 y0
-    }
+    lassign [chain_start $chain] x0 y0
     lassign [pin_centre $bterm] x1 y1
     set count [llength $cells]
     set index 0
@@ -212,7 +234,7 @@ dict for {diode guard} $guards {
         [expr {[lindex $was 1] + [lindex $now 1] - [lindex $load_was 1]}]
     incr moved_diodes
 }
-puts "retarget: port buffers moved: $moved_cells, antenna diodes moved with them: $moved_diodes"
+puts "retarget: port buffers moved: [expr {$moved_cells - $repeaters}], repeaters added: $repeaters, antenna diodes moved with them: $moved_diodes"
 
 # A moved buffer that no diode followed gets one beside its input, since its
 # new routes run 600 to 800 um

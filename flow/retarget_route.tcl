@@ -88,6 +88,7 @@ proc retarget_route {label} {
             if {$inst eq "NULL"} { error "$label: no instance for the antenna pin $name" }
             set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
             set diode [odb::dbInst_create $block $diode_master ${label}_diode_${pass}_[llength $diodes]]
+            if {$diode eq "NULL"} { error "$label: the diode name ${label}_diode_${pass}_[llength $diodes] is taken" }
             [$diode findITerm DIODE] connect [$iterm getNet]
             clamp_to_core $diode {*}[$inst getLocation]
             lappend diodes $diode
