@@ -138,3 +138,36 @@ the last column.
      - clean
      - 401,710
      - ``route-repair.rst``
+   * - E01 ECO revision, first make eco
+     - 6909ac3 on the database of R10
+     - GDS, whole sign-off run, electrical failed
+     - 108 added (88 of them diodes), 162 moved, 41 resized
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.042 at ff in every mode
+     - not run
+     - clean
+     - 407,380
+     - ``eco.rst``
+   * - E02 ECO revision, repair in rounds
+     - 6909ac3 with the repair rounds of 22759b9, on the database of R10
+     - functional repair, stopped in round 3
+     - not recorded
+     - not recorded
+     - not recorded
+     - +0.042 in func
+     - not run
+     - not run
+     - not recorded
+     - ``eco.rst``
+   * - E03 ECO revision, repeaters on the new lines
+     - 22759b9 on the database of R10
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 393 added (238 of them diodes), 154 moved, 16 resized
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.042 at ff in every mode
+     - not run
+     - clean
+     - 408,704
+     - ``eco.rst``

@@ -44,6 +44,20 @@ macros have a typical timing and power view only.
 | Mutants | the specification's bars | 93.3% of 30 over all modules, 85% of 20 in control | R10 |
 | Scan chains | full scan | 8 chains: 118 band flops, and 4,214 core flops in 7 chains of 601 to 605, each shifted in simulation | R10, own check |
 
+## ECO revision
+
+Both revisions ship. The ECO revision `bmc_eco` is made by `make eco` from
+the routed database of R10: the coefficient stream moves from the north edge
+to the east edge (0.54 to 0.69 of its height), the coefficient outputs get
+7.3 ns of the period outside and the band inputs 5.0 ns, and the logic, clock
+tree, macros and every other pin stay. Run E03 added 393 cells (238 of them
+antenna diodes) and moved 154, 247 by the sign-off count against a bound of
+1,000, in about 21 min on 4 threads. Its whole `signoff` run of
+`signoff/bmc_eco.toml` ended in SIGNOFF PASS with 29 checks, the final
+netlist proved equal to the base's, and every own check passed but the same
+core insertion delay as the base (3.565 ns at ss). The runs are recorded in
+`runs/eco.rst`.
+
 ## Closed and open
 
 The design figures above are from run R10, built in the working tree from
@@ -73,18 +87,23 @@ Open:
   reasons in section 7 of the Gostyn-BMC Verification Plan;
 - the SRAM macros have a typical view only, so every SRAM path and the power
   figure are estimates;
-- the port-retargeting ECO has not been started.
+- the ECO revision shares the base's core insertion delay, and its stage
+  places its own antenna diodes, since `repair_antennas` stops with signal
+  11 on the ECO's routes; it has run only on the R10 database.
 
 ## Use
 
 The flow is driven by make, one stage a target, each saving a database under
-`build/bmc/` and redone only when the content of its inputs changes.
+`build/bmc/` (the ECO revision's under `build/bmc_eco/`) and redone only when
+the content of its inputs changes.
 
     make synth floorplan pdn place   # flow through detailed placement
     make model                       # reference model check and test cases
     make bench                       # the testbench through signoff
     make bench-long                  # the 256-set full-scale epoch
-    make signoff                     # the whole sign-off and the own checks
+    make eco                         # the ECO revision from the routed base
+    make views                       # hand-off views of both revisions
+    make signoff                     # both revisions' sign-off and own checks
     make ci                          # what CI runs
 
 `make signoff` from a clean checkout takes about 1 h 35 min on 8 threads
@@ -111,4 +130,5 @@ every result rebuilds from the committed files.
 - `doc/interface.rst`: ports, protocols and registers, enough to verify from.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/eco.rst` records the ECO revision's runs.
