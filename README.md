@@ -45,6 +45,21 @@ the macros have a typical timing and power view only.
 | Mutants | the specification's bars | 93.3% of 30 over all modules, 85% of 20 in control | R12 |
 | Scan chains | full scan | 8 chains: 118 band flops, and 4,214 core flops in 7 chains of 601 to 605, each shifted in simulation | R12, own check |
 
+## ECO revision
+
+Both revisions ship. The ECO revision `bmc_eco` is made by `make eco` from
+the routed base database: the coefficient stream moves from the north edge to
+the east edge (0.54 to 0.69 of its height), the coefficient outputs get
+7.3 ns of the period outside and the band inputs 5.0 ns, and the logic, clock
+tree, macros and every other pin stay. On the base of run R10, run E03 added
+393 cells (238 of them antenna diodes) and moved 154, 247 by the sign-off
+count against a bound of 1,000, in about 21 min on 4 threads. Its whole
+`signoff` run of `signoff/bmc_eco.toml` ended in SIGNOFF PASS with 29 checks,
+the final netlist proved equal to the base's, and every own check passed but
+the core insertion delay of R10's tree (3.565 ns at ss). The runs are recorded
+in `runs/eco.rst`. The ECO has not yet been signed off on the base of run
+R12.
+
 ## Closed and open
 
 The figures above are from run R12 at commit 202d1c6, on the RTL frozen at
@@ -76,7 +91,8 @@ Open:
 ## Use
 
 The flow is driven by make, one stage a target, each saving a database under
-`build/bmc/` and redone only when the content of its inputs changes.
+`build/bmc/` (the ECO revision's under `build/bmc_eco/`) and redone only when
+the content of its inputs changes.
 
     make synth floorplan pdn place   # flow through detailed placement
     make model                       # reference model check and test cases
@@ -86,8 +102,8 @@ The flow is driven by make, one stage a target, each saving a database under
     make signoff                     # the whole sign-off and the own checks
     make ci                          # what CI runs
 
-`make signoff` from a clean checkout takes about 1 h 35 min on 8 threads
-(R12), of which routing is 34 min, the routed repair 12 min and the whole
+For the base revision alone, `make signoff` from a clean checkout took
+1 h 35 min on 8 threads (R12), of which routing is 34 min, the routed repair 12 min and the whole
 `signoff` run 25 min.
 
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
