@@ -99,12 +99,14 @@ the content of its inputs changes.
     make bench                       # the testbench through signoff
     make bench-long                  # the 256-set full-scale epoch
     make bench-one-pipe              # the workload run on the one-pipe build
-    make signoff                     # the whole sign-off and the own checks
+    make eco                         # the ECO revision from the routed base
+    make views                       # hand-off views of both revisions
+    make signoff                     # both revisions' sign-off and own checks
     make ci                          # what CI runs
 
 For the base revision alone, `make signoff` from a clean checkout took
-1 h 35 min on 8 threads (R12), of which routing is 34 min, the routed repair 12 min and the whole
-`signoff` run 25 min.
+1 h 35 min on 8 threads (R12), of which routing is 34 min, the routed repair
+12 min and the whole `signoff` run 25 min.
 
 Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
 run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`,
