@@ -18,7 +18,7 @@ bmc_eco,cell_area_um2,408704
 bmc_eco,core_area_um2,5.93696e+06
 bmc_eco,die_area_um2,6.04347e+06
 bmc_eco,eco_cells,247
-bmc_eco,excepted_endpoints,78
+bmc_eco,excepted_endpoints,80
 bmc_eco,exceptions,20
 bmc_eco,hold_slack_ns,0.041979
 bmc_eco,max_delays_ns,10
