@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. eco.rst    Runs E01 to E03, the port-retargeting ECO
+.. eco.rst    Runs E01 to E04, the port-retargeting ECO
 .. ==============================================================================
 
 ==============================================
-Runs E01 to E03: Port-Retargeting ECO
+Runs E01 to E04: Port-Retargeting ECO
 ==============================================
 
 1. Change
@@ -14,12 +14,14 @@ of run R10 (``build/bmc/final.odb``). The coefficient stream leaves the north
 edge for the east edge, where the combiner of the next chip floorplan faces
 the block, and two functional port budgets change. The logic, the clock tree,
 the macros and every other pin stay as the base has them. Every run used 4
-threads, and E03 is the one that ships.
+threads, and E03 is the last of them. Run E04 made the revision again on the
+base of run R12, whose clock tree is new, and is the one that ships
+(section 8).
 
 .. image:: eco.png
-   :alt: Routed ECO revision of run E03
+   :alt: Routed ECO revision of run E04
 
-The picture is the routed ECO revision of run E03. The new pins sit on the
+The picture is the routed ECO revision of run E04. The new pins sit on the
 east edge between ``u_acc`` and ``u_coef``, level with the coefficient
 registers.
 
@@ -263,9 +265,70 @@ y = 1,340.47 µm).
 
 No RTL or test change was needed, so the ECO has no patch. Open:
 
-- the core clock's insertion delay, 3.565 ns at ss against 3.5 ns, as in
-  R10;
+- the core clock's insertion delay on E03, 3.565 ns at ss against 3.5 ns, as
+  in R10, which the new tree of R12 closes in run E04 (section 8);
 - ``repair_antennas`` stops with signal 11 on the ECO's routes, so the stage
   places its own diodes (section 3);
-- the stage has run only on the R10 database; a base with a new clock tree
-  has not been tried.
+- the stage ran on the R10 database in E01 to E03, and on R12's in E04.
+
+8. Run E04 on the base of R12
+=============================
+
+Run E04 is ``make eco`` on 8 threads in the clean clone of run R12, after it
+was brought to commit f0a0be3, which adds the ECO's files to the commit of
+R12 (202d1c6) and changes none of the base's stage inputs, so every base
+stage was found up to date by its content stamp. The stage ran unchanged on
+the new clock tree in 722 s. The whole ``signoff`` run of
+``signoff/bmc_eco.toml`` followed, at commit 74ca5db, whose record gives the
+ECO the 80 excepted endpoints of the new tree, and then
+``make own-checks-eco``.
+
+.. list-table:: Changes of run E04 against run R12, the stage's own count
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - cells added
+     - 390, of which 235 antenna diodes
+   * - cells moved
+     - 166, of which 74 antenna diodes
+   * - cells resized
+     - 17
+   * - nets routed again
+     - 411
+
+Sign-off counts 247 cells added or moved against the bound of 1,000. Its
+verdict was the following line, with the lock compared and ``record``
+passed.
+
+    SIGNOFF PASS bmc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table:: Worst setup and hold slack in ns (setup / hold), R12 and E04
+   :header-rows: 1
+
+   * - Mode and corner
+     - Before, R12
+     - After, E04
+   * - func, ss_100C_1v60
+     - +0.826 / +0.092
+     - +0.781 / +0.092
+   * - func, tt_025C_1v80
+     - +3.828 / +0.035
+     - +3.327 / +0.035
+   * - func, ff_n40C_1v95
+     - +4.765 / +0.021
+     - +3.809 / +0.021
+   * - shift and capture, ss_100C_1v60
+     - +7.450 / +0.092
+     - +7.450 / +0.092
+   * - shift and capture, tt_025C_1v80
+     - +8.719 / +0.035
+     - +8.719 / +0.035
+   * - shift and capture, ff_n40C_1v95
+     - +9.190 / +0.021
+     - +9.190 / +0.021
+
+Power is 124.9 mW (88.0 mW of it the SRAMs' typical view, an estimate), the
+static drop 0.36% (6.43 mV) and the skew at the port registers 0.197 ns.
+The own checks of E04 are listed in the README with their figures. ``make
+views`` built both revisions' views from R12 and E04 in 344 s on 6 threads.

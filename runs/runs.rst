@@ -204,3 +204,14 @@ the last column.
      - clean
      - 408,704
      - ``eco.rst``
+   * - E04 ECO revision on the base of R12
+     - f0a0be3 (stage), 74ca5db (sign-off)
+     - GDS, whole sign-off run of bmc_eco, SIGNOFF PASS, own checks pass
+     - 390 added, 166 moved, 17 resized (247 by the sign-off count)
+     - +0.781 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.021 at ff in every mode
+     - 0
+     - clean
+     - 407,816
+     - ``eco.rst``

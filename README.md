@@ -47,24 +47,25 @@ the macros have a typical timing and power view only.
 
 ## ECO revision
 
-Both revisions ship. The ECO revision `bmc_eco` is made by `make eco` from
-the routed base database: the coefficient stream moves from the north edge to
-the east edge (0.54 to 0.69 of its height), the coefficient outputs get
-7.3 ns of the period outside and the band inputs 5.0 ns, and the logic, clock
-tree, macros and every other pin stay. On the base of run R10, run E03 added
-393 cells (238 of them antenna diodes) and moved 154, 247 by the sign-off
-count against a bound of 1,000, in about 21 min on 4 threads. Its whole
-`signoff` run of `signoff/bmc_eco.toml` ended in SIGNOFF PASS with 29 checks,
-the final netlist proved equal to the base's, and every own check passed but
-the core insertion delay of R10's tree (3.565 ns at ss). The runs are recorded
-in `runs/eco.rst`. The ECO has not yet been signed off on the base of run
-R12.
+Both revisions ship and both are signed off. The ECO revision `bmc_eco` is
+made by `make eco` from the routed base database: the coefficient stream
+moves from the north edge to the east edge (0.54 to 0.69 of its height), the
+coefficient outputs get 7.3 ns of the period outside and the band inputs
+5.0 ns, and the logic, clock tree, macros and every other pin stay. Run E04
+made it on the base of R12 in 722 s on 8 threads, with 247 cells added or
+moved by the sign-off count against a bound of 1,000. Its whole `signoff` run
+of `signoff/bmc_eco.toml` ended in SIGNOFF PASS with 31 checks (lock and record
+included, the final netlist proved equal to the base's), setup +0.781 ns at ss
+and hold +0.021 ns at ff (an SRAM pin, estimate), and every own check of the
+ECO passed, the core clock at 2.850 ns mean and 3.062 ns largest at ss. The
+runs are recorded in `runs/eco.rst`.
 
 ## Closed and open
 
 The figures above are from run R12 at commit 202d1c6, on the RTL frozen at
 commit 3abac57 (section 6.3 of the Gostyn-BMC Block Specification). Later
-commits change only documents and records, and the ECO revision's own files.
+commits add the ECO revision's files, documents and records, and change no
+input of a base stage. The ECO figures are from run E04 at commit 74ca5db.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run; the bit-accurate reference
@@ -77,9 +78,10 @@ self-test that shows each own check failing on a bad input; the integration
 notes.
 
 Open:
-- the ECO revision `bmc_eco`: its scripts, constraints and sign-off
-  configuration are written, but it was not built or signed off on the R12
-  database (see the ECO record under `runs/`), so release 1.0 is not declared;
+- E04 ran in R12's clone brought to a later commit that adds the ECO's
+  files (every base stage was up to date by its content stamp), so both
+  revisions were not yet signed off by one `make signoff` at a single commit,
+  `signoff run --release` was not run, and release 1.0 is not declared;
 - mutants 104 and 106 survive the bench, and are listed as misses with their
   reasons in section 7 of the Gostyn-BMC Verification Plan;
 - the SRAM macros have a typical view only, so every SRAM path, the hold
