@@ -237,7 +237,7 @@ dict for {diode guard} $guards {
 puts "retarget: port buffers moved: [expr {$moved_cells - $repeaters}], repeaters added: $repeaters, antenna diodes moved with them: $moved_diodes"
 
 # A chain buffer that no diode followed gets one beside its input. Without
-# them, 13 of the new nets broke the antenna ratio in a trial of run E01.
+# them, 13 of the new nets broke the antenna ratio in a trial before run E01.
 set guarded [lmap guard [dict values $guards] { lindex $guard 0 }]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set added_diodes 0
