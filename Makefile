@@ -387,12 +387,17 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The whole sign-off run and the project's own checks of each revision. Each
 # runs even when an earlier one fails, and any failure fails the target.
+# RELEASE=1 runs both sign-off runs under the release bars, where no item may
+# stand open.
+RELEASE ?=
+SIGNOFF_FLAGS := -j $(THREADS)$(if $(RELEASE), --release)
+
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	status=0; \
-	signoff run signoff/bmc.toml -j $(THREADS) --out build/signoff-full || status=1; \
+	signoff run signoff/bmc.toml $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/bmc_eco.toml -j $(THREADS) --out build/signoff-eco || status=1; \
+	signoff run signoff/bmc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
