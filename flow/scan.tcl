@@ -54,17 +54,19 @@ dict for {inst clock} $domain {
     if {$inst in $seconds} continue
     set members [list $inst]
     if {[dict exists $follower $inst]} { lappend members [dict get $follower $inst] }
-    dict lappend units $clock [list {*}[centre [$inst getBBox]] $members]
+    dict lappend units $clock [list {*}[centre [$inst getBBox]] $members [$inst getName]]
 }
 
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
 
-# Nearest neighbour from the scan input, over the units of one chain
+# Nearest neighbour from the scan input, over the units of one chain. The
+# units are sorted by name, so that ties in distance fall the same way in
+# every run; the instance handles differ from run to run.
 proc order_chain {units x y} {
     set order {}
-    set left [lsort -index 2 $units]
+    set left [lsort -index 3 $units]
     while {[llength $left]} {
         set best 0
         set best_distance inf
