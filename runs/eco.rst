@@ -15,13 +15,13 @@ edge for the east edge, where the combiner of the next chip floorplan faces
 the block, and two functional port budgets change. The logic, the clock tree,
 the macros and every other pin stay as the base has them. Every run used 4
 threads, and E03 is the last of them. Run E04 made the revision again on the
-base of run R12, whose clock tree is new, and is the one that ships
-(section 8).
+base of run R12, whose clock tree is new (section 8). The revision that ships
+is that of run E05, the same stage in the release run R14 (``release.rst``).
 
 .. image:: eco.png
-   :alt: Routed ECO revision of run E04
+   :alt: Routed ECO revision of run E05
 
-The picture is the routed ECO revision of run E04. The new pins sit on the
+The picture is the routed ECO revision of run E05. The new pins sit on the
 east edge between ``u_acc`` and ``u_coef``, level with the coefficient
 registers.
 

@@ -210,8 +210,9 @@ routing, and then through the clock buffer that the repair had added.
    0.407   15.586 ^ leaf_1_113444/X (sky130_fd_sc_hd__clkbuf_8)
    0.388   15.974 ^ g_pipe1.u_pipe1.u_gate.u_cell_4/GCLK (sky130_fd_sc_hd__sdlclkp_4)
 
-The picture ``runs/route.png`` is the flow's ``final.png`` of R10, reduced
-to 720 pixels wide and 64 colours with ImageMagick's ``convert``.
+The picture ``runs/route.png`` was then the flow's ``final.png`` of R10,
+reduced to 720 pixels wide and 64 colours with ImageMagick's ``convert``. It
+has since been replaced by that of the release run R14.
 
 6. Run R08, make signoff from a clean checkout
 ==============================================

@@ -171,6 +171,28 @@ the last column.
      - clean
      - 406,043
      - ``base-signoff.rst``
+   * - R13 release run, both revisions
+     - 937e0f2
+     - GDS, whole sign-off run under the release bars, SIGNOFF FAIL on the record; stopped in the ECO stage
+     - 39,553 and 2,351 diodes
+     - +0.925 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.023 at ff in every mode
+     - 0
+     - clean
+     - 406,109
+     - ``release.rst``
+   * - R14 release run, both revisions (release 1.0)
+     - d84ed64
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass
+     - 39,564 and 2,380 diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 406,345
+     - ``release.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -215,3 +237,14 @@ the last column.
      - clean
      - 407,816
      - ``eco.rst``
+   * - E05 ECO revision in the release run R14
+     - d84ed64, on the base of R14
+     - GDS, whole sign-off run of bmc_eco under the release bars, SIGNOFF PASS, own checks pass
+     - 390 added, 166 moved, 17 resized (247 by the sign-off count)
+     - +0.783 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 408,118
+     - ``release.rst``
