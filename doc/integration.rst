@@ -14,8 +14,8 @@ digitizer. It takes the four 100 MHz complex bands on its west edge, estimates
 a correction coefficient for each of the 96 overlap bin pairs and a delay for
 each of the three overlap regions, and streams them to the band combiner. The
 control ring and the test controller connect on the south edge. The block is
-one flat sky130hd level with ten SRAM macros, and run R12 routed it with
-39,568 cells and 2,296 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
+one flat sky130hd level with ten SRAM macros, and run R14 routed it with
+39,564 cells and 2,380 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
 core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 100 MHz, and the two are asynchronous.
 
@@ -26,8 +26,8 @@ Two revisions ship, and they differ only as the table below shows.
    ===========  ==================  ====================================  =====================
    Revision     Coefficient stream  Band input and coefficient budgets    Sign-off
    ===========  ==================  ====================================  =====================
-   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R12
-   ``bmc_eco``  east edge, met3     longer (section 3)                    SIGNOFF PASS, run E04
+   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R14
+   ``bmc_eco``  east edge, met3     longer (section 3)                    SIGNOFF PASS, run E05
    ===========  ==================  ====================================  =====================
 
 The ECO revision is made by a script from the routed database of the base.
@@ -69,9 +69,9 @@ listed below.
    ===========  =====  =====  ============  ======================  ==========================
 
 The port groups of the base revision are listed below in order along each
-edge, as the routed database of run R10 holds them.
+edge, as the routed database of run R14 holds them.
 
-.. table:: Port groups of ``bmc``, run R10
+.. table:: Port groups of ``bmc``, run R14
 
    =====  =====  ====================  ===  ======  ============  ======================
    Edge   Order  Port                  Dir  Width   Clock         Position (µm)
@@ -109,10 +109,10 @@ The east edge of the base has no signal pins. Bit n of ``scan_in`` and
 
 In the ECO revision only the coefficient stream moves, and the north edge is
 left without signal pins. The rule that places the pins puts the stream on
-the met3 tracks below, 5.44 or 6.12 µm apart. No ECO layout has been
-recorded yet, so these positions come from that rule and not from a run.
+the met3 tracks below, 5.44 or 6.12 µm apart, as the routed database of
+run E05 holds them.
 
-.. table:: Port groups of ``bmc_eco`` that differ from ``bmc``
+.. table:: Port groups of ``bmc_eco`` that differ from ``bmc``, run E05
 
    =====  =====  ====================  ===  ======  ============  ======================
    Edge   Order  Port                  Dir  Width   Clock         Position (µm)
@@ -192,27 +192,27 @@ them (Gostyn-BMC Interface Specification, section 9).
 4.2 Insertion delay
 -------------------
 
-The figures in this section were measured in run R12, the sign-off of the
-base revision from a clean checkout. The project's own insertion check
+The figures in this section were measured in run R14, the release run of
+both revisions from a clean checkout. The project's own insertion check
 measured the late arrival of the rising edge at every register and SRAM
-clock pin on its own extraction of the R12 database, in ``func``. The test
+clock pin on its own extraction of the R14 database, in ``func``. The test
 modes gave the same figures.
 
-.. table:: Insertion delay at the clock sinks, own check, run R12
+.. table:: Insertion delay at the clock sinks, own check, run R14
 
    ============  ==============  ========  ========  =====
    Clock         Corner          Largest   Mean      Sinks
    ============  ==============  ========  ========  =====
-   ``clk_core``  ss_100C_1v60    3.062 ns  2.849 ns  4,230
-   ``clk_core``  tt_025C_1v80    1.737 ns  1.602 ns  4,230
-   ``clk_core``  ff_n40C_1v95    1.168 ns  1.077 ns  4,230
-   ``clk_band``  ss_100C_1v60    2.701 ns  2.371 ns  122
-   ``clk_band``  tt_025C_1v80    1.487 ns  1.307 ns  122
-   ``clk_band``  ff_n40C_1v95    0.981 ns  0.872 ns  122
+   ``clk_core``  ss_100C_1v60    3.094 ns  2.866 ns  4,230
+   ``clk_core``  tt_025C_1v80    1.757 ns  1.611 ns  4,230
+   ``clk_core``  ff_n40C_1v95    1.179 ns  1.082 ns  4,230
+   ``clk_band``  ss_100C_1v60    2.701 ns  2.363 ns  122
+   ``clk_band``  tt_025C_1v80    1.487 ns  1.303 ns  122
+   ``clk_band``  ff_n40C_1v95    0.981 ns  0.869 ns  122
    ============  ==============  ========  ========  =====
 
 The largest ``clk_core`` arrival at ss is at
-``u_work11.u_work11.read_data0[16]/CLK``, 0.438 ns under its cap. The SRAM clock pins are sinks of
+``u_ring.out_skid_data[5]/CLK``, 0.406 ns under its cap. The SRAM clock pins are sinks of
 both trees, and their load comes from the typical view of the SRAMs. The
 largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
 ``clk_band`` figures are estimates.
@@ -220,28 +220,30 @@ largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
 4.3 Port registers
 ------------------
 
-The sign-off run of R12 measured the mean clock arrival and the skew over the
+The sign-off run of R14 measured the mean clock arrival and the skew over the
 registers that face the ports, in ``func``. The mean arrival is the reference
 of every budget in section 3.
 
-.. table:: Clock arrival at the port registers in ``func``, run R12
+.. table:: Clock arrival at the port registers in ``func``, run R14
 
    ============  ==============  =========  ============  ========
    Clock         Corner          Registers  Mean arrival  Skew
    ============  ==============  =========  ============  ========
-   ``clk_core``  ss_100C_1v60    202        2.715 ns      0.197 ns
-   ``clk_core``  tt_025C_1v80    202        1.527 ns      0.129 ns
-   ``clk_core``  ff_n40C_1v95    202        1.027 ns      0.087 ns
-   ``clk_band``  ss_100C_1v60    98         2.251 ns      0.195 ns
-   ``clk_band``  tt_025C_1v80    98         1.240 ns      0.109 ns
-   ``clk_band``  ff_n40C_1v95    98         0.828 ns      0.079 ns
+   ``clk_core``  ss_100C_1v60    202        2.732 ns      0.217 ns
+   ``clk_core``  tt_025C_1v80    202        1.536 ns      0.140 ns
+   ``clk_core``  ff_n40C_1v95    202        1.032 ns      0.093 ns
+   ``clk_band``  ss_100C_1v60    98         2.242 ns      0.203 ns
+   ``clk_band``  tt_025C_1v80    98         1.236 ns      0.113 ns
+   ``clk_band``  ff_n40C_1v95    98         0.825 ns      0.082 ns
    ============  ==============  =========  ============  ========
 
 The skew limit is 0.5 ns in ``func`` and 1.2 ns in the test modes. With the
 scan ports counted (515 core and 118 band registers), the same run measured a
-skew of 0.197 ns on ``clk_core`` and 0.196 ns on ``clk_band`` at ss in
-``shift`` and ``capture``. No clock figure has been measured on the ECO
-revision, whose tree is that of the base.
+skew of 0.217 ns on ``clk_core`` and 0.204 ns on ``clk_band`` at ss in
+``shift`` and ``capture``. The ECO revision keeps the base's tree. In run
+E05 its own insertion check found the figures of section 4.2 within 1 ps,
+and its sign-off run measured the same mean arrivals and 0.217 ns of skew on
+``clk_core`` at ss.
 
 5 Resets
 ========
@@ -318,10 +320,10 @@ scan input pin, and buffers each chain at both of its pins. Chain 0 holds the
 band flops and shifts on ``clk_band``. Chains 1 to 7 hold the core flops in
 seven strips from west to east and shift on ``clk_core``. No chain mixes the
 clocks, and no chain ends on the first stage of a synchronizer. The lengths
-below are those of run R12, in which the own scan check shifted every chain
+below are those of run R14, in which the own scan check shifted every chain
 in simulation of the final netlist and found all 4,332 flops on the chains.
 
-.. table:: Scan chains, run R12
+.. table:: Scan chains, run R14
 
    =====  ============  ===============  ================  =====
    Chain  Clock         Input            Output            Flops
@@ -371,7 +373,7 @@ Specification, section 6.2). The drops below were measured with the activity
 of the ``workload`` bench run at tt_025C_1v80. The SRAM power comes from the
 typical view, so they are estimates.
 
-.. table:: Static IR drop, run R12 (estimates)
+.. table:: Static IR drop, run R14 (estimates)
 
    ========  ===============  ==============================
    Rail      Largest drop     Where
@@ -394,9 +396,9 @@ table ``u_coef``). Their timing and power views exist at TT_1p8V_25C only,
 and every corner uses that view. Every figure that rests on it is an
 estimate. Among them are every path into or out of an SRAM, the power and IR
 drop of section 7, and the largest ``clk_band`` insertion of section 4.2. The
-worst hold slack of run R12, +0.021 ns at ff_n40C_1v95, ends at
-``u_snap3`` pin ``din0`` from ``u_capture.sample_word3[15]`` and is an
-estimate as well.
+worst hold slack at an SRAM pin in run R14, +0.081 ns at ff_n40C_1v95,
+ends at ``u_snap2`` pin ``din0[18]`` from ``u_capture.sample_word2[18]`` and
+is an estimate as well.
 
 The constraints and the sign-off limits give the SRAMs these margins in
 place of a corner view:
@@ -412,9 +414,9 @@ place of a corner view:
 
 The items below have not been checked, or were checked only in part.
 
-* The ECO revision was signed off in run E04 on the base of R12. Its clock
-  figures equal the base's (own check, 3.062 ns largest at ss), and sections
-  4 and 7 give the base's figures only.
+* Sections 6 and 7 give the base's figures only. In run E05 the ECO
+  revision's chains had the base's lengths, and its IR drop and power equal
+  the base's to the figures given there.
 * No flat timing was run with the combiner, the control ring or the chip. The
   boundary rests on the budgets of section 3 and the insertion caps.
 * The SRAMs were not timed at ss or ff, for want of views (section 8).
