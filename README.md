@@ -30,8 +30,9 @@ compared, ended in SIGNOFF PASS:
 
 Every own check of both revisions passed in the same run. `make views` then
 built the hand-off views of both revisions in that clone. Later commits add
-the records of the run, this README and the integration notes, and change no
-input of a flow stage.
+the records of the run, the figures that `signoff run --record` wrote from
+the databases of R14 and E05 to `runs/signoff.csv`, this README and the
+integration notes, and change no input of a flow stage.
 
 ## Targets and results
 
