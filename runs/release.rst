@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. release.rst    Runs R13, R14 and E05, the release run of both revisions
+.. release.rst    Runs R13 to R15 and E05, the release run of both revisions
 .. ==============================================================================
 
 =========================================================
-Runs R13, R14 and E05: Release Run of Both Revisions
-=========================================================
+Runs R13 to R15 and E05: Release Run of Both Revisions
+==========================================================
 
 1. Runs
 =======
@@ -196,7 +196,20 @@ The pictures ``route.png`` and ``eco.png`` are the flow's ``final.png`` of R14
 and E05, reduced to 640 pixels wide and 128 colours with ImageMagick's
 ``convert``.
 
-7. Seen and left
+7. Run R15, the repeat
+======================
+
+Run R15 is the same ``make signoff THREADS=8 RELEASE=1`` from a clean clone
+of commit 519557a, which adds the records and the new ``signoff.csv`` to
+d84ed64 and changes no input of a flow stage. It ended with exit status 0
+after 6,922 s (1 h 55 min, with CI beside it for its first 11 minutes and
+no other run), with SIGNOFF PASS for both revisions under the release bars
+and every own check passing. Every text report of the base stages and the
+final DEF of both revisions were equal to R14's byte for byte, and every
+figure of both sign-off runs was equal to R14's and E05's. The flow
+therefore repeats exactly on 8 threads from a clean checkout.
+
+8. Seen and left
 ================
 
 - Each round of the routed repair reports a slew of 0.73 ns at the output
@@ -205,9 +218,6 @@ and E05, reduced to 640 pixels wide and 128 colours with ImageMagick's
   0.75 ns and passed ``electrical``.
 - The excepted-endpoint figure counts the antenna diodes on the reset nets,
   so it moves with the routes (section 2). The record holds it exactly.
-- Only the scan stage was shown to repeat, by two runs on one placement. No
-  second clean run at d84ed64 was made, so that the whole flow repeats
-  exactly on 8 threads is expected but not shown.
 - The SRAMs have a typical view only, so their paths, the SRAM hold slack and
   the power are estimates. No flat timing with the band combiner or the
   control ring was run.

@@ -193,6 +193,17 @@ the last column.
      - clean
      - 406,345
      - ``release.rst``
+   * - R15 repeat of the release run
+     - 519557a
+     - GDS, both whole sign-off runs under the release bars, SIGNOFF PASS, own checks pass
+     - 39,564 and 2,380 diodes, as R14
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 406,345
+     - ``release.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed

@@ -32,7 +32,10 @@ Every own check of both revisions passed in the same run. `make views` then
 built the hand-off views of both revisions in that clone. Later commits add
 the records of the run, the figures that `signoff run --record` wrote from
 the databases of R14 and E05 to `runs/signoff.csv`, this README and the
-integration notes, and change no input of a flow stage.
+integration notes, and change no input of a flow stage. Run R15, the same
+target from a clean clone of commit 519557a, ended in the same verdicts with
+every figure equal to R14's and E05's and the final DEF of both revisions
+equal to R14's.
 
 ## Targets and results
 
@@ -105,10 +108,7 @@ Open:
   signal wires (`runs/eco.rst`);
 - the routed repair finds no pin to buffer where a slew miss is at an output
   port, and left `coef_data[37]` at 0.73 ns, its own limit (sign-off's is
-  0.75 ns);
-- only the scan stage was shown to repeat exactly, by two runs on one
-  placement; no second clean run at d84ed64 was made to compare whole
-  databases (`runs/release.rst`).
+  0.75 ns).
 
 ## Use
 
