@@ -2,15 +2,24 @@
 # Makefile    Build targets of the Gostyn-BMC block
 # ==============================================================================
 
-PIPES   ?= 2
 THREADS ?= 8
 
-BUILD   := build/bmc
+# The level that the flow builds: bmc, the released block with two pipes, or
+# bmc_one_pipe, its derivative with one. Both use the same scripts, which read
+# LEVEL, and the same constraints.
+LEVEL   ?= bmc
+LEVELS  := bmc bmc_one_pipe
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+PIPES   := $(if $(filter bmc_one_pipe,$(LEVEL)),1,2)
+
+BUILD   := build/$(LEVEL)
 LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
-export PIPES THREADS
+export PIPES THREADS LEVEL
 
 .PHONY: synth floorplan pdn global_place place scan cts route finish views ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
@@ -36,8 +45,8 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
           { cmp -s $$folder/$(1).new $$folder/$(1) || mv $$folder/$(1).new $$folder/$(1); } ; \
           rm -f $$folder/$(1).new; echo $$folder/$(1))
 
-SYNTH_STAMP        := $(call stamp,synth,flow/synth.tcl $(SOURCES),PIPES=$(PIPES))
-FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/setup.tcl flow/floorplan.tcl flow/bmc.pins constraints/bmc_func.sdc)
+SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES))
+FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins constraints/bmc_func.sdc)
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
@@ -353,18 +362,21 @@ bench-long:
 	$(call verilate_bench,build/bench-long,$(SOURCES))
 	$(call run_bench,build/bench-long,+test=full_scale_256)
 
-# The one-pipe build through the workload run. The sign-off builds the block
-# with its defaults only, so the top is copied with PIPES set to 1, and the
-# copy must differ from rtl/bmc.sv in exactly that line.
-ONE_PIPE := build/bench-one-pipe
+# The one-pipe derivative's top level: rtl/bmc.sv with the default of PIPES
+# set to 1, which must be the only difference. Its design description names
+# this file, since the bench may not override a parameter.
+ONE_PIPE_TOP := build/bmc_one_pipe/rtl/bmc.sv
 
-bench-one-pipe:
-	mkdir -p $(ONE_PIPE)
-	sed 's/^\(  parameter int  *PIPES  *= \)2,$$/\11,/' rtl/bmc.sv > $(ONE_PIPE)/bmc.sv
-	test "$$(diff rtl/bmc.sv $(ONE_PIPE)/bmc.sv | grep '^[<>]' | tr -d ' \n')" = '<parameterintPIPES=2,>parameterintPIPES=1,' \
-	    || { echo "bench-one-pipe: no default of PIPES to change in rtl/bmc.sv"; exit 1; }
-	$(call verilate_bench,$(ONE_PIPE),$(filter-out rtl/bmc.sv,$(SOURCES)) $(ONE_PIPE)/bmc.sv)
-	$(call run_bench,$(ONE_PIPE),+test=workload)
+$(ONE_PIPE_TOP): rtl/bmc.sv
+	mkdir -p $(dir $@)
+	sed 's/^\(  parameter int  *PIPES  *= \)2,$$/\11,/' $< > $@.new
+	test "$$(diff $< $@.new | grep '^[<>]' | tr -d ' \n')" = '<parameterintPIPES=2,>parameterintPIPES=1,' \
+	    || { rm -f $@.new; echo "one-pipe top: no default of PIPES to change in rtl/bmc.sv"; exit 1; }
+	mv $@.new $@
+
+# The derivative's design check and every bench run
+bench-one-pipe: $(ONE_PIPE_TOP)
+	signoff run signoff/bmc_one_pipe.toml --only lock,design,bench -j $(THREADS) --out build/signoff-one-pipe-bench
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/bmc.toml --early $< -j $(THREADS) --out build/signoff-early

@@ -2,7 +2,8 @@
 # cts.tcl    Clock trunks, clock trees and timing repair of bmc
 # ==============================================================================
 
-read_db build/bmc/scan.odb
+source flow/level.tcl
+read_db $build/scan.odb
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
@@ -586,8 +587,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db build/bmc/cts.odb.new
-file rename -force build/bmc/cts.odb.new build/bmc/cts.odb
+write_db $build/cts.odb.new
+file rename -force $build/cts.odb.new $build/cts.odb
 
 # ------------------------------------------------------------------------------
 # Reports

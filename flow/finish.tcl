@@ -2,7 +2,8 @@
 # finish.tcl    Fill, final database, DEF and netlist of bmc
 # ==============================================================================
 
-read_db build/bmc/repair.odb
+source flow/level.tcl
+read_db $build/repair.odb
 source flow/setup.tcl
 apply_settings
 
@@ -23,10 +24,10 @@ check_placement -verbose
 
 # The database and the DEF are written before any extraction, which drops the
 # router's patches
-write_db  build/bmc/final.odb.new
-write_def build/bmc/final.def
-write_verilog -remove_cells $fillers build/bmc/final.v
-file rename -force build/bmc/final.odb.new build/bmc/final.odb
+write_db  $build/final.odb.new
+write_def $build/final.def
+write_verilog -remove_cells $fillers $build/final.v
+file rename -force $build/final.odb.new $build/final.odb
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -69,19 +69,10 @@ apply_settings
 # Macro placement
 # ------------------------------------------------------------------------------
 
-# The snapshot buffers form a column on the west edge, their port-1 read
-# data facing the channel of the pipe that reads them. Pipe 0 and its banks
-# take the south of the centre and pipe 1 the north, both reading towards
-# the central band. The accumulator sits east of centre on the south side
-# and the coefficient table in the north-east corner.
-set orientation {
-    u_snap0  R0    u_snap2  MX    u_snap1  R0    u_snap3  MX
-    u_work00 R0    u_work01 R0    u_work10 MX    u_work11 MX
-    u_acc    R0    u_coef   MX
-}
+
+# Macro sizes and the routing grid of the macro edges
 set channel_min 60.0
 set edge_gap    120.0
-
 set large_width  [um [[[dict get $macros u_snap0] getMaster] getWidth]]
 set large_height [um [[[dict get $macros u_snap0] getMaster] getHeight]]
 set small_width  [um [[[dict get $macros u_work00] getMaster] getWidth]]
@@ -95,49 +86,129 @@ proc top_edge_near {y} {
     global grid_pitch grid_offset
     return [expr {round(($y - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
 }
-
-# Columns from west to east, the spare width shared out over the channels
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-set channel_weights {west 1 snap 2 banks 1 accumulator 1 east 2}
-set spare [expr {$core_width - 2 * $large_width - 2 * $small_width - 5 * $channel_min}]
-if {$spare < 0} {
-    error "floorplan: the core is [format %.1f $core_width] um wide, [format %.1f [expr {-$spare}]] um short of 60 um channels"
-}
-set channel {}
-dict for {name weight} $channel_weights {
-    set width [expr {$channel_min + $spare * $weight / 7.0}]
-    dict set channel $name [expr {floor($width / $site_width) * $site_width}]
-}
-set snap_x  [expr {$core_x0 + [dict get $channel west]}]
-set bank0_x [expr {$snap_x + $large_width + [dict get $channel snap]}]
-set bank1_x [expr {$bank0_x + $small_width + [dict get $channel banks]}]
-set acc_x   [expr {$bank1_x + $small_width + [dict get $channel accumulator]}]
-set coef_x  [expr {$acc_x + $large_width - $small_width}]
 
-# Snapshot column: stacked tops a whole number of grid pitches apart, with at
-# least a channel between them, and the column centred in the core
-set snap_pitch [expr {ceil(($large_height + $channel_min) / $grid_pitch) * $grid_pitch}]
-set column     [expr {3 * $snap_pitch + $large_height}]
-set snap_top   [top_edge_near [expr {$core_y0 + ($core_height - $column) / 2 + $large_height}]]
-
-# South and north rows of the centre, an edge gap from the core
-set south_large_top [top_edge_near [expr {$core_y0 + $edge_gap + $large_height}]]
-set south_small_top [top_edge_near [expr {$core_y0 + $edge_gap + $small_height}]]
-set north_small_top [top_edge_near [expr {$core_y1 - $edge_gap}]]
-
-set place {}
-foreach {name index} {u_snap0 0 u_snap2 1 u_snap1 2 u_snap3 3} {
-    dict set place $name [list $snap_x [expr {$snap_top + $index * $snap_pitch - $large_height}]]
+# Spare width shared out over the channels by weight: name weight ...
+proc share_channels {weights spare} {
+    global channel_min site_width
+    set total 0
+    foreach {name weight} $weights { incr total $weight }
+    set channel {}
+    foreach {name weight} $weights {
+        set width [expr {$channel_min + $spare * $weight / double($total)}]
+        dict set channel $name [expr {floor($width / $site_width) * $site_width}]
+    }
+    return $channel
 }
-dict set place u_work00 [list $bank0_x [expr {$south_small_top - $small_height}]]
-dict set place u_work01 [list $bank1_x [expr {$south_small_top - $small_height}]]
-dict set place u_work10 [list $bank0_x [expr {$north_small_top - $small_height}]]
-dict set place u_work11 [list $bank1_x [expr {$north_small_top - $small_height}]]
-dict set place u_acc    [list $acc_x   [expr {$south_large_top - $large_height}]]
-dict set place u_coef   [list $coef_x  [expr {$north_small_top - $small_height}]]
+
+if {$level eq "bmc"} {
+    set macro_plan_size 10
+    # The snapshot buffers form a column on the west edge, their port-1 read
+    # data facing the channel of the pipe that reads them. Pipe 0 and its banks
+    # take the south of the centre and pipe 1 the north, both reading towards
+    # the central band. The accumulator sits east of centre on the south side
+    # and the coefficient table in the north-east corner.
+    set orientation {
+        u_snap0  R0    u_snap2  MX    u_snap1  R0    u_snap3  MX
+        u_work00 R0    u_work01 R0    u_work10 MX    u_work11 MX
+        u_acc    R0    u_coef   MX
+    }
+
+    # Columns from west to east, the spare width shared out over the channels
+    set channel_weights {west 1 snap 2 banks 1 accumulator 1 east 2}
+    set spare [expr {$core_width - 2 * $large_width - 2 * $small_width - 5 * $channel_min}]
+    if {$spare < 0} {
+        error "floorplan: the core is [format %.1f $core_width] um wide, [format %.1f [expr {-$spare}]] um short of 60 um channels"
+    }
+    set channel [share_channels $channel_weights $spare]
+    set snap_x  [expr {$core_x0 + [dict get $channel west]}]
+    set bank0_x [expr {$snap_x + $large_width + [dict get $channel snap]}]
+    set bank1_x [expr {$bank0_x + $small_width + [dict get $channel banks]}]
+    set acc_x   [expr {$bank1_x + $small_width + [dict get $channel accumulator]}]
+    set coef_x  [expr {$acc_x + $large_width - $small_width}]
+
+    # Snapshot column: stacked tops a whole number of grid pitches apart, with at
+    # least a channel between them, and the column centred in the core
+    set snap_pitch [expr {ceil(($large_height + $channel_min) / $grid_pitch) * $grid_pitch}]
+    set column     [expr {3 * $snap_pitch + $large_height}]
+    set snap_top   [top_edge_near [expr {$core_y0 + ($core_height - $column) / 2 + $large_height}]]
+
+    # South and north rows of the centre, an edge gap from the core
+    set south_large_top [top_edge_near [expr {$core_y0 + $edge_gap + $large_height}]]
+    set south_small_top [top_edge_near [expr {$core_y0 + $edge_gap + $small_height}]]
+    set north_small_top [top_edge_near [expr {$core_y1 - $edge_gap}]]
+
+    set place {}
+    foreach {name index} {u_snap0 0 u_snap2 1 u_snap1 2 u_snap3 3} {
+        dict set place $name [list $snap_x [expr {$snap_top + $index * $snap_pitch - $large_height}]]
+    }
+    dict set place u_work00 [list $bank0_x [expr {$south_small_top - $small_height}]]
+    dict set place u_work01 [list $bank1_x [expr {$south_small_top - $small_height}]]
+    dict set place u_work10 [list $bank0_x [expr {$north_small_top - $small_height}]]
+    dict set place u_work11 [list $bank1_x [expr {$north_small_top - $small_height}]]
+    dict set place u_acc    [list $acc_x   [expr {$south_large_top - $large_height}]]
+    dict set place u_coef   [list $coef_x  [expr {$north_small_top - $small_height}]]
+} else {
+    # One pipe (section 12 of the plan): eight macros. The four snapshot
+    # buffers form a block of two columns toward the north of the west edge,
+    # each column a pair, R0 below MX, whose port-1 read data face the pair's
+    # own channel, which runs east to the pipe. The lower row holds bands 0
+    # and 2 and the upper row bands 1 and 3, in the order of the band pins on
+    # the west edge. The accumulator sits below the inner column, with a gap
+    # for the capture logic of the lower row. The two work banks share a
+    # column east of the block, on either side of the butterfly and the lane,
+    # and the coefficient table takes the north-east corner by its pins.
+    set macro_plan_size 8
+    set orientation {
+        u_snap0  R0    u_snap1  MX    u_snap2  R0    u_snap3  MX
+        u_work00 R0    u_work01 MX
+        u_acc    R0    u_coef   MX
+    }
+    set capture_gap 300.0
+
+    # Columns from west to east: outer snapshot pair, inner snapshot pair over
+    # the accumulator, work banks, coefficient table. The channel between the
+    # snapshot columns carries the inner column's port-0 address and the
+    # outer column's port-1 address, so it is weighted as the widest.
+    set channel_weights {west 1 snap 2 banks 1 coefficients 1 east 1}
+    set spare [expr {$core_width - 2 * $large_width - 2 * $small_width - 5 * $channel_min}]
+    if {$spare < 0} {
+        error "floorplan: the core is [format %.1f $core_width] um wide, [format %.1f [expr {-$spare}]] um short of 60 um channels"
+    }
+    set channel [share_channels $channel_weights $spare]
+    set outer_x [expr {$core_x0 + [dict get $channel west]}]
+    set inner_x [expr {$outer_x + $large_width + [dict get $channel snap]}]
+    set work_x  [expr {$inner_x + $large_width + [dict get $channel banks]}]
+    set coef_x  [expr {$work_x + $small_width + [dict get $channel coefficients]}]
+
+    # Rows from south to north: the accumulator, the capture gap and the two
+    # snapshot rows a whole number of grid pitches apart, the spare height
+    # shared between the south and north edges
+    set snap_pitch [expr {ceil(($large_height + $channel_min) / $grid_pitch) * $grid_pitch}]
+    set stack      [expr {$large_height + $capture_gap + $snap_pitch + $large_height}]
+    set spare_y    [expr {$core_height - $stack}]
+    if {$spare_y < 2 * 28.0} {
+        error "floorplan: the core is [format %.1f $core_height] um high, [format %.1f [expr {56.0 - $spare_y}]] um short of the snapshot block"
+    }
+    set acc_top   [top_edge_near [expr {$core_y0 + $spare_y / 2 + $large_height}]]
+    set lower_top [top_edge_near [expr {$acc_top + $capture_gap + $large_height}]]
+    set upper_top [expr {$lower_top + $snap_pitch}]
+    set south_small_top [top_edge_near [expr {$core_y0 + $edge_gap + $small_height}]]
+    set north_small_top [top_edge_near [expr {$core_y1 - $edge_gap}]]
+
+    set place {}
+    dict set place u_snap0  [list $outer_x [expr {$lower_top - $large_height}]]
+    dict set place u_snap1  [list $outer_x [expr {$upper_top - $large_height}]]
+    dict set place u_snap2  [list $inner_x [expr {$lower_top - $large_height}]]
+    dict set place u_snap3  [list $inner_x [expr {$upper_top - $large_height}]]
+    dict set place u_acc    [list $inner_x [expr {$acc_top - $large_height}]]
+    dict set place u_work00 [list $work_x  [expr {$south_small_top - $small_height}]]
+    dict set place u_work01 [list $work_x  [expr {$north_small_top - $small_height}]]
+    dict set place u_coef   [list $coef_x  [expr {$north_small_top - $small_height}]]
+}
 
 dict for {name location} $place {
     if {![dict exists $macros $name]} continue
@@ -284,8 +355,42 @@ dict for {name width} $channel {
     puts $report [format "%-24s %10.2f um" "channel $name" $width]
 }
 puts $report [format "%-24s %10.2f um" "snapshot channels" [expr {$snap_pitch - $large_height}]]
-puts $report [format "%-24s %10.2f um" "snapshot to core south" [expr {[lindex [dict get $boxes u_snap0] 1] - $core_y0}]]
-puts $report [format "%-24s %10.2f um" "snapshot to core north" [expr {$core_y1 - [lindex [dict get $boxes u_snap3] 3]}]]
+if {$level eq "bmc"} {
+    puts $report [format "%-24s %10.2f um" "snapshot to core south" [expr {[lindex [dict get $boxes u_snap0] 1] - $core_y0}]]
+    puts $report [format "%-24s %10.2f um" "snapshot to core north" [expr {$core_y1 - [lindex [dict get $boxes u_snap3] 3]}]]
+} else {
+    proc box_side {name side} { return [lindex [dict get $::boxes $name] [lsearch {x0 y0 x1 y1} $side]] }
+    puts $report [format "%-24s %10.2f um" "snapshot to core north" [expr {$core_y1 - [box_side u_snap3 y1]}]]
+    puts $report [format "%-24s %10.2f um" "capture gap" [expr {[box_side u_snap2 y0] - [box_side u_acc y1]}]]
+    puts $report [format "%-24s %10.2f um" "accumulator to south" [expr {[box_side u_acc y0] - $core_y0}]]
+    puts $report [format "%-24s %10.2f um" "work banks apart" [expr {[box_side u_work01 y0] - [box_side u_work00 y1]}]]
+    puts $report [format "%-24s %10.2f um" "work banks to edges" [expr {min([box_side u_work00 y0] - $core_y0, $core_y1 - [box_side u_work01 y1])}]]
+    puts $report [format "%-24s %10.2f um" "coefficients to north" [expr {$core_y1 - [box_side u_coef y1]}]]
+
+    # Port-0 data pins of the inner snapshot column: their distance from the
+    # west edge, and the longest Manhattan distance from an input pin of the
+    # band that each buffer stores (u_snapN holds band N)
+    set west_near inf
+    set west_far  0.0
+    set longest   0.0
+    foreach name {u_snap2 u_snap3} {
+        set band band[string index $name end]_*
+        foreach iterm [[dict get $macros $name] getITerms] {
+            if {![string match din0* [[$iterm getMTerm] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set west_near [expr {min($west_near, [um $x])}]
+            set west_far  [expr {max($west_far, [um $x])}]
+            foreach bterm [$block getBTerms] {
+                if {![string match $band [$bterm getName]]} continue
+                set pin [[lindex [$bterm getBPins] 0] getBBox]
+                set distance [um [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]]
+                set longest [expr {max($longest, $distance)}]
+            }
+        }
+    }
+    puts $report [format "%-24s %10.2f to %.2f um" "inner din0 from west" $west_near $west_far]
+    puts $report [format "%-24s %10.2f um" "inner din0 to band pin" $longest]
+}
 puts $report [format "%-24s %10d" "mouth blockages" $mouth_count]
 dict for {name box} $boxes {
     puts $report [format "%-10s %-5s %9.2f %9.2f %9.2f %9.2f" $name [[dict get $macros $name] getOrient] {*}$box]

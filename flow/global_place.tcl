@@ -2,7 +2,8 @@
 # global_place.tcl    Scan flops and timing-driven global placement of bmc
 # ==============================================================================
 
-read_db build/bmc/pdn.odb
+source flow/level.tcl
+read_db $build/pdn.odb
 source flow/setup.tcl
 apply_settings
 
@@ -108,5 +109,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-write_db build/bmc/global_place.odb.new
-file rename -force build/bmc/global_place.odb.new build/bmc/global_place.odb
+write_db $build/global_place.odb.new
+file rename -force $build/global_place.odb.new $build/global_place.odb

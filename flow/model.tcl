@@ -5,10 +5,11 @@
 # One session for each corner, since a model written with several corners
 # loaded takes the slow corner's clock-to-output
 set corner $::env(CORNER)
-set views  build/bmc/views
+source flow/level.tcl
+set views  $build/views
 
-read_db build/bmc/final.odb
-set build build/bmc
+read_db $build/final.odb
+
 set kit   $::env(PDK_ROOT)/sky130A/libs.ref
 set_thread_count $::env(THREADS)
 

@@ -2,7 +2,8 @@
 # pdn.tcl    Power grid of bmc with met5 straps over the macros
 # ==============================================================================
 
-read_db build/bmc/floorplan.odb
+source flow/level.tcl
+read_db $build/floorplan.odb
 source flow/setup.tcl
 apply_settings
 
@@ -38,5 +39,5 @@ pdngen
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
-write_db build/bmc/pdn.odb.new
-file rename -force build/bmc/pdn.odb.new build/bmc/pdn.odb
+write_db $build/pdn.odb.new
+file rename -force $build/pdn.odb.new $build/pdn.odb

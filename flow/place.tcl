@@ -2,7 +2,8 @@
 # place.tcl    Repair, detailed placement and placed reports of bmc
 # ==============================================================================
 
-read_db build/bmc/global_place.odb
+source flow/level.tcl
+read_db $build/global_place.odb
 source flow/setup.tcl
 apply_settings
 read_sdc constraints/bmc_func.sdc
@@ -68,8 +69,8 @@ global_connect
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
-write_db build/bmc/place.odb.new
-file rename -force build/bmc/place.odb.new build/bmc/place.odb
+write_db $build/place.odb.new
+file rename -force $build/place.odb.new $build/place.odb
 
 # ------------------------------------------------------------------------------
 # Reports

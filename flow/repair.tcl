@@ -2,13 +2,14 @@
 # repair.tcl    Electrical repair of the routed bmc on extracted wires
 # ==============================================================================
 
-read_db build/bmc/repair.odb
+source flow/level.tcl
+read_db $build/repair.odb
 source flow/setup.tcl
 apply_settings
 source flow/eco.tcl
 set ::clock_tree_built 1
 read_sdc constraints/bmc_func.sdc
-read_spef build/bmc/repair_ss_100C_1v60.spef
+read_spef $build/repair_ss_100C_1v60.spef
 
 # Slew is held to 0.73 ns here, under the SDC's 0.75 ns, since sign-off's own
 # extraction of run R11 read 0.7507 ns at a pin that this stage read under 0.75
@@ -261,5 +262,5 @@ puts "round $round: clock pins split: $clock_split"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_route repair
 
-write_db build/bmc/repair.odb.new
-file rename -force build/bmc/repair.odb.new build/bmc/repair.odb
+write_db $build/repair.odb.new
+file rename -force $build/repair.odb.new $build/repair.odb

@@ -2,7 +2,8 @@
 # route.tcl    Global routing, antenna repair and detailed routing of bmc
 # ==============================================================================
 
-read_db build/bmc/cts.odb
+source flow/level.tcl
+read_db $build/cts.odb
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
@@ -97,8 +98,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
-write_db build/bmc/route.odb.new
-file rename -force build/bmc/route.odb.new build/bmc/route.odb
+write_db $build/route.odb.new
+file rename -force $build/route.odb.new $build/route.odb
 
 # ------------------------------------------------------------------------------
 # Reports

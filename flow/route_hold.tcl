@@ -10,15 +10,16 @@
 # its own, and any miss is repaired with delay cells and routed again.
 
 set mode $::env(MODE)
-read_db build/bmc/repair.odb
+source flow/level.tcl
+read_db $build/repair.odb
 source flow/setup.tcl
 source flow/corners.tcl
 apply_settings
 source flow/eco.tcl
 set ::clock_tree_built 1
 read_sdc constraints/bmc_$mode.sdc
-read_spef -corner ss build/bmc/repair_ss_100C_1v60.spef
-read_spef -corner ff build/bmc/repair_ff_n40C_1v95.spef
+read_spef -corner ss $build/repair_ss_100C_1v60.spef
+read_spef -corner ff $build/repair_ff_n40C_1v95.spef
 
 set before [worst_slack -min]
 puts "$mode: worst hold and removal slack on the routed wires [format %.3f $before] ns"
@@ -33,5 +34,5 @@ unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 eco_route route_hold_$mode
 
-write_db build/bmc/repair.odb.new
-file rename -force build/bmc/repair.odb.new build/bmc/repair.odb
+write_db $build/repair.odb.new
+file rename -force $build/repair.odb.new $build/repair.odb

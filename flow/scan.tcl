@@ -2,7 +2,8 @@
 # scan.tcl    Scan chains of bmc stitched by location
 # ==============================================================================
 
-read_db build/bmc/place.odb
+source flow/level.tcl
+read_db $build/place.odb
 source flow/setup.tcl
 apply_settings
 read_sdc constraints/bmc_func.sdc
@@ -224,5 +225,5 @@ dict for {chain flops} $chains {
 close $order
 close $report
 
-write_db build/bmc/scan.odb.new
-file rename -force build/bmc/scan.odb.new build/bmc/scan.odb
+write_db $build/scan.odb.new
+file rename -force $build/scan.odb.new $build/scan.odb

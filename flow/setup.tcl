@@ -2,7 +2,7 @@
 # setup.tcl    Views and estimates shared by the OpenROAD stages
 # ==============================================================================
 
-set build    build/bmc
+source flow/level.tcl
 set reports  $build/reports
 set kit      $::env(PDK_ROOT)/sky130A/libs.ref
 set srams    {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}

@@ -4,7 +4,7 @@
 
 yosys -import
 
-set build     build/bmc
+source flow/level.tcl
 set kit       $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib  $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_libs [lsort [glob $kit/sky130_sram_macros/lib/sky130_sram_*byte_1rw1r_32x*_8_TT_1p8V_25C.lib]]

@@ -14,7 +14,8 @@
 # that sat between 0.1 and 0.2 ns.
 
 set mode $::env(MODE)
-read_db build/bmc/cts.odb
+source flow/level.tcl
+read_db $build/cts.odb
 source flow/setup.tcl
 source flow/corners.tcl
 apply_settings
@@ -32,5 +33,5 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-write_db build/bmc/cts.odb.new
-file rename -force build/bmc/cts.odb.new build/bmc/cts.odb
+write_db $build/cts.odb.new
+file rename -force $build/cts.odb.new $build/cts.odb

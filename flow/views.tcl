@@ -3,11 +3,12 @@
 # ==============================================================================
 
 set corner $::env(CORNER)
-set views  build/bmc/views
+source flow/level.tcl
+set views  $build/views
 file mkdir $views
 
-read_db build/bmc/final.odb
-set build   build/bmc
+read_db $build/final.odb
+
 set reports $build/reports
 set kit     $::env(PDK_ROOT)/sky130A/libs.ref
 set srams   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
