@@ -32,6 +32,11 @@ SOURCES := $(shell if [ -f design.json ]; then \
              python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
            else ls rtl/*.sv; fi)
 
+# The derivative's simulations read its own top level, which the Makefile
+# writes from rtl/bmc.sv with the default of PIPES set to 1
+ONE_PIPE_TOP  := build/bmc_one_pipe/rtl/bmc.sv
+LEVEL_SOURCES := $(if $(filter bmc_one_pipe,$(LEVEL)),$(patsubst rtl/bmc.sv,$(ONE_PIPE_TOP),$(SOURCES)),$(SOURCES))
+
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 
@@ -56,12 +61,14 @@ ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
 FINISH_STAMP       := $(call stamp,finish,$(ROUTE_STAMP) flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/route_hold.tcl flow/finish.tcl)
 VIEWS_STAMP        := $(call stamp,views,$(FINISH_STAMP) flow/views.tcl flow/model.tcl)
 
-# ECO revision
+# ECO revision, made from the base alone
 ECO := build/bmc_eco
+ifeq ($(LEVEL),bmc)
 ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/corners.tcl flow/timing_report.tcl checks/extract.tcl \
               flow/bmc.pins flow/bmc_eco.pins constraints/bmc_eco_func.sdc constraints/bmc_eco_shift.sdc constraints/bmc_eco_capture.sdc
 RETARGET_STAMP   := $(call stamp,retarget,$(FINISH_STAMP) flow/retarget_unfill.tcl flow/retarget.tcl flow/retarget_route.tcl flow/retarget_repair.tcl $(ECO_INPUTS),,$(ECO)/stamps)
 ECO_FINISH_STAMP := $(call stamp,finish,$(RETARGET_STAMP) flow/retarget_finish.tcl flow/retarget_count.py flow/image.tcl,,$(ECO)/stamps)
+endif
 
 # Tool runs
 # Each run writes its log and its time under the revision's logs folder.
@@ -129,7 +136,8 @@ $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 
 # Electrical repair on the extracted wires of the routed database, in up to
 # four rounds, each extracted again, since antenna diodes load the nets that
-# a round routes again. Hold and removal in each mode follow.
+# a round routes again. The rounds stop once one is clean or changes nothing.
+# Hold and removal in each mode follow.
 $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	cp $(BUILD)/route.odb $@
 	for round in 1 2 3 4; do \
@@ -137,6 +145,8 @@ $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	    ROUND=$$round $(call run_openroad,repair); \
 	    cp $(LOGS)/repair.log $(LOGS)/repair_$$round.log; \
 	    if grep -q "round $$round: clean" $(LOGS)/repair.log; then break; fi; \
+	    if grep -q "round $$round: nothing changed" $(LOGS)/repair.log; then \
+	        echo "repair: round $$round changed nothing, violations left, see $(LOGS)/repair_$$round.log"; break; fi; \
 	    if [ $$round = 4 ]; then echo "repair: violations left after four rounds, see $(LOGS)/repair_4.log"; fi; \
 	done
 	FAST=1 $(call run_openroad,extract)
@@ -157,6 +167,7 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 # ECO revision
 # ------------------------------------------------------------------------------
 
+ifeq ($(LEVEL),bmc)
 .PHONY: eco
 
 eco: $(ECO)/final.gds $(ECO)/final.v
@@ -195,6 +206,7 @@ $(ECO)/final.odb: $(ECO_FINISH_STAMP) $(ECO)/retarget.odb | $(ECO)/logs
 	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
 
 $(ECO)/final.def $(ECO)/final.v $(ECO)/scan_chains.txt $(ECO)/bmc_eco.pins: $(ECO)/final.odb ;
+endif
 
 # ------------------------------------------------------------------------------
 # Layout and hand-off views
@@ -211,7 +223,7 @@ VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 revision_views  = $(1)/views/bmc.lef $(1)/views/bmc.gds $(1)/views/bmc.v $(1)/views/bmc.pins \
                   $(foreach corner,$(VIEW_CORNERS),$(foreach kind,lib spef sdc,$(1)/views/bmc_$(corner).$(kind))) \
                   $(foreach mode,func shift capture,$(1)/views/modes/bmc_$(mode).sdc)
-VIEWS          := $(call revision_views,$(BUILD)) $(call revision_views,$(ECO))
+VIEWS          := $(call revision_views,$(BUILD)) $(if $(filter bmc,$(LEVEL)),$(call revision_views,$(ECO)))
 
 views: $(VIEWS)
 
@@ -234,8 +246,10 @@ stream_gds = /usr/bin/time -f 'gds %e s' -a -o $(LOGS)/times.txt \
 $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/lib/klayout.lyt | $(LOGS)
 	$(call stream_gds,$(BUILD))
 
+ifeq ($(LEVEL),bmc)
 $(ECO)/final.gds: $(ECO)/final.def $(BUILD)/lib/klayout.lyt | $(ECO)/logs
 	$(call stream_gds,$(ECO))
+endif
 
 # Parasitics, routed timing and SDC in one session for each corner, then the
 # timing model in another, and the abstract with the slow one
@@ -252,6 +266,7 @@ $(BUILD)/views/bmc_%.lib: $(BUILD)/views/bmc_%.spef
 
 $(BUILD)/views/bmc.lef: $(BUILD)/views/bmc_ss_100C_1v60.lib ;
 
+ifeq ($(LEVEL),bmc)
 # The view scripts read the base's folder and functional SDC by name, so the
 # ECO revision's views are made in a folder of its own in which both are the
 # ECO's. Its logs folder is named from there.
@@ -274,6 +289,7 @@ $(ECO)/views/bmc_%.lib: $(ECO)/views/bmc_%.spef
 	$(call estimate_note,$@)
 
 $(ECO)/views/bmc.lef: $(ECO)/views/bmc_ss_100C_1v60.lib ;
+endif
 
 # Copies that complete a revision's hand-off: build folder, SDC prefix and
 # pin order
@@ -296,7 +312,10 @@ $(1)/views/modes/bmc_%.sdc: constraints/$(2)_%.sdc
 endef
 
 $(eval $(call handoff_views,$(BUILD),bmc,flow/bmc.pins))
+ifeq ($(LEVEL),bmc)
 $(eval $(call handoff_views,$(ECO),bmc_eco,$(ECO)/bmc_eco.pins))
+endif
+
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -318,7 +337,7 @@ include checks/selftest.mk
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci
+.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci ci-one-pipe
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones
@@ -333,13 +352,15 @@ cases:
 FOURSTATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
-fourstate:
-	mkdir -p build/fourstate
-	iverilog -g2012 -o build/fourstate/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
-	    checks/bmc_fourstate_tb.sv $(SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> build/fourstate/compile.log \
-	    || { tail -n 20 build/fourstate/compile.log; exit 1; }
-	vvp -n build/fourstate/sim | tee build/fourstate/run.log | grep -E 'FOURSTATE|unknown'
-	grep -q 'FOURSTATE PASS' build/fourstate/run.log
+FOURSTATE := $(if $(filter bmc,$(LEVEL)),build/fourstate,$(BUILD)/fourstate)
+
+fourstate: $(filter $(ONE_PIPE_TOP),$(LEVEL_SOURCES))
+	mkdir -p $(FOURSTATE)
+	iverilog -g2012 -o $(FOURSTATE)/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
+	    checks/bmc_fourstate_tb.sv $(LEVEL_SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> $(FOURSTATE)/compile.log \
+	    || { tail -n 20 $(FOURSTATE)/compile.log; exit 1; }
+	vvp -n $(FOURSTATE)/sim | tee $(FOURSTATE)/run.log | grep -E 'FOURSTATE|unknown'
+	grep -q 'FOURSTATE PASS' $(FOURSTATE)/run.log
 
 bench:
 	signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
@@ -365,8 +386,6 @@ bench-long:
 # The one-pipe derivative's top level: rtl/bmc.sv with the default of PIPES
 # set to 1, which must be the only difference. Its design description names
 # this file, since the bench may not override a parameter.
-ONE_PIPE_TOP := build/bmc_one_pipe/rtl/bmc.sv
-
 $(ONE_PIPE_TOP): rtl/bmc.sv
 	mkdir -p $(dir $@)
 	sed 's/^\(  parameter int  *PIPES  *= \)2,$$/\11,/' $< > $@.new
@@ -379,32 +398,48 @@ bench-one-pipe: $(ONE_PIPE_TOP)
 	signoff run signoff/bmc_one_pipe.toml --only lock,design,bench -j $(THREADS) --out build/signoff-one-pipe-bench
 
 early: $(BUILD)/global_place.odb
-	signoff run signoff/bmc.toml --early $< -j $(THREADS) --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-one-pipe)
 
-# Continuous integration: the model, the bench and its one-pipe run, the flow
-# through global placement with its floorplan check, and the early constraint
-# check
-ci: model fourstate bench bench-one-pipe ci-flow early
+# Continuous integration: the model, the bench of both levels, and for each
+# level the flow through global placement with its floorplan check and the
+# early constraint check
+ci: model fourstate bench bench-one-pipe ci-flow early ci-one-pipe
 	@echo "ci: every target passed"
+
+ci-one-pipe:
+	$(MAKE) LEVEL=bmc_one_pipe ci-flow early
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff own-checks own-checks-eco check-floorplan-eco check-macros-eco
+.PHONY: signoff signoff-level own-checks own-checks-eco check-floorplan-eco check-macros-eco
 
-CHECKS  := build/checks
+CHECKS  := $(if $(filter bmc,$(LEVEL)),build/checks,build/checks/$(LEVEL))
 MODES   := func shift capture
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# The whole sign-off run and the project's own checks of each revision. Each
-# runs even when an earlier one fails, and any failure fails the target.
-# RELEASE=1 runs both sign-off runs under the release bars, where no item may
-# stand open.
+# The whole sign-off run and the project's own checks of every level. The
+# derivative is built and signed off beside the base and its ECO revision, on
+# threads of its own, and writes its output to build/signoff-one-pipe.log.
+# Each step runs even when an earlier one fails, and any failure fails the
+# target. RELEASE=1 runs every sign-off run under the release bars, where no
+# item may stand open.
 RELEASE ?=
 SIGNOFF_FLAGS := -j $(THREADS)$(if $(RELEASE), --release)
+ONE_PIPE_THREADS ?= 6
 
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
+signoff:
+	@mkdir -p build
+	status=0; \
+	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(ONE_PIPE_THREADS) signoff-level > build/signoff-one-pipe.log 2>&1 & one_pipe=$$!; \
+	$(MAKE) LEVEL=bmc signoff-level || status=1; \
+	wait $$one_pipe || { status=1; echo "signoff: bmc_one_pipe failed, see build/signoff-one-pipe.log"; }; \
+	grep -E '^(SIGNOFF|FAIL|FLOORPLAN|FOURSTATE|SELFTEST)' build/signoff-one-pipe.log; \
+	exit $$status
+
+ifeq ($(LEVEL),bmc)
+signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	status=0; \
 	signoff run signoff/bmc.toml $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -412,6 +447,15 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	signoff run signoff/bmc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
+else
+signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(ONE_PIPE_TOP)
+	status=0; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff-one-pipe || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-floorplan
+endif
 
 # Own checks of a revision: target suffix, build folder, checks folder and
 # the revision's name, which its SDCs carry
@@ -466,8 +510,11 @@ fourstate-final$(1): $(2)/final.v
 endef
 
 $(eval $(call own_checks,,$(BUILD),$(CHECKS),bmc))
+ifeq ($(LEVEL),bmc)
 $(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco))
+endif
 
+ifeq ($(LEVEL),bmc)
 # The ECO's floorplan check
 # The floorplan check reads the pin order by a fixed name, so it runs in a
 # folder of its own whose order is the ECO revision's, on the final database
@@ -486,3 +533,4 @@ check-floorplan-eco: $(ECO)/final.odb $(ECO)/bmc_eco.pins
 # The macros stay where the base placed them, which [frozen] cannot hold alone
 check-macros-eco: $(BUILD)/final.odb $(ECO)/final.odb
 	openroad -python -no_init -no_splash checks/macro_placement.py --start $(BUILD)/final.odb --final $(ECO)/final.odb
+endif

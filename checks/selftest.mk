@@ -4,14 +4,17 @@
 
 .PHONY: selftest selftest-early selftest-eco
 
-# Every own check on a bad copy of its input, which it must fail
+# Every own check on a bad copy of its input, which it must fail. The cases
+# run from the base's make, the derivative's floorplan among them.
+ifeq ($(LEVEL),bmc)
 selftest: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/global_place.odb \
           build/checks/parasitics/ss_100C_1v60.spef
 	BUILD=$(BUILD) bash checks/selftest.sh
 
 # The cases that need no routed database
 selftest-early: $(BUILD)/global_place.odb
-	BUILD=$(BUILD) bash checks/selftest.sh clock-slew fourstate floorplan
+	$(MAKE) LEVEL=bmc_one_pipe build/bmc_one_pipe/global_place.odb
+	BUILD=$(BUILD) ONE_PIPE=build/bmc_one_pipe bash checks/selftest.sh clock-slew fourstate floorplan floorplan-one-pipe
 
 # The ECO revision's own cases
 selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins
@@ -20,3 +23,4 @@ selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins
 own-checks: selftest
 own-checks-eco: selftest-eco
 ci: selftest-early
+endif

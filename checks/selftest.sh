@@ -7,9 +7,10 @@
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
 # fourstate-final and floorplan, all of them by default, and the ECO
-# revision's macros and floorplan-eco. BUILD names the build folder to copy
-# from, ECO the ECO revision's, PARASITICS the slow-corner parasitics of the
-# base's final database, and WORK the scratch folder.
+# revision's macros and floorplan-eco, and the one-pipe derivative's
+# floorplan-one-pipe. BUILD names the build folder to copy from, ECO the ECO
+# revision's, ONE_PIPE the derivative's, PARASITICS the slow-corner
+# parasitics of the base's final database, and WORK the scratch folder.
 #
 # Each case copies the Makefile and the flow files into a folder of its own,
 # puts one bad input into that copy's build folder and runs the check's own
@@ -22,6 +23,7 @@ cd "$(dirname "$0")/.."
 
 build=$(realpath -m "${BUILD:-build/bmc}")
 eco=$(realpath -m "${ECO:-build/bmc_eco}")
+one_pipe=$(realpath -m "${ONE_PIPE:-build/bmc_one_pipe}")
 parasitics=$(realpath -m "${PARASITICS:-build/checks/parasitics/ss_100C_1v60.spef}")
 work=$(realpath -m "${WORK:-build/selftest}")
 
@@ -34,7 +36,7 @@ fi
 # Case folders
 prepare() {
     rm -rf "$1"
-    mkdir -p "$1/build/bmc" "$1/build/bmc_eco" "$1/build/checks/parasitics"
+    mkdir -p "$1/build/bmc" "$1/build/bmc_eco" "$1/build/bmc_one_pipe" "$1/build/checks/parasitics"
     cp -r Makefile design.json checks constraints flow rtl tb "$1"
 }
 
@@ -180,6 +182,10 @@ bad_floorplan() {
     move_accumulator "$1" "$build/global_place.odb" "$1/build/bmc/place.odb"
 }
 
+bad_floorplan_one_pipe() {
+    move_accumulator "$1" "$one_pipe/global_place.odb" "$1/build/bmc_one_pipe/place.odb"
+}
+
 bad_macros() {
     move_accumulator "$1" "$eco/final.odb" "$1/build/bmc_eco/final.odb"
     ln -s "$build/final.odb" "$1/build/bmc/final.odb"
@@ -222,6 +228,10 @@ input[floorplan]="a global placement with u_acc moved 40 um west"
 target[floorplan]="-o build/bmc/place.odb check-floorplan"
 expected[floorplan]='^FAIL keep-outs '
 
+input[floorplan-one-pipe]="a one-pipe global placement with u_acc moved 40 um west, off the inner snapshot column"
+target[floorplan-one-pipe]="-o build/bmc_one_pipe/place.odb check-floorplan LEVEL=bmc_one_pipe"
+expected[floorplan-one-pipe]='^FAIL arrangement '
+
 input[macros]="an ECO database with u_acc moved 40 um west"
 target[macros]="-o build/bmc/final.odb -o build/bmc_eco/final.odb check-macros-eco"
 expected[macros]='^FAIL  placement +u_acc'
@@ -233,7 +243,7 @@ expected[floorplan-eco]='^FAIL pin sides '
 # Runs
 # The case's make is cleared of the caller's flags and variables, which could
 # point it back at the real build folder.
-unset MAKEFLAGS MAKEOVERRIDES
+unset MAKEFLAGS MAKEOVERRIDES LEVEL
 failed=0
 mkdir -p "$work"
 for name in "${cases[@]}"; do

@@ -1,8 +1,9 @@
 # ==============================================================================
-# check_floorplan.tcl    Floorplan, pin and scan targets of the placed bmc
+# check_floorplan.tcl    Floorplan, pin and scan targets of a placed level
 # ==============================================================================
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/bmc/place.odb"}]
+set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bmc"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/place.odb"}]
 read_db $database
 
 set block  [ord::get_db_block]
@@ -50,10 +51,20 @@ item [expr {abs($aspect - 1.6) <= 0.01}] aspect \
 # Macros
 # ------------------------------------------------------------------------------
 
-set planned {
-    u_snap0  R0    u_snap2  MX    u_snap1  R0    u_snap3  MX
-    u_work00 R0    u_work01 R0    u_work10 MX    u_work11 MX
-    u_acc    R0    u_coef   MX
+if {$level eq "bmc"} {
+    set planned {
+        u_snap0  R0    u_snap2  MX    u_snap1  R0    u_snap3  MX
+        u_work00 R0    u_work01 R0    u_work10 MX    u_work11 MX
+        u_acc    R0    u_coef   MX
+    }
+    set edge_least 28.0
+} else {
+    set planned {
+        u_snap0  R0    u_snap1  MX    u_snap2  R0    u_snap3  MX
+        u_work00 R0    u_work01 MX
+        u_acc    R0    u_coef   MX
+    }
+    set edge_least 60.0
 }
 item [expr {[lsort [dict keys $macros]] eq [lsort [dict keys $planned]]}] macros \
     "[dict size $macros] found: [lsort [dict keys $macros]]"
@@ -101,10 +112,10 @@ dict for {name box} $boxes {
     foreach side {west east south north} edge_room $edge macro_room $apart {
         set least [expr {min($edge_room, $macro_room)}]
         lappend room [format "%s %.2f" $side $least]
-        # 60 um to any macro and on the east and west; 28 um north and south of the core edge, where the snapshot column leaves no more
-        if {$macro_room < 60.0 || ($side in {west east} && $edge_room < 60.0) || $edge_room < 28.0} { set passed 0 }
+        # 60 um to any macro and on the east and west. In the base, 28 um north and south of the core edge, where the snapshot column leaves no more
+        if {$macro_room < 60.0 || ($side in {west east} && $edge_room < 60.0) || $edge_room < $edge_least} { set passed 0 }
     }
-    item $passed "$name channels" "[join $room {, }] um (60; 28 to the core north and south)"
+    item $passed "$name channels" "[join $room {, }] um (60; [format %.0f $edge_least] to the core north and south)"
 }
 
 # Data-flow arrangement: the snapshot column on the west edge from south to
@@ -114,7 +125,21 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 proc low  {name side} { return [lindex [dict get $::boxes $name] [expr {$side eq "x" ? 0 : 1}]] }
 proc high {name side} { return [lindex [dict get $::boxes $name] [expr {$side eq "x" ? 2 : 3}]] }
-if {[dict size $boxes] == 10} {
+if {$level eq "bmc_one_pipe" && [dict size $boxes] == 8} {
+    # Two snapshot columns toward the north of the west edge, each R0 below MX,
+    # the accumulator below the inner one, the work banks in one column east
+    # of them on either side of the centre, the coefficient table north-east
+    set pairs [expr {[low u_snap0 x] == [low u_snap1 x] && [low u_snap2 x] == [low u_snap3 x]
+                     && [high u_snap0 y] < [low u_snap1 y] && [high u_snap2 y] < [low u_snap3 y]
+                     && [low u_snap0 y] == [low u_snap2 y] && [high u_snap0 x] < [low u_snap2 x]
+                     && [low u_snap0 y] > $centre_y - 200.0}]
+    set below [expr {[low u_acc x] == [low u_snap2 x] && [high u_acc y] < [low u_snap2 y]}]
+    set banks [expr {[low u_work00 x] == [low u_work01 x] && [low u_work00 x] > [high u_snap2 x]
+                     && [high u_work00 y] < $centre_y && [low u_work01 y] > $centre_y}]
+    set east  [expr {[low u_coef x] > [high u_work01 x] && [low u_coef y] > $centre_y}]
+    item [expr {$pairs && $below && $banks && $east}] arrangement \
+        "snapshot pairs [expr {$pairs ? "in two columns" : "misplaced"}], accumulator [expr {$below ? "below the inner column" : "misplaced"}], work banks [expr {$banks ? "south and north of the centre" : "misplaced"}], coefficients [expr {$east ? "north-east" : "misplaced"}]"
+} elseif {$level eq "bmc" && [dict size $boxes] == 10} {
     set column [expr {[low u_snap0 y] < [low u_snap2 y] && [low u_snap2 y] < [low u_snap1 y] && [low u_snap1 y] < [low u_snap3 y]}]
     foreach name {u_snap0 u_snap2 u_snap1 u_snap3} {
         set column [expr {$column && [low $name x] == [low u_snap0 x] && [low $name x] < [low u_work00 x]}]
@@ -124,7 +149,7 @@ if {[dict size $boxes] == 10} {
     item [expr {$column && $pipes && $east}] arrangement \
         "snapshot column [expr {$column ? "in order" : "out of order"}], pipes [expr {$pipes ? "south and north" : "misplaced"}], accumulator and coefficients [expr {$east ? "east" : "misplaced"}]"
 } else {
-    item 0 arrangement "needs all ten macros"
+    item 0 arrangement "[dict size $boxes] macros, the plan of $level has [dict size $planned]"
 }
 
 # Keep-outs: no row, and so no legal cell, within 5 um of a macro

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment met4 0.00
 
 # Place and master of every cell before the edits, and nets rewired by hand
 proc eco_begin {} {
+    if {![info exists ::eco_routed]} { set ::eco_routed 0 }
     set ::eco_nets {}
     set ::eco_places {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -51,6 +52,7 @@ proc eco_place_and_route {label} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "$label: nets routed again: [dict size $touched]"
+    set ::eco_routed [expr {$::eco_routed + [dict size $touched]}]
     global_route -end_incremental
 
     detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
@@ -101,6 +103,7 @@ proc eco_route {label} {
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+        incr ::eco_routed
     }
     check_antennas -report_file $::reports/${label}_antennas.rpt
 }

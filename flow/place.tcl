@@ -44,6 +44,36 @@ foreach macro [$block getInsts] {
 puts "read registers moved to their SRAM pins: $moved"
 
 # ------------------------------------------------------------------------------
+# Output port drivers
+# ------------------------------------------------------------------------------
+
+# In the one-pipe derivative each output port's buffer is moved to its pin,
+# just inside the core, so that the wire to the port stays short. In the base
+# the routed repair left coef_data[37] at 0.73 ns at ss, with its driver far
+# from the pin and nothing it could buffer at a port.
+if {$level eq "bmc_one_pipe"} {
+    set die  [$block getDieArea]
+    set core [$block getCoreArea]
+    set port_drivers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+            error "output ports: [$bterm getName] is not driven by one buffer alone"
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set width  [[$driver getMaster] getWidth]
+        set height [[$driver getMaster] getHeight]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $driver setLocation $x $y
+        incr port_drivers
+    }
+    puts "output port drivers moved to their pins: $port_drivers"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -261,6 +261,9 @@ puts "round $round: clock pins split: $clock_split"
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_route repair
+if {$::eco_routed == 0} {
+    puts "round $round: nothing changed"
+}
 
 write_db $build/repair.odb.new
 file rename -force $build/repair.odb.new $build/repair.odb
