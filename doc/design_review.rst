@@ -21,11 +21,12 @@ Every test named below passed on the RTL in the sign-off bench run
 ``signoff-tests``, or in its own make target where the table says so. The
 last column gives where the finding is checked on the final netlist. The
 sign-off's gate-level check (``gatesim``) runs each of the eleven bench runs
-on the synthesized and the final netlist. It last passed in the whole
-sign-off run R10, on the bench of that run, so the bench changes made since
-then have not yet run on the netlist. RTL assertions are not part of a
-netlist, which the sign-off's ``equiv`` and ``rtl`` checks hold to the RTL
-instead.
+on the synthesized and the final netlist. It passed in the whole sign-off
+runs R12, R14 and R15 on the bench of release 1.0, which has not changed
+since R12. In R14 and R15 it passed for both revisions, with each of a
+revision's 22 netlist runs started from four states of the flops (three
+random seeds and all ones). RTL assertions are not part of a netlist,
+which the sign-off's ``equiv`` and ``rtl`` checks hold to the RTL instead.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -47,7 +48,7 @@ instead.
      - The lane's accumulator writes fell at cycles 9 and 10, past the 9-cycle bound.
      - e·conj(u) done in cycle 6, writes in cycles 6 to 8, each sum straight to the write port.
      - RTL assertion in the lane (last write 8 cycles after the work-bank read), placed timing of run R03
-     - sign-off ``slack`` of run R10
+     - sign-off ``slack`` of runs R14 and R15
    * - R3
      - serious
      - Accumulator words wrapped within an ordinary epoch, and masked pairs kept growing.
@@ -59,7 +60,7 @@ instead.
      - SRAM contents are unknown after reset, so the first coefficients are X.
      - 512-cycle initialization after core reset, local requests and frames wait for it.
      - ``reset_core``, ``reset_both``, ``make fourstate``
-     - ``gatesim`` runs both, and ``make fourstate-final`` is the four-state run on the final netlist (R10)
+     - ``gatesim`` runs both, and ``make fourstate-final`` is the four-state run on the final netlist (R12, R14 and R15)
    * - R5
      - serious
      - Zero power divides by zero.
@@ -95,7 +96,7 @@ instead.
      - Port-1 address pins sit on the east and south sides, across from the read logic.
      - Channels of at least 60 µm east and west, address registers at the east pins.
      - run R03, trial global route with no overflow at the macro corners
-     - sign-off ``routing`` and ``slack`` of run R10
+     - sign-off ``routing`` and ``slack`` of runs R14 and R15
    * - R11
      - minor
      - One-pipe parking collided with the lane on the accumulator ports.
@@ -189,16 +190,16 @@ A second reading of the plan gave five more cases.
      - In the test modes the resets bypass their synchronizers, and each had a 10 ns bound from its pin on top of a 10 ns input budget, so recovery failed by 9 ns at ss. ``rst_band_n`` also reached the core flops that follow a band reset, a path between the two test clocks.
      - In test mode the core flops take ``rst_core_n`` in place of the band reset, and both resets are timed like other inputs, with recovery and removal against their budgets.
      - sign-off ``slack`` in ``shift`` and ``capture``
-     - layout run R10 alone, since the bench holds ``test_mode`` low
+     - layout runs R14 and R15 alone, since the bench holds ``test_mode`` low
    * - L6
      - moderate
      - Global placement pulled SRAM read registers up to 100 um from their data pins, and after routing three ``dout1`` pins drove up to 69 fF against the macro's 27.6 fF.
      - Each read register is moved to its data pin, off the macro edge, before repair at placement.
      - sign-off ``electrical``
-     - layout run R10
+     - layout runs R14 and R15
    * - L7
      - moderate
      - The write-data pins of ``u_acc`` face the south edge and the logic lies to the north, and the channel between ``u_work10`` and ``u_work11`` carries most traffic between the centre and the north edge. Nets there were routed about twice their length, mostly on met1 and met2, and after the routed repair three pins stayed over the slew limit and one register clock pin reached 470 ps at tt.
      - The repair on the routed wires buffers a net beside the SRAM pin that it reaches, buffers a read-data pin over its load limit, and splits a register clock leaf that is over 0.2 ns at ss, then repairs hold in each mode. Global routing holds back no met4, which gives the channel one more met4 track a gcell and shortened the detours there at global route (runs GR1 and GR10). The floorplan is unchanged.
-     - sign-off ``electrical`` and ``clocks`` on the routed runs R09 and R10, and runs/global-route-layers.rst
-     - layout run R10
+     - sign-off ``electrical`` and ``clocks`` on the routed runs R09 and R10, and the record Runs GR1 to GR22: Layers of the Long Nets at Global Route
+     - layout runs R14 and R15

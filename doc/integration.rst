@@ -158,9 +158,9 @@ The test and reset ports have a quarter of the period of their clock in
 every mode. In the test modes ``scan_en`` is also timed against ``clk_band``
 with the same budget, because it reaches chain 0. In ``func`` each reset pin is
 bounded by a 10 ns maximum delay to its synchronizer and has no hold check.
-In the test modes the resets bypass the synchronizers, and recovery and
-removal are timed against the 10 ns budget instead. The test-mode constraints
-of the two revisions are the same.
+In the test modes the resets are timed against the budget of the table
+instead (section 5). The test-mode constraints of the two revisions are the
+same.
 
 4 Clocks
 ========
@@ -292,9 +292,23 @@ The three synchronizers are listed below.
    ``u_band_reset_core``  ``rst_band_n``  ``clk_core``  the sequencer
    =====================  ==============  ============  ==============================
 
-With ``test_mode`` high every synchronizer is bypassed, and each domain takes
-its reset straight from its own pin. ``u_band_reset_core`` then follows
-``rst_core_n``, so no reset path crosses between the test clocks.
+In the test modes the reset synchronizers are bypassed and each reset pin
+reaches only the flops of its own clock, so the shift and capture constraints
+time it as an input of that clock, with recovery and removal checked against
+its 10 ns budget. ``u_band_reset_core`` then follows ``rst_core_n``, so no
+reset path crosses between the test clocks.
+
+The sign-off runs of R14 and E05 found the worst recovery and removal slack
+below, the same in ``shift`` and ``capture``, and run R15 repeated them.
+
+.. table:: Test-mode recovery and removal, runs R14 and E05
+
+   ========  ============  ===========  ===========  ==================================================
+   Check     Corner        ``bmc``      ``bmc_eco``  Worst path
+   ========  ============  ===========  ===========  ==================================================
+   recovery  ss_100C_1v60  +20.940 ns   +20.926 ns   ``rst_core_n`` to ``u_updater.coef_data[29]``
+   removal   ff_n40C_1v95  +0.190 ns    +0.190 ns    ``rst_band_n`` to ``u_band_reset.stage2``
+   ========  ============  ===========  ===========  ==================================================
 
 6 Scan and Test Modes
 =====================

@@ -98,7 +98,7 @@ reason = "band reset as the core sees it, released through its own bmc_reset_syn
 scheme = "other"
 from   = ["rst_band_n", "rst_core_n"]
 modes  = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so each reset pin drives its own domain's flops directly and is timed to their recovery and removal by the shift and capture constraints"
+reason = "in the test modes the reset synchronizers are bypassed and each reset pin reaches only the flops of its own clock, so the shift and capture constraints time it as an input of that clock, with recovery and removal checked against its 10 ns budget"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -147,6 +147,24 @@ and Python 3 with NumPy. It uses sky130A's sky130_fd_sc_hd cells and
 sky130_sram_macros from `$PDK_ROOT`. `build/` may be a link to a cache folder;
 every result rebuilds from the committed files.
 
+The build and the checks read the environment variables below. `PDK_ROOT`
+and `FLOW_HOME` have no default in the Makefile and must be set, and the
+others can be given on the make command line.
+
+| Variable | Read by | Value |
+|---|---|---|
+| `PDK_ROOT` | the Makefile (SRAM views, layout LEF and GDS, the four-state runs' cell models), `flow/setup.tcl`, `flow/synth.tcl` and the scripts that source them, `checks/extract.tcl`, `checks/insertion_delay.tcl`, `checks/scan_shift.py` | `/opt/pdk` on this machine |
+| `FLOW_HOME` | the Makefile, for the KLayout layer map `platforms/sky130hd/sky130hd.lyt` and the GDS stream `util/def2stream.py` | `/opt/orfs/flow` on this machine |
+| `THREADS` | the Makefile, which passes it to OpenROAD and `signoff -j` and exports it to the flow and check scripts | 8 by default |
+| `LEVEL` | the Makefile and `flow/level.tcl`, which build under `build/LEVEL` | `bmc` by default, or `bmc_one_pipe` |
+| `RELEASE` | `make signoff`, where `RELEASE=1` gives both sign-off runs the release bars | unset by default |
+| `BUILD`, `ECO`, `PARASITICS`, `WORK` | `checks/selftest.sh`, for the build folders and parasitics that it copies and the folder it works in | set by the self-test targets, or folders under `build/` |
+| `BMC_MODEL_FAULT` | `model/check_model.py`, which injects the named error to show the check failing | unset by default |
+
+The Makefile sets `PIPES`, `CORNER`, `MODE`, `ROUND`, `DATABASE`, `SPEF`,
+`REVISION`, `COPY`, `IMAGE` and `FAST` for each tool run it starts, so they
+need not be set by hand.
+
 ## Documents
 
 - `doc/spec.rst`: the block specification, with its floorplan and clocking.
