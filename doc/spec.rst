@@ -469,3 +469,172 @@ base layout. The east pins therefore take 0.54 to 0.69 of the edge's height
 ``coef_epoch`` at the north end. At a pitch of about 5.8 µm the 50 pins sit
 on every eighth or ninth met3 track. The ECO may add or move at most 1,000
 cells, and a flop that moves stays on its clock leaf and its scan chain.
+
+6.5 One-pipe derivative
+-----------------------
+
+The derivative ``bmc_one_pipe`` is the frozen RTL with ``PIPES`` = 1, so it
+has one butterfly pipe and eight macros. Its ports, register map, clocks,
+modes, resets, port budgets, pin order and insertion caps are those of the
+base revision, and the coefficient stream leaves on the north edge. A set of
+four frames takes 3,911 core cycles (section 4.1), against the limit of
+4,400.
+
+The outline follows the rule of section 6.1 and was fixed at the
+derivative's first floorplan (run P01). The table below gives its
+derivation.
+
+.. list-table:: Outline of the one-pipe derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Standard-cell area
+     - 220,709.18 µm²
+     - first synthesis with ``PIPES`` = 1
+   * - Macro area
+     - 1,994,830.02 µm²
+     - five 683.1 x 416.54 µm and three 479.78 x 397.5 µm
+   * - Core
+     - 2,806.92 x 1,754.40 µm
+     - 45% utilization at 1.6:1, on the site and row grid
+   * - Die
+     - 2,827.16 x 1,776.16 µm (5.021 mm²)
+     - core with the base's pin margins of 10.12 and 10.88 µm
+   * - Starting utilization
+     - 44.99%
+     - run P01
+
+A column of the four snapshot buffers would be 1,666 µm tall and leave
+88 µm for five channels in a core 1,754.40 µm tall, so the buffers form a
+block of two columns instead. Four macro columns as in the base (683.1,
+683.1, 479.78 and 683.1 µm) would leave 278 µm for five channels, under
+60 µm each. The accumulator therefore sits below the inner snapshot column,
+and the macros take four columns of 683.1, 683.1, 479.78 and 479.78 µm,
+which leave 481.16 µm for the five channels. Each channel takes 60 µm and a
+share of the 181.16 µm left, by the weights 1, 2, 1, 1 and 1 from west to
+east, rounded down to the site width. The channel between the snapshot
+columns takes the double share.
+
+.. list-table:: Macros of the one-pipe derivative (run P01, lower-left corner in µm)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+     - Role
+   * - ``u_snap0``
+     - R0
+     - 100.28
+     - 798.66
+     - band 0, outer column, lower row
+   * - ``u_snap1``
+     - MX
+     - 100.28
+     - 1,281.66
+     - band 1, outer column, upper row
+   * - ``u_snap2``
+     - R0
+     - 903.44
+     - 798.66
+     - band 2, inner column, lower row
+   * - ``u_snap3``
+     - MX
+     - 903.44
+     - 1,281.66
+     - band 3, inner column, upper row
+   * - ``u_acc``
+     - R0
+     - 903.44
+     - 81.06
+     - below the inner column
+   * - ``u_work00``
+     - R0
+     - 1,676.70
+     - 127.70
+     - work bank, south of the pipe
+   * - ``u_work01``
+     - MX
+     - 1,676.70
+     - 1,245.50
+     - work bank, north of the pipe
+   * - ``u_coef``
+     - MX
+     - 2,246.64
+     - 1,245.50
+     - coefficient table, north-east
+
+Each snapshot column is a pair, R0 below MX, so that the port-1 read data of
+both buffers face the channel between them. The two columns' channels lie in
+one line and run east to the pipe. Bands 0 and 2 take the lower row and bands
+1 and 3 the upper row, in the order of their pins on the west edge. The
+buffers that the pipe reads in one round share an address (``u_snap0`` with
+``u_snap2``, and ``u_snap1`` with ``u_snap3``) and sit side by side in one
+row. The port-0 data of the lower row face the capture gap above the
+accumulator, and those of the upper row the north edge. The band-domain
+capture logic sits in those two gaps. The two work banks share a column east
+of the block, on either side of the butterfly and the lane, with their read
+sides facing the centre. The coefficient table sits in the north-east corner
+below its pins, and the updater between it and the accumulator. The control
+logic sits on the south edge beside the ring pins.
+
+The table below gives every channel and gap of run P01.
+
+.. list-table:: Channels and gaps of the one-pipe derivative (run P01)
+   :header-rows: 1
+
+   * - Channel or gap
+     - Width
+     - Rule
+   * - Core west edge to the outer snapshot column
+     - 90.16 µm
+     - at least 60 µm
+   * - Between the snapshot columns
+     - 120.06 µm
+     - at least 60 µm, double share
+   * - Inner snapshot column and accumulator to the work banks
+     - 90.16 µm
+     - at least 60 µm
+   * - Work banks to the coefficient table
+     - 90.16 µm
+     - at least 60 µm
+   * - Coefficient table to the core east edge
+     - 90.62 µm
+     - at least 60 µm
+   * - Between the buffers of a snapshot pair
+     - 66.46 µm
+     - the first step of at least 60 µm on the 6.9 µm grid of top edges
+   * - Upper snapshot row to the core north edge
+     - 67.08 µm
+     - at least 60 µm
+   * - Capture gap, lower snapshot row to the accumulator
+     - 301.06 µm
+     - about 300 µm
+   * - Accumulator to the core south edge
+     - 70.18 µm
+     - at least 60 µm
+   * - Work banks to the core south and north edges
+     - 116.82 and 122.28 µm
+     - the base's gap of 120 µm, on the grid
+   * - Between the work banks
+     - 720.30 µm
+     - the pipe and the lane
+
+The channel between the snapshot columns carries the inner column's port-0
+address and control, which the band clock drives from the capture logic, and
+the outer column's port-1 address and select, which the core clock drives
+from the pipe, since both sets of pins lie on the macros' facing sides. Nets
+of the two clocks therefore share it, and it takes the widest share. The
+inner column's port-0 data pins lie 1,019 to 1,199 µm from the west edge, and
+1,567 µm at most from an input pin of the band that each buffer stores. The
+band inputs pass one register stage (the capture's sample words) before those
+pins, so the 4.0 ns input budget leaves 5.7 ns of the band period after setup
+uncertainty for the wire from the pin to that register, and a full period
+from the register to the macro.
+
+Every macro keeps 60 µm to its neighbours and to every core edge, which the
+floorplan check holds for this level. The power grid, pin order and clock
+scripts are the base's. The supplies are fed at the west and east ends of
+the derivative's own met5 straps.

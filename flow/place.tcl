@@ -50,13 +50,14 @@ puts "read registers moved to their SRAM pins: $moved"
 # In the one-pipe derivative each output port's buffer is moved to its pin,
 # just inside the core, so that the wire to the port stays short. In the base
 # the routed repair left coef_data[37] at 0.73 ns at ss, with its driver far
-# from the pin and nothing it could buffer at a port.
+# from the pin and nothing it could buffer at a port. The scan outputs are
+# tied low until the scan stage, which puts their buffers at the pins.
 if {$level eq "bmc_one_pipe"} {
     set die  [$block getDieArea]
     set core [$block getCoreArea]
     set port_drivers 0
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
         set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
         if {[llength $drivers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
             error "output ports: [$bterm getName] is not driven by one buffer alone"
