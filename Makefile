@@ -4,6 +4,9 @@
 
 THREADS ?= 8
 
+# Threads of the derivative where it runs beside the base
+ONE_PIPE_THREADS ?= 6
+
 # The level that the flow builds: bmc, the released block with two pipes, or
 # bmc_one_pipe, its derivative with one. Both use the same scripts, which read
 # LEVEL, and the same constraints.
@@ -337,7 +340,7 @@ include checks/selftest.mk
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci ci-one-pipe
+.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci ci-base ci-one-pipe
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones
@@ -402,12 +405,22 @@ early: $(BUILD)/global_place.odb
 
 # Continuous integration: the model, the bench of both levels, and for each
 # level the flow through global placement with its floorplan check and the
-# early constraint check
-ci: model fourstate bench bench-one-pipe ci-flow early ci-one-pipe
-	@echo "ci: every target passed"
+# early constraint check. The derivative's part runs beside the base's on
+# threads of its own, and the self-test of the early checks follows both.
+ci:
+	@mkdir -p build
+	status=0; \
+	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(ONE_PIPE_THREADS) ci-one-pipe > build/ci-one-pipe.log 2>&1 & one_pipe=$$!; \
+	$(MAKE) LEVEL=bmc ci-base || status=1; \
+	wait $$one_pipe || { status=1; tail -n 30 build/ci-one-pipe.log; echo "ci: the derivative's part failed, see build/ci-one-pipe.log"; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN)' build/ci-one-pipe.log; \
+	$(MAKE) LEVEL=bmc selftest-early || status=1; \
+	[ $$status = 0 ] && echo "ci: every target passed"; \
+	exit $$status
 
-ci-one-pipe:
-	$(MAKE) LEVEL=bmc_one_pipe ci-flow early
+ci-base: model fourstate bench ci-flow early
+
+ci-one-pipe: bench-one-pipe ci-flow early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -427,8 +440,6 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # item may stand open.
 RELEASE ?=
 SIGNOFF_FLAGS := -j $(THREADS)$(if $(RELEASE), --release)
-ONE_PIPE_THREADS ?= 6
-
 signoff:
 	@mkdir -p build
 	status=0; \

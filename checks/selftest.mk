@@ -22,5 +22,4 @@ selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins
 
 own-checks: selftest
 own-checks-eco: selftest-eco
-ci: selftest-early
 endif
