@@ -61,17 +61,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=case +case=basic",
-      "+test=case +case=masks",
-      "+test=case +case=config",
-      "+test=case +case=full_scale",
-      "+test=case +case=silent",
-      "+test=phase",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_band",
-      "+test=reset_both"
+      "+test=workload +set_cycles=4800",
+      "+test=case +case=basic +set_cycles=4800",
+      "+test=case +case=masks +set_cycles=4800",
+      "+test=case +case=config +set_cycles=4800",
+      "+test=case +case=full_scale +set_cycles=4800",
+      "+test=case +case=silent +set_cycles=4800",
+      "+test=phase +set_cycles=4800",
+      "+test=ring +set_cycles=4800",
+      "+test=reset_core +set_cycles=4800 +sweep_first=2147 +sweep_last=2165",
+      "+test=reset_band +set_cycles=4800 +sweep_first=2147 +sweep_last=2165",
+      "+test=reset_both +set_cycles=4800 +sweep_first=2147 +sweep_last=2165"
     ]
   },
   "spec": "doc/spec.rst",

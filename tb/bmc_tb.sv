@@ -11,7 +11,6 @@ module bmc_tb;
   localparam logic [3:0] NODE        = 4'd5;
   localparam logic [3:0] SERVER      = 4'd14;
   localparam real        STROBE_LEAD = 0.05;
-  localparam int         BAND_GAP    = 3200;
   localparam int         INIT_CYCLES = 512;
 
   // ============================================================================
@@ -25,6 +24,7 @@ module bmc_tb;
   string       case_name;
   int unsigned seed;
   int          watchdog_us;
+  int          set_cycles;
   bit          verbose;
   bit          started = 0;
 
@@ -42,6 +42,8 @@ module bmc_tb;
       seed = 1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
       watchdog_us = 0;
+    if (!$value$plusargs("set_cycles=%d", set_cycles))
+      set_cycles = 2400;
     verbose = $test$plusargs("verbose");
     started = 1;
   end
@@ -184,6 +186,7 @@ module bmc_tb;
         "reset_both":     limit = 8000;
         default:          limit = 4000;
       endcase
+      limit = scaled(limit);
     end
     #(limit * 1000.0);
     fail($sformatf("watchdog after %0d us in test %s", limit, test_name));
@@ -206,6 +209,22 @@ module bmc_tb;
 
   function automatic int random_range(input int low, input int high);
     return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // ============================================================================
+  // Set period
+  // ============================================================================
+
+  // Waits that depend on the set period are written for 2,400 core cycles a
+  // set and scale with +set_cycles, the core cycles that the bench allows a
+  // set. A gap between bursts lasts that long, so that the set before has
+  // ended when the next burst comes.
+  function automatic int scaled(input int cycles);
+    return int'(longint'(cycles) * set_cycles / 2400);
+  endfunction
+
+  function automatic int band_gap();
+    return int'($ceil(set_cycles * core_period / band_period));
   endfunction
 
   // ============================================================================
@@ -1035,6 +1054,7 @@ module bmc_tb;
     int band_low;
     int older_low;
     int oldest;
+    int ack_first;
     int tried [$];
     int candidates [$];
     bit found;
@@ -1063,9 +1083,10 @@ module bmc_tb;
     // Under continuous frames a half frees at the acknowledge after pass 1,
     // which starts close to the last coef_epoch, and the next capture starts
     // at the mark after that.
-    oldest = swap_high >= 0 ? older_low : low;
-    for (int k = epoch_log_index.size() - 1; k >= 0 && epoch_log_index[k] + 512 > oldest; k--)
-      for (int n = epoch_log_index[k] + 256; n < epoch_log_index[k] + 512; n++)
+    oldest    = swap_high >= 0 ? older_low : low;
+    ack_first = int'(after_ack(-64) * core_period / band_period);
+    for (int k = epoch_log_index.size() - 1; k >= 0 && epoch_log_index[k] + ack_first + 256 > oldest; k--)
+      for (int n = epoch_log_index[k] + ack_first; n < epoch_log_index[k] + ack_first + 256; n++)
         candidates.push_back(n);
     for (int n = low; n <= high; n++)
       candidates.push_back(n);
@@ -1340,7 +1361,7 @@ module bmc_tb;
       current = epoch;
       first   = (reference.sets_in_epoch == 0);
       if (first) begin
-        wait_epochs(epoch, 40000);
+        wait_epochs(epoch, scaled(40000));
         for (int line = 0; line < case_lines; line++)
           if (case_line(line, epoch, 0))
             ring_write(int'(case_config[4 * line + 2]), case_config[4 * line + 3]);
@@ -1354,7 +1375,7 @@ module bmc_tb;
       burst_end = core_cycle;
       if (reference.run_set(new_set))
         epoch++;
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
 
       // writes for the next epoch, made once this epoch's first set is taken
       if (first) begin
@@ -1369,7 +1390,7 @@ module bmc_tb;
       band_drain();
     end
 
-    wait_epochs(case_epochs, 40000);
+    wait_epochs(case_epochs, scaled(40000));
     wait_core(400);
     if (observed_cycle.size() != case_epochs)
       fail($sformatf("%0d epoch streams for the %0d of case %s", observed_cycle.size(), case_epochs, case_name));
@@ -1468,7 +1489,7 @@ module bmc_tb;
 
     waiting = 0;
     for (int e = first_epoch; e < first_epoch + count; e++) begin
-      wait_epochs(e + 1, 6000);
+      wait_epochs(e + 1, scaled(6000));
       if (match_offset(e) < 0)
         fail($sformatf("workload epoch %0d matches none of the 32 frames with the settings of its start", e));
       if (waiting) begin
@@ -1511,7 +1532,7 @@ module bmc_tb;
     band_count  = 8 * random_range(0, 31) + random_range(0, 7);
     stimulus_on = 1;
     for (int e = 0; e < epochs; e++) begin
-      wait_epochs(e + 1, 6000);
+      wait_epochs(e + 1, scaled(6000));
       match = match_offset(e);
       if (match < 0)
         fail($sformatf("workload epoch %0d matches none of the 32 mark-aligned frames of the stimulus", e));
@@ -1562,7 +1583,7 @@ module bmc_tb;
     // the mark.
     band_count  = 5;
     stimulus_on = 1;
-    wait_epochs(case_epochs, 8 * 2400 * case_epochs);
+    wait_epochs(case_epochs, 8 * set_cycles * case_epochs);
     stimulus_on = 0;
     for (int e = 0; e < case_epochs; e++)
       for (int p = 0; p < 4; p++)
@@ -1718,9 +1739,9 @@ module bmc_tb;
         for (int b = 0; b < 4; b++)
           seen_new[b][k] = 0;
       end
-      queue_gap(BAND_GAP, 0);
+      queue_gap(band_gap(), 0);
 
-      while (core_cycle < burst_end + 1500)
+      while (core_cycle < burst_end + scaled(1500))
         @(core_strobe);
       epoch_at = 0;
       reads    = 0;
@@ -1745,11 +1766,11 @@ module bmc_tb;
           fail($sformatf("read of %03h went back to the old value", 12'h100 * (block + 1) + p));
         if (value === new_value[block][p] && new_value[block][p] !== old_value[block][p])
           seen_new[block][p] = 1;
-        if (core_cycle > burst_end + 8000)
-          fail("no coef_epoch within 8000 cycles of the burst");
+        if (core_cycle > burst_end + scaled(8000))
+          fail($sformatf("no coef_epoch within %0d cycles of the burst", scaled(8000)));
       end
       band_drain();
-      wait_epochs(epochs_taken + 1, 4000);
+      wait_epochs(epochs_taken + 1, scaled(4000));
       compare_epoch(epochs_taken, reference.words, "ring reads across the update");
       epochs_taken++;
     end
@@ -1936,10 +1957,10 @@ module bmc_tb;
     for (int k = 0; k < 2; k++) begin
       play_random_set(k % 2);
       last_sample = last_sample_cycle;
-      wait_epochs(k + 1, 4000);
+      wait_epochs(k + 1, scaled(4000));
       if (k == 0 || observed_cycle[k] - last_sample < set_latency)
         set_latency = observed_cycle[k] - last_sample;
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
     end
     wait_quiet(400);
@@ -1952,8 +1973,8 @@ module bmc_tb;
     config_write(3, 1);
     play_random_set(0);
     burst_end = core_cycle;
-    queue_gap(BAND_GAP, 0);
-    while (core_cycle < burst_end + 1000)
+    queue_gap(band_gap(), 0);
+    while (core_cycle < burst_end + after_ack(744))
       @(core_strobe);
     words_in = ring_words_in;
     ring_tx.push_back(header(NODE, 9, 1, 2, 10, 5));
@@ -1978,10 +1999,10 @@ module bmc_tb;
     for (int k = 0; k < 2; k++) begin
       play_random_set(k);
       void'(reference.run_set(new_set));
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
     end
-    wait_epochs(1, 6000);
+    wait_epochs(1, scaled(6000));
     compare_epoch(0, reference.words, "epoch after a core reset in mid-epoch");
     epochs_taken = 1;
     check_status("STATUS after the epoch");
@@ -2002,7 +2023,7 @@ module bmc_tb;
       play_set();
       burst_end = core_cycle;
       if (k < 2) begin
-        queue_gap(BAND_GAP, 0);
+        queue_gap(band_gap(), 0);
         band_drain();
       end
     end
@@ -2014,12 +2035,12 @@ module bmc_tb;
     for (int k = 3; k < 10; k++) begin
       recall_set(k);
       play_set();
-      queue_gap(k == 3 ? 3 * BAND_GAP : BAND_GAP, 1);
+      queue_gap(k == 3 ? 3 * band_gap() : band_gap(), 1);
       band_drain();
     end
     for (int k = 2; k < 10; k++)
       void'(reference.run_set(sets[k]));
-    wait_epochs(1, 6000);
+    wait_epochs(1, scaled(6000));
     compare_epoch(0, reference.words, "epoch of a frame read again after a core reset");
     epochs_taken = 1;
 
@@ -2035,7 +2056,7 @@ module bmc_tb;
     search_restart();
     if (whole_frames % 2 == 0) begin
       play_random_set(0);
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
       wait_quiet(400);
     end
@@ -2054,12 +2075,12 @@ module bmc_tb;
       play_random_set(point % 2);
       ring_idle();
       if (point < 11) begin
-        wait_epochs(2, 8000);
+        wait_epochs(2, scaled(8000));
         wait_quiet(300);
       end else begin
-        wait_epochs(1, 6000);
+        wait_epochs(1, scaled(6000));
         waited = core_cycle;
-        while (observed_cycle.size() < 2 && core_cycle - waited < 2400)
+        while (observed_cycle.size() < 2 && core_cycle - waited < set_cycles)
           @(core_strobe);
         wait_quiet(300);
       end
@@ -2155,7 +2176,7 @@ module bmc_tb;
     start = core_cycle;
     while (observed_cycle.size() < base + count) begin
       @(core_strobe);
-      if (core_cycle - start > 2400 * (count + 2))
+      if (core_cycle - start > set_cycles * (count + 2))
         fail_with_status($sformatf("continuous frames: %0d of %0d epochs before the core reset",
                                    observed_cycle.size() - base, count));
     end
@@ -2164,12 +2185,12 @@ module bmc_tb;
     if (matched_starts.size() != count)
       fail($sformatf("continuous frames: %0d epochs matched before the core reset, %0d seen", matched_starts.size(),
                      count));
-    wait_core(int'(epoch_at + random_range(700, 1600) - core_cycle));
+    wait_core(int'(epoch_at + random_range(after_ack(444), after_ack(1344)) - core_cycle));
     core_phase(random_range(0, 100));
     core_reset(40.0);
     after_core_reset();
     config_write(3, 0);
-    wait_epochs(4, 12000);
+    wait_epochs(4, scaled(12000));
     feed_on = 0;
     search_all();
     check_first_set_held(observed_cycle[0], "continuous frames");
@@ -2202,6 +2223,13 @@ module bmc_tb;
     return 11 + (sweep_last_ack - sweep_first_ack) / sweep_step + 1 + 2;
   endfunction
 
+  // The later points keep their distance from the acknowledge, which with
+  // one pipe follows round 2's pass 1 and so comes about 1,900 cycles later
+  // in the set.
+  function automatic int after_ack(input int cycles);
+    return sweep_first_ack + cycles;
+  endfunction
+
   function automatic bit sweep_late(input int point);
     return point >= sweep_points() - 2;
   endfunction
@@ -2210,7 +2238,7 @@ module bmc_tb;
     if (point < 11)
       return point - 2;
     if (sweep_late(point))
-      return point == sweep_points() - 2 ? 600 : 1200;
+      return point == sweep_points() - 2 ? after_ack(344) : after_ack(944);
     return sweep_first_ack + (point - 11) * sweep_step;
   endfunction
 
@@ -2261,7 +2289,7 @@ module bmc_tb;
     search_restart();
     for (int k = 0; k < 2; k++) begin
       play_random_set(k % 2);
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
     end
     wait_quiet(400);
@@ -2283,12 +2311,12 @@ module bmc_tb;
     join
     band_drain();
     for (int k = 0; k < 3; k++) begin
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       play_random_set(k % 2);
     end
-    queue_gap(BAND_GAP, 1);
+    queue_gap(band_gap(), 1);
     band_drain();
-    wait_quiet(2600);
+    wait_quiet(scaled(2600));
     if (epochs_taken < 4)
       fail($sformatf("%0d epochs after a band reset in mid-burst, at least 4 expected", epochs_taken));
     check_reset_registers_restore();
@@ -2297,14 +2325,14 @@ module bmc_tb;
     // band reset during an epoch-end stream, which must complete
     play_random_set(1);
     burst_end = core_cycle;
-    wait_epochs(observed_cycle.size() + 1, 4000);
+    wait_epochs(observed_cycle.size() + 1, scaled(4000));
     wait_core(random_range(20, 300));
     random_delay(core_period);
     band_reset(30.0);
     wait_core(400);
     queue_gap(40, 0);
     play_random_set(0);
-    queue_gap(BAND_GAP, 0);
+    queue_gap(band_gap(), 0);
     band_drain();
     wait_quiet(400);
 
@@ -2323,7 +2351,7 @@ module bmc_tb;
         queue_gap(20, 1);
         play_random_burst(POINTS, point % 2);
       end
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
       wait_quiet(300);
       if (observed_cycle.size() == 0)
@@ -2360,7 +2388,7 @@ module bmc_tb;
     int length;
     for (int k = 0; k < bursts; k++) begin
       if (random_range(0, 3) == 0) begin
-        wait_quiet(2600);
+        wait_quiet(scaled(2600));
         config_write(2, random_range(0, 3));
         config_write(4, random_range(0, 3) == 0 ? random_range(0, 200) : 64);
         config_write(5, random_range(0, 3) == 0 ? random32() & random32() & random32() : 0);
@@ -2369,7 +2397,7 @@ module bmc_tb;
       end
       length = random_range(0, 2) == 0 ? random_range(8, 600) : POINTS;
       play_random_burst(length, random_range(0, 1));
-      queue_gap(random_range(200, 4200), 1);
+      queue_gap(random_range(200, scaled(4200)), 1);
       if (random_range(0, 1))
         queue_random_packet(0);
       band_drain();
@@ -2402,10 +2430,10 @@ module bmc_tb;
         after_both_resets();
       end else if (kind == 1) begin
         // core alone once the last frame has been taken
-        wait_quiet(2600);
+        wait_quiet(scaled(2600));
         play_random_set(1);
         burst_end = core_cycle;
-        wait_core(random_range(400, 2400));
+        wait_core(random_range(after_ack(144), after_ack(2144)));
         random_delay(core_period);
         core_reset(40.0);
         after_core_reset();
@@ -2419,6 +2447,12 @@ module bmc_tb;
       end
       band_drain();
       ring_idle();
+
+      // A stream that a band reset let through is matched with the settings
+      // it ran under, before new ones are written.
+      while (collecting)
+        @(core_strobe);
+      search_all();
       if (kind != 2) begin
         check_reset_registers("registers after reset from a random state");
         check_status("STATUS after reset from a random state");
@@ -2430,10 +2464,10 @@ module bmc_tb;
       config_write(5, 0);
       config_write(3, 0);
       reference.write(1, 0);
-      wait_quiet(2600);
+      wait_quiet(scaled(2600));
       for (int k = 0; k < 2; k++) begin
         play_random_set(k);
-        queue_gap(BAND_GAP, 1);
+        queue_gap(band_gap(), 1);
         band_drain();
       end
       wait_quiet(400);
@@ -2443,7 +2477,7 @@ module bmc_tb;
     // after a band reset that drops the frame that the padding began
     align_marks();
     band_reset(30.0);
-    wait_quiet(2600);
+    wait_quiet(scaled(2600));
     for (point = 0; point < sweep_points(); point++) begin
       offset = sweep_offset(point);
       make_set_queue(point % 2);
@@ -2465,7 +2499,7 @@ module bmc_tb;
       queue_gap(16, 0);
       play_random_set(point % 2);
       ring_idle();
-      queue_gap(BAND_GAP, 1);
+      queue_gap(band_gap(), 1);
       band_drain();
       wait_quiet(300);
       if (epochs_taken != 1)
