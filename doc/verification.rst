@@ -11,7 +11,8 @@ Gostyn-BMC Verification Plan
 
 The top-level testbench ``bmc_tb`` (``tb/bmc_tb.sv``) holds one instance
 ``dut`` of ``bmc`` with its default parameters and checks it through its ports
-alone. It is written from the Gostyn-BMC Block Specification and runs under
+alone. The same bench checks the base block (``PIPES`` = 2) and the one-pipe
+derivative (``PIPES`` = 1), each signed off as a level of its own. It is written from the Gostyn-BMC Block Specification and runs under
 Verilator 5 with ``--binary --timing`` from the project root. A run is chosen
 with ``+test=NAME``, and the sign-off appends ``+period_ns`` for the core
 clock. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the
@@ -35,6 +36,14 @@ length of one set, the stream of an epoch then names the frame that was
 taken, and the bench searches the sample cycles that it played for that frame
 among the starts that the capture rules allow (section 4). This lets a run
 reset the block at any point and still check the following epochs exactly.
+
+Every wait that depends on the set period follows ``+set_cycles``, the core
+cycles that the bench allows a set (2,400 by default). A gap between bursts
+lasts that long, so that the set before has ended when the next burst comes,
+and the timeouts, quiet periods and watchdogs are scaled from their values at
+2,400 cycles. Waits that must end after a frame's acknowledge are placed from
+``+sweep_first``, the start of the sweep window around the acknowledge
+(section 4).
 
 The bench has a watchdog per run, writes no file, uses no DPI and does not
 reach inside ``dut``. Its random numbers come from its own generator, seeded
@@ -94,17 +103,20 @@ run checks them on whatever traffic it makes.
 ======
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
-times are wall seconds of the bench runs on the RTL in the sign-off run
-``signoff-tests``, on a shared machine, and total 13.8 s.
+times are wall seconds of the bench runs on the RTL, with two pipes in the
+sign-off run ``signoff-base-after`` and with one in ``signoff-one-pipe``, on
+a shared machine. They total 13.7 s and 25.5 s, against the 40 s that each
+design description allows.
 
 .. list-table:: Bench runs
    :header-rows: 1
-   :widths: 22 58 12 8
+   :widths: 22 54 10 7 7
 
    * - Plusargs
      - Stimulus and checks
      - Findings
-     - Time
+     - Two pipes (s)
+     - One pipe (s)
    * - ``+test=workload``
      - Every band cycle a sample cycle, from the periodic stimulus of case ``workload``, step as in
        the case and an epoch length of one set. Each of ten epochs must equal the reference for one
@@ -118,32 +130,38 @@ times are wall seconds of the bench runs on the RTL in the sign-off run
        and 1,000 more when that is longer, so that the frames still held give their epochs. It ends
        with every ``COEF`` and residual register and ``STATUS`` read against the reference.
      - R1, R7, S1
-     - 1.0
+     - 0.6
+     - 1.4
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
        epoch before as the case says, and read back at once. ``STATUS`` before each set against
        the reference. Every stream word, ``ID`` to ``STATUS`` against ``registers.hex``, and all
        384 residual and ``COEF`` reads against ``residual.hex``.
      - S4, L1
-     - 0.5
+     - 0.3
+     - 0.7
    * - ``+test=case +case=masks``
      - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
        0 with a silent band.
      - R5, R9, S2, S5
-     - 0.3
+     - 0.2
+     - 0.5
    * - ``+test=case +case=config``
      - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
        unused bits, and writes to ``ID`` and an unmapped word.
      - L1
-     - 0.7
+     - 0.4
+     - 0.8
    * - ``+test=case +case=full_scale``
      - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
      - R3, L2
-     - 0.3
+     - 0.6
+     - 0.7
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
-     - 0.3
+     - 0.2
+     - 0.5
    * - ``+test=phase``
      - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
        of eight sets whose frames start wherever a half frees. The combiner's count is five samples
@@ -151,7 +169,8 @@ times are wall seconds of the bench runs on the RTL in the sign-off run
        while the first word still comes 12 cycles after the marker. Epochs 2 to 4 must lie within
        the tolerance of ``target.hex``.
      - R1, S1, R9
-     - 1.4
+     - 1.0
+     - 2.2
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
@@ -160,6 +179,7 @@ times are wall seconds of the bench runs on the RTL in the sign-off run
        reads run from pass 8 through the update.
      - S3, L3
      - 0.2
+     - 0.4
    * - ``+test=reset_core``
      - Core resets at 40 ns. A local header and stray words in the first cycle after release. A
        reset in mid-epoch that cuts a write and a forwarded packet, followed by the reset values of
@@ -170,13 +190,15 @@ times are wall seconds of the bench runs on the RTL in the sign-off run
        read in the first cycle after release must wait for the end of initialization and then
        pass.
      - R4, S3, L4
-     - 4.4
+     - 5.1
+     - 7.0
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
        ``ID`` in the first cycle after release at every fourth point.
      - R6, S1
-     - 2.0
+     - 1.5
+     - 5.0
    * - ``+test=reset_both``
      - Three random histories (bursts of random length and spacing, junk and stray marks between
        them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
@@ -184,55 +206,92 @@ times are wall seconds of the bench runs on the RTL in the sign-off run
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 2.6
+     - 3.8
+     - 6.4
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
 (the file-case run on that case) from ``make bench-long``, which passed at
-this revision in 8.5 s of simulation after a 45 s build on three threads.
+this revision in 9.6 s of simulation after a 46 s build on four threads, on
+the base block only.
 
-The one-pipe build (``PIPES`` = 1) is not among the sign-off runs either,
-because the sign-off builds the block with its default parameters and the
-bench may not override them. ``make bench-one-pipe`` therefore copies the
-top level into ``build/bench-one-pipe`` with the default of ``PIPES`` set to
-1, stops unless the copy differs from the RTL in that line alone, and runs
-``+test=workload`` on it. Every epoch must then match the reference exactly,
-so region 1, whose lower bins wait in the accumulator between the two rounds,
-covers review finding R11. CI includes the target. At this revision it
-printed ``FIGURE frame_set_cycles 3911``, within the 4,400-cycle limit of the
-one-pipe build, and took 50 s, of which the run was 1.2 s. The table below
-gives the bad input that it was seen to fail on, in a folder of its own with
-the Makefile's ``SOURCES`` and ``ONE_PIPE`` set on the command line.
+The one-pipe derivative runs the same eleven entries from its own design
+description, which adds ``+set_cycles=4800`` to each of them and
+``+sweep_first=2147 +sweep_last=2165`` to the three reset runs. The
+Gostyn-BMC Block Specification, section 4.1, gives its set period as about
+3,900 cycles against a limit of 4,400. The bench allows it 4,800 cycles, as it
+allows the base 2,400 against a limit of 2,200. With one pipe a half is
+acknowledged after round 2's pass 1, which comes later in the set by the
+length of round 1: 256 cycles of pass 1, 3 idle, 1,536 of passes 2 to 7 and
+96 of region 0's pass 8, or 1,891 in all. The window of 256 to 274 cycles
+therefore moves to 2,147 to 2,165. A debug copy of the bench that read the
+sequencer's acknowledge, which is not one of the bench runs, saw it 2,154 or
+2,155 cycles after the last sample of a frame that was taken at once.
 
-.. list-table:: One-pipe run on a bad input
+The derivative's design description names the top level
+``build/bmc_one_pipe/rtl/bmc.sv``, which the Makefile writes from the RTL
+with the default of ``PIPES`` set to 1, because the bench may not override a
+parameter. The Makefile stops unless the copy differs from the RTL in that
+line alone. ``make bench-one-pipe`` writes the file and runs the design check
+and every bench run of the derivative through the sign-off. Every epoch must
+match the reference exactly, so region 1, whose lower bins wait in the
+accumulator between the two rounds, covers review finding R11. In the run
+``signoff-one-pipe`` all eleven runs passed, and ``workload`` printed
+``FIGURE frame_set_cycles 3911``.
+
+In a trial run of the bench on the derivative before that run, ``reset_both``
+failed in its third random history. The run had written new settings after a
+band reset while the stream that the reset let through was still arriving,
+so the search matched that stream with the new step. The run now waits until
+such a stream has been matched before it writes.
+
+The table below gives the bad inputs that the derivative's runs were seen to
+fail on. Each was run through the sign-off in a copy of the project. The R11
+collision is this revision with that line changed (run ``signoff-bad-r11``),
+and the fixed waits are the bench and design description of the revision
+before ``+set_cycles`` (run ``signoff-bad-d2``).
+
+.. list-table:: One-pipe runs on bad inputs
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Bad input
-     - Line printed
+     - Lines printed
    * - The sequencer's copy of band 1's bins moved from round 2's pass 1 to
        round 1's pass 1, the collision of finding R11.
-     - ``%Error: bmc_store.sv:69: Assertion failed in bmc_tb.dut.u_store``,
+     - All eleven runs failed. ``workload`` and ``phase`` stopped at
+       ``%Error: bmc_store.sv:69: Assertion failed in bmc_tb.dut.u_store``,
        the store's check that the lane and the updater never write the
-       accumulator in the same cycle.
+       accumulator in the same cycle. The file cases stopped at a stream word,
+       for example ``case basic: epoch 0 stream word 32 is 20001fea0000,
+       expected 200037edf057``.
+   * - The bench's waits fixed for about 2,400 cycles a set, finding D2.
+     - ``workload``, ``masks``, ``silent`` and ``ring`` passed. ``basic``, ``config`` and
+       ``full_scale`` stopped at ``STATUS before set 1: read 008 gave 00000001, expected
+       00010003``, ``phase`` at ``3 epoch streams seen, 5 expected within 96000 cycles``,
+       ``reset_core`` at ``0 epoch streams seen, 1 expected within 4000 cycles``, ``reset_band``
+       at ``3 epochs after a band reset in mid-burst, at least 4 expected`` and ``reset_both`` at
+       ``sweep point 0: 0 epochs after both resets, 1 expected``.
 
-Further plusargs
-serve debugging: ``+verbose`` prints ring transfers, epochs and the frame
-that each epoch was matched to, ``+watchdog_us`` changes the watchdog, and
-``+sweep_first``, ``+sweep_last`` and ``+sweep_step`` move the sweep's window
-around the acknowledge.
+Further plusargs serve debugging: ``+verbose`` prints ring transfers, epochs
+and the frame that each epoch was matched to, ``+watchdog_us`` changes the
+watchdog, and ``+sweep_first``, ``+sweep_last`` and ``+sweep_step`` move the
+sweep's window around the acknowledge.
 
 4 Resets and the frame handshake
 ================================
 
 Each reset sweep plays a frame A and starts the reset at a chosen distance
 from it. The first eleven points lie around frame-ready, from 2 band cycles
-before A's last sample to 8 after it. The next ones lie around the
-acknowledge that follows pass 1, from 256 to 274 core cycles after A's last
-sample, one cycle apart. The last two points, at 600 and 1,200 cycles, fall in
-passes 2 to 8. Each reset is at its minimum length, and its start has a random
-fraction of a cycle added. After each point a new set B is played, during the
-core's initialization when the core is reset, and its epoch must be exact.
+before A's last sample to 8 after it. The next ones lie around the acknowledge
+that follows pass 1, from 256 to 274 core cycles after A's last sample, one
+cycle apart. The last two points, at 600 and 1,200 cycles, fall in passes 2 to
+8. With one pipe the window lies at 2,147 to 2,165 cycles (section 3), and the
+last two points keep their distance from its start, at 2,491 and 3,091 cycles
+in round 2's passes 2 to 8. Each reset is at its minimum length, and its start
+has a random fraction of a cycle added. After each point a new set B is
+played, during the core's initialization when the core is reset, and its epoch
+must be exact.
 
 .. table:: Outcome required at each sweep point
 
@@ -275,11 +334,12 @@ Under continuous frames the exception is checked exactly. Every band cycle is
 a sample cycle with a mark every eighth, a new random frame starts every 256
 samples, and the epoch length is one set. After a band reset the halves fill
 in turn from half 0 and every capture is taken, so after n epochs the core is
-reset 700 to 1,600 cycles after the n-th ``coef_epoch``. Capture n is then
-past its acknowledge, and captures n + 1 and n + 2 fill the halves. For an
-even n half 0 holds the newer one, and the first two sets after the release
-must be swapped. For an odd n they must be in capture order. The run does
-this once for each parity, and every later set must be in capture order.
+reset 700 to 1,600 cycles after the n-th ``coef_epoch`` (2,591 to 3,491 with
+one pipe). Capture n is then past its acknowledge, and captures n + 1 and
+n + 2 fill the halves. For an even n half 0 holds the newer one, and the first
+two sets after the release must be swapped. For an odd n they must be in
+capture order. The run does this once for each parity, and every later set
+must be in capture order.
 
 5 Design-review findings
 ========================
@@ -304,14 +364,17 @@ on the final netlist, are given in that document.
             ``make fourstate``.
    R5, S5   ``silent``, ``masks``.
    R6       ``reset_band`` sweep and mid-burst reset, ``reset_both``.
-   R7       ``workload`` prints the set period with two pipes (2,084 cycles in
-            ``signoff-tests``), and ``make bench-one-pipe`` the period with one
-            (3,911 cycles).
+   R7       ``workload`` prints the set period, 2,084 cycles with two pipes in
+            ``signoff-base-after`` and 3,911 with one in ``signoff-one-pipe``.
    R9, S2   ``masks`` and ``phase``, with the 12-cycle offset checked in every run.
-   R11      ``make bench-one-pipe``, every epoch exact on the one-pipe build.
+   R11      The derivative's eleven runs, every epoch exact (``signoff-one-pipe``).
    S3, L3   ``ring``, ``reset_core``.
    S4, L1   Every file case reads all residuals after its last epoch.
    L4       ``reset_core`` sweep and resets under continuous frames (section 4).
+   D2       The derivative's eleven runs in ``signoff-one-pipe``, with the waits
+            following ``+set_cycles`` (section 1) and the acknowledge window moved
+            (section 3). On the earlier fixed waits seven of them failed
+            (``signoff-bad-d2``, section 3).
    =======  ==============================================================================
 
 6 Not covered
@@ -320,7 +383,7 @@ on the final netlist, are given in that document.
 The bench does not cover the items below.
 
 * Other node addresses, since the sign-off builds the block with its
-  defaults. The one-pipe build runs ``workload`` alone (section 3).
+  defaults.
 * Scan and test modes. ``test_mode`` and ``scan_en`` stay low.
 * The order of a response against a forwarded header that arrive together,
   which the bench cannot see from the ports.
@@ -339,11 +402,35 @@ The bench does not cover the items below.
 ================
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in
-control logic. In the run ``signoff-tests`` the bench runs catch 28 of the 30
-and 17 of the 20, and the check proves two more of the control mutants
-equivalent. Five mutants survive. Each is listed below with its status,
-together with mutant 26, which ``workload`` catches by changing the settings
-between back-to-back epochs.
+control logic, from each level's own RTL, so the two levels have draws of
+their own. The table below gives both levels' mutant and coverage figures.
+The base was run before and after the set period entered the bench, and its
+eleven runs ended on the same cycle, epoch and ring-word counts in both, with
+every mutant given the same verdict.
+
+.. table:: Mutant and coverage figures
+
+   ====================  ==================  ===========  ===========  ==========  ========  ========
+   Level                 Run                 All caught   Control      Proved      Lines     Branches
+                                                          caught       equivalent
+   ====================  ==================  ===========  ===========  ==========  ========  ========
+   Base, old waits       signoff-base        28 of 30     17 of 20     2           99.59%    98.91%
+   Base                  signoff-base-after  28 of 30     17 of 20     2           99.59%    98.91%
+   One-pipe derivative   signoff-one-pipe    27 of 30     17 of 20     1           99.39%    98.68%
+   ====================  ==================  ===========  ===========  ==========  ========  ========
+
+The lines and branches that no run reaches are the saturation arms of the
+pipes' twiddle product and the test-mode arms of the reset synchronizers at
+both levels. The derivative adds the stored-bin arm of the pipe's final bin,
+since with one pipe the stored bins reach the lane through the accumulator
+and never through port 0 of the work banks.
+
+7.1 Base
+--------
+
+In the run ``signoff-base-after`` five mutants survive. Each is listed below
+with its status, together with mutant 26, which ``workload`` catches by
+changing the settings between back-to-back epochs.
 
 .. list-table:: Surviving mutants and mutant 26
    :header-rows: 1
@@ -413,6 +500,61 @@ acknowledge both started at 544. The RTL therefore takes one mark more in
 that corner than after a longer acknowledge. Every set stays mark-aligned
 and in capture order, so no rule of the specification is broken, and the
 frozen RTL is left as it is. This simulation is not one of the bench runs.
+
+7.2 One-pipe derivative
+-----------------------
+
+In the run ``signoff-one-pipe`` six mutants survive. Four of them are the
+base's survivors under other numbers, and the reasons given in section 7.1
+hold for one pipe as well. The other two change only the derivative's use of
+its SRAMs.
+
+.. list-table:: Surviving mutants of the derivative
+   :header-rows: 1
+   :widths: 8 24 12 56
+
+   * - Mutant
+     - Change
+     - Status
+     - Reason
+   * - 5
+     - ``u_band_reset_core.stage1`` never reset.
+     - Equivalent
+     - As the base's mutant 5.
+   * - 14
+     - The enable of ``u_update_gate`` stuck at 1.
+     - Equivalent
+     - As the base's mutant 12.
+   * - 18
+     - ``command_round`` stuck at 0 in the read enable of snapshot buffer 0.
+     - Equivalent
+     - Buffer 0 is also read in round 2's pass 1, at the addresses that buffer 2 reads. Only
+       buffer 0's read data changes, and the round select of the read data, which the mutant
+       leaves as it is, takes buffers 2 and 3 in round 2. Buffer 0's data is next used in round
+       1's pass 1 of the following set, after reads of its own. The extra reads use port 1, so the
+       capture's writes on port 0 are unchanged.
+   * - 91
+     - ``u_regs.ring_read_request`` never reset.
+     - Equivalent for resets of the specified length
+     - As the base's mutant 92.
+   * - 104
+     - ``frame_ready[next_half]`` stuck at 0 in ``sample_enable``.
+     - Miss, both starts meet the specification
+     - As the base's mutant 106.
+   * - 107
+     - In pipe 0, the condition that selects a pass-1 token inverted for its write flag alone.
+     - Equivalent
+     - Pass-1 tokens then take the issue's write flag, which is 1 in pass 1, and every other
+       token is written. That differs from the RTL only in pass 8, where the RTL writes the stored
+       bins alone, so the mutant also writes each pass-8 result back over the pair that it was
+       computed from. Pass 8 reads every pair once in a round, so no read meets such a result, and
+       the next pass 1 writes every point before passes 2 to 7 read it. The copy in round 2's pass
+       1 reads the top points of the stored pairs, where the written-back top result is the stored
+       bin itself. No output changes.
+
+A debug copy of the bench that read the pipe's pass-8 reads, which is not one
+of the bench runs, counted 1,152 of them in case ``basic`` on the derivative
+and no pair read twice within one round.
 
 8 Self-test of the own checks
 =============================
