@@ -2223,9 +2223,9 @@ module bmc_tb;
     return 11 + (sweep_last_ack - sweep_first_ack) / sweep_step + 1 + 2;
   endfunction
 
-  // The later points keep their distance from the acknowledge, which with
-  // one pipe follows round 2's pass 1 and so comes about 1,900 cycles later
-  // in the set.
+  // Waits that must end after a frame's acknowledge count from the start of
+  // the window, because with one pipe the acknowledge follows round 2's pass
+  // 1 and so comes about 1,900 cycles later in the set.
   function automatic int after_ack(input int cycles);
     return sweep_first_ack + cycles;
   endfunction
