@@ -126,7 +126,7 @@ reason = "the SRAM view limits these inputs to 0.04 ns, which no kit cell drives
 # The chip feeds each met5 strap at its west and east end. The lists are the
 # output of scripts/power_sources.tcl on the derivative's power grid.
 [power]
-workload = "test=workload"
+workload = "test=workload,set_cycles=4800"
 sources.VPWR = [
     ["met5", 0.80, 38.08], ["met5", 2826.36, 38.08],
     ["met5", 0.80, 65.28], ["met5", 2826.36, 65.28],
