@@ -228,7 +228,14 @@ revision_views  = $(1)/views/bmc.lef $(1)/views/bmc.gds $(1)/views/bmc.v $(1)/vi
                   $(foreach mode,func shift capture,$(1)/views/modes/bmc_$(mode).sdc)
 VIEWS          := $(call revision_views,$(BUILD)) $(if $(filter bmc,$(LEVEL)),$(call revision_views,$(ECO)))
 
-views: $(VIEWS)
+# The base's make builds the derivative's views too
+.PHONY: views-level
+views-level: $(VIEWS)
+
+views: views-level
+ifeq ($(LEVEL),bmc)
+	$(MAKE) LEVEL=bmc_one_pipe views-level
+endif
 
 # KLayout reads the LEFs by absolute path, since a relative one counts from
 # the DEF's folder and a GDS streamed without them loses its vias with a
