@@ -5,7 +5,7 @@
 THREADS ?= 8
 
 # Threads of the derivative where it runs beside the base
-ONE_PIPE_THREADS ?= 6
+ONE_PIPE_THREADS ?= 7
 
 # The level that the flow builds: bmc, the released block with two pipes, or
 # bmc_one_pipe, its derivative with one. Both use the same scripts, which read
