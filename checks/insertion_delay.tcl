@@ -65,7 +65,8 @@ proc item {ok text} {
 item [expr {![llength $bare]}] "parasitics [llength $bare] clock-network drivers not fully annotated [lrange $bare 0 2]"
 item [expr {![llength $unclocked]}] \
     "sinks     [llength [all_registers -clock_pins]] clock pins, [llength $unclocked] without exactly one clock [lrange $unclocked 0 2]"
-item [expr {$macro_pins == 20}] "sinks     $macro_pins SRAM clock pins of 20"
+set macros [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] isBlock }] 1]]
+item [expr {$macros > 0 && $macro_pins == 2 * $macros}] "sinks     $macro_pins SRAM clock pins of [expr {2 * $macros}], two on each of $macros macros"
 
 dict for {clock cap} $caps {
     if {![dict exists $sinks $clock]} {
