@@ -361,13 +361,30 @@ cases:
 
 FOURSTATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+KIT_LIBS        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                   $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
 
 FOURSTATE := $(if $(filter bmc,$(LEVEL)),build/fourstate,$(BUILD)/fourstate)
 
-fourstate: $(filter $(ONE_PIPE_TOP),$(LEVEL_SOURCES))
+# Icarus rejects the one-pipe branch of the sequencer, which assigns an enum
+# from a conditional of two of its values. The derivative's run therefore
+# reads its RTL as Yosys elaborates it, unmapped, in which each if has become
+# a multiplexer that passes an unknown select on as unknown.
+FOURSTATE_RTL := $(if $(filter bmc,$(LEVEL)),$(SOURCES),$(FOURSTATE)/bmc_elaborated.v)
+
+$(BUILD)/fourstate/bmc_elaborated.v: $(LEVEL_SOURCES)
+	mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)elaborate.log \
+	    -p "$(foreach lib,$(KIT_LIBS),read_liberty -lib -ignore_miss_dir -setattr blackbox $(lib);)" \
+	    -p "read_slang --ignore-assertions --top bmc $(LEVEL_SOURCES)" \
+	    -p "hierarchy -check -top bmc; proc; opt_clean; write_verilog -noattr $@.new" > /dev/null \
+	    || { tail -n 20 $(dir $@)elaborate.log; exit 1; }
+	mv $@.new $@
+
+fourstate: $(filter-out $(SOURCES),$(FOURSTATE_RTL) $(LEVEL_SOURCES))
 	mkdir -p $(FOURSTATE)
 	iverilog -g2012 -o $(FOURSTATE)/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
-	    checks/bmc_fourstate_tb.sv $(LEVEL_SOURCES) tb/models/*.v $(FOURSTATE_CELLS) 2> $(FOURSTATE)/compile.log \
+	    checks/bmc_fourstate_tb.sv $(FOURSTATE_RTL) tb/models/*.v $(FOURSTATE_CELLS) 2> $(FOURSTATE)/compile.log \
 	    || { tail -n 20 $(FOURSTATE)/compile.log; exit 1; }
 	vvp -n $(FOURSTATE)/sim | tee $(FOURSTATE)/run.log | grep -E 'FOURSTATE|unknown'
 	grep -q 'FOURSTATE PASS' $(FOURSTATE)/run.log

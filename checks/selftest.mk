@@ -14,7 +14,7 @@ selftest: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/floorpla
 # The cases that need no routed database
 selftest-early: $(BUILD)/global_place.odb
 	$(MAKE) LEVEL=bmc_one_pipe build/bmc_one_pipe/global_place.odb
-	BUILD=$(BUILD) ONE_PIPE=build/bmc_one_pipe bash checks/selftest.sh clock-slew fourstate floorplan floorplan-one-pipe
+	BUILD=$(BUILD) ONE_PIPE=build/bmc_one_pipe bash checks/selftest.sh clock-slew fourstate fourstate-one-pipe floorplan floorplan-one-pipe
 
 # The ECO revision's own cases
 selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins

@@ -6,9 +6,9 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-final and floorplan, all of them by default, and the ECO
-# revision's macros and floorplan-eco, and the one-pipe derivative's
-# floorplan-one-pipe. BUILD names the build folder to copy from, ECO the ECO
+# fourstate-one-pipe, fourstate-final and floorplan, all of them by default,
+# and the ECO revision's macros and floorplan-eco, and the one-pipe
+# derivative's floorplan-one-pipe. BUILD names the build folder to copy from, ECO the ECO
 # revision's, ONE_PIPE the derivative's, PARASITICS the slow-corner
 # parasitics of the base's final database, and WORK the scratch folder.
 #
@@ -30,7 +30,7 @@ work=$(realpath -m "${WORK:-build/selftest}")
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
-    cases=(scan insertion utilization clock-slew fourstate fourstate-final floorplan)
+    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan)
 fi
 
 # Case folders
@@ -134,6 +134,10 @@ open(sys.argv[1], "w").write(text)
 EOF
 }
 
+bad_fourstate_one_pipe() {
+    bad_fourstate "$1"
+}
+
 bad_fourstate_final() {
     python3 - "$build/final.v" "$1/build/bmc/final.v" <<'EOF'
 import re
@@ -219,6 +223,10 @@ expected[clock-slew]='^FAIL  clock slew '
 input[fourstate]="RTL whose init_done flop has no reset value"
 target[fourstate]="fourstate"
 expected[fourstate]='^FOURSTATE FAIL'
+
+input[fourstate-one-pipe]="RTL whose init_done flop has no reset value, elaborated for the one-pipe derivative"
+target[fourstate-one-pipe]="fourstate LEVEL=bmc_one_pipe"
+expected[fourstate-one-pipe]='^FOURSTATE FAIL'
 
 input[fourstate-final]="a netlist whose init_done flop has no reset"
 target[fourstate-final]="-o build/bmc/final.v fourstate-final"
