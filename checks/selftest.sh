@@ -8,9 +8,10 @@
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
 # fourstate-one-pipe, fourstate-final and floorplan, all of them by default,
 # and the ECO revision's macros and floorplan-eco, and the one-pipe
-# derivative's floorplan-one-pipe. BUILD names the build folder to copy from, ECO the ECO
-# revision's, ONE_PIPE the derivative's, PARASITICS the slow-corner
-# parasitics of the base's final database, and WORK the scratch folder.
+# derivative's floorplan-one-pipe. BUILD names the build folder to copy
+# from, ECO the ECO revision's, ONE_PIPE the derivative's, PARASITICS the
+# slow-corner parasitics of the base's final database, and WORK the scratch
+# folder.
 #
 # Each case copies the Makefile and the flow files into a folder of its own,
 # puts one bad input into that copy's build folder and runs the check's own
