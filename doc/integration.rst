@@ -19,16 +19,19 @@ one flat sky130hd level with ten SRAM macros, and run R14 routed it with
 core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 100 MHz, and the two are asynchronous.
 
-Two revisions ship, and they differ only as the table below shows.
+Two revisions ship, and they differ only as the table below shows. The table
+also lists the one-pipe derivative, which has half their throughput on a
+smaller die (section 9).
 
 .. table:: Revisions
 
-   ===========  ==================  ====================================  =====================
-   Revision     Coefficient stream  Band input and coefficient budgets    Sign-off
-   ===========  ==================  ====================================  =====================
-   ``bmc``      north edge, met2    base                                  SIGNOFF PASS, run R14
-   ``bmc_eco``  east edge, met3     longer (section 3)                    SIGNOFF PASS, run E05
-   ===========  ==================  ====================================  =====================
+   ================  ==================  ====================================  ===============================
+   Revision          Coefficient stream  Band input and coefficient budgets    Sign-off
+   ================  ==================  ====================================  ===============================
+   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, run R14
+   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, run E05
+   ``bmc_one_pipe``  north edge, met2    base                                  all but ``record``, run P01
+   ================  ==================  ====================================  ===============================
 
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
@@ -423,8 +426,268 @@ place of a corner view:
   place of the view's 0.04 ns, which no kit cell meets at the slow corner,
 * a fixed power for each macro in the IR-drop analysis (section 7).
 
-9 Not Checked
-=============
+9 One-Pipe Derivative
+=====================
+
+9.1 Description
+---------------
+
+The derivative ``bmc_one_pipe`` is the frozen RTL built with ``PIPES`` = 1.
+It has one butterfly pipe and eight SRAM macros, the five 2 KB macros of the
+base and three 1 KB ones (the work banks ``u_work00`` and ``u_work01`` and
+the coefficient table ``u_coef``). Its ports, register map, clocks, modes,
+resets, port budgets and insertion caps are those of ``bmc``, and it is timed
+with the base's constraints. Its floorplan is derived in the Gostyn-BMC Block
+Specification, section 6.5.
+
+With one pipe a set of four frames takes nearly twice as many core cycles,
+so an epoch of a given number of sets takes nearly twice as long. The die is
+17% smaller. The two levels compare as follows.
+
+.. table:: Throughput and area of the two levels
+
+   ====================  ================  =========================
+   Figure                ``bmc``, R14      ``bmc_one_pipe``, P01
+   ====================  ================  =========================
+   Core cycles per set   2,084             3,911
+   Limit per set         2,200             4,400
+   Die area              6.043 mm²         5.021 mm²
+   SRAM macros           10                8
+   Routed cells          39,564            29,721
+   ====================  ================  =========================
+
+A chip that can accept half the throughput takes ``bmc_one_pipe`` and saves
+about 1 mm². A chip that needs the full rate takes ``bmc``, or ``bmc_eco``
+when the combiner lies east of the block (section 1). The derivative has no
+port-retargeting revision, so its coefficient stream leaves on the north
+edge only.
+
+Run P01 built the derivative from the RTL to GDS and ran its sign-off. Of
+its checks 29 passed and four did not apply. ``record`` failed, because no
+figures of the level have been recorded yet, so the level is not signed off
+until a recorded run passes (section 10).
+
+9.2 Outline and pins
+--------------------
+
+The sign-off holds the die area between 5,021,000 and 5,022,000 µm², which
+keeps the outline of the first floorplan. The outline is given below with the
+figures of the routed block.
+
+.. table:: Outline of ``bmc_one_pipe``, run P01
+
+   =====================  ==========================================================
+   Item                   Value
+   =====================  ==========================================================
+   Die                    2,827.16 x 1,776.16 µm (5.021 mm²)
+   Core                   2,806.92 x 1,754.40 µm, inset 10.12 µm in x and 10.88 µm in y
+   Starting utilization   44.99%
+   Final utilization      47.78% with taps
+   Routed cells           29,721 and 1,803 antenna diodes
+   Signal wire            1.71 m on met1 to met4
+   =====================  ==========================================================
+
+The derivative takes the pin-order file of the base, ``flow/bmc.pins``, so
+each port keeps its edge, its order and its span as a fraction of the edge
+(section 2). The positions scale with the smaller die. The west pins are on
+met3 and the south and north pins on met2, and the east edge has no signal
+pins. Direction, width and clock of each port are those of ``bmc``. The port
+groups are listed below as the routed database holds them.
+
+.. table:: Port groups of ``bmc_one_pipe``, run P01
+
+   =====  =====  ====================  ====  ======================
+   Edge   Order  Port                  Bits  Position (µm)
+   =====  =====  ====================  ====  ======================
+   west   1      ``band0_sample``      24    53.38 to 430.10
+   west   2      ``band0_valid``       1     446.42
+   west   3      ``band2_sample``      24    462.74 to 838.78
+   west   4      ``band2_valid``       1     855.10
+   west   5      ``band_mark``         1     871.42
+   west   6      ``clk_band``          1     888.42
+   west   7      ``rst_band_n``        1     904.74
+   west   8      ``band1_sample``      24    921.06 to 1,297.10
+   west   9      ``band1_valid``       1     1,313.42
+   west   10     ``band3_sample``      24    1,329.74 to 1,706.46
+   west   11     ``band3_valid``       1     1,722.78
+   south  1      ``scan_in``           8     767.05 to 822.25
+   south  2      ``scan_out``          8     830.07 to 885.27
+   south  3      ``test_mode``         1     893.09
+   south  4      ``scan_en``           1     900.91
+   south  5      ``ring_in_data``      32    961.17 to 1,373.79
+   south  6      ``ring_in_valid``     1     1,387.13
+   south  7      ``ring_in_ready``     1     1,400.47
+   south  8      ``clk_core``          1     1,413.35
+   south  9      ``rst_core_n``        1     1,426.69
+   south  10     ``ring_out_data``     32    1,439.57 to 1,840.23
+   south  11     ``ring_out_valid``    1     1,853.11
+   south  12     ``ring_out_ready``    1     1,865.99
+   north  1      ``coef_data``         48    1,566.99 to 2,682.95
+   north  2      ``coef_valid``        1     2,706.87
+   north  3      ``coef_epoch``        1     2,730.33
+   =====  =====  ====================  ====  ======================
+
+9.3 Clocks
+----------
+
+The clocks are defined as in section 4.1. The project's own insertion check
+measured the late arrival of the rising edge at each register and SRAM clock
+pin, on its own extraction of the routed database. The three modes gave the
+same figures.
+
+.. table:: Insertion delay of ``bmc_one_pipe`` at the clock sinks, own check, run P01
+
+   ============  ==============  ========  ========  ======  =====  ==============================
+   Clock         Corner          Largest   Mean      Cap     Sinks  Largest at
+   ============  ==============  ========  ========  ======  =====  ==============================
+   ``clk_core``  ss_100C_1v60    3.174 ns  3.008 ns  3.5 ns  3,229  ``u_updater.step[3]/CLK``
+   ``clk_core``  tt_025C_1v80    1.754 ns  1.671 ns  3.5 ns  3,229  ``u_ring.head_data[11]/CLK``
+   ``clk_core``  ff_n40C_1v95    1.175 ns  1.117 ns  3.5 ns  3,229  ``u_ring.head_data[11]/CLK``
+   ``clk_band``  ss_100C_1v60    2.624 ns  2.455 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
+   ``clk_band``  tt_025C_1v80    1.458 ns  1.368 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
+   ``clk_band``  ff_n40C_1v95    0.963 ns  0.908 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
+   ============  ==============  ========  ========  ======  =====  ==============================
+
+The largest arrival of each tree is at a register. The sinks include the 16
+SRAM clock pins, whose load and arrival come from the typical view of the
+SRAMs, so the means rest in part on estimates.
+
+The sign-off measured the mean clock arrival and the skew over the port
+registers as in section 4.3, in ``func`` and in the test modes, where the
+scan ports add registers. The modes gave the same means and skew. The mean
+arrival is the reference of the budgets in section 3.
+
+.. table:: Clock arrival at the port registers of ``bmc_one_pipe``, run P01
+
+   ============  ==============  ==============  ============  ========
+   Clock         Corner          Registers       Mean arrival  Skew
+                                 (func, test)
+   ============  ==============  ==============  ============  ========
+   ``clk_core``  ss_100C_1v60    202, 508        2.866 ns      0.124 ns
+   ``clk_core``  tt_025C_1v80    202, 508        1.593 ns      0.080 ns
+   ``clk_core``  ff_n40C_1v95    202, 508        1.065 ns      0.056 ns
+   ``clk_band``  ss_100C_1v60    99, 118         2.340 ns      0.256 ns
+   ``clk_band``  tt_025C_1v80    99, 118         1.305 ns      0.149 ns
+   ``clk_band``  ff_n40C_1v95    99, 118         0.866 ns      0.098 ns
+   ============  ==============  ==============  ============  ========
+
+The largest register clock-pin slew of run P01 at tt was 95.7 ps
+(``u_capture.sample_word3[13]/CLK``), against a limit of 150 ps.
+
+9.4 Scan chains
+---------------
+
+The scan stage stitches eight chains as in the base (section 6). Chain 0
+holds the band flops and shifts on ``clk_band``, chains 1 to 7 hold the core
+flops and shift on ``clk_core``, and bit n of ``scan_in`` and ``scan_out``
+belongs to chain n. The own scan check shifted each chain in simulation of
+the final netlist and found all scan flops on the chains.
+
+.. table:: Scan chains of ``bmc_one_pipe``, run P01
+
+   ======  ============  =====
+   Chain   Clock         Flops
+   ======  ============  =====
+   0       ``clk_band``  118
+   1       ``clk_core``  463
+   2 to 7  ``clk_core``  459 each
+   all                   3,335
+   ======  ============  =====
+
+9.5 Supplies
+------------
+
+The power grid is built by the base's script, so its met5 straps run east to
+west across the whole die and alternate between the nets with the width and
+pitch of section 7. The derivative's straps are listed below.
+
+.. table:: met5 supply straps of ``bmc_one_pipe``, run P01
+
+   ========  ======  ============  ============
+   Net       Straps  First y (µm)  Last y (µm)
+   ========  ======  ============  ============
+   ``VPWR``  64      38.08         1,751.68
+   ``VGND``  65      24.48         1,765.28
+   ========  ======  ============  ============
+
+The chip must feed every strap at both ends. The sign-off takes ideal
+supplies at x = 0.80 and 2,826.36 µm on each strap, 128 points on ``VPWR``
+and 130 on ``VGND``. The static IR drop limit and the 5 mW counted for each
+macro are those of section 7. Power and IR drop were computed with the
+activity of the ``workload`` bench run (``+set_cycles=4800``) at
+tt_025C_1v80. The SRAM power comes from the typical view, so the figures
+below are estimates.
+
+.. table:: Power and static IR drop of ``bmc_one_pipe``, run P01 (estimates)
+
+   ======================  ==================================================
+   Figure                  Value
+   ======================  ==================================================
+   Power of the block      98.3 mW
+   Power of the SRAMs      72.2 mW, typical view
+   Largest ``VPWR`` drop   0.35% (6.38 mV) at ``u_snap2``, (1,244.99, 1,006.93)
+   Largest ``VGND`` drop   0.33% (5.99 mV) at ``u_snap2``, (1,244.99, 1,006.93)
+   ======================  ==================================================
+
+9.6 Timing
+----------
+
+The derivative is timed in the three modes of section 6 at the corners of
+section 4.1. The worst slack of each check is given below, with the path at
+the corner of the smallest. The shift and capture modes gave the same
+figures. No path in the table touches an SRAM, and paths into or out of an
+SRAM are estimates (section 8).
+
+.. table:: Worst slack of ``bmc_one_pipe``, run P01
+
+   ========  ==========  ==========  ==========  ==========  ==================================================================
+   Check     Mode        ss          tt          ff          Worst path
+   ========  ==========  ==========  ==========  ==========  ==================================================================
+   setup     ``func``    +0.319 ns   +3.583 ns   +4.617 ns   ``u_updater.u_cordic.iteration[0]`` to ``u_updater.u_cordic.x[23]``
+   hold      ``func``    +0.425 ns   +0.193 ns   +0.099 ns   ``u_pipe0.token_store[0]`` to ``u_pipe0.token_store[1]``
+   recovery  ``func``    +1.387 ns   +3.795 ns   +4.746 ns   ``rst_core_n`` to ``u_core_reset.stage1``
+   removal   ``func``    +0.565 ns   +0.309 ns   +0.181 ns   ``u_band_reset.stage2`` to ``u_capture.sample_count[0]``
+   setup     test modes  +7.408 ns   +8.704 ns   +9.175 ns   ``u_sequencer.frame_ack[1]`` to ``u_capture.u_ack1_sync.stage1``
+   hold      test modes  +0.425 ns   +0.193 ns   +0.099 ns   ``u_pipe0.token_store[0]`` to ``u_pipe0.token_store[1]``
+   recovery  test modes  +20.825 ns  +24.536 ns  +26.022 ns  ``rst_core_n`` to ``u_updater.coef_data[38]``
+   removal   test modes  +0.671 ns   +0.358 ns   +0.251 ns   ``rst_band_n`` to ``u_band_reset.stage2``
+   ========  ==========  ==========  ==========  ==========  ==================================================================
+
+9.7 Module name and views
+-------------------------
+
+The views of the derivative carry the module name ``bmc`` and the ports of
+the base. The two levels differ in the default of ``PIPES``, which is 1 in
+the top level that the Makefile writes for the derivative. A chip therefore
+takes one level or the other, and cannot hold both under these names.
+
+``make views`` writes the derivative's views under
+``build/bmc_one_pipe/views/``, beside those of both revisions, and
+``make LEVEL=bmc_one_pipe views`` writes the derivative's alone. The files
+are listed below.
+
+.. table:: Hand-off views of ``bmc_one_pipe`` in ``build/bmc_one_pipe/views/``
+
+   ==========================  ===========================================================
+   File                        Content
+   ==========================  ===========================================================
+   ``bmc.gds``                 layout, with the cells and SRAMs of the kit merged in
+   ``bmc.lef``                 abstract
+   ``bmc.v``                   final netlist
+   ``bmc.pins``                pin order, a copy of ``flow/bmc.pins``
+   ``bmc_ss_100C_1v60.lib``    timing model at ss_100C_1v60 (estimate)
+   ``bmc_tt_025C_1v80.lib``    timing model at tt_025C_1v80 (estimate)
+   ``bmc_ff_n40C_1v95.lib``    timing model at ff_n40C_1v95 (estimate)
+   ``bmc_<corner>.spef``       parasitics at each of the three corners
+   ``bmc_<corner>.sdc``        ``func`` constraints as the timer wrote them at each corner
+   ``modes/bmc_<mode>.sdc``    constraints of ``func``, ``shift`` and ``capture``
+   ==========================  ===========================================================
+
+The SRAM arcs of each timing model come from the typical view at all
+three corners, and the first line of each model says so.
+
+10 Not Checked
+==============
 
 The items below have not been checked, or were checked only in part.
 
@@ -442,4 +705,15 @@ The items below have not been checked, or were checked only in part.
 * The crossing check does not see the crossing inside the snapshot SRAMs,
   whose two ports take different clocks. That the two sides use a half in
   disjoint intervals is checked by the testbench only.
-* The one-pipe build (``PIPES`` = 1) was not laid out or signed off.
+* The derivative is not signed off until a run of it is recorded and passes
+  (section 9.1).
+* In run P01 the own insertion check measured each sink within its cap, but
+  failed its count of SRAM clock pins, which expected the base's 20 where
+  the derivative has 16. The check now expects two SRAM clock pins on each
+  macro in the database, and has not run on the derivative since.
+* In run P01 the four-state run of the derivative's RTL stopped at an
+  elaboration error in Icarus Verilog, an enumerated assignment in the
+  sequencer's one-pipe branch, and did not simulate. The four-state run of
+  its final netlist passed.
+* Run P01 did not build the derivative's hand-off views.
+* The worst hold slack at an SRAM pin is given for the base only (section 8).
