@@ -20,7 +20,7 @@ gds   = "build/bmc_one_pipe/final.gds"
 
 # Fixed at the derivative's first floorplan from the frozen RTL: a core of
 # 2,806.92 x 1,754.40 um at 1.6:1 and 45% starting utilization, in a die of
-# 2,827.16 x 1,776.16 um (section 12 of the Gostyn-BMC Block Specification)
+# 2,827.16 x 1,776.16 um (section 6.5 of the Gostyn-BMC Block Specification)
 [[goal]]
 figure = "die_area_um2"
 min    = 5021000
@@ -122,7 +122,6 @@ reason = "the SRAM view limits these inputs to 0.04 ns, which no kit cell drives
 # Power
 # ------------------------------------------------------------------------------
 
-# The chip feeds each met5 strap at its west and east end
 # The chip feeds each met5 strap at its west and east end. The lists are the
 # output of scripts/power_sources.tcl on the derivative's power grid.
 [power]
