@@ -566,7 +566,7 @@ input into that copy's build folder and runs the check's own make target
 there. A case passes only when the check stops with an error and prints the
 line that names the fault, so a crash or a failure of another item does not
 count. ``own-checks`` includes the self-test, and ``ci`` includes
-``selftest-early``, which holds the three cases that need no routed database.
+``selftest-early``, which holds the five cases that need no routed database.
 
 The table below gives each case with the line that its check printed in a run
 on the outputs of the last routed build. The seven cases took 54 s together,
@@ -608,6 +608,25 @@ with OpenROAD on four threads.
    * - ``check-floorplan``
      - The global placement with ``u_acc`` moved 40 µm west.
      - ``FAIL keep-outs              158 rows within 5 um of a macro``
+   * - ``fourstate``, ``LEVEL=bmc_one_pipe``
+     - The RTL with the reset value of ``u_store.init_done`` removed, elaborated
+       for the one-pipe derivative.
+     - ``FOURSTATE FAIL: 6698 cycles with an unknown control output``
+   * - ``check-floorplan``, ``LEVEL=bmc_one_pipe``
+     - The derivative's global placement of run P01 with ``u_acc`` moved 40 µm
+       west, off the inner snapshot column.
+     - ``FAIL arrangement            snapshot pairs in two columns, accumulator
+       misplaced, work banks south and north of the centre, coefficients
+       north-east``
+
+The two cases of the derivative are ``fourstate-one-pipe`` and
+``floorplan-one-pipe``, and both are among the cases of ``selftest-early``.
+Icarus Verilog rejects the sequencer's one-pipe branch, which assigns an
+enumerated value from a conditional of two of its values, so the
+derivative's four-state run reads its RTL as Yosys elaborates it without
+mapping. Each ``if`` is then a multiplexer that passes an unknown select on
+as unknown, which is no more optimistic than the ``if``. That run passed in
+run P01's tree and failed on the bad input above in 27 s.
 
 The insertion case slows the band clock, because on the last routed build the
 core clock was already over its cap in that mode and corner, at 3.700 ns
