@@ -248,6 +248,17 @@ the last column.
      - clean
      - 407,816
      - ``eco.rst``
+   * - P01 one-pipe derivative, first layout
+     - 981f5ff
+     - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
+     - 29,721 and 1,803 diodes
+     - +0.319 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.099 at ff in every mode
+     - 0
+     - clean
+     - 310,370
+     - ``one-pipe.rst``
    * - E05 ECO revision in the release run R14
      - d84ed64, on the base of R14
      - GDS, whole sign-off run of bmc_eco under the release bars, SIGNOFF PASS, own checks pass

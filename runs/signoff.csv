@@ -28,3 +28,17 @@ bmc_eco,setup_slack_ns,0.783184
 bmc_eco,synth_cells,39564
 bmc_eco,timed_endpoints,29081
 bmc_eco,wire_length_um,2.07884e+06
+bmc_one_pipe,bench_frame_set_cycles,3911
+bmc_one_pipe,cell_area_um2,310370
+bmc_one_pipe,core_area_um2,4.92446e+06
+bmc_one_pipe,die_area_um2,5.02149e+06
+bmc_one_pipe,excepted_endpoints,44
+bmc_one_pipe,exceptions,20
+bmc_one_pipe,hold_slack_ns,0.09855
+bmc_one_pipe,max_delays_ns,10
+bmc_one_pipe,period_ns,13.333
+bmc_one_pipe,power_mw,98.3143
+bmc_one_pipe,setup_slack_ns,0.319007
+bmc_one_pipe,synth_cells,26396
+bmc_one_pipe,timed_endpoints,22718
+bmc_one_pipe,wire_length_um,1.70992e+06
