@@ -104,3 +104,28 @@ through the CORDIC's barrel shift (two ``mux4_2`` of 1.38 ns each) to
 ``u_updater.u_cordic.x[23]``. It is the base's updater logic. The record
 rows of the derivative come from a ``signoff run --record`` on P01's
 database.
+
+2. Run P02
+==========
+
+Run P02 ran the derivative's part of ``make signoff`` (``make
+LEVEL=bmc_one_pipe THREADS=7 signoff-level``) in a clean clone of commit
+f86bf20 with an empty build folder, on the 7 threads that the derivative
+takes beside the base in a release run. P01 had run on 8. The DEF of each
+stage's database was compared with P01's, header lines aside.
+
+.. list-table:: P02 against P01
+   :header-rows: 1
+
+   * - Stage
+     - DEF of P02 against P01
+   * - placement
+     - equal
+   * - clock tree and test-mode hold repair
+     - equal
+   * - routing (1,952 s, against 1,718 s in P01)
+     - equal, with the same router violation counts in every iteration
+
+P02 was stopped in its routed repair once the routed databases were found
+equal, since the release run builds the derivative again on 7 threads, and
+the record that P01's database gave holds for it.
