@@ -39,6 +39,15 @@ wire, and used 14.6% of met1 and 15.1% of met2.
 
 .. image:: one-pipe-place.png
 
+The met2 congestion map of the same global route (``scripts/congestion_image.tcl``
+with the routing stage's adjustments of 0.30, 0.30, 0.10 and 0 on met1 to met4)
+shows the demand in the cluster of the pipe and the lane, and none over the
+capacity of a channel. The channel between the inner snapshot column and
+the work banks, and the one between the work banks and the coefficient
+table, stay below the cluster's demand.
+
+.. image:: one-pipe-global-route-met2.png
+
 The clock trunks ran from the pins to the centres of their leaves, 830 µm
 for the core clock and 370 µm for the band clock. After the tree the core
 clock reached 3.048 ns mean and 3.180 ns at most at ss with placement

@@ -1,8 +1,9 @@
 # ==============================================================================
-# congestion_image.tcl    Global-route congestion picture of bmc
+# congestion_image.tcl    Global-route congestion picture of a level
 # ==============================================================================
 
-read_db build/bmc/cts.odb
+source flow/level.tcl
+read_db $build/cts.odb
 source flow/setup.tcl
 apply_settings
 
