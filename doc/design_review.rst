@@ -102,7 +102,7 @@ which the sign-off's ``equiv`` and ``rtl`` checks hold to the RTL instead.
      - One-pipe parking collided with the lane on the accumulator ports.
      - Copy during round 2's pass 1, region 1 pairs at four cycles.
      - the eleven runs of the one-pipe derivative (``make bench-one-pipe``, bench run ``signoff-one-pipe``), run R02 for its cell count
-     - ``gatesim`` of the derivative ``bmc_one_pipe`` in its release run
+     - ``gatesim`` of the derivative ``bmc_one_pipe`` in run P03
 
 2 Findings of the second review
 ===============================
@@ -226,23 +226,23 @@ the test or run that covers each.
      - Four macro columns as in the base leave 278 µm for five channels in the derivative's 2,807 µm core, 55.6 µm each against 60 µm.
      - The snapshot buffers form a block of two columns toward the north of the west edge, with the accumulator below the inner column, so the columns are 683.1, 683.1, 479.78 and 479.78 µm wide with 90 to 120 µm channels (Gostyn-BMC Block Specification, section 6.5).
      - the floorplan check of the derivative, in CI at global placement and with its self-test case ``floorplan-one-pipe``; the floorplan report and the global route of run P01 (no overflow)
-     - layout run P01 and the release run
+     - layout runs P01 and P03 (release run R16)
    * - D2
      - serious
      - The testbench waited a fixed number of cycles that assumed about 2,400 cycles a set, so only ``workload`` ran on the one-pipe build, and the reset tests did not.
      - Every set-dependent wait follows ``+set_cycles``, and waits after a frame's acknowledge count from ``+sweep_first``. The derivative's runs set both.
      - the eleven runs on both builds (bench runs ``signoff-base-after`` and ``signoff-one-pipe``), with the base's mutant score and coverage unchanged (Gostyn-BMC Verification Plan)
-     - ``gatesim`` of both levels in the release run
+     - ``gatesim`` of every level in release run R16 (runs R16, E06 and P03)
    * - D3
      - moderate
      - The derivative's limits held no outline, so nothing fixed its die.
      - The outline of the first floorplan from the frozen RTL is a goal on ``die_area_um2`` in the derivative's configuration, 5,021,000 to 5,022,000 µm².
      - floorplan report of run P01, and sign-off ``goals`` of the derivative
-     - the release run
+     - run P03 (release run R16), 5,021,488.5 µm²
    * - D4
      - moderate
      - Stage scripts that gain a case for the derivative are inputs of the base's stages, so the released revisions are rebuilt without a check that their results stay.
      - One set of scripts reads ``LEVEL``. The release run compares both released revisions' final DEFs and sign-off figures with run R15.
-     - the comparison in the release run's record
-     - the release run
+     - the comparison in the record of runs R16, E06 and P03: both final DEFs equal to R15's, and of the base's 98 sign-off figures only the bench's simulation time differs
+     - runs R16 and E06
 

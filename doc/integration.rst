@@ -21,16 +21,18 @@ core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 
 Two revisions ship, and they differ only as the table below shows. The table
 also lists the one-pipe derivative, which has half their throughput on a
-smaller die (section 9).
+smaller die (section 9). Release 1.1 (run R16) signed off all three, with
+final layouts of ``bmc`` and ``bmc_eco`` equal to those of release 1.0
+(runs R14 and E05), whose figures this document gives.
 
 .. table:: Revisions
 
    ================  ==================  ====================================  ===============================
    Revision          Coefficient stream  Band input and coefficient budgets    Sign-off
    ================  ==================  ====================================  ===============================
-   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, run R14
-   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, run E05
-   ``bmc_one_pipe``  north edge, met2    base                                  all but ``record``, run P01
+   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14 and R16
+   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05 and E06
+   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, run P03
    ================  ==================  ====================================  ===============================
 
 The ECO revision is made by a script from the routed database of the base.
@@ -447,7 +449,7 @@ so an epoch of a given number of sets takes nearly twice as long. The die is
 .. table:: Throughput and area of the two levels
 
    ====================  ================  =========================
-   Figure                ``bmc``, R14      ``bmc_one_pipe``, P01
+   Figure                ``bmc``, R16      ``bmc_one_pipe``, P03
    ====================  ================  =========================
    Core cycles per set   2,084             3,911
    Limit per set         2,200             4,400
@@ -462,10 +464,11 @@ when the combiner lies east of the block (section 1). The derivative has no
 port-retargeting revision, so its coefficient stream leaves on the north
 edge only.
 
-Run P01 built the derivative from the RTL to GDS and ran its sign-off. Of
-its checks 29 passed and four did not apply. ``record`` failed, because no
-figures of the level have been recorded yet, so the level is not signed off
-until a recorded run passes (section 10).
+Run P03, the derivative's part of the release run R16, built it from the RTL
+to GDS and ended in SIGNOFF PASS under the release bars, with 30 checks
+passed and four not applicable, and every own check passed. Its final DEF
+and every sign-off figure equal those of run P01, the derivative's first
+layout.
 
 9.2 Outline and pins
 --------------------
@@ -474,7 +477,7 @@ The sign-off holds the die area between 5,021,000 and 5,022,000 µm², which
 keeps the outline of the first floorplan. The outline is given below with the
 figures of the routed block.
 
-.. table:: Outline of ``bmc_one_pipe``, run P01
+.. table:: Outline of ``bmc_one_pipe``, run P03
 
    =====================  ==========================================================
    Item                   Value
@@ -494,7 +497,7 @@ met3 and the south and north pins on met2, and the east edge has no signal
 pins. Direction, width and clock of each port are those of ``bmc``. The port
 groups are listed below as the routed database holds them.
 
-.. table:: Port groups of ``bmc_one_pipe``, run P01
+.. table:: Port groups of ``bmc_one_pipe``, run P03
 
    =====  =====  ====================  ====  ======================
    Edge   Order  Port                  Bits  Position (µm)
@@ -535,7 +538,7 @@ measured the late arrival of the rising edge at each register and SRAM clock
 pin, on its own extraction of the routed database. The three modes gave the
 same figures.
 
-.. table:: Insertion delay of ``bmc_one_pipe`` at the clock sinks, own check, run P01
+.. table:: Insertion delay of ``bmc_one_pipe`` at the clock sinks, own check, run P03
 
    ============  ==============  ========  ========  ======  =====  ==============================
    Clock         Corner          Largest   Mean      Cap     Sinks  Largest at
@@ -557,7 +560,7 @@ registers as in section 4.3, in ``func`` and in the test modes, where the
 scan ports add registers. The modes gave the same means and skew. The mean
 arrival is the reference of the budgets in section 3.
 
-.. table:: Clock arrival at the port registers of ``bmc_one_pipe``, run P01
+.. table:: Clock arrival at the port registers of ``bmc_one_pipe``, run P03
 
    ============  ==============  ==============  ============  ========
    Clock         Corner          Registers       Mean arrival  Skew
@@ -571,7 +574,7 @@ arrival is the reference of the budgets in section 3.
    ``clk_band``  ff_n40C_1v95    99, 118         0.866 ns      0.098 ns
    ============  ==============  ==============  ============  ========
 
-The largest register clock-pin slew of run P01 at tt was 95.7 ps
+The largest register clock-pin slew of run P03 at tt was 95.7 ps
 (``u_capture.sample_word3[13]/CLK``), against a limit of 150 ps.
 
 9.4 Scan chains
@@ -583,7 +586,7 @@ flops and shift on ``clk_core``, and bit n of ``scan_in`` and ``scan_out``
 belongs to chain n. The own scan check shifted each chain in simulation of
 the final netlist and found all scan flops on the chains.
 
-.. table:: Scan chains of ``bmc_one_pipe``, run P01
+.. table:: Scan chains of ``bmc_one_pipe``, run P03
 
    ======  ============  =====
    Chain   Clock         Flops
@@ -601,7 +604,7 @@ The power grid is built by the base's script, so its met5 straps run east to
 west across the whole die and alternate between the nets with the width and
 pitch of section 7. The derivative's straps are listed below.
 
-.. table:: met5 supply straps of ``bmc_one_pipe``, run P01
+.. table:: met5 supply straps of ``bmc_one_pipe``, run P03
 
    ========  ======  ============  ============
    Net       Straps  First y (µm)  Last y (µm)
@@ -618,7 +621,7 @@ activity of the ``workload`` bench run (``+set_cycles=4800``) at
 tt_025C_1v80. The SRAM power comes from the typical view, so the figures
 below are estimates.
 
-.. table:: Power and static IR drop of ``bmc_one_pipe``, run P01 (estimates)
+.. table:: Power and static IR drop of ``bmc_one_pipe``, run P03 (estimates)
 
    ======================  ==================================================
    Figure                  Value
@@ -638,7 +641,7 @@ the corner of the smallest. The shift and capture modes gave the same
 figures. No path in the table touches an SRAM, and paths into or out of an
 SRAM are estimates (section 8).
 
-.. table:: Worst slack of ``bmc_one_pipe``, run P01
+.. table:: Worst slack of ``bmc_one_pipe``, run P03
 
    ========  ==========  ==========  ==========  ==========  ==================================================================
    Check     Mode        ss          tt          ff          Worst path
@@ -705,15 +708,8 @@ The items below have not been checked, or were checked only in part.
 * The crossing check does not see the crossing inside the snapshot SRAMs,
   whose two ports take different clocks. That the two sides use a half in
   disjoint intervals is checked by the testbench only.
-* The derivative is not signed off until a run of it is recorded and passes
-  (section 9.1).
-* In run P01 the own insertion check measured each sink within its cap, but
-  failed its count of SRAM clock pins, which expected the base's 20 where
-  the derivative has 16. The check now expects two SRAM clock pins on each
-  macro in the database, and has not run on the derivative since.
-* In run P01 the four-state run of the derivative's RTL stopped at an
-  elaboration error in Icarus Verilog, an enumerated assignment in the
-  sequencer's one-pipe branch, and did not simulate. The four-state run of
-  its final netlist passed.
-* Run P01 did not build the derivative's hand-off views.
+* Icarus Verilog rejects the sequencer's one-pipe branch, an enumerated
+  value assigned from a conditional, so the derivative's four-state run reads
+  its RTL as Yosys elaborates it without mapping. The four-state run of its
+  final netlist reads the netlist itself.
 * The worst hold slack at an SRAM pin is given for the base only (section 8).

@@ -204,6 +204,17 @@ the last column.
      - clean
      - 406,345
      - ``release.rst``
+   * - R16 release run, three levels (release 1.1)
+     - 70f646c
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to R15's
+     - 39,564 and 2,380 diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 406,345
+     - ``release-1.1.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -248,17 +259,6 @@ the last column.
      - clean
      - 407,816
      - ``eco.rst``
-   * - P01 one-pipe derivative, first layout
-     - 981f5ff
-     - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
-     - 29,721 and 1,803 diodes
-     - +0.319 worst over both clocks, routed, propagated clocks
-     - 0 in every mode
-     - +0.099 at ff in every mode
-     - 0
-     - clean
-     - 310,370
-     - ``one-pipe.rst``
    * - E05 ECO revision in the release run R14
      - d84ed64, on the base of R14
      - GDS, whole sign-off run of bmc_eco under the release bars, SIGNOFF PASS, own checks pass
@@ -270,3 +270,47 @@ the last column.
      - clean
      - 408,118
      - ``release.rst``
+   * - E06 ECO revision in the release run R16
+     - 70f646c, on the base of R16
+     - GDS, whole sign-off run of bmc_eco under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to R15's
+     - 390 added, 166 moved, 17 resized (247 by the sign-off count)
+     - +0.783 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 408,118
+     - ``release-1.1.rst``
+   * - P01 one-pipe derivative, first layout
+     - 981f5ff
+     - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
+     - 29,721 and 1,803 diodes
+     - +0.319 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.099 at ff in every mode
+     - 0
+     - clean
+     - 310,370
+     - ``one-pipe.rst``
+   * - P02 one-pipe derivative on 7 threads
+     - f86bf20
+     - routing, stopped in the routed repair; placement, tree and routing equal to P01's
+     - as P01
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - clean
+     - as P01
+     - ``one-pipe.rst``
+   * - P03 one-pipe derivative in the release run R16
+     - 70f646c
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to P01's
+     - 29,721 and 1,803 diodes
+     - +0.319 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.099 at ff in every mode
+     - 0
+     - clean
+     - 310,370
+     - ``release-1.1.rst``
