@@ -156,3 +156,6 @@ figures of 1.0.
 On P03's final database and the own checks' parasitics,
 ``scripts/output_slew.tcl`` read the largest output slew at ss at 20 fF as
 0.117 ns (``coef_data[43]``), and 0.519 ns (``coef_data[46]``) on R16's.
+
+``make views THREADS=8`` then built the hand-off views of the three levels
+in the same clone in 445 s, with exit status 0.
