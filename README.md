@@ -146,9 +146,10 @@ Open:
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
-- `flow/floorplan.tcl` repeats the check of the spare channel width in each
-  level's case, which `duplicates` reports; it was left so that the released
-  base's stage inputs stay as run.
+- `duplicates` reports two small repeats: the check of the spare channel
+  width in each level's case of `flow/floorplan.tcl`, left so that the
+  stage inputs stay as released, and the reading of the timing views in
+  `scripts/output_slew.tcl` and `checks/insertion_delay.tcl`.
 
 ## Use
 
@@ -181,7 +182,8 @@ the flow through global placement with its floorplan check and
 derivative's `signoff run --only lock,design,bench`, flow through global
 placement with its floorplan check and `signoff run --early`; and then the
 self-test of the checks that need no routed database, the derivative's
-floorplan and four-state cases among them. CI_TIME
+floorplan and four-state cases among them. From a clean clone of commit
+fcbe044 with an empty HOME it took 12 min 18 s.
 
 ## Tools
 
