@@ -81,3 +81,8 @@ load_ff    = 20.0
 [[goal]]
 figure = "bench_frame_set_cycles"   # steady-state core cycles per set of four frames
 max    = 4400                       # about 4,200 with one pipe
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at the first floorplan: 2,827.16 x 1,776.16 um,
+min    = 5021000                    # 1.6:1 at 45% starting utilization
+max    = 5022000
