@@ -7,15 +7,20 @@ THREADS ?= 8
 # Threads of the derivative where it runs beside the base
 ONE_PIPE_THREADS ?= 7
 
-# The level that the flow builds: bmc, the released block with two pipes, or
-# bmc_one_pipe, its derivative with one. Both use the same scripts, which read
-# LEVEL, and the same constraints.
+# The level that the flow builds: bmc, the released block with two pipes,
+# bmc_one_pipe, its derivative with one, or bmc_90, the 90 MHz speed grade of
+# the base. All use the same scripts, which read LEVEL; the speed grade has a
+# functional SDC of its own.
 LEVEL   ?= bmc
-LEVELS  := bmc bmc_one_pipe
+LEVELS  := bmc bmc_one_pipe bmc_90
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
-PIPES   := $(if $(filter bmc_one_pipe,$(LEVEL)),1,2)
+PIPES    := $(if $(filter bmc_one_pipe,$(LEVEL)),1,2)
+GRADE    := $(if $(filter bmc_90,$(LEVEL)),90,75)
+FUNC_SDC := constraints/$(if $(filter bmc_90,$(LEVEL)),bmc_90,bmc)_func.sdc
+# Short name of a level in the names of its sign-off folders
+LEVEL_NAME := $(if $(filter bmc_one_pipe,$(LEVEL)),one-pipe,$(if $(filter bmc_90,$(LEVEL)),90,base))
 
 BUILD   := build/$(LEVEL)
 LOGS    := $(BUILD)/logs
@@ -35,10 +40,13 @@ SOURCES := $(shell if [ -f design.json ]; then \
              python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
            else ls rtl/*.sv; fi)
 
-# The derivative's simulations read its own top level, which the Makefile
-# writes from rtl/bmc.sv with the default of PIPES set to 1
+# The derivative's and the speed grade's simulations read their own top
+# level, which the Makefile writes from rtl/bmc.sv with the default of PIPES
+# set to 1, or that of GRADE set to 90
 ONE_PIPE_TOP  := build/bmc_one_pipe/rtl/bmc.sv
-LEVEL_SOURCES := $(if $(filter bmc_one_pipe,$(LEVEL)),$(patsubst rtl/bmc.sv,$(ONE_PIPE_TOP),$(SOURCES)),$(SOURCES))
+GRADE_90_TOP  := build/bmc_90/rtl/bmc.sv
+LEVEL_TOP     := $(if $(filter bmc_one_pipe,$(LEVEL)),$(ONE_PIPE_TOP),$(if $(filter bmc_90,$(LEVEL)),$(GRADE_90_TOP),rtl/bmc.sv))
+LEVEL_SOURCES := $(patsubst rtl/bmc.sv,$(LEVEL_TOP),$(SOURCES))
 
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
@@ -53,8 +61,8 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
           { cmp -s $$folder/$(1).new $$folder/$(1) || mv $$folder/$(1).new $$folder/$(1); } ; \
           rm -f $$folder/$(1).new; echo $$folder/$(1))
 
-SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES))
-FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins constraints/bmc_func.sdc)
+SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES)$(if $(filter bmc_90,$(LEVEL)), GRADE=$(GRADE)))
+FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins $(FUNC_SDC))
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
@@ -347,7 +355,7 @@ include checks/selftest.mk
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench bench-long bench-one-pipe early ci ci-base ci-one-pipe
+.PHONY: model cases fourstate bench bench-long bench-one-pipe bench-90 early ci ci-base ci-one-pipe ci-90
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones
@@ -370,7 +378,7 @@ FOURSTATE := $(if $(filter bmc,$(LEVEL)),build/fourstate,$(BUILD)/fourstate)
 # from a conditional of two of its values. The derivative's run therefore
 # reads its RTL as Yosys elaborates it, unmapped, in which each if has become
 # a multiplexer that passes an unknown select on as unknown.
-FOURSTATE_RTL := $(if $(filter bmc,$(LEVEL)),$(SOURCES),$(FOURSTATE)/bmc_elaborated.v)
+FOURSTATE_RTL := $(if $(filter bmc_one_pipe,$(LEVEL)),$(FOURSTATE)/bmc_elaborated.v,$(LEVEL_SOURCES))
 
 $(BUILD)/fourstate/bmc_elaborated.v: $(LEVEL_SOURCES)
 	mkdir -p $(dir $@)
@@ -420,12 +428,26 @@ $(ONE_PIPE_TOP): rtl/bmc.sv
 	    || { rm -f $@.new; echo "one-pipe top: no default of PIPES to change in rtl/bmc.sv"; exit 1; }
 	mv $@.new $@
 
+# The speed grade's top level: rtl/bmc.sv with the default of GRADE set to
+# 90, which must be the only difference. Its design description names this
+# file, for the same reason.
+$(GRADE_90_TOP): rtl/bmc.sv
+	mkdir -p $(dir $@)
+	sed 's/^\(  parameter int  *GRADE  *= \)75,$$/\190,/' $< > $@.new
+	test "$$(diff $< $@.new | grep '^[<>]' | tr -d ' \n')" = '<parameterintGRADE=75,>parameterintGRADE=90,' \
+	    || { rm -f $@.new; echo "speed grade top: no default of GRADE to change in rtl/bmc.sv"; exit 1; }
+	mv $@.new $@
+
 # The derivative's design check and every bench run
 bench-one-pipe: $(ONE_PIPE_TOP)
 	signoff run signoff/bmc_one_pipe.toml --only lock,design,bench -j $(THREADS) --out build/signoff-one-pipe-bench
 
-early: $(BUILD)/global_place.odb
-	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-one-pipe)
+# The speed grade's design check and every bench run
+bench-90: $(GRADE_90_TOP)
+	signoff run signoff/bmc_90.toml --only lock,design,bench -j $(THREADS) --out build/signoff-90-bench
+
+early: $(BUILD)/global_place.odb $(LEVEL_TOP)
+	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-$(LEVEL_NAME))
 
 # Continuous integration: the model, the bench of both levels, and for each
 # level the flow through global placement with its floorplan check and the
@@ -483,17 +505,18 @@ signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 else
-signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(ONE_PIPE_TOP)
+signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(LEVEL_TOP)
 	status=0; \
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff-one-pipe || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff-$(LEVEL_NAME) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks: check-floorplan
 endif
 
-# Own checks of a revision: target suffix, build folder, checks folder and
-# the revision's name, which its SDCs carry
+# Own checks of a revision: target suffix, build folder, checks folder, the
+# name that its functional SDC carries and the name that its test-mode SDCs
+# carry
 define own_checks
 .PHONY: check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate-final$(1)
 
@@ -514,7 +537,8 @@ check-insertion$(1): $$(foreach corner,$$(CORNERS),$(3)/parasitics/$$(corner).sp
 	for mode in $$(MODES); do \
 	    for corner in $$(CORNERS); do \
 	        log=$(3)/insertion/$$$$mode-$$$$corner.log; \
-	        DATABASE=$(2)/final.odb REVISION=$(4) MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/$$$$corner.spef \
+	        sdc=constraints/$(5)_$$$$mode.sdc; [ $$$$mode = func ] && sdc=constraints/$(4)_func.sdc; \
+	        DATABASE=$(2)/final.odb SDC=$$$$sdc MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/$$$$corner.spef \
 	            openroad -no_init -no_splash -exit -threads $$(THREADS) checks/insertion_delay.tcl > $$$$log 2>&1 \
 	            || { status=1; grep -q '^FAIL' $$$$log || echo "FAIL  $$$$mode $$$$corner  stopped, see $$$$log"; }; \
 	        grep -E '^(pass|FAIL) ' $$$$log; \
@@ -528,7 +552,7 @@ check-utilization$(1): $$(BUILD)/synth.v $$(BUILD)/floorplan.odb $(2)/final.odb
 
 # No own check measures clock-path slew, so none may be limited in the SDC
 check-clock-slew$(1):
-	@status=0; grep -n -e '-clock_path' constraints/$(4)_func.sdc constraints/$(4)_shift.sdc constraints/$(4)_capture.sdc || status=$$$$?; \
+	@status=0; grep -n -e '-clock_path' constraints/$(4)_func.sdc constraints/$(5)_shift.sdc constraints/$(5)_capture.sdc || status=$$$$?; \
 	case $$$$status in \
 	    0) echo "FAIL  clock slew  the SDC limits clock-path slew, which no own check measures"; exit 1 ;; \
 	    1) echo "pass  clock slew  no SDC limits clock-path slew" ;; \
@@ -544,9 +568,9 @@ fourstate-final$(1): $(2)/final.v
 	grep -q 'FOURSTATE PASS' $(3)/fourstate/run.log
 endef
 
-$(eval $(call own_checks,,$(BUILD),$(CHECKS),bmc))
+$(eval $(call own_checks,,$(BUILD),$(CHECKS),$(if $(filter bmc_90,$(LEVEL)),bmc_90,bmc),bmc))
 ifeq ($(LEVEL),bmc)
-$(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco))
+$(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco,bmc_eco))
 endif
 
 ifeq ($(LEVEL),bmc)

@@ -5,7 +5,7 @@
 set kit      $::env(PDK_ROOT)/sky130A/libs.ref
 set mode     $::env(MODE)
 set corner   $::env(CORNER)
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "bmc"}]
+set sdc      $::env(SDC)
 
 set_thread_count $::env(THREADS)
 
@@ -19,7 +19,7 @@ read_spef $::env(SPEF)
 
 # The SDC propagates the clocks once the tree is built
 set ::clock_tree_built 1
-read_sdc constraints/${revision}_$mode.sdc
+read_sdc $sdc
 
 # Parasitics of the clock network
 # A net that shares its name with an instance can lose nodes of its SPEF, so

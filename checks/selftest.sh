@@ -7,9 +7,10 @@
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
 # fourstate-one-pipe, fourstate-final and floorplan, all of them by default,
-# and the ECO revision's macros and floorplan-eco, and the one-pipe
-# derivative's floorplan-one-pipe. BUILD names the build folder to copy
-# from, ECO the ECO revision's, ONE_PIPE the derivative's, PARASITICS the
+# and the ECO revision's macros and floorplan-eco, the one-pipe derivative's
+# floorplan-one-pipe, and the speed grade's fourstate-90 and floorplan-90.
+# BUILD names the build folder to copy from, ECO the ECO revision's,
+# ONE_PIPE the derivative's, GRADE_90 the speed grade's, PARASITICS the
 # slow-corner parasitics of the base's final database, and WORK the scratch
 # folder.
 #
@@ -25,6 +26,7 @@ cd "$(dirname "$0")/.."
 build=$(realpath -m "${BUILD:-build/bmc}")
 eco=$(realpath -m "${ECO:-build/bmc_eco}")
 one_pipe=$(realpath -m "${ONE_PIPE:-build/bmc_one_pipe}")
+grade_90=$(realpath -m "${GRADE_90:-build/bmc_90}")
 parasitics=$(realpath -m "${PARASITICS:-build/checks/parasitics/ss_100C_1v60.spef}")
 work=$(realpath -m "${WORK:-build/selftest}")
 
@@ -37,8 +39,8 @@ fi
 # Case folders
 prepare() {
     rm -rf "$1"
-    mkdir -p "$1/build/bmc" "$1/build/bmc_eco" "$1/build/bmc_one_pipe" "$1/build/checks/parasitics"
-    cp -r Makefile design.json checks constraints flow rtl tb "$1"
+    mkdir -p "$1/build/bmc" "$1/build/bmc_eco" "$1/build/bmc_one_pipe" "$1/build/bmc_90" "$1/build/checks/parasitics"
+    cp -r Makefile design.json designs checks constraints flow rtl tb "$1"
 }
 
 # Bad inputs
@@ -139,6 +141,10 @@ bad_fourstate_one_pipe() {
     bad_fourstate "$1"
 }
 
+bad_fourstate_90() {
+    bad_fourstate "$1"
+}
+
 bad_fourstate_final() {
     python3 - "$build/final.v" "$1/build/bmc/final.v" <<'EOF'
 import re
@@ -191,6 +197,10 @@ bad_floorplan_one_pipe() {
     move_accumulator "$1" "$one_pipe/global_place.odb" "$1/build/bmc_one_pipe/place.odb"
 }
 
+bad_floorplan_90() {
+    move_accumulator "$1" "$grade_90/global_place.odb" "$1/build/bmc_90/place.odb"
+}
+
 bad_macros() {
     move_accumulator "$1" "$eco/final.odb" "$1/build/bmc_eco/final.odb"
     ln -s "$build/final.odb" "$1/build/bmc/final.odb"
@@ -229,6 +239,10 @@ input[fourstate-one-pipe]="RTL whose init_done flop has no reset value, elaborat
 target[fourstate-one-pipe]="fourstate LEVEL=bmc_one_pipe"
 expected[fourstate-one-pipe]='^FOURSTATE FAIL'
 
+input[fourstate-90]="RTL whose init_done flop has no reset value, with the speed grade's GRADE"
+target[fourstate-90]="fourstate LEVEL=bmc_90"
+expected[fourstate-90]='^FOURSTATE FAIL'
+
 input[fourstate-final]="a netlist whose init_done flop has no reset"
 target[fourstate-final]="-o build/bmc/final.v fourstate-final"
 expected[fourstate-final]='^FOURSTATE FAIL'
@@ -240,6 +254,10 @@ expected[floorplan]='^FAIL keep-outs '
 input[floorplan-one-pipe]="a one-pipe global placement with u_acc moved 40 um west, off the inner snapshot column"
 target[floorplan-one-pipe]="-o build/bmc_one_pipe/place.odb check-floorplan LEVEL=bmc_one_pipe"
 expected[floorplan-one-pipe]='^FAIL arrangement '
+
+input[floorplan-90]="a speed-grade global placement with u_acc moved 40 um west"
+target[floorplan-90]="-o build/bmc_90/place.odb check-floorplan LEVEL=bmc_90"
+expected[floorplan-90]='^FAIL keep-outs '
 
 input[macros]="an ECO database with u_acc moved 40 um west"
 target[macros]="-o build/bmc/final.odb -o build/bmc_eco/final.odb check-macros-eco"

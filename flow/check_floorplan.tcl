@@ -51,7 +51,7 @@ item [expr {abs($aspect - 1.6) <= 0.01}] aspect \
 # Macros
 # ------------------------------------------------------------------------------
 
-if {$level eq "bmc"} {
+if {$level in {bmc bmc_90}} {
     set planned {
         u_snap0  R0    u_snap2  MX    u_snap1  R0    u_snap3  MX
         u_work00 R0    u_work01 R0    u_work10 MX    u_work11 MX
@@ -139,7 +139,7 @@ if {$level eq "bmc_one_pipe" && [dict size $boxes] == 8} {
     set east  [expr {[low u_coef x] > [high u_work01 x] && [low u_coef y] > $centre_y}]
     item [expr {$pairs && $below && $banks && $east}] arrangement \
         "snapshot pairs [expr {$pairs ? "in two columns" : "misplaced"}], accumulator [expr {$below ? "below the inner column" : "misplaced"}], work banks [expr {$banks ? "south and north of the centre" : "misplaced"}], coefficients [expr {$east ? "north-east" : "misplaced"}]"
-} elseif {$level eq "bmc" && [dict size $boxes] == 10} {
+} elseif {$level in {bmc bmc_90} && [dict size $boxes] == 10} {
     set column [expr {[low u_snap0 y] < [low u_snap2 y] && [low u_snap2 y] < [low u_snap1 y] && [low u_snap1 y] < [low u_snap3 y]}]
     foreach name {u_snap0 u_snap2 u_snap1 u_snap3} {
         set column [expr {$column && [low $name x] == [low u_snap0 x] && [low $name x] < [low u_work00 x]}]

@@ -8,7 +8,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
 apply_settings
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -558,7 +558,7 @@ detailed_placement
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_tree $reports/cts_clocks.txt
 

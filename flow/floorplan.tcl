@@ -12,7 +12,7 @@ source flow/setup.tcl
 
 read_verilog $build/synth.v
 link_design bmc
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -104,7 +104,7 @@ proc share_channels {weights spare} {
     return $channel
 }
 
-if {$level eq "bmc"} {
+if {$level in {bmc bmc_90}} {
     set macro_plan_size 10
     # The snapshot buffers form a column on the west edge, their port-1 read
     # data facing the channel of the pipe that reads them. Pipe 0 and its banks
@@ -355,7 +355,7 @@ dict for {name width} $channel {
     puts $report [format "%-24s %10.2f um" "channel $name" $width]
 }
 puts $report [format "%-24s %10.2f um" "snapshot channels" [expr {$snap_pitch - $large_height}]]
-if {$level eq "bmc"} {
+if {$level in {bmc bmc_90}} {
     puts $report [format "%-24s %10.2f um" "snapshot to core south" [expr {[lindex [dict get $boxes u_snap0] 1] - $core_y0}]]
     puts $report [format "%-24s %10.2f um" "snapshot to core north" [expr {$core_y1 - [lindex [dict get $boxes u_snap3] 3]}]]
 } else {

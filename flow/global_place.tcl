@@ -10,11 +10,11 @@ apply_settings
 # A warning while the constraints are read, such as a name that matches
 # nothing, stops the flow
 utl::redirectStringBegin
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {WARNING STA} $messages]} {
-    error "constraints: bmc_func.sdc reads with warnings"
+    error "constraints: $func_sdc reads with warnings"
 }
 
 set block [ord::get_db_block]

@@ -2,11 +2,17 @@
 # level.tcl    The level that a stage builds, from LEVEL (bmc by default)
 # ==============================================================================
 #
-# bmc is the released two-pipe block and bmc_one_pipe the one-pipe derivative.
-# Both read the same constraints, since no SDC of the block names an instance.
+# bmc is the released two-pipe block, bmc_one_pipe the one-pipe derivative
+# and bmc_90 the 90 MHz speed grade. The derivative reads the base's
+# constraints, since no SDC of the block names an instance; the speed grade
+# has a functional SDC of its own with the faster core clock.
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bmc"}]
-if {$level ni {bmc bmc_one_pipe}} {
-    error "level: unknown level $level (bmc or bmc_one_pipe)"
+if {$level ni {bmc bmc_one_pipe bmc_90}} {
+    error "level: unknown level $level (bmc, bmc_one_pipe or bmc_90)"
 }
 set build build/$level
+
+# Functional constraints and the core clock's period in ps, which synthesis maps against
+set func_sdc        [expr {$level eq "bmc_90" ? "constraints/bmc_90_func.sdc" : "constraints/bmc_func.sdc"}]
+set core_period_ps  [expr {$level eq "bmc_90" ? 11111 : 13333}]

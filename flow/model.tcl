@@ -26,7 +26,7 @@ read_spef $views/bmc_$corner.spef
 
 # The model is timed without the port drivers, since it would otherwise count
 # the clock port's driver into every arc
-set channel [open constraints/bmc_func.sdc]
+set channel [open $func_sdc]
 set text [read $channel]
 close $channel
 regsub -all -line {^set_driving_cell .*$} $text {} text

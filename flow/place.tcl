@@ -6,7 +6,7 @@ source flow/level.tcl
 read_db $build/global_place.odb
 source flow/setup.tcl
 apply_settings
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 
 # ------------------------------------------------------------------------------
 # SRAM read registers
@@ -47,12 +47,13 @@ puts "read registers moved to their SRAM pins: $moved"
 # Output port drivers
 # ------------------------------------------------------------------------------
 
-# In the one-pipe derivative each output port's buffer is moved to its pin,
-# just inside the core, so that the wire to the port stays short. In the base
+# In the one-pipe derivative and the speed grade each output port's buffer
+# is moved to its pin, just inside the core, so that the wire to the port
+# stays short. In the base
 # the routed repair left coef_data[37] at 0.73 ns at ss, with its driver far
 # from the pin and nothing it could buffer at a port. The scan outputs are
 # tied low until the scan stage, which puts their buffers at the pins.
-if {$level eq "bmc_one_pipe"} {
+if {$level in {bmc_one_pipe bmc_90}} {
     set die  [$block getDieArea]
     set core [$block getCoreArea]
     set port_drivers 0

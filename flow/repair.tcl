@@ -8,7 +8,7 @@ source flow/setup.tcl
 apply_settings
 source flow/eco.tcl
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 read_spef $build/repair_ss_100C_1v60.spef
 
 # Slew is held to 0.73 ns here, under the SDC's 0.75 ns, since sign-off's own

@@ -10,7 +10,7 @@ source flow/clock_report.tcl
 source flow/timing_report.tcl
 apply_settings
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ source flow/level.tcl
 read_db $build/place.odb
 source flow/setup.tcl
 apply_settings
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

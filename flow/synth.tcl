@@ -27,7 +27,9 @@ if {[file exists design.json]} {
 } else {
     set sources [lsort [glob rtl/*.sv]]
 }
-read_slang -D SYNTHESIS --ignore-assertions --top bmc -G PIPES=$pipes {*}$sources
+# The speed grade sets GRADE, whose default builds the released structure
+set grade [expr {$level eq "bmc_90" ? [list -G GRADE=90] : {}}]
+read_slang -D SYNTHESIS --ignore-assertions --top bmc -G PIPES=$pipes {*}$grade {*}$sources
 hierarchy -check -top bmc
 
 # Generic synthesis
@@ -59,7 +61,7 @@ close $channel
 # corner. This script maps with structural choices only, against the period.
 set abc_script "+strash;&get -n;&st;&dch;&nf {D};&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
 setundef -zero
-abc -script $abc_script -liberty $cell_lib -constr $abc_constraints -D 13333 \
+abc -script $abc_script -liberty $cell_lib -constr $abc_constraints -D $core_period_ps \
     -dont_use *probe* -dont_use *lpflow* -dont_use *clkdly* -dont_use *dlygate* -dont_use *dlymetal*
 opt_clean -purge
 

@@ -40,7 +40,7 @@ read_spef $views/bmc_$corner.spef
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 source flow/timing_report.tcl
 source flow/clock_report.tcl
 report_slack_table $reports/final_timing_$corner.txt "Timing of bmc after routing at $corner, extracted parasitics"

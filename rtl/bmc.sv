@@ -4,6 +4,7 @@
 
 module bmc #(
   parameter int         PIPES        = 2,
+  parameter int         GRADE        = 75,
   parameter logic [3:0] NODE_ADDRESS = 4'd5
 ) (
   // Band domain
@@ -45,6 +46,13 @@ module bmc #(
 
   // The flow replaces the flops by scan flops and stitches the chains
   assign scan_out = 8'd0;
+
+  // GRADE names the core clock's speed grade whose structure is built: 75,
+  // the released structure, or 90, which adds the changes of the 90 MHz
+  // speed grade in the updater and the lane and keeps every stream cycle
+  if (GRADE != 75 && GRADE != 90) begin : g_grade_check
+    $error("bmc: GRADE must be 75 or 90");
+  end
 
   // ============================================================================
   // Resets
@@ -456,7 +464,7 @@ module bmc #(
   logic [31:0] acc_read_data;
   logic [31:0] coef_read_data;
 
-  bmc_lane #(.PIPES(PIPES)) u_lane (
+  bmc_lane #(.PIPES(PIPES), .GRADE(GRADE)) u_lane (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
     .scan_en                (scan_en),
@@ -503,7 +511,7 @@ module bmc #(
   logic [31:0] update_coef_write_data;
   logic        update_busy;
 
-  bmc_updater u_updater (
+  bmc_updater #(.GRADE(GRADE)) u_updater (
     .clk                       (clk_core),
     .rst_n                     (core_rst_n),
     .scan_en                   (scan_en),

@@ -3,7 +3,10 @@
 // ==============================================================================
 
 module bmc_lane #(
-  parameter int PIPES = 2
+  parameter int PIPES = 2,
+  // 75 builds the released structure; 90, the speed grade's, gives each
+  // term of each product tree a copy of its multiplicand select
+  parameter int GRADE = 75
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -229,6 +232,32 @@ module bmc_lane #(
   logic [18:0] residual_wide   [2];
   logic [15:0] residual        [2];
 
+  // The multiplicand multiplexers take the error in stage 5 and the upper
+  // bin otherwise. In the released structure stage_valid[5] selects all 64
+  // of them besides its other loads. The speed grade gives each term of each
+  // tree a copy of its own, set after stage 4 and cleared after stage 5, so
+  // that every copy equals stage_valid[5] at every edge from reset on. As a
+  // function of itself no copy merges with another in synthesis. The copies
+  // are an array, which elaborates to nothing where it is unused.
+  logic [1:0] multiplicand_select [2];
+
+  if (GRADE == 90) begin : g_select_copies
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        multiplicand_select[0] <= 2'b00;
+        multiplicand_select[1] <= 2'b00;
+      end else begin
+        for (int part = 0; part < 2; part++) begin
+          for (int term = 0; term < 2; term++) begin
+            multiplicand_select[part][term] <= stage_valid[4] | (multiplicand_select[part][term] & ~stage_valid[5]);
+          end
+        end
+        // Every copy equals stage_valid[5]
+        assert ((multiplicand_select[0] == {2{stage_valid[5]}}) && (multiplicand_select[1] == {2{stage_valid[5]}}));
+      end
+    end
+  end
+
   for (genvar part = 0; part < 2; part++) begin : g_product
     logic [15:0] multiplicand    [2];
     logic [7:0]  one_digits      [2];
@@ -240,8 +269,13 @@ module bmc_lane #(
     // or e.re by u.re and e.im by u.im
     // Tree 1: u.im by c.re and u.re by c.im, or e.im by u.re and e.re by -u.im
     always_comb begin
+      if (GRADE == 90) begin
+        multiplicand[0]  = multiplicand_select[part][0] ? error[31-16*part -: 16] : upper[31-16*part -: 16];
+        multiplicand[1]  = multiplicand_select[part][1] ? error[15+16*part -: 16] : upper[15+16*part -: 16];
+      end else begin
       multiplicand[0]    = stage_valid[5] ? error[31-16*part -: 16] : upper[31-16*part -: 16];
       multiplicand[1]    = stage_valid[5] ? error[15+16*part -: 16] : upper[15+16*part -: 16];
+      end
       one_digits[0]      = digit_one[0];
       two_digits[0]      = digit_two[0];
       negative_digits[0] = digit_negative[0];

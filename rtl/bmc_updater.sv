@@ -2,7 +2,11 @@
 // bmc_updater.sv    NLMS coefficient step, delay fit and stream
 // ==============================================================================
 
-module bmc_updater (
+module bmc_updater #(
+  // 75 builds the released structure; 90, the speed grade's, takes two
+  // cycles for each CORDIC iteration of the delay fit
+  parameter int GRADE = 75
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -391,7 +395,11 @@ module bmc_updater (
     end
   end
 
-  // Cycle 96r+111: region sums complete, angle ready 15 cycles later
+  // Cycle 96r+111: region sums complete, angle ready 15 cycles later, or 30
+  // with two cycles an iteration; regions 0 and 1 take it CORDIC_PAIRS pairs
+  // after their start, and region 2 sends it directly in pair 113
+  localparam int CORDIC_PAIRS = (GRADE == 90) ? 10 : 5;
+
   logic        cordic_start;
   logic [15:0] cordic_delay;
   logic [15:0] region0_delay;
@@ -400,7 +408,7 @@ module bmc_updater (
   assign fit_region_last = (pair == 7'd37) | (pair == 7'd69) | (pair == 7'd101);
   assign cordic_start    = busy & (phase == 2'd0) & fit_region_last;
 
-  bmc_cordic u_cordic (
+  bmc_cordic #(.STEP_CYCLES((GRADE == 90) ? 2 : 1)) u_cordic (
     .clk   (clk_update),
     .start (cordic_start),
     .x_in  (24'(delay_real)),
@@ -409,10 +417,10 @@ module bmc_updater (
   );
 
   always_ff @(posedge clk_update) begin
-    if (phase == 2'd0 && pair == 7'd42) begin
+    if (phase == 2'd0 && pair == 7'(37 + CORDIC_PAIRS)) begin
       region0_delay <= cordic_delay;
     end
-    if (phase == 2'd0 && pair == 7'd74) begin
+    if (phase == 2'd0 && pair == 7'(69 + CORDIC_PAIRS)) begin
       region1_delay <= cordic_delay;
     end
   end

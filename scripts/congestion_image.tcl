@@ -9,7 +9,7 @@ apply_settings
 
 # The clock nets are found through the constraints
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc $func_sdc
 
 # Global route with the given share held back on each layer
 foreach {layer adjustment} $::env(ADJUSTMENTS) {

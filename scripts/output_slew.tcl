@@ -4,6 +4,10 @@
 #
 #     DATABASE=build/bmc_one_pipe/final.odb SPEF=build/checks/bmc_one_pipe/parasitics/ss_100C_1v60.spef \
 #         CORNER=ss_100C_1v60 openroad -no_init -no_splash -exit scripts/output_slew.tcl
+#
+# SDC names the level's functional constraints (constraints/bmc_func.sdc by
+# default; constraints/bmc_eco_func.sdc for the ECO revision and
+# constraints/bmc_90_func.sdc for the speed grade).
 
 set kit    $::env(PDK_ROOT)/sky130A/libs.ref
 set corner $::env(CORNER)
@@ -15,7 +19,7 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/bmc_func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bmc_func.sdc"}]
 
 # Outputs at the constraints' 20 fF, worst first
 set ports {}
