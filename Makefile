@@ -4,7 +4,7 @@
 
 THREADS ?= 8
 
-# Threads of the derivative where it runs beside the base
+# Threads of the derivative and the speed grade where they run beside the base
 ONE_PIPE_THREADS ?= 7
 
 # The level that the flow builds: bmc, the released block with two pipes,
@@ -449,24 +449,31 @@ bench-90: $(GRADE_90_TOP)
 early: $(BUILD)/global_place.odb $(LEVEL_TOP)
 	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-$(LEVEL_NAME))
 
-# Continuous integration: the model, the bench of both levels, and for each
+# Continuous integration: the model, the bench of every level, and for each
 # level the flow through global placement with its floorplan check and the
-# early constraint check. The derivative's part runs beside the base's on
-# threads of its own, and the self-test of the early checks follows both.
+# early constraint check. The three levels' parts run side by side, each on
+# CI_THREADS threads, and the self-test of the early checks follows them.
+CI_THREADS ?= 5
+
 ci:
 	@mkdir -p build
 	status=0; \
-	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(ONE_PIPE_THREADS) ci-one-pipe > build/ci-one-pipe.log 2>&1 & one_pipe=$$!; \
-	$(MAKE) LEVEL=bmc ci-base || status=1; \
+	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(CI_THREADS) ci-one-pipe > build/ci-one-pipe.log 2>&1 & one_pipe=$$!; \
+	$(MAKE) LEVEL=bmc_90 THREADS=$(CI_THREADS) ci-90 > build/ci-90.log 2>&1 & grade_90=$$!; \
+	$(MAKE) LEVEL=bmc THREADS=$(CI_THREADS) ci-base || status=1; \
 	wait $$one_pipe || { status=1; tail -n 30 build/ci-one-pipe.log; echo "ci: the derivative's part failed, see build/ci-one-pipe.log"; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN)' build/ci-one-pipe.log; \
-	$(MAKE) LEVEL=bmc selftest-early || status=1; \
+	wait $$grade_90 || { status=1; tail -n 30 build/ci-90.log; echo "ci: the speed grade's part failed, see build/ci-90.log"; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|FOURSTATE)' build/ci-90.log; \
+	$(MAKE) LEVEL=bmc THREADS=$(THREADS) selftest-early || status=1; \
 	[ $$status = 0 ] && echo "ci: every target passed"; \
 	exit $$status
 
 ci-base: model fourstate bench ci-flow early
 
 ci-one-pipe: bench-one-pipe ci-flow early
+
+ci-90: bench-90 fourstate ci-flow early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -479,20 +486,29 @@ MODES   := func shift capture
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The whole sign-off run and the project's own checks of every level. The
-# derivative is built and signed off beside the base and its ECO revision, on
-# threads of its own, and writes its output to build/signoff-one-pipe.log.
-# Each step runs even when an earlier one fails, and any failure fails the
-# target. RELEASE=1 runs every sign-off run under the release bars, where no
-# item may stand open.
+# speed grade and then the derivative are built and signed off beside the
+# base and its ECO revision, in turn on threads of their own, and write their
+# output to build/signoff-90.log and build/signoff-one-pipe.log. Each step
+# runs even when an earlier one fails, and any failure fails the target.
+# RELEASE=1 runs every sign-off run under the release bars, where no item may
+# stand open.
 RELEASE ?=
 SIGNOFF_FLAGS := -j $(THREADS)$(if $(RELEASE), --release)
 signoff:
 	@mkdir -p build
-	status=0; \
-	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(ONE_PIPE_THREADS) signoff-level > build/signoff-one-pipe.log 2>&1 & one_pipe=$$!; \
+	rm -f build/signoff-levels.log; status=0; \
+	{ others=0; \
+	  $(MAKE) LEVEL=bmc_90 THREADS=$(ONE_PIPE_THREADS) signoff-level > build/signoff-90.log 2>&1 \
+	      || { others=1; echo "signoff: bmc_90 failed, see build/signoff-90.log" >> build/signoff-levels.log; }; \
+	  $(MAKE) LEVEL=bmc_one_pipe THREADS=$(ONE_PIPE_THREADS) signoff-level > build/signoff-one-pipe.log 2>&1 \
+	      || { others=1; echo "signoff: bmc_one_pipe failed, see build/signoff-one-pipe.log" >> build/signoff-levels.log; }; \
+	  exit $$others; } & others=$$!; \
 	$(MAKE) LEVEL=bmc signoff-level || status=1; \
-	wait $$one_pipe || { status=1; echo "signoff: bmc_one_pipe failed, see build/signoff-one-pipe.log"; }; \
-	grep -E '^(SIGNOFF|FAIL|FLOORPLAN|FOURSTATE|SELFTEST)' build/signoff-one-pipe.log; \
+	wait $$others || status=1; \
+	cat build/signoff-levels.log 2>/dev/null; rm -f build/signoff-levels.log; \
+	for log in build/signoff-90.log build/signoff-one-pipe.log; do \
+	    echo "== $$log"; grep -E '^(SIGNOFF|FAIL|FLOORPLAN|FOURSTATE|SELFTEST)' $$log; \
+	done; \
 	exit $$status
 
 ifeq ($(LEVEL),bmc)
@@ -511,8 +527,17 @@ signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(LEVEL_TO
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan
+own-checks: check-floorplan report-output-slew
 endif
+
+# The largest output slew at ss and 20 fF, a figure of the README; the sign-off
+# run's electrical check holds every output to the SDC's 0.75 ns
+.PHONY: report-output-slew
+report-output-slew: $(BUILD)/final.odb $(CHECKS)/parasitics/ss_100C_1v60.spef
+	DATABASE=$(BUILD)/final.odb SPEF=$(CHECKS)/parasitics/ss_100C_1v60.spef CORNER=ss_100C_1v60 SDC=$(FUNC_SDC) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/output_slew.tcl > $(CHECKS)/output_slew.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/output_slew.log; exit 1; }
+	grep -E '^largest output slew' $(CHECKS)/output_slew.log
 
 # Own checks of a revision: target suffix, build folder, checks folder, the
 # name that its functional SDC carries and the name that its test-mode SDCs

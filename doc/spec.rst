@@ -69,6 +69,10 @@ cycles. An epoch is a configured number of sets, 1 to 256.
    * - ``PIPES``
      - 2
      - Butterfly pipes (1 or 2). One pipe gives eight macros and about half the throughput.
+   * - ``GRADE``
+     - 75
+     - Structure of the core clock's speed grade: 75 builds the released
+       structure, 90 the 90 MHz speed grade's (section 7)
    * - ``NODE_ADDRESS``
      - 5
      - Ring node address (4 bits)
@@ -638,3 +642,141 @@ Every macro keeps 60 µm to its neighbours and to every core edge, which the
 floorplan check holds for this level. The power grid, pin order and clock
 scripts are the base's. The supplies are fed at the west and east ends of
 the derivative's own met5 straps.
+
+7 Speed grade at 90 MHz
+=======================
+
+7.1 Clock and scope
+-------------------
+
+The speed grade ``bmc_90`` is the base revision, with two pipes and ten
+macros, built with ``GRADE`` = 90 and signed off with ``clk_core`` at
+11.111 ns at ss_100C_1v60. Its setup uncertainty on the core clock is
+0.334 ns, 3% of the period rounded up, and its hold uncertainty 50 ps.
+Everything else is the base's: ports, pin edges and pin order with the
+coefficient stream on the north edge, ``clk_band`` at 10.0 ns, both clocks at
+25 MHz in the test modes, the insertion caps, the port budgets in ns, the
+layers, the IR-drop limit, full scan and clock gating, and at most 2,200 core
+cycles a set. At 90 MHz the 2,084 cycles of a set give about 43,200 sets a
+second. Its functional constraints are ``constraints/bmc_90_func.sdc``,
+which differs from ``constraints/bmc_func.sdc`` only in the core clock's
+period and setup uncertainty, and its test modes use the base's.
+
+The port budgets count from the mean clock arrival at the port registers, so
+the faster clock leaves 4.777 ns of the period for a ring path, 5.477 ns for
+a coefficient output and, since the band clock does not change, 5.7 ns for
+the band inputs. The reset and test pins have a quarter of the core period,
+2.778 ns.
+
+7.2 Changes and their cycles
+----------------------------
+
+Release 1.1's routed base timed at 11.111 ns failed at 72 endpoints (run
+G01). Two groups miss by more than a nanosecond, and each is changed in the
+RTL at its cause. Every stream word keeps its cycle: pair p in cycle
+E + 12 + 3p and region r's delay in cycle E + 336 + 3r, with E the cycle of
+``coef_epoch``. The lane keeps its 9 cycles (section 4.2).
+
+.. list-table:: Changes of the speed grade
+   :header-rows: 1
+
+   * - Unit
+     - Cause (run G01)
+     - Change
+     - Cycles
+   * - Delay fit's CORDIC
+     - −1.321 ns: the shift by the iteration count (two ``mux4`` levels) and
+       the 24-bit add of x, y and z in one cycle
+     - Each iteration takes two cycles: the first registers the shifted
+       operands, the angle and the direction (``y >= 0``), the second adds
+       them. The iterations and the table A of section 3.6 are unchanged.
+     - The delay is ready 28 cycles after the CORDIC starts, against 14.
+       Regions 0 and 1 take it 30 cycles after their start (pair 47 and 79,
+       phase 0), against 15 (pairs 42 and 74); region 2's is sent directly
+       in pair 113, 37 cycles after its start, as before.
+   * - Lane's product trees
+     - −1.250 ns: ``stage_valid[5]`` selects the multiplicands of both trees,
+       64 multiplexers besides its other loads, and took 3.85 ns from the
+       clock pin to the first Booth row
+     - Each of the four terms (two trees, two terms each) has its own copy
+       of the select. A copy is set after stage 4 and cleared after stage 5,
+       so that it equals ``stage_valid[5]`` at every edge from reset on,
+       which an assertion in the RTL states. As a function of itself no copy
+       merges with another in synthesis.
+     - unchanged
+
+The other groups of run G01 (the lane's residual at −0.618 ns, the bins from
+the work banks at −0.350 ns and four single endpoints above −0.1 ns) were
+mapped against 13.333 ns. The speed grade's synthesis maps against
+11.111 ns, and these groups are judged again on its own layout. Cycle slack
+remains in the set period (2,084 of 2,200 cycles) and in the sequencer's
+pass-1 gap, and none of it is used.
+
+7.3 Parameter
+-------------
+
+``GRADE`` chooses the structure, as ``PIPES`` chooses the derivative, and the
+speed grade's design description names a copy of ``rtl/bmc.sv`` with its
+default set to 90, which the Makefile writes and checks. Every released
+statement stays in its scope, and the new logic lies in new generate scopes
+or in branches of a constant condition that elaborate to nothing at the
+default:
+
+- The CORDIC's new registers are declared in the scope ``g_two_step``, which
+  drives ``x``, ``y``, ``z`` and ``iteration`` with two cycles an iteration.
+  The released always block keeps its statements inside
+  ``if (STEP_CYCLES == 1)``.
+- The lane's select copies are an unpacked array written in the scope
+  ``g_select_copies``. The multiplicand multiplexers read the copies inside
+  ``if (GRADE == 90)`` and ``stage_valid[5]`` in its ``else`` branch.
+- The updater's capture pairs are the constants 37 + ``CORDIC_PAIRS`` and
+  69 + ``CORDIC_PAIRS``, which equal 42 and 74 at the default.
+
+Yosys orders its objects by creation, and ABC's mapping follows that order,
+so a form that folds to the same logic can still change the mapped netlist.
+A constant conditional operator (``GRADE == 90 ? a : b``), an alias wire
+assigned in a generate ``else`` scope, registers declared outside the new
+scope, and a continuous assignment turned into an ``always_comb`` each
+changed ``bmc``'s synthesized netlist. With the forms above, ``bmc``'s and
+``bmc_one_pipe``'s synthesized netlists are byte-equal to release 1.1's
+(run G01, section 3).
+
+7.4 Outline
+-----------
+
+The outline follows the rule of section 6.1 from the speed grade's own
+synthesized netlist, and was fixed at its first floorplan with both changes
+in (run G02). Its cell area is 1,153.61 µm² above the base's, which at the
+base's die would start at 45.04%, within the utilization check's 0.1 points;
+the rule applied to its own netlist gives a die 0.92 µm wider and 2.72 µm
+taller.
+
+.. list-table:: Outline of the speed grade
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Standard-cell area
+     - 297,962.02 µm²
+     - first synthesis with ``GRADE`` = 90, mapped against 11.111 ns
+   * - Macro area
+     - 2,376,255.12 µm²
+     - the base's ten macros
+   * - Core
+     - 3,083.84 x 1,928.48 µm
+     - 1.6:1 at 45%, on the site and row grid
+   * - Die
+     - 3,104.08 x 1,950.24 µm (6.054 mm²)
+     - the base's margins for the pins
+   * - Starting utilization
+     - 44.97%
+     - 45% within 0.1 points
+
+The macro placement, channels, power grid, pin order, scan order and clock
+scripts are the base's, computed on this outline: the snapshot column keeps
+its 66.46 µm channels, 28.78 µm to the south core edge and 34.16 µm to the
+north. As in the derivative, each output port's buffer is moved to its pin
+after placement. The supplies are fed at the west and east ends of the speed
+grade's own met5 straps.
+

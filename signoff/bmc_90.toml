@@ -16,6 +16,19 @@ odb   = "build/bmc_90/final.odb"
 gds   = "build/bmc_90/final.gds"
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at the speed grade's first floorplan with its timing changes in (run
+# G02): a core of 3,083.84 x 1,928.48 um at 1.6:1 and 44.97% starting
+# utilization, in a die of 3,104.08 x 1,950.24 um (section 7.4 of the
+# Gostyn-BMC Block Specification)
+[[goal]]
+figure = "die_area_um2"
+min    = 6053000
+max    = 6054500
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -110,3 +123,153 @@ reason = "the SRAM view limits these inputs to 0.04 ns, which no kit cell drives
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
+
+# The chip feeds each met5 strap at its west and east end. The lists are the
+# output of scripts/power_sources.tcl on build/bmc_90/pdn.odb.
+[power]
+workload = "test=workload"
+sources.VPWR = [
+    ["met5", 0.80, 38.08], ["met5", 3103.28, 38.08],
+    ["met5", 0.80, 65.28], ["met5", 3103.28, 65.28],
+    ["met5", 0.80, 92.48], ["met5", 3103.28, 92.48],
+    ["met5", 0.80, 119.68], ["met5", 3103.28, 119.68],
+    ["met5", 0.80, 146.88], ["met5", 3103.28, 146.88],
+    ["met5", 0.80, 174.08], ["met5", 3103.28, 174.08],
+    ["met5", 0.80, 201.28], ["met5", 3103.28, 201.28],
+    ["met5", 0.80, 228.48], ["met5", 3103.28, 228.48],
+    ["met5", 0.80, 255.68], ["met5", 3103.28, 255.68],
+    ["met5", 0.80, 282.88], ["met5", 3103.28, 282.88],
+    ["met5", 0.80, 310.08], ["met5", 3103.28, 310.08],
+    ["met5", 0.80, 337.28], ["met5", 3103.28, 337.28],
+    ["met5", 0.80, 364.48], ["met5", 3103.28, 364.48],
+    ["met5", 0.80, 391.68], ["met5", 3103.28, 391.68],
+    ["met5", 0.80, 418.88], ["met5", 3103.28, 418.88],
+    ["met5", 0.80, 446.08], ["met5", 3103.28, 446.08],
+    ["met5", 0.80, 473.28], ["met5", 3103.28, 473.28],
+    ["met5", 0.80, 500.48], ["met5", 3103.28, 500.48],
+    ["met5", 0.80, 527.68], ["met5", 3103.28, 527.68],
+    ["met5", 0.80, 554.88], ["met5", 3103.28, 554.88],
+    ["met5", 0.80, 582.08], ["met5", 3103.28, 582.08],
+    ["met5", 0.80, 609.28], ["met5", 3103.28, 609.28],
+    ["met5", 0.80, 636.48], ["met5", 3103.28, 636.48],
+    ["met5", 0.80, 663.68], ["met5", 3103.28, 663.68],
+    ["met5", 0.80, 690.88], ["met5", 3103.28, 690.88],
+    ["met5", 0.80, 718.08], ["met5", 3103.28, 718.08],
+    ["met5", 0.80, 745.28], ["met5", 3103.28, 745.28],
+    ["met5", 0.80, 772.48], ["met5", 3103.28, 772.48],
+    ["met5", 0.80, 799.68], ["met5", 3103.28, 799.68],
+    ["met5", 0.80, 826.88], ["met5", 3103.28, 826.88],
+    ["met5", 0.80, 854.08], ["met5", 3103.28, 854.08],
+    ["met5", 0.80, 881.28], ["met5", 3103.28, 881.28],
+    ["met5", 0.80, 908.48], ["met5", 3103.28, 908.48],
+    ["met5", 0.80, 935.68], ["met5", 3103.28, 935.68],
+    ["met5", 0.80, 962.88], ["met5", 3103.28, 962.88],
+    ["met5", 0.80, 990.08], ["met5", 3103.28, 990.08],
+    ["met5", 0.80, 1017.28], ["met5", 3103.28, 1017.28],
+    ["met5", 0.80, 1044.48], ["met5", 3103.28, 1044.48],
+    ["met5", 0.80, 1071.68], ["met5", 3103.28, 1071.68],
+    ["met5", 0.80, 1098.88], ["met5", 3103.28, 1098.88],
+    ["met5", 0.80, 1126.08], ["met5", 3103.28, 1126.08],
+    ["met5", 0.80, 1153.28], ["met5", 3103.28, 1153.28],
+    ["met5", 0.80, 1180.48], ["met5", 3103.28, 1180.48],
+    ["met5", 0.80, 1207.68], ["met5", 3103.28, 1207.68],
+    ["met5", 0.80, 1234.88], ["met5", 3103.28, 1234.88],
+    ["met5", 0.80, 1262.08], ["met5", 3103.28, 1262.08],
+    ["met5", 0.80, 1289.28], ["met5", 3103.28, 1289.28],
+    ["met5", 0.80, 1316.48], ["met5", 3103.28, 1316.48],
+    ["met5", 0.80, 1343.68], ["met5", 3103.28, 1343.68],
+    ["met5", 0.80, 1370.88], ["met5", 3103.28, 1370.88],
+    ["met5", 0.80, 1398.08], ["met5", 3103.28, 1398.08],
+    ["met5", 0.80, 1425.28], ["met5", 3103.28, 1425.28],
+    ["met5", 0.80, 1452.48], ["met5", 3103.28, 1452.48],
+    ["met5", 0.80, 1479.68], ["met5", 3103.28, 1479.68],
+    ["met5", 0.80, 1506.88], ["met5", 3103.28, 1506.88],
+    ["met5", 0.80, 1534.08], ["met5", 3103.28, 1534.08],
+    ["met5", 0.80, 1561.28], ["met5", 3103.28, 1561.28],
+    ["met5", 0.80, 1588.48], ["met5", 3103.28, 1588.48],
+    ["met5", 0.80, 1615.68], ["met5", 3103.28, 1615.68],
+    ["met5", 0.80, 1642.88], ["met5", 3103.28, 1642.88],
+    ["met5", 0.80, 1670.08], ["met5", 3103.28, 1670.08],
+    ["met5", 0.80, 1697.28], ["met5", 3103.28, 1697.28],
+    ["met5", 0.80, 1724.48], ["met5", 3103.28, 1724.48],
+    ["met5", 0.80, 1751.68], ["met5", 3103.28, 1751.68],
+    ["met5", 0.80, 1778.88], ["met5", 3103.28, 1778.88],
+    ["met5", 0.80, 1806.08], ["met5", 3103.28, 1806.08],
+    ["met5", 0.80, 1833.28], ["met5", 3103.28, 1833.28],
+    ["met5", 0.80, 1860.48], ["met5", 3103.28, 1860.48],
+    ["met5", 0.80, 1887.68], ["met5", 3103.28, 1887.68],
+    ["met5", 0.80, 1914.88], ["met5", 3103.28, 1914.88],
+]
+sources.VGND = [
+    ["met5", 0.80, 24.48], ["met5", 3103.28, 24.48],
+    ["met5", 0.80, 51.68], ["met5", 3103.28, 51.68],
+    ["met5", 0.80, 78.88], ["met5", 3103.28, 78.88],
+    ["met5", 0.80, 106.08], ["met5", 3103.28, 106.08],
+    ["met5", 0.80, 133.28], ["met5", 3103.28, 133.28],
+    ["met5", 0.80, 160.48], ["met5", 3103.28, 160.48],
+    ["met5", 0.80, 187.68], ["met5", 3103.28, 187.68],
+    ["met5", 0.80, 214.88], ["met5", 3103.28, 214.88],
+    ["met5", 0.80, 242.08], ["met5", 3103.28, 242.08],
+    ["met5", 0.80, 269.28], ["met5", 3103.28, 269.28],
+    ["met5", 0.80, 296.48], ["met5", 3103.28, 296.48],
+    ["met5", 0.80, 323.68], ["met5", 3103.28, 323.68],
+    ["met5", 0.80, 350.88], ["met5", 3103.28, 350.88],
+    ["met5", 0.80, 378.08], ["met5", 3103.28, 378.08],
+    ["met5", 0.80, 405.28], ["met5", 3103.28, 405.28],
+    ["met5", 0.80, 432.48], ["met5", 3103.28, 432.48],
+    ["met5", 0.80, 459.68], ["met5", 3103.28, 459.68],
+    ["met5", 0.80, 486.88], ["met5", 3103.28, 486.88],
+    ["met5", 0.80, 514.08], ["met5", 3103.28, 514.08],
+    ["met5", 0.80, 541.28], ["met5", 3103.28, 541.28],
+    ["met5", 0.80, 568.48], ["met5", 3103.28, 568.48],
+    ["met5", 0.80, 595.68], ["met5", 3103.28, 595.68],
+    ["met5", 0.80, 622.88], ["met5", 3103.28, 622.88],
+    ["met5", 0.80, 650.08], ["met5", 3103.28, 650.08],
+    ["met5", 0.80, 677.28], ["met5", 3103.28, 677.28],
+    ["met5", 0.80, 704.48], ["met5", 3103.28, 704.48],
+    ["met5", 0.80, 731.68], ["met5", 3103.28, 731.68],
+    ["met5", 0.80, 758.88], ["met5", 3103.28, 758.88],
+    ["met5", 0.80, 786.08], ["met5", 3103.28, 786.08],
+    ["met5", 0.80, 813.28], ["met5", 3103.28, 813.28],
+    ["met5", 0.80, 840.48], ["met5", 3103.28, 840.48],
+    ["met5", 0.80, 867.68], ["met5", 3103.28, 867.68],
+    ["met5", 0.80, 894.88], ["met5", 3103.28, 894.88],
+    ["met5", 0.80, 922.08], ["met5", 3103.28, 922.08],
+    ["met5", 0.80, 949.28], ["met5", 3103.28, 949.28],
+    ["met5", 0.80, 976.48], ["met5", 3103.28, 976.48],
+    ["met5", 0.80, 1003.68], ["met5", 3103.28, 1003.68],
+    ["met5", 0.80, 1030.88], ["met5", 3103.28, 1030.88],
+    ["met5", 0.80, 1058.08], ["met5", 3103.28, 1058.08],
+    ["met5", 0.80, 1085.28], ["met5", 3103.28, 1085.28],
+    ["met5", 0.80, 1112.48], ["met5", 3103.28, 1112.48],
+    ["met5", 0.80, 1139.68], ["met5", 3103.28, 1139.68],
+    ["met5", 0.80, 1166.88], ["met5", 3103.28, 1166.88],
+    ["met5", 0.80, 1194.08], ["met5", 3103.28, 1194.08],
+    ["met5", 0.80, 1221.28], ["met5", 3103.28, 1221.28],
+    ["met5", 0.80, 1248.48], ["met5", 3103.28, 1248.48],
+    ["met5", 0.80, 1275.68], ["met5", 3103.28, 1275.68],
+    ["met5", 0.80, 1302.88], ["met5", 3103.28, 1302.88],
+    ["met5", 0.80, 1330.08], ["met5", 3103.28, 1330.08],
+    ["met5", 0.80, 1357.28], ["met5", 3103.28, 1357.28],
+    ["met5", 0.80, 1384.48], ["met5", 3103.28, 1384.48],
+    ["met5", 0.80, 1411.68], ["met5", 3103.28, 1411.68],
+    ["met5", 0.80, 1438.88], ["met5", 3103.28, 1438.88],
+    ["met5", 0.80, 1466.08], ["met5", 3103.28, 1466.08],
+    ["met5", 0.80, 1493.28], ["met5", 3103.28, 1493.28],
+    ["met5", 0.80, 1520.48], ["met5", 3103.28, 1520.48],
+    ["met5", 0.80, 1547.68], ["met5", 3103.28, 1547.68],
+    ["met5", 0.80, 1574.88], ["met5", 3103.28, 1574.88],
+    ["met5", 0.80, 1602.08], ["met5", 3103.28, 1602.08],
+    ["met5", 0.80, 1629.28], ["met5", 3103.28, 1629.28],
+    ["met5", 0.80, 1656.48], ["met5", 3103.28, 1656.48],
+    ["met5", 0.80, 1683.68], ["met5", 3103.28, 1683.68],
+    ["met5", 0.80, 1710.88], ["met5", 3103.28, 1710.88],
+    ["met5", 0.80, 1738.08], ["met5", 3103.28, 1738.08],
+    ["met5", 0.80, 1765.28], ["met5", 3103.28, 1765.28],
+    ["met5", 0.80, 1792.48], ["met5", 3103.28, 1792.48],
+    ["met5", 0.80, 1819.68], ["met5", 3103.28, 1819.68],
+    ["met5", 0.80, 1846.88], ["met5", 3103.28, 1846.88],
+    ["met5", 0.80, 1874.08], ["met5", 3103.28, 1874.08],
+    ["met5", 0.80, 1901.28], ["met5", 3103.28, 1901.28],
+    ["met5", 0.80, 1928.48], ["met5", 3103.28, 1928.48],
+]
