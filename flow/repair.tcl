@@ -37,7 +37,23 @@ foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_slew} { lappend slow_clocks [get_full_name $pin] }
 }
 puts "round $round: [llength $slow_clocks] register clock pins over $clock_slew ns: $slow_clocks"
-if {$slew + $capacity + [llength $slow_clocks] == 0} {
+
+# The speed grade also repairs setup here. After its first layout (run G02)
+# sign-off read -0.118 ns at four endpoints of the lane's product tree 0,
+# where the repair at global route had left +0.053 ns on global-route
+# parasitics. Endpoints under the margin in func at ss count, with the
+# extracted wires; the margin allows for sign-off's own extraction.
+set setup_margin 0.05
+set setup_late 0
+if {$level eq "bmc_90"} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set late_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]
+    set setup_late [llength $late_paths]
+    set worst [expr {$setup_late ? [format "%.3f ns" [get_property [lindex $late_paths 0] slack]] : "none"}]
+    puts "round $round: $setup_late endpoints under $setup_margin ns of setup slack, worst $worst"
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+if {$slew + $capacity + [llength $slow_clocks] + $setup_late == 0} {
     puts "round $round: clean"
     exit
 }
@@ -260,6 +276,9 @@ foreach name $slow_clocks {
 puts "round $round: clock pins split: $clock_split"
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+if {$setup_late} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 eco_route repair
 if {$::eco_routed == 0} {
     puts "round $round: nothing changed"
