@@ -236,13 +236,14 @@ revision_views  = $(1)/views/bmc.lef $(1)/views/bmc.gds $(1)/views/bmc.v $(1)/vi
                   $(foreach mode,func shift capture,$(1)/views/modes/bmc_$(mode).sdc)
 VIEWS          := $(call revision_views,$(BUILD)) $(if $(filter bmc,$(LEVEL)),$(call revision_views,$(ECO)))
 
-# The base's make builds the derivative's views too
+# The base's make builds the derivative's and the speed grade's views too
 .PHONY: views-level
 views-level: $(VIEWS)
 
 views: views-level
 ifeq ($(LEVEL),bmc)
 	$(MAKE) LEVEL=bmc_one_pipe views-level
+	$(MAKE) LEVEL=bmc_90 views-level
 endif
 
 # KLayout reads the LEFs by absolute path, since a relative one counts from
@@ -330,6 +331,12 @@ $(1)/views/modes/bmc_%.sdc: constraints/$(2)_%.sdc
 endef
 
 $(eval $(call handoff_views,$(BUILD),bmc,flow/bmc.pins))
+ifeq ($(LEVEL),bmc_90)
+# The speed grade's functional SDC is its own; its test modes are the base's
+$(BUILD)/views/modes/bmc_func.sdc: $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+endif
 ifeq ($(LEVEL),bmc)
 $(eval $(call handoff_views,$(ECO),bmc_eco,$(ECO)/bmc_eco.pins))
 endif
@@ -418,25 +425,22 @@ bench-long:
 	$(call verilate_bench,build/bench-long,$(SOURCES))
 	$(call run_bench,build/bench-long,+test=full_scale_256)
 
-# The one-pipe derivative's top level: rtl/bmc.sv with the default of PIPES
-# set to 1, which must be the only difference. Its design description names
-# this file, since the bench may not override a parameter.
-$(ONE_PIPE_TOP): rtl/bmc.sv
-	mkdir -p $(dir $@)
-	sed 's/^\(  parameter int  *PIPES  *= \)2,$$/\11,/' $< > $@.new
-	test "$$(diff $< $@.new | grep '^[<>]' | tr -d ' \n')" = '<parameterintPIPES=2,>parameterintPIPES=1,' \
-	    || { rm -f $@.new; echo "one-pipe top: no default of PIPES to change in rtl/bmc.sv"; exit 1; }
-	mv $@.new $@
+# A level's top level: rtl/bmc.sv with the default of one parameter changed,
+# which must be the only difference. The level's design description names
+# this file, since the bench may not override a parameter. Arguments: file,
+# parameter, released default, the level's default.
+define level_top
+$(1): rtl/bmc.sv
+	mkdir -p $$(dir $$@)
+	sed 's/^\(  parameter int  *$(2)  *= \)$(3),$$$$/\1$(4),/' $$< > $$@.new
+	test "$$$$(diff $$< $$@.new | grep '^[<>]' | tr -d ' \n')" = '<parameterint$(2)=$(3),>parameterint$(2)=$(4),' \
+	    || { rm -f $$@.new; echo "$(1): no default of $(2) to change in rtl/bmc.sv"; exit 1; }
+	mv $$@.new $$@
+endef
 
-# The speed grade's top level: rtl/bmc.sv with the default of GRADE set to
-# 90, which must be the only difference. Its design description names this
-# file, for the same reason.
-$(GRADE_90_TOP): rtl/bmc.sv
-	mkdir -p $(dir $@)
-	sed 's/^\(  parameter int  *GRADE  *= \)75,$$/\190,/' $< > $@.new
-	test "$$(diff $< $@.new | grep '^[<>]' | tr -d ' \n')" = '<parameterintGRADE=75,>parameterintGRADE=90,' \
-	    || { rm -f $@.new; echo "speed grade top: no default of GRADE to change in rtl/bmc.sv"; exit 1; }
-	mv $@.new $@
+# The one-pipe derivative sets PIPES to 1, the speed grade GRADE to 90
+$(eval $(call level_top,$(ONE_PIPE_TOP),PIPES,2,1))
+$(eval $(call level_top,$(GRADE_90_TOP),GRADE,75,90))
 
 # The derivative's design check and every bench run
 bench-one-pipe: $(ONE_PIPE_TOP)

@@ -2,24 +2,10 @@
 # insertion_delay.tcl    Clock insertion delay of every sink against its cap
 # ==============================================================================
 
-set kit      $::env(PDK_ROOT)/sky130A/libs.ref
-set mode     $::env(MODE)
-set corner   $::env(CORNER)
-set sdc      $::env(SDC)
+set mode $::env(MODE)
 
-set_thread_count $::env(THREADS)
-
-# Views
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-
-# The SDC propagates the clocks once the tree is built
-set ::clock_tree_built 1
-read_sdc $sdc
+# Views, database, parasitics and the mode's SDC
+source [file join [file dirname [info script]] routed_views.tcl]
 
 # Parasitics of the clock network
 # A net that shares its name with an instance can lose nodes of its SPEF, so

@@ -403,7 +403,7 @@ The bench does not cover the items below.
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in
 control logic, from each level's own RTL, so the two levels have draws of
-their own. The table below gives both levels' mutant and coverage figures.
+their own. The table below gives each level's mutant and coverage figures.
 The base was run before and after the set period entered the bench, and its
 eleven runs ended on the same cycle, epoch and ring-word counts in both, with
 every mutant given the same verdict.
@@ -417,6 +417,7 @@ every mutant given the same verdict.
    Base, old waits       signoff-base        28 of 30     17 of 20     2           99.59%    98.91%
    Base                  signoff-base-after  28 of 30     17 of 20     2           99.59%    98.91%
    One-pipe derivative   signoff-one-pipe    27 of 30     17 of 20     1           99.39%    98.68%
+   Speed grade           signoff-90 (G02)    27 of 30     17 of 20     2           99.60%    98.92%
    ====================  ==================  ===========  ===========  ==========  ========  ========
 
 The lines and branches that no run reaches are the saturation arms of the
@@ -555,6 +556,61 @@ its SRAMs.
 A debug copy of the bench that read the pipe's pass-8 reads, which is not one
 of the bench runs, counted 1,152 of them in case ``basic`` on the derivative
 and no pair read twice within one round.
+
+7.3 Speed grade at 90 MHz
+-------------------------
+
+The speed grade ``bmc_90`` runs the locked bench's eleven runs at
+11.111 ns, and its mutants are drawn from its own RTL, with ``GRADE`` = 90.
+In the sign-off run of its first layout (``signoff-90``, run G02) six
+mutants survive. Five are the base's survivors under other numbers, and the
+reasons given in section 7.1 hold for the speed grade as well. The sixth
+changes a register of the CORDIC's two-cycle iteration. The bench is locked
+for this release, so no run was added or changed.
+
+.. list-table:: Surviving mutants of the speed grade
+   :header-rows: 1
+   :widths: 8 24 12 56
+
+   * - Mutant
+     - Change
+     - Status
+     - Reason
+   * - 5
+     - ``u_band_reset_core.stage1`` never reset.
+     - Equivalent
+     - As the base's mutant 5.
+   * - 10
+     - Bit 21 of the CORDIC's registered shifted x, ``g_two_step.x_shifted_q[21]``, stuck at 0.
+     - Equivalent
+     - The register holds x >>> j, so bit 21 is bit 21 + j of x, or the sign of x for j >= 3.
+       After the sign fold x is not negative and grows towards K·\|D\|, with K = 1.6468. Each
+       term of the delay fit is at most 2^15 in magnitude (two products of 16-bit words,
+       shifted by 16), so over 31 terms \|D\| <= 31 · 2^15 = 1,015,808 and x stays below
+       1,672,900 < 2^21. Bit 21 and every higher bit of x are 0 in every iteration, so the
+       stuck bit never differs.
+   * - 12
+     - The enable of ``u_update_gate`` stuck at 1.
+     - Equivalent
+     - As the base's mutant 12.
+   * - 93
+     - ``u_regs.ring_read_request`` never reset.
+     - Equivalent for resets of the specified length
+     - As the base's mutant 92.
+   * - 106
+     - ``command_slot == 2'd2`` inverted in ``final_end``.
+     - Miss, the set period is not specified exactly
+     - As the base's mutant 104. A check of the exact set period would hold the RTL to its own
+       schedule and not to the specification, so no test would be added for it.
+   * - 108
+     - ``frame_ready[next_half]`` stuck at 0 in ``sample_enable``.
+     - Miss, both starts meet the specification
+     - As the base's mutant 106.
+
+Mutants 98 and 105 of the control draw were proved equivalent by the
+sign-off. Coverage is 99.60% of lines and 98.92% of branches. The sign-off
+notes that it does not count 17 points in constant functions or in code that
+constants switch off; which points these are was not read.
 
 8 Self-test of the own checks
 =============================

@@ -9,17 +9,8 @@
 # default; constraints/bmc_eco_func.sdc for the ECO revision and
 # constraints/bmc_90_func.sdc for the speed grade).
 
-set kit    $::env(PDK_ROOT)/sky130A/libs.ref
-set corner $::env(CORNER)
-
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bmc_func.sdc"}]
+if {![info exists ::env(SDC)]} { set ::env(SDC) constraints/bmc_func.sdc }
+source checks/routed_views.tcl
 
 # Outputs at the constraints' 20 fF, worst first
 set ports {}

@@ -17,18 +17,7 @@
 # Usage: DATABASE=... SPEF=... SDC=constraints/bmc_90_func.sdc CORNER=ss_100C_1v60 \
 #        OUT=map.txt openroad -no_init -exit scripts/timing_map.tcl
 
-set kit    $::env(PDK_ROOT)/sky130A/libs.ref
-set corner $::env(CORNER)
-set_thread_count $::env(THREADS)
-
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source checks/routed_views.tcl
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,77 @@
+.. ==============================================================================
+.. speed-grade.rst    Runs G02 to G04, the 90 MHz speed grade to GDS
+.. ==============================================================================
+
+==================================================
+Runs G02 to G04: 90 MHz Speed Grade from RTL to GDS
+==================================================
+
+1. Run G02, first layout
+========================
+
+Run G02 built ``bmc_90`` from synthesis to GDS with
+``make LEVEL=bmc_90 THREADS=8 finish`` in the working tree at commit
+b4d86a4, with both RTL changes of run G01 in and the netlist mapped against
+11.111 ns, and then ran ``signoff run signoff/bmc_90.toml -j 8 --record``
+and ``make LEVEL=bmc_90 -k own-checks``.
+
+Synthesis gave 36,031 cells (365 more than release 1.1's base) and
+297,962.02 µm² of standard cells, 1,153.61 µm² more. The floorplan derived
+the outline of section 7.4 of the Gostyn-BMC Block Specification from this
+netlist, a die of 3,104.08 x 1,950.24 µm at 44.97% starting utilization,
+which is held as a goal from this run on. The stages took 50 minutes on 8
+threads: global placement 320 s, placement 113 s, the tree 110 s, routing
+1,169 s and the routed repair 830 s in four rounds.
+
+Global placement read +1.00 ns of setup slack with ideal clocks, and the
+tree stage +0.372 ns with placement parasitics. At global route the worst
+path was −0.770 ns on global-route parasitics, from
+``u_pipe0.product_carry_q[0][35]`` to ``u_pipe0.write_bottom[9]``, which the
+repair there brought to +0.053 ns. Global routing ended with no overflow:
+met1 15.45%, met2 16.14%, met3 7.66% and met4 5.40% of their capacity in
+the congestion map below (the routing stage's adjustments, run again on
+the tree's database with ``scripts/congestion_image.tcl``). The demand
+follows the base's: the channel between the work banks and the pipe-lane
+band across the centre.
+
+.. image:: speed-grade-global-route-met2.png
+
+The sign-off run ended in SIGNOFF FAIL with 27 checks passed and two failed:
+
+.. code-block:: text
+
+   FAIL  slack        71 of 72 items passed
+         fail setup/func/ss_100C_1v60: -0.11796 ns (at least 0),
+         u_lane.multiplicand_select[0]/Q to u_lane.product_sum_q[0][49]/D;
+         4 of 9309 endpoints miss, by 0.2033 ns in all
+   FAIL  drc          3 of 4 items passed
+         fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually
+         merged if less than : 0.27um' at (2226.02, 1056.85) in bmc
+
+Every own check passed: scan shift through the eight chains (118 band flops
+and 4,268 core flops in chains of 609 to 613), the four-state runs of the
+RTL and the final netlist, insertion delay at every corner and mode
+(``clk_core`` 3.200 ns largest and 2.969 ns mean at ss), utilization,
+floorplan, clock-pin slew, and the largest output slew, 0.117 ns at
+``coef_data[42]``.
+
+The two failures and their causes:
+
+- Setup: the four endpoints are in the lane's product tree 0, behind the
+  select copy that G01's fix gave it. The select's share fell from 3.85 ns
+  to 2.93 ns, but the multiplexer after it is a ``mux2_1`` driving 42 fF
+  (1.13 ns), and the tree keeps two ``maj3_1`` of 0.9 and 1.1 ns. The repair
+  at global route saw +0.053 ns there, on global-route parasitics, and the
+  extracted wires gave −0.118 ns. The fix is a routed ECO on the extracted
+  wires: the routed repair stage of the speed grade also counts endpoints
+  under 0.05 ns of setup slack and runs ``repair_timing -setup`` before its
+  incremental routing (``flow/repair.tcl``).
+- DRC: an ``and2_0`` abutted a ``buf_1``. The NPC shape of ``and2_0``
+  reaches its left edge only between 0.975 and 1.345 µm and steps up to
+  1.9 µm at 0.16 µm inside the cell, while that of ``buf_1`` reaches 1.41 µm
+  at its right edge, so the two leave a notch 0.16 µm wide. Of the kit's
+  cells only ``conb_1`` (both sides) and ``and2_0`` (left side) have an NPC
+  step within 0.27 µm of an edge that the shape reaches, read from the kit's
+  GDS; the flow already padded ``conb_1``. The speed grade now pads
+  ``and2_0`` on its left in every legalization (``pad_cells`` in
+  ``flow/setup.tcl``), which needs a new placement.
