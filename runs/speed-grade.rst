@@ -75,3 +75,19 @@ The two failures and their causes:
   GDS; the flow already padded ``conb_1``. The speed grade now pads
   ``and2_0`` on its left in every legalization (``pad_cells`` in
   ``flow/setup.tcl``), which needs a new placement.
+
+2. Run G03, setup repair on the routed wires of G02
+===================================================
+
+Run G03 ran the routed repair stage again on G02's routed database with the
+setup repair in (commit b956073), on 8 threads. Its first round counted 146
+slew violations and 5 endpoints under the 0.05 ns margin, worst −0.142 ns on
+the stage's own extraction, and ``repair_timing -setup`` resized 9 cells,
+which took the worst endpoint to +0.061 ns on its estimate. The round's
+incremental detailed routing of the repaired and resized cells' nets then
+stopped OpenROAD with signal 11 in its fifth optimization iteration, at 142
+violations. The same stage run a second time stopped at the same point, so
+the crash follows from the database and not from the threads. Round 1 of
+G02, which had the same 146 slew repairs and no setup repair, had routed
+clean. The database was left, and runs G04 and G05 started from a new
+placement with the ``and2_0`` padding.
