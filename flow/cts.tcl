@@ -330,7 +330,7 @@ dict for {inst loads} $gates {
 }
 global_connect
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 foreach inst [concat [dict keys $branches] [dict keys $gates] [dict keys $fixed]] {
     $inst setPlacementStatus FIRM
@@ -353,7 +353,7 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -582,7 +582,7 @@ unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 set_case_analysis 0 [get_ports scan_en]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

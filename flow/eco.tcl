@@ -35,7 +35,7 @@ proc eco_place_and_route {label} {
             lappend locked $inst
         }
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    pad_cells
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 

@@ -74,7 +74,7 @@ foreach port {test_mode scan_en} {
 # ------------------------------------------------------------------------------
 
 # A tie cell beside some cells breaks npc.2, so it gets a site on either side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 global_placement -timing_driven -density 0.50
 

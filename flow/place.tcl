@@ -93,7 +93,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -70,7 +70,7 @@ repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 

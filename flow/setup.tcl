@@ -16,6 +16,20 @@ foreach sram $srams {
     read_liberty $build/lib/${sram}_TT_1p8V_25C.lib
 }
 
+# Padding of each legalization. A cell whose NPC layer steps within 0.27 um
+# of an edge that it reaches leaves a notch under the npc.2 spacing beside a
+# neighbour whose NPC reaches higher there. In the kit's library only conb_1
+# (both sides) and and2_0 (its left side) have such a step. The released
+# levels pad conb_1 alone, as when they were signed off; the speed grade's
+# first layout (run G02) broke npc.2 where an and2_0 abutted a buf_1, so it
+# pads and2_0 on its left as well.
+proc pad_cells {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    if {$::level eq "bmc_90"} {
+        set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+    }
+}
+
 # Settings of the placement and routing stages, once a floorplan is loaded
 proc apply_settings {} {
     # Delay cells are kept for hold repair after the tree

@@ -29,7 +29,7 @@ unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 puts "$mode: worst hold and removal slack after repair [format %.3f [worst_slack -min]] ns"
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement -verbose
 
