@@ -62,7 +62,12 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The speed grade repairs to a wider margin. In its first layout (run G02)
+# the extracted wires read 0.17 ns worse than global-route parasitics on the
+# lane's product tree 0, where this repair had left +0.053 ns and sign-off
+# found -0.118 ns.
+set route_setup_margin [expr {$level eq "bmc_90" ? 0.25 : 0.05}]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
 # The scan enable is freed for hold repair, as in the tree stage
 unset_case_analysis [get_ports scan_en]
