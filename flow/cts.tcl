@@ -579,7 +579,8 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 # back during placement serve that repair.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+# The speed grade's hold repair keeps the setup repair's margin
+repair_timing -hold -hold_margin 0.1 -setup_margin [expr {$level eq "bmc_90" ? 0.1 : 0.0}]
 set_case_analysis 0 [get_ports scan_en]
 
 pad_cells

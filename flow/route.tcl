@@ -69,9 +69,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 set route_setup_margin [expr {$level eq "bmc_90" ? 0.25 : 0.05}]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
-# The scan enable is freed for hold repair, as in the tree stage
+# The scan enable is freed for hold repair, as in the tree stage. The speed
+# grade's hold repair keeps the setup margin: in run G05, with 0.0 here, it
+# turned a buffer on the lane's multiplicand select into a delay cell and
+# gave back the margin that the setup repair had made.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1 -setup_margin [expr {$level eq "bmc_90" ? $route_setup_margin : 0.0}]
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

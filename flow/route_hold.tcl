@@ -17,7 +17,7 @@ source flow/corners.tcl
 apply_settings
 source flow/eco.tcl
 set ::clock_tree_built 1
-read_sdc constraints/bmc_$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/bmc_$mode.sdc"}]
 read_spef -corner ss $build/repair_ss_100C_1v60.spef
 read_spef -corner ff $build/repair_ff_n40C_1v95.spef
 
@@ -31,7 +31,8 @@ if {$before >= 0.02} {
 
 eco_begin
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+# The speed grade keeps the routed repair's setup margin (flow/repair.tcl)
+repair_timing -hold -hold_margin 0.08 -setup_margin [expr {$level eq "bmc_90" ? 0.05 : 0.0}]
 eco_route route_hold_$mode
 
 write_db $build/repair.odb.new
