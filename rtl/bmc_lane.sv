@@ -241,8 +241,13 @@ module bmc_lane #(
   // are an array, which elaborates to nothing where it is unused.
   logic [1:0] multiplicand_select [2];
 
+  // The copies run on the lane's gated clock, as the product registers that
+  // they feed do: in run G05 the ungated branch of stage_valid reached them
+  // 0.33 ns later than the gated branch reached the products. The gate is
+  // open in every cycle after which stage_valid[5] changes, since stage 4
+  // or stage 5 holds a pair then.
   if (GRADE == 90) begin : g_select_copies
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_data or negedge rst_n) begin
       if (!rst_n) begin
         multiplicand_select[0] <= 2'b00;
         multiplicand_select[1] <= 2'b00;
