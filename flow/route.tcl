@@ -11,7 +11,12 @@ source flow/timing_report.tcl
 apply_settings
 set ::clock_tree_built 1
 read_sdc $func_sdc
-unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+# The speed grade keeps the delay cells for hold repair alone: in runs G05 and
+# G06 a buffer on the lane's multiplicand select became a delay cell in this
+# stage, 0.29 ns slower at ss
+if {$level ne "bmc_90"} {
+    unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+}
 
 set block [ord::get_db_block]
 
@@ -70,10 +75,9 @@ set route_setup_margin [expr {$level eq "bmc_90" ? 0.25 : 0.05}]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
 # The scan enable is freed for hold repair, as in the tree stage. The speed
-# grade's hold repair keeps the setup margin: in run G05, with 0.0 here, it
-# turned a buffer on the lane's multiplicand select into a delay cell and
-# gave back the margin that the setup repair had made.
+# grade's hold repair keeps the margin that the setup repair made.
 unset_case_analysis [get_ports scan_en]
+unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin 0.1 -setup_margin [expr {$level eq "bmc_90" ? $route_setup_margin : 0.0}]
 set_case_analysis 0 [get_ports scan_en]
 
