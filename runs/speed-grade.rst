@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. speed-grade.rst    Runs G02 to G04, the 90 MHz speed grade to GDS
+.. speed-grade.rst    Runs G02 to G08, the 90 MHz speed grade to GDS
 .. ==============================================================================
 
 ==================================================
-Runs G02 to G04: 90 MHz Speed Grade from RTL to GDS
+Runs G02 to G08: 90 MHz Speed Grade from RTL to GDS
 ==================================================
 
 1. Run G02, first layout
@@ -91,3 +91,44 @@ the crash follows from the database and not from the threads. Round 1 of
 G02, which had the same 146 slew repairs and no setup repair, had routed
 clean. The database was left, and runs G04 and G05 started from a new
 placement with the ``and2_0`` padding.
+
+3. Runs G04 to G06, padding and setup margins
+=============================================
+
+Each of these runs was made in a work tree of its own on 7 threads, the
+speed grade's share in ``make signoff``.
+
+- G04 (commit 8a17cb2) placed the design again with ``and2_0`` padded on its
+  left. Its placement differed from G02's only around the 18 ``and2_0``
+  cells, and two of them, placed flipped (FN and S), still had a neighbour
+  against their NPC step, which a flipped cell has on its placed right. It
+  was stopped during routing.
+- G05 (commit 90ddcf3) took G04's tree and repaired setup at global route to
+  a margin of 0.25 ns instead of 0.05 ns (59 endpoints, 74 cells resized, 10
+  buffers), which left +0.251 ns on global-route parasitics. After routing
+  the worst path read −0.108 ns, and a buffer on the lane's multiplicand
+  select, a ``buf_1`` after the tree, had become a ``dlymetal6s2s_1``
+  (0.489 ns). The routed repair's rounds read −0.043, −0.304, −0.154 and
+  −0.200 ns at 3 to 5 endpoints of tree 0, each round's setup repair
+  undone by the next round's routing and buffers; none of them crashed.
+  The final database, extracted with ``checks/extract.tcl`` and timed with
+  ``scripts/timing_map.tcl``, failed at four endpoints, worst −0.324 ns:
+  the select copy's clock arrived 0.33 ns later than the products' (the
+  copy on the ungated branch behind five pad buffers, the products behind
+  the lane's clock gate), and its path ran through two ``xnor3_2`` of
+  1.2 ns each.
+- G06 (commit 3cce914, then its hold margins) padded ``and2_0`` on both
+  sides and kept the setup margin in every hold repair. The same buffer
+  again became a delay cell during routing, so the hold repair's margin was
+  not the cause; the global-route stage had freed the delay cells for every
+  repair in it. Its routed repair read −0.113 and −0.157 ns in its first two
+  rounds, and it was stopped.
+
+4. Runs G07 and G08
+===================
+
+- G07 (commit ab1bace) runs the select copies on the lane's
+  gated clock, as the product registers that they feed, from synthesis on.
+- G08 (commit b2992cf) takes G07's tree and keeps the delay cells out of the electrical and
+  setup repair at global route, for the speed grade only; its hold repair
+  may still use them.

@@ -159,10 +159,12 @@ The flow is driven by make, one stage a target, each saving a database under
 
     make synth floorplan pdn place   # flow through detailed placement
     make LEVEL=bmc_one_pipe place    # the same for the derivative
+    make LEVEL=bmc_90 place          # the same for the 90 MHz speed grade
     make model                       # reference model check and test cases
     make bench                       # the testbench through signoff
     make bench-long                  # the 256-set full-scale epoch
     make bench-one-pipe              # the derivative's design check and bench
+    make bench-90                    # the speed grade's design check and bench
     make eco                         # the ECO revision from the routed base
     make views                       # hand-off views of all three levels
     make signoff                     # every level's sign-off and own checks
@@ -202,15 +204,18 @@ others can be given on the make command line.
 | `PDK_ROOT` | the Makefile (SRAM views, layout LEF and GDS, the four-state runs' cell models), `flow/setup.tcl`, `flow/synth.tcl` and the scripts that source them, `checks/extract.tcl`, `checks/insertion_delay.tcl`, `checks/scan_shift.py` | `/opt/pdk` on this machine |
 | `FLOW_HOME` | the Makefile, for the KLayout layer map `platforms/sky130hd/sky130hd.lyt` and the GDS stream `util/def2stream.py` | `/opt/orfs/flow` on this machine |
 | `THREADS` | the Makefile, which passes it to OpenROAD and `signoff -j` and exports it to the flow and check scripts | 8 by default |
-| `LEVEL` | the Makefile and `flow/level.tcl`, which build under `build/LEVEL` | `bmc` by default, or `bmc_one_pipe` |
+| `LEVEL` | the Makefile and `flow/level.tcl`, which build under `build/LEVEL` | `bmc` by default, `bmc_one_pipe` or `bmc_90` |
 | `RELEASE` | `make signoff`, where `RELEASE=1` gives every sign-off run the release bars | unset by default |
-| `ONE_PIPE_THREADS` | `make signoff` and `make ci`, for the derivative's part beside the base's | 7 by default |
-| `BUILD`, `ECO`, `ONE_PIPE`, `PARASITICS`, `WORK` | `checks/selftest.sh`, for the build folders and parasitics that it copies and the folder it works in | set by the self-test targets, or folders under `build/` |
+| `ONE_PIPE_THREADS` | `make signoff`, for the speed grade's and then the derivative's part beside the base's | 7 by default |
+| `CI_THREADS` | `make ci`, for each of the three levels' parts, which run side by side | 5 by default |
+| `BUILD`, `ECO`, `ONE_PIPE`, `GRADE_90`, `PARASITICS`, `WORK` | `checks/selftest.sh`, for the build folders and parasitics that it copies and the folder it works in | set by the self-test targets, or folders under `build/` |
 | `BMC_MODEL_FAULT` | `model/check_model.py`, which injects the named error to show the check failing | unset by default |
 
 The Makefile sets `PIPES`, `CORNER`, `MODE`, `ROUND`, `DATABASE`, `SPEF`,
-`REVISION`, `COPY`, `IMAGE` and `FAST` for each tool run it starts, so they
-need not be set by hand.
+`SDC`, `COPY`, `IMAGE` and `FAST` for each tool run it starts, so they need
+not be set by hand. `scripts/timing_map.tcl`, `scripts/output_slew.tcl` and
+`scripts/congestion_image.tcl` are run by hand; each names its variables in
+its header.
 
 ## Documents
 
@@ -218,5 +223,5 @@ need not be set by hand.
 - `doc/interface.rst`: ports, protocols and registers, enough to verify from.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: the test plan.
-- `doc/integration.rst`: integration notes for the three levels.
+- `doc/integration.rst`: integration notes for the levels.
 - `runs/`: the table of runs and a record of each run that decided something.
