@@ -702,7 +702,10 @@ E + 12 + 3p and region r's delay in cycle E + 336 + 3r, with E the cycle of
        of the select. A copy is set after stage 4 and cleared after stage 5,
        so that it equals ``stage_valid[5]`` at every edge from reset on,
        which an assertion in the RTL states. As a function of itself no copy
-       merges with another in synthesis.
+       merges with another in synthesis. The copies run on the lane's gated
+       clock, as the product registers that they feed (run G05 had them on
+       the ungated branch, which reached them 0.33 ns later); the gate is
+       open in every cycle after which ``stage_valid[5]`` changes.
      - unchanged
 
 The other groups of run G01 (the lane's residual at −0.618 ns, the bins from
@@ -779,4 +782,30 @@ its 66.46 µm channels, 28.78 µm to the south core edge and 34.16 µm to the
 north. As in the derivative, each output port's buffer is moved to its pin
 after placement. The supplies are fed at the west and east ends of the speed
 grade's own met5 straps.
+
+7.5 Flow settings of the speed grade
+------------------------------------
+
+The flow scripts are the base's and read ``LEVEL``. Where the speed grade
+differs, the script says so in a case of its own, and the base and the
+derivative run as before:
+
+- Synthesis maps against 11.111 ns.
+- Every legalization pads ``and2_0`` by one site on both sides, besides the
+  ``conb_1`` padding of all levels. The NPC shape of ``and2_0`` reaches its
+  own left edge between 0.975 and 1.345 µm and steps up to 1.9 µm 0.16 µm
+  inside the cell, so a neighbour whose NPC reaches higher at that edge
+  leaves a notch under the 0.27 µm of npc.2 (run G02). Of the kit's cells
+  only ``conb_1`` and ``and2_0`` have such a step, and a flipped cell has it
+  on its placed right.
+- Setup is repaired at global route to a margin of 0.25 ns, against 0.05 ns
+  in the base, since the extracted wires read up to 0.17 ns worse than the
+  global-route parasitics on the lane's product tree (run G02). Each hold
+  repair keeps the margin of the setup repair before it.
+- At global route the delay cells serve the hold repair alone. In runs G05
+  and G06 the electrical or setup repair there turned a buffer on the lane's
+  multiplicand select into a ``dlymetal6s2s_1``, 0.29 ns slower at ss.
+- The routed repair also counts the endpoints under 0.05 ns of setup slack
+  on its own extraction and repairs them before the round's incremental
+  routing, as an ECO on the routed database.
 

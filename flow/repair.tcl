@@ -41,16 +41,19 @@ puts "round $round: [llength $slow_clocks] register clock pins over $clock_slew 
 # The speed grade also repairs setup here. After its first layout (run G02)
 # sign-off read -0.118 ns at four endpoints of the lane's product tree 0,
 # where the repair at global route had left +0.053 ns on global-route
-# parasitics. Endpoints under the margin in func at ss count, with the
-# extracted wires; the margin allows for sign-off's own extraction.
+# parasitics. Endpoints under zero in func at ss count, with the extracted
+# wires, and are repaired to a margin that allows for sign-off's own
+# extraction. Only failing endpoints count, since in runs G03, G07 and G08
+# the antenna repair after the round's routing stopped OpenROAD with signal
+# 11 (in RepairAntennas::setDiodeLoc) after resizes that this repair made.
 set setup_margin 0.05
 set setup_late 0
 if {$level eq "bmc_90"} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
-    set late_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]
+    set late_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
     set setup_late [llength $late_paths]
     set worst [expr {$setup_late ? [format "%.3f ns" [get_property [lindex $late_paths 0] slack]] : "none"}]
-    puts "round $round: $setup_late endpoints under $setup_margin ns of setup slack, worst $worst"
+    puts "round $round: $setup_late endpoints with negative setup slack, worst $worst"
     unset_case_analysis [get_ports {test_mode scan_en}]
 }
 if {$slew + $capacity + [llength $slow_clocks] + $setup_late == 0} {
