@@ -805,7 +805,9 @@ derivative run as before:
 - At global route the delay cells serve the hold repair alone. In runs G05
   and G06 the electrical or setup repair there turned a buffer on the lane's
   multiplicand select into a ``dlymetal6s2s_1``, 0.29 ns slower at ss.
-- The routed repair also counts the endpoints under 0.05 ns of setup slack
-  on its own extraction and repairs them before the round's incremental
-  routing, as an ECO on the routed database.
+- The routed repair also counts the endpoints with negative setup slack on
+  its own extraction and repairs them to 0.05 ns before the round's
+  incremental routing, as an ECO on the routed database. It counts only
+  failing endpoints, since the antenna repair after such a round stopped
+  OpenROAD with signal 11 in runs G03, G07 and G08.
 
