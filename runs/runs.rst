@@ -314,3 +314,91 @@ the last column.
      - clean
      - 310,370
      - ``release-1.1.rst``
+   * - G01 release 1.1's routed base timed at 90 MHz
+     - b4d86a4
+     - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction
+     - as R15
+     - −1.321 core, routed, propagated clocks
+     - 72 endpoints fail
+     - not judged
+     - as R15
+     - as R15
+     - as R15
+     - ``speed-grade-map.rst``
+   * - G02 speed grade, first layout
+     - b4d86a4
+     - GDS, whole sign-off run: FAIL on ``slack`` and ``drc``, every own check passed
+     - 36,031 after synthesis; 40,070 and 2,442 diodes routed
+     - −0.118 worst over both clocks, routed, propagated clocks
+     - 4 endpoints, −0.203 in all
+     - +0.043 at ff in every mode
+     - 0
+     - 1 (npc.2)
+     - 409,361
+     - ``speed-grade.rst``
+   * - G03 routed setup repair on G02's wires
+     - b956073
+     - routed repair, stopped by signal 11 in round 1, twice
+     - as G02
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - as G02
+     - ``speed-grade.rst``
+   * - G04 and2_0 padded on its left
+     - 8a17cb2
+     - routing, stopped
+     - as G02
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not judged
+     - ``speed-grade.rst``
+   * - G05 setup margin 0.25 ns at global route
+     - 90ddcf3
+     - GDS; own extraction and timing only
+     - not counted
+     - −0.324 core, own extraction
+     - 4 endpoints
+     - +0.043 at ff (routed hold stage)
+     - 0
+     - not judged
+     - not counted
+     - ``speed-grade.rst``
+   * - G06 and2_0 padded on both sides, hold repairs keep the setup margin
+     - ba9df64
+     - routed repair round 2, stopped
+     - not counted
+     - −0.157 core, own extraction, round 2
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not counted
+     - ``speed-grade.rst``
+   * - G07 select copies on the lane's gated clock
+     - ab1bace
+     - routed repair round 3, stopped by signal 11
+     - not counted
+     - −0.100 core, own extraction, round 2
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not counted
+     - ``speed-grade.rst``
+   * - G08 no delay cells in the setup and electrical repair at global route
+     - b2992cf
+     - routed repair round 1, stopped by signal 11
+     - not counted
+     - +0.042 core, own extraction, round 1
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not counted
+     - ``speed-grade.rst``
