@@ -100,7 +100,12 @@ proc eco_route {label} {
         eco_place_and_route ${label}_antenna
     }
 
-    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    # The speed grade takes one pass in a process: in runs G07, G08 and G09 a
+    # second repair_antennas in the same process stopped OpenROAD with signal
+    # 11 (RepairAntennas::setDiodeLoc). Its routed repair counts the antenna
+    # violations that remain, and its next round repairs them.
+    set passes [expr {$::level eq "bmc_90" ? 1 : 3}]
+    for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
         incr ::eco_routed

@@ -56,7 +56,13 @@ if {$level eq "bmc_90"} {
     puts "round $round: $setup_late endpoints with negative setup slack, worst $worst"
     unset_case_analysis [get_ports {test_mode scan_en}]
 }
-if {$slew + $capacity + [llength $slow_clocks] + $setup_late == 0} {
+# and the antenna violations that the last round's single pass left
+set antennas 0
+if {$level eq "bmc_90"} {
+    set antennas [check_antennas]
+    puts "round $round: antenna violations on the routed wires: $antennas"
+}
+if {$slew + $capacity + [llength $slow_clocks] + $setup_late + $antennas == 0} {
     puts "round $round: clean"
     exit
 }
