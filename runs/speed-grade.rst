@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. speed-grade.rst    Runs G02 to G08, the 90 MHz speed grade to GDS
+.. speed-grade.rst    Runs G02 to G10, the 90 MHz speed grade to GDS
 .. ==============================================================================
 
 ==================================================
-Runs G02 to G08: 90 MHz Speed Grade from RTL to GDS
+Runs G02 to G10: 90 MHz Speed Grade from RTL to GDS
 ==================================================
 
 1. Run G02, first layout
@@ -124,11 +124,30 @@ speed grade's share in ``make signoff``.
   repair in it. Its routed repair read −0.113 and −0.157 ns in its first two
   rounds, and it was stopped.
 
-4. Runs G07 and G08
-===================
+4. Runs G07 to G10
+==================
 
-- G07 (commit ab1bace) runs the select copies on the lane's
-  gated clock, as the product registers that they feed, from synthesis on.
-- G08 (commit b2992cf) takes G07's tree and keeps the delay cells out of the electrical and
-  setup repair at global route, for the speed grade only; its hold repair
-  may still use them.
+- G07 (commit ab1bace) runs the select copies on the lane's gated clock, as
+  the product registers that they feed, from synthesis on. After the tree
+  the worst setup slack was +0.152 ns with placement parasitics, in pipe 0,
+  and at global route −0.857 ns, which the repair there brought to
+  +0.258 ns. Its routed repair read −0.175 ns in round 1 and −0.100 ns in
+  round 2 at two endpoints of the lane's tree 0, and OpenROAD stopped with
+  signal 11 in round 3.
+- G08 (commit b2992cf) takes G07's tree and keeps the delay cells out of the
+  electrical and setup repair at global route, for the speed grade only; its
+  hold repair may still use them. The routed repair's first round read
+  +0.042 ns at worst on the stage's own extraction, 160 slew violations, and
+  resized two cells to the 0.05 ns margin. OpenROAD then stopped with
+  signal 11 in that round.
+- G09 (commit 08ae848) ran the routed repair again on G08's routed database,
+  counting only endpoints with negative slack. Round 1 found none, so it
+  made only the electrical repairs, and OpenROAD stopped with signal 11 in
+  the same round. The stack trace of G08 and G09 is in
+  ``RepairAntennas::setDiodeLoc``, called from the second
+  ``repair_antennas`` of the round: the first had inserted 14 diodes and the
+  round's routing had left 4 violations. The crashes of G03 and G07 came at
+  the same step. The setup repair is therefore not their cause.
+- G10 (commit cfe3046) runs the routed repair again on G08's routed
+  database with one antenna pass in each process, and rounds that count the
+  antenna violations left.
