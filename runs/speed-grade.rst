@@ -83,13 +83,12 @@ Run G03 ran the routed repair stage again on G02's routed database with the
 setup repair in (commit b956073), on 8 threads. Its first round counted 146
 slew violations and 5 endpoints under the 0.05 ns margin, worst −0.142 ns on
 the stage's own extraction, and ``repair_timing -setup`` resized 9 cells,
-which took the worst endpoint to +0.061 ns on its estimate. The round's
-incremental detailed routing of the repaired and resized cells' nets then
-stopped OpenROAD with signal 11 in its fifth optimization iteration, at 142
-violations. The same stage run a second time stopped at the same point, so
-the crash follows from the database and not from the threads. Round 1 of
-G02, which had the same 146 slew repairs and no setup repair, had routed
-clean. The database was left, and runs G04 and G05 started from a new
+which took the worst endpoint to +0.061 ns on its estimate. After the
+round's incremental routing OpenROAD stopped with signal 11, in
+``RepairAntennas::setDiodeLoc``, the antenna repair of the round. The same
+stage run a second time stopped at the same point, so the crash follows
+from the database and not from the threads. Round 1 of G02, which had the
+same 146 slew repairs and no setup repair, had passed. The database was left, and runs G04 and G05 started from a new
 placement with the ``and2_0`` padding.
 
 3. Runs G04 to G06, padding and setup margins
@@ -146,8 +145,9 @@ speed grade's share in ``make signoff``.
   the same round. The stack trace of G08 and G09 is in
   ``RepairAntennas::setDiodeLoc``, called from the second
   ``repair_antennas`` of the round: the first had inserted 14 diodes and the
-  round's routing had left 4 violations. The crashes of G03 and G07 came at
-  the same step. The setup repair is therefore not their cause.
+  round's routing had left 4 violations. The crashes of G03 and G07 have
+  the same stack trace. Since G09 made no setup repair, the setup repair is
+  not their cause.
 - G10 (commit cfe3046) runs the routed repair again on G08's routed
   database with one antenna pass in each process, and rounds that count the
   antenna violations left.
