@@ -7,10 +7,12 @@ neighbouring bands overlap, and at each epoch end steps one complex
 coefficient per pair by NLMS, fits a delay per overlap region, and streams the
 results to the band combiner. It is one flat sky130hd block, `bmc`, with ten
 SRAM macros and about 39,600 standard cells, clocked at 75 MHz (core) and
-100 MHz (band). Three levels ship from the same frozen RTL: the base `bmc`
+100 MHz (band). Three levels ship from the same RTL: the base `bmc`
 with two butterfly pipes, its port-retargeting ECO `bmc_eco`, and the
 one-pipe derivative `bmc_one_pipe`, which has eight macros and half the
-throughput on 83% of the die area.
+throughput on 83% of the die area. A fourth level, the 90 MHz speed grade
+`bmc_90` of the base, is in progress for release 1.2 and is not signed off
+yet (section "Speed grade at 90 MHz").
 
 ![Routed block](runs/route.png)
 
@@ -58,7 +60,7 @@ typical timing and power view only.
 | Port budgets | base and derivative: band 4.0 ns in, ring 6.0 ns in and out, coefficients 5.3 ns out; ECO: band 5.0 ns in, coefficients 7.3 ns out | met in func at every corner | met in func at every corner | met in func at every corner |
 | Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 2.866 ns mean, 3.094 ns largest at ss; clk_band 2.363 and 2.701 ns; every corner and mode (own check) | clk_core 2.867 ns mean, 3.094 ns largest at ss; clk_band 2.363 and 2.701 ns; every corner and mode (own check) | clk_core 3.008 ns mean, 3.174 ns largest at ss; clk_band 2.455 and 2.624 ns; every corner and mode (own check) |
 | Port-register skew | reported | 0.217 ns | 0.217 ns | 0.256 ns |
-| Largest output slew | 0.75 ns at ss at 20 fF | 0.519 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | | 0.117 ns (`coef_data[43]`), each output driven from a buffer at its pin |
+| Largest output slew | 0.75 ns at ss at 20 fF | 0.519 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | 0.238 ns (`ring_out_data[3]`), the same script on R15's ECO database, whose final DEF E06 equals | 0.117 ns (`coef_data[43]`), each output driven from a buffer at its pin |
 | Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | 3,911 cycles per set, the derivative's `workload` |
 | Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,666 after synthesis, 39,564 and 2,380 diodes routed | 39,719 and 2,615 diodes routed | 26,396 after synthesis, 29,721 and 1,803 diodes routed |
 | ECO size | at most 1,000 cells added or moved | | 247 by the sign-off count (390 added, 166 moved, 17 resized by the stage's own count) | |
@@ -102,12 +104,58 @@ are recorded in `runs/one-pipe.rst`.
 
 ![Routed one-pipe derivative](runs/one-pipe-route.png)
 
+## Speed grade at 90 MHz (release 1.2, open)
+
+`bmc_90` is the base with its core clock at 90 MHz (11.111 ns) at
+ss_100C_1v60, with `GRADE` = 90, and everything else the base's (Gostyn-BMC
+Block Specification, section 7). Its level has its own functional SDC
+`constraints/bmc_90_func.sdc`, design description `designs/bmc_90.json`
+(which names a copy of `rtl/bmc.sv` with the default of `GRADE` set to 90),
+configuration `signoff/bmc_90.toml` with the locked limits, and build folder
+`build/bmc_90/`, and the same flow scripts build it with `LEVEL=bmc_90`.
+
+- Run G01 timed release 1.1's routed base at 11.111 ns: 72 endpoints
+  failed, worst −1.321 ns in the delay fit's CORDIC and −1.250 ns in the
+  lane's product tree behind a select of 64 multiplexers
+  (`runs/speed-grade-map.rst`).
+- The RTL changes, chosen by `GRADE`: two cycles for each CORDIC iteration,
+  with the delay taken 30 cycles after the start instead of 15, and a copy
+  of the multiplicand select for each term of the lane's trees, on the
+  lane's gated clock. Every stream word keeps its cycle, and the locked
+  bench's eleven runs pass at 11.111 ns with 2,084 cycles a set (bench run
+  `signoff-90-bench`). With `GRADE` at its default the synthesized netlists
+  of `bmc` and `bmc_one_pipe` are byte-equal to release 1.1's (record of G01 and the
+  commit of the lane's clock change), and the base's placed database,
+  rebuilt with the scripts of commit c188eda, equals R15's. The base was
+  not rebuilt with the later script changes, which hold the speed grade's
+  settings in cases of their own.
+- The outline follows the base rule from the speed grade's own netlist: a
+  die of 3,104.08 x 1,950.24 µm at 44.97% starting utilization (run G02),
+  held as a goal in `signoff/bmc_90.toml`.
+- Run G02, the first layout, ended in SIGNOFF FAIL on `slack` (−0.118 ns at
+  four endpoints of the lane's product tree 0) and `drc` (one npc.2 marker
+  where an `and2_0` abutted a `buf_1`), with 27 checks passed and every own
+  check passed. Runs G03 to G10 (`runs/speed-grade.rst`) added the `and2_0`
+  padding, a setup margin of 0.25 ns at global route, hold repairs that
+  keep the setup margin, delay cells kept out of the setup repair at
+  global route, a setup repair on the routed wires, and the select copies
+  on the gated clock. In G08 the routed repair's first round read +0.042 ns
+  at worst on its own extraction. The routed repair of G03 and G07 to G09
+  stopped with signal 11 in OpenROAD's `repair_antennas`, at its second
+  call in one process, and G10 runs one antenna pass in each process.
+- Not done yet: SIGNOFF PASS for `bmc_90`, its power and IR figures on a
+  passing layout, its views, its section of the integration notes, and the
+  release run of release 1.2.
+
 ## Closed and open
 
 The figures above are from the release run R16 at commit 70f646c, on the
 RTL frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
 Specification). Those of `bmc` and `bmc_eco` equal the figures of release
-1.0 (runs R14, E05 and R15).
+1.0 (runs R14, E05 and R15). The RTL has since gained the parameter `GRADE`
+for the speed grade; at its default the synthesized netlists of `bmc` and
+`bmc_one_pipe` are byte-equal to release 1.1's (run G01). The speed grade's
+figures are from the runs named with them.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run, the derivative's findings
@@ -146,10 +194,22 @@ Open:
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
-- `duplicates` reports two small repeats: the check of the spare channel
-  width in each level's case of `flow/floorplan.tcl`, left so that the
-  stage inputs stay as released, and the reading of the timing views in
-  `scripts/output_slew.tcl` and `checks/insertion_delay.tcl`.
+- `duplicates --change` reports no repeat added since release 1.1; over the
+  whole tree it lists repeats in the frozen RTL, the locked bench and the
+  flow scripts, among them the check of the spare channel width in each
+  level's case of `flow/floorplan.tcl`, left so that the stage inputs stay
+  as released;
+- the speed grade `bmc_90` is not signed off: its first layout (G02) failed
+  setup by 0.118 ns and DRC at one npc.2 marker, and the later runs stopped
+  in the routed repair (section "Speed grade at 90 MHz" and
+  `runs/speed-grade.rst`); release 1.2 has not been run;
+- the speed grade's mutant draw leaves mutants 106 and 108 (the base's 104
+  and 106) as misses, and four survivors argued equivalent, one of them
+  (10, a CORDIC register bit) new (section 7.3 of the Gostyn-BMC
+  Verification Plan); the bench is locked for this release, so no run was
+  added;
+- the hold slack of the speed grade's first layout was +0.043 ns at ff, at
+  an SRAM data pin, whose figure rests on the typical view.
 
 ## Use
 
@@ -166,7 +226,7 @@ The flow is driven by make, one stage a target, each saving a database under
     make bench-one-pipe              # the derivative's design check and bench
     make bench-90                    # the speed grade's design check and bench
     make eco                         # the ECO revision from the routed base
-    make views                       # hand-off views of all three levels
+    make views                       # hand-off views of every level
     make signoff                     # every level's sign-off and own checks
     make signoff RELEASE=1           # the same under the release bars
     make ci                          # what CI runs
@@ -177,15 +237,19 @@ threads (R16). The base reached its GDS in 61 min, of which routing took
 The ECO stage took 11 min and its `signoff` run 22 min. The derivative, beside them on 7 threads,
 reached its GDS in 51 min, and its `signoff` run took 19 min.
 
-Tests: CI runs `make ci` (through `.ci/run`): the model check, the four-state
-run, `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its floorplan check and
-`signoff run --early` on the placed database; beside them on 7 threads the
-derivative's `signoff run --only lock,design,bench`, flow through global
-placement with its floorplan check and `signoff run --early`; and then the
-self-test of the checks that need no routed database, the derivative's
-floorplan and four-state cases among them. From a clean clone of commit
-fcbe044 with an empty HOME it took 12 min 18 s.
+Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side on
+5 threads each. The base's part runs the model check, the four-state run,
+`signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement with its floorplan check and
+`signoff run --early` on the placed database; the derivative's runs
+`signoff run --only lock,design,bench`, its flow through global placement
+with its floorplan check and `signoff run --early`; the speed grade's runs
+the same with its own four-state run. The self-test of the checks that need
+no routed database follows, with the derivative's and the speed grade's
+floorplan and four-state cases among its seven. From a clean clone of
+commit 08ae848 with an empty HOME it passed in 11 min 35 s (695 s), while a
+run of the speed grade's routed repair (G09, 7 threads, at lower priority)
+shared the machine.
 
 ## Tools
 
