@@ -691,7 +691,129 @@ three corners, and the first line of each model says so. In the clone of
 release run R16, ``make views`` built the views of the three levels in
 445 s, each timing model in an OpenROAD session of its own corner.
 
-10 Not Checked
+10 90 MHz Speed Grade
+=====================
+
+The speed grade ``bmc_90`` is not signed off yet. This section gives what is
+fixed by its design and what its first layout, run G02, measured, so that a
+chip can plan for it. Its figures will be replaced by those of its sign-off.
+
+10.1 When to choose it
+----------------------
+
+``bmc_90`` is the base with its core clock at 90 MHz (11.111 ns) and the RTL
+built with ``GRADE`` = 90 (Gostyn-BMC Block Specification, section 7). A set
+of four frames still takes 2,084 core cycles, so at 90 MHz the block takes
+about 43,200 sets a second, against about 36,000 at 75 MHz, and its epochs
+end sooner by the same factor. A chip that needs the faster update rate takes ``bmc_90``; one that
+does not takes ``bmc`` (or ``bmc_eco``), which draws less power. The stream
+keeps its word cycles and every rule of the Gostyn-BMC Interface
+Specification, so the combiner's logic is the same; only its clock and its
+port budget against the faster clock change. The speed grade has no
+port-retargeting revision, so its coefficient stream leaves on the north
+edge.
+
+10.2 Outline and pins
+---------------------
+
+.. table:: Outline of ``bmc_90`` against the base's
+
+   =====================  ==============================  ==============================
+   Item                   ``bmc_90`` (run G02)            ``bmc`` (run R16)
+   =====================  ==============================  ==============================
+   Die                    3,104.08 x 1,950.24 µm          3,103.16 x 1,947.52 µm
+   Core                   3,083.84 x 1,928.48 µm          3,082.92 x 1,925.76 µm
+   Starting utilization   44.97%                          45.02%
+   =====================  ==============================  ==============================
+
+The sign-off holds the die area between 6,053,000 and 6,054,500 µm². The
+speed grade takes the base's pin-order file ``flow/bmc.pins``, so each port
+keeps its edge, order and span as a fraction of the edge (section 2). The
+positions scale with the die, which is 0.92 µm wider and 2.72 µm taller, so
+a pin moves by less than 3 µm against the base's. The west pins are on met3
+and the south and north pins on met2. In run G02 the ports stood as
+follows.
+
+.. table:: Port groups of ``bmc_90``, run G02
+
+   =====  ====================  ====  ======================
+   Edge   Port                  Bits  Position (µm)
+   =====  ====================  ====  ======================
+   west   ``band0_sample``      24    58.82 to 471.58
+   west   ``band0_valid``       1     489.94
+   west   ``band2_sample``      24    507.62 to 921.06
+   west   ``band2_valid``       1     939.42
+   west   ``band_mark``         1     957.10
+   west   ``clk_band``          1     975.46
+   west   ``rst_band_n``        1     993.14
+   west   ``band1_sample``      24    1,010.82 to 1,424.26
+   west   ``band1_valid``       1     1,442.62
+   west   ``band3_sample``      24    1,460.30 to 1,873.74
+   west   ``band3_valid``       1     1,891.42
+   south  ``scan_in``           8     842.49 to 902.75
+   south  ``scan_out``          8     911.49 to 971.75
+   south  ``test_mode``         1     980.49
+   south  ``scan_en``           1     988.77
+   south  ``ring_in_data``      32    1,055.47 to 1,508.11
+   south  ``ring_in_valid``     1     1,522.83
+   south  ``ring_in_ready``     1     1,537.55
+   south  ``clk_core``          1     1,551.81
+   south  ``rst_core_n``        1     1,566.07
+   south  ``ring_out_data``     32    1,580.33 to 2,020.09
+   south  ``ring_out_valid``    1     2,034.35
+   south  ``ring_out_ready``    1     2,048.61
+   north  ``coef_data``         48    1,720.17 to 2,945.61
+   north  ``coef_valid``        1     2,971.83
+   north  ``coef_epoch``        1     2,998.05
+   =====  ====================  ====  ======================
+
+10.3 Clocks and budgets
+-----------------------
+
+``clk_core`` is 11.111 ns in ``func`` with 0.334 ns of setup uncertainty;
+``clk_band``, the test modes, the hold uncertainty and the insertion caps
+are those of section 4.1. The port budgets in ns are those of section 3, so
+the block's share of the core period shrinks: a ring path keeps 4.777 ns
+after the budget and the setup uncertainty, a coefficient output 5.477 ns,
+and the band inputs 5.7 ns as before. The reset and test pins take a quarter
+of the core period, 2.778 ns. Run G02's own insertion check measured, in
+every mode:
+
+.. table:: Insertion delay of ``bmc_90``, own check, run G02
+
+   ============  ==============  ========  ========  ======
+   Clock         Corner          Largest   Mean      Cap
+   ============  ==============  ========  ========  ======
+   ``clk_core``  ss_100C_1v60    3.200 ns  2.969 ns  3.5 ns
+   ``clk_band``  ss_100C_1v60    2.661 ns  2.395 ns  3.0 ns
+   ============  ==============  ========  ========  ======
+
+Its sign-off run measured a mean arrival at the port registers of 2.830 ns
+on ``clk_core`` and 2.275 ns on ``clk_band`` at ss, with 0.201 and
+0.172 ns of skew, and a largest clock-pin slew of 114 ps at tt. The port
+registers are the base's, and the ring's sit at their pins.
+
+10.4 Scan, supplies and power
+-----------------------------
+
+The scan stage stitches eight chains as in the base: in run G02, 118 band
+flops in chain 0 and 4,268 core flops in chains 1 to 7 of 609 to 613. The
+power grid is the base's script on this outline: 70 met5 straps of
+``VPWR`` (y from 38.08 to 1,914.88 µm) and 71 of ``VGND`` (24.48 to
+1,928.48 µm), which the chip feeds at both ends, x = 0.80 and 3,103.28 µm.
+With the ``workload`` run's activity at 90 MHz the sign-off of run G02
+computed 137.9 mW, of which 93.4 mW in the SRAMs' typical view, and a
+static IR drop of 0.39% (7.10 mV) on ``VPWR``; these are estimates, and
+from a layout that is not signed off.
+
+10.5 Views
+----------
+
+``make views`` writes the speed grade's views under ``build/bmc_90/views/``
+with the files of section 9.7, its functional SDC being
+``constraints/bmc_90_func.sdc``. They have not been built yet.
+
+11 Not Checked
 ==============
 
 The items below have not been checked, or were checked only in part.
@@ -715,3 +837,7 @@ The items below have not been checked, or were checked only in part.
   its RTL as Yosys elaborates it without mapping. The four-state run of its
   final netlist reads the netlist itself.
 * The worst hold slack at an SRAM pin is given for the base only (section 8).
+* The speed grade ``bmc_90`` is not signed off, and its figures in section 10
+  come from its first layout, run G02, which failed setup by 0.118 ns and
+  DRC at one marker.
+
