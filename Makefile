@@ -148,17 +148,21 @@ $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 # Electrical repair on the extracted wires of the routed database, in up to
 # four rounds, each extracted again, since antenna diodes load the nets that
 # a round routes again. The rounds stop once one is clean or changes nothing.
-# Hold and removal in each mode follow.
+# Hold and removal in each mode follow. The speed grade takes up to six
+# rounds: in run G10 its fourth round still repaired slew and an antenna,
+# and sign-off found three pins at 0.7551 ns.
+REPAIR_ROUNDS := 1 2 3 4$(if $(filter bmc_90,$(LEVEL)), 5 6)
+
 $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	cp $(BUILD)/route.odb $@
-	for round in 1 2 3 4; do \
+	for round in $(REPAIR_ROUNDS); do \
 	    $(call run_openroad,extract); \
 	    ROUND=$$round $(call run_openroad,repair); \
 	    cp $(LOGS)/repair.log $(LOGS)/repair_$$round.log; \
 	    if grep -q "round $$round: clean" $(LOGS)/repair.log; then break; fi; \
 	    if grep -q "round $$round: nothing changed" $(LOGS)/repair.log; then \
 	        echo "repair: round $$round changed nothing, violations left, see $(LOGS)/repair_$$round.log"; break; fi; \
-	    if [ $$round = 4 ]; then echo "repair: violations left after four rounds, see $(LOGS)/repair_4.log"; fi; \
+	    if [ $$round = $(lastword $(REPAIR_ROUNDS)) ]; then echo "repair: violations left after the last round, see $(LOGS)/repair_$$round.log"; fi; \
 	done
 	FAST=1 $(call run_openroad,extract)
 	MODE=func $(call run_corner,route_hold,func)
