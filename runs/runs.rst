@@ -402,3 +402,36 @@ the last column.
      - not judged
      - not counted
      - ``speed-grade.rst``
+   * - G09 routed repair counting failing endpoints only, on G08's routing
+     - 08ae848
+     - routed repair round 1, stopped by signal 11 in the antenna repair
+     - not counted
+     - no failing endpoint, own extraction, round 1
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not counted
+     - ``speed-grade.rst``
+   * - G10 one antenna pass a process, on G08's routing
+     - cfe3046
+     - GDS, sign-off run: ``slack``, ``drc``, ``lvs`` pass, ``electrical`` fails (3 pins at 0.7551 ns), the design-file checks stopped on a missing top-level copy, then design, bench, coverage and gatesim pass in a run of their own; every own check passed
+     - 36,031 after synthesis; 42,434 placed with diodes
+     - +0.062 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.072 at ff in every mode
+     - 0
+     - clean
+     - 409,597
+     - ``speed-grade.rst``
+   * - G11 routed repair rounds 5 and 6 on G10
+     - 1282171
+     - routed repair: round 5 changed nothing, three slew pins left
+     - as G10
+     - no failing endpoint, own extraction
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - as G10
+     - ``speed-grade.rst``

@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. speed-grade.rst    Runs G02 to G10, the 90 MHz speed grade to GDS
+.. speed-grade.rst    Runs G02 to G11, the 90 MHz speed grade to GDS
 .. ==============================================================================
 
-==================================================
-Runs G02 to G10: 90 MHz Speed Grade from RTL to GDS
-==================================================
+===================================================
+Runs G02 to G11: 90 MHz Speed Grade from RTL to GDS
+===================================================
 
 1. Run G02, first layout
 ========================
@@ -148,6 +148,91 @@ speed grade's share in ``make signoff``.
   round's routing had left 4 violations. The crashes of G03 and G07 have
   the same stack trace. Since G09 made no setup repair, the setup repair is
   not their cause.
-- G10 (commit cfe3046) runs the routed repair again on G08's routed
+- G10 (commit cfe3046) ran the routed repair again on G08's routed
   database with one antenna pass in each process, and rounds that count the
-  antenna violations left.
+  antenna violations left. Its four rounds read no failing endpoint, one
+  (−0.095 ns), one (−0.108 ns) and none on the stage's own extraction, with
+  160, 39, 6 and 6 slew violations under the stage's 0.73 ns, and no
+  crash. Hold was +0.070 ns at worst on the routed wires in every mode.
+
+5. Sign-off of run G10
+======================
+
+G10's database is G07's placement and tree (commit ab1bace), G08's routing
+(commit b2992cf) and its own routed repair (commit cfe3046); the scripts of
+each stage were those of commit cfe3046 for that stage. The sign-off run
+``signoff run signoff/bmc_90.toml -j 8 --record`` was started before the
+speed grade's top-level copy ``build/bmc_90/rtl/bmc.sv`` had been written,
+which ``make signoff-level`` writes first, so every check that reads the
+design's files stopped on it (design, bench, coverage, mutants, gatesim,
+rtl, power, ir and goals). A second run,
+``--only design,bench,coverage,mutants,gatesim``, after the copy was
+written, passed design, bench, coverage and gatesim. The rest of the first
+run:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing, corners, parasitics, clocks, constrained, exceptions, sdc,
+         placement, grid, structure, crossings, equiv, size
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/ss_100C_1v60: 3 pins over; worst _44158_/A 0.7551 ns
+         (at most 0.75), _44074_/C 0.7551 ns (at most 0.75)
+
+.. list-table:: Figures of run G10's sign-off
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup slack, ``func``
+     - +0.062 ns (``u_lane.multiplicand_select[0]`` to ``u_lane.product_sum_q[0][49]``)
+     - +2.701 ns
+     - +3.470 ns
+   * - Hold slack, every mode
+     - +0.273 ns
+     - +0.135 ns
+     - +0.072 ns (``u_capture.sample_word1[5]`` to an SRAM data pin, estimate)
+   * - Setup slack, test modes
+     - +7.461 ns
+     - +8.725 ns
+     - +9.207 ns
+   * - ``clk_core`` insertion, largest and mean (own check)
+     - 3.058 and 2.903 ns
+     - 1.732 and 1.625 ns
+     - 1.162 and 1.089 ns
+   * - ``clk_band`` insertion, largest and mean (own check)
+     - 2.666 and 2.428 ns
+     - 1.460 and 1.341 ns
+     - 0.976 and 0.891 ns
+
+The port-register skew was 0.168 ns, the largest clock-pin slew 109.6 ps at
+tt, the cell area 409,597 µm² at 47.83% final utilization, and the wire
+2.11 m. Every own check passed: the eight scan chains (118, 609, 613, 609,
+609, 609, 609 and 610 flops), the four-state runs of the RTL and of the
+final netlist, insertion at every corner and mode, utilization, floorplan,
+clock-pin slew and the largest output slew, 0.117 ns at ``coef_data[38]``.
+The picture is G10's routed database.
+
+.. image:: speed-grade-route.png
+
+The three pins over the slew limit are on one net, ``_23067_``, driven by
+``_44073_`` in the lane. The routed repair read them at 0.76 ns against its
+own 0.73 ns in its fourth round, and its ``repair_design`` left them; their
+loads lie 65.9 µm from the driver, under the 150 µm at which the stage
+splits a leg.
+
+6. Run G11, two more rounds on G10
+==================================
+
+With the Makefile's rounds raised to six for the speed grade, G11 ran rounds
+5 and 6 of the routed repair on a copy of G10's repaired database, by the
+recipe's own commands. Round 5 counted the same three pins, no failing
+endpoint and no antenna violation, left the net as it was and changed
+nothing, so the rounds stopped. The three pins therefore need a repair that
+sizes the driver of a short routed net, which the stage does not have yet;
+G11 was not signed off.

@@ -139,13 +139,23 @@ configuration `signoff/bmc_90.toml` with the locked limits, and build folder
   padding, a setup margin of 0.25 ns at global route, hold repairs that
   keep the setup margin, delay cells kept out of the setup repair at
   global route, a setup repair on the routed wires, and the select copies
-  on the gated clock. In G08 the routed repair's first round read +0.042 ns
-  at worst on its own extraction. The routed repair of G03 and G07 to G09
-  stopped with signal 11 in OpenROAD's `repair_antennas`, at its second
-  call in one process, and G10 runs one antenna pass in each process.
-- Not done yet: SIGNOFF PASS for `bmc_90`, its power and IR figures on a
-  passing layout, its views, its section of the integration notes, and the
-  release run of release 1.2.
+  on the gated clock. The routed repair of G03 and G07 to G09 stopped with
+  signal 11 in OpenROAD's `repair_antennas`, at its second call in one
+  process, and G10 runs one antenna pass in each process.
+- Run G10's sign-off passed `slack` (+0.062 ns at ss in `func`, hold
+  +0.072 ns at ff at an SRAM pin, an estimate), `drc`, `lvs` and every
+  layout and timing check but `electrical`: three pins of one short net in
+  the lane read 0.7551 ns of slew against 0.75 ns. The checks that read the
+  design's files stopped on a top-level copy that the run had been started
+  without; in a run of their own design, bench, coverage and gatesim passed.
+  Every own check of G10 passed. Two more routed-repair rounds (G11) left
+  the net as it was, since the stage splits only legs of 150 µm or more and
+  does not size the driver of a short routed net.
+- Not done yet: a repair for that net and SIGNOFF PASS for `bmc_90`, its
+  power and IR figures on a passing layout (137.9 mW and 0.39% on G02, an
+  estimate), its views, and the release run of release 1.2. The speed
+  grade's rows in `runs/signoff.csv` are G02's and are to be recorded again
+  from the passing run.
 
 ## Closed and open
 
@@ -199,10 +209,10 @@ Open:
   flow scripts, among them the check of the spare channel width in each
   level's case of `flow/floorplan.tcl`, left so that the stage inputs stay
   as released;
-- the speed grade `bmc_90` is not signed off: its first layout (G02) failed
-  setup by 0.118 ns and DRC at one npc.2 marker, and the later runs stopped
-  in the routed repair (section "Speed grade at 90 MHz" and
-  `runs/speed-grade.rst`); release 1.2 has not been run;
+- the speed grade `bmc_90` is not signed off: its best layout (G10) meets
+  setup, hold, DRC and LVS and fails the slew limit at three pins by
+  5.1 ps (section "Speed grade at 90 MHz" and `runs/speed-grade.rst`);
+  release 1.2 has not been run;
 - the speed grade's mutant draw leaves mutants 106 and 108 (the base's 104
   and 106) as misses, and four survivors argued equivalent, one of them
   (10, a CORDIC register bit) new (section 7.3 of the Gostyn-BMC
