@@ -233,6 +233,13 @@ With the Makefile's rounds raised to six for the speed grade, G11 ran rounds
 5 and 6 of the routed repair on a copy of G10's repaired database, by the
 recipe's own commands. Round 5 counted the same three pins, no failing
 endpoint and no antenna violation, left the net as it was and changed
-nothing, so the rounds stopped. The three pins therefore need a repair that
-sizes the driver of a short routed net, which the stage does not have yet;
-G11 was not signed off.
+nothing, so the rounds stopped. G11 was not signed off.
+
+A step that gave the driver of such a short net the next drive strength of
+its cell was then tried as round 6 on the same database. The net's driver,
+``_44073_``, is already an ``xnor2_4``, the largest ``xnor2`` of the
+library, and its loads are an ``xnor2_4`` input (``_44158_``, upsized by
+the setup repair, on the lane's critical path) and a ``maj3_1``, so the step
+changed nothing and was not kept. The net needs its loads split or a
+smaller load on that critical path, which costs setup slack that the path
+has only +0.062 ns of; that is left for the next runs.
