@@ -257,9 +257,9 @@ with its floorplan check and `signoff run --early`; the speed grade's runs
 the same with its own four-state run. The self-test of the checks that need
 no routed database follows, with the derivative's and the speed grade's
 floorplan and four-state cases among its seven. From a clean clone of
-commit 08ae848 with an empty HOME it passed in 11 min 35 s (695 s), while a
-run of the speed grade's routed repair (G09, 7 threads, at lower priority)
-shared the machine.
+commit dc4b78f with an empty HOME it passed in 11 min 27 s (687 s); from one
+of commit 08ae848 it had passed in 695 s while a run of the speed grade's
+routed repair (G09, 7 threads, at lower priority) shared the machine.
 
 ## Tools
 
