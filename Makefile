@@ -369,11 +369,12 @@ include checks/selftest.mk
 .PHONY: model cases fourstate bench bench-long bench-one-pipe bench-90 early ci ci-base ci-one-pipe ci-90
 
 # The reference model's own check, then the cases that the bench reads, which
-# must equal the committed ones
+# must equal the committed ones. The cases are written to a folder of their
+# own: the other levels' bench runs read tests/cases at the same time in CI.
 model:
 	python3 model/check_model.py
-	python3 model/gen_cases.py
-	git diff --quiet -- tests/cases || { echo "tests/cases differ from the generator's output"; exit 1; }
+	python3 model/gen_cases.py build/model/cases
+	diff -r build/model/cases tests/cases > build/model/cases.diff || { head -n 20 build/model/cases.diff; echo "tests/cases differ from the generator's output"; exit 1; }
 
 cases:
 	python3 model/gen_cases.py

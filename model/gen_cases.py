@@ -376,6 +376,13 @@ def case_phase():
 # ==============================================================================
 
 def main():
+    # An optional argument writes the cases to another folder, so that a check
+    # can compare them with the committed ones without rewriting those
+    global ROOT
+    if len(sys.argv) > 2:
+        sys.exit("usage: python3 model/gen_cases.py [folder]")
+    if len(sys.argv) == 2:
+        ROOT = os.path.abspath(sys.argv[1])
     if os.path.isdir(ROOT):
         shutil.rmtree(ROOT)
     os.makedirs(ROOT)
