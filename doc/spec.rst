@@ -811,3 +811,16 @@ derivative run as before:
   failing endpoints, since the antenna repair after such a round stopped
   OpenROAD with signal 11 in runs G03, G07 and G08.
 
+- Each process of the routed repair runs one antenna pass, and the next
+  round repairs what is left; a second ``repair_antennas`` in one process
+  stopped OpenROAD with signal 11 in ``RepairAntennas::setDiodeLoc`` in runs
+  G07 to G09. The repair takes up to six rounds, against four in the base.
+- A net under 150 µm that stays over the routed repair's 0.73 ns after
+  ``repair_design`` gets a lighter load: a load with at least 0.25 ns of
+  slack takes the largest smaller drive strength of its own cell under which
+  the net meets 0.73 ns, its own outputs stay under it and the slack through
+  it stays over 0.25 ns. In run G10 three pins of net ``_23067_`` read
+  0.7551 ns at sign-off; its driver was an ``xnor2_4``, the largest
+  ``xnor2``, and the load ``_44158_``, an ``xnor2_4`` with 1.3 ns of slack,
+  took 0.017 pF of the net's 0.064 pF. As an ``xnor2_2`` in run G13 it left
+  the net at 0.668 ns on the stage's extraction.

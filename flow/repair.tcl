@@ -103,6 +103,69 @@ proc find_iterm {name} {
     return [sta::sta_to_db_pin [lindex $pins 0]]
 }
 
+# ------------------------------------------------------------------------------
+# Short nets that repair leaves
+# ------------------------------------------------------------------------------
+
+# The speed grade lightens a short net that stays over the limit: a load with
+# time to spare takes a smaller drive strength of its own cell, whose input
+# is smaller. In run G10 three pins of net _23067_, 66 um long, read 0.7551 ns
+# at sign-off. Its driver was an xnor2_4, the largest xnor2, which repair had
+# left as it was; its load _44158_, an xnor2_4 with 1.3 ns of slack at ss,
+# took 0.017 pF of the net's 0.064 pF, while the other load, a maj3_1, was on
+# a path with 0.109 ns. A load keeps a smaller strength only where the net's
+# driver then meets the limit, the load's own outputs stay under it, and the
+# slack through the load stays over the setup margin of the repair at global
+# route. Returns 1 once the net meets the limit.
+proc pin_name {iterm} {
+    return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc lighten_short_net {net driver} {
+    set limit  0.73
+    set margin 0.25
+    set driver_pin [get_pins [pin_name $driver]]
+    set before [get_property $driver_pin slew_max]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(sky130_fd_sc_hd__.*_)(\d+)$} [[$inst getMaster] getName] -> stem strength]} {
+            set pin [get_pins [pin_name $iterm]]
+            lappend loads [list [get_property $pin slack_max] $inst $stem $strength]
+        }
+    }
+    set met 0
+    foreach load [lsort -real -decreasing -index 0 $loads] {
+        lassign $load slack inst stem strength
+        if {$slack < $margin} continue
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        set cell [get_cells $name]
+        set master $stem$strength
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach smaller {12 8 6 4 3 2 1 0} {
+            if {$smaller >= $strength || [get_lib_cells -quiet */$stem$smaller] eq ""} continue
+            replace_cell $cell [get_lib_cells */$stem$smaller]
+            set ok [expr {[get_property $driver_pin slew_max] < $limit}]
+            foreach pin $outputs {
+                if {[get_property $pin slew_max] >= $limit || [get_property $pin slack_max] < $margin} { set ok 0 }
+            }
+            if {$ok} {
+                puts "round $::round: [$inst getName] sized from $master to $stem$smaller on [$net getName]:\
+                      slew [format %.3f $before] to [format %.3f [get_property $driver_pin slew_max]] ns,\
+                      slack through it [format %.3f [get_property [lindex $outputs 0] slack_max]] ns"
+                set met 1
+                break
+            }
+            replace_cell $cell [get_lib_cells */$master]
+        }
+        if {$met} break
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    return $met
+}
+
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
@@ -144,7 +207,9 @@ dict for {net loads} $late {
     }
     set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
     if {$length < 150.0} {
-        puts "round $round: [$net getName] left as it is, its late loads lie $length um from the driver"
+        if {$level ne "bmc_90" || ![lighten_short_net $net $driver]} {
+            puts "round $round: [$net getName] left as it is, its late loads lie $length um from the driver"
+        }
         continue
     }
     foreach iterm [$net getITerms] {
