@@ -14,19 +14,19 @@ bmc,synth_cells,35666
 bmc,timed_endpoints,29081
 bmc,wire_length_um,2.08712e+06
 bmc_90,bench_frame_set_cycles,2084
-bmc_90,cell_area_um2,409361
+bmc_90,cell_area_um2,409585
 bmc_90,core_area_um2,5.94712e+06
 bmc_90,die_area_um2,6.0537e+06
 bmc_90,excepted_endpoints,46
 bmc_90,exceptions,20
-bmc_90,hold_slack_ns,0.043312
+bmc_90,hold_slack_ns,0.071589
 bmc_90,max_delays_ns,10
 bmc_90,period_ns,11.111
-bmc_90,power_mw,137.866
-bmc_90,setup_slack_ns,-0.117963
+bmc_90,power_mw,137.556
+bmc_90,setup_slack_ns,0.062588
 bmc_90,synth_cells,36031
 bmc_90,timed_endpoints,29400
-bmc_90,wire_length_um,2.10563e+06
+bmc_90,wire_length_um,2.10884e+06
 bmc_eco,bench_frame_set_cycles,2084
 bmc_eco,cell_area_um2,408118
 bmc_eco,core_area_um2,5.93696e+06
