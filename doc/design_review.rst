@@ -268,16 +268,16 @@ run that covers it.
      - The plan offered cycle slack that the interface does not allow: a register in the updater's step path moves stream word 0 to E + 13, and one before the accumulator write breaks the lane's 9 cycles.
      - The stream cycles and the lane's 9 cycles are fixed. The changes use cycle slack only in the delay fit's CORDIC, two cycles an iteration with regions 0 and 1 taking their delay 30 cycles after the start; the lane's change is a copy of a select within its cycle (Gostyn-BMC Block Specification, section 7.2).
      - the locked bench's eleven runs on the speed grade's RTL at 11.111 ns, whose stream checks hold word 0 at E + 12 and every delay word at E + 336 + 3r (bench run ``signoff-90-bench``: all passed, 2,084 cycles a set); the path reports of the speed grade's layout runs
-     - ``gatesim`` of the speed grade's sign-off run
+     - ``gatesim`` of the speed grade's sign-off in release run G14: passed
    * - S2
      - serious
      - A larger netlist in the base's die breaks the 45% starting-utilization rule.
      - The outline follows the base rule from the speed grade's own synthesized netlist, mapped against 11.111 ns with both changes in, fixed at its first floorplan (run G02), derived in the Gostyn-BMC Block Specification, section 7.4, and held as a goal on ``die_area_um2``, 6,053,000 to 6,054,500 µm².
      - floorplan report of run G02 (44.97% starting utilization), the utilization check of the speed grade's own checks, sign-off ``goals``
-     - the speed grade's sign-off run
+     - the speed grade's sign-off in release run G14: ``goals`` and the utilization check passed
    * - S3
      - serious
      - A parameter that chooses new logic with a generate block around released statements renames the released flops, so the base's netlist and DEF would differ from release 1.1's.
      - Every released statement stays in its scope; new registers lie in new generate scopes, and new statements in branches of a constant condition that elaborate to nothing at the default (Gostyn-BMC Block Specification, section 7.3).
      - comparison of the synthesized netlists at the first RTL change: ``bmc``'s and ``bmc_one_pipe``'s byte-equal to release 1.1's (record of run G01); the release run's comparison of the released levels' final DEFs
-     - the release run of release 1.2
+     - release run of release 1.2: the final DEFs of ``bmc`` (R17), ``bmc_eco`` (E07) and ``bmc_one_pipe`` (P04) equal release 1.1's

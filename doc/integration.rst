@@ -21,19 +21,22 @@ core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 
 Two revisions ship, and they differ only as the table below shows. The table
 also lists the one-pipe derivative, which has half their throughput on a
-smaller die (section 9). Release 1.1 (run R16) signed off all three, with
-final layouts of ``bmc`` and ``bmc_eco`` equal to those of release 1.0
-(runs R14 and E05), whose figures this document gives.
+smaller die (section 9), and the 90 MHz speed grade (section 10). Release
+1.2 (runs R17, E07, G14 and P04) signed off all four, with final layouts of
+``bmc``, ``bmc_eco`` and ``bmc_one_pipe`` equal to those of release 1.1 and,
+for the first two, of release 1.0 (runs R14 and E05), whose figures this
+document gives.
 
 .. table:: Revisions
 
-   ================  ==================  ====================================  ===============================
+   ================  ==================  ====================================  ==================================
    Revision          Coefficient stream  Band input and coefficient budgets    Sign-off
-   ================  ==================  ====================================  ===============================
-   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14 and R16
-   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05 and E06
-   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, run P03
-   ================  ==================  ====================================  ===============================
+   ================  ==================  ====================================  ==================================
+   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17
+   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07
+   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04
+   ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14
+   ================  ==================  ====================================  ==================================
 
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
@@ -688,15 +691,17 @@ are listed below.
 
 The SRAM arcs of each timing model come from the typical view at all
 three corners, and the first line of each model says so. In the clone of
-release run R16, ``make views`` built the views of the three levels in
-445 s, each timing model in an OpenROAD session of its own corner.
+the release run of release 1.2, ``make views THREADS=8`` built the views of
+the four levels in 515 s, each level's parasitics, routed timing and SDC in
+an OpenROAD session of their own corner, and each timing model in another,
+so that no view takes its delays from another corner.
 
 10 90 MHz Speed Grade
 =====================
 
-The speed grade ``bmc_90`` is not signed off yet. This section gives what is
-fixed by its design and what its first layout, run G02, measured, so that a
-chip can plan for it. Its figures will be replaced by those of its sign-off.
+The speed grade ``bmc_90`` is signed off in release 1.2 (run G14, the
+speed grade's part of the release run; record ``runs/release-1.2.rst``).
+The figures of this section are G14's unless another run is named.
 
 10.1 When to choose it
 ----------------------
@@ -719,7 +724,7 @@ edge.
 .. table:: Outline of ``bmc_90`` against the base's
 
    =====================  ==============================  ==============================
-   Item                   ``bmc_90`` (run G02)            ``bmc`` (run R16)
+   Item                   ``bmc_90`` (run G14)            ``bmc`` (run R17)
    =====================  ==============================  ==============================
    Die                    3,104.08 x 1,950.24 µm          3,103.16 x 1,947.52 µm
    Core                   3,083.84 x 1,928.48 µm          3,082.92 x 1,925.76 µm
@@ -731,10 +736,10 @@ speed grade takes the base's pin-order file ``flow/bmc.pins``, so each port
 keeps its edge, order and span as a fraction of the edge (section 2). The
 positions scale with the die, which is 0.92 µm wider and 2.72 µm taller, so
 a pin moves by less than 3 µm against the base's. The west pins are on met3
-and the south and north pins on met2. In run G02 the ports stood as
-follows.
+and the south and north pins on met2. In run G14 the ports stood as
+follows, as in the first layout (run G02).
 
-.. table:: Port groups of ``bmc_90``, run G02
+.. table:: Port groups of ``bmc_90``, run G14
 
    =====  ====================  ====  ======================
    Edge   Port                  Bits  Position (µm)
@@ -776,42 +781,58 @@ are those of section 4.1. The port budgets in ns are those of section 3, so
 the block's share of the core period shrinks: a ring path keeps 4.777 ns
 after the budget and the setup uncertainty, a coefficient output 5.477 ns,
 and the band inputs 5.7 ns as before. The reset and test pins take a quarter
-of the core period, 2.778 ns. Run G02's own insertion check measured, in
-every mode:
+of the core period, 2.778 ns. Run G14's own insertion check measured the
+same figures in every mode:
 
-.. table:: Insertion delay of ``bmc_90``, own check, run G02
+.. table:: Insertion delay of ``bmc_90``, own check, run G14
 
    ============  ==============  ========  ========  ======
    Clock         Corner          Largest   Mean      Cap
    ============  ==============  ========  ========  ======
-   ``clk_core``  ss_100C_1v60    3.200 ns  2.969 ns  3.5 ns
-   ``clk_band``  ss_100C_1v60    2.661 ns  2.395 ns  3.0 ns
+   ``clk_core``  ss_100C_1v60    3.057 ns  2.904 ns  3.5 ns
+   ``clk_core``  tt_025C_1v80    1.732 ns  1.625 ns  3.5 ns
+   ``clk_core``  ff_n40C_1v95    1.162 ns  1.089 ns  3.5 ns
+   ``clk_band``  ss_100C_1v60    2.666 ns  2.428 ns  3.0 ns
+   ``clk_band``  tt_025C_1v80    1.460 ns  1.341 ns  3.0 ns
+   ``clk_band``  ff_n40C_1v95    0.976 ns  0.891 ns  3.0 ns
    ============  ==============  ========  ========  ======
 
-Its sign-off run measured a mean arrival at the port registers of 2.830 ns
-on ``clk_core`` and 2.275 ns on ``clk_band`` at ss, with 0.201 and
-0.172 ns of skew, and a largest clock-pin slew of 114 ps at tt. The port
-registers are the base's, and the ring's sit at their pins.
+Its sign-off run measured a mean arrival at the port registers of 2.768 ns
+on ``clk_core`` and 2.307 ns on ``clk_band`` at ss, with 0.169 and
+0.144 ns of skew, and a largest clock-pin slew of 110 ps at tt. The port
+registers are the base's, and the ring's sit at their pins. Each output is
+driven from a cell at its pin, as in the derivative; the largest output
+slew at ss at 20 fF was 0.117 ns (``coef_data[38]``,
+``scripts/output_slew.tcl``). The worst setup slack in ``func`` was
++0.102 ns at ss (the lane's product tree 0), +2.700 ns at tt and
++3.469 ns at ff; the test modes had +7.461 ns at ss; the worst hold slack
+was +0.072 ns at ff, at an SRAM data pin (an estimate, from the SRAMs'
+typical view).
 
 10.4 Scan, supplies and power
 -----------------------------
 
-The scan stage stitches eight chains as in the base: in run G02, 118 band
-flops in chain 0 and 4,268 core flops in chains 1 to 7 of 609 to 613. The
+The scan stage stitches eight chains as in the base: in run G14, 118 band
+flops in chain 0 and 4,268 core flops in chains 1 to 7 of 609 to 613, each
+shifted in simulation by the own check. The
 power grid is the base's script on this outline: 70 met5 straps of
 ``VPWR`` (y from 38.08 to 1,914.88 µm) and 71 of ``VGND`` (24.48 to
 1,928.48 µm), which the chip feeds at both ends, x = 0.80 and 3,103.28 µm.
-With the ``workload`` run's activity at 90 MHz the sign-off of run G02
-computed 137.9 mW, of which 93.4 mW in the SRAMs' typical view, and a
-static IR drop of 0.39% (7.10 mV) on ``VPWR``; these are estimates, and
-from a layout that is not signed off.
+With the ``workload`` run's activity at 90 MHz the sign-off of run G14
+computed 137.6 mW at tt, of which 93.4 mW in the SRAMs' typical view and
+15.5 mW in the clock network, against 124.9 mW for the base at 75 MHz
+(run R17); these are estimates. The static IR drop was 0.39% (7.09 mV) on
+``VPWR`` and 0.39% (6.96 mV) on ``VGND``, both at ``u_work10``.
 
 10.5 Views
 ----------
 
 ``make views`` writes the speed grade's views under ``build/bmc_90/views/``
 with the files of section 9.7, its functional SDC being
-``constraints/bmc_90_func.sdc``. They have not been built yet.
+``constraints/bmc_90_func.sdc``. They were built in the clone of the
+release run of release 1.2 with the other levels' views. At
+``coef_data[0]`` the rising clock-to-output at the tables' smallest slew and
+load is 4.590 ns at ss, 2.479 ns at tt and 1.615 ns at ff.
 
 11 Not Checked
 ==============
@@ -837,7 +858,6 @@ The items below have not been checked, or were checked only in part.
   its RTL as Yosys elaborates it without mapping. The four-state run of its
   final netlist reads the netlist itself.
 * The worst hold slack at an SRAM pin is given for the base only (section 8).
-* The speed grade ``bmc_90`` is not signed off, and its figures in section 10
-  come from its first layout, run G02, which failed setup by 0.118 ns and
-  DRC at one marker.
+* The speed grade ``bmc_90`` was signed off with its core clock at
+  11.111 ns only. No run timed it with the base's 13.333 ns core clock.
 

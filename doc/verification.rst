@@ -562,8 +562,8 @@ and no pair read twice within one round.
 
 The speed grade ``bmc_90`` runs the locked bench's eleven runs at
 11.111 ns, and its mutants are drawn from its own RTL, with ``GRADE`` = 90.
-In the sign-off run of its first layout (``signoff-90``, run G02) six
-mutants survive. Five are the base's survivors under other numbers, and the
+In the sign-off runs of its first layout (run G02) and of release 1.2
+(run G14, the same draw) six mutants survive. Five are the base's survivors under other numbers, and the
 reasons given in section 7.1 hold for the speed grade as well. The sixth
 changes a register of the CORDIC's two-cycle iteration. The bench is locked
 for this release, so no run was added or changed.
@@ -608,7 +608,9 @@ for this release, so no run was added or changed.
      - As the base's mutant 106.
 
 Mutants 98 and 105 of the control draw were proved equivalent by the
-sign-off. Coverage is 99.60% of lines and 98.92% of branches. The sign-off
+sign-off. Coverage is 99.60% of lines (987 of 991) and 98.92% of branches
+(368 of 372) in run G14, with the base's four lines and four branches
+uncovered. The sign-off
 notes that it does not count 17 points in constant functions or in code that
 constants switch off; which points these are was not read.
 

@@ -215,6 +215,17 @@ the last column.
      - clean
      - 406,345
      - ``release-1.1.rst``
+   * - R17 release run, four levels (release 1.2)
+     - 3582d4a
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to R15's
+     - 39,564 and 2,380 diodes
+     - +0.835 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 406,345
+     - ``release-1.2.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -281,6 +292,17 @@ the last column.
      - clean
      - 408,118
      - ``release-1.1.rst``
+   * - E07 ECO revision in the release run R17
+     - 3582d4a, on the base of R17
+     - GDS, whole sign-off run of bmc_eco under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to R15's
+     - 390 added, 166 moved, 17 resized (247 by the sign-off count)
+     - +0.783 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.077 at ff in every mode
+     - 0
+     - clean
+     - 408,118
+     - ``release-1.2.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -314,6 +336,17 @@ the last column.
      - clean
      - 310,370
      - ``release-1.1.rst``
+   * - P04 one-pipe derivative in the release run R17
+     - 3582d4a
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass; final DEF equal to P01's
+     - 29,721 and 1,803 diodes
+     - +0.319 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.099 at ff in every mode
+     - 0
+     - clean
+     - 310,370
+     - ``release-1.2.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction
@@ -435,3 +468,36 @@ the last column.
      - not judged
      - as G10
      - ``speed-grade.rst``
+   * - G12 driver upsizing on a short net, round 6 on G11 (not kept)
+     - work branch, not merged
+     - routed repair: changed nothing, the driver already the largest ``xnor2``
+     - as G10
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - as G10
+     - ``speed-grade.rst``
+   * - G13 lighter load on a short net, rounds 7 and 8 on G11
+     - 1a75d49
+     - GDS, SIGNOFF PASS (lock not compared in the work tree); every own check passed
+     - 36,031 after synthesis; 42,434 placed with diodes
+     - +0.063 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.072 at ff in every mode
+     - 0
+     - clean
+     - 409,585
+     - ``speed-grade.rst``
+   * - G14 speed grade in the release run R17
+     - 3582d4a
+     - GDS, whole sign-off run under the release bars, SIGNOFF PASS, own checks pass
+     - 36,031 after synthesis; 42,432 placed with diodes
+     - +0.102 worst over both clocks, routed, propagated clocks
+     - 0 in every mode
+     - +0.072 at ff in every mode
+     - 0
+     - clean
+     - 409,580
+     - ``release-1.2.rst``

@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. speed-grade.rst    Runs G02 to G11, the 90 MHz speed grade to GDS
+.. speed-grade.rst    Runs G02 to G13, the 90 MHz speed grade to GDS
 .. ==============================================================================
 
 ===================================================
-Runs G02 to G11: 90 MHz Speed Grade from RTL to GDS
+Runs G02 to G13: 90 MHz Speed Grade from RTL to GDS
 ===================================================
 
 1. Run G02, first layout
@@ -236,10 +236,88 @@ endpoint and no antenna violation, left the net as it was and changed
 nothing, so the rounds stopped. G11 was not signed off.
 
 A step that gave the driver of such a short net the next drive strength of
-its cell was then tried as round 6 on the same database. The net's driver,
-``_44073_``, is already an ``xnor2_4``, the largest ``xnor2`` of the
-library, and its loads are an ``xnor2_4`` input (``_44158_``, upsized by
-the setup repair, on the lane's critical path) and a ``maj3_1``, so the step
-changed nothing and was not kept. The net needs its loads split or a
-smaller load on that critical path, which costs setup slack that the path
-has only +0.062 ns of; that is left for the next runs.
+its cell was then tried as round 6 on the same database (run G12, from a
+work branch that was not merged). The net's driver, ``_44073_``, is already
+an ``xnor2_4``, the largest ``xnor2`` of the library, so the step changed
+nothing and was not kept. The record of G11 named the load ``_44158_`` as
+on the lane's critical path; the paths read in run G13 show that it is not.
+
+7. Run G13, a lighter load on the short net
+===========================================
+
+On G10's final database and G10's sign-off parasitics at ss, with
+propagated clocks, the net ``_23067_`` reads 0.064 pF: 0.043 pF of wire,
+0.017 pF at ``_44158_/A`` (an ``xnor2_4``) and 0.003 pF at ``_44074_/C``
+(a ``maj3_1``). Its driver ``_44073_`` has a rising input of 0.539 ns from
+an ``a22oi_4``. The worst path through ``_44074_/C`` has +0.109 ns and
+ends at ``u_lane.product_carry_q[0][49]``; the worst through ``_44158_/A``
+has +1.314 ns. With ``_44158_`` as an ``xnor2_2`` on the same parasitics
+the net read 0.668 ns, the path through ``_44074_`` +0.153 ns and that
+through ``_44158_`` +1.157 ns, with no new slew violation; as an
+``xnor2_1``, 0.622 ns on the net but 0.947 ns at its own output.
+
+The routed repair therefore gives a load with time to spare a smaller drive
+strength of its own cell, for a net under 150 µm that ``repair_design``
+leaves over the stage's 0.73 ns (commit 1a75d49, section 7.5 of the
+Gostyn-BMC Block Specification). G13 ran it as round 7 on G11's database
+in a work tree on 7 threads, then the recipe's round 8, the hold repairs,
+the finish and the GDS by the recipe's own commands:
+
+.. code-block:: text
+
+   round 7: 3 slew and 0 capacitance violations at ss_100C_1v60
+   round 7: _44158_ sized from sky130_fd_sc_hd__xnor2_4 to sky130_fd_sc_hd__xnor2_2
+            on _23067_: slew 0.755 to 0.668 ns, slack through it 0.617 ns
+   repair: nets routed again: 3
+   round 8: 0 slew and 0 capacitance violations at ss_100C_1v60
+   round 8: clean
+
+``make LEVEL=bmc_90 THREADS=7 signoff-level`` in that work tree then ended
+in SIGNOFF PASS. The lock check had nothing to compare there, since the
+work tree stands outside the project's folder; every other check ran.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF PASS bmc_90: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its timing figures equal G10's, and its cell area is 409,585 µm², 12 µm²
+less; G10's sign-off had no power figure. Setup +0.063 ns at ss, +2.701 ns at tt and +3.470 ns at ff
+in ``func``; +7.461 ns in the test modes; hold +0.072 ns at ff (an SRAM
+data pin, estimate), +0.135 ns at tt and +0.273 ns at ss; 137.6 mW with the
+workload's activity (estimate); IR drop 7.1 mV (0.39%). Every own check
+passed, with the figures of G10: the eight chains, the four-state runs of
+the RTL and the final netlist, insertion (``clk_core`` 3.057 and 2.903 ns
+largest and mean at ss), utilization (46.84%, 47.83% with taps), floorplan,
+the clock-slew check (sign-off read 109.6 ps at a clock pin), and the
+largest output slew, 0.117 ns at ``coef_data[38]``.
+A run of the figure checks with ``--record`` wrote the speed grade's rows
+of ``runs/signoff.csv``.
+
+The worst paths of G13's sign-off at ss, and the hold path at ff:
+
+.. code-block:: text
+
+   func    ss  +0.063 ns  u_lane.multiplicand_select[0] to u_lane.product_sum_q[0][49]
+                          (clk_core, lane product tree 0)
+   shift   ss  +7.461 ns  u_capture.frame_ready[0] (clk_band) to
+                          u_sequencer.u_ready0_sync.stage1 (clk_core), path delay
+   capture ss  +7.461 ns  the same path
+   func    ff  hold +0.072 ns  u_capture.sample_word1[5] to u_snap1.g_2kbyte.u_macro/din0[5]
+        0.7789 ^ u_capture.sample_word1[5]/CLK (sky130_fd_sc_hd__sdfxtp_2)
+        1.0259 v u_capture.sample_word1[5]/Q (sky130_fd_sc_hd__sdfxtp_2)
+        1.0281 v u_snap1.g_2kbyte.u_macro/din0[5] (sky130_sram_2kbyte_1rw1r_32x512_8)
+        0.9759 ^ u_snap1.g_2kbyte.u_macro/clk0, behind 11 clock pad buffers
+
+8. Run G14, the release run
+===========================
+
+The release run of release 1.2 rebuilt the speed grade from the RTL in a
+clean clone of commit 3582d4a on 7 threads, as run G14. Its databases equal
+G10's through routing, its routed repair lightened the same net in round 3
+and was clean in round 5, and its sign-off under the release bars ended in
+SIGNOFF PASS with setup +0.102 ns at ss and hold +0.072 ns at ff; every own
+check passed. Its record is ``runs/release-1.2.rst``.
