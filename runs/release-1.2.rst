@@ -123,6 +123,15 @@ The worst paths at ss, and the hold path at ff:
 
 .. image:: speed-grade-route-g14.png
 
+Global routing of G14's tree database by ``scripts/congestion_image.tcl``,
+with the routing stage's adjustments (met1 0.30, met2 0.30, met3 0.10,
+met4 0), ended with no overflow: met1 15.62%, met2 16.23%, met3 7.61% and
+met4 5.27% of their capacity, 2.74 m of guides. The map of met2 below
+shows the demand in the channel between the work banks and in the lane and
+pipe band across the centre, as in run G02.
+
+.. image:: speed-grade-global-route-met2-g14.png
+
 3. The base, run R17
 ====================
 
