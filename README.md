@@ -254,10 +254,11 @@ flow through global placement with its floorplan check and
 with its floorplan check and `signoff run --early`; the speed grade's runs
 the same with its own four-state run. The self-test of the checks that need
 no routed database follows, with the derivative's and the speed grade's
-floorplan and four-state cases among its seven. From a clean clone of
-commit dc4b78f with an empty HOME it passed in 11 min 27 s (687 s); from one
-of commit 08ae848 it had passed in 695 s while a run of the speed grade's
-routed repair (G09, 7 threads, at lower priority) shared the machine.
+floorplan and four-state cases among its seven. The model check writes the
+generated cases to `build/model/cases` and compares them with `tests/cases`,
+which the other parts' lock checks read at the same time. From a clean
+clone of commit 33a7fc1, the release 1.2 records, with an empty HOME it
+passed in 12 min 26 s (746 s).
 
 ## Tools
 
