@@ -82,3 +82,9 @@ load_ff    = 20.0
 figure = "bench_frame_set_cycles"   # steady-state core cycles per set of four frames
 max    = 2200                       # about 2,100 with two pipes
 
+# Fixed at the speed grade's first floorplan with its timing changes in: a die
+# of 3,104.08 x 1,950.24 um, 1.6:1 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 6053000
+max    = 6054500

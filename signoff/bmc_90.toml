@@ -16,19 +16,6 @@ odb   = "build/bmc_90/final.odb"
 gds   = "build/bmc_90/final.gds"
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# Fixed at the speed grade's first floorplan with its timing changes in (run
-# G02): a core of 3,083.84 x 1,928.48 um at 1.6:1 and 44.97% starting
-# utilization, in a die of 3,104.08 x 1,950.24 um (section 7.4 of the
-# Gostyn-BMC Block Specification)
-[[goal]]
-figure = "die_area_um2"
-min    = 6053000
-max    = 6054500
-
-# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
