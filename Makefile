@@ -455,6 +455,34 @@ bench-one-pipe: $(ONE_PIPE_TOP)
 bench-90: $(GRADE_90_TOP)
 	signoff run signoff/bmc_90.toml --only lock,design,bench -j $(THREADS) --out build/signoff-90-bench
 
+# ------------------------------------------------------------------------------
+# Metal-only revision: sources
+# ------------------------------------------------------------------------------
+
+# The revision's RTL, model, bench and cases are the released ones with the
+# change request's patches applied, in this order, to a copy
+METAL         := build/bmc_metal
+METAL_SRC     := $(METAL)/src
+METAL_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+RELEASED_SRC  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v) $(shell find tests/cases -type f)
+
+.PHONY: metal-src bench-metal
+
+metal-src: $(METAL_SRC)/patched
+
+$(METAL_SRC)/patched: $(METAL_PATCHES) $(RELEASED_SRC)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb tests $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	    patch -p1 -s -d $(METAL_SRC) < $$patch || { echo "metal-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# The revision's design check and every bench run
+bench-metal: $(METAL_SRC)/patched
+	signoff run signoff/bmc_metal.toml --only lock,design,bench -j $(THREADS) --out build/signoff-metal-bench
+
 early: $(BUILD)/global_place.odb $(LEVEL_TOP)
 	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-$(LEVEL_NAME))
 
