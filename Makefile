@@ -64,7 +64,7 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
 SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES)$(if $(filter bmc_90,$(LEVEL)), GRADE=$(GRADE)))
 FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins $(FUNC_SDC))
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
-GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl)
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl flow/spares.tcl)
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
 SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
 CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/test_hold.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl constraints/bmc_shift.sdc constraints/bmc_capture.sdc)

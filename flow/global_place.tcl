@@ -78,6 +78,11 @@ pad_cells
 
 global_placement -timing_driven -density 0.50
 
+# Spare clusters of the base, fixed ahead of detailed placement
+if {$level eq "bmc"} {
+    source flow/spares.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
