@@ -279,6 +279,131 @@ item [expr {$scan > 0 && ![llength $plain] && $loose == 0}] "scan flops" \
     "$scan mux-D scan flops, [llength $plain] plain flops, $loose with SCE or SCD open"
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# The base's clusters: their count, their reach, their places and, for the
+# flops, their clock leaves and chains
+if {$level eq "bmc"} {
+    set spares {}
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        dict lappend spares [lindex [split [$inst getName] _] 1] $inst
+        if {[$inst findITerm SCE] ne "NULL"} { lappend spare_flops $inst }
+    }
+    set centres {}
+    set unfixed 0
+    dict for {cluster insts} $spares {
+        set xs {}
+        set ys {}
+        foreach inst $insts {
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { incr unfixed }
+        }
+        lappend centres [list [um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+                              [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+    }
+    set count [dict size $spares]
+    item [expr {$count >= 90 && $count <= 110 && $unfixed == 0}] "spare count" \
+        "$count clusters of [llength [concat {*}[dict values $spares]]] cells (90 to 110), $unfixed not fixed"
+
+    # Reach of every placed standard cell
+    set farthest 0.0
+    set far_cell none
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match spare_* [$inst getName]] || [$master getType] ne "CORE"} continue
+        if {[regexp {__(tap|fill|decap)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+        }
+        if {$nearest > $farthest} { set farthest $nearest; set far_cell [$inst getName] }
+    }
+    item [expr {$farthest <= 150.0}] "spare reach" [format "every cell within %.1f um of a cluster (150), farthest %s" $farthest $far_cell]
+
+    # Macro keep-outs and the middle of the channels between the work banks
+    set intruders {}
+    set channels {{1515.56 127.70 1586.68 525.20} {1515.56 1418.00 1586.68 1815.50}}
+    foreach inst [concat {*}[dict values $spares]] {
+        set box [$inst getBBox]
+        lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+        dict for {name macro_box} $boxes {
+            lassign $macro_box mx0 my0 mx1 my1
+            if {$x1 > $mx0 - 4.999 && $x0 < $mx1 + 4.999 && $y1 > $my0 - 4.999 && $y0 < $my1 + 4.999} { lappend intruders [$inst getName] }
+        }
+        foreach channel $channels {
+            lassign $channel cx0 cy0 cx1 cy1
+            if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} { lappend intruders [$inst getName] }
+            if {[$inst findITerm SCE] ne "NULL" && $x1 > $cx0 - 27.0 && $x0 < $cx1 + 27.0 && $y1 > $cy0 && $y0 < $cy1} { lappend intruders [$inst getName] }
+        }
+    }
+    item [expr {![llength $intruders]}] "spare keep-outs" \
+        "[llength $intruders] spare cells in a macro keep-out or a dense channel[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+
+    # Each flop's clock pin reaches its domain's pin through buffers and
+    # inverters alone, and its reset is that of the domain's registers
+    set gated {}
+    set wrong_reset {}
+    set resets {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        set reset_net [[$inst findITerm RESET_B] getNet]
+        if {$clock_net ne "NULL" && $reset_net ne "NULL"} { dict lappend resets [$reset_net getName] [$inst getName] }
+    }
+    proc clock_source {iterm} {
+        set net [$iterm getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+            if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+            set driver {}
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+            }
+            if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} { return gated }
+            set net [[$driver findITerm A] getNet]
+        }
+        return gated
+    }
+    set domain_counts {}
+    foreach inst $spare_flops {
+        set source [clock_source [$inst findITerm CLK]]
+        if {$source ni {clk_core clk_band}} { lappend gated [$inst getName]; continue }
+        dict incr domain_counts $source
+    }
+    item [expr {[llength $spare_flops] > 0 && ![llength $gated]}] "spare clock leaves" \
+        "[llength $spare_flops] flops, [join [lmap {clock n} $domain_counts { list $n on $clock }] {, }], [llength $gated] behind a gate or off the tree[expr {[llength $gated] ? ": [lrange $gated 0 4]" : ""}]"
+
+    # Resets: a spare's reset net also serves registers of its own clock
+    set foreign {}
+    foreach inst $spare_flops {
+        set net [[$inst findITerm RESET_B] getNet]
+        if {$net eq "NULL" || ![dict exists $resets [$net getName]]} { lappend foreign [$inst getName] }
+    }
+    item [expr {![llength $foreign]}] "spare resets" "[llength $foreign] spare flops on a reset net of no register"
+
+    # Chains: once stitched, a flop's scan input comes from another flop or
+    # the chain's input buffer
+    set stitched [expr {[[$block findBTerm {scan_out[0]}] getNet] ne "NULL" &&
+                        [llength [lsearch -all -glob [lmap iterm [[[$block findBTerm {scan_out[0]}] getNet] getITerms] { [$iterm getInst] getName }] scan_out_buffer_*]]}]
+    set off_chain {}
+    foreach inst $spare_flops {
+        set scan_net [[$inst findITerm SCD] getNet]
+        set own [[$inst findITerm Q] getNet]
+        if {[[$inst findITerm SCE] getNet] eq "NULL" || $scan_net eq "NULL" || ($stitched && $scan_net eq $own)} { lappend off_chain [$inst getName] }
+    }
+    item [expr {![llength $off_chain]}] "spare chains" \
+        "[expr {$stitched ? "chains stitched" : "chains not yet stitched, scan enable and input connected"}], [llength $off_chain] spare flops off a chain"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 
 set spare_lib    sky130_fd_sc_hd
 set spare_pitch  240.0
-set spare_reach  145.0
+set spare_reach  143.0
 
 # Cluster mix, in two rows, with a free site on each side of the tie cell
 set spare_rows {
@@ -319,42 +319,34 @@ for {set y [expr {[$core yMin] + $spacing / 2}]} {$y < [$core yMax]} {incr y $sp
     }
 }
 
-# Reach: bins of placed cells farther than the reach from every cluster get
-# a cluster of their own, farthest first
-set bin [expr {round(20.0 * $dbu)}]
-set bins {}
+# Reach: a placed cell farther than the reach from every cluster gets a
+# cluster of its own, farthest first
+set cells {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
-    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
-    dict set bins $key inf
+    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc update_reach {} {
-    foreach key [dict keys $::bins] {
-        lassign $key bx by
-        set x [expr {($bx + 0.5) * $::bin}]
-        set y [expr {($by + 0.5) * $::bin}]
-        set nearest [dict get $::bins $key]
-        foreach cluster [lrange $::clusters $::reached end] {
-            lassign $cluster index cx cy
-            set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
-        }
-        dict set ::bins $key $nearest
-    }
-    set ::reached [llength $::clusters]
-}
+set nearest [lrepeat [llength $cells] inf]
 set reached 0
-update_reach
 while 1 {
-    set worst {}
+    set new_clusters [lrange $clusters $reached end]
+    set reached [llength $clusters]
+    set worst -1
     set worst_distance [expr {$spare_reach * $dbu}]
-    dict for {key distance} $bins {
-        if {$distance > $worst_distance} { set worst $key; set worst_distance $distance }
+    set index 0
+    foreach cell $cells distance $nearest {
+        lassign $cell x y
+        foreach cluster $new_clusters {
+            lassign $cluster name cx cy
+            set distance [expr {min($distance, hypot($cx - $x, $cy - $y))}]
+        }
+        lset nearest $index $distance
+        if {$distance > $worst_distance} { set worst $index; set worst_distance $distance }
+        incr index
     }
-    if {$worst eq ""} break
-    lassign $worst bx by
-    spare_cluster [expr {round(($bx + 0.5) * $bin)}] [expr {round(($by + 0.5) * $bin)}] reach
-    update_reach
+    if {$worst < 0} break
+    spare_cluster {*}[lindex $cells $worst] reach
 }
 
 # ------------------------------------------------------------------------------
@@ -377,6 +369,6 @@ foreach cluster $clusters {
     puts $report [format "spare_%s %10.2f %10.2f %-8s %-9s %5d" $index [expr {$x / $dbu}] [expr {$y / $dbu}] $kind $clock $cells]
 }
 close $report
-set farthest [expr {[tcl::mathfunc::max {*}[dict values $bins]] / $dbu}]
+set farthest [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]
 puts [format "spares: %d clusters, %.0f um2, %.2f%% of the cell area, farthest placed cell %.1f um from a cluster" \
     [llength $clusters] $spare_area [expr {100 * $spare_area / $cell_area}] $farthest]
