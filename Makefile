@@ -479,6 +479,12 @@ $(METAL_SRC)/patched: $(METAL_PATCHES) $(RELEASED_SRC)
 	done
 	touch $@
 
+# The patched RTL's own synthesis, by the base's script
+$(METAL)/synth.v: $(METAL_SRC)/patched flow/level.tcl flow/synth.tcl
+	mkdir -p $(METAL)/logs
+	LEVEL=bmc_metal PIPES=2 yosys -q -l $(METAL)/logs/synth.log -c flow/synth.tcl > /dev/null \
+	    || { tail -n 20 $(METAL)/logs/synth.log; exit 1; }
+
 # The revision's design check and every bench run
 bench-metal: $(METAL_SRC)/patched
 	signoff run signoff/bmc_metal.toml --only lock,design,bench -j $(THREADS) --out build/signoff-metal-bench

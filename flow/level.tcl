@@ -5,11 +5,12 @@
 # bmc is the released two-pipe block, bmc_one_pipe the one-pipe derivative
 # and bmc_90 the 90 MHz speed grade. The derivative reads the base's
 # constraints, since no SDC of the block names an instance; the speed grade
-# has a functional SDC of its own with the faster core clock.
+# has a functional SDC of its own with the faster core clock. bmc_metal, the
+# metal-only revision of the base, is only synthesized, from its patched copy.
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bmc"}]
-if {$level ni {bmc bmc_one_pipe bmc_90}} {
-    error "level: unknown level $level (bmc, bmc_one_pipe or bmc_90)"
+if {$level ni {bmc bmc_one_pipe bmc_90 bmc_metal}} {
+    error "level: unknown level $level (bmc, bmc_one_pipe, bmc_90 or bmc_metal)"
 }
 set build build/$level
 

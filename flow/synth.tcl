@@ -19,9 +19,10 @@ foreach lib $sram_libs {
 }
 
 # RTL
-if {[file exists design.json]} {
+set design [expr {$level eq "bmc_metal" ? "designs/bmc_metal.json" : "design.json"}]
+if {[file exists $design]} {
     package require json
-    set channel [open design.json]
+    set channel [open $design]
     set sources [dict get [json::json2dict [read $channel]] files]
     close $channel
 } else {
