@@ -231,6 +231,8 @@ The flow is driven by make, one stage a target, each saving a database under
     make bench-one-pipe              # the derivative's design check and bench
     make bench-90                    # the speed grade's design check and bench
     make eco                         # the ECO revision from the routed base
+    make metal-model                 # the metal-only revision's model check and cases
+    make metal-cases                 # its eco/cases.patch from eco/model.patch
     make views                       # hand-off views of every level
     make signoff                     # every level's sign-off and own checks
     make signoff RELEASE=1           # the same under the release bars
