@@ -491,3 +491,56 @@ Inputs are driven by ``sky130_fd_sc_hd__buf_2``, clock inputs by
 The insertion delay is at most 3.5 ns on ``clk_core`` and 3.0 ns on
 ``clk_band``, at every corner, because the combiner and the control ring close
 their boundary paths against it.
+
+10 Metal-Only Revision
+======================
+
+The metal-only revision ``bmc_metal`` is the base revision with two changes
+that are made in the metal layers of its routed layout. Its ports, port
+budgets and stream timing are those of the base. Both changes apply to the
+metal-only revision only, and every other revision keeps bit 39 of the delay
+word at 0 and the ``ID`` value of section 5.
+
+Bit 39 of the delay word of region r becomes the region's held flag. It is
+set exactly when none of the 32 pairs of region r (pairs 32·r to 32·r + 31)
+was stepped in the update, that is, when all 32 of those pairs' coefficient
+words in the same stream carry the held flag. The delay word of the
+metal-only revision is given in the table below, and its other fields are
+those of section 3.
+
+.. list-table:: Delay word of the metal-only revision
+   :header-rows: 1
+
+   * - Bits
+     - Base revision
+     - Metal-only revision
+   * - 47
+     - 1
+     - 1
+   * - 46:40
+     - region r (0 to 2)
+     - region r (0 to 2)
+   * - 39
+     - 0
+     - held flag of region r
+   * - 38:0
+     - as section 3
+     - as section 3
+
+The ``ID`` register tells software which revision it reads. The row below
+replaces the ``ID`` row of the register map in the metal-only revision, and
+every other register is as in section 5.
+
+.. list-table:: ID register of the metal-only revision
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x424D4302
+     - block identifier of the metal-only revision
