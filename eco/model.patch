@@ -137,10 +137,10 @@ index 978d382..fdfc70c 100644
  
      failed = 0
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 60ea475..8d97387 100644
+index 60ea475..282f9b2 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -280,6 +280,69 @@ def case_silent():
+@@ -280,6 +280,64 @@ def case_silent():
          assert all((word >> 39) & 1 for word in words)
          assert [word & 0xFFFFFFFF for word in words] == [word & 0xFFFFFFFF for word in before]
  
@@ -153,16 +153,17 @@ index 60ea475..8d97387 100644
 +
 +def case_held_regions():
 +    rng = np.random.default_rng(808)
++
 +    # A Hann-windowed tone leaks into its neighbouring bins, so bin 15 of the
 +    # half-weak region is weak too, although it is masked.
-+    halves = (1, 2, 0, None)
++    halves = (1, 2, 0, None, None, None, None)
 +    sets = [random_set(rng, BASIC_REGIONS, weak=None if half is None else lambda r, i, half=half: r == half and i >= 15)
 +            for half in halves]
 +
-+    # floor just above the strongest weak pair, below every other pair
++    # floor just above the strongest weak pair, below every other pair of epochs 0 to 2
 +    weak_powers = []
 +    strong_powers = []
-+    for frames, half in zip(sets, halves):
++    for frames, half in zip(sets[:3], halves):
 +        probe = model.Bmc()
 +        probe.run_set(frames)
 +        for p in range(model.PAIRS):
@@ -182,40 +183,33 @@ index 60ea475..8d97387 100644
 +            (epoch, written, MASK0 + (epoch + 1) % 3, 0x0000FFFF),
 +            (epoch, written, MASK0 + (epoch + 2) % 3, 0xFFFFFFFF),
 +        ]
-+    config += [(3, 0, MASK0 + r, 0) for r in range(3)]
-+    _, stream = write_file_case("held_regions", sets, config,
-+                                "epoch length 1, 4 epochs. In epoch e (0 to 2) region e is masked except pair "
-+                                "32e + 7 + 9e, region e + 1 (mod 3) has bins 0-15 masked and bins 16-31 weak, "
-+                                f"below the power floor of {floor}, and region e + 2 (mod 3) is masked. Epoch 3 "
-+                                "has no masks and no weak bins. The delay words' held flags are 011, 101, 110 "
-+                                "and 000 by region.")
-+    assert delay_flags(stream, 4) == ["011", "101", "110", "000"]
 +
-+
-+def case_held_freeze():
-+    rng = np.random.default_rng(909)
-+    sets = [random_set(rng, BASIC_REGIONS) for _ in range(4)]
-+    config = [
-+        (0, 0, EPOCH_LENGTH, 0),
-+        (1, 1, CONTROL,      1),
-+        (2, 1, MASK0 + 1,    0xFFFFFFFF),
-+        (3, 1, CONTROL,      0),
++    # freeze set and cleared with region 1 masked
++    config += [(3, 1, MASK0 + r, 0) for r in range(3)]
++    config += [
++        (3, 1, POWER_FLOOR, 0),
++        (3, 1, CONTROL,     1),
++        (4, 1, MASK0 + 1,   0xFFFFFFFF),
++        (5, 0, CONTROL,     0),
++        (6, 1, MASK0 + 1,   0),
 +    ]
-+    _, stream = write_file_case("held_freeze", sets, config,
-+                                "epoch length 1, 4 epochs. Epochs 1 and 2 are frozen, and region 1 is masked "
-+                                "from epoch 2 on. The delay words' held flags are 000, 111, 111 and 010 by "
-+                                "region.")
-+    assert delay_flags(stream, 4) == ["000", "111", "111", "010"]
++    _, stream = write_file_case("held_regions", sets, config,
++                                "epoch length 1, 7 epochs. In epoch e (0 to 2) region e is masked except pair "
++                                "32e + 7 + 9e, region e + 1 (mod 3) has bins 0-15 masked and bins 16-31 weak, "
++                                f"below the power floor of {floor}, and region e + 2 (mod 3) is masked. The floor "
++                                "is 0 from epoch 3 on. Epochs 3 and 4 are frozen, region 1 is masked in epochs 4 "
++                                "and 5, and epoch 6 has no masks. The delay words' held flags are 011, 101, 110, "
++                                "111, 111, 010 and 000 by region.")
++    assert delay_flags(stream, 7) == ["011", "101", "110", "111", "111", "010", "000"]
 +
  # ==============================================================================
  # Continuous-stream cases
  # ==============================================================================
-@@ -392,6 +455,8 @@ def main():
+@@ -392,6 +450,7 @@ def main():
      case_full_scale()
      case_full_scale_256()
      case_silent()
 +    case_held_regions()
-+    case_held_freeze()
      case_workload()
      case_phase()
  
