@@ -12,7 +12,7 @@ index 5c5a51a..28b4cb8 100644
    logic        freeze;
    logic [3:0]  step;
 diff --git a/rtl/bmc_updater.sv b/rtl/bmc_updater.sv
-index 3ecbb46..0fe502e 100644
+index 3ecbb46..5f46204 100644
 --- a/rtl/bmc_updater.sv
 +++ b/rtl/bmc_updater.sv
 @@ -434,6 +434,8 @@ module bmc_updater #(
@@ -38,20 +38,25 @@ index 3ecbb46..0fe502e 100644
      end
    end
  
-@@ -458,13 +463,27 @@ module bmc_updater #(
+@@ -458,13 +463,32 @@ module bmc_updater #(
      end
    end
  
 +  // Held flags of the regions
 +  // A region's flag is cleared by the first of its coefficient words sent
 +  // without the held bit. It is read from the word on the port, so that the
-+  // flags take their inputs from registers only.
-+  always_ff @(posedge clk_update) begin
-+    for (int r = 0; r < 3; r++) begin
-+      if (coef_epoch) begin
-+        region_held[r] <= 1'b1;
-+      end else if (coef_valid && !coef_data[47] && coef_data[46:45] == 2'(r) && !coef_data[39]) begin
-+        region_held[r] <= 1'b0;
++  // flags take their inputs from registers only, and the flags run on the
++  // free clock with the core reset, as the spare flops that carry them do.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      region_held <= 3'd0;
++    end else begin
++      for (int r = 0; r < 3; r++) begin
++        if (coef_epoch) begin
++          region_held[r] <= 1'b1;
++        end else if (coef_valid && !coef_data[47] && coef_data[46:45] == 2'(r) && !coef_data[39]) begin
++          region_held[r] <= 1'b0;
++        end
 +      end
 +    end
 +  end
