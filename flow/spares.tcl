@@ -195,6 +195,7 @@ proc near_band {x y} {
 # ------------------------------------------------------------------------------
 
 set reserved_boxes {}
+set kept {}
 set kept_clear {}
 set clusters {}
 
@@ -247,9 +248,9 @@ proc add_cluster {target_x target_y rows kind} {
                 }
             }
         }
-        if {![string match sdfrtp_* $cell]} { $inst setDoNotTouch 1 }
+        if {![string match sdfrtp_* $cell]} { lappend ::kept $inst }
     }
-    $tie_net setDoNotTouch 1
+    lappend ::kept $tie_net
     lappend ::clusters [list $index $centre_x $centre_y $kind $clock [llength $places]]
 }
 
@@ -348,6 +349,11 @@ while 1 {
     if {$worst < 0} break
     spare_cluster {*}[lindex $cells $worst] reach
 }
+
+# Gates and tie nets are kept from optimization once their supplies are
+# connected, since global_connect passes over a cell that is kept
+global_connect
+foreach object $kept { $object setDoNotTouch 1 }
 
 # ------------------------------------------------------------------------------
 # Report
