@@ -6,10 +6,12 @@ set spare_lib    sky130_fd_sc_hd
 set spare_pitch  240.0
 set spare_reach  143.0
 
-# Cluster mix, in two rows, with a free site on each side of the tie cell
+# Cluster mix, in two rows, with a free site on each side of the tie cell.
+# The flops take the largest drive, since a fixed cell cannot grow when
+# repair sizes the drivers of long scan stitches.
 set spare_rows {
-    {sdfrtp_2 mux2_2 xor2_2 site conb_1 site nand2_2 nand2_2}
-    {sdfrtp_2 nor2_2 nor2_2 inv_2 inv_2 a21oi_2 o21ai_2 buf_2 dlygate4sd3_1 diode_2}
+    {sdfrtp_4 mux2_2 xor2_2 site conb_1 site nand2_2 nand2_2}
+    {sdfrtp_4 nor2_2 nor2_2 inv_2 inv_2 a21oi_2 o21ai_2 buf_2 dlygate4sd3_1 diode_2}
 }
 
 # Regions kept free: the vertical channels between the work banks, whose
