@@ -208,16 +208,20 @@ foreach inst [$block getInsts] {
 set pin_inset   15.0
 set region_size 100
 set branches    {}
+set spare_branches {}
 set tree_nets   {}
 set fixed       {}
 
 foreach clock {clk_core clk_band} {
+    set spare_branch_groups {}
     set port_net [[$block findBTerm $clock] getNet]
     set sinks    [$port_net getITerms]
 
     set x_sum 0.0
     set y_sum 0.0
-    set leaves [all_registers -clock $clock -clock_pins]
+    set leaves [lmap pin [all_registers -clock $clock -clock_pins] {
+        expr {[string match spare_* [[[sta::sta_to_db_pin $pin] getInst] getName]] ? [continue] : $pin}
+    }]
     foreach pin $leaves {
         lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
         set x_sum [expr {$x_sum + $x}]
@@ -237,16 +241,28 @@ foreach clock {clk_core clk_band} {
     # registers
     set groups {}
     set direct {}
+    set spares {}
     foreach iterm $sinks {
         set inst [$iterm getInst]
         if {[dict exists $gates $inst] || [[$inst getMaster] isBlock]} {
             lappend groups [list $iterm]
+        } elseif {[string match spare_* [$inst getName]]} {
+            lappend spares $iterm
         } else {
             lappend direct $iterm
         }
     }
     set count [expr {max(1, int(round(double([llength $direct]) / $region_size)))}]
     lappend groups {*}[regions $direct $count $centre_x $centre_y]
+
+    # The base's spare flops stand in clusters over the whole core. Their
+    # regions are of about six flops, so that each branch ends in a leaf
+    # beside its clusters. Mixed into the regions of the registers, they
+    # stretched one region over the core and held every branch 0.8 ns later.
+    if {[llength $spares]} {
+        set spare_groups [regions $spares [expr {int(ceil([llength $spares] / 6.0))}] $centre_x $centre_y]
+        foreach group $spare_groups { dict set spare_branch_groups [llength $groups] 1; lappend groups $group }
+    }
 
     # Where there are taps, the trunk and the taps are inverters, which
     # switch in about half the time of a buffer of the same drive. A buffered
@@ -282,6 +298,7 @@ foreach clock {clk_core clk_band} {
         } else {
             dict set branches $branch $clock
         }
+        if {[dict exists $spare_branch_groups $index]} { dict set spare_branches $branch 1 }
 
         # So does the branch of a small gate over 500 um from the centre, an
         # SRAM's read gate, whose branch is padded anyway. Without it a routed
@@ -484,7 +501,8 @@ foreach pin [all_registers -clock_pins] {
 
 # Each branch is padded at its input towards the latest branch's mean at the
 # slow corner, in whole pad cells of about 0.2 ns that never pass it, three
-# rounds at most.
+# rounds at most. The spare flops' branches are padded too, but do not set
+# the target: the farthest clusters stand 400 um beyond any register.
 set pad_step 0.2
 for {set round 0} {$round < 3} {incr round} {
     set means {}
@@ -496,7 +514,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach clock {clk_core clk_band} {
         set target 0.0
         dict for {branch mean} $means {
-            if {[dict get $branches $branch] eq $clock} { set target [expr {max($target, $mean)}] }
+            if {[dict get $branches $branch] eq $clock && ![dict exists $spare_branches $branch]} { set target [expr {max($target, $mean)}] }
         }
         dict for {branch mean} $means {
             if {[dict get $branches $branch] ne $clock} continue
