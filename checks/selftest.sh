@@ -6,7 +6,7 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-one-pipe, fourstate-final and floorplan, all of them by default,
+# fourstate-one-pipe, fourstate-final, floorplan and spares, all of them by default,
 # and the ECO revision's macros and floorplan-eco, the one-pipe derivative's
 # floorplan-one-pipe, and the speed grade's fourstate-90 and floorplan-90.
 # BUILD names the build folder to copy from, ECO the ECO revision's,
@@ -33,7 +33,7 @@ work=$(realpath -m "${WORK:-build/selftest}")
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
-    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan)
+    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan spares)
 fi
 
 # Case folders
@@ -193,6 +193,33 @@ bad_floorplan() {
     move_accumulator "$1" "$build/global_place.odb" "$1/build/bmc/place.odb"
 }
 
+bad_spares() {
+    cat > "$1/spare.py" <<'EOF'
+import os
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+spare = block.findInst("spare_000_mux2_2_1")
+if spare is None:
+    print("no spare_000_mux2_2_1")
+    sys.stdout.flush()
+    os._exit(1)
+units = block.getDbUnitsPerMicron()
+spare.setPlacementStatus("PLACED")
+spare.setLocation(1550 * units, 300 * units)
+spare.setPlacementStatus("FIRM")
+odb.write_db(database, sys.argv[2])
+print("spare_000_mux2_2_1 moved into the channel between u_work00 and u_work01")
+sys.stdout.flush()
+os._exit(0)
+EOF
+    openroad -python -no_init -no_splash "$1/spare.py" "$build/global_place.odb" "$1/build/bmc/place.odb"
+}
+
 bad_floorplan_one_pipe() {
     move_accumulator "$1" "$one_pipe/global_place.odb" "$1/build/bmc_one_pipe/place.odb"
 }
@@ -250,6 +277,10 @@ expected[fourstate-final]='^FOURSTATE FAIL'
 input[floorplan]="a global placement with u_acc moved 40 um west"
 target[floorplan]="-o build/bmc/place.odb check-floorplan"
 expected[floorplan]='^FAIL keep-outs '
+
+input[spares]="a global placement with a spare gate moved into the middle of the channel between the south work banks"
+target[spares]="-o build/bmc/place.odb check-floorplan"
+expected[spares]='^FAIL spare keep-outs '
 
 input[floorplan-one-pipe]="a one-pipe global placement with u_acc moved 40 um west, off the inner snapshot column"
 target[floorplan-one-pipe]="-o build/bmc_one_pipe/place.odb check-floorplan LEVEL=bmc_one_pipe"

@@ -824,3 +824,142 @@ derivative run as before:
   ``xnor2``, and the load ``_44158_``, an ``xnor2_4`` with 1.3 ns of slack,
   took 0.017 pF of the net's 0.064 pF. As an ``xnor2_2`` in run G13 it left
   the net at 0.668 ns on the stage's extraction.
+
+8 Spare cells and the metal-only revision
+=========================================
+
+The base revision carries spare cells, so that a small functional fix can be
+made later in the metal layers alone, with every mask below mcon kept. The
+metal-only revision ``bmc_metal`` makes one such fix, the change request of
+section 10 of the Gostyn-BMC Interface Specification. The derivative and the
+speed grade carry no spares.
+
+8.1 Spare clusters
+------------------
+
+A cluster holds the cells that a small fix needs, in two rows, as given in the
+table below. Its gates are of drive strength 2, because no cell can be resized
+in a metal-only fix and a spare may drive 200 µm of wire. The flops are
+``sdfrtp_4``: in the first trial (run S01) the scan stage's repair sized four
+fixed ``sdfrtp_2`` spares up over their neighbours, and a fixed cell cannot
+grow. A cluster is 62.1 µm of row, 168.9 µm², against the plan's 135 µm²,
+which counted cells of drive strength 1.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_4``
+     - 2
+     - scan flop with asynchronous reset
+   * - ``mux2_2``
+     - 1
+     - select
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - logic
+   * - ``xor2_2``, ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - logic
+   * - ``buf_2``
+     - 1
+     - buffer, or hold repair
+   * - ``dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``diode_2``
+     - 1
+     - antenna repair
+   * - ``conb_1``
+     - 1
+     - tie, with one free site on each side
+
+Every combinational input and each flop's D input is tied low through the
+cluster's ``conb_1``, and every gate output is left open. The free site on
+each side of the tie cell keeps npc.2, since padding does not act on a fixed
+cell. The flops hang on the ungated clock net of their domain, which the tree
+stage cuts into leaves with the other ungated registers, take the reset of
+that domain's registers and the scan enable, and are stitched into the scan
+chains with the other flops. A cluster holds ``clk_band`` flops when a band
+register lies within 143 µm of it, and ``clk_core`` flops otherwise. Gates and
+tie nets are kept from optimization; the flops stay free for the tree builder
+and the chains. Every instance is named ``spare_<cluster>_<cell>_<index>``.
+
+Clusters are placed after global placement and fixed before detailed
+placement, on a staggered grid over the core. With a pitch p along the rows
+and rows of clusters p·√3/2 apart, every point lies within p/√3 of a
+grid point, so a pitch of 240 µm gives 138.6 µm. That leaves about 11 µm of
+the 150 µm reach for cells that detailed placement, the clock tree and repair
+add or move later. The rows outside the macros take 3.44 mm² (run S02), and
+each grid point covers 240 x 207.8 µm, which gives about 70 clusters. Grid
+points on a macro or in its 5 µm keep-out are dropped, and every placed cell
+that the grid then leaves farther than 143 µm from a cluster gets a cluster of
+its own, farthest first. These fall along the macro edges, in the strip west
+of the snapshot column and in the channels. The table below gives the count
+of run S02.
+
+.. list-table:: Spare clusters of run S02
+   :header-rows: 1
+
+   * - Kind
+     - Clusters
+     - Cells
+   * - Grid
+     - 67
+     - 1,072
+   * - Beside the register block, the sequencer and the updater
+     - 3
+     - 96
+   * - In the channels between the work banks
+     - 3
+     - 42
+   * - Reach
+     - 27
+     - 432
+   * - Total
+     - 100
+     - 1,642
+
+The three control clusters carry the mix twice and stand at the centres of the
+registers of ``u_regs``, ``u_sequencer`` and ``u_updater``, where late fixes
+most often fall. The 100 clusters take 17,188 µm², 4.6% of the placed cell
+area of run S02, against the plan's 3% at 135 µm² a cluster.
+
+The vertical channels between the work banks (x from 1,488.56 to
+1,613.68 µm, between ``u_work00`` and ``u_work01`` and between ``u_work10``
+and ``u_work11``) carry the densest vertical routing of the routed base. A
+cluster in one of them stands within 22 µm of the keep-out on one side and
+holds no flops, so that no clock, reset or scan wire crosses the channel's
+middle. Every other cluster keeps out of both channels and out of the soft
+blockages at the channel mouths.
+
+The floorplan check holds the count (90 to 110), the reach of every placed
+standard cell (at most 150 µm), the keep-outs and channel middles, and traces
+each spare flop's clock pin through buffers and inverters to its clock pin,
+its reset to a net of its own domain's registers and, once the chains are
+stitched, its scan input to the chain.
+
+8.2 Metal-only fix
+------------------
+
+The fix is made on the base's final database by a script, ``make metal``,
+and changes only the connections of spare and existing cells and the signal
+wires on met1 to met4 with their vias. No cell is added, removed, moved,
+resized or flipped, and met5, via4 and the power grid stay.
+
+The patched RTL is synthesized by the base's script. The registers whose next
+state differs between the base's and the patched netlist are found by
+simulating both with the same random values, and the fan-in cone of each is
+cut at nets of the base with the same function. The cone is mapped to the
+spare cell types and each gate is given the nearest free spare of its type,
+and each new register the nearest free spare flop of its clock.
+
+The nets whose connections change are routed again, with every other net
+held as routed. The held nets become special nets in a scratch session read
+from the connected DEF, and the router routes the changed nets around their
+shapes. A held net beside which a new wire leaves a violation is released and
+routed with the changed nets in the next round. The changed nets' wires are
+then spliced into the connected DEF, so that every held net keeps its wires
+exactly.
