@@ -307,8 +307,8 @@ if {$level eq "bmc"} {
                               [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
     }
     set count [dict size $spares]
-    item [expr {$count >= 90 && $count <= 110 && $unfixed == 0}] "spare count" \
-        "$count clusters of [llength [concat {*}[dict values $spares]]] cells (90 to 110), $unfixed not fixed"
+    item [expr {$count >= 125 && $count <= 145 && $unfixed == 0}] "spare count" \
+        "$count clusters of [llength [concat {*}[dict values $spares]]] cells (125 to 145), $unfixed not fixed"
 
     # Reach of every placed standard cell
     set farthest 0.0
@@ -349,17 +349,38 @@ if {$level eq "bmc"} {
         "[llength $intruders] spare cells in a macro keep-out or a dense channel[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
     # Each flop's clock pin reaches its domain's pin through buffers and
-    # inverters alone, and its reset is that of the domain's registers
-    set gated {}
-    set wrong_reset {}
-    set resets {}
-    foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
-        set clock_net [[$inst findITerm CLK] getNet]
-        set reset_net [[$inst findITerm RESET_B] getNet]
-        if {$clock_net ne "NULL" && $reset_net ne "NULL"} { dict lappend resets [$reset_net getName] [$inst getName] }
+    # inverters alone, and its reset comes through buffers from the source
+    # that most of its domain's registers' resets come from
+    proc source_of {iterm cells} {
+        set net [$iterm getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+            if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+            set driver {}
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq ""} { return none }
+            if {![regexp "__($cells)_" [[[$driver getInst] getMaster] getName]]} {
+                return [expr {$cells eq "buf|clkbuf" ? "[[$driver getInst] getName]/[[$driver getMTerm] getName]" : "gated"}]
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return none
     }
-    proc clock_source {iterm} {
+    set domain_counts {}
+    set gated {}
+    set clock_of {}
+    foreach inst $spare_flops {
+        set source [source_of [$inst findITerm CLK] {clkbuf|clkinv|buf|inv}]
+        if {$source ni {clk_core clk_band}} { lappend gated [$inst getName]; continue }
+        dict incr domain_counts $source
+        dict set clock_of $inst $source
+    }
+    item [expr {[llength $spare_flops] > 0 && ![llength $gated]}] "spare clock leaves" \
+        "[llength $spare_flops] flops, [join [lmap {clock n} $domain_counts { list $n on $clock }] {, }], [llength $gated] behind a gate or off the tree[expr {[llength $gated] ? ": [lrange $gated 0 4]" : ""}]"
+
+    # A register's clock, through buffers, inverters and clock gates
+    proc clock_domain {iterm} {
         set net [$iterm getNet]
         for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
             if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -367,27 +388,34 @@ if {$level eq "bmc"} {
             foreach candidate [$net getITerms] {
                 if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
             }
-            if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} { return gated }
-            set net [[$driver findITerm A] getNet]
+            if {$driver eq ""} { return none }
+            set input [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+            if {$input eq "NULL"} { return none }
+            set net [$input getNet]
         }
-        return gated
+        return none
     }
-    set domain_counts {}
-    foreach inst $spare_flops {
-        set source [clock_source [$inst findITerm CLK]]
-        if {$source ni {clk_core clk_band}} { lappend gated [$inst getName]; continue }
-        dict incr domain_counts $source
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+        dict incr counts [list [clock_domain [$inst findITerm CLK]] [source_of [$inst findITerm RESET_B] {buf|clkbuf}]]
     }
-    item [expr {[llength $spare_flops] > 0 && ![llength $gated]}] "spare clock leaves" \
-        "[llength $spare_flops] flops, [join [lmap {clock n} $domain_counts { list $n on $clock }] {, }], [llength $gated] behind a gate or off the tree[expr {[llength $gated] ? ": [lrange $gated 0 4]" : ""}]"
-
-    # Resets: a spare's reset net also serves registers of its own clock
+    set reset_sources {}
+    foreach clock {clk_core clk_band} {
+        set best none
+        set most 0
+        dict for {key n} $counts {
+            lassign $key domain source
+            if {$domain eq $clock && $n > $most} { set best $source; set most $n }
+        }
+        dict set reset_sources $clock $best
+    }
     set foreign {}
-    foreach inst $spare_flops {
-        set net [[$inst findITerm RESET_B] getNet]
-        if {$net eq "NULL" || ![dict exists $resets [$net getName]]} { lappend foreign [$inst getName] }
+    dict for {inst clock} $clock_of {
+        if {[source_of [$inst findITerm RESET_B] {buf|clkbuf}] ne [dict get $reset_sources $clock]} { lappend foreign [$inst getName] }
     }
-    item [expr {![llength $foreign]}] "spare resets" "[llength $foreign] spare flops on a reset net of no register"
+    item [expr {![llength $foreign]}] "spare resets" \
+        "[llength $foreign] spare flops off their domain's reset ([join [lmap {clock source} $reset_sources { list $clock $source }] {, }])"
 
     # Chains: once stitched, a flop's scan input comes from another flop or
     # the chain's input buffer

@@ -304,14 +304,28 @@ foreach unit {u_regs u_sequencer u_updater} {
     spare_cluster [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] control
 }
 
-# Staggered grid, leaving out points on a macro and beside a control cluster
-set pitch   [expr {round($spare_pitch * $dbu)}]
-set spacing [expr {round($spare_pitch * sqrt(3) / 2 * $dbu)}]
-set line 0
-for {set y [expr {[$core yMin] + $spacing / 2}]} {$y < [$core yMax]} {incr y $spacing} {
-    set start [expr {[$core xMin] + ($line % 2 ? $pitch : $pitch / 2)}]
-    incr line
-    for {set x $start} {$x < [$core xMax]} {incr x $pitch} {
+# Staggered grid fitted to the core, its outer rows and columns 60 um inside
+# the core's edges, leaving out points on a macro and beside a control
+# cluster. A shifted row gains a point at each end, where the shift would
+# leave the edge uncovered.
+set inset   [expr {round(60.0 * $dbu)}]
+set lines   [expr {int(ceil(([$core dy] - 2 * $inset) / ($spare_pitch * sqrt(3) / 2 * $dbu))) + 1}]
+set spacing [expr {([$core dy] - 2 * $inset) / ($lines - 1)}]
+set columns [expr {int(ceil(([$core dx] - 2 * $inset) / ($spare_pitch * $dbu))) + 1}]
+set pitch   [expr {([$core dx] - 2 * $inset) / ($columns - 1)}]
+for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {round([$core yMin] + $inset + $line * $spacing)}]
+    set xs {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {[$core xMin] + $inset + $column * $pitch}]
+        if {$line % 2} {
+            if {$column == 0} { lappend xs [expr {round($x)}] }
+            if {$column < $columns - 1} { lappend xs [expr {round($x + $pitch / 2)}] } else { lappend xs [expr {round($x)}] }
+        } else {
+            lappend xs [expr {round($x)}]
+        }
+    }
+    foreach x $xs {
         if {[inside $x $y $macro_boxes]} continue
         set beside 0
         foreach cluster $clusters {
@@ -322,24 +336,34 @@ for {set y [expr {[$core yMin] + $spacing / 2}]} {$y < [$core yMax]} {incr y $sp
     }
 }
 
-# Reach: a placed cell farther than the reach from every cluster gets a
-# cluster of its own, farthest first
-set cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Reach: a point of the rows farther than the reach from every cluster gets
+# a cluster, farthest first. Points every 10 um along every fourth row stand
+# for the rows, since repair later puts buffers where global placement left
+# none, such as the channels between the snapshot buffers. The cluster goes
+# where it covers most of the uncovered points near the farthest one, not on
+# that point, which lies at their edge.
+set step [expr {round(10.0 * $dbu)}]
+set points {}
+foreach y [lsort -integer [dict keys $segments]] {
+    if {(($y - [lindex $row_ys 0]) / $row_height) % 4} continue
+    foreach segment [dict get $segments $y] {
+        lassign $segment x0 x1
+        for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+            if {![inside $x $y $macro_boxes]} { lappend points [list $x [expr {$y + $row_height / 2}]] }
+        }
+    }
 }
-set nearest [lrepeat [llength $cells] inf]
+set reach   [expr {$spare_reach * $dbu}]
+set nearest [lrepeat [llength $points] inf]
 set reached 0
 while 1 {
     set new_clusters [lrange $clusters $reached end]
     set reached [llength $clusters]
     set worst -1
-    set worst_distance [expr {$spare_reach * $dbu}]
+    set worst_distance $reach
     set index 0
-    foreach cell $cells distance $nearest {
-        lassign $cell x y
+    foreach point $points distance $nearest {
+        lassign $point x y
         foreach cluster $new_clusters {
             lassign $cluster name cx cy
             set distance [expr {min($distance, hypot($cx - $x, $cy - $y))}]
@@ -349,7 +373,30 @@ while 1 {
         incr index
     }
     if {$worst < 0} break
-    spare_cluster {*}[lindex $cells $worst] reach
+
+    lassign [lindex $points $worst] wx wy
+    set near {}
+    foreach point $points distance $nearest {
+        lassign $point x y
+        if {$distance > $reach && abs($x - $wx) <= 2 * $reach && abs($y - $wy) <= 2 * $reach} { lappend near $point }
+    }
+    set candidates [lmap point $near {
+        lassign $point x y
+        expr {hypot($x - $wx, $y - $wy) <= $reach ? $point : [continue]}
+    }]
+    set stride [expr {max(1, [llength $candidates] / 60)}]
+    set best [lindex $points $worst]
+    set best_count 0
+    for {set i 0} {$i < [llength $candidates]} {incr i $stride} {
+        lassign [lindex $candidates $i] cx cy
+        set count 0
+        foreach point $near {
+            lassign $point x y
+            if {hypot($x - $cx, $y - $cy) <= $reach} { incr count }
+        }
+        if {$count > $best_count} { set best [lindex $candidates $i]; set best_count $count }
+    }
+    spare_cluster {*}$best reach
 }
 
 # Gates and tie nets are kept from optimization once their supplies are
@@ -378,5 +425,5 @@ foreach cluster $clusters {
 }
 close $report
 set farthest [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]
-puts [format "spares: %d clusters, %.0f um2, %.2f%% of the cell area, farthest placed cell %.1f um from a cluster" \
+puts [format "spares: %d clusters, %.0f um2, %.2f%% of the cell area, farthest point of the rows %.1f um from a cluster" \
     [llength $clusters] $spare_area [expr {100 * $spare_area / $cell_area}] $farthest]
