@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_band",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=held"
     ]
   },
   "spec": "doc/spec.rst",
