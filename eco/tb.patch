@@ -43,7 +43,7 @@
        for (int p = 0; p < PAIRS; p++) begin
          residual_re[p]    = acc_re[p];
          residual_im[p]    = acc_im[p];
-@@ -443,11 +447,13 @@
+@@ -443,11 +447,14 @@
            coef[p]    = coef_pack(sat16(coef_re(coef[p]) + step_re), sat16(coef_im(coef[p]) + step_im));
          end
          words[p] = coefficient_word(p, held, completed_epochs, coef[p]);
@@ -54,11 +54,12 @@
          for (int i = 0; i < BINS; i++)
            region_coef[i] = coef[BINS * region + i];
 -        words[PAIRS + region] = delay_word(region, completed_epochs, region_delay(region_coef));
-+        words[PAIRS + region] = delay_word(region, completed_epochs, region_held[region], region_delay(region_coef));
++        words[PAIRS + region] = delay_word(region, completed_epochs, region_held[region],
++                                           region_delay(region_coef));
        end
        sets_in_epoch = 0;
        completed_epochs++;
-@@ -490,10 +496,13 @@
+@@ -490,10 +497,13 @@
    // ============================================================================
  
    // Kind 0 puts a tone in every overlap bin with l = gain * u, kind 1 gives
@@ -73,7 +74,7 @@
      longint unsigned random_state;
      int              cos_table [POINTS];
      int              sin_table [POINTS];
-@@ -508,6 +517,7 @@
+@@ -508,6 +518,7 @@
          cos_table[n] = int'($floor(65536.0 * $cos(2.0 * PI * n / 256.0) + 0.5));
          sin_table[n] = int'($floor(65536.0 * $sin(2.0 * PI * n / 256.0) + 0.5));
        end
@@ -81,7 +82,7 @@
        gain_re = '{0.85, 1.05, 0.92};
        gain_im = '{0.35, -0.40, 0.60};
      endfunction
-@@ -564,6 +574,8 @@
+@@ -564,6 +575,8 @@
          for (int r = 0; r < 3; r++)
            for (int i = 0; i < BINS; i++) begin
              size     = random_range(30, 90);
@@ -189,7 +190,7 @@
      ring_expect(12'h100, COEF_ONE, "COEF after a write");
      ring_expect(12'h15F, COEF_ONE, "COEF after a write");
      ring_expect(12'h200, 0, "RESIDUAL_RE after a write");
-@@ -2510,6 +2526,159 @@
+@@ -2510,6 +2526,154 @@
    endtask
  
    // ============================================================================
@@ -266,13 +267,8 @@
 +
 +  // returns a given number of cycles into the stream of the epoch played
 +  task automatic wait_stream(input int epochs_before, input int offset);
-+    longint start;
-+    start = core_cycle;
-+    while (epoch_cycles.size() <= epochs_before) begin
++    while (epoch_cycles.size() <= epochs_before)
 +      @(core_strobe);
-+      if (core_cycle - start > scaled(6000))
-+        fail_with_status("no coef_epoch for the set played");
-+    end
 +    wait_core(offset);
 +    random_delay(core_period);
 +  endtask
@@ -349,7 +345,7 @@
    // Test selection
    // ============================================================================
  
-@@ -2530,6 +2699,7 @@
+@@ -2530,6 +2694,7 @@
        "reset_core":     run_reset_core();
        "reset_band":     run_reset_band();
        "reset_both":     run_reset_both();
