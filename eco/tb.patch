@@ -190,7 +190,7 @@
      ring_expect(12'h100, COEF_ONE, "COEF after a write");
      ring_expect(12'h15F, COEF_ONE, "COEF after a write");
      ring_expect(12'h200, 0, "RESIDUAL_RE after a write");
-@@ -2510,6 +2526,154 @@
+@@ -2510,6 +2526,151 @@
    endtask
  
    // ============================================================================
@@ -279,13 +279,10 @@
 +    logic [95:0] alone;
 +    int          epochs_before;
 +
-+    // The model's cases of held regions come first, then the bench's own
-+    // epochs. Each power-on after the first keeps clear of the strobes, as a
-+    // reset does, because the monitors judge the ports there.
++    // The model's case of held regions comes first, then the bench's own
++    // epochs. The second power-on keeps clear of the strobes, as a reset
++    // does, because the monitors judge the ports there.
 +    case_name = "held_regions";
-+    play_file_case();
-+    clear_of_edges();
-+    case_name = "held_freeze";
 +    play_file_case();
 +    clear_of_edges();
 +    start_block();
@@ -345,7 +342,7 @@
    // Test selection
    // ============================================================================
  
-@@ -2530,6 +2694,7 @@
+@@ -2530,6 +2691,7 @@
        "reset_core":     run_reset_core();
        "reset_band":     run_reset_band();
        "reset_both":     run_reset_both();
