@@ -691,3 +691,221 @@ core clock was already over its cap in that mode and corner, at 3.700 ns
 against 3.5 ns. A check that cannot read its input is not among the cases.
 The clock-slew check fails when it cannot read the SDC files, since grep's
 status for a missing file is told apart from no match.
+
+9 Metal-only revision
+=====================
+
+The metal-only revision ``bmc_metal`` sets bit 39 of the delay word of region
+r when none of the region's 32 pairs was stepped in the update, and its
+``ID`` register reads 0x424D4302 (Gostyn-BMC Interface Specification, section
+10). Its bench is the released bench with ``eco/tb.patch`` applied in the
+patched copy that ``make metal-src`` writes. The patched bench reads its file
+cases from that copy, because the released cases keep bit 39 at 0.
+
+9.1 Checks
+----------
+
+The bench's reference sets the flag of each region from its own held
+decisions, and the reference and the ring monitor's copy of the register map
+hold the new ``ID`` value. The stream monitor of section 2 adds one check,
+which every run therefore makes. The held flag of each delay word must equal
+the AND of bit 39 over the 32 coefficient words of its region in the same
+stream. This rule reads the stream alone, so it does not rest on the
+reference or on the model's cases. The flag then also enters every
+comparison of a stream with the reference and, in the file cases, with the
+model's stream words.
+
+9.2 Runs
+--------
+
+The sign-off allows a bench twelve runs and the base has eleven, so the
+revision adds the single run ``+test=held``, and the model's new case runs
+inside it rather than as a ``+test=case`` entry. It first plays the case
+``held_regions`` as a file-case run does, from a power-on. It then plays the
+epochs below from a second power-on, one set each unless stated, and compares
+every stream with the reference and the three flags with the values in the
+table. Epochs are numbered as the stream numbers them, from 0 after each core
+reset.
+
+Quiet pairs get 1/32 of the generator's tone, and the power floor is set 1
+above the highest power among the quiet pairs that are not masked. A pair
+stepped alone is given quiet neighbours, because the window's leakage from a
+full tone beside it can cancel most of its own bin. With these rules the run
+passed for every seed from 1 to 30 (run M-seeds-1, the bench built in run
+M-bench-1 and run outside the sign-off, logs in ``build/metal-seeds``).
+
+.. list-table:: Epochs of the run held
+   :header-rows: 1
+   :widths: 8 70 22
+
+   * - Epoch
+     - Settings and events
+     - Flags of regions 0, 1, 2
+   * - 0
+     - Pairs 0 to 15 masked and 16 to 31 quiet, pairs 64 to 79 quiet and 80 to 95 masked.
+     - 1, 0, 1
+   * - 1
+     - Region 1 masked.
+     - 0, 1, 0
+   * - 2
+     - Every pair masked except 31 and 64.
+     - 0, 1, 0
+   * - 3
+     - Every pair masked except 63.
+     - 1, 0, 1
+   * - 4
+     - Every pair masked except 0, 32 and 80.
+     - 0, 0, 0
+   * - 5
+     - Every pair masked except 95.
+     - 1, 1, 0
+   * - 6
+     - No masks. Region 1 quiet except pair 52, and region 2 quiet.
+     - 0, 0, 1
+   * - 7
+     - Freeze, over an epoch of two sets.
+     - 1, 1, 1
+   * - 8
+     - Freeze cleared. ``ID`` is then read over the ring.
+     - 0, 0, 0
+   * - 9
+     - Region 1 masked. A core reset falls 12 to 301 cycles after ``coef_epoch``, among the
+       coefficient words.
+     - stream cut
+   * - 0
+     - First epoch after that reset, region 0 masked.
+     - 1, 0, 0
+   * - 1
+     - Region 1 masked. A core reset falls 337 to 342 cycles after ``coef_epoch``, among the delay
+       words.
+     - stream cut
+   * - 0
+     - First epoch after that reset, pairs 0 to 15 masked and 16 to 31 quiet, region 2 masked.
+     - 1, 0, 1
+   * - 1
+     - Region 1 masked. A band reset falls 12 to 341 cycles after ``coef_epoch``, and the stream
+       completes.
+     - 0, 1, 0
+   * - 2
+     - First epoch after the band reset, regions 0 and 2 masked.
+     - 1, 0, 1
+
+9.3 Figures
+-----------
+
+The table below gives the sign-off runs of the revision. Both ran on the
+patched copy that the four committed patches give.
+
+.. list-table:: Sign-off runs of the metal-only revision
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Folder
+     - Result
+   * - M-bench-1
+     - ``build/signoff-metal-bench``
+     - Design 14 of 14 and bench 16 of 16 items passed, all twelve runs among them, with
+       ``frame_set_cycles`` 2084.
+   * - M-mut-1
+     - ``build/signoff-metal-mut``
+     - Lines 99.59% (982 of 986), branches 98.93% (369 of 373), mutants 28 of 30 over all
+       modules and 17 of 20 in control logic.
+
+In run M-bench-1 the run ``held`` took 0.76 s, and the sign-off gave 11.22 s
+of simulation for the twelve runs, against the 40 s that the design
+description allows. The lines and branches that no run reaches are those of
+the base, the saturation arms of the pipes' twiddle product and the test-mode
+arms of the reset synchronizers (section 7). No mutant of run M-mut-1 lies in
+the changed logic, and the five survivors are the base's mutants 5, 12, 92,
+104 and 106 under the same numbers, with the reasons of section 7.1.
+
+9.4 Bad inputs
+--------------
+
+Each bad input below was put into the patched sources of a copy of the
+committed project, and the design check and every bench run were run through
+the sign-off in that copy. The runs M-bad-1 to M-bad-15 lie in
+``build/bad/NAME/build/signoff-bad``, under the name given with each. The
+hand mutants change the held-flag logic that ``eco/rtl.patch`` adds to the
+updater, since the sign-off's draw holds none of it.
+
+.. list-table:: Runs of the revision on bad inputs
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Run
+     - Bad input
+     - Lines printed
+   * - M-bad-1 (``released-rtl``)
+     - The released RTL.
+     - Eleven runs failed and ``phase`` passed. ``held`` stopped at ``delay word 1 is
+       8100ffff0000 with held flag 0, its 32 coefficient words give 1``, ``ring`` at ``read of
+       000 returned 424d4301, expected 424d4302``.
+   * - M-bad-2 (``released-cases``)
+     - The released cases.
+     - ``masks`` and ``silent`` stopped at the bench's own check of the case, for example
+       ``bench reference differs from case masks at epoch 1 word 96: 808100830000 against
+       800100830000``, and the other file cases at their ``ID`` line. ``held`` stopped at ``case held_regions is larger than the bench holds``, since
+       the released cases have no such case.
+   * - M-bad-3 (``id``)
+     - The patched RTL with the released ``ID`` value.
+     - Ten runs failed at ``read of 000 returned 424d4301, expected 424d4302``, ``held``
+       among them, and ``workload`` and ``phase`` passed.
+   * - M-bad-4 (``v1``)
+     - The released RTL, with the flag rule of section 9.1 taken out of the bench.
+     - ``held`` stopped at ``case held_regions: epoch 0 stream word 97 is 8100ffff0000,
+       expected 8180ffff0000``.
+   * - M-bad-5 (``v2``)
+     - As M-bad-4, with the case also taken out of ``held``.
+     - ``held`` stopped at ``epoch 0 stream word 96 is 8000ffff0000, expected
+       8080ffff0000``, the comparison with the reference.
+   * - M-bad-6 (``v3``)
+     - As M-bad-5, with the comparison with the reference also taken out of ``held``.
+     - ``held`` stopped at ``delay word 0 is 8000ffff0000, held flag 1 expected``.
+   * - M-bad-7 (``h1_init0``)
+     - Flags set to 0 instead of 1 at ``coef_epoch``.
+     - Seven runs failed on the rule, ``held`` in its first epoch.
+   * - M-bad-8 (``h2_bit39``)
+     - A flag cleared by a held word instead of a stepped one.
+     - Eleven runs failed on the rule.
+   * - M-bad-9 (``h3_no47``)
+     - Delay words on the port may also clear a flag.
+     - Every run passed (section 9.5).
+   * - M-bad-10 (``h4_novalid``)
+     - ``coef_valid`` left out of the clearing condition.
+     - ``reset_core``, ``reset_both`` and ``held`` failed on the rule, in the first epoch after
+       a power-on or core reset in which region 0 was held.
+   * - M-bad-11 (``h5_region_bits``)
+     - Region taken from bits 45 to 44 of the word.
+     - Five runs failed on the rule, ``held`` in its second epoch.
+   * - M-bad-12 (``h6_swap``)
+     - The delay word of region 0 sent with the flag of region 1.
+     - Four runs failed on the rule, ``held`` in its first epoch.
+   * - M-bad-13 (``h7_last``)
+     - The delay word of region 2 sent with the flag of region 1.
+     - Five runs failed on the rule, ``held`` in its second epoch.
+   * - M-bad-14 (``h8_noinit``)
+     - Flags never set at ``coef_epoch``.
+     - Seven runs failed on the rule, ``held`` in its first epoch.
+   * - M-bad-15 (``h9_noreset``)
+     - Flags without the core reset.
+     - Every run passed (section 9.5).
+
+9.5 Misses
+----------
+
+The hand mutants of M-bad-9 and M-bad-15 survive every run, and no test at
+the ports can catch either of them. In M-bad-9 a delay word carries region
+bits 46 to 45 of 0, so it can clear only the flag of region 0, and only with
+its own flag at 0. Delay word 0 has then already been sent with that flag,
+and ``coef_epoch`` sets every flag again before the next stream.
+``coef_data`` holds the last delay word while ``coef_valid`` is low, which
+does not change this. In M-bad-15 the flags keep their values through a core
+reset, but ``coef_epoch`` sets all three before the first coefficient word
+of every stream, and a reset cuts any stream in progress, so no delay word
+is sent with a value from before the reset.
+
+The base's survivors 104 and 106 remain misses with the reasons of section
+7.1, and 5, 12 and 92 remain equivalent there. No check of the revision
+failed on the patched RTL, and none is waived.
