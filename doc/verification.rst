@@ -846,8 +846,9 @@ updater, since the sign-off's draw holds none of it.
      - The released cases.
      - ``masks`` and ``silent`` stopped at the bench's own check of the case, for example
        ``bench reference differs from case masks at epoch 1 word 96: 808100830000 against
-       800100830000``, and the other file cases at their ``ID`` line. ``held`` stopped at ``case held_regions is larger than the bench holds``, since
-       the released cases have no such case.
+       800100830000``, and the other file cases at their ``ID`` line. ``held`` stopped at
+       ``case held_regions is larger than the bench holds``, since the released cases have no
+       such case.
    * - M-bad-3 (``id``)
      - The patched RTL with the released ``ID`` value.
      - Ten runs failed at ``read of 000 returned 424d4301, expected 424d4302``, ``held``
