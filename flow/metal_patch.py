@@ -16,12 +16,17 @@ import tempfile
 import time
 from collections import Counter, defaultdict
 
-KIT_PREFIX = "sky130_fd_sc_hd__"
-SPARE_NAME = re.compile(r"spare_\d+_(\w+)_\d+$")
-CHANGE_LIMIT = 20
-MINORITY = 16
-CLOCK_CELLS = re.compile(r"(clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp)")
-BUFFER_CELLS = re.compile(r"(buf|dlygate)_\d+$")
+KIT_PREFIX    = "sky130_fd_sc_hd__"
+SPARE_NAME    = re.compile(r"spare_\d+_(\w+)_\d+$")
+CLOCK_CELLS   = re.compile(r"(clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp)")
+BUFFER_CELLS  = re.compile(r"(buf|dlygate)_\d+$")
+FLOP_SPARE    = "sdfrtp_2"
+CHANGE_LIMIT  = 20
+
+# A net is matched to the base only when each value occurs in this many
+# patterns. Rarer nets are traced further, because a sparse decode can agree
+# with an unrelated base net on every pattern that was tried.
+MINORITY      = 16
 
 # yosys gate, spare cell and the cell's pin for each gate pin
 GATE_CELLS = {
@@ -33,7 +38,6 @@ GATE_CELLS = {
     "$_AOI3_": ("a21oi_2", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
     "$_OAI3_": ("o21ai_2", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
 }
-FLOP_SPARE = "sdfrtp_2"
 
 
 class PatchError(Exception):
@@ -612,25 +616,16 @@ def trace_ports(model, liberty, net, prefix, through_flops):
 # Cut points
 # ------------------------------------------------------------------------------
 
-def base_candidates(base, values_base, stimulus, liberty):
-    """Base nets by signature, best driver first."""
+def base_candidates(base, values_base, stimulus):
     candidates = {}
     for net, value in values_base.items():
         driver = base.driver.get(net)
-        if driver is None or not stimulus.varied(value):
+        if driver is None or driver[0] == "port" or SPARE_NAME.search(driver[0]) or not stimulus.varied(value):
             continue
         name, pin = driver
-        if name == "port":
-            rank = (3, name)
-            reference = f"port:{pin}"
-        else:
-            if SPARE_NAME.search(name):
-                continue
-            cell_type = base.cells[name][0]
-            clock = bool(CLOCK_CELLS.search(cell_type))
-            buffer = bool(BUFFER_CELLS.search(cell_type))
-            rank = (2 if clock else 1 if buffer else 0, name)
-            reference = f"{name}/{pin}"
+        cell_type = base.cells[name][0]
+        rank = (2 if CLOCK_CELLS.search(cell_type) else 1 if BUFFER_CELLS.search(cell_type) else 0, name)
+        reference = f"{name}/{pin}"
         current = candidates.get(value)
         if current is None or rank < current[0]:
             candidates[value] = (rank, reference)
@@ -704,10 +699,12 @@ def cone_verilog(cuts, cone, outputs):
     return text, inputs
 
 
-YOSYS_SCRIPTS = {
-    "single": "abc -g NAND,NOR,XOR,MUX,AOI3,OAI3",
-    "double": "abc -g NAND,NOR,XOR,MUX,AOI3,OAI3; opt_clean; abc -g NAND,NOR,XOR,MUX,AOI3,OAI3",
-    "reduced": "freduce; opt_clean; abc -g NAND,NOR,XOR,MUX,AOI3,OAI3",
+# Mappings tried on the cone, the smallest is kept
+GATE_TYPES = "NAND,NOR,XOR,MUX,AOI3,OAI3"
+MAPPINGS = {
+    "single":  f"abc -g {GATE_TYPES}",
+    "double":  f"abc -g {GATE_TYPES}; opt_clean; abc -g {GATE_TYPES}",
+    "reduced": f"freduce; opt_clean; abc -g {GATE_TYPES}",
 }
 
 
@@ -716,7 +713,7 @@ def map_cone(verilog, folder, yosys):
     with open(source, "w") as writer:
         writer.write(verilog)
     results = {}
-    for label, mapping in YOSYS_SCRIPTS.items():
+    for label, mapping in MAPPINGS.items():
         target = os.path.join(folder, f"cone_{label}.json")
         script = (f"read_verilog {source}; hierarchy -top cone; proc; opt; techmap; opt -fast; "
                   f"{mapping}; opt_clean -purge; write_json {target}")
@@ -729,7 +726,7 @@ def map_cone(verilog, folder, yosys):
             if cell["type"] not in GATE_CELLS:
                 raise PatchError(f"yosys ({label}): gate {cell['type']} has no spare cell type")
         results[label] = module
-    label = min(results, key=lambda key: (len(results[key]["cells"]), key))
+    label = min(results, key=lambda key: len(results[key]["cells"]))
     return label, results[label], {key: len(module["cells"]) for key, module in results.items()}
 
 
@@ -852,6 +849,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--yosys", default=shutil.which("yosys") or "yosys")
+    parser.add_argument("--keep", metavar="FOLDER", help="keep the cone and its mappings in this folder")
     arguments = parser.parse_args()
     if not arguments.check and not arguments.out:
         parser.error("--out is needed unless --check is given")
@@ -917,6 +915,12 @@ def main():
             difference = values_synth[base_synth.register_d(partner)] ^ values_patched[patched.register_d(register)]
             if difference:
                 changed.append((register, difference.bit_count()))
+        for register, partner in sorted(pairs.items()):
+            before = register_domain(base_synth, liberty, partner)
+            after = register_domain(patched, liberty, register)
+            if before != after:
+                errors.append(f"changes: {register} goes from clock, reset and value {before} to {after}, "
+                              f"which wiring cannot change")
         new = sorted(set(patched.registers) - set(pairs))
         removed = sorted(set(base_synth.registers) - set(pairs.values()))
         if len(changed) + len(new) > CHANGE_LIMIT:
@@ -953,7 +957,7 @@ def main():
 
         # Cone and cut points
         targets = [register for register, _ in changed] + new
-        candidates = base_candidates(base, values_base, stimulus, liberty)
+        candidates = base_candidates(base, values_base, stimulus)
         cuts, cone = find_cone(patched, liberty, values_patched, candidates, stimulus, targets, set(new))
         note("")
         note(f"Cone          {len(cone)} cells of the patched netlist between {len(cuts)} cut nets and {len(targets)} D inputs")
@@ -964,8 +968,12 @@ def main():
         # Mapping
         outputs = [patched.register_d(register) for register in targets]
         verilog, inputs = cone_verilog(cuts, cone, outputs)
-        with tempfile.TemporaryDirectory() as folder:
-            label, module, tried = map_cone(verilog, folder, arguments.yosys)
+        if arguments.keep:
+            os.makedirs(arguments.keep, exist_ok=True)
+            label, module, tried = map_cone(verilog, arguments.keep, arguments.yosys)
+        else:
+            with tempfile.TemporaryDirectory() as folder:
+                label, module, tried = map_cone(verilog, folder, arguments.yosys)
         gates, references = module_gates(module, inputs, outputs)
         for entry, reference in zip(new_entries, references[len(changed):]):
             entry["d"] = reference
@@ -995,7 +1003,7 @@ def main():
         for entry in patch["changed"] + patch["new"]:
             note(f"  {entry['register']:<52}{entry['d']}")
 
-        # Own check, on patterns of another seed
+        # Check on fresh patterns
         failures = check_patch(patch, base, patched, liberty, Stimulus(arguments.seed + 1000, arguments.patterns), keys)
         for register, count in failures:
             errors.append(f"check: D of {register} differs from the patched netlist in {count} patterns")
