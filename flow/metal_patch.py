@@ -16,6 +16,9 @@ import tempfile
 import time
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import netlist
+
 KIT_PREFIX    = "sky130_fd_sc_hd__"
 SPARE_NAME    = re.compile(r"spare_\d+_(\w+)_\d+$")
 CLOCK_CELLS   = re.compile(r"(clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp)")
@@ -147,179 +150,22 @@ def read_liberty(path):
 
 
 # ------------------------------------------------------------------------------
-# Structural Verilog
+# Netlists
 # ------------------------------------------------------------------------------
 
-VERILOG_TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|(\d+)|(\S)")
-CONSTANT = {"0": "$0", "1": "$1"}
+CONSTANT = {"0": "const0", "1": "const1"}
 
 
-class Netlist:
-    def __init__(self, path):
-        self.path = path
-        self.ports = {}
-        self.instances = []
-        self.aliases = []
-        self.ranges = {}
-        self.read(path)
-
-    def read(self, path):
-        with open(path) as reader:
-            text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", reader.read(), flags=re.S)
-        self.tokens = []
-        for escaped, name, sized, number, symbol in VERILOG_TOKEN.findall(text):
-            if escaped:
-                self.tokens.append(("n", escaped))
-            elif name:
-                self.tokens.append(("n", name))
-            elif sized:
-                self.tokens.append(("c", sized))
-            elif number:
-                self.tokens.append(("i", number))
-            else:
-                self.tokens.append(("s", symbol))
-        self.position = 0
-        modules = 0
-        while self.position < len(self.tokens):
-            if self.tokens[self.position] == ("n", "module"):
-                modules += 1
-                self.read_module()
-            else:
-                self.position += 1
-        if modules != 1:
-            raise PatchError(f"{path}: {modules} modules, a flat netlist of one module is expected")
-        del self.tokens
-
-    def peek(self):
-        return self.tokens[self.position]
-
-    def take(self, expected=None):
-        token = self.tokens[self.position]
-        if expected is not None and token[1] != expected:
-            raise PatchError(f"{self.path}: '{expected}' expected, '{token[1]}' found at token {self.position}")
-        self.position += 1
-        return token
-
-    def read_module(self):
-        self.take("module")
-        self.top = self.take()[1]
-        while self.take()[1] != ";":
-            pass
-        while True:
-            kind, word = self.take()
-            if kind == "n" and word == "endmodule":
-                return
-            if kind == "n" and word in ("input", "output", "inout", "wire", "reg", "tri"):
-                self.read_declaration(word)
-            elif kind == "n" and word == "assign":
-                while True:
-                    left = self.read_expression()
-                    self.take("=")
-                    right = self.read_expression()
-                    if len(left) != len(right):
-                        raise PatchError(f"{self.path}: assign of {len(right)} bits to {len(left)}")
-                    self.aliases.extend(zip(left, right))
-                    if self.take()[1] == ";":
-                        break
-            elif kind == "n":
-                self.read_instance(word)
-            elif word != ";":
-                raise PatchError(f"{self.path}: unexpected '{word}' at token {self.position}")
-
-    def read_range(self):
-        self.take("[")
-        most = int(self.take()[1])
-        self.take(":")
-        least = int(self.take()[1])
-        self.take("]")
-        return most, least
-
-    def read_declaration(self, direction):
-        span = None
-        while self.peek()[1] in ("wire", "reg", "signed"):
-            self.take()
-        if self.peek()[1] == "[":
-            span = self.read_range()
-        while True:
-            name = self.take()[1]
-            if span:
-                self.ranges[name] = span
-            if direction in ("input", "output", "inout"):
-                for bit in self.bits(name):
-                    self.ports[bit] = direction
-            if self.take()[1] == ";":
-                return
-
-    def bits(self, name):
-        if name not in self.ranges:
-            return [name]
-        most, least = self.ranges[name]
-        step = -1 if most >= least else 1
-        return [f"{name}[{index}]" for index in range(most, least + step, step)]
-
-    def read_expression(self):
-        kind, word = self.take()
-        if word == "{":
-            if self.peek()[0] == "i" and self.tokens[self.position + 1][1] == "{":
-                count = int(self.take()[1])
-                inner = self.read_expression()
-                self.take("}")
-                return inner * count
-            bits = []
-            while True:
-                bits.extend(self.read_expression())
-                if self.take()[1] == "}":
-                    return bits
-        if kind == "c":
-            width, _, body = word.partition("'")
-            body = body.lstrip("sS")
-            base = {"b": 2, "o": 8, "d": 10, "h": 16}[body[0].lower()]
-            digits = re.sub(r"[xXzZ?]", "0", body[1:].replace("_", ""))
-            value = int(digits, base)
-            width = int(width) if width else 32
-            return [CONSTANT[str((value >> index) & 1)] for index in range(width - 1, -1, -1)]
-        if kind == "i":
-            value = int(word)
-            return [CONSTANT[str((value >> index) & 1)] for index in range(31, -1, -1)]
-        if self.peek()[1] == "[":
-            self.take("[")
-            most = int(self.take()[1])
-            if self.peek()[1] == ":":
-                self.take(":")
-                least = int(self.take()[1])
-                self.take("]")
-                step = -1 if most >= least else 1
-                return [f"{word}[{index}]" for index in range(most, least + step, step)]
-            self.take("]")
-            return [f"{word}[{most}]"]
-        return self.bits(word)
-
-    def read_instance(self, cell):
-        if self.peek()[1] == "#":
-            self.take("#")
-            depth = 0
-            while True:
-                word = self.take()[1]
-                depth += {"(": 1, ")": -1}.get(word, 0)
-                if depth == 0:
-                    break
-        name = self.take()[1]
-        self.take("(")
-        connections = {}
-        if self.peek()[1] != ")":
-            while True:
-                self.take(".")
-                pin = self.take()[1]
-                self.take("(")
-                if self.peek()[1] != ")":
-                    connections[pin] = self.read_expression()
-                self.take(")")
-                if self.peek()[1] != ",":
-                    break
-                self.take(",")
-        self.take(")")
-        self.take(";")
-        self.instances.append((name, cell, connections))
+def read_netlist(path):
+    try:
+        modules = netlist.read_verilog(path)
+    except netlist.NetlistError as error:
+        raise PatchError(f"{path}: {error}")
+    if len(modules) != 1:
+        raise PatchError(f"{path}: {len(modules)} modules, a flat netlist of one module is expected")
+    module = next(iter(modules.values()))
+    module.path = path
+    return module
 
 
 # ------------------------------------------------------------------------------
@@ -329,27 +175,26 @@ class Netlist:
 class Model:
     """Nets, their drivers and a levelized order of the logic cells."""
 
-    def __init__(self, netlist, liberty):
-        self.netlist = netlist
+    def __init__(self, module, liberty):
+        self.path = module.path
         self.parent = {}
-        for left, right in netlist.aliases:
+        for left, right in module.assigns:
             self.union(left, right)
         self.driver = {}
         self.sources = {}
         self.registers = {}
         self.cells = {}
         self.pin_net = {}
-        self.loads = defaultdict(list)
         logic = []
         black_boxes = []
 
-        for bit, direction in netlist.ports.items():
+        for bit, direction in module.ports.items():
             if direction == "input":
                 net = self.find(bit)
                 self.driver[net] = ("port", bit)
                 self.sources[net] = (f"port:{bit}", False)
 
-        for name, cell_type, connections in netlist.instances:
+        for name, (cell_type, connections) in module.instances.items():
             pins = {}
             for pin, bits in connections.items():
                 for position, bit in enumerate(bits):
@@ -362,13 +207,12 @@ class Model:
                 black_boxes.append((name, cell_type, pins))
                 continue
             self.cells[name] = (cell_type, pins)
-            for pin in cell.inputs():
-                if pin in pins:
-                    self.loads[pins[pin]].append((name, pin))
             for pin in cell.outputs():
                 if pin not in pins:
                     continue
                 net = pins[pin]
+                if net in self.driver or net in CONSTANT.values():
+                    raise PatchError(f"{self.path}: net {net} is driven by {name}/{pin} and {self.driver.get(net, 'a constant')}")
                 self.driver[net] = (name, pin)
                 function = cell.pins[pin].get("function")
                 if cell.state == "ff" and function in cell.state_attributes["names"]:
@@ -383,9 +227,7 @@ class Model:
         for name, cell_type, pins in black_boxes:
             self.cells[name] = (cell_type, pins)
             for key, net in pins.items():
-                if net in self.driver or net in CONSTANT.values():
-                    self.loads[net].append((name, key))
-                else:
+                if net not in self.driver and net not in CONSTANT.values():
                     self.driver[net] = (name, key)
                     self.sources[net] = (f"macro:{name}/{key}", False)
 
@@ -407,7 +249,7 @@ class Model:
         if right in CONSTANT.values():
             left, right = right, left
         if left in CONSTANT.values() and right in CONSTANT.values():
-            raise PatchError(f"{self.netlist.path}: constants 0 and 1 tied together")
+            raise PatchError(f"{self.path}: constants 0 and 1 tied together")
         self.parent[right] = left
 
     def levelize(self, logic, liberty):
@@ -421,7 +263,7 @@ class Model:
             inputs = []
             for input_pin in names:
                 if input_pin not in pins:
-                    raise PatchError(f"{self.netlist.path}: {name} ({cell.name}) leaves input {input_pin} open")
+                    raise PatchError(f"{self.path}: {name} ({cell.name}) leaves input {input_pin} open")
                 inputs.append(pins[input_pin])
             step = (function, inputs, pins[pin], name)
             pending = {net for net in inputs if self.driver.get(net, ("",))[0] in self.cells and net not in self.sources}
@@ -442,7 +284,7 @@ class Model:
                     del waiting[user]
         if waiting:
             stuck = sorted(entry[0][3] for entry in waiting.values())[:5]
-            raise PatchError(f"{self.netlist.path}: {len(waiting)} cells on combinational loops, e.g. {stuck}")
+            raise PatchError(f"{self.path}: {len(waiting)} cells on combinational loops, e.g. {stuck}")
         return steps
 
     def undriven(self):
@@ -452,7 +294,7 @@ class Model:
 
     def simulate(self, stimulus, keys=None):
         mask = stimulus.mask
-        values = {"$0": 0, "$1": mask}
+        values = {"const0": 0, "const1": mask}
         for net in self.undriven():
             values[net] = 0
         for net, (key, complement) in self.sources.items():
@@ -467,7 +309,7 @@ class Model:
     def register_d(self, register):
         pins = self.registers[register][1]
         if "D" not in pins:
-            raise PatchError(f"{self.netlist.path}: register {register} has no D pin")
+            raise PatchError(f"{self.path}: register {register} has no D pin")
         return pins["D"]
 
 
@@ -645,7 +487,7 @@ def find_cone(patched, liberty, values_patched, candidates, stimulus, targets, n
             continue
         seen.add(net)
         if net in CONSTANT.values():
-            cuts[net] = ("const:" + net[1], False)
+            cuts[net] = ("const:" + net[-1], False)
             continue
         source = patched.sources.get(net)
         if source and source[0].startswith("reg:") and source[0][4:] in new_registers:
@@ -864,9 +706,9 @@ def main():
 
     try:
         liberty = read_liberty(arguments.liberty)
-        base = Model(Netlist(arguments.base), liberty)
-        base_synth = Model(Netlist(arguments.base_synth), liberty)
-        patched = Model(Netlist(arguments.patched), liberty)
+        base = Model(read_netlist(arguments.base), liberty)
+        base_synth = Model(read_netlist(arguments.base_synth), liberty)
+        patched = Model(read_netlist(arguments.patched), liberty)
         note(f"base          {arguments.base}: {len(base.cells)} cells, {len(base.registers)} registers")
         note(f"base synth    {arguments.base_synth}: {len(base_synth.cells)} cells, {len(base_synth.registers)} registers")
         note(f"patched       {arguments.patched}: {len(patched.cells)} cells, {len(patched.registers)} registers")
