@@ -596,61 +596,108 @@ def module_gates(module, inputs, outputs):
 
 
 # ------------------------------------------------------------------------------
-# Patch check
+# Patch evaluation
 # ------------------------------------------------------------------------------
+
+class PatchValues:
+    """Values of patch references over the base, its new registers and gates."""
+
+    def __init__(self, base, values_base, stimulus, keys):
+        self.base = base
+        self.values_base = values_base
+        self.stimulus = stimulus
+        self.keys = keys
+        self.gates = {}
+
+    def __call__(self, reference):
+        kind, _, name = reference.partition(":")
+        if kind == "const" and name in ("0", "1"):
+            return self.stimulus.mask if name == "1" else 0
+        if kind == "reg":
+            if not self.keys.get(name, "").startswith("new:"):
+                raise PatchError(f"patch: {reference} is not a new register")
+            return self.stimulus.value(self.keys[name])
+        if kind == "new":
+            return self.gates.get(reference)
+        if kind == "base":
+            instance, _, pin = name.rpartition("/")
+            net = self.base.pin_net.get((instance, pin))
+            if net is None or self.base.driver.get(net) != (instance, pin):
+                raise PatchError(f"patch: {reference} is not a driver pin of the base")
+            return self.values_base[net]
+        raise PatchError(f"patch: reference {reference} is not understood")
+
+    def evaluate(self, gates, liberty):
+        self.gates = {}
+        pending = list(gates)
+        while pending:
+            waiting = []
+            for gate in pending:
+                cell = liberty.get(KIT_PREFIX + gate["cell"])
+                if cell is None or len(cell.outputs()) != 1:
+                    raise PatchError(f"patch: gate {gate['name']} has unknown cell {gate['cell']}")
+                output = cell.outputs()[0]
+                names, function = cell.evaluator(output)
+                missing = [pin for pin in names + [output] if pin not in gate["pins"]]
+                if missing:
+                    raise PatchError(f"patch: gate {gate['name']} leaves pins {missing} open")
+                arguments = [self(gate["pins"][pin]) for pin in names]
+                if any(argument is None for argument in arguments):
+                    waiting.append(gate)
+                    continue
+                target = gate["pins"][output]
+                if not target.startswith("new:") or target in self.gates:
+                    raise PatchError(f"patch: gate {gate['name']} drives {target}, which is no free new net")
+                self.gates[target] = function(self.stimulus.mask, *arguments)
+            if len(waiting) == len(pending):
+                raise PatchError(f"patch: gates {[gate['name'] for gate in waiting]} are on a loop or read undriven nets")
+            pending = waiting
+
+
+def sweep_gates(gates, references, liberty, values, candidates):
+    """Drop gates whose output the base already carries, then unused gates."""
+    values.evaluate(gates, liberty)
+    replaced = {}
+    for target, value in values.gates.items():
+        if values.stimulus.varied(value) and value in candidates:
+            replaced[target] = "base:" + candidates[value][1]
+    gates = [{"name": gate["name"], "cell": gate["cell"],
+              "pins": {pin: replaced.get(reference, reference) for pin, reference in gate["pins"].items()}}
+             for gate in gates if output_reference(gate, liberty) not in replaced]
+    references = [replaced.get(reference, reference) for reference in references]
+    while True:
+        used = set(references)
+        for gate in gates:
+            used.update(reference for reference in gate["pins"].values() if reference != output_reference(gate, liberty))
+        kept = [gate for gate in gates if output_reference(gate, liberty) in used]
+        if len(kept) == len(gates):
+            break
+        gates = kept
+    renamed = {output_reference(gate, liberty): f"new:n{index}" for index, gate in enumerate(gates)}
+    gates = [{"name": f"g{index}", "cell": gate["cell"],
+              "pins": {pin: renamed.get(reference, reference) for pin, reference in gate["pins"].items()}}
+             for index, gate in enumerate(gates)]
+    return gates, [renamed.get(reference, reference) for reference in references], len(replaced)
+
+
+def output_reference(gate, liberty):
+    return gate["pins"][liberty[KIT_PREFIX + gate["cell"]].outputs()[0]]
+
 
 def check_patch(patch, base, patched, liberty, stimulus, keys):
     """Failures of the patch applied to the base, against the patched netlist."""
-    values_base = base.simulate(stimulus)
+    values = PatchValues(base, base.simulate(stimulus), stimulus, keys)
     values_patched = patched.simulate(stimulus, keys)
-    mask = stimulus.mask
-    values = {}
-    failures = []
-
-    def reference_value(reference):
-        kind, _, name = reference.partition(":")
-        if kind == "const" and name in ("0", "1"):
-            return mask if name == "1" else 0
-        if kind == "reg":
-            if not keys.get(name, "").startswith("new:"):
-                raise PatchError(f"check: {reference} is not a new register")
-            return stimulus.value(keys[name])
-        if kind == "new":
-            return values.get(name)
-        if kind == "base":
-            instance, _, pin = name.rpartition("/")
-            net = base.pin_net.get((instance, pin))
-            if net is None or base.driver.get(net) != (instance, pin):
-                raise PatchError(f"check: {reference} is not a driver pin of the base")
-            return values_base[net]
-        raise PatchError(f"check: reference {reference} is not understood")
-
-    pending = list(patch["gates"])
-    while pending:
-        progress = []
-        for gate in pending:
-            cell = liberty.get(KIT_PREFIX + gate["cell"])
-            if cell is None or len(cell.outputs()) != 1:
-                raise PatchError(f"check: gate {gate['name']} has unknown cell {gate['cell']}")
-            output = cell.outputs()[0]
-            names, function = cell.evaluator(output)
-            arguments = [reference_value(gate["pins"][pin]) for pin in names]
-            if any(argument is None for argument in arguments):
-                continue
-            values[gate["pins"][output][4:]] = function(mask, *arguments)
-            progress.append(gate)
-        if not progress:
-            raise PatchError(f"check: gates {[gate['name'] for gate in pending]} are on a loop or read undriven nets")
-        pending = [gate for gate in pending if gate not in progress]
-
+    values.evaluate(patch["gates"], liberty)
     for entry in patch["changed"]:
         if entry["instance_in_base"] not in base.registers:
             raise PatchError(f"check: {entry['instance_in_base']} is not a register of the base")
+    failures = []
     for entry in patch["changed"] + patch["new"]:
-        value = reference_value(entry["d"])
+        value = values(entry["d"])
         expected = values_patched[patched.register_d(entry["register"])]
-        if value != expected:
-            failures.append((entry["register"], (value ^ expected).bit_count()))
+        if value is None or value != expected:
+            failures.append((entry["register"], (expected ^ (value or 0)).bit_count()))
     return failures
 
 
@@ -817,6 +864,9 @@ def main():
             with tempfile.TemporaryDirectory() as folder:
                 label, module, tried = map_cone(verilog, folder, arguments.yosys)
         gates, references = module_gates(module, inputs, outputs)
+        mapped = len(gates)
+        values = PatchValues(base, values_base, stimulus, keys)
+        gates, references, replaced = sweep_gates(gates, references, liberty, values, candidates)
         for entry, reference in zip(new_entries, references[len(changed):]):
             entry["d"] = reference
         patch = {
@@ -830,7 +880,8 @@ def main():
         used[FLOP_SPARE] += len(new)
         available = spare_counts(base)
         note("")
-        note(f"Gates         {len(gates)} by '{label}' (tried {', '.join(f'{key} {value}' for key, value in tried.items())})")
+        note(f"Gates         {len(gates)}, of {mapped} by '{label}' (tried {', '.join(f'{key} {value}' for key, value in tried.items())}), "
+             f"after {replaced} outputs were found in the base")
         note("  cell        used  spare")
         for cell in sorted(used):
             note(f"  {cell:<12}{used[cell]:>4}  {available.get(cell, 0):>5}")
