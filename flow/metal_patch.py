@@ -183,6 +183,7 @@ class Model:
         self.driver = {}
         self.sources = {}
         self.registers = {}
+        self.tie = {}
         self.cells = {}
         self.pin_net = {}
         logic = []
@@ -211,10 +212,14 @@ class Model:
                 if pin not in pins:
                     continue
                 net = pins[pin]
+                function = cell.pins[pin].get("function")
+                if net in self.driver and function in ("0", "1") and self.tie.get(net) == function:
+                    continue
                 if net in self.driver or net in CONSTANT.values():
                     raise PatchError(f"{self.path}: net {net} is driven by {name}/{pin} and {self.driver.get(net, 'a constant')}")
                 self.driver[net] = (name, pin)
-                function = cell.pins[pin].get("function")
+                if function in ("0", "1"):
+                    self.tie[net] = function
                 if cell.state == "ff" and function in cell.state_attributes["names"]:
                     complement = cell.state_attributes["names"].index(function) == 1
                     self.sources[net] = (f"reg:{name}", complement)
@@ -841,7 +846,7 @@ def main():
                 errors.append(f"new: {register} resets to 1, its spare {FLOP_SPARE} resets to 0")
             elif reset is None:
                 errors.append(f"new: {register} reaches reset ports {resets or 'none'}, one is needed")
-            note(f"  {register:<52}{str(clock):<11}{str(reset):<8}{reset_value}")
+            note(f"  {register:<52}{clock or 'none':<11}{reset or 'none':<8}{'none' if reset_value is None else reset_value}")
             new_entries.append({"register": register, "clock": clock, "reset": reset, "reset_value": reset_value})
 
         # Cone and cut points
