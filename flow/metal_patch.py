@@ -23,7 +23,9 @@ KIT_PREFIX    = "sky130_fd_sc_hd__"
 SPARE_NAME    = re.compile(r"spare_\d+_(\w+)_\d+$")
 CLOCK_CELLS   = re.compile(r"(clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp)")
 BUFFER_CELLS  = re.compile(r"(buf|dlygate)_\d+$")
-FLOP_SPARE    = "sdfrtp_2"
+# Spare flops are counted at every drive strength, since a base run can
+# carry sdfrtp_4 spares in place of sdfrtp_2
+FLOP_SPARE    = re.compile(r"sdfrtp_\d+$")
 CHANGE_LIMIT  = 20
 
 # A net is matched to the base only when each value occurs in this many
@@ -723,7 +725,8 @@ def spare_counts(base):
     for name, (cell_type, _) in base.cells.items():
         match = SPARE_NAME.search(name)
         if match:
-            counts[cell_type.removeprefix(KIT_PREFIX)] += 1
+            cell = cell_type.removeprefix(KIT_PREFIX)
+            counts["sdfrtp" if FLOP_SPARE.match(cell) else cell] += 1
     return counts
 
 
@@ -841,9 +844,9 @@ def main():
                 errors.append(f"new: {register} reaches clock ports {clocks or 'none'}, one is needed")
             if reset_value is None:
                 errors.append(f"new: {register} has no reset ({patched.registers[register][0]}), "
-                              f"its spare {FLOP_SPARE} resets to 0")
+                              f"its spare sdfrtp resets to 0")
             elif reset_value == 1:
-                errors.append(f"new: {register} resets to 1, its spare {FLOP_SPARE} resets to 0")
+                errors.append(f"new: {register} resets to 1, its spare sdfrtp resets to 0")
             elif reset is None:
                 errors.append(f"new: {register} reaches reset ports {resets or 'none'}, one is needed")
             note(f"  {register:<52}{clock or 'none':<11}{reset or 'none':<8}{'none' if reset_value is None else reset_value}")
@@ -882,7 +885,8 @@ def main():
             "gates": gates,
         }
         used = Counter(gate["cell"] for gate in gates)
-        used[FLOP_SPARE] += len(new)
+        if new:
+            used["sdfrtp"] += len(new)
         available = spare_counts(base)
         note("")
         note(f"Gates         {len(gates)}, of {mapped} by '{label}' (tried {', '.join(f'{key} {value}' for key, value in tried.items())}), "
