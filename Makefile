@@ -132,6 +132,8 @@ $(BUILD)/place.odb: $(PLACE_STAMP) $(BUILD)/global_place.odb | $(LOGS)
 	$(call run_openroad,place)
 	DATABASE=$@ IMAGE=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+	$(if $(filter bmc,$(LEVEL)),DATABASE=$@ IMAGE=$(BUILD)/reports/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) scripts/spare_image.tcl > $(LOGS)/spare_image.log 2>&1)
 
 $(BUILD)/scan.odb: $(SCAN_STAMP) $(BUILD)/place.odb | $(LOGS)
 	$(call run_openroad,scan)
@@ -366,7 +368,7 @@ include checks/selftest.mk
 # Model and verification
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases fourstate bench bench-long bench-one-pipe bench-90 early ci ci-base ci-one-pipe ci-90
+.PHONY: model cases fourstate bench bench-long bench-one-pipe bench-90 early ci ci-base ci-one-pipe ci-90 ci-metal
 
 # The reference model's own check, then the cases that the bench reads, which
 # must equal the committed ones. The cases are written to a folder of their
@@ -524,25 +526,85 @@ metal-cases: eco/model.patch
 	    a/tests/cases b/tests/cases >> $(METAL_CASES)/cases.patch || [ $$? = 1 ]
 	mv $(METAL_CASES)/cases.patch eco/cases.patch
 
+# ------------------------------------------------------------------------------
+# Metal-only revision: layout
+# ------------------------------------------------------------------------------
+
+# The change request on the routed base: the patched RTL's changed
+# registers and their fan-in cones, mapped to spare cells, connected on the
+# base's final database, and their nets routed with every other net held
+ifeq ($(LEVEL),bmc)
+.PHONY: metal
+
+metal: $(METAL)/final.gds $(METAL)/final.v
+
+METAL_STAMPS        := $(METAL)/stamps
+METAL_PATCH_STAMP   := $(call stamp,patch,$(FINISH_STAMP) $(METAL_PATCHES) flow/level.tcl flow/synth.tcl flow/metal_patch.py,,$(METAL_STAMPS))
+METAL_CONNECT_STAMP := $(call stamp,connect,$(METAL_PATCH_STAMP) flow/metal_connect.tcl,,$(METAL_STAMPS))
+METAL_ROUTE_STAMP   := $(call stamp,route,$(METAL_CONNECT_STAMP) flow/metal_route.tcl flow/metal_splice.py,,$(METAL_STAMPS))
+METAL_FINISH_STAMP  := $(call stamp,finish,$(METAL_ROUTE_STAMP) flow/metal_finish.tcl,,$(METAL_STAMPS))
+CELL_LIB_TT         := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+$(METAL)/logs:
+	mkdir -p $@
+
+$(METAL)/patch.json $(METAL)/connected.odb $(METAL)/routed.def $(METAL)/final.odb $(METAL)/final.gds: private LOGS := $(METAL)/logs
+
+$(METAL)/patch.json: $(METAL_PATCH_STAMP) $(METAL)/synth.v $(BUILD)/synth.v $(BUILD)/final.v | $(METAL)/logs
+	mkdir -p $(METAL)/reports
+	python3 flow/metal_patch.py --base $(BUILD)/final.v --base-synth $(BUILD)/synth.v --patched $(METAL)/synth.v \
+	    --liberty $(CELL_LIB_TT) --out $@ --report $(METAL)/reports/patch.txt
+
+$(METAL)/connected.odb: $(METAL_CONNECT_STAMP) $(METAL)/patch.json $(BUILD)/final.odb | $(METAL)/logs
+	$(call run_openroad,metal_connect)
+
+# Held nets that a new wire cannot clear join the changed nets, in up to
+# four rounds. The routed nets are then spliced into the connected DEF.
+$(METAL)/routed.def: $(METAL_ROUTE_STAMP) $(METAL)/connected.odb flow/metal_splice.py | $(METAL)/logs
+	rm -f $(METAL)/route_scratch.def
+	cp $(METAL)/changed_nets.txt $(METAL)/route_nets.txt
+	for round in 1 2 3 4; do \
+	    $(call run_openroad,metal_route); \
+	    cp $(LOGS)/metal_route.log $(LOGS)/metal_route_$$round.log; \
+	    if [ -f $(METAL)/route_scratch.def ]; then break; fi; \
+	done
+	test -f $(METAL)/route_scratch.def || { echo "metal: held nets still beside new wires after four rounds"; exit 1; }
+	python3 flow/metal_splice.py --connected $(METAL)/connected.def --routed $(METAL)/route_scratch.def \
+	    --nets $(METAL)/routed_nets.txt --out $@
+
+$(METAL)/final.odb: $(METAL_FINISH_STAMP) $(METAL)/routed.def | $(METAL)/logs
+	$(call run_openroad,metal_finish)
+
+$(METAL)/final.def $(METAL)/final.v $(METAL)/scan_chains.txt: $(METAL)/final.odb ;
+
+$(METAL)/final.gds: $(METAL)/final.def $(BUILD)/lib/klayout.lyt | $(METAL)/logs
+	$(call stream_gds,$(METAL))
+endif
+
 early: $(BUILD)/global_place.odb $(LEVEL_TOP)
 	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out build/signoff-early$(if $(filter bmc,$(LEVEL)),,-$(LEVEL_NAME))
 
 # Continuous integration: the model, the bench of every level, and for each
 # level the flow through global placement with its floorplan check and the
-# early constraint check. The three levels' parts run side by side, each on
-# CI_THREADS threads, and the self-test of the early checks follows them.
-CI_THREADS ?= 5
+# early constraint check. The three levels' parts run side by side on
+# CI_THREADS threads each, with the metal-only revision's model and bench on
+# METAL_CI_THREADS, and the self-test of the early checks follows them.
+CI_THREADS       ?= 4
+METAL_CI_THREADS ?= 3
 
 ci:
 	@mkdir -p build
 	status=0; \
 	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(CI_THREADS) ci-one-pipe > build/ci-one-pipe.log 2>&1 & one_pipe=$$!; \
 	$(MAKE) LEVEL=bmc_90 THREADS=$(CI_THREADS) ci-90 > build/ci-90.log 2>&1 & grade_90=$$!; \
+	$(MAKE) LEVEL=bmc THREADS=$(METAL_CI_THREADS) ci-metal > build/ci-metal.log 2>&1 & metal=$$!; \
 	$(MAKE) LEVEL=bmc THREADS=$(CI_THREADS) ci-base || status=1; \
 	wait $$one_pipe || { status=1; tail -n 30 build/ci-one-pipe.log; echo "ci: the derivative's part failed, see build/ci-one-pipe.log"; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN)' build/ci-one-pipe.log; \
 	wait $$grade_90 || { status=1; tail -n 30 build/ci-90.log; echo "ci: the speed grade's part failed, see build/ci-90.log"; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|FOURSTATE)' build/ci-90.log; \
+	wait $$metal || { status=1; tail -n 30 build/ci-metal.log; echo "ci: the metal-only revision's part failed, see build/ci-metal.log"; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF|metal-model)' build/ci-metal.log; \
 	$(MAKE) LEVEL=bmc THREADS=$(THREADS) selftest-early || status=1; \
 	[ $$status = 0 ] && echo "ci: every target passed"; \
 	exit $$status
@@ -553,11 +615,13 @@ ci-one-pipe: bench-one-pipe ci-flow early
 
 ci-90: bench-90 fourstate ci-flow early
 
+ci-metal: metal-model bench-metal
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-level own-checks own-checks-eco check-floorplan-eco check-macros-eco
+.PHONY: signoff signoff-level own-checks own-checks-eco check-floorplan-eco check-macros-eco check-floorplan-final
 
 CHECKS  := $(if $(filter bmc,$(LEVEL)),build/checks,build/checks/$(LEVEL))
 MODES   := func shift capture
@@ -677,6 +741,49 @@ $(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco,bmc_eco))
 endif
 
 ifeq ($(LEVEL),bmc)
+# The base's floorplan check on its final database, where the spare flops
+# hang on the built tree and the stitched chains. It reads a copy without
+# signal wires, as the ECO's does.
+own-checks: check-floorplan-final report-output-slew
+
+check-floorplan-final: $(BUILD)/final.odb
+	mkdir -p $(CHECKS)/floorplan
+	DATABASE=$< COPY=$(CHECKS)/floorplan/placed.odb \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(CHECKS)/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
+	    || { tail -n 20 $(CHECKS)/floorplan/copy.log; exit 1; }
+	DATABASE=$(CHECKS)/floorplan/placed.odb openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
+# The metal-only revision's own checks: the base's on its final database,
+# and the four-state run on its patched RTL
+METAL_CHECKS := $(CHECKS)/bmc_metal
+$(eval $(call own_checks,-metal,$(METAL),$(METAL_CHECKS),bmc,bmc))
+
+.PHONY: own-checks-metal fourstate-metal report-output-slew-metal check-floorplan-metal
+
+own-checks-metal: fourstate-metal report-output-slew-metal check-floorplan-metal
+
+fourstate-metal: $(METAL_SRC)/patched
+	mkdir -p $(METAL_CHECKS)/fourstate-rtl
+	iverilog -g2012 -o $(METAL_CHECKS)/fourstate-rtl/sim -DFUNCTIONAL -DUNIT_DELAY=#1 -s bmc_fourstate_tb \
+	    checks/bmc_fourstate_tb.sv $(filter $(METAL_SRC)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bmc_metal.json"))["files"]))')) \
+	    tb/models/*.v $(FOURSTATE_CELLS) 2> $(METAL_CHECKS)/fourstate-rtl/compile.log \
+	    || { tail -n 20 $(METAL_CHECKS)/fourstate-rtl/compile.log; exit 1; }
+	vvp -n $(METAL_CHECKS)/fourstate-rtl/sim | tee $(METAL_CHECKS)/fourstate-rtl/run.log | grep -E 'FOURSTATE|unknown'
+	grep -q 'FOURSTATE PASS' $(METAL_CHECKS)/fourstate-rtl/run.log
+
+report-output-slew-metal: $(METAL)/final.odb $(METAL_CHECKS)/parasitics/ss_100C_1v60.spef
+	DATABASE=$(METAL)/final.odb SPEF=$(METAL_CHECKS)/parasitics/ss_100C_1v60.spef CORNER=ss_100C_1v60 SDC=$(FUNC_SDC) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/output_slew.tcl > $(METAL_CHECKS)/output_slew.log 2>&1 \
+	    || { tail -n 20 $(METAL_CHECKS)/output_slew.log; exit 1; }
+	grep -E '^largest output slew' $(METAL_CHECKS)/output_slew.log
+
+check-floorplan-metal: $(METAL)/final.odb
+	mkdir -p $(METAL_CHECKS)/floorplan
+	DATABASE=$< COPY=$(METAL_CHECKS)/floorplan/placed.odb \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(METAL_CHECKS)/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
+	    || { tail -n 20 $(METAL_CHECKS)/floorplan/copy.log; exit 1; }
+	DATABASE=$(METAL_CHECKS)/floorplan/placed.odb openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
 # The ECO's floorplan check
 # The floorplan check reads the pin order by a fixed name, so it runs in a
 # folder of its own whose order is the ECO revision's, on the final database

@@ -1,0 +1,79 @@
+# ==============================================================================
+# metal_finish.tcl    Final views and connection table of bmc_metal
+# ==============================================================================
+
+set build   build/bmc_metal
+set reports $build/reports
+set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+set kit   $::env(PDK_ROOT)/sky130A/libs.ref
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+}
+read_def $build/routed.def
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The synthesized cell area, which the base's database carries and a DEF
+# does not
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $build/connected.odb
+set area [odb::dbDoubleProperty_find [[$base_db getChip] getBlock] synth_cell_area_um2]
+odb::dbDoubleProperty_create $block synth_cell_area_um2 [$area getValue]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The SRAM abstracts state no gate area, as in the base's routing stage
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getDefaultAntennaModel] eq "NULL"} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
+        }
+    }
+}
+set antenna_violations [check_antennas -report_file $reports/antennas.rpt]
+if {$antenna_violations} { error "metal: $antenna_violations antenna violations, see $reports/antennas.rpt" }
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+write_db  $build/final.odb.new
+write_def $build/final.def
+write_verilog -remove_cells $fillers $build/final.v
+file rename -force $build/final.odb.new $build/final.odb
+file copy -force build/bmc/scan_chains.txt $build/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Connection table
+# ------------------------------------------------------------------------------
+
+# Each spare that the change took, with the routed length of the net that
+# it drives
+proc routed_length {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+}
+
+set channel [open $reports/connections.txt]
+set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+set table [open $reports/connections_routed.txt w]
+puts $table [format "%-28s %-14s %-34s %-10s %10s" function cell spare cluster wire_um]
+set total 0.0
+foreach row $rows {
+    lassign $row function cell spare cluster
+    set inst [$block findInst $spare]
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : ([$inst findITerm Y] ne "NULL" ? "Y" : "Q")}]]
+    set length [routed_length [$output getNet]]
+    set total [expr {$total + $length}]
+    puts $table [format "%-28s %-14s %-34s %-10s %10.1f" $function $cell $spare $cluster $length]
+}
+puts $table [format "\n%-28s %76.1f" "total" $total]
+close $table
+puts [read [open $reports/connections_routed.txt]]
