@@ -559,16 +559,16 @@ $(METAL)/connected.odb: $(METAL_CONNECT_STAMP) $(METAL)/patch.json $(BUILD)/fina
 	$(call run_openroad,metal_connect)
 
 # Held nets that a new wire cannot clear join the changed nets, in up to
-# four rounds. The routed nets are then spliced into the connected DEF.
+# six rounds. The routed nets are then spliced into the connected DEF.
 $(METAL)/routed.def: $(METAL_ROUTE_STAMP) $(METAL)/connected.odb flow/metal_splice.py | $(METAL)/logs
 	rm -f $(METAL)/route_scratch.def
 	cp $(METAL)/changed_nets.txt $(METAL)/route_nets.txt
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
 	    $(call run_openroad,metal_route); \
 	    cp $(LOGS)/metal_route.log $(LOGS)/metal_route_$$round.log; \
 	    if [ -f $(METAL)/route_scratch.def ]; then break; fi; \
 	done
-	test -f $(METAL)/route_scratch.def || { echo "metal: held nets still beside new wires after four rounds"; exit 1; }
+	test -f $(METAL)/route_scratch.def || { echo "metal: held nets still beside new wires after six rounds"; exit 1; }
 	python3 flow/metal_splice.py --connected $(METAL)/connected.def --routed $(METAL)/route_scratch.def \
 	    --nets $(METAL)/routed_nets.txt --out $@
 

@@ -70,11 +70,19 @@ close $channel
 set new_nets  {}
 set registers {}
 
+# The database keeps bus brackets escaped in instance names
+proc find_instance {name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [[ord::get_db_block] findInst $candidate]
+        if {$inst ne "NULL"} { return $inst }
+    }
+    error "metal: no instance $name in the base"
+}
+
 proc base_iterm {reference} {
     set pin  [lindex [split $reference /] end]
     set name [string range $reference 0 end-[expr {[string length $pin] + 1}]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "metal: no instance $name in the base" }
+    set inst [find_instance $name]
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "metal: no pin $pin on $name" }
     return $iterm
@@ -172,7 +180,7 @@ foreach gate $gates {
     }
 }
 foreach entry [dict get $patch changed] {
-    lappend base_points [centre [$block findInst [dict get $entry instance_in_base]]]
+    lappend base_points [centre [find_instance [dict get $entry instance_in_base]]]
 }
 set patch_centre [mean_point $base_points]
 
@@ -218,7 +226,7 @@ proc gate_target {gate} {
             foreach entry [concat [dict get $::patch changed] [dict get $::patch new]] {
                 if {[dict get $entry d] ne $reference} continue
                 if {[dict exists $entry instance_in_base]} {
-                    lappend points [centre [[ord::get_db_block] findInst [dict get $entry instance_in_base]]]
+                    lappend points [centre [find_instance [dict get $entry instance_in_base]]]
                 } else {
                     lappend points [centre [dict get $::registers [dict get $entry register]]]
                 }
@@ -252,7 +260,13 @@ proc note_net {net} {
     if {$net ne "NULL" && $net ni $::changed_nets} { lappend ::changed_nets $net }
 }
 
+# Spare gates and tie nets are kept from optimization in the base, which
+# odb also holds against any new connection
 proc reconnect {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL"} { $other setDoNotTouch 0 }
+    }
     note_net [$iterm getNet]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
@@ -276,7 +290,7 @@ foreach entry [dict get $patch new] {
     lappend table [list [dict get $entry register] sdfrtp $inst]
 }
 foreach entry [dict get $patch changed] {
-    set inst [$block findInst [dict get $entry instance_in_base]]
+    set inst [find_instance [dict get $entry instance_in_base]]
     reconnect [$inst findITerm D] [resolve [dict get $entry d]]
 }
 

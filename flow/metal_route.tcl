@@ -90,9 +90,11 @@ foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source $sources {
         if {![regexp {^net:(.+)$} $source -> name]} continue
-        set name [string map {\\ ""} $name]
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![dict exists $changed $name] && [$net getSigType] ni {POWER GROUND} && $name ni $released} {
+        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+        if {$net eq "NULL"} { error "$label: no net $name of $reports/${label}_drc.rpt" }
+        set name [$net getName]
+        if {![dict exists $changed $name] && [$net getSigType] ni {POWER GROUND} && $name ni $released} {
             lappend released $name
         }
     }
