@@ -541,7 +541,7 @@ metal: $(METAL)/final.gds $(METAL)/final.v
 METAL_STAMPS        := $(METAL)/stamps
 METAL_PATCH_STAMP   := $(call stamp,patch,$(FINISH_STAMP) $(METAL_PATCHES) flow/level.tcl flow/synth.tcl flow/metal_patch.py,,$(METAL_STAMPS))
 METAL_CONNECT_STAMP := $(call stamp,connect,$(METAL_PATCH_STAMP) flow/metal_connect.tcl,,$(METAL_STAMPS))
-METAL_ROUTE_STAMP   := $(call stamp,route,$(METAL_CONNECT_STAMP) flow/metal_route.tcl flow/metal_splice.py,,$(METAL_STAMPS))
+METAL_ROUTE_STAMP   := $(call stamp,route,$(METAL_CONNECT_STAMP) flow/metal_route.tcl flow/metal_splice.py flow/metal_antenna.tcl,,$(METAL_STAMPS))
 METAL_FINISH_STAMP  := $(call stamp,finish,$(METAL_ROUTE_STAMP) flow/metal_finish.tcl,,$(METAL_STAMPS))
 CELL_LIB_TT         := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
@@ -559,18 +559,28 @@ $(METAL)/connected.odb: $(METAL_CONNECT_STAMP) $(METAL)/patch.json $(BUILD)/fina
 	$(call run_openroad,metal_connect)
 
 # Held nets that a new wire cannot clear join the changed nets, in up to
-# six rounds. The routed nets are then spliced into the connected DEF.
-$(METAL)/routed.def: $(METAL_ROUTE_STAMP) $(METAL)/connected.odb flow/metal_splice.py | $(METAL)/logs
-	rm -f $(METAL)/route_scratch.def
+# six rounds, and the routed nets are spliced into the connected DEF. A net
+# then over the antenna ratio takes a spare diode and is routed again, in up
+# to three passes.
+$(METAL)/routed.def: $(METAL_ROUTE_STAMP) $(METAL)/connected.odb | $(METAL)/logs
 	cp $(METAL)/changed_nets.txt $(METAL)/route_nets.txt
-	for round in 1 2 3 4 5 6; do \
-	    $(call run_openroad,metal_route); \
-	    cp $(LOGS)/metal_route.log $(LOGS)/metal_route_$$round.log; \
-	    if [ -f $(METAL)/route_scratch.def ]; then break; fi; \
+	rm -f $(METAL)/antenna_clean
+	for pass in 1 2 3; do \
+	    rm -f $(METAL)/route_scratch.def; \
+	    for round in 1 2 3 4 5 6; do \
+	        $(call run_openroad,metal_route); \
+	        cp $(LOGS)/metal_route.log $(LOGS)/metal_route_$${pass}_$$round.log; \
+	        if [ -f $(METAL)/route_scratch.def ]; then break; fi; \
+	    done; \
+	    test -f $(METAL)/route_scratch.def || { echo "metal: held nets still beside new wires after six rounds"; exit 1; }; \
+	    python3 flow/metal_splice.py --connected $(METAL)/connected.def --routed $(METAL)/route_scratch.def \
+	        --nets $(METAL)/routed_nets.txt --out $@.new || exit 1; \
+	    mv $@.new $@; \
+	    $(call run_openroad,metal_antenna); \
+	    cp $(LOGS)/metal_antenna.log $(LOGS)/metal_antenna_$$pass.log; \
+	    if [ -f $(METAL)/antenna_clean ]; then break; fi; \
 	done
-	test -f $(METAL)/route_scratch.def || { echo "metal: held nets still beside new wires after six rounds"; exit 1; }
-	python3 flow/metal_splice.py --connected $(METAL)/connected.def --routed $(METAL)/route_scratch.def \
-	    --nets $(METAL)/routed_nets.txt --out $@
+	test -f $(METAL)/antenna_clean || { rm -f $@; echo "metal: antenna violations left after three passes"; exit 1; }
 
 $(METAL)/final.odb: $(METAL_FINISH_STAMP) $(METAL)/routed.def | $(METAL)/logs
 	$(call run_openroad,metal_finish)

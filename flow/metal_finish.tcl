@@ -24,22 +24,6 @@ set area [odb::dbDoubleProperty_find [[$base_db getChip] getBlock] synth_cell_ar
 odb::dbDoubleProperty_create $block synth_cell_area_um2 [$area getValue]
 
 # ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-# The SRAM abstracts state no gate area, as in the base's routing stage
-foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-        if {[$mterm getDefaultAntennaModel] eq "NULL"} {
-            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
-        }
-    }
-}
-set antenna_violations [check_antennas -report_file $reports/antennas.rpt]
-if {$antenna_violations} { error "metal: $antenna_violations antenna violations, see $reports/antennas.rpt" }
-
-# ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 
