@@ -756,12 +756,15 @@ ifeq ($(LEVEL),bmc)
 # signal wires, as the ECO's does.
 own-checks: check-floorplan-final report-output-slew
 
+# The floorplan check of a final database: database, checks folder
+floorplan_final = mkdir -p $(2)/floorplan; \
+    DATABASE=$(1) COPY=$(2)/floorplan/placed.odb \
+        openroad -no_init -no_splash -exit -threads $(THREADS) -log $(2)/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
+        || { tail -n 20 $(2)/floorplan/copy.log; exit 1; }; \
+    DATABASE=$(2)/floorplan/placed.odb openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
 check-floorplan-final: $(BUILD)/final.odb
-	mkdir -p $(CHECKS)/floorplan
-	DATABASE=$< COPY=$(CHECKS)/floorplan/placed.odb \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(CHECKS)/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
-	    || { tail -n 20 $(CHECKS)/floorplan/copy.log; exit 1; }
-	DATABASE=$(CHECKS)/floorplan/placed.odb openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+	$(call floorplan_final,$<,$(CHECKS))
 
 # The metal-only revision's own checks: the base's on its final database,
 # and the four-state run on its patched RTL
@@ -788,11 +791,7 @@ report-output-slew-metal: $(METAL)/final.odb $(METAL_CHECKS)/parasitics/ss_100C_
 	grep -E '^largest output slew' $(METAL_CHECKS)/output_slew.log
 
 check-floorplan-metal: $(METAL)/final.odb
-	mkdir -p $(METAL_CHECKS)/floorplan
-	DATABASE=$< COPY=$(METAL_CHECKS)/floorplan/placed.odb \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(METAL_CHECKS)/floorplan/copy.log checks/placed_copy.tcl > /dev/null \
-	    || { tail -n 20 $(METAL_CHECKS)/floorplan/copy.log; exit 1; }
-	DATABASE=$(METAL_CHECKS)/floorplan/placed.odb openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+	$(call floorplan_final,$<,$(METAL_CHECKS))
 
 # The ECO's floorplan check
 # The floorplan check reads the pin order by a fixed name, so it runs in a

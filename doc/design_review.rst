@@ -281,3 +281,50 @@ run that covers it.
      - Every released statement stays in its scope; new registers lie in new generate scopes, and new statements in branches of a constant condition that elaborate to nothing at the default (Gostyn-BMC Block Specification, section 7.3).
      - comparison of the synthesized netlists at the first RTL change: ``bmc``'s and ``bmc_one_pipe``'s byte-equal to release 1.1's (record of run G01); the release run's comparison of the released levels' final DEFs
      - release run of release 1.2: the final DEFs of ``bmc`` (R17), ``bmc_eco`` (E07) and ``bmc_one_pipe`` (P04) equal release 1.1's
+
+6 Review of the spare cells and the metal-only revision
+=======================================================
+
+The plan of the spare cells and the metal-only revision ``bmc_metal`` (the
+Gostyn-BMC Architecture, section 14) carried five findings. Each is listed
+below with its fix and the test or run that covers it.
+
+.. list-table:: Findings on the spare cells and the metal-only revision
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Final netlist
+   * - M1
+     - serious
+     - The held flag of the delay word had two definitions, one counting only the words that a region sends, so the RTL, the model, the bench and the combiner could each read it differently.
+     - Every epoch end sends all 96 coefficient words and the three delay words. The flag is defined once, as "no pair of the region was stepped", which is when all 32 of its coefficient words in the same stream carry bit 39 (Gostyn-BMC Interface Specification, section 10).
+     - the revision's bench (run M-bench-1): every delay word's flag is checked against its region's 32 words in all twelve runs, and the run ``held`` plays a region half masked and half below the floor, a fully masked region, a region with one stepped pair, freeze set and cleared, the ``ID`` read and a core and a band reset in mid-stream
+     - not yet run: the revision's sign-off, whose ``gatesim`` runs the same bench on its final netlist
+   * - M2
+     - serious
+     - An incremental detailed route on the routed base moves neighbouring nets and clock wires, which the tree's frozen check does not compare.
+     - The ECO routes only the nets whose connections change, with every other net held as special wiring in a scratch session read from DEF, and splices the new wires into the connected DEF. A held net is released only where a new wire cannot clear it. The revision's limits bound ``nets_rerouted``.
+     - the revision's sign-off: ``frozen`` with ``nets_rerouted``, and insertion delay at every corner and mode (own check); trial M00 on run S04's routed base routed 141 nets with every other net held
+     - not yet run: the revision's sign-off
+   * - M3
+     - serious
+     - 2% of the cell area cannot give a cluster within 150 µm of every cell, and spares of the smallest drive would drive long nets near the slew limit.
+     - The clusters cover every point of the rows within 143 µm, on a grid fitted to the core and with clusters added along the macros, 135 clusters of drive-2 gates, with larger clusters beside the control logic (Gostyn-BMC Block Specification, section 8.1).
+     - the floorplan check's spare items (count, reach, keep-outs, clock leaves, resets, chains) on the placed and the tree databases of run S04: passed; its self-test case ``spares``: passed; the revision's slew at ss in its sign-off
+     - not yet run: the floorplan check on the base's final database (``make check-floorplan-final``)
+   * - M4
+     - serious
+     - An own GDS comparison would repeat the command's frozen checks.
+     - The revision's ``[frozen]`` table keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and holds ``met5`` and ``via4``. No own script repeats them.
+     - the revision's sign-off: ``frozen``
+     - not yet run: the revision's sign-off
+   * - M5
+     - serious
+     - A model changed in place behind an option would put a model other than the released one under the released levels' benches.
+     - The model change is a patch in ``eco/`` with the RTL, bench and case changes, applied by make to a copy. ``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` stay as released.
+     - ``make metal-model`` (the patched model's check and cases): passed; the released levels' benches on the released model in CI
+     - not yet run: the release run's comparison of the released levels with release 1.2

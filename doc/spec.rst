@@ -888,44 +888,56 @@ tie nets are kept from optimization; the flops stay free for the tree builder
 and the chains. Every instance is named ``spare_<cluster>_<cell>_<index>``.
 
 Clusters are placed after global placement and fixed before detailed
-placement, on a staggered grid over the core. With a pitch p along the rows
-and rows of clusters p·√3/2 apart, every point lies within p/√3 of a
-grid point, so a pitch of 240 µm gives 138.6 µm. That leaves about 11 µm of
-the 150 µm reach for cells that detailed placement, the clock tree and repair
-add or move later. The rows outside the macros take 3.44 mm² (run S02), and
-each grid point covers 240 x 207.8 µm, which gives about 70 clusters. Grid
-points on a macro or in its 5 µm keep-out are dropped, and every placed cell
-that the grid then leaves farther than 143 µm from a cluster gets a cluster of
-its own, farthest first. These fall along the macro edges, in the strip west
-of the snapshot column and in the channels. The table below gives the count
-of run S02.
+placement. Every point of the rows outside the macros must lie within 143 µm
+of a cluster's centre, which leaves 7 µm of the 150 µm reach for a cell's
+own extent. Covering the cells of global placement alone is not enough: in
+run S03 repair put a buffer in the channel between ``u_snap1`` and
+``u_snap3``, where global placement had left no cell, 331 µm from the nearest
+cluster.
 
-.. list-table:: Spare clusters of run S02
+The clusters stand first on a staggered grid. With a pitch p along a row of
+clusters and rows p·√3/2 apart, every point lies within p/√3 of a grid
+point, so a pitch of 240 µm gives 138.6 µm. The grid is fitted to the core
+with its outer rows and columns 60 µm inside the edges, which gives 10 rows
+200.6 µm apart and 14 columns 227.9 µm apart, and each shifted row gains a
+point at each end. The rows outside the macros take 3.44 mm² (run S04), so
+an unbroken grid over them would take about 70 clusters. The macros break
+it: grid points on a macro or in its 5 µm keep-out are dropped, and the
+strips along the macro edges, the 66.46 µm channels between the snapshot
+buffers and the strip west of them are then out of reach. Every point of the
+rows still farther than 143 µm gets a cluster where it covers most of the
+uncovered points near it, farthest first. The table below gives
+the count of run S04.
+
+.. list-table:: Spare clusters of run S04
    :header-rows: 1
 
    * - Kind
      - Clusters
      - Cells
    * - Grid
-     - 67
-     - 1,072
+     - 90
+     - 1,440
    * - Beside the register block, the sequencer and the updater
      - 3
      - 96
    * - In the channels between the work banks
-     - 3
-     - 42
-   * - Reach
-     - 27
-     - 432
+     - 6
+     - 84
+   * - Reach, along the macros and in the snapshot channels
+     - 36
+     - 576
    * - Total
-     - 100
-     - 1,642
+     - 135
+     - 2,196
 
 The three control clusters carry the mix twice and stand at the centres of the
 registers of ``u_regs``, ``u_sequencer`` and ``u_updater``, where late fixes
-most often fall. The 100 clusters take 17,188 µm², 4.6% of the placed cell
-area of run S02, against the plan's 3% at 135 µm² a cluster.
+most often fall. Four clusters, those near the capture logic, hold
+``clk_band`` flops. The 135 clusters take 22,889 µm², 6.0% of the placed cell
+area of run S04. The plan's 100 clusters and 3% counted the area of the rows
+alone, which the strips along the macros defeat, and cells of drive
+strength 1. The floorplan check holds the count to 125 to 145.
 
 The vertical channels between the work banks (x from 1,488.56 to
 1,613.68 µm, between ``u_work00`` and ``u_work01`` and between ``u_work10``
@@ -935,8 +947,8 @@ holds no flops, so that no clock, reset or scan wire crosses the channel's
 middle. Every other cluster keeps out of both channels and out of the soft
 blockages at the channel mouths.
 
-The floorplan check holds the count (90 to 110), the reach of every placed
-standard cell (at most 150 µm), the keep-outs and channel middles, and traces
+The floorplan check holds the count, the reach of every placed standard
+cell (at most 150 µm), the keep-outs and channel middles, and traces
 each spare flop's clock pin through buffers and inverters to its clock pin,
 its reset to a net of its own domain's registers and, once the chains are
 stitched, its scan input to the chain.

@@ -501,3 +501,69 @@ the last column.
      - clean
      - 409,580
      - ``release-1.2.rst``
+   * - S01 base with 100 spare clusters of sdfrtp_2 flops
+     - 3a2e3b5
+     - scan stage, stopped: repair sized four fixed spare flops up over their neighbours (DPL-0033)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``spares.rst``
+   * - S02 base with sdfrtp_4 spare flops
+     - 6dcf9fb
+     - clock tree, stopped at routing: clk_core 3.683 ns mean, 3.818 ns largest at ss
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``spares.rst``
+   * - S03 spare flops in regions of their own
+     - db815a6
+     - clock tree, stopped at routing: clk_core 3.206 ns mean, 3.337 ns largest at ss; a repair buffer 331.2 µm from any cluster
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``spares.rst``
+   * - S04 base with 135 spare clusters covering the rows
+     - 22c2771
+     - routed, in the routed repair's first round when this table was written; clk_core 3.147 ns mean, 3.316 ns largest at ss after the tree
+     - 2,196 spare cells in 135 clusters
+     - +0.478 / +2.919 after routing, global-route parasitics
+     - not recorded
+     - −0.178 at ff after routing, global-route parasitics, before hold repair
+     - 0
+     - 0 after routing
+     - 498,248 after routing, report_design_area less the macros
+     - ``spares.rst``
+   * - S05 repeaters on the spare legs
+     - 23df5f4 on S04's scan database
+     - clock tree, stopped: clk_core 3.137 ns mean, 3.505 ns largest at ss
+     - as S04
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - as S04
+     - ``spares.rst``
+   * - M00 metal-only fix, trial on S04's routed database
+     - 01a6b03 to a87cc62, by hand
+     - patch, connection and routing of the changed nets; one released net over the antenna ratio
+     - 57 gates and 3 flops of the spares
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 in the scratch session
+     - no cell added
+     - ``metal.rst``

@@ -1,0 +1,63 @@
+.. ==============================================================================
+.. metal.rst    Trial M00 of the metal-only fix on run S04's routed base
+.. ==============================================================================
+
+==========================================
+Trial M00: Metal-Only Fix on a Routed Base
+==========================================
+
+The scripts of ``make metal`` were first run by hand on run S04's routed
+database (``route.odb``, before the routed repair and fill), with S04's
+synthesis and the patched RTL's own synthesis, to try each step before the
+base's final database existed. No sign-off check was run on the result.
+
+1. Patch
+========
+
+``flow/metal_patch.py`` found the six registers that the change request
+touches and no other, and mapped their cones onto the spare cell types:
+
+.. code-block:: text
+
+   Changed registers                                     patterns differing
+     u_regs.response_data[0]                                   47
+     u_regs.response_data[1]                                   47
+     u_updater.coef_data[39]                                  299
+   New registers                                         clock      reset   value
+     u_updater.region_held[0]                            clk_core   core    0
+   Cone          26 cells of the patched netlist between 51 cut nets and 6 D inputs
+   Gates         57, of 57 by 'single' (tried single 57, double 59, reduced 57)
+
+The 57 gates are 25 ``nand2_2``, 12 ``inv_2``, 9 ``a21oi_2``, 7 ``o21ai_2``
+and 4 ``nor2_2``. The two bits of the ``ID`` read take most of them, since
+synthesis folds the constant into the read multiplexer. The connection step
+gave the 57 gates and 3 flops spares in 11 clusters, 28 of them in the two
+control clusters beside the register block and the updater, and listed 118
+nets whose connections changed.
+
+2. Routing
+==========
+
+The first trial of the routing step found no instance whose bus brackets
+the database keeps escaped, and odb refused to connect the spares, which the
+base keeps from optimization (``ODB-0370``). Both were fixed in the scripts.
+
+With every other net held as special wiring, each round of the routing step
+took about 4 minutes on 4 threads, most of it in pin access over the whole
+block. Violations beside held nets released 7, 2, 3, 7 and 2 of them in
+five rounds, and the sixth routed all 139 with no violation. Two nets
+were then over the antenna ratio, a new flop's data net and a released reset
+net of the spare flops, and each took a spare diode. The reset net, about
+1 mm long, broke the ratio at another spare flop's reset pin after each of
+two more passes, at a diode 33, 190 and then 204 µm from the pin; the
+router's jumper repair in the scratch session found the violation but
+inserted no jumper.
+
+3. Left open
+============
+
+The spliced DEF kept every held net's wires: the ``frozen`` check of an
+earlier trial of the same method, 20 nets of release 1.2's base destroyed and
+routed again, passed with ``nets_rerouted`` at 11 and no cell changed. No
+timing, hold or equivalence check was run on M00, and the antenna
+violation of the released reset net was left.

@@ -11,7 +11,9 @@ SRAM macros and about 39,600 standard cells, clocked at 75 MHz (core) and
 with two butterfly pipes, its port-retargeting ECO `bmc_eco`, the
 one-pipe derivative `bmc_one_pipe`, which has eight macros and half the
 throughput on 83% of the die area, and the speed grade `bmc_90`, the base
-with its core clock at 90 MHz (section "Speed grade at 90 MHz").
+with its core clock at 90 MHz (section "Speed grade at 90 MHz"). Release
+1.3, in progress, adds spare cells to the base and a fifth level, the
+metal-only revision `bmc_metal` (section "Release 1.3 in progress").
 
 ![Routed block](runs/route.png)
 
@@ -45,6 +47,50 @@ all covered, from `GRADE`) and the bench's simulation time differ
 README and the documents, and change no input of a flow stage or of a
 sign-off check. Release 1.1 was commit 70f646c (run R16), release 1.0
 commit d84ed64 (runs R14 and R15).
+
+## Release 1.3 in progress
+
+Release 1.3 is not signed off, and release 1.2 above remains the release.
+The work of release 1.3 in the tree so far is listed below.
+
+- The base carries 135 spare clusters, placed after global placement and
+  fixed before detailed placement, each with two scan flops, drive-2 gates,
+  a delay cell, a diode and a tie cell (section 8.1 of the Gostyn-BMC Block
+  Specification), and drives every output from a buffer at its pin. The
+  floorplan check counts the clusters, measures their reach over every
+  placed cell, holds them out of the macro keep-outs and the middle of the
+  work-bank channels, and traces the spare flops' clock leaves, resets and
+  chains; its self-test gains the case `spares`.
+- The metal-only revision's change request (section 10 of the Gostyn-BMC
+  Interface Specification) is a patch of the RTL, the model, the cases and
+  the bench in `eco/`, which `make metal-src` applies to a copy. Its bench
+  passes its twelve runs, with 99.6% of lines and 98.9% of branches covered
+  and the base's five mutant survivors (runs M-bench-1 and M-mut-1, section
+  9 of the Gostyn-BMC Verification Plan).
+- `make metal` maps the patched RTL's changed cones onto spare cells of the
+  routed base, connects them, routes the changed nets with every other net
+  held as routed, repairs antennas with spare diodes and writes the views.
+- CI runs the metal-only revision's model check and bench as a fourth part.
+
+Runs S01 to S05 (`runs/spares.rst`) built the base with spares. The spare
+flops first stretched the clock tree (S02) and a repair buffer stood out of
+reach of every cluster (S03). S04 placed the clusters as now, passed every
+spare item of the floorplan check on its placed and tree databases, and
+kept clk_core at 3.147 ns mean and 3.316 ns largest at ss after the tree
+stage. Its routing took 44 min against 19 in release 1.2, and the routed
+repair's first round over an hour, because the repair split 23 spare
+branch legs over the slew limit; repeaters on those legs at the tree stage
+(S05) took the largest clk_core arrival to 3.505 ns, over the 3.5 ns cap,
+and were taken out again. The scripts of `make metal` were tried on S04's
+routed database (trial M00, `runs/metal.rst`): 57 gates and 3 flops in 11
+clusters, 141 nets routed with the rest held, and one released reset net
+still over the antenna ratio after three diode passes.
+
+Not done: a routed base with spares through the routed repair, and so the
+sign-off of `bmc`, `bmc_eco` and `bmc_metal`, their own checks and views,
+the release run of all five levels, and the integration notes of the spares
+and the metal-only revision. `bmc_one_pipe` and `bmc_90` were not rebuilt;
+the flow changes of release 1.3 act on the base alone.
 
 ## Targets and results
 
@@ -194,7 +240,9 @@ Open:
   is far from its pin, so it runs until a round changes nothing; at the
   ports `scripts/output_slew.tcl` reads 0.519 ns at most (`coef_data[46]`,
   R16). The derivative drives every output from a buffer at its pin, and
-  reads 0.117 ns at most (P03), but the base was left as released;
+  reads 0.117 ns at most (P03). The base of release 1.3 does so too, but
+  none of its runs has reached the routed repair's end;
+- the items of section "Release 1.3 in progress" that are not done;
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
@@ -231,8 +279,11 @@ The flow is driven by make, one stage a target, each saving a database under
     make bench-one-pipe              # the derivative's design check and bench
     make bench-90                    # the speed grade's design check and bench
     make eco                         # the ECO revision from the routed base
-    make metal-model                 # the metal-only revision's model check and cases
+    make metal-src                   # the metal-only revision's patched sources
+    make metal-model                 # its model check and cases
     make metal-cases                 # its eco/cases.patch from eco/model.patch
+    make bench-metal                 # its design check and bench
+    make metal                       # its layout on the routed base
     make views                       # hand-off views of every level
     make signoff                     # every level's sign-off and own checks
     make signoff RELEASE=1           # the same under the release bars
@@ -247,26 +298,30 @@ Beside them on 7 threads the speed grade reached its GDS in 55 min (routing
 19 min; the derivative then reached its GDS in 39 min, and its `signoff`
 run took 15 min. `make views` took 9 min for the four levels.
 
-Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side on
-5 threads each. The base's part runs the model check, the four-state run,
+Tests: CI runs `make ci` (through `.ci/run`), in four parts side by side,
+the three levels' on 4 threads each and the metal-only revision's on 3. The
+base's part runs the model check, the four-state run,
 `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with its floorplan check and
-`signoff run --early` on the placed database; the derivative's runs
-`signoff run --only lock,design,bench`, its flow through global placement
-with its floorplan check and `signoff run --early`; the speed grade's runs
-the same with its own four-state run. The self-test of the checks that need
-no routed database follows, with the derivative's and the speed grade's
-floorplan and four-state cases among its seven. The model check writes the
-generated cases to `build/model/cases` and compares them with `tests/cases`,
-which the other parts' lock checks read at the same time. From a clean
-clone of commit 33a7fc1, the release 1.2 records, with an empty HOME it
-passed in 12 min 26 s (746 s).
+flow through global placement, which places the spare clusters, with its
+floorplan check and `signoff run --early` on the placed database; the
+derivative's runs `signoff run --only lock,design,bench`, its flow through
+global placement with its floorplan check and `signoff run --early`; the
+speed grade's runs the same with its own four-state run; the metal-only
+revision's runs `make metal-model` and
+`signoff run signoff/bmc_metal.toml --only lock,design,bench` on the patched
+copy. The self-test of the checks that need no routed database follows,
+with the spare case and the derivative's and the speed grade's floorplan and
+four-state cases among its eight. The model check writes the generated
+cases to `build/model/cases` and compares them with `tests/cases`, which the
+other parts' lock checks read at the same time. From a clean clone of
+commit a87cc62 with an empty HOME it passed in 13 min 50 s (830 s), with the
+base's routed repair of run S04 on 8 threads beside it.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make
-and Python 3 with NumPy. It uses sky130A's sky130_fd_sc_hd cells and
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make,
+GNU patch and Python 3 with NumPy. It uses sky130A's sky130_fd_sc_hd cells and
 sky130_sram_macros from `$PDK_ROOT`. `build/` may be a link to a cache folder;
 every result rebuilds from the committed files.
 
@@ -282,7 +337,8 @@ others can be given on the make command line.
 | `LEVEL` | the Makefile and `flow/level.tcl`, which build under `build/LEVEL` | `bmc` by default, `bmc_one_pipe` or `bmc_90` |
 | `RELEASE` | `make signoff`, where `RELEASE=1` gives every sign-off run the release bars | unset by default |
 | `ONE_PIPE_THREADS` | `make signoff`, for the speed grade's and then the derivative's part beside the base's | 7 by default |
-| `CI_THREADS` | `make ci`, for each of the three levels' parts, which run side by side | 5 by default |
+| `CI_THREADS` | `make ci`, for each of the three levels' parts, which run side by side | 4 by default |
+| `METAL_CI_THREADS` | `make ci`, for the metal-only revision's part beside them | 3 by default |
 | `BUILD`, `ECO`, `ONE_PIPE`, `GRADE_90`, `PARASITICS`, `WORK` | `checks/selftest.sh`, for the build folders and parasitics that it copies and the folder it works in | set by the self-test targets, or folders under `build/` |
 | `BMC_MODEL_FAULT` | `model/check_model.py`, which injects the named error to show the check failing | unset by default |
 
