@@ -80,6 +80,22 @@ global_route -congestion_iterations 50 -verbose -congestion_report_file $reports
 # one that only moving that net can clear
 detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter 16 -verbose 1
 
+# Antennas are first repaired by routing alone, with jumpers to the next
+# layer up on the changed nets. The held nets are special, so no jumper
+# touches them.
+foreach sram $srams {
+    foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getDefaultAntennaModel] eq "NULL"} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
+        }
+    }
+}
+if {[check_antennas]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 1
+    detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter 16 -verbose 1
+}
+
 # A held net that a new wire cannot clear joins the changed nets, and make
 # runs this script again
 set violations 0
