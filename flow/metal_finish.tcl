@@ -41,7 +41,19 @@ file copy -force build/bmc/scan_chains.txt $build/scan_chains.txt
 # it drives
 proc routed_length {net} {
     set wire [$net getWire]
-    return [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+    if {$wire eq "NULL"} { return 0.0 }
+    set path    [odb::dbWirePath]
+    set segment [odb::dbWirePathShape]
+    set paths   [odb::dbWirePathItr]
+    set length  0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $segment]} {
+            set shape [$segment cget -shape]
+            if {![$shape isVia]} { incr length [expr {max([$shape getDX], [$shape getDY])}] }
+        }
+    }
+    return [expr {$length / double($::dbu)}]
 }
 
 set channel [open $reports/connections.txt]
