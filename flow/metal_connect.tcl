@@ -302,11 +302,42 @@ set list [open $build/changed_nets.txt w]
 foreach net $changed_nets { puts $list [$net getName] }
 close $list
 
+# Each gate's function is the registers whose next state its output reaches
+set inputs_of {}
+foreach gate $gates {
+    dict for {pin reference} [dict get $gate pins] {
+        if {$pin ni {X Y} && [string match new:* $reference]} { dict lappend inputs_of $reference [dict get $gate name] }
+    }
+}
+set outputs {}
+foreach gate $gates {
+    dict for {pin reference} [dict get $gate pins] {
+        if {$pin in {X Y}} { dict set outputs [dict get $gate name] $reference }
+    }
+}
+proc reached {reference} {
+    set found {}
+    foreach entry [concat [dict get $::patch changed] [dict get $::patch new]] {
+        if {[dict get $entry d] eq $reference} { lappend found [dict get $entry register] }
+    }
+    if {[dict exists $::inputs_of $reference]} {
+        foreach gate [dict get $::inputs_of $reference] { lappend found {*}[reached [dict get $::outputs $gate]] }
+    }
+    return [lsort -unique $found]
+}
+proc short_name {register} { return [regsub {^u_[a-z]+\.} $register {}] }
+
 set report [open $reports/connections.txt w]
-puts $report [format "%-28s %-14s %-34s %s" function cell spare cluster]
+puts $report [format "%-8s %-14s %-26s %-10s %s" gate cell spare cluster function]
 foreach row $table {
-    lassign $row function cell inst
-    puts $report [format "%-28s %-14s %-34s %s" $function $cell [$inst getName] spare_[lindex [split [$inst getName] _] 1]]
+    lassign $row name cell inst
+    if {[dict exists $outputs $name]} {
+        set function "next state of [join [lmap register [reached [dict get $outputs $name]] { short_name $register }] {, }]"
+    } else {
+        set function "register [short_name $name]"
+        set name -
+    }
+    puts $report [format "%-8s %-14s %-26s %-10s %s" $name $cell [$inst getName] spare_[lindex [split [$inst getName] _] 1] $function]
 }
 close $report
 puts "metal: [llength $table] spares connected, [llength $changed_nets] nets to route"

@@ -60,16 +60,17 @@ set channel [open $reports/connections.txt]
 set rows [lrange [split [string trim [read $channel]] \n] 1 end]
 close $channel
 set table [open $reports/connections_routed.txt w]
-puts $table [format "%-28s %-14s %-34s %-10s %10s" function cell spare cluster wire_um]
+puts $table [format "%-8s %-14s %-26s %-10s %8s  %s" gate cell spare cluster wire_um function]
 set total 0.0
 foreach row $rows {
-    lassign $row function cell spare cluster
+    set function [lrange $row 4 end]
+    lassign $row gate cell spare cluster
     set inst [$block findInst $spare]
     set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : ([$inst findITerm Y] ne "NULL" ? "Y" : "Q")}]]
     set length [routed_length [$output getNet]]
     set total [expr {$total + $length}]
-    puts $table [format "%-28s %-14s %-34s %-10s %10.1f" $function $cell $spare $cluster $length]
+    puts $table [format "%-8s %-14s %-26s %-10s %8.1f  %s" $gate $cell $spare $cluster $length $function]
 }
-puts $table [format "\n%-28s %76.1f" "total" $total]
+puts $table [format "\n%-61s %8.1f" "total" $total]
 close $table
 puts [read [open $reports/connections_routed.txt]]
