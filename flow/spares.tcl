@@ -269,6 +269,10 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+# A control cluster's second set of cells shares the first set's tie cell,
+# since two tie cells on one net would be two drivers
+set second_rows [lmap cells $spare_rows { regsub -all {site conb_1 site ?} $cells {} }]
+
 # A cluster in a dense channel stands against one of its sides, without
 # flops; every other cluster keeps out of the channels
 set channel_rows [lmap cells $spare_rows { lsearch -all -inline -not -glob $cells sdfrtp_* }]
@@ -285,7 +289,7 @@ proc spare_cluster {x y kind} {
         add_cluster $x $y $::channel_rows channel
     } else {
         set ::kept_clear $::channel_boxes
-        set rows [expr {$kind eq "control" ? [concat $::spare_rows $::spare_rows] : $::spare_rows}]
+        set rows [expr {$kind eq "control" ? [concat $::spare_rows $::second_rows] : $::spare_rows}]
         add_cluster $x $y $rows $kind
     }
 }
