@@ -473,7 +473,10 @@ def base_candidates(base, values_base, stimulus):
             continue
         name, pin = driver
         cell_type = base.cells[name][0]
-        rank = (2 if CLOCK_CELLS.search(cell_type) else 1 if BUFFER_CELLS.search(cell_type) else 0, name)
+        # A register's output comes first: a rarely enabled register's next
+        # state agrees with its output on almost every pattern, and trial
+        # M00 cut the ID read at such a multiplexer, which equivalence failed
+        rank = (-1 if name in base.registers else 2 if CLOCK_CELLS.search(cell_type) else 1 if BUFFER_CELLS.search(cell_type) else 0, name)
         reference = f"{name}/{pin}"
         current = candidates.get(value)
         if current is None or rank < current[0]:
@@ -743,7 +746,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--report")
     parser.add_argument("--check", metavar="PATCH", help="check a written patch instead of making one")
-    parser.add_argument("--patterns", type=int, default=16384)
+    parser.add_argument("--patterns", type=int, default=65536)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--yosys", default=shutil.which("yosys") or "yosys")
     parser.add_argument("--keep", metavar="FOLDER", help="keep the cone and its mappings in this folder")
