@@ -209,6 +209,7 @@ set pin_inset   15.0
 set region_size 100
 set branches    {}
 set spare_branches {}
+set spare_repeaters 0
 set tree_nets   {}
 set fixed       {}
 
@@ -310,6 +311,29 @@ foreach clock {clk_core clk_band} {
             pad_pin [lindex $loads 0] 1
         }
         if {[llength $loads] > 1} { build_leaves [[$branch findITerm X] getNet] $loads $name }
+
+        # A spare branch's legs reach across the core. In run S04 the routed
+        # repair split 23 of them over the slew limit, and its router then
+        # took over an hour; a repeater every 600 um (run S05) took the
+        # farthest spare flops past the insertion cap. Each leg gets one
+        # clock buffer for every full millimetre, evenly on its line.
+        if {[dict exists $spare_branches $branch]} {
+            set branch_net [[$branch findITerm X] getNet]
+            lassign [pin_centre [$branch findITerm X]] bx by
+            foreach leg [$branch_net getITerms] {
+                if {![$leg isInputSignal]} continue
+                lassign [pin_centre $leg] lx ly
+                set count [expr {int(hypot($lx - $bx, $ly - $by) / 1000.0)}]
+                set loads [list $leg]
+                for {set k $count} {$k >= 1} {incr k -1} {
+                    set x [expr {$bx + ($lx - $bx) * $k / ($count + 1.0)}]
+                    set y [expr {$by + ($ly - $by) * $k / ($count + 1.0)}]
+                    set repeater [buffer_loads $branch_net $loads $clock_buffer ${name}_repeater_[incr spare_repeaters] $x $y]
+                    dict set fixed $repeater 1
+                    set loads [list [$repeater findITerm A]]
+                }
+            }
+        }
         puts [format "branch %-18s %4d loads toward (%.0f, %.0f): %s" $name [llength $loads] \
             [expr {$centre_x + $toward_x}] [expr {$centre_y + $toward_y}] [[[lindex $loads 0] getInst] getName]]
         incr index

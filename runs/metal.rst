@@ -53,11 +53,39 @@ two more passes, at a diode 33, 190 and then 204 µm from the pin; the
 router's jumper repair in the scratch session found the violation but
 inserted no jumper.
 
-3. Left open
+3. Sign-off checks on M00
+=========================
+
+``signoff run signoff/bmc_metal.toml --only frozen,equiv,structure`` ran on
+M00 in a scratch copy of the project, with S04's routed database as the
+start:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 71 s
+   FAIL  equiv        5 of 6 items passed, 76 s
+           fail registers: 2 of 4335 registers' next states differ from the synthesised netlist: u_regs.response_data[0], u_regs.response_data[1]
+   FAIL  structure    5 of 6 items passed, 16 s
+           fail drivers: 3 nets with drivers that can fight ...: spare_000_low, spare_001_low, spare_002_low
+
+The ``frozen`` check passed with no cell added, removed, resized or moved,
+and ``nets_rerouted`` was 142, exactly the nets that the routing step routed,
+so every held net kept its wires. The new flags and bit 39 of the stream
+were proved equal to the patched RTL's synthesis on spare flops. The
+structure failure is the base's (``runs/spares.rst``, section 4).
+
+The two bits of the ``ID`` read were wrong. The patch had cut their cones at
+``_57180_/X`` and seven other outputs of multiplexers that give the next
+state of rarely written registers (``epoch_length_register[1]``, the masks,
+``power_floor`` and ``step``). With the write enable almost never set, each
+agreed with its register's output on all 16,384 patterns, and the patch's
+own re-simulation passed. With 262,144 patterns the cut points moved to the
+registers' outputs. The patch now takes a register's output first among nets
+of equal value and simulates 65,536 patterns by default; both 16,384 and
+65,536 patterns then gave the same 44 cut points, and 57 gates.
+
+4. Left open
 ============
 
-The spliced DEF kept every held net's wires: the ``frozen`` check of an
-earlier trial of the same method, 20 nets of release 1.2's base destroyed and
-routed again, passed with ``nets_rerouted`` at 11 and no cell changed. No
-timing, hold or equivalence check was run on M00, and the antenna
-violation of the released reset net was left.
+No timing or hold check was run on M00, and the antenna violation of the
+released reset net was left.

@@ -90,6 +90,20 @@ of the floorplan check on its placed and its tree databases. Routing took
 routed repair's first round took over an hour, with 12,206 router violations
 after its first pass against 1,338 in R17.
 
+The logic checks of the sign-off were run on S04's routed database before
+its repair (``signoff run --only equiv,structure,crossings``, by hand, in a
+scratch copy of the project). Equivalence with the synthesized netlist and
+the crossings passed with the 264 spare flops in the chains, and the
+structure check failed on the three control clusters alone:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 16 s
+           fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": spare_000_low, spare_001_low, spare_002_low
+
+A control cluster carries the mix twice, and so carried two tie cells on one
+tie net. Its second set of cells now shares the first set's tie cell.
+
 5. Run S05: repeaters on the spare legs
 =======================================
 
