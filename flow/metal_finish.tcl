@@ -63,7 +63,7 @@ set table [open $reports/connections_routed.txt w]
 puts $table [format "%-8s %-14s %-26s %-10s %8s  %s" gate cell spare cluster wire_um function]
 set total 0.0
 foreach row $rows {
-    set function [lrange $row 4 end]
+    set function [join [lrange $row 4 end]]
     lassign $row gate cell spare cluster
     set inst [$block findInst $spare]
     set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : ([$inst findITerm Y] ne "NULL" ? "Y" : "Q")}]]

@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. metal.rst    Trial M00 of the metal-only fix on run S04's routed base
+.. metal.rst    Trials M00 and M01 of the metal-only fix
 .. ==============================================================================
 
-==========================================
-Trial M00: Metal-Only Fix on a Routed Base
-==========================================
+====================================================
+Trials M00 and M01: Metal-Only Fix on a Routed Base
+====================================================
 
 The scripts of ``make metal`` were first run by hand on run S04's routed
 database (``route.odb``, before the routed repair and fill), with S04's
@@ -84,8 +84,36 @@ registers' outputs. The patch now takes a register's output first among nets
 of equal value and simulates 65,536 patterns by default; both 16,384 and
 65,536 patterns then gave the same 44 cut points, and 57 gates.
 
-4. Left open
+4. Trial M01
 ============
 
-No timing or hold check was run on M00, and the antenna violation of the
-released reset net was left.
+M01 ran the same steps on the same database with the corrected patch, by a
+script that follows ``make metal``: 57 gates and 3 flops, 118 nets
+connected, five rounds of routing that released 23 held neighbours, and
+three antenna passes. The sign-off checks then gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 36 s
+   PASS  frozen       9 of 9 items passed, 54 s
+   FAIL  structure    5 of 6 items passed, 14 s
+           fail drivers: 3 nets with drivers that can fight ...: spare_000_low, spare_001_low, spare_002_low
+
+The fix on spare cells is equivalent to the patched RTL's synthesis, with
+the three flags on spare flops and both bits of the ``ID`` read, and no cell
+was added, removed, resized or moved. ``nets_rerouted`` was 140 of the 141
+nets routed, which sets the revision's bound at 160. The structure failure
+is again the base's.
+
+The released reset net of the spare flops, about 1 mm of met1 and met2,
+still broke the antenna ratio at a spare flop's reset pin after the third
+pass, and a new flop's output, on the scan chain, at a register's scan input;
+each pass moved the violation to another pin of the net.
+
+5. Left open
+============
+
+No timing or hold check was run on M00 or M01, and the antenna violations of
+section 4 were left. A held net released for a spacing violation should not
+be a long net of many pins, or its antenna repair should keep the old
+route's layer order.

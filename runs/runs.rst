@@ -567,3 +567,25 @@ the last column.
      - 0 in the scratch session
      - no cell added
      - ``metal.rst``
+   * - M01 metal-only fix, second trial on S04's routed database
+     - 297adf7 and 57569d8, by hand
+     - patch, connection, routing and three antenna passes; sign-off ``equiv`` and ``frozen`` pass, ``structure`` fails on the base's tie nets
+     - 57 gates and 3 flops of the spares, and 5 spare diodes
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 in the scratch session; two nets over the antenna ratio
+     - no cell added
+     - ``metal.rst``
+   * - S06 one repeater a millimetre on the spare legs
+     - 180b1d4
+     - clock tree: clk_core 3.181 ns mean, 3.583 ns largest at ss, over the cap; then routing
+     - 2,196 spare cells in 135 clusters
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``spares.rst``

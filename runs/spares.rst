@@ -117,3 +117,16 @@ target of 3.155 ns, and the largest clk_core arrival at 3.505 ns, over the
 3.5 ns cap, so the run was stopped there and the repeaters were taken out.
 The spare flops' tree is open: the next base needs the legs short enough for
 the routed repair and the spare flops within the cap.
+
+6. Run S06: one repeater a millimetre
+=====================================
+
+S06 started from the RTL with the control clusters' single tie cell and gave
+each spare leg one clock buffer for every full millimetre. After the tree
+stage clk_core read 3.181 ns mean and 3.583 ns largest at ss, over the 3.5 ns
+cap. The largest arrivals lie inside spare branches whose legs differ: in
+branch 87 a leg of just over 1 mm took a repeater and its neighbour just
+under 1 mm did not, and the branch's leaves spread from 3.074 to 3.566 ns
+around a mean that the balancing held at the registers' target of 3.266 ns.
+The spare flops' tree therefore needs its legs balanced leaf by leaf, or
+regions of one cluster each; neither was tried.

@@ -72,25 +72,33 @@ The work of release 1.3 in the tree so far is listed below.
   held as routed, repairs antennas with spare diodes and writes the views.
 - CI runs the metal-only revision's model check and bench as a fourth part.
 
-Runs S01 to S05 (`runs/spares.rst`) built the base with spares. The spare
-flops first stretched the clock tree (S02) and a repair buffer stood out of
-reach of every cluster (S03). S04 placed the clusters as now, passed every
-spare item of the floorplan check on its placed and tree databases, and
-kept clk_core at 3.147 ns mean and 3.316 ns largest at ss after the tree
-stage. Its routing took 44 min against 19 in release 1.2, and the routed
-repair's first round over an hour, because the repair split 23 spare
-branch legs over the slew limit; repeaters on those legs at the tree stage
-(S05) took the largest clk_core arrival to 3.505 ns, over the 3.5 ns cap,
-and were taken out again. The scripts of `make metal` were tried on S04's
-routed database (trial M00, `runs/metal.rst`): 57 gates and 3 flops in 11
-clusters, 141 nets routed with the rest held, and one released reset net
-still over the antenna ratio after three diode passes.
+Runs S01 to S06 (`runs/spares.rst`) built the base with spares, and none
+has yet passed the routed repair. The spare flops first stretched the clock
+tree (S02), and a repair buffer stood out of reach of every cluster (S03).
+S04 placed the clusters as now, passed every spare item of the floorplan
+check on its placed and tree databases, and kept clk_core at 3.147 ns mean
+and 3.316 ns largest at ss after the tree stage. The logic checks of the
+sign-off on its routed database passed equivalence and crossings and failed
+the structure check on two tie cells in each control cluster, since fixed.
+Its routing took 44 min against 19 in release 1.2, and the routed repair,
+which split 23 long legs of the spare branches over the slew limit, left
+123 router violations after 43 passes, so it was stopped. Repeaters on the
+spare legs at the tree stage took the largest clk_core arrival over the
+3.5 ns cap: 3.505 ns with one every 600 µm (S05) and 3.583 ns with one a
+millimetre (S06), where legs with and without a repeater share a branch.
+The spare flops' tree is the open problem of the base.
 
-Not done: a routed base with spares through the routed repair, and so the
-sign-off of `bmc`, `bmc_eco` and `bmc_metal`, their own checks and views,
-the release run of all five levels, and the integration notes of the spares
-and the metal-only revision. `bmc_one_pipe` and `bmc_90` were not rebuilt;
-the flow changes of release 1.3 act on the base alone.
+The scripts of `make metal` were tried by hand on S04's routed database
+(trials M00 and M01, `runs/metal.rst`). M00 mapped the change onto 57 gates
+and 3 flops in 11 clusters and routed the changed nets with every other net
+held: the sign-off's `frozen` check passed with `nets_rerouted` equal to the
+142 nets routed, and equivalence proved the flags and bit 39 of the stream
+but not the two bits of the `ID` read, whose cone the patch had cut at the
+next-state multiplexers of rarely written registers. With register outputs
+preferred as cut points, M01 passed `equiv` (6 of 6) and `frozen` (9 of 9,
+no cell changed, 140 nets routed again). A released reset net of the spare
+flops stayed over the antenna ratio after three diode passes, and no timing
+or hold check was run on either trial.
 
 ## Targets and results
 
