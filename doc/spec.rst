@@ -974,4 +974,12 @@ from the connected DEF, and the router routes the changed nets around their
 shapes. A held net beside which a new wire leaves a violation is released and
 routed with the changed nets in the next round. The changed nets' wires are
 then spliced into the connected DEF, so that every held net keeps its wires
-exactly.
+exactly. A routed net over the antenna ratio is first given jumpers in the
+scratch session and then the free spare diode nearest the gate that it
+harms, and is routed again, in up to three passes.
+
+Cut points are chosen by value over 65,536 random patterns, a register's
+output first among nets of equal value. The next state of a rarely written
+register agrees with its output on almost every pattern, and in trial M00
+two bits of the ``ID`` read cut at such multiplexers failed equivalence.
+The sign-off's ``equiv`` check is the proof of the patch.
