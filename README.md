@@ -322,8 +322,9 @@ with the spare case and the derivative's and the speed grade's floorplan and
 four-state cases among its eight. The model check writes the generated
 cases to `build/model/cases` and compares them with `tests/cases`, which the
 other parts' lock checks read at the same time. From a clean clone of
-commit a87cc62 with an empty HOME it passed in 13 min 50 s (830 s), with the
-base's routed repair of run S04 on 8 threads beside it.
+commit 9cf997a with an empty HOME it passed in 13 min 27 s (807 s), with the
+routing of run S06 on 8 threads beside it; later commits change documents
+and records only.
 
 ## Tools
 
