@@ -100,6 +100,13 @@ no cell changed, 140 nets routed again). A released reset net of the spare
 flops stayed over the antenna ratio after three diode passes, and no timing
 or hold check was run on either trial.
 
+Not done: a routed base with spares through the routed repair, and so the
+sign-off of `bmc`, `bmc_eco` and `bmc_metal`, their own checks and views,
+hold and antenna closure of the metal-only fix, the release run of all five
+levels, and the integration notes of the spares and the metal-only
+revision. `bmc_one_pipe` and `bmc_90` were not rebuilt from the RTL; the
+flow changes of release 1.3 act on the base alone.
+
 ## Targets and results
 
 The table below gives each target of the Gostyn-BMC Block Specification with
