@@ -130,3 +130,14 @@ under 1 mm did not, and the branch's leaves spread from 3.074 to 3.566 ns
 around a mean that the balancing held at the registers' target of 3.266 ns.
 The spare flops' tree therefore needs its legs balanced leaf by leaf, or
 regions of one cluster each; neither was tried.
+
+7. The derivative and the speed grade
+=====================================
+
+The changes of release 1.3 act on the base alone. To see that they leave the
+derivative and the speed grade as released, their flows were run from the
+RTL through the tree stage on 7 threads, as in release runs P04 and G14, at
+commit c814690. For each, the synthesized netlist and the global placement
+database were byte-equal to the release run's, and the DEFs written from the
+placed and the tree databases equal the release run's. The later stages'
+scripts are those of release 1.2 unchanged. Neither level was routed.
