@@ -314,16 +314,23 @@ foreach clock {clk_core clk_band} {
 
         # A spare branch's legs reach across the core. In run S04 the routed
         # repair split 23 of them over the slew limit, and its router then
-        # took over an hour; a repeater every 600 um (run S05) took the
-        # farthest spare flops past the insertion cap. Each leg gets one
-        # clock buffer for every full millimetre, evenly on its line.
+        # took over an hour. Every leg of a branch gets as many clock
+        # buffers, evenly on its line, as its longest leg has full
+        # millimetres. With a count of each leg's own (run S06) the legs of
+        # one branch differed by a stage, and the latest spare flops stood
+        # at 3.583 ns, over the insertion cap.
         if {[dict exists $spare_branches $branch]} {
             set branch_net [[$branch findITerm X] getNet]
             lassign [pin_centre [$branch findITerm X]] bx by
+            set count 0
             foreach leg [$branch_net getITerms] {
                 if {![$leg isInputSignal]} continue
                 lassign [pin_centre $leg] lx ly
-                set count [expr {int(hypot($lx - $bx, $ly - $by) / 1000.0)}]
+                set count [expr {max($count, int(hypot($lx - $bx, $ly - $by) / 1000.0))}]
+            }
+            foreach leg [$branch_net getITerms] {
+                if {![$leg isInputSignal]} continue
+                lassign [pin_centre $leg] lx ly
                 set loads [list $leg]
                 for {set k $count} {$k >= 1} {incr k -1} {
                     set x [expr {$bx + ($lx - $bx) * $k / ($count + 1.0)}]

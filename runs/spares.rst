@@ -141,3 +141,13 @@ commit c814690. For each, the synthesized netlist and the global placement
 database were byte-equal to the release run's, and the DEFs written from the
 placed and the tree databases equal the release run's. The later stages'
 scripts are those of release 1.2 unchanged. Neither level was routed.
+
+8. Trial C07: equal repeaters within a spare branch
+===================================================
+
+C07 ran the tree stage alone on S06's scan database with every leg of a
+spare branch given as many repeaters as its longest leg has full
+millimetres. clk_core then read 3.176 ns mean, 3.336 ns largest and 0.296 ns
+of skew at ss, and the latest spare branch's leaves spread over 3.281 to
+3.284 ns. This is the tree that the next base run starts from; no routing was
+run on it.
