@@ -86,7 +86,9 @@ which split 23 long legs of the spare branches over the slew limit, left
 spare legs at the tree stage took the largest clk_core arrival over the
 3.5 ns cap: 3.505 ns with one every 600 µm (S05) and 3.583 ns with one a
 millimetre (S06), where legs with and without a repeater share a branch.
-The spare flops' tree is the open problem of the base.
+With as many repeaters on every leg of a branch as its longest leg needs,
+the tree stage alone on S06's scan database (trial C07) read 3.176 ns mean
+and 3.336 ns largest, under the cap; no routing was run on that tree.
 
 The scripts of `make metal` were tried by hand on S04's routed database
 (trials M00 and M01, `runs/metal.rst`). M00 mapped the change onto 57 gates
@@ -332,8 +334,8 @@ four-state cases among its eight. The model check writes the generated
 cases to `build/model/cases` and compares them with `tests/cases`, which the
 other parts' lock checks read at the same time. From a clean clone of
 commit 9cf997a with an empty HOME it passed in 13 min 27 s (807 s), with the
-routing of run S06 on 8 threads beside it; later commits change documents
-and records only.
+routing of run S06 on 8 threads beside it; later commits change documents,
+records and the tree stage, which CI does not run.
 
 ## Tools
 
