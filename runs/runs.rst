@@ -589,3 +589,14 @@ the last column.
      - not recorded
      - not recorded
      - ``spares.rst``
+   * - C07 equal repeaters within a spare branch
+     - a637bb1's tree on S06's scan database
+     - clock tree only: clk_core 3.176 ns mean, 3.336 ns largest at ss, 0.296 ns skew
+     - as S06
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as S06
+     - ``spares.rst``
