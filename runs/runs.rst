@@ -580,13 +580,13 @@ the last column.
      - ``metal.rst``
    * - S06 one repeater a millimetre on the spare legs
      - 180b1d4
-     - clock tree: clk_core 3.181 ns mean, 3.583 ns largest at ss, over the cap; then routing
+     - routed in 4,080 s; stopped in the routed repair's first router pass (9,876 violations); clk_core 3.181 ns mean, 3.583 ns largest at ss after the tree
      - 2,196 spare cells in 135 clusters
+     - +0.246 core after routing, global-route parasitics
      - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - −0.146 at ff after routing, global-route parasitics, before hold repair
+     - 0
+     - 0 after routing
      - not recorded
      - ``spares.rst``
    * - C07 equal repeaters within a spare branch

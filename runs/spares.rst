@@ -128,8 +128,17 @@ cap. The largest arrivals lie inside spare branches whose legs differ: in
 branch 87 a leg of just over 1 mm took a repeater and its neighbour just
 under 1 mm did not, and the branch's leaves spread from 3.074 to 3.566 ns
 around a mean that the balancing held at the registers' target of 3.266 ns.
-The spare flops' tree therefore needs its legs balanced leaf by leaf, or
-regions of one cluster each; neither was tried.
+The spare flops' tree therefore needs its legs balanced within a branch,
+which trial C07 below tried.
+
+S06 was routed all the same. Routing took 4,080 s, with 2.30 m of wire, and
+setup read +0.246 ns at ss on global-route parasitics. Its routed repair
+split only 6 clock legs, against S04's 23, and routed 229 nets again, but
+the router's first pass still left 9,876 violations, against 1,338 in R17.
+The clock legs are therefore not the main cause. The routed base with spares
+is harder for the detailed router throughout: each cluster ties 26 inputs
+to its tie cell on li1 and met1, and the clusters stand on a grid through
+the central band. The run was stopped in that pass.
 
 7. The derivative and the speed grade
 =====================================

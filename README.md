@@ -88,7 +88,11 @@ spare legs at the tree stage took the largest clk_core arrival over the
 millimetre (S06), where legs with and without a repeater share a branch.
 With as many repeaters on every leg of a branch as its longest leg needs,
 the tree stage alone on S06's scan database (trial C07) read 3.176 ns mean
-and 3.336 ns largest, under the cap; no routing was run on that tree.
+and 3.336 ns largest, under the cap; no routing was run on that tree. S06
+itself took 68 min to route, and its routed repair, which split only 6
+clock legs, still began with 9,876 router violations against 1,338 in
+release 1.2, so the clusters' own routing through the central band is the
+next thing to reduce.
 
 The scripts of `make metal` were tried by hand on S04's routed database
 (trials M00 and M01, `runs/metal.rst`). M00 mapped the change onto 57 gates
