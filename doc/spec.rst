@@ -948,10 +948,10 @@ middle. Every other cluster keeps out of both channels and out of the soft
 blockages at the channel mouths.
 
 The floorplan check holds the count, the reach of every placed standard
-cell (at most 150 µm), the keep-outs and channel middles, and traces
-each spare flop's clock pin through buffers and inverters to its clock pin,
-its reset to a net of its own domain's registers and, once the chains are
-stitched, its scan input to the chain.
+cell (at most 150 µm), the keep-outs and channel middles. It traces each
+spare flop's clock pin through buffers and inverters to its clock's pin, its
+reset through buffers to the source of its domain's register resets and,
+once the chains are stitched, its scan input to the chain.
 
 8.2 Metal-only fix
 ------------------
