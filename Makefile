@@ -671,6 +671,9 @@ signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	$(MAKE) eco || status=1; \
 	signoff run signoff/bmc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) metal || status=1; \
+	signoff run signoff/bmc_metal.toml $(SIGNOFF_FLAGS) --out build/signoff-metal || status=1; \
+	$(MAKE) -k own-checks-metal || status=1; \
 	exit $$status
 else
 signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(LEVEL_TOP)
