@@ -110,7 +110,8 @@ Not done: a routed base with spares through the routed repair, and so the
 sign-off of `bmc`, `bmc_eco` and `bmc_metal`, their own checks and views,
 hold and antenna closure of the metal-only fix, the release run of all five
 levels, and the integration notes of the spares and the metal-only
-revision. The flow changes of release 1.3 act on the base alone:
+revision. `make signoff` builds and signs off `bmc_metal` after the ECO
+revision, but `make views` does not yet build its views. The flow changes of release 1.3 act on the base alone:
 `bmc_one_pipe` and `bmc_90`, rebuilt from the RTL through the tree stage,
 equal release 1.2's there (`runs/spares.rst`, section 7), and were not
 routed.
