@@ -4,6 +4,11 @@
 
 THREADS ?= 8
 
+# Release 1.3's spare clusters and output cells in the base, and the
+# metal-only revision built on them, only with SPARES=1. The signed-off base
+# carries neither, and the build and CI leave them out.
+SPARES ?= 0
+
 # Threads of the derivative and the speed grade where they run beside the base
 ONE_PIPE_THREADS ?= 7
 
@@ -27,7 +32,7 @@ LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
-export PIPES THREADS LEVEL
+export PIPES THREADS LEVEL SPARES
 
 .PHONY: synth floorplan pdn global_place place scan cts route finish views ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
@@ -64,8 +69,8 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
 SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES)$(if $(filter bmc_90,$(LEVEL)), GRADE=$(GRADE)))
 FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins $(FUNC_SDC))
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
-GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl flow/spares.tcl)
-PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl)
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl flow/spares.tcl,SPARES=$(SPARES))
+PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl,SPARES=$(SPARES))
 SCAN_STAMP         := $(call stamp,scan,$(PLACE_STAMP) flow/scan.tcl)
 CTS_STAMP          := $(call stamp,cts,$(SCAN_STAMP) flow/cts.tcl flow/test_hold.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl constraints/bmc_shift.sdc constraints/bmc_capture.sdc)
 ROUTE_STAMP        := $(call stamp,route,$(CTS_STAMP) flow/route.tcl)
@@ -132,7 +137,7 @@ $(BUILD)/place.odb: $(PLACE_STAMP) $(BUILD)/global_place.odb | $(LOGS)
 	$(call run_openroad,place)
 	DATABASE=$@ IMAGE=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
-	$(if $(filter bmc,$(LEVEL)),DATABASE=$@ IMAGE=$(BUILD)/reports/spares.png QT_QPA_PLATFORM=offscreen \
+	$(if $(filter bmc1,$(LEVEL)$(SPARES)),DATABASE=$@ IMAGE=$(BUILD)/reports/spares.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) scripts/spare_image.tcl > $(LOGS)/spare_image.log 2>&1)
 
 $(BUILD)/scan.odb: $(SCAN_STAMP) $(BUILD)/place.odb | $(LOGS)
@@ -597,8 +602,9 @@ early: $(BUILD)/global_place.odb $(LEVEL_TOP)
 # Continuous integration: the model, the bench of every level, and for each
 # level the flow through global placement with its floorplan check and the
 # early constraint check. The three levels' parts run side by side on
-# CI_THREADS threads each, with the metal-only revision's model and bench on
-# METAL_CI_THREADS, and the self-test of the early checks follows them.
+# CI_THREADS threads each, and the self-test of the early checks follows
+# them. With SPARES=1 the metal-only revision's model and bench run beside
+# them on METAL_CI_THREADS.
 CI_THREADS       ?= 4
 METAL_CI_THREADS ?= 3
 
@@ -607,14 +613,17 @@ ci:
 	status=0; \
 	$(MAKE) LEVEL=bmc_one_pipe THREADS=$(CI_THREADS) ci-one-pipe > build/ci-one-pipe.log 2>&1 & one_pipe=$$!; \
 	$(MAKE) LEVEL=bmc_90 THREADS=$(CI_THREADS) ci-90 > build/ci-90.log 2>&1 & grade_90=$$!; \
-	$(MAKE) LEVEL=bmc THREADS=$(METAL_CI_THREADS) ci-metal > build/ci-metal.log 2>&1 & metal=$$!; \
+	metal=; if [ "$(SPARES)" = 1 ]; then \
+	    $(MAKE) LEVEL=bmc THREADS=$(METAL_CI_THREADS) ci-metal > build/ci-metal.log 2>&1 & metal=$$!; fi; \
 	$(MAKE) LEVEL=bmc THREADS=$(CI_THREADS) ci-base || status=1; \
 	wait $$one_pipe || { status=1; tail -n 30 build/ci-one-pipe.log; echo "ci: the derivative's part failed, see build/ci-one-pipe.log"; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN)' build/ci-one-pipe.log; \
 	wait $$grade_90 || { status=1; tail -n 30 build/ci-90.log; echo "ci: the speed grade's part failed, see build/ci-90.log"; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|FOURSTATE)' build/ci-90.log; \
-	wait $$metal || { status=1; tail -n 30 build/ci-metal.log; echo "ci: the metal-only revision's part failed, see build/ci-metal.log"; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF|metal-model)' build/ci-metal.log; \
+	if [ -n "$$metal" ]; then \
+	    wait $$metal || { status=1; tail -n 30 build/ci-metal.log; echo "ci: the metal-only revision's part failed, see build/ci-metal.log"; }; \
+	    grep -E '^(PASS|FAIL|SIGNOFF|metal-model)' build/ci-metal.log; \
+	fi; \
 	$(MAKE) LEVEL=bmc THREADS=$(THREADS) selftest-early || status=1; \
 	[ $$status = 0 ] && echo "ci: every target passed"; \
 	exit $$status
@@ -671,9 +680,11 @@ signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 	$(MAKE) eco || status=1; \
 	signoff run signoff/bmc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
-	$(MAKE) metal || status=1; \
-	signoff run signoff/bmc_metal.toml $(SIGNOFF_FLAGS) --out build/signoff-metal || status=1; \
-	$(MAKE) -k own-checks-metal || status=1; \
+	if [ "$(SPARES)" = 1 ]; then \
+	    $(MAKE) metal || status=1; \
+	    signoff run signoff/bmc_metal.toml $(SIGNOFF_FLAGS) --out build/signoff-metal || status=1; \
+	    $(MAKE) -k own-checks-metal || status=1; \
+	fi; \
 	exit $$status
 else
 signoff-level: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(LEVEL_TOP)

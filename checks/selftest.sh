@@ -6,7 +6,7 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-one-pipe, fourstate-final, floorplan and spares, all of them by default,
+# fourstate-one-pipe, fourstate-final, floorplan and, with SPARES=1, spares, all of them by default,
 # and the ECO revision's macros and floorplan-eco, the one-pipe derivative's
 # floorplan-one-pipe, and the speed grade's fourstate-90 and floorplan-90.
 # BUILD names the build folder to copy from, ECO the ECO revision's,
@@ -33,7 +33,9 @@ work=$(realpath -m "${WORK:-build/selftest}")
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
-    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan spares)
+    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan)
+    # The spare clusters exist only in a base built with SPARES=1
+    if [ "${SPARES:-0}" = 1 ]; then cases+=(spares); fi
 fi
 
 # Case folders
@@ -279,7 +281,7 @@ target[floorplan]="-o build/bmc/place.odb check-floorplan"
 expected[floorplan]='^FAIL keep-outs '
 
 input[spares]="a global placement with a spare gate moved into the middle of the channel between the south work banks"
-target[spares]="-o build/bmc/place.odb check-floorplan"
+target[spares]="-o build/bmc/place.odb check-floorplan SPARES=1"
 expected[spares]='^FAIL spare keep-outs '
 
 input[floorplan-one-pipe]="a one-pipe global placement with u_acc moved 40 um west, off the inner snapshot column"

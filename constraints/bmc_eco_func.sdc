@@ -96,8 +96,12 @@ set_output_delay {*}$band_arrival -min 0.0           $band_test_outputs
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through a two-flop
-# synchronizer, so only its delay to the flops is bounded and it has no hold check.
+# rst_core_n, and rst_band_n in the band domain, are asserted asynchronously
+# and released through a two-flop synchronizer of their own clock. The core's
+# copy of rst_band_n is a two-flop synchronizer of clk_core that takes
+# rst_band_n as data at both edges, so that every path from it is a timed
+# clk_core path. In each case only the port's delay to the first flops is
+# bounded, and it has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_band_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_band_n}]
 

@@ -4,6 +4,8 @@
 
 set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bmc"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/place.odb"}]
+# The base's spare clusters are built and checked with SPARES=1 (Makefile)
+set spares_built [expr {$level eq "bmc" && [info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
 read_db $database
 
 set block  [ord::get_db_block]
@@ -283,8 +285,8 @@ item [expr {$scan > 0 && ![llength $plain] && $loose == 0}] "scan flops" \
 # ------------------------------------------------------------------------------
 
 # The base's clusters: their count, their reach, their places and, for the
-# flops, their clock leaves and chains
-if {$level eq "bmc"} {
+# flops, their clock leaves and chains (SPARES=1)
+if {$spares_built} {
     set spares {}
     set spare_flops {}
     foreach inst [$block getInsts] {

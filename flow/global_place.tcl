@@ -78,8 +78,8 @@ pad_cells
 
 global_placement -timing_driven -density 0.50
 
-# Spare clusters of the base, fixed ahead of detailed placement
-if {$level eq "bmc"} {
+# Spare clusters of the base, fixed ahead of detailed placement (SPARES=1)
+if {$spares_built} {
     source flow/spares.tcl
 }
 

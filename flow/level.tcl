@@ -14,6 +14,11 @@ if {$level ni {bmc bmc_one_pipe bmc_90 bmc_metal}} {
 }
 set build build/$level
 
+# The base's spare clusters and its output cells at the pins, the work of
+# release 1.3, are built only with SPARES=1 (Makefile). Release 1.3 is not
+# signed off, and the signed-off base carries neither.
+set spares_built [expr {$level eq "bmc" && [info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
+
 # Functional constraints and the core clock's period in ps, which synthesis maps against
 set func_sdc        [expr {$level eq "bmc_90" ? "constraints/bmc_90_func.sdc" : "constraints/bmc_func.sdc"}]
 set core_period_ps  [expr {$level eq "bmc_90" ? 11111 : 13333}]

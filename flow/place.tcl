@@ -47,28 +47,33 @@ puts "read registers moved to their SRAM pins: $moved"
 # Output port drivers
 # ------------------------------------------------------------------------------
 
-# Each output port's buffer is moved to its pin, just inside the core, so that
-# the wire to the port stays short. The scan outputs are tied low until the
-# scan stage, which puts their buffers at the pins.
-set die  [$block getDieArea]
-set core [$block getCoreArea]
-set port_drivers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
-    set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-    if {[llength $drivers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
-        error "output ports: [$bterm getName] is not driven by one buffer alone"
+# In the one-pipe derivative and the speed grade, and in the base with
+# SPARES=1, each output port's buffer is moved to its pin, just inside the
+# core, so that the wire to the port stays short. In the signed-off base the
+# routed repair left coef_data[37] at 0.73 ns at ss, with its driver far from
+# the pin and nothing it could buffer at a port. The scan outputs are tied
+# low until the scan stage, which puts their buffers at the pins.
+if {$level in {bmc_one_pipe bmc_90} || $spares_built} {
+    set die  [$block getDieArea]
+    set core [$block getCoreArea]
+    set port_drivers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+            error "output ports: [$bterm getName] is not driven by one buffer alone"
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set width  [[$driver getMaster] getWidth]
+        set height [[$driver getMaster] getHeight]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $driver setLocation $x $y
+        incr port_drivers
     }
-    set driver [[lindex $drivers 0] getInst]
-    set width  [[$driver getMaster] getWidth]
-    set height [[$driver getMaster] getHeight]
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    $driver setLocation $x $y
-    incr port_drivers
+    puts "output port drivers moved to their pins: $port_drivers"
 }
-puts "output port drivers moved to their pins: $port_drivers"
 
 # ------------------------------------------------------------------------------
 # Repair

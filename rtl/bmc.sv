@@ -78,13 +78,21 @@ module bmc #(
     .rst_out_n  (core_rst_n)
   );
 
-  bmc_reset_sync u_band_reset_core (
-    .clk        (clk_core),
-    .rst_in_n   (rst_band_n),
-    .rst_test_n (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (band_rst_core_n)
+  // The core's copy of the band reset is synchronized to clk_core at both
+  // edges: rst_band_n enters a two-flop synchronizer as data, and only the
+  // core reset clears it. The core therefore sees the assertion at the second
+  // or third clk_core edge after rst_band_n falls, and every path from the
+  // copy is a timed clk_core path. Test mode passes rst_core_n instead.
+  logic band_rst_core_sync_n;
+
+  bmc_sync u_band_reset_core (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (rst_band_n),
+    .q     (band_rst_core_sync_n)
   );
+
+  assign band_rst_core_n = test_mode ? rst_core_n : band_rst_core_sync_n;
 
   // ============================================================================
   // Capture and snapshot buffers

@@ -291,12 +291,14 @@ module bmc_sequencer #(
   // Epoch
   // ============================================================================
 
-  // epoch_end is taken from the lane in the cycle before the last write of
-  // the epoch's last pair. The next epoch may start its pass 1 before then.
+  // A set completes in the cycle in which the lane writes its last pair.
+  // set_done, epoch_end and epoch_active all come from final_write_next, the
+  // lane's flag of the cycle before that write, so the set count, the epoch
+  // count and STATUS bit 1 change at the same edge. The next epoch may start
+  // its pass 1 before then.
   logic set_issued;
   logic set_pending;
   logic closing_pending;
-  logic final_write;
 
   assign set_issued = (phase == FINAL) & final_end & round_last;
 
@@ -309,8 +311,6 @@ module bmc_sequencer #(
       epoch_active    <= 1'b0;
       set_pending     <= 1'b0;
       closing_pending <= 1'b0;
-      final_write     <= 1'b0;
-      set_done        <= 1'b0;
     end else begin
       epoch_start   <= start & (set_count == 8'd0);
       epoch_closing <= (phase == BUTTERFLY) & pass_end & command_frame & (command_pass == 3'd6)
@@ -323,9 +323,7 @@ module bmc_sequencer #(
         set_pending     <= 1'b1;
         closing_pending <= set_last;
       end
-      final_write <= final_write_next & set_pending;
-      set_done    <= final_write;
-      if (final_write_next & set_pending) begin
+      if (set_done) begin
         set_pending  <= 1'b0;
         epoch_active <= ~closing_pending;
       end
@@ -335,6 +333,7 @@ module bmc_sequencer #(
     end
   end
 
+  assign set_done  = final_write_next & set_pending;
   assign epoch_end = final_write_next & closing_pending;
 
 endmodule

@@ -69,25 +69,25 @@ modes  = ["func"]
 reason = "core reset, released through bmc_reset_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rst_band_n"]
+to     = ["u_band_reset_core.stage1"]
+modes  = ["func"]
+reason = "band reset as the core sees it, taken as data at both edges by a bmc_sync of clk_core that only the core reset clears"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_band_n"]
 to     = ["u_band_reset.stage1", "u_band_reset.stage2"]
 modes  = ["func"]
 reason = "band reset, released through bmc_reset_sync"
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_band_n"]
-to     = ["u_band_reset_core.stage1", "u_band_reset_core.stage2"]
-modes  = ["func"]
-reason = "band reset as the core sees it, released through its own bmc_reset_sync"
-
 # Test modes pass the reset pins straight to the flops
 [[crossing]]
 scheme = "other"
 from   = ["rst_band_n", "rst_core_n"]
 modes  = ["shift", "capture"]
-reason = "in the test modes the reset synchronizers are bypassed and each reset pin reaches only the flops of its own clock, so the shift and capture constraints time it as an input of that clock, with recovery and removal checked against its 10 ns budget"
+reason = "in the test modes the reset synchronizers are bypassed and each reset pin clears only the flops of its own clock, so the shift and capture constraints time it as an input of that clock, with recovery and removal checked against its 10 ns budget; rst_band_n also reaches the D input of the core copy's first stage, a clk_band to clk_core path under the same 10 ns bound"
 
 # ------------------------------------------------------------------------------
 # Scan
