@@ -364,6 +364,21 @@ ci-flow: $(BUILD)/global_place.odb
 check-floorplan: $(BUILD)/place.odb
 	DATABASE=$< openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
 
+# Reset paths into the clk_core registers of the synthesized netlist, timed
+# with ideal clocks. The check fails unless its last line is the passing
+# verdict, so a run that stops early cannot pass.
+.PHONY: check-reset-paths
+check-reset-paths: $(BUILD)/synth.v $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	@log=$(CHECKS)/reset_paths.log; status=0; \
+	NETLIST=$< SRAM_LIBS="$(SRAM_LIBS)" SDC=$(FUNC_SDC) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit checks/reset_paths.tcl > $$log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|RESET PATHS)' $$log; \
+	if [ $$status != 0 ] || [ "$$(tail -n 1 $$log)" != "RESET PATHS PASS" ]; then \
+	    grep -q '^RESET PATHS' $$log || { tail -n 5 $$log; echo "FAIL  reset paths  stopped, see $$log"; }; \
+	    exit 1; \
+	fi
+
 clean-flow:
 	rm -rf $(BUILD)
 
