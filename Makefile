@@ -632,9 +632,9 @@ ci:
 	    $(MAKE) LEVEL=bmc THREADS=$(METAL_CI_THREADS) ci-metal > build/ci-metal.log 2>&1 & metal=$$!; fi; \
 	$(MAKE) LEVEL=bmc THREADS=$(CI_THREADS) ci-base || status=1; \
 	wait $$one_pipe || { status=1; tail -n 30 build/ci-one-pipe.log; echo "ci: the derivative's part failed, see build/ci-one-pipe.log"; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN)' build/ci-one-pipe.log; \
+	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|RESET PATHS)' build/ci-one-pipe.log; \
 	wait $$grade_90 || { status=1; tail -n 30 build/ci-90.log; echo "ci: the speed grade's part failed, see build/ci-90.log"; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|FOURSTATE)' build/ci-90.log; \
+	grep -E '^(PASS|FAIL|SIGNOFF|FLOORPLAN|FOURSTATE|RESET PATHS)' build/ci-90.log; \
 	if [ -n "$$metal" ]; then \
 	    wait $$metal || { status=1; tail -n 30 build/ci-metal.log; echo "ci: the metal-only revision's part failed, see build/ci-metal.log"; }; \
 	    grep -E '^(PASS|FAIL|SIGNOFF|metal-model)' build/ci-metal.log; \
@@ -643,11 +643,11 @@ ci:
 	[ $$status = 0 ] && echo "ci: every target passed"; \
 	exit $$status
 
-ci-base: model fourstate bench ci-flow early
+ci-base: model fourstate bench ci-flow check-reset-paths early
 
-ci-one-pipe: bench-one-pipe ci-flow early
+ci-one-pipe: bench-one-pipe ci-flow check-reset-paths early
 
-ci-90: bench-90 fourstate ci-flow early
+ci-90: bench-90 fourstate ci-flow check-reset-paths early
 
 ci-metal: metal-model bench-metal
 
@@ -683,7 +683,7 @@ signoff:
 	wait $$others || status=1; \
 	cat build/signoff-levels.log 2>/dev/null; rm -f build/signoff-levels.log; \
 	for log in build/signoff-90.log build/signoff-one-pipe.log; do \
-	    echo "== $$log"; grep -E '^(SIGNOFF|FAIL|FLOORPLAN|FOURSTATE|SELFTEST)' $$log; \
+	    echo "== $$log"; grep -E '^(SIGNOFF|FAIL|FLOORPLAN|FOURSTATE|SELFTEST|RESET PATHS)' $$log; \
 	done; \
 	exit $$status
 
@@ -775,6 +775,9 @@ fourstate-final$(1): $(2)/final.v
 endef
 
 $(eval $(call own_checks,,$(BUILD),$(CHECKS),$(if $(filter bmc_90,$(LEVEL)),bmc_90,bmc),bmc))
+
+# The reset paths are judged once for each level, on its synthesized netlist
+own-checks: check-reset-paths
 ifeq ($(LEVEL),bmc)
 $(eval $(call own_checks,-eco,$(ECO),$(CHECKS)/bmc_eco,bmc_eco,bmc_eco))
 endif
