@@ -6,7 +6,7 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-one-pipe, fourstate-final, floorplan and, with SPARES=1, spares, all of them by default,
+# fourstate-one-pipe, fourstate-final, floorplan, reset-paths and, with SPARES=1, spares, all of them by default,
 # and the ECO revision's macros and floorplan-eco, the one-pipe derivative's
 # floorplan-one-pipe, and the speed grade's fourstate-90 and floorplan-90.
 # BUILD names the build folder to copy from, ECO the ECO revision's,
@@ -33,7 +33,7 @@ work=$(realpath -m "${WORK:-build/selftest}")
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
-    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan)
+    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan reset-paths)
     # The spare clusters exist only in a base built with SPARES=1
     if [ "${SPARES:-0}" = 1 ]; then cases+=(spares); fi
 fi
@@ -161,6 +161,21 @@ open(sys.argv[2], "w").write(text)
 EOF
 }
 
+bad_reset_paths() {
+    python3 - "$build/synth.v" "$1/build/bmc/synth.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+flop = re.compile(r"(\\u_band_reset_core\.\S+ +\([^;]*?\.RESET_B\()core_rst_n(\))")
+text, count = flop.subn(r"\1rst_band_n\2", text)
+if count != 2:
+    sys.exit(f"{count} flops of u_band_reset_core reset by core_rst_n, not two")
+open(sys.argv[2], "w").write(text)
+print("both flops of u_band_reset_core reset by rst_band_n")
+EOF
+}
+
 # A copy of a database with u_acc moved 40 um west: case folder, database, copy
 move_accumulator() {
     cat > "$1/move.py" <<'EOF'
@@ -275,6 +290,10 @@ expected[fourstate-90]='^FOURSTATE FAIL'
 input[fourstate-final]="a netlist whose init_done flop has no reset"
 target[fourstate-final]="-o build/bmc/final.v fourstate-final"
 expected[fourstate-final]='^FOURSTATE FAIL'
+
+input[reset-paths]="a synthesized netlist whose u_band_reset_core flops are reset by rst_band_n"
+target[reset-paths]="-o build/bmc/synth.v check-reset-paths"
+expected[reset-paths]='^FAIL  band reset +rst_band_n reaches .*u_band_reset_core\.'
 
 input[floorplan]="a global placement with u_acc moved 40 um west"
 target[floorplan]="-o build/bmc/place.odb check-floorplan"
