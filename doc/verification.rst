@@ -692,6 +692,22 @@ against 3.5 ns. A check that cannot read its input is not among the cases.
 The clock-slew check fails when it cannot read the SDC files, since grep's
 status for a missing file is told apart from no match.
 
+``check-reset-paths`` times a level's synthesized netlist at the slow corner
+with its functional SDC, ideal clocks and ``test_mode`` and ``scan_en`` held
+at 0. It is needed because the SDC bounds the reset ports by a maximum delay
+alone and the sign-off's crossing check does not judge reset domains, so
+neither rejected the core's earlier copy of the band reset. The check fails
+when a timing path leads from ``rst_band_n`` to an asynchronous pin of a
+``clk_core`` register, or when such a pin is reached from anything other than
+``rst_core_n`` and ``clk_core`` registers. Every pin that ``u_band_reset_core``
+clears must also have recovery and removal checks launched by ``clk_core``,
+whose worst slack is printed but not judged. The check runs in the own checks
+and the CI part of every level. Its case ``reset-paths`` in ``selftest-early``
+resets both flops of ``u_band_reset_core`` from ``rst_band_n``, and the check
+then printed ``FAIL  band reset   rst_band_n reaches 2 asynchronous pins of
+clk_core registers: u_band_reset_core.q/RESET_B,
+u_band_reset_core.stage1/RESET_B``.
+
 9 Metal-only revision
 =====================
 
