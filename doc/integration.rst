@@ -256,10 +256,11 @@ and its sign-off run measured the same mean arrivals and 0.217 ns of skew on
 5 Resets
 ========
 
-Each domain has an active-low reset pin. A reset is asserted asynchronously
-and released through a two-flop synchronizer on the second edge of that
-synchronizer's clock. The minimum lengths and effects below are those of the
-Gostyn-BMC Interface Specification, section 7.
+Each domain has an active-low reset pin. In its own domain a reset is asserted
+asynchronously and released through a two-flop synchronizer on the second edge
+of that synchronizer's clock. The core sees both edges of ``rst_band_n``
+through a synchronizer of its own. The minimum lengths and effects below are
+those of the Gostyn-BMC Interface Specification, section 7.
 
 .. table:: Resets
 
@@ -268,11 +269,16 @@ Gostyn-BMC Interface Specification, section 7.
    ==============  ==========  ===================================================
    ``rst_band_n``  30 ns       The band side stops at once, frees both snapshot
                                halves and loses the frame being captured. The
-                               core sees the reset through its own synchronizer,
-                               drops both acknowledges and abandons the set and
-                               the epoch in progress, with no ``coef_epoch``. A
-                               stream already running completes, and the ring
-                               and the registers are not affected.
+                               core sees the assertion at the second
+                               ``clk_core`` edge after it, through its own
+                               synchronizer. An epoch whose ``coef_epoch``
+                               cycle starts at or before that edge completes
+                               with its ``coef_epoch`` and stream. Otherwise
+                               the core drops both acknowledges and abandons
+                               the set and the epoch in progress, with no
+                               ``coef_epoch``. A stream already running
+                               completes, and the ring and the registers are
+                               not affected.
    ``rst_core_n``  40 ns       Every core register returns to its reset value
                                at once. ``coef_valid``, ``coef_epoch``,
                                ``ring_in_ready`` and ``ring_out_valid`` fall, so
@@ -300,11 +306,16 @@ The three synchronizers are listed below.
    ``u_band_reset_core``  ``rst_band_n``  ``clk_core``  the sequencer
    =====================  ==============  ============  ==============================
 
+``u_band_reset_core`` takes ``rst_band_n`` as data at both edges and is
+cleared by the core reset alone, so every path from it is a timed
+``clk_core`` path.
+
 In the test modes the reset synchronizers are bypassed and each reset pin
-reaches only the flops of its own clock, so the shift and capture constraints
+clears only the flops of its own clock, so the shift and capture constraints
 time it as an input of that clock, with recovery and removal checked against
-its 10 ns budget. ``u_band_reset_core`` then follows ``rst_core_n``, so no
-reset path crosses between the test clocks.
+its 10 ns budget. The sequencer then follows ``rst_core_n``, so no reset path
+crosses between the test clocks. ``rst_band_n`` still reaches the first stage
+of ``u_band_reset_core`` as data, under the 10 ns bound between the clocks.
 
 The sign-off runs of R14 and E05 found the worst recovery and removal slack
 below, the same in ``shift`` and ``capture``, and run R15 repeated them.

@@ -374,10 +374,17 @@ is typical only. Figures that rest on the SRAM view are estimates.
 The port budgets, drivers and loads are those of the Gostyn-BMC Interface
 Specification, section 9.
 
-The only crossings are frame-ready, its acknowledge, and each domain's reset
-as seen by the other. Each is a two-flop synchronizer bounded by a 10 ns
-maximum delay. Sample data crosses inside the snapshot SRAMs, whose port 0 runs
-on ``clk_band`` and port 1 on ``clk_core``. A half is written and read in
+The only crossings are frame-ready, its acknowledge, and the band reset as the
+core sees it. Each is a two-flop synchronizer of the receiving clock, bounded
+by a 10 ns maximum delay. The core's copy of the band reset takes
+``rst_band_n`` as data and is cleared by the core reset alone, so every path
+from it is a timed ``clk_core`` path. The sequencer sees both edges of
+``rst_band_n`` at the second ``clk_core`` edge after them. An epoch whose
+``coef_epoch`` cycle starts at or before the edge that shows the assertion
+completes with its ``coef_epoch`` and stream, and a later one is abandoned.
+
+Sample data crosses inside the snapshot SRAMs, whose port 0 runs on
+``clk_band`` and port 1 on ``clk_core``. A half is written and read in
 disjoint intervals that the handshake separates.
 
 6 Physical design
