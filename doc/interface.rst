@@ -149,11 +149,21 @@ combiner's phase across resets of either domain.
 The block captures a set of four frames, one per band, in the same 256 sample
 cycles. It starts a capture at the first marked sample cycle in which a
 snapshot half is free, and it captures nothing while no half is free. The core
-takes a set about every 2,100 core cycles, while the band side offers a frame
-every 256 sample cycles, so most frames are dropped in continuous operation.
-When frames are offered as bursts of 256 sample cycles that start on a mark and
-are separated by at least 3,200 idle band cycles, every burst is captured whole
-and becomes one set, in order.
+takes a set every 2,084 core cycles with two pipes and every 3,911 with one
+(bench run ``workload``, Gostyn-BMC Verification Plan, section 5), while the
+band side offers a frame every 256 sample cycles, so most frames are dropped in
+continuous operation.
+
+Frames can also be offered as bursts of 256 sample cycles that start on a
+mark. The bursts must be separated by at least 3,200 idle band cycles, or 6,400
+for the one-pipe derivative. At 75 MHz these gaps are 2,400 and 4,800 core
+cycles, which leaves a margin of 200 or 400 core cycles over the level's limit
+of 2,200 or 4,400 core cycles a set. Once a capture has started at the first
+sample of a burst, every burst is captured whole and becomes one set, in order.
+After a core reset, or a band reset released during a burst or less than six
+band cycles before one, a capture can start inside a burst. Every later frame
+can then take the end of one burst and the start of the next, and it is still
+in the combiner's phase.
 
 3 Coefficient Stream
 ====================
@@ -164,7 +174,7 @@ accumulated. Call that cycle E. The coefficient word of pair p follows with
 ``coef_valid`` high in cycle E + 12 + 3·p, for every p from 0 to 95, so the
 first word arrives exactly 12 cycles after the marker. The delay word of region
 r follows in cycle E + 336 + 3·r. ``coef_valid`` is low in every other cycle,
-and ``coef_data`` then holds its last value.
+and ``coef_data`` then holds its last value until the next word or core reset.
 
 Every epoch end sends all 96 coefficient words and the three delay words. A
 pair that was not stepped (masked, frozen, or below the power floor) sends its
@@ -208,8 +218,11 @@ signed Q2.14 (1 + j0 is 16384 and 0). The region delay is signed, in units of
 ---------------------
 
 The ring carries 32-bit words with a valid/ready handshake on each side. A word
-moves when valid and ready are both high at a rising edge of ``clk_core``. Bit
-31 of every word marks a header. A packet is one header and the number of data
+moves when valid and ready are both high at a rising edge of ``clk_core``. The
+node holds ``ring_out_valid`` high and ``ring_out_data`` unchanged until the
+word moves. It takes a word only at the edge at which it moves, so
+``ring_in_valid`` and ``ring_in_data`` may change or fall before then. Bit 31
+of every word marks a header. A packet is one header and the number of data
 words that its length field gives.
 
 .. list-table:: Header word
@@ -278,14 +291,22 @@ with one response, whose destination is the request's source, whose source is
 ``NODE_ADDRESS``, and whose tag and address are the request's. A write takes
 effect when its second data word is accepted, and its acknowledge is sent
 after that. Packets for this node with another opcode, or with a length that
-does not match the opcode, are consumed without a response.
+does not match the opcode, are consumed without a response or any other effect.
 
 The node holds one response at a time. From the cycle after it accepts the
 last word of a complete local request until the last word of the response has
 left on ``ring_out``, ``ring_in_ready`` is low for every word, forwarded ones
-included. The node sends its response only between packets, never inside a
-forwarded packet. When a response and a forwarded header are ready in the same
-cycle, the response goes first.
+included. Words leave ``ring_out`` in the order in which the node accepted
+them, so a response follows every word accepted before its request, and it
+starts only between packets, never inside a forwarded packet.
+
+The latency of a request is counted in ``clk_core`` cycles from the edge at
+which its last word moves to the edge at which the header of its response
+moves, with ``ring_out_ready`` high from the first of these edges on. It is at
+most 5 cycles, or 6 when the node still holds three forwarded words accepted
+before the request. A read of ``COEF`` or ``RESIDUAL_POWER`` takes up to 4
+cycles more, and a read of ``RESIDUAL_RE`` or ``RESIDUAL_IM`` can also wait
+for the accumulator (section 6).
 
 4.3 Framing
 -----------
@@ -402,7 +423,7 @@ resource. Each gives the outcome, or states that the order is free.
    * - Case
      - Outcome
    * - Ring read of ``COEF`` or ``RESIDUAL_*`` while the lane or the updater uses the memory
-     - The read waits for a cycle in which the lane and the updater leave the read port free. It returns the word as last written before that cycle. The lane reads every cycle of pass 8, so such a read is answered after pass 8 at the latest.
+     - The read waits for a cycle in which the lane and the updater leave the read port free. It returns the word as last written before that cycle. The lane reads the accumulator during pass 8 and the updater in every cycle from E + 1 to E + 288, so a ``RESIDUAL_RE`` or ``RESIDUAL_IM`` read waits at most until pass 8 or the update ends, and its latency (section 4.2) is at most 296 cycles, or 297 with three forwarded words held.
    * - Ring read of pair p during the update (cycles E to E + 300)
      - Whether it returns the old or the new epoch's value is free. Outside that window it returns the last completed epoch's value.
    * - Configuration write against the start of an epoch
@@ -410,7 +431,7 @@ resource. Each gives the outcome, or states that the order is free.
    * - Two ring requests for this node
      - They are served one at a time, in arrival order, because the second waits at ``ring_in_ready``.
    * - Response and forwarded packet on ``ring_out``
-     - The response leaves between packets, and first when both are ready in one cycle.
+     - The response leaves between packets, after every forwarded word accepted before its request.
    * - Frame handshake against ``rst_band_n``
      - See section 7. The set and epoch in progress are abandoned, and no half is ever both written and read.
    * - Frame handshake against ``rst_core_n``
@@ -435,9 +456,9 @@ transfer while the logic behind it is in reset.
    * - Reset
      - Effect
    * - ``rst_band_n``
-     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low, which takes at least two band cycles, and then starts with half 0 at the next mark. The core sees the reset through its own synchronizer, asserted at once and released two core cycles after ``rst_band_n``. It drops both acknowledges at once and abandons the set and the epoch in progress, with no ``coef_epoch`` and no stream for that epoch. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
+     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low. Its first capture goes to half 0 and starts at the first marked sample cycle taken at the sixth rising edge of ``clk_band`` after the release or later (the fourth in test mode), so a mark taken at an earlier edge is passed over. The core sees the reset through its own synchronizer, asserted at once and released two core cycles after ``rst_band_n``. It drops both acknowledges at once and abandons the set and the epoch in progress, with no ``coef_epoch`` and no stream for that epoch. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
    * - ``rst_core_n``
-     - Every core register returns to its reset value at once. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again, in capture order. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so the first two sets after the release can be taken in reverse order. A frame that was acknowledged before the reset is not read again.
+     - Every core register returns to its reset value at once, and ``coef_data`` is cleared to 0. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends and rises at the 515th rising edge of ``clk_core`` after the release of ``rst_core_n``, or at the 513th in test mode, where the synchronizer is bypassed. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again, in capture order. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so the first two sets after the release can be taken in reverse order. A frame that was acknowledged before the reset is not read again.
    * - both
      - Both effects. The core initializes while the band side captures its first frames.
 
