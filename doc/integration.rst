@@ -271,14 +271,13 @@ those of the Gostyn-BMC Interface Specification, section 7.
                                halves and loses the frame being captured. The
                                core sees the assertion at the second
                                ``clk_core`` edge after it, through its own
-                               synchronizer. An epoch whose ``coef_epoch``
-                               cycle starts at or before that edge completes
-                               with its ``coef_epoch`` and stream. Otherwise
-                               the core drops both acknowledges and abandons
-                               the set and the epoch in progress, with no
-                               ``coef_epoch``. A stream already running
-                               completes, and the ring and the registers are
-                               not affected.
+                               synchronizer, and then drops both
+                               acknowledges and abandons the set in progress.
+                               An epoch whose ``coef_epoch`` cycle starts at
+                               or before that edge completes with its
+                               ``coef_epoch`` and stream, and a later one is
+                               abandoned with neither. The ring and the
+                               registers are not affected.
    ``rst_core_n``  40 ns       Every core register returns to its reset value
                                at once. ``coef_valid``, ``coef_epoch``,
                                ``ring_in_ready`` and ``ring_out_valid`` fall, so

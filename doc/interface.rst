@@ -406,6 +406,10 @@ unmapped. ``COEF`` reads 1 + j0 (0x40000000) after initialization.
    * - 31:16
      - completed sets, modulo 65,536
 
+A set completes in the cycle in which its last pair is accumulated, which is
+cycle E of section 3 for an epoch's last set. Bits 1, 15:8 and 31:16 change
+together at the edge that starts that cycle.
+
 The residual registers return the sums of the last completed epoch, copied by
 the updater before the next epoch overwrites them. They read 0 until the first
 epoch completes.
@@ -433,7 +437,7 @@ resource. Each gives the outcome, or states that the order is free.
    * - Response and forwarded packet on ``ring_out``
      - The response leaves between packets, after every forwarded word accepted before its request.
    * - Frame handshake against ``rst_band_n``
-     - See section 7. The set and epoch in progress are abandoned, and no half is ever both written and read.
+     - See section 7. The set in progress is abandoned, and no half is ever both written and read.
    * - Frame handshake against ``rst_core_n``
      - See section 7. Ready frames are kept and read again.
    * - Coefficient stream against ``rst_core_n``
@@ -444,11 +448,13 @@ resource. Each gives the outcome, or states that the order is free.
 7 Resets
 ========
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer. After the release of ``rst_core_n``
-the core clears all 512 accumulator words and sets every coefficient to 1 + j0
-(512 cycles), and ``STATUS`` bit 0 is set when that ends. No port accepts a
-transfer while the logic behind it is in reset.
+Each domain has its own active-low reset. Within its own domain a reset is
+asserted asynchronously and released through a two-flop synchronizer. The core
+sees both edges of ``rst_band_n`` through a two-flop synchronizer of
+``clk_core``. After the release of ``rst_core_n`` the core clears all 512
+accumulator words and sets every coefficient to 1 + j0 (512 cycles), and
+``STATUS`` bit 0 is set when that ends. No port accepts a transfer while the
+logic behind it is in reset.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -456,17 +462,19 @@ transfer while the logic behind it is in reset.
    * - Reset
      - Effect
    * - ``rst_band_n``
-     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low. Its first capture goes to half 0 and starts at the first marked sample cycle taken at the sixth rising edge of ``clk_band`` after the release or later (the fourth in test mode), so a mark taken at an earlier edge is passed over. The core sees the reset through its own synchronizer, asserted at once and released two core cycles after ``rst_band_n``. It drops both acknowledges at once and abandons the set and the epoch in progress, with no ``coef_epoch`` and no stream for that epoch. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
+     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low. Its first capture goes to half 0 and starts at the first marked sample cycle taken at the sixth rising edge of ``clk_band`` after the release or later (the fourth in test mode), so a mark taken at an earlier edge is passed over. The core sees the assertion and the release at the second rising edge of ``clk_core`` after each. At the edge that shows the assertion it drops both acknowledges and abandons the set in progress. An epoch whose ``coef_epoch`` cycle starts at or before that edge completes with its ``coef_epoch`` and stream, and a later one is abandoned with neither. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
    * - ``rst_core_n``
      - Every core register returns to its reset value at once, and ``coef_data`` is cleared to 0. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends and rises at the 515th rising edge of ``clk_core`` after the release of ``rst_core_n``, or at the 513th in test mode, where the synchronizer is bypassed. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again, in capture order. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so the first two sets after the release can be taken in reverse order. A frame that was acknowledged before the reset is not read again.
    * - both
      - Both effects. The core initializes while the band side captures its first frames.
 
 The minimum length of ``rst_band_n`` is 30 ns (three band cycles) and of
-``rst_core_n`` 40 ns (three core cycles). Every flop that a reset clears is
-cleared asynchronously, each synchronizer needs two cycles of its own clock
-to release, and the handshake settles during the core's initialization, so
-no longer reset is needed for any clock, pipeline or handshake.
+``rst_core_n`` 40 ns (three core cycles). Within its own domain every flop
+that a reset clears is cleared asynchronously, and each synchronizer needs two
+cycles of its own clock to release. A band reset of 30 ns spans at least two
+``clk_core`` edges, so the core always sees it. The handshake settles during
+the core's initialization, so no longer reset is needed for any clock,
+pipeline or handshake.
 
 8 Test Ports
 ============
@@ -478,10 +486,11 @@ holds the band-domain flops and chains 1 to 7 the core-domain flops. No chain
 ends on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low,
 and the flow stitches the chains. In test mode the reset synchronizers are
 bypassed, so the reset pins control the flops directly. Each domain then
-takes every reset from its own pin. ``rst_core_n`` clears the core flops that
-a band reset clears in functional operation, and ``rst_band_n`` reaches no
-core flop, so no reset path crosses between the test clocks. The tester
-moves a reset like any other input, within its port budget.
+takes every reset from its own pin. The sequencer, which a band reset clears
+in functional operation, follows ``rst_core_n``, so no reset path crosses
+between the test clocks. ``rst_band_n`` still reaches the first stage of the
+core's band-reset synchronizer, but only as data. The tester moves a reset
+like any other input, within its port budget.
 
 9 Timing at the Ports
 =====================
