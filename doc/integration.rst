@@ -276,7 +276,8 @@ those of the Gostyn-BMC Interface Specification, section 7.
                                An epoch whose ``coef_epoch`` cycle starts at
                                or before that edge completes with its
                                ``coef_epoch`` and stream, and a later one is
-                               abandoned with neither. The ring and the
+                               abandoned with neither. A stream already
+                               running completes, and the ring and the
                                registers are not affected.
    ``rst_core_n``  40 ns       Every core register returns to its reset value
                                at once. ``coef_valid``, ``coef_epoch``,

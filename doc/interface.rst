@@ -157,9 +157,11 @@ continuous operation.
 Frames can also be offered as bursts of 256 sample cycles that start on a
 mark. The bursts must be separated by at least 3,200 idle band cycles, or 6,400
 for the one-pipe derivative. At 75 MHz these gaps are 2,400 and 4,800 core
-cycles, which leaves a margin of 200 or 400 core cycles over the level's limit
-of 2,200 or 4,400 core cycles a set. Once a capture has started at the first
-sample of a burst, every burst is captured whole and becomes one set, in order.
+cycles, the set period that the bench allows. The level's limit of 2,200 or
+4,400 core cycles a set alone needs 2,678 or 5,611 idle band cycles, its
+period less the burst's 256 sample cycles. Once a capture has started at the
+first sample of a burst, every burst is captured whole and becomes one set, in
+order.
 After a core reset, or a band reset released during a burst or less than six
 band cycles before one, a capture can start inside a burst. Every later frame
 can then take the end of one burst and the start of the next, and it is still
@@ -462,7 +464,7 @@ logic behind it is in reset.
    * - Reset
      - Effect
    * - ``rst_band_n``
-     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low. Its first capture goes to half 0 and starts at the first marked sample cycle taken at the sixth rising edge of ``clk_band`` after the release or later (the fourth in test mode), so a mark taken at an earlier edge is passed over. The core sees the assertion and the release at the second rising edge of ``clk_core`` after each. At the edge that shows the assertion it drops both acknowledges and abandons the set in progress. An epoch whose ``coef_epoch`` cycle starts at or before that edge completes with its ``coef_epoch`` and stream, and a later one is abandoned with neither. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
+     - The band side stops at once and frees both halves. The frame being captured is lost, and no sample is taken while the reset is low. After the release the band side captures nothing until it has seen both acknowledges low. Its first capture goes to half 0 and starts at the first marked sample cycle taken at the sixth rising edge of ``clk_band`` after the release or later (the fourth in test mode), so a mark taken at an earlier edge is passed over. The core sees the assertion and the release at the second rising edge of ``clk_core`` after each. At the edge that shows the assertion it drops both acknowledges and abandons the set in progress. An epoch whose ``coef_epoch`` cycle starts at or before that edge completes with its ``coef_epoch`` and stream, and a later one is abandoned with neither. A stream already running completes. The next set taken is the first set of a new epoch, and it reads half 0. The ring and the registers are not affected.
    * - ``rst_core_n``
      - Every core register returns to its reset value at once, and ``coef_data`` is cleared to 0. ``coef_valid``, ``coef_epoch``, ``ring_in_ready`` and ``ring_out_valid`` fall, so a stream or a ring packet in progress is cut. ``ring_in_ready`` stays low until initialization ends and rises at the 515th rising edge of ``clk_core`` after the release of ``rst_core_n``, or at the 513th in test mode, where the synchronizer is bypassed. The node then discards data words until a header arrives. No set starts before 32 cycles after initialization ends, so a configuration write that waited at ``ring_in_ready`` during initialization applies to the first epoch. The band side keeps its ready frames, and the core reads them again, in capture order. When both halves are ready at the release, the frame in half 0 is read first even if it is the newer one, so the first two sets after the release can be taken in reverse order. A frame that was acknowledged before the reset is not read again.
    * - both
