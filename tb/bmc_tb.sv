@@ -494,6 +494,56 @@ module bmc_tb;
   endfunction
 
   // ============================================================================
+  // STATUS reads
+  // ============================================================================
+
+  // With epochs of three sets, a STATUS value of s sets and e epochs is a
+  // state of the block only if s = 3e + r with r from 0 to 2, and bit 1 is set
+  // exactly when r is not 0 (Gostyn-BMC Interface Specification, section 5).
+  localparam logic [3:0] STATUS_SOURCE = 4'd9;
+
+  bit          status_watch = 0;
+  bit          status_stream = 0;
+  longint      status_resume;
+  int          status_tag;
+  logic [31:0] status_last;
+  longint      status_taken [$];
+
+  initial begin
+    status_watch  = 0;
+    status_stream = 0;
+    status_resume = 0;
+    status_tag    = 0;
+    status_last   = 32'h0000_0001;
+  end
+
+  function automatic void status_read(input logic [31:0] value, input longint taken);
+    int sets_done;
+    int epochs_done;
+    int sets_open;
+    sets_done   = int'(value[31:16]);
+    epochs_done = int'(value[15:8]);
+    sets_open   = sets_done - 3 * epochs_done;
+    if ($isunknown(value) || value[7:2] != 6'd0 || value[0] != 1'b1 || sets_open < 0 || sets_open > 2
+        || value[1] != (sets_open != 0))
+      fail($sformatf("STATUS read taken in cycle %0d gave %08h: %0d sets, %0d epochs and bit 1 at %0d %s", taken,
+                     value, sets_done, epochs_done, value[1], "are no state of epochs of three sets"));
+    if (value[31:16] < status_last[31:16] || value[15:8] < status_last[15:8])
+      fail($sformatf("STATUS read taken in cycle %0d gave %08h after %08h, a count went back", taken, value,
+                     status_last));
+    status_last = value;
+    status_taken.push_back(taken);
+  endfunction
+
+  // Back-to-back STATUS reads
+  always @(core_strobe) begin
+    if (status_stream && ring_tx.size() == 0 && core_cycle + 1 >= status_resume) begin
+      ring_tx.push_back(header(NODE, STATUS_SOURCE, 0, 0, status_tag, 8));
+      status_tag = (status_tag + 1) % 64;
+    end
+  end
+
+  // ============================================================================
   // Ring node expectations
   // ============================================================================
 
@@ -503,6 +553,7 @@ module bmc_tb;
     bit          check;
     logic [31:0] value;
     int          tag;
+    longint      taken;
   } response_t;
 
   logic [32:0] expect_forward [$];
@@ -582,6 +633,7 @@ module bmc_tb;
     address = int'(in_header[11:0]);
     source  = int'(in_header[26:23]);
     response.tag     = int'(in_header[17:12]);
+    response.taken   = core_cycle;
     response.check   = 0;
     response.value   = 0;
     response.is_read = 0;
@@ -667,6 +719,8 @@ module bmc_tb;
           server_value = value;
           server_done  = 1;
         end
+        if (status_watch && out_response.header[30:27] == STATUS_SOURCE && out_response.header[11:0] == 12'h008)
+          status_read(value, out_response.taken);
       end
     end else if (word[31] && word[26:23] == NODE && (word[22:20] == 3'd2 || word[22:20] == 3'd3)) begin
       if (out_in_forward)
@@ -1776,6 +1830,104 @@ module bmc_tb;
     end
   endtask
 
+  // Each burst is offered once the set before last has completed, so a frame
+  // always waits and every set starts as the one before it ends. Set k then
+  // ends k - 2 set periods after the first coef_epoch. From the third epoch on
+  // the reads restart just ahead of each set end, one cycle later in each
+  // epoch, so that some read is taken in every cycle around every set end.
+  localparam int STATUS_WINDOW = 12;
+
+  task automatic status_frames(input int count, ref logic [47:0] expected [$]);
+    for (int k = 0; k < count; k++) begin
+      while (k >= 2 && int'(status_last[31:16]) < k - 1)
+        @(core_strobe);
+      make_set(k % 2);
+      if (reference.run_set(new_set))
+        for (int w = 0; w < WORDS; w++)
+          expected.push_back(reference.words[w]);
+      play_set();
+      queue_gap(64, 0);
+    end
+  endtask
+
+  task automatic status_phases(input int first, input int epochs, input int spacing, output longint epoch_zero,
+                               output longint set_period);
+    longint set_end;
+    wait_epochs(first + 2, scaled(16000));
+    epoch_zero = observed_cycle[first];
+    set_period = (observed_cycle[first + 1] - epoch_zero) / 3;
+    for (int k = 6; k < 3 * epochs; k++) begin
+      set_end = epoch_zero + (k - 2) * set_period;
+      while (core_cycle < set_end - STATUS_WINDOW - 4 * spacing)
+        @(core_strobe);
+      status_resume = set_end - STATUS_WINDOW + (k / 3 - 2) % spacing;
+    end
+  endtask
+
+  task automatic status_across_sets();
+    logic [47:0] expected [$];
+    stream_t     words;
+    longint      epoch_zero;
+    longint      set_period;
+    longint      set_end;
+    longint      offset;
+    int          first;
+    int          spacing;
+    int          epochs;
+    bit          covered [3][2 * STATUS_WINDOW + 1];
+
+    ring_expect(8, 32'h0000_0001, "STATUS before the sets");
+    config_write(3, 2);
+    first = observed_cycle.size();
+    status_taken.delete();
+    status_last   = 32'h0000_0001;
+    status_resume = 0;
+    status_watch  = 1;
+    status_stream = 1;
+
+    // read period
+    wait_core(60);
+    spacing = int'(status_taken[$] - status_taken[$ - 1]);
+    epochs  = 2 + spacing;
+
+    fork
+      status_frames(3 * epochs, expected);
+      status_phases(first, epochs, spacing, epoch_zero, set_period);
+    join
+    wait_epochs(first + epochs, scaled(16000));
+    wait_core(400);
+    status_stream = 0;
+    ring_idle();
+    status_watch = 0;
+
+    // set ends and the reads around them
+    for (int e = 0; e < epochs; e++)
+      if (observed_cycle[first + e] != epoch_zero + 3 * e * set_period)
+        fail($sformatf("epoch %0d of three sets closed in cycle %0d, not %0d sets of %0d cycles after the first",
+                       e, observed_cycle[first + e], 3 * e, set_period));
+    foreach (status_taken[n])
+      for (int k = 6; k < 3 * epochs; k++) begin
+        set_end = epoch_zero + (k - 2) * set_period;
+        offset  = status_taken[n] - set_end;
+        if (offset >= -STATUS_WINDOW && offset <= STATUS_WINDOW)
+          covered[k % 3][offset + STATUS_WINDOW] = 1;
+      end
+    for (int m = 0; m < 3; m++)
+      for (int d = 0; d < 2 * STATUS_WINDOW + 1; d++)
+        if (!covered[m][d])
+          fail($sformatf("no STATUS read taken %0d cycles from the end of set %0d of an epoch", d - STATUS_WINDOW, m));
+
+    for (int e = 0; e < epochs; e++) begin
+      for (int w = 0; w < WORDS; w++)
+        words[w] = expected[WORDS * e + w];
+      compare_epoch(first + e, words, "epochs of three sets under STATUS reads");
+    end
+    epochs_taken = observed_cycle.size();
+    check_status("STATUS after the epochs of three sets");
+    $display("STATUS across set ends: %0d reads over %0d epochs of three sets, set period %0d cycles, %s %0d cycles",
+             status_taken.size(), epochs, set_period, "each set end read at every offset up to", STATUS_WINDOW);
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     int          read_only [$];
@@ -1846,6 +1998,9 @@ module bmc_tb;
     // random traffic with back-pressure
     ring_random_traffic(400, 1);
     check_reset_registers_restore();
+
+    // STATUS read back to back across the ends of sets and epochs
+    status_across_sets();
 
     // memory reads while the lane and the updater own the memories
     ring_reads_across_update();
