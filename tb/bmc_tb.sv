@@ -2512,7 +2512,147 @@ module bmc_tb;
       if (observed_cycle.size() == 0)
         fail_with_status($sformatf("sweep point %0d: no epoch after the band reset", point));
     end
+
+    // band reset swept over the end of an epoch
+    band_reset_epoch_end();
     pass();
+  endtask
+
+  // ============================================================================
+  // Band reset at an epoch end
+  // ============================================================================
+
+  // Frame A waits behind the set before it, so its coef_epoch is due exactly
+  // one set period after that set's. The band reset falls a whole number of
+  // core cycles and a fraction of one from the edge that would start A's
+  // coef_epoch cycle, and frame B follows the release. A must complete with
+  // its stream or give nothing. A reset three or more cycles ahead of the edge
+  // must abandon it, since the core's synchronizer has passed the reset on by
+  // then, and one after the edge must let it complete.
+  localparam int  EPOCH_END_FIRST      = -4;
+  localparam int  EPOCH_END_LAST       = 2;
+  localparam real EPOCH_END_PHASES [3] = '{0.2, 0.5, 0.8};
+
+  function automatic string reset_lead(input real lead);
+    if (lead >= 0.0)
+      return $sformatf("%0.2f core cycles ahead of", lead);
+    return $sformatf("%0.2f core cycles after", -lead);
+  endfunction
+
+  task automatic band_reset_epoch_end();
+    logic [31:0] value;
+    logic [31:0] expected_status;
+    stream_t     expected;
+    longint      set_period;
+    longint      epoch_cycle;
+    realtime     edge_time;
+    real         lead;
+    real         latest_completed;
+    real         earliest_abandoned;
+    int          points;
+    int          offset;
+    int          streamed;
+    bit          completed;
+
+    wait_quiet(400);
+    search_on = 0;
+    align_marks();
+    band_reset(30.0);
+    wait_core(20);
+    streamed = observed_cycle.size();
+
+    // two frames at once, the second waiting for the first
+    make_set(0);
+    store_set(2);
+    play_set();
+    queue_gap(64, 0);
+    make_set(1);
+    store_set(1);
+    play_set();
+    recall_set(2);
+    void'(reference.run_set(new_set));
+    expected = reference.words;
+    wait_epochs(streamed + 1, scaled(6000));
+    compare_epoch(streamed, expected, "epoch before the epoch-end band resets");
+    streamed++;
+    make_set(0);
+    store_set(0);
+    play_set();
+    recall_set(1);
+    void'(reference.run_set(new_set));
+    expected = reference.words;
+
+    points             = 3 * (EPOCH_END_LAST - EPOCH_END_FIRST + 1);
+    latest_completed   = -1.0e9;
+    earliest_abandoned = 1.0e9;
+    for (int point = 0; point < points; point++) begin
+      offset = EPOCH_END_FIRST + point / 3;
+
+      // the epoch before A
+      wait_epochs(streamed + 1, scaled(6000));
+      compare_epoch(streamed, expected, "epoch before an epoch-end band reset");
+      if (point == 0)
+        set_period = observed_cycle[streamed] - observed_cycle[streamed - 1];
+      epoch_cycle = observed_cycle[streamed] + set_period;
+      streamed++;
+
+      // reset, then B after the release and the next A behind it
+      while (core_cycle < epoch_cycle - 1 + offset)
+        @(core_strobe);
+      edge_time = $realtime + STROBE_LEAD - offset * core_period;
+      #(STROBE_LEAD + EPOCH_END_PHASES[point % 3] * core_period);
+      band_reset(30.0);
+      lead = (edge_time - band_reset_time[$]) / core_period;
+      queue_gap(20, 0);
+      make_set(1);
+      store_set(2);
+      play_set();
+      if (point < points - 1) begin
+        queue_gap(64, 0);
+        make_set(0);
+        store_set((point + 1) % 2);
+        play_set();
+      end
+
+      // outcome for A
+      while (core_cycle < epoch_cycle + 400)
+        @(core_strobe);
+      completed = observed_cycle.size() > streamed;
+      if (completed && observed_cycle[streamed] != epoch_cycle)
+        fail($sformatf("coef_epoch in cycle %0d, where the set before it puts the epoch's end at %0d",
+                       observed_cycle[streamed], epoch_cycle));
+      $display("band reset %s the coef_epoch edge: epoch %s", reset_lead(lead), completed ? "completed" : "abandoned");
+      if (completed) begin
+        recall_set(point % 2);
+        void'(reference.run_set(new_set));
+        compare_epoch(streamed, reference.words, "epoch completed under a band reset");
+        streamed++;
+        if (lead > latest_completed)
+          latest_completed = lead;
+      end else if (lead < earliest_abandoned) begin
+        earliest_abandoned = lead;
+      end
+      if (lead >= 3.0 && completed)
+        fail($sformatf("epoch completed after a band reset %s its coef_epoch edge", reset_lead(lead)));
+      if (lead <= 0.0 && !completed)
+        fail($sformatf("epoch abandoned by a band reset %s its coef_epoch edge", reset_lead(lead)));
+
+      // counts while B runs
+      ring_read(8, value);
+      expected_status = reference.read(8);
+      if (value !== expected_status || int'(value[15:8]) != streamed % 256)
+        fail($sformatf("STATUS %08h after a band reset %s the coef_epoch edge, %08h expected after %0d epoch streams",
+                       value, reset_lead(lead), expected_status, streamed));
+      recall_set(2);
+      void'(reference.run_set(new_set));
+      expected = reference.words;
+    end
+    wait_epochs(streamed + 1, scaled(6000));
+    compare_epoch(streamed, expected, "last epoch after the epoch-end band resets");
+    wait_quiet(400);
+    check_status("STATUS after the epoch-end band resets");
+    $display("band reset at an epoch end: the epoch completed with the reset up to %s the coef_epoch edge %s %s",
+             reset_lead(latest_completed), "and was abandoned from", reset_lead(earliest_abandoned));
   endtask
 
   // Pads the combiner's count to the next mark, so that a burst of whole
