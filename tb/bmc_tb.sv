@@ -2513,9 +2513,55 @@ module bmc_tb;
         fail_with_status($sformatf("sweep point %0d: no epoch after the band reset", point));
     end
 
+    // band reset in pass 1 of a frame in half 0
+    band_reset_in_pass_one();
+
     // band reset swept over the end of an epoch
     band_reset_epoch_end();
     pass();
+  endtask
+
+  // ============================================================================
+  // Band reset in pass 1
+  // ============================================================================
+
+  // Frame A fills half 0 after a first band reset, and a second one falls in
+  // the middle of A's pass 1, while the core reads half 0 in every cycle.
+  // Frame B follows from the first sample cycle after the release, with its
+  // first mark 0 to 7 samples in, so that at some point the band side starts
+  // capturing into half 0 as early as it can. The snapshot model checks that
+  // the core has stopped reading the half by then. A gives no epoch and B
+  // gives exactly one.
+  localparam int PASS_ONE_POINTS = 8;
+
+  task automatic band_reset_in_pass_one();
+    int streamed;
+
+    for (int point = 0; point < PASS_ONE_POINTS; point++) begin
+      band_reset(30.0);
+      queue_gap(20, 0);
+      align_marks();
+      make_set_queue(point % 2);
+
+      // The padding after A puts B's first mark point samples after the
+      // release. Its first sample is marked and starts a capture into half 1,
+      // which the reset cuts.
+      for (int n = 0; n < (8 - point) % 8; n++)
+        queue_sample(new_set[n], 0);
+      band_drain();
+      streamed = observed_cycle.size();
+
+      wait_core(after_ack(-128));
+      random_delay(core_period);
+      band_reset(30.0);
+      play_random_burst(POINTS + 64, point % 2);
+      queue_gap(band_gap(), 1);
+      band_drain();
+      wait_quiet(300);
+      if (observed_cycle.size() != streamed + 1)
+        fail_with_status($sformatf("band reset in pass 1, point %0d: %0d epochs after the reset, 1 expected", point,
+                                   observed_cycle.size() - streamed));
+    end
   endtask
 
   // ============================================================================
