@@ -97,16 +97,25 @@ run checks them on whatever traffic it makes.
                                ``ring_in_ready`` is low during the reset and in
                                the first 512 cycles after its release, so no
                                word is taken before initialization ends.
+   Snapshot buffers            A half is never read on port 1 while a capture
+                               writes it, from the write of its word 0 to that
+                               of word 255, also when a band reset cuts the
+                               capture. The bench's model of the 512-word SRAM
+                               makes this check on the macros whose ports run
+                               on different clocks, which are the snapshot
+                               buffers alone, since the ports do not show them.
    ==========================  ================================================
 
 3 Runs
 ======
 
 The sign-off runs the eleven entries below, listed with their plusargs. Run
-times are wall seconds of the bench runs on the RTL, with two pipes in the
-sign-off run ``signoff-base-after`` and with one in ``signoff-one-pipe``, on
-a shared machine. They total 13.7 s and 25.5 s, against the 40 s that each
-design description allows.
+times are wall seconds of the bench runs on the RTL of commit 610f896, with
+two pipes in the sign-off run ``signoff-bench-interlock`` (``make bench``)
+and with one in ``signoff-one-pipe-interlock`` (``make bench-one-pipe``), on
+a shared machine, as Verilator's report at the end of each run gives them.
+The sign-off counts 13.5 s and 28.2 s of simulation for the eleven runs,
+against the 40 s that each design description allows.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -131,15 +140,15 @@ design description allows.
        with every ``COEF`` and residual register and ``STATUS`` read against the reference.
      - R1, R7, S1
      - 0.6
-     - 1.4
+     - 0.8
    * - ``+test=case +case=basic``
      - Gapped bursts of the case's sets with its configuration, written while idle or during the
        epoch before as the case says, and read back at once. ``STATUS`` before each set against
        the reference. Every stream word, ``ID`` to ``STATUS`` against ``registers.hex``, and all
        384 residual and ``COEF`` reads against ``residual.hex``.
      - S4, L1
-     - 0.3
-     - 0.7
+     - 0.2
+     - 0.8
    * - ``+test=case +case=masks``
      - As ``basic``, with masked leading pairs, freeze, a power floor at the median power, and floor
        0 with a silent band.
@@ -150,18 +159,18 @@ design description allows.
      - As ``basic``, with epoch lengths and steps changed while idle and within the epoch before,
        unused bits, and writes to ``ID`` and an unmapped word.
      - L1
-     - 0.4
+     - 0.3
      - 0.8
    * - ``+test=case +case=full_scale``
      - As ``basic``, with full-scale square tones where l = −u, so that e saturates.
      - R3, L2
-     - 0.6
-     - 0.7
+     - 0.3
+     - 1.1
    * - ``+test=case +case=silent``
      - As ``basic``, with bands 1 to 3 silent for two epochs, every pair held and unchanged.
      - R5
-     - 0.2
-     - 0.5
+     - 0.3
+     - 0.9
    * - ``+test=phase``
      - Continuous stimulus of case ``phase`` (one tone per region with known gain and phase), epochs
        of eight sets whose frames start wherever a half frees. The combiner's count is five samples
@@ -170,16 +179,22 @@ design description allows.
        the tolerance of ``target.hex``.
      - R1, S1, R9
      - 1.0
-     - 2.2
+     - 3.0
    * - ``+test=ring``
      - Register map, writes to read-only and unmapped words, a write cut after its first data word,
        packets for the node with a wrong opcode or length, and three requests held behind a stopped
        output. Then 400 random packets (forwarded, local, malformed, stray words, cut short) with
-       random input gaps and back-pressure. Last, three epochs during which ``COEF`` and residual
-       reads run from pass 8 through the update.
+       random input gaps and back-pressure. Then ten epochs of three sets, each burst offered once
+       the set before last has completed, with ``STATUS`` read back to back. Every read must give s
+       sets and e epochs with s = 3e + r, r from 0 to 2 and bit 1 set exactly when r is not 0, and
+       neither count may fall. From the third epoch on the reads restart one cycle later in each
+       epoch, so that some read is taken in every cycle from 12 before to 12 after the end of
+       each of the three sets of an epoch, which the run checks. Every epoch is compared with the
+       reference. Last, three epochs during which ``COEF`` and residual reads run from pass 8
+       through the update.
      - S3, L3
-     - 0.2
-     - 0.4
+     - 0.9
+     - 2.3
    * - ``+test=reset_core``
      - Core resets at 40 ns. A local header and stray words in the first cycle after release. A
        reset in mid-epoch that cuts a write and a forwarded packet, followed by the reset values of
@@ -190,15 +205,16 @@ design description allows.
        read in the first cycle after release must wait for the end of initialization and then
        pass.
      - R4, S3, L4
-     - 5.1
-     - 7.0
+     - 3.3
+     - 6.7
    * - ``+test=reset_band``
      - Band resets at 30 ns. A reset in mid-burst while the ring reads registers, a reset during an
        epoch-end stream, which must complete, and the handshake sweep, with a burst and a read of
-       ``ID`` in the first cycle after release at every fourth point.
+       ``ID`` in the first cycle after release at every fourth point. Then eight resets in pass 1
+       of a frame in half 0 and the sweep over the end of an epoch (sections 4.1 and 4.2).
      - R6, S1
-     - 1.5
-     - 5.0
+     - 3.1
+     - 7.9
    * - ``+test=reset_both``
      - Three random histories (bursts of random length and spacing, junk and stray marks between
        them, random step, floor, masks and freeze, forwarded packets), each ended by both resets
@@ -206,8 +222,8 @@ design description allows.
        band reset alone anywhere, and followed by reset values and exact epochs. Then the handshake
        sweep with both resets.
      - R4, R6
-     - 3.8
-     - 6.4
+     - 3.4
+     - 4.2
 
 The 256-set epoch of case ``full_scale_256`` takes about 9 ms of simulated
 time and is not one of the sign-off runs. It runs as ``+test=full_scale_256``
@@ -276,7 +292,9 @@ before ``+set_cycles`` (run ``signoff-bad-d2``).
 Further plusargs serve debugging: ``+verbose`` prints ring transfers, epochs
 and the frame that each epoch was matched to, ``+watchdog_us`` changes the
 watchdog, and ``+sweep_first``, ``+sweep_last`` and ``+sweep_step`` move the
-sweep's window around the acknowledge.
+sweep's window around the acknowledge. ``+snapshot_margins`` makes the
+snapshot model print each new closest approach of a half's last read to the
+first write of the next capture into it.
 
 4 Resets and the frame handshake
 ================================
@@ -341,6 +359,104 @@ two sets after the release must be swapped. For an odd n they must be in
 capture order. The run does this once for each parity, and every later set
 must be in capture order.
 
+4.1 Band reset in pass 1
+------------------------
+
+``reset_band`` plays eight points at which a band reset puts frame A in half
+0 and a second one falls in the middle of A's pass 1 (round 2's pass 1 with
+one pipe), while the core reads half 0 in every cycle. Frame B starts in the
+first sample cycle after the release, with its first mark 0 to 7 samples in,
+so that at some point the band side starts capturing into half 0 as early as
+it can. A must give no epoch and B exactly one, and the snapshot check of
+section 2 requires the core's last read of half 0 to come before B's first
+write.
+
+The table below gives the closest approach of a half's last read to the
+first write of the next capture into it in each reset run. The runs are the
+sign-off builds of commit 610f896 run again with ``+snapshot_margins`` (run
+``margins-interlock``). The figures come from zero-delay simulation with the
+bench's SRAM model, which places every access at the falling edge, so they
+are estimates of the margin in silicon.
+
+.. table:: Closest approach of a read to the next capture, in ns
+
+   ===================  ============  ============  ============
+   Level                reset_core    reset_band    reset_both
+   ===================  ============  ============  ============
+   Two pipes            92.9          44.1          5,988.0
+   One pipe             86.7          60.7          196.2
+   Speed grade          94.2          55.3          133.3
+   ===================  ============  ============  ============
+
+The 44.1 ns of the base are 4.41 band cycles and 3.31 core cycles, seen in
+``u_snap2`` and ``u_snap3`` at one of the points of this section. The speed
+grade's 55.3 ns are 5.53 band cycles and 4.97 core cycles of 11.111 ns.
+
+The acknowledges and the band side's arming are seen neither at the ports
+nor at the buffers' pins, and the bench does not reach inside ``dut``, so no
+bench run checks them. A debug copy of the bench of commit 610f896 that read
+them, which is not one of the bench runs (run ``ack-debug``, two pipes),
+required both acknowledges to stay low from every release of ``rst_band_n``
+until the band side armed. It passed ``reset_core``, ``reset_band`` and
+``reset_both`` over 113 releases. The core saw each assertion at least
+3.385 ns (0.34 band cycles) before the release, which is the 30 ns minimum
+less two core periods, and the band side armed at least 40.153 ns after it.
+
+4.2 Band reset at an epoch end
+------------------------------
+
+The last part of ``reset_band`` offers each frame while the set before it
+runs, so its ``coef_epoch`` is due exactly one set period after that set's.
+The band reset falls at 21 points, a whole number of core cycles and 0.2, 0.5
+or 0.8 of one from the edge that would start that ``coef_epoch`` cycle, from
+3.8 cycles ahead of the edge to 2.8 after it. The epoch must either complete,
+with ``coef_epoch`` in that cycle and a stream equal to the reference, or give
+neither. It must complete when the reset comes after the edge and be
+abandoned when the reset leads by three cycles or more. ``STATUS`` must then
+count as many sets as epochs streamed, and the next epoch must be exact.
+
+In ``signoff-bench-interlock``, ``signoff-one-pipe-interlock`` and
+``signoff-90-interlock`` the epoch completed with the reset up to 1.80 cycles
+ahead of the edge and was abandoned from 2.20 cycles ahead. This is the rule
+of the Gostyn-BMC Block Specification, section 5, which shows the assertion
+at the second ``clk_core`` edge. The run accepts either outcome from 0 to 3
+cycles ahead, so it does not hold the core to that edge (section 4.3).
+
+4.3 Bad inputs
+--------------
+
+The table below gives the bad inputs of the ``ring`` and ``reset_band``
+checks and of the snapshot check. Each was built outside the sign-off by the
+Makefile's bench recipe in a folder of its own under ``build``, named as the
+run.
+
+.. list-table:: Reset and STATUS checks on bad inputs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad input
+     - Lines printed
+   * - The RTL of commit c3491dc, whose set count stepped two cycles after the epoch count and
+       bit 1 and whose core took the band reset asynchronously, with the bench of commit 577d875
+       (run ``old-rtl``).
+     - ``ring`` stopped at ``STATUS read taken in cycle 32003 gave 000c0403: 12 sets, 4 epochs
+       and bit 1 at 1 are no state of epochs of three sets``, and ``reset_band`` at ``STATUS
+       00353601 after a band reset 0.20 core cycles after the coef_epoch edge, 00363601 expected
+       after 54 epoch streams``. On the RTL of commit 577d875 both passed (run ``cur-rtl``).
+   * - The core's copy of the band reset delayed by four more ``clk_core`` flops, six in all
+       (run ``bad-sync6``).
+     - ``reset_band`` stopped at ``Assertion failed in bmc_tb.dut.u_snap2.g_2kbyte.u_macro:
+       snapshot half 0 read on port 1 at 1948030.730 ns while port 0 captures into it``.
+       ``reset_core`` and ``reset_both`` passed.
+   * - The core's copy of the band reset delayed by one more flop, three in all (run
+       ``bad-sync3-plain``).
+     - All three reset runs passed, a miss. The epoch completed up to 2.79 cycles ahead of the
+       edge and was abandoned from 3.20 ahead, and the closest approach was 30.8 ns.
+   * - The three-flop RTL under the debug copy of the bench of section 4.1 (run
+       ``bad-sync3``).
+     - ``reset_band`` stopped at ``acknowledge 10 high 5.913 ns after the band release, before
+       the band side armed``. ``reset_core`` and ``reset_both`` passed.
+
 5 Design-review findings
 ========================
 
@@ -363,7 +479,8 @@ on the final netlist, are given in that document.
             residual 0 and an exact epoch), ``reset_both``, and the four-state run of
             ``make fourstate``.
    R5, S5   ``silent``, ``masks``.
-   R6       ``reset_band`` sweep and mid-burst reset, ``reset_both``.
+   R6       ``reset_band`` sweep, mid-burst reset and the points of sections 4.1
+            and 4.2, ``reset_both``.
    R7       ``workload`` prints the set period, 2,084 cycles with two pipes in
             ``signoff-base-after`` and 3,911 with one in ``signoff-one-pipe``.
    R9, S2   ``masks`` and ``phase``, with the 12-cycle offset checked in every run.
@@ -397,43 +514,65 @@ The bench does not cover the items below.
 * The accumulator's bound over 256 sets runs only outside the sign-off runs.
 * Exact frame starts in ``phase``, whose epochs of eight sets are checked
   against the target within its tolerance.
+* The acknowledges and the band side's arming, which only a debug copy of
+  the bench has checked (section 4.1).
+* The edge at which the core sees a band reset, since the epoch-end sweep
+  accepts either outcome from 0 to 3 core cycles ahead of the edge
+  (section 4.2).
+* A band reset of the handshake sweep in ``reset_band`` after which B gives
+  no epoch. Every epoch that comes is matched exactly, but the run's check
+  counts the epochs since its start and not since the point.
 
 7 Mutation check
 ================
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in
-control logic, from each level's own RTL, so the two levels have draws of
-their own. The table below gives each level's mutant and coverage figures.
-The base was run before and after the set period entered the bench, and its
+control logic, from each level's own RTL, so the levels have draws of their
+own. The table below gives each level's mutant and coverage figures. The
+base was run before and after the set period entered the bench, and its
 eleven runs ended on the same cycle, epoch and ring-word counts in both, with
-every mutant given the same verdict.
+every mutant given the same verdict. The synchronized band reset of commit
+e5733f2 changed the base's draw, which ``signoff-bench-interlock`` (``make
+bench`` at commit 610f896) shows. Run ``signoff-bench-ring``, the same check
+at commit 577d875, before the snapshot check and the points of section 4.1,
+gave the same survivors, the same two mutants proved equivalent and the same
+coverage. The derivative and the speed grade have not been through the
+mutation check since that change, so their rows are those of the earlier
+RTL.
 
 .. table:: Mutant and coverage figures
 
-   ====================  ==================  ===========  ===========  ==========  ========  ========
-   Level                 Run                 All caught   Control      Proved      Lines     Branches
-                                                          caught       equivalent
-   ====================  ==================  ===========  ===========  ==========  ========  ========
-   Base, old waits       signoff-base        28 of 30     17 of 20     2           99.59%    98.91%
-   Base                  signoff-base-after  28 of 30     17 of 20     2           99.59%    98.91%
-   One-pipe derivative   signoff-one-pipe    27 of 30     17 of 20     1           99.39%    98.68%
-   Speed grade           signoff-90 (G02)    27 of 30     17 of 20     2           99.60%    98.92%
-   ====================  ==================  ===========  ===========  ==========  ========  ========
+   ====================  =======================  ===========  ===========  ==========  ========  ========
+   Level                 Run                      All caught   Control      Proved      Lines     Branches
+                                                               caught       equivalent
+   ====================  =======================  ===========  ===========  ==========  ========  ========
+   Base, old waits       signoff-base             28 of 30     17 of 20     2           99.59%    98.91%
+   Base, earlier RTL     signoff-base-after       28 of 30     17 of 20     2           99.59%    98.91%
+   Base                  signoff-bench-interlock  28 of 30     17 of 20     2           99.59%    98.65%
+   One-pipe derivative   signoff-one-pipe         27 of 30     17 of 20     1           99.39%    98.68%
+   Speed grade           signoff-90 (G02)         27 of 30     17 of 20     2           99.60%    98.92%
+   ====================  =======================  ===========  ===========  ==========  ========  ========
+
+In ``signoff-bench-interlock`` 967 of 971 lines and 365 of 370 branches are
+covered.
 
 The lines and branches that no run reaches are the saturation arms of the
 pipes' twiddle product and the test-mode arms of the reset synchronizers at
-both levels. The derivative adds the stored-bin arm of the pipe's final bin,
-since with one pipe the stored bins reach the lane through the accumulator
-and never through port 0 of the work banks.
+every level, which in the base now include the test-mode arm of
+``band_rst_core_n``. The derivative adds the stored-bin arm of the pipe's
+final bin, since with one pipe the stored bins reach the lane through the
+accumulator and never through port 0 of the work banks.
 
 7.1 Base
 --------
 
-In the run ``signoff-base-after`` five mutants survive. Each is listed below
-with its status, together with mutant 26, which ``workload`` catches by
+In the run ``signoff-bench-interlock`` five mutants survive, and the
+sign-off proved mutants 96 (``u_capture.u_ack0_sync.q`` never reset) and 103
+(``u_lane.copy_valid[2]`` stuck at 0) equivalent. Each survivor is listed
+below with its status, together with mutant 27, which ``workload`` catches by
 changing the settings between back-to-back epochs.
 
-.. list-table:: Surviving mutants and mutant 26
+.. list-table:: Surviving mutants and mutant 27
    :header-rows: 1
    :widths: 8 24 12 56
 
@@ -441,25 +580,27 @@ changing the settings between back-to-back epochs.
      - Change
      - Status
      - Reason
-   * - 26
+   * - 27
      - The condition of ``epoch_closing`` in the sequencer inverted.
      - Caught by ``workload``
      - The updater then copies the active settings in every cycle of an epoch's last set but one,
        so an update takes the settings of the epoch that has already started. The run fails at
        epoch 11, whose stream matches no frame with the settings of its start.
-   * - 5
-     - ``u_band_reset_core.stage1`` never reset.
-     - Equivalent
-     - The core sees the end of a band reset one cycle sooner. That reset holds only the
-       sequencer, and frame-ready stays low for at least 256 band cycles after any band reset, so
-       in the extra cycle every sequencer register keeps its reset value. In test mode the
-       synchronizer is bypassed.
-   * - 12
+   * - 11
      - The enable of the updater's clock gate ``u_update_gate`` stuck at 1.
      - Equivalent
      - The gated registers also load between updates. Each of them is loaded again during an
        update before the stream uses it, and ``coef_data`` loads only during an update, so no
        output changes.
+   * - 19
+     - ``test_mode`` stuck at 0 as the select of ``rst_out_n`` in ``bmc_reset_sync``, which the
+       sign-off places in the logic of ``u_core_reset.rst_out_n``.
+     - Miss, test mode is not simulated
+     - Every run holds ``test_mode`` low (section 6), where the mutant selects the synchronized
+       reset as the RTL does. Only in test mode does it differ, since the reset pin then no longer
+       reaches the flops directly, so the sign-off cannot prove it equivalent. The draw of the
+       earlier RTL, in which ``u_band_reset_core`` was also a ``bmc_reset_sync``, held
+       ``u_band_reset_core.stage1`` never reset instead (section 7.2).
    * - 92
      - ``u_regs.ring_read_request`` never reset.
      - Equivalent for resets of the specified length
@@ -505,10 +646,11 @@ frozen RTL is left as it is. This simulation is not one of the bench runs.
 7.2 One-pipe derivative
 -----------------------
 
-In the run ``signoff-one-pipe`` six mutants survive. Four of them are the
-base's survivors under other numbers, and the reasons given in section 7.1
-hold for one pipe as well. The other two change only the derivative's use of
-its SRAMs.
+In the run ``signoff-one-pipe``, on the RTL before the synchronized band
+reset, six mutants survive. Mutant 5 is described here. Three of them are
+the base's survivors under other numbers, and the reasons given in section
+7.1 hold for one pipe as well. The other two change only the derivative's use
+of its SRAMs.
 
 .. list-table:: Surviving mutants of the derivative
    :header-rows: 1
@@ -521,11 +663,14 @@ its SRAMs.
    * - 5
      - ``u_band_reset_core.stage1`` never reset.
      - Equivalent
-     - As the base's mutant 5.
+     - The core sees the end of a band reset one cycle sooner. That reset holds only the
+       sequencer, and frame-ready stays low for at least 256 band cycles after any band reset, so
+       in the extra cycle every sequencer register keeps its reset value. In test mode the
+       synchronizer is bypassed.
    * - 14
      - The enable of ``u_update_gate`` stuck at 1.
      - Equivalent
-     - As the base's mutant 12.
+     - As the base's mutant 11.
    * - 18
      - ``command_round`` stuck at 0 in the read enable of snapshot buffer 0.
      - Equivalent
@@ -560,13 +705,15 @@ and no pair read twice within one round.
 7.3 Speed grade at 90 MHz
 -------------------------
 
-The speed grade ``bmc_90`` runs the locked bench's eleven runs at
-11.111 ns, and its mutants are drawn from its own RTL, with ``GRADE`` = 90.
-In the sign-off runs of its first layout (run G02) and of release 1.2
-(run G14, the same draw) six mutants survive. Five are the base's survivors under other numbers, and the
-reasons given in section 7.1 hold for the speed grade as well. The sixth
-changes a register of the CORDIC's two-cycle iteration. The bench is locked
-for this release, so no run was added or changed.
+The speed grade ``bmc_90`` runs the bench's eleven runs at 11.111 ns, and
+its mutants are drawn from its own RTL, with ``GRADE`` = 90. In the sign-off
+runs of its first layout (run G02) and of release 1.2 (run G14, the same
+draw), both on the RTL before the synchronized band reset, six mutants
+survive. Mutant 5 is the derivative's mutant 5, four are the base's
+survivors under other numbers, and the reasons given in sections 7.1 and 7.2
+hold for the speed grade as well. The sixth changes a register of the
+CORDIC's two-cycle iteration. The bench was locked for release 1.2, so no run
+was added or changed for the speed grade.
 
 .. list-table:: Surviving mutants of the speed grade
    :header-rows: 1
@@ -579,7 +726,7 @@ for this release, so no run was added or changed.
    * - 5
      - ``u_band_reset_core.stage1`` never reset.
      - Equivalent
-     - As the base's mutant 5.
+     - As the derivative's mutant 5.
    * - 10
      - Bit 21 of the CORDIC's registered shifted x, ``g_two_step.x_shifted_q[21]``, stuck at 0.
      - Equivalent
@@ -592,7 +739,7 @@ for this release, so no run was added or changed.
    * - 12
      - The enable of ``u_update_gate`` stuck at 1.
      - Equivalent
-     - As the base's mutant 12.
+     - As the base's mutant 11.
    * - 93
      - ``u_regs.ring_read_request`` never reset.
      - Equivalent for resets of the specified length
@@ -833,8 +980,9 @@ of simulation for the twelve runs, against the 40 s that the design
 description allows. The lines and branches that no run reaches are those of
 the base, the saturation arms of the pipes' twiddle product and the test-mode
 arms of the reset synchronizers (section 7). No mutant of run M-mut-1 lies in
-the changed logic, and the five survivors are the base's mutants 5, 12, 92,
-104 and 106 under the same numbers, with the reasons of section 7.1.
+the changed logic, and the five survivors carry the numbers of the base's
+earlier draw (run ``signoff-base-after``), 5, 12, 92, 104 and 106, with the
+reasons of sections 7.1 and 7.2.
 
 9.4 Bad inputs
 --------------
@@ -923,6 +1071,6 @@ reset, but ``coef_epoch`` sets all three before the first coefficient word
 of every stream, and a reset cuts any stream in progress, so no delay word
 is sent with a value from before the reset.
 
-The base's survivors 104 and 106 remain misses with the reasons of section
-7.1, and 5, 12 and 92 remain equivalent there. No check of the revision
+Survivors 104 and 106 remain misses with the reasons of section 7.1, and 5,
+12 and 92 remain equivalent for the reasons of sections 7.1 and 7.2. No check of the revision
 failed on the patched RTL, and none is waived.
