@@ -770,12 +770,18 @@ flow files into a folder of its own under ``build/selftest``, puts the bad
 input into that copy's build folder and runs the check's own make target
 there. A case passes only when the check stops with an error and prints the
 line that names the fault, so a crash or a failure of another item does not
-count. ``own-checks`` includes the self-test, and ``ci`` includes
-``selftest-early``, which holds the five cases that need no routed database.
+count. ``own-checks`` includes the self-test, which holds nine cases (ten
+with ``SPARES=1``), and ``ci`` includes ``selftest-early``, which holds the
+eight cases that need no routed database (nine with ``SPARES=1``).
 
-The table below gives each case with the line that its check printed in a run
-on the outputs of the last routed build. The seven cases took 54 s together,
-with OpenROAD on four threads.
+The table below gives each case with the line that its check printed. The
+cases that need a routed database were last run on the outputs of the last
+routed build, and the whole self-test has not been run since the
+synchronized band reset, for which no routed build exists yet. In run
+``selftest-early-interlock`` (``make selftest-early THREADS=3`` at commit
+610f896, with ``SPARES=0``) the eight early cases passed in 43 s together,
+with OpenROAD on three threads, after 21 min of synthesis and global
+placement of the three levels, and printed the lines below.
 
 .. list-table:: Self-test cases
    :header-rows: 1
@@ -818,14 +824,22 @@ with OpenROAD on four threads.
        for the one-pipe derivative.
      - ``FOURSTATE FAIL: 6698 cycles with an unknown control output``
    * - ``check-floorplan``, ``LEVEL=bmc_one_pipe``
-     - The derivative's global placement of run P01 with ``u_acc`` moved 40 µm
-       west, off the inner snapshot column.
+     - The derivative's global placement with ``u_acc`` moved 40 µm west, off
+       the inner snapshot column.
      - ``FAIL arrangement            snapshot pairs in two columns, accumulator
        misplaced, work banks south and north of the centre, coefficients
        north-east``
+   * - ``fourstate``, ``LEVEL=bmc_90``
+     - The RTL with the reset value of ``u_store.init_done`` removed, with the
+       speed grade's ``GRADE``.
+     - ``FOURSTATE FAIL: 6698 cycles with an unknown control output``
+   * - ``check-floorplan``, ``LEVEL=bmc_90``
+     - The speed grade's global placement with ``u_acc`` moved 40 µm west.
+     - ``FAIL keep-outs              158 rows within 5 um of a macro``
 
 The two cases of the derivative are ``fourstate-one-pipe`` and
-``floorplan-one-pipe``, and both are among the cases of ``selftest-early``.
+``floorplan-one-pipe``, and those of the speed grade ``fourstate-90`` and
+``floorplan-90``. All four are among the cases of ``selftest-early``.
 Icarus Verilog rejects the sequencer's one-pipe branch, which assigns an
 enumerated value from a conditional of two of its values, so the
 derivative's four-state run reads its RTL as Yosys elaborates it without
