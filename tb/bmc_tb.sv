@@ -494,6 +494,56 @@ module bmc_tb;
   endfunction
 
   // ============================================================================
+  // STATUS reads
+  // ============================================================================
+
+  // With epochs of three sets, a STATUS value of s sets and e epochs is a
+  // state of the block only if s = 3e + r with r from 0 to 2, and bit 1 is set
+  // exactly when r is not 0 (Gostyn-BMC Interface Specification, section 5).
+  localparam logic [3:0] STATUS_SOURCE = 4'd9;
+
+  bit          status_watch = 0;
+  bit          status_stream = 0;
+  longint      status_resume;
+  int          status_tag;
+  logic [31:0] status_last;
+  longint      status_taken [$];
+
+  initial begin
+    status_watch  = 0;
+    status_stream = 0;
+    status_resume = 0;
+    status_tag    = 0;
+    status_last   = 32'h0000_0001;
+  end
+
+  function automatic void status_read(input logic [31:0] value, input longint taken);
+    int sets_done;
+    int epochs_done;
+    int sets_open;
+    sets_done   = int'(value[31:16]);
+    epochs_done = int'(value[15:8]);
+    sets_open   = sets_done - 3 * epochs_done;
+    if ($isunknown(value) || value[7:2] != 6'd0 || value[0] != 1'b1 || sets_open < 0 || sets_open > 2
+        || value[1] != (sets_open != 0))
+      fail($sformatf("STATUS read taken in cycle %0d gave %08h: %0d sets, %0d epochs and bit 1 at %0d %s", taken,
+                     value, sets_done, epochs_done, value[1], "are no state of epochs of three sets"));
+    if (value[31:16] < status_last[31:16] || value[15:8] < status_last[15:8])
+      fail($sformatf("STATUS read taken in cycle %0d gave %08h after %08h, a count went back", taken, value,
+                     status_last));
+    status_last = value;
+    status_taken.push_back(taken);
+  endfunction
+
+  // Back-to-back STATUS reads
+  always @(core_strobe) begin
+    if (status_stream && ring_tx.size() == 0 && core_cycle + 1 >= status_resume) begin
+      ring_tx.push_back(header(NODE, STATUS_SOURCE, 0, 0, status_tag, 8));
+      status_tag = (status_tag + 1) % 64;
+    end
+  end
+
+  // ============================================================================
   // Ring node expectations
   // ============================================================================
 
@@ -503,6 +553,7 @@ module bmc_tb;
     bit          check;
     logic [31:0] value;
     int          tag;
+    longint      taken;
   } response_t;
 
   logic [32:0] expect_forward [$];
@@ -582,6 +633,7 @@ module bmc_tb;
     address = int'(in_header[11:0]);
     source  = int'(in_header[26:23]);
     response.tag     = int'(in_header[17:12]);
+    response.taken   = core_cycle;
     response.check   = 0;
     response.value   = 0;
     response.is_read = 0;
@@ -667,6 +719,8 @@ module bmc_tb;
           server_value = value;
           server_done  = 1;
         end
+        if (status_watch && out_response.header[30:27] == STATUS_SOURCE && out_response.header[11:0] == 12'h008)
+          status_read(value, out_response.taken);
       end
     end else if (word[31] && word[26:23] == NODE && (word[22:20] == 3'd2 || word[22:20] == 3'd3)) begin
       if (out_in_forward)
@@ -1776,6 +1830,104 @@ module bmc_tb;
     end
   endtask
 
+  // Each burst is offered once the set before last has completed, so a frame
+  // always waits and every set starts as the one before it ends. Set k then
+  // ends k - 2 set periods after the first coef_epoch. From the third epoch on
+  // the reads restart just ahead of each set end, one cycle later in each
+  // epoch, so that some read is taken in every cycle around every set end.
+  localparam int STATUS_WINDOW = 12;
+
+  task automatic status_frames(input int count, ref logic [47:0] expected [$]);
+    for (int k = 0; k < count; k++) begin
+      while (k >= 2 && int'(status_last[31:16]) < k - 1)
+        @(core_strobe);
+      make_set(k % 2);
+      if (reference.run_set(new_set))
+        for (int w = 0; w < WORDS; w++)
+          expected.push_back(reference.words[w]);
+      play_set();
+      queue_gap(64, 0);
+    end
+  endtask
+
+  task automatic status_phases(input int first, input int epochs, input int spacing, output longint epoch_zero,
+                               output longint set_period);
+    longint set_end;
+    wait_epochs(first + 2, scaled(16000));
+    epoch_zero = observed_cycle[first];
+    set_period = (observed_cycle[first + 1] - epoch_zero) / 3;
+    for (int k = 6; k < 3 * epochs; k++) begin
+      set_end = epoch_zero + (k - 2) * set_period;
+      while (core_cycle < set_end - STATUS_WINDOW - 4 * spacing)
+        @(core_strobe);
+      status_resume = set_end - STATUS_WINDOW + (k / 3 - 2) % spacing;
+    end
+  endtask
+
+  task automatic status_across_sets();
+    logic [47:0] expected [$];
+    stream_t     words;
+    longint      epoch_zero;
+    longint      set_period;
+    longint      set_end;
+    longint      offset;
+    int          first;
+    int          spacing;
+    int          epochs;
+    bit          covered [3][2 * STATUS_WINDOW + 1];
+
+    ring_expect(8, 32'h0000_0001, "STATUS before the sets");
+    config_write(3, 2);
+    first = observed_cycle.size();
+    status_taken.delete();
+    status_last   = 32'h0000_0001;
+    status_resume = 0;
+    status_watch  = 1;
+    status_stream = 1;
+
+    // read period
+    wait_core(60);
+    spacing = int'(status_taken[$] - status_taken[$ - 1]);
+    epochs  = 2 + spacing;
+
+    fork
+      status_frames(3 * epochs, expected);
+      status_phases(first, epochs, spacing, epoch_zero, set_period);
+    join
+    wait_epochs(first + epochs, scaled(16000));
+    wait_core(400);
+    status_stream = 0;
+    ring_idle();
+    status_watch = 0;
+
+    // set ends and the reads around them
+    for (int e = 0; e < epochs; e++)
+      if (observed_cycle[first + e] != epoch_zero + 3 * e * set_period)
+        fail($sformatf("epoch %0d of three sets closed in cycle %0d, not %0d sets of %0d cycles after the first",
+                       e, observed_cycle[first + e], 3 * e, set_period));
+    foreach (status_taken[n])
+      for (int k = 6; k < 3 * epochs; k++) begin
+        set_end = epoch_zero + (k - 2) * set_period;
+        offset  = status_taken[n] - set_end;
+        if (offset >= -STATUS_WINDOW && offset <= STATUS_WINDOW)
+          covered[k % 3][offset + STATUS_WINDOW] = 1;
+      end
+    for (int m = 0; m < 3; m++)
+      for (int d = 0; d < 2 * STATUS_WINDOW + 1; d++)
+        if (!covered[m][d])
+          fail($sformatf("no STATUS read taken %0d cycles from the end of set %0d of an epoch", d - STATUS_WINDOW, m));
+
+    for (int e = 0; e < epochs; e++) begin
+      for (int w = 0; w < WORDS; w++)
+        words[w] = expected[WORDS * e + w];
+      compare_epoch(first + e, words, "epochs of three sets under STATUS reads");
+    end
+    epochs_taken = observed_cycle.size();
+    check_status("STATUS after the epochs of three sets");
+    $display("STATUS across set ends: %0d reads over %0d epochs of three sets, set period %0d cycles, %s %0d cycles",
+             status_taken.size(), epochs, set_period, "each set end read at every offset up to", STATUS_WINDOW);
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     int          read_only [$];
@@ -1846,6 +1998,9 @@ module bmc_tb;
     // random traffic with back-pressure
     ring_random_traffic(400, 1);
     check_reset_registers_restore();
+
+    // STATUS read back to back across the ends of sets and epochs
+    status_across_sets();
 
     // memory reads while the lane and the updater own the memories
     ring_reads_across_update();
@@ -2357,7 +2512,193 @@ module bmc_tb;
       if (observed_cycle.size() == 0)
         fail_with_status($sformatf("sweep point %0d: no epoch after the band reset", point));
     end
+
+    // band reset in pass 1 of a frame in half 0
+    band_reset_in_pass_one();
+
+    // band reset swept over the end of an epoch
+    band_reset_epoch_end();
     pass();
+  endtask
+
+  // ============================================================================
+  // Band reset in pass 1
+  // ============================================================================
+
+  // Frame A fills half 0 after a first band reset, and a second one falls in
+  // the middle of A's pass 1, while the core reads half 0 in every cycle.
+  // Frame B follows from the first sample cycle after the release, with its
+  // first mark 0 to 7 samples in, so that at some point the band side starts
+  // capturing into half 0 as early as it can. The snapshot model checks that
+  // the core has stopped reading the half by then. A gives no epoch and B
+  // gives exactly one.
+  localparam int PASS_ONE_POINTS = 8;
+
+  task automatic band_reset_in_pass_one();
+    int streamed;
+
+    for (int point = 0; point < PASS_ONE_POINTS; point++) begin
+      band_reset(30.0);
+      queue_gap(20, 0);
+      align_marks();
+      make_set_queue(point % 2);
+
+      // The padding after A puts B's first mark point samples after the
+      // release. Its first sample is marked and starts a capture into half 1,
+      // which the reset cuts.
+      for (int n = 0; n < (8 - point) % 8; n++)
+        queue_sample(new_set[n], 0);
+      band_drain();
+      streamed = observed_cycle.size();
+
+      wait_core(after_ack(-128));
+      random_delay(core_period);
+      band_reset(30.0);
+      play_random_burst(POINTS + 64, point % 2);
+      queue_gap(band_gap(), 1);
+      band_drain();
+      wait_quiet(300);
+      if (observed_cycle.size() != streamed + 1)
+        fail_with_status($sformatf("band reset in pass 1, point %0d: %0d epochs after the reset, 1 expected", point,
+                                   observed_cycle.size() - streamed));
+    end
+  endtask
+
+  // ============================================================================
+  // Band reset at an epoch end
+  // ============================================================================
+
+  // Frame A waits behind the set before it, so its coef_epoch is due exactly
+  // one set period after that set's. The band reset falls a whole number of
+  // core cycles and a fraction of one from the edge that would start A's
+  // coef_epoch cycle, and frame B follows the release. A must complete with
+  // its stream or give nothing. A reset three or more cycles ahead of the edge
+  // must abandon it, since the core's synchronizer has passed the reset on by
+  // then, and one after the edge must let it complete.
+  localparam int  EPOCH_END_FIRST      = -4;
+  localparam int  EPOCH_END_LAST       = 2;
+  localparam real EPOCH_END_PHASES [3] = '{0.2, 0.5, 0.8};
+
+  function automatic string reset_lead(input real lead);
+    if (lead >= 0.0)
+      return $sformatf("%0.2f core cycles ahead of", lead);
+    return $sformatf("%0.2f core cycles after", -lead);
+  endfunction
+
+  task automatic band_reset_epoch_end();
+    logic [31:0] value;
+    logic [31:0] expected_status;
+    stream_t     expected;
+    longint      set_period;
+    longint      epoch_cycle;
+    realtime     edge_time;
+    real         lead;
+    real         latest_completed;
+    real         earliest_abandoned;
+    int          points;
+    int          offset;
+    int          streamed;
+    bit          completed;
+
+    wait_quiet(400);
+    search_on = 0;
+    align_marks();
+    band_reset(30.0);
+    wait_core(20);
+    streamed = observed_cycle.size();
+
+    // two frames at once, the second waiting for the first
+    make_set(0);
+    store_set(2);
+    play_set();
+    queue_gap(64, 0);
+    make_set(1);
+    store_set(1);
+    play_set();
+    recall_set(2);
+    void'(reference.run_set(new_set));
+    expected = reference.words;
+    wait_epochs(streamed + 1, scaled(6000));
+    compare_epoch(streamed, expected, "epoch before the epoch-end band resets");
+    streamed++;
+    make_set(0);
+    store_set(0);
+    play_set();
+    recall_set(1);
+    void'(reference.run_set(new_set));
+    expected = reference.words;
+
+    points             = 3 * (EPOCH_END_LAST - EPOCH_END_FIRST + 1);
+    latest_completed   = -1.0e9;
+    earliest_abandoned = 1.0e9;
+    for (int point = 0; point < points; point++) begin
+      offset = EPOCH_END_FIRST + point / 3;
+
+      // the epoch before A
+      wait_epochs(streamed + 1, scaled(6000));
+      compare_epoch(streamed, expected, "epoch before an epoch-end band reset");
+      if (point == 0)
+        set_period = observed_cycle[streamed] - observed_cycle[streamed - 1];
+      epoch_cycle = observed_cycle[streamed] + set_period;
+      streamed++;
+
+      // reset, then B after the release and the next A behind it
+      while (core_cycle < epoch_cycle - 1 + offset)
+        @(core_strobe);
+      edge_time = $realtime + STROBE_LEAD - offset * core_period;
+      #(STROBE_LEAD + EPOCH_END_PHASES[point % 3] * core_period);
+      band_reset(30.0);
+      lead = (edge_time - band_reset_time[$]) / core_period;
+      queue_gap(20, 0);
+      make_set(1);
+      store_set(2);
+      play_set();
+      if (point < points - 1) begin
+        queue_gap(64, 0);
+        make_set(0);
+        store_set((point + 1) % 2);
+        play_set();
+      end
+
+      // outcome for A
+      while (core_cycle < epoch_cycle + 400)
+        @(core_strobe);
+      completed = observed_cycle.size() > streamed;
+      if (completed && observed_cycle[streamed] != epoch_cycle)
+        fail($sformatf("coef_epoch in cycle %0d, where the set before it puts the epoch's end at %0d",
+                       observed_cycle[streamed], epoch_cycle));
+      $display("band reset %s the coef_epoch edge: epoch %s", reset_lead(lead), completed ? "completed" : "abandoned");
+      if (completed) begin
+        recall_set(point % 2);
+        void'(reference.run_set(new_set));
+        compare_epoch(streamed, reference.words, "epoch completed under a band reset");
+        streamed++;
+        if (lead > latest_completed)
+          latest_completed = lead;
+      end else if (lead < earliest_abandoned) begin
+        earliest_abandoned = lead;
+      end
+      if (lead >= 3.0 && completed)
+        fail($sformatf("epoch completed after a band reset %s its coef_epoch edge", reset_lead(lead)));
+      if (lead <= 0.0 && !completed)
+        fail($sformatf("epoch abandoned by a band reset %s its coef_epoch edge", reset_lead(lead)));
+
+      // counts while B runs
+      ring_read(8, value);
+      expected_status = reference.read(8);
+      if (value !== expected_status || int'(value[15:8]) != streamed % 256)
+        fail($sformatf("STATUS %08h after a band reset %s the coef_epoch edge, %08h expected after %0d epoch streams",
+                       value, reset_lead(lead), expected_status, streamed));
+      recall_set(2);
+      void'(reference.run_set(new_set));
+      expected = reference.words;
+    end
+    wait_epochs(streamed + 1, scaled(6000));
+    compare_epoch(streamed, expected, "last epoch after the epoch-end band resets");
+    wait_quiet(400);
+    check_status("STATUS after the epoch-end band resets");
+    $display("band reset at an epoch end: the epoch completed with the reset up to %s the coef_epoch edge %s %s",
+             reset_lead(latest_completed), "and was abandoned from", reset_lead(earliest_abandoned));
   endtask
 
   // Pads the combiner's count to the next mark, so that a burst of whole
