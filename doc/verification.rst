@@ -411,16 +411,16 @@ The band reset falls at 21 points, a whole number of core cycles and 0.2, 0.5
 or 0.8 of one from the edge that would start that ``coef_epoch`` cycle, from
 3.8 cycles ahead of the edge to 2.8 after it. The epoch must either complete,
 with ``coef_epoch`` in that cycle and a stream equal to the reference, or give
-neither. It must complete when the reset comes after the edge and be
-abandoned when the reset leads by three cycles or more. ``STATUS`` must then
+neither. The core sees the assertion at the second ``clk_core`` edge after it
+(Gostyn-BMC Block Specification, section 5), so the epoch must complete when
+the reset leads the edge by less than 1.95 cycles or follows it, and must be
+abandoned when the reset leads by more than 2.05 cycles. ``STATUS`` must then
 count as many sets as epochs streamed, and the next epoch must be exact.
 
 In ``signoff-bench-interlock``, ``signoff-one-pipe-interlock`` and
 ``signoff-90-interlock`` the epoch completed with the reset up to 1.80 cycles
-ahead of the edge and was abandoned from 2.20 cycles ahead. This is the rule
-of the Gostyn-BMC Block Specification, section 5, which shows the assertion
-at the second ``clk_core`` edge. The run accepts either outcome from 0 to 3
-cycles ahead, so it does not hold the core to that edge (section 4.3).
+ahead of the edge and was abandoned from 2.20 cycles ahead, and run
+``sweep/cur`` repeated it with the outcome held to the second edge.
 
 4.3 Bad inputs
 --------------
@@ -449,9 +449,10 @@ run.
        snapshot half 0 read on port 1 at 1948030.730 ns while port 0 captures into it``.
        ``reset_core`` and ``reset_both`` passed.
    * - The core's copy of the band reset delayed by one more flop, three in all (run
-       ``bad-sync3-plain``).
-     - All three reset runs passed, a miss. The epoch completed up to 2.79 cycles ahead of the
-       edge and was abandoned from 3.20 ahead, and the closest approach was 30.8 ns.
+       ``sweep/bad``).
+     - ``reset_band`` stopped at ``epoch completed after a band reset 2.79 core cycles ahead of
+       its coef_epoch edge``. The snapshot check alone does not catch this input: the closest
+       approach of a read to a capture was 30.8 ns (run ``bad-sync3-plain``).
    * - The three-flop RTL under the debug copy of the bench of section 4.1 (run
        ``bad-sync3``).
      - ``reset_band`` stopped at ``acknowledge 10 high 5.913 ns after the band release, before

@@ -2678,9 +2678,12 @@ module bmc_tb;
       end else if (lead < earliest_abandoned) begin
         earliest_abandoned = lead;
       end
-      if (lead >= 3.0 && completed)
+      // The core sees the assertion at the second clk_core edge after it, so
+      // the epoch completes exactly when the reset leads its edge by less
+      // than two cycles. A lead within 0.05 of two cycles is not judged.
+      if (lead > 2.05 && completed)
         fail($sformatf("epoch completed after a band reset %s its coef_epoch edge", reset_lead(lead)));
-      if (lead <= 0.0 && !completed)
+      if (lead < 1.95 && !completed)
         fail($sformatf("epoch abandoned by a band reset %s its coef_epoch edge", reset_lead(lead)));
 
       // counts while B runs
