@@ -20,7 +20,8 @@ reason, the core and band cycle and the time.
 
 ``clk_core`` runs at ``+period_ns`` (13.333 ns) and ``clk_band`` at 10 ns,
 started 3.71 ns later so that the two edges drift against each other.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. Every input is
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is held at 0
+but for the last core reset of ``reset_core``. Every input is
 driven on the falling edge of its clock. Outputs and handshakes are judged at
 a strobe 50 ps ahead of each rising edge, where they hold the values that the
 edge samples, and a transfer is counted when valid and ready are both high at
@@ -201,9 +202,10 @@ against the 40 s that each design description allows.
        every register, ``COEF`` and residual, and an exact epoch of two sets. A reset in pass 1 of a
        waiting frame with the reset epoch length, after which that frame and seven more sets, the
        first in the first cycle after release, form one exact epoch. The handshake sweep and two
-       resets in mid-set under continuous frames (section 4). Last, a forwarded packet and a local
+       resets in mid-set under continuous frames (section 4). A forwarded packet and a local
        read in the first cycle after release must wait for the end of initialization and then
-       pass.
+       pass. Last, ``ring_in_ready`` must rise at the 515th ``clk_core`` edge after a release,
+       and at the 513th after a release in test mode.
      - R4, S3, L4
      - 3.3
      - 6.7
@@ -502,7 +504,8 @@ The bench does not cover the items below.
 
 * Other node addresses, since the sign-off builds the block with its
   defaults.
-* Scan and test modes. ``test_mode`` and ``scan_en`` stay low.
+* Scan and test modes, but for the release of a core reset in test mode,
+  which ``reset_core`` times. ``scan_en`` stays low.
 * The order of a response against a forwarded header that arrive together,
   which the bench cannot see from the ports.
 * A ring read of a ``COEF`` or residual word issued while the updater works
@@ -534,9 +537,10 @@ base was run before and after the set period entered the bench, and its
 eleven runs ended on the same cycle, epoch and ring-word counts in both, with
 every mutant given the same verdict. The synchronized band reset of commit
 e5733f2 changed the base's draw, which ``signoff-bench-interlock`` (``make
-bench`` at commit 610f896) shows. Run ``signoff-bench-ring``, the same check
-at commit 577d875, before the snapshot check and the points of section 4.1,
-gave the same survivors, the same two mutants proved equivalent and the same
+bench`` at commit 610f896) shows, and ``signoff-bench-ready`` is the same
+check once ``reset_core`` timed a release in test mode. Run
+``signoff-bench-ring``, the same check at commit 577d875, before the snapshot
+check and the points of section 4.1, gave the same survivors, the same two mutants proved equivalent and the same
 coverage. The derivative and the speed grade have not been through the
 mutation check since that change, so their rows are those of the earlier
 RTL.
@@ -549,29 +553,32 @@ RTL.
    ====================  =======================  ===========  ===========  ==========  ========  ========
    Base, old waits       signoff-base             28 of 30     17 of 20     2           99.59%    98.91%
    Base, earlier RTL     signoff-base-after       28 of 30     17 of 20     2           99.59%    98.91%
-   Base                  signoff-bench-interlock  28 of 30     17 of 20     2           99.59%    98.65%
+   Base, no test mode    signoff-bench-interlock  28 of 30     17 of 20     2           99.59%    98.65%
+   Base                  signoff-bench-ready      29 of 30     17 of 20     2           99.59%    99.46%
    One-pipe derivative   signoff-one-pipe         27 of 30     17 of 20     1           99.39%    98.68%
    Speed grade           signoff-90 (G02)         27 of 30     17 of 20     2           99.60%    98.92%
    ====================  =======================  ===========  ===========  ==========  ========  ========
 
-In ``signoff-bench-interlock`` 967 of 971 lines and 365 of 370 branches are
+In ``signoff-bench-ready`` 967 of 971 lines and 368 of 370 branches are
 covered.
 
-The lines and branches that no run reaches are the saturation arms of the
-pipes' twiddle product and the test-mode arms of the reset synchronizers at
-every level, which in the base now include the test-mode arm of
-``band_rst_core_n``. The derivative adds the stored-bin arm of the pipe's
+The lines and branches that no run of the base reaches are the saturation
+arms of the pipes' twiddle product. The test-mode arms of the reset
+synchronizers are reached by the test-mode release of ``reset_core``, and
+the rows of the derivative and the speed grade, from before that release,
+still count them as uncovered. The derivative adds the stored-bin arm of the pipe's
 final bin, since with one pipe the stored bins reach the lane through the
 accumulator and never through port 0 of the work banks.
 
 7.1 Base
 --------
 
-In the run ``signoff-bench-interlock`` five mutants survive, and the
-sign-off proved mutants 96 (``u_capture.u_ack0_sync.q`` never reset) and 103
+In the run ``signoff-bench-ready`` four mutants survive, and the sign-off
+proved mutants 96 (``u_capture.u_ack0_sync.q`` never reset) and 103
 (``u_lane.copy_valid[2]`` stuck at 0) equivalent. Each survivor is listed
 below with its status, together with mutant 27, which ``workload`` catches by
-changing the settings between back-to-back epochs.
+changing the settings between back-to-back epochs, and mutant 19, which
+survived the run before.
 
 .. list-table:: Surviving mutants and mutant 27
    :header-rows: 1
@@ -596,12 +603,13 @@ changing the settings between back-to-back epochs.
    * - 19
      - ``test_mode`` stuck at 0 as the select of ``rst_out_n`` in ``bmc_reset_sync``, which the
        sign-off places in the logic of ``u_core_reset.rst_out_n``.
-     - Miss, test mode is not simulated
-     - Every run holds ``test_mode`` low (section 6), where the mutant selects the synchronized
-       reset as the RTL does. Only in test mode does it differ, since the reset pin then no longer
-       reaches the flops directly, so the sign-off cannot prove it equivalent. The draw of the
-       earlier RTL, in which ``u_band_reset_core`` was also a ``bmc_reset_sync``, held
-       ``u_band_reset_core.stage1`` never reset instead (section 7.2).
+     - Caught by ``reset_core``
+     - In test mode the core reset then still passes the synchronizer, so ``ring_in_ready``
+       rises at the 515th ``clk_core`` edge after a release instead of the 513th. It survived
+       ``signoff-bench-interlock``, whose runs all held ``test_mode`` low, and run
+       ``signoff-bench-ready`` caught it. The draw of the earlier RTL, in which
+       ``u_band_reset_core`` was also a ``bmc_reset_sync``, held ``u_band_reset_core.stage1``
+       never reset instead (section 7.2).
    * - 92
      - ``u_regs.ring_read_request`` never reset.
      - Equivalent for resets of the specified length

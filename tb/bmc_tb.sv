@@ -101,6 +101,7 @@ module bmc_tb;
   // ============================================================================
 
   logic        rst_core_n;
+  logic        test_mode = 1'b0;
   logic        rst_band_n;
   logic        band_mark;
   logic [95:0] band_data;
@@ -139,7 +140,7 @@ module bmc_tb;
     .coef_data      (coef_data),
     .coef_valid     (coef_valid),
     .coef_epoch     (coef_epoch),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'd0),
     .scan_out       (scan_out)
@@ -2274,7 +2275,39 @@ module bmc_tb;
         fail("a packet for another node was not forwarded within 64 cycles of the end of initialization");
     end
     ring_idle();
+
+    // ring_in_ready rise after a release, in each mode
+    ready_after_release(1'b0, 515);
+    ready_after_release(1'b1, 513);
     pass();
+  endtask
+
+  // Counts the clk_core edges from the release of rst_core_n to the one after
+  // which ring_in_ready is high. Test mode bypasses the reset synchronizers,
+  // which is its only effect with scan_en low.
+  task automatic ready_after_release(input logic mode, input int expected);
+    int    edges;
+    string name;
+
+    name      = mode ? "test" : "functional";
+    test_mode = mode;
+    core_phase(random_range(0, 100));
+    core_reset(40.0);
+    after_core_reset();
+    edges = 0;
+    while (ring_in_ready !== 1'b1) begin
+      @(posedge clk_core);
+      #(1.0);
+      edges++;
+      if (edges > INIT_CYCLES + 64)
+        fail($sformatf("ring_in_ready still low %0d clk_core edges after a release in %s mode",
+                       edges, name));
+    end
+    if (edges != expected)
+      fail($sformatf("ring_in_ready rose at clk_core edge %0d after a release in %s mode, %0d expected",
+                     edges, name, expected));
+    $display("ring_in_ready at clk_core edge %0d after a release in %s mode", edges, name);
+    test_mode = 1'b0;
   endtask
 
   // The first set after a release starts no sooner than 32 cycles after the
