@@ -19,16 +19,12 @@ foreach sram $srams {
 # Padding of each legalization. A cell whose NPC layer steps within 0.27 um
 # of an edge that it reaches leaves a notch under the npc.2 spacing beside a
 # neighbour whose NPC reaches higher there. In the kit's library only conb_1
-# (both sides) and and2_0 (its own left side) have such a step. The released
-# levels pad conb_1 alone, as when they were signed off; the speed grade's
-# first layout (run G02) broke npc.2 where an and2_0 abutted a buf_1, so it
-# pads and2_0 as well, on both sides, since a flipped and2_0 (FN or S) has
-# its own left edge on the right.
+# (both sides) and and2_0 (its own left side) have such a step. and2_0 is
+# padded on both sides, since a flipped and2_0 (FN or S) has its own left edge
+# on the right.
 proc pad_cells {} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    if {$::level eq "bmc_90"} {
-        set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
-    }
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 }
 
 # Settings of the placement and routing stages, once a floorplan is loaded
