@@ -315,8 +315,7 @@ clears only the flops of its own clock, so the shift and capture constraints
 time it as an input of that clock, with recovery and removal checked against
 its 10 ns budget. The sequencer then follows ``rst_core_n``, so no reset path
 crosses between the test clocks. ``rst_band_n`` still reaches the first stage
-of ``u_band_reset_core`` as data, bounded at its 10 ns port budget plus the
-crossing's 10 ns.
+of ``u_band_reset_core`` as data, under the 10 ns bound between the clocks.
 
 The sign-off runs of R14 and E05 found the worst recovery and removal slack
 below, the same in ``shift`` and ``capture``, and run R15 repeated them.
