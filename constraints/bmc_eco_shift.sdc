@@ -97,11 +97,6 @@ set_input_delay  {*}$band_arrival -min 0.0      [get_ports scan_en] -add_delay
 # other input, so recovery and removal are timed against the port budgets
 # above, and no 10 ns bound applies, which that budget would use up.
 
-# rst_band_n also reaches u_band_reset_core.stage1 as data, a clk_core
-# synchronizer that the test modes bypass but whose first stage still
-# captures the pin. The crossing keeps its 10 ns beyond the port budget.
-set_max_delay [expr {$quarter + 10.0}] -ignore_clock_latency -from [get_ports rst_band_n] -to [get_clocks clk_core]
-
 # ------------------------------------------------------------------------------
 # Crossings between clk_core and clk_band
 # ------------------------------------------------------------------------------
