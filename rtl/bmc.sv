@@ -82,13 +82,19 @@ module bmc #(
   // edges: rst_band_n enters a two-flop synchronizer as data, and only the
   // core reset clears it. The core therefore sees the assertion at the second
   // or third clk_core edge after rst_band_n falls, and every path from the
-  // copy is a timed clk_core path. Test mode passes rst_core_n instead.
+  // copy is a timed clk_core path. Test mode passes rst_core_n instead, at
+  // the synchronizer's input too, so that rst_band_n reaches no core flop
+  // there: the test modes time it as a band input with a quarter of the test
+  // period, which leaves nothing of the 10 ns bound into clk_core.
+  logic band_rst_core_data_n;
   logic band_rst_core_sync_n;
+
+  assign band_rst_core_data_n = test_mode ? rst_core_n : rst_band_n;
 
   bmc_sync u_band_reset_core (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (rst_band_n),
+    .d     (band_rst_core_data_n),
     .q     (band_rst_core_sync_n)
   );
 
