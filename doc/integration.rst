@@ -313,9 +313,9 @@ cleared by the core reset alone, so every path from it is a timed
 In the test modes the reset synchronizers are bypassed and each reset pin
 clears only the flops of its own clock, so the shift and capture constraints
 time it as an input of that clock, with recovery and removal checked against
-its 10 ns budget. The sequencer then follows ``rst_core_n``, so no reset path
-crosses between the test clocks. ``rst_band_n`` still reaches the first stage
-of ``u_band_reset_core`` as data, under the 10 ns bound between the clocks.
+its 10 ns budget. The sequencer then follows ``rst_core_n``, and
+``u_band_reset_core`` takes ``rst_core_n`` as data in place of ``rst_band_n``,
+so no reset path crosses between the test clocks.
 
 The sign-off runs of R14 and E05 found the worst recovery and removal slack
 below, the same in ``shift`` and ``capture``, and run R15 repeated them.

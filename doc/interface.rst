@@ -489,10 +489,9 @@ ends on the first stage of a synchronizer. In the RTL ``scan_out`` is tied low,
 and the flow stitches the chains. In test mode the reset synchronizers are
 bypassed, so the reset pins control the flops directly. Each domain then
 takes every reset from its own pin. The sequencer, which a band reset clears
-in functional operation, follows ``rst_core_n``, so no reset path crosses
-between the test clocks. ``rst_band_n`` still reaches the first stage of the
-core's band-reset synchronizer, but only as data. The tester moves a reset
-like any other input, within its port budget.
+in functional operation, follows ``rst_core_n``, and ``rst_band_n`` reaches
+no core flop, so no reset path crosses between the test clocks. The tester
+moves a reset like any other input, within its port budget.
 
 9 Timing at the Ports
 =====================
