@@ -537,11 +537,13 @@ base was run before and after the set period entered the bench, and its
 eleven runs ended on the same cycle, epoch and ring-word counts in both, with
 every mutant given the same verdict. The synchronized band reset of commit
 e5733f2 changed the base's draw, which ``signoff-bench-interlock`` (``make
-bench`` at commit 610f896) shows, and ``signoff-bench-ready`` is the same
-check once ``reset_core`` timed a release in test mode. Run
+bench`` at commit 610f896) shows, ``signoff-bench-ready`` is the same
+check once ``reset_core`` timed a release in test mode, and
+``signoff-bench-mux`` the same check at commit a3ff8a1, whose synchronizer
+input in test mode shifted the draw's numbers by one from mutant 11 on. Run
 ``signoff-bench-ring``, the same check at commit 577d875, before the snapshot
-check and the points of section 4.1, gave the same survivors, the same two mutants proved equivalent and the same
-coverage. The derivative and the speed grade have not been through the
+check and the points of section 4.1, gave the same survivors, the same two
+mutants proved equivalent and the same coverage. The derivative and the speed grade have not been through the
 mutation check since that change, so their rows are those of the earlier
 RTL.
 
@@ -554,31 +556,33 @@ RTL.
    Base, old waits       signoff-base             28 of 30     17 of 20     2           99.59%    98.91%
    Base, earlier RTL     signoff-base-after       28 of 30     17 of 20     2           99.59%    98.91%
    Base, no test mode    signoff-bench-interlock  28 of 30     17 of 20     2           99.59%    98.65%
-   Base                  signoff-bench-ready      29 of 30     17 of 20     2           99.59%    99.46%
+   Base, test release    signoff-bench-ready      29 of 30     17 of 20     2           99.59%    99.46%
+   Base                  signoff-bench-mux        29 of 30     17 of 20     2           99.59%    99.46%
    One-pipe derivative   signoff-one-pipe         27 of 30     17 of 20     1           99.39%    98.68%
    Speed grade           signoff-90 (G02)         27 of 30     17 of 20     2           99.60%    98.92%
    ====================  =======================  ===========  ===========  ==========  ========  ========
 
-In ``signoff-bench-ready`` 967 of 971 lines and 368 of 370 branches are
+In ``signoff-bench-mux`` 968 of 972 lines and 370 of 372 branches are
 covered.
 
 The lines and branches that no run of the base reaches are the saturation
 arms of the pipes' twiddle product. The test-mode arms of the reset
 synchronizers are reached by the test-mode release of ``reset_core``, and
 the rows of the derivative and the speed grade, from before that release,
-still count them as uncovered. The derivative adds the stored-bin arm of the pipe's
-final bin, since with one pipe the stored bins reach the lane through the
+still count them as uncovered. The derivative adds the stored-bin arm of the
+pipe's final bin, since with one pipe the stored bins reach the lane through the
 accumulator and never through port 0 of the work banks.
 
 7.1 Base
 --------
 
-In the run ``signoff-bench-ready`` four mutants survive, and the sign-off
+In the run ``signoff-bench-mux`` four mutants survive, and the sign-off
 proved mutants 96 (``u_capture.u_ack0_sync.q`` never reset) and 103
 (``u_lane.copy_valid[2]`` stuck at 0) equivalent. Each survivor is listed
 below with its status, together with mutant 27, which ``workload`` catches by
-changing the settings between back-to-back epochs, and mutant 19, which
-survived the run before.
+changing the settings between back-to-back epochs, and mutant 20, which
+survived until ``reset_core`` timed a release in test mode. Mutants 12 and
+20 are mutants 11 and 19 of the runs before.
 
 .. list-table:: Surviving mutants and mutant 27
    :header-rows: 1
@@ -594,20 +598,20 @@ survived the run before.
      - The updater then copies the active settings in every cycle of an epoch's last set but one,
        so an update takes the settings of the epoch that has already started. The run fails at
        epoch 11, whose stream matches no frame with the settings of its start.
-   * - 11
+   * - 12
      - The enable of the updater's clock gate ``u_update_gate`` stuck at 1.
      - Equivalent
      - The gated registers also load between updates. Each of them is loaded again during an
        update before the stream uses it, and ``coef_data`` loads only during an update, so no
        output changes.
-   * - 19
+   * - 20
      - ``test_mode`` stuck at 0 as the select of ``rst_out_n`` in ``bmc_reset_sync``, which the
        sign-off places in the logic of ``u_core_reset.rst_out_n``.
      - Caught by ``reset_core``
      - In test mode the core reset then still passes the synchronizer, so ``ring_in_ready``
        rises at the 515th ``clk_core`` edge after a release instead of the 513th. It survived
-       ``signoff-bench-interlock``, whose runs all held ``test_mode`` low, and run
-       ``signoff-bench-ready`` caught it. The draw of the earlier RTL, in which
+       ``signoff-bench-interlock``, whose runs all held ``test_mode`` low, and runs
+       ``signoff-bench-ready`` and ``signoff-bench-mux`` caught it. The draw of the earlier RTL, in which
        ``u_band_reset_core`` was also a ``bmc_reset_sync``, held ``u_band_reset_core.stage1``
        never reset instead (section 7.2).
    * - 92
@@ -679,7 +683,7 @@ of its SRAMs.
    * - 14
      - The enable of ``u_update_gate`` stuck at 1.
      - Equivalent
-     - As the base's mutant 11.
+     - As the base's mutant 12.
    * - 18
      - ``command_round`` stuck at 0 in the read enable of snapshot buffer 0.
      - Equivalent
@@ -748,7 +752,7 @@ was added or changed for the speed grade.
    * - 12
      - The enable of ``u_update_gate`` stuck at 1.
      - Equivalent
-     - As the base's mutant 11.
+     - As the base's mutant 12.
    * - 93
      - ``u_regs.ring_read_request`` never reset.
      - Equivalent for resets of the specified length
