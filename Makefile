@@ -155,10 +155,11 @@ $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 # Electrical repair on the extracted wires of the routed database, in up to
 # four rounds, each extracted again, since antenna diodes load the nets that
 # a round routes again. The rounds stop once one is clean or changes nothing.
-# Hold and removal in each mode follow. The speed grade takes up to six
-# rounds: in run G10 its fourth round still repaired slew and an antenna,
-# and sign-off found three pins at 0.7551 ns.
-REPAIR_ROUNDS := 1 2 3 4$(if $(filter bmc_90,$(LEVEL)), 5 6)
+# Hold and removal in each mode follow. Each level takes up to six rounds,
+# since a round makes one antenna pass: in run G10 the speed grade's fourth
+# round still repaired slew and an antenna, and sign-off found three pins at
+# 0.7551 ns.
+REPAIR_ROUNDS := 1 2 3 4 5 6
 
 $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	cp $(BUILD)/route.odb $@

@@ -55,7 +55,65 @@ proc eco_place_and_route {label} {
     set ::eco_routed [expr {$::eco_routed + [dict size $touched]}]
     global_route -end_incremental
 
-    detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+    # The router can stop at a pin for which it finds no access point
+    # (DRT-1231), on a net that the edits did not touch, as in the
+    # derivative's first routed repair of run P06. The error names the pin in
+    # the log alone, so every net of the cells beside a changed cell is routed
+    # again, and the router runs once more.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1} message]} break
+        if {$attempt == 3 || $message ne "DRT-1231"} { error $message }
+        set nets [eco_neighbour_nets]
+        puts "$label: $message, nets beside the changed cells routed again: [llength $nets]"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+    }
+}
+
+# Signal nets of the cells within 2 um across and one row of a changed cell
+proc eco_neighbour_nets {} {
+    set block [ord::get_db_block]
+    set bin 10000
+    set areas {}
+    foreach inst [$block getInsts] {
+        if {[eco_unchanged $inst]} continue
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2720}] \
+                       [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2720}]]
+        lassign $area x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+                dict lappend areas $x,$y $area
+            }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set hit 0
+        foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+                          "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
+            if {![dict exists $areas $key]} continue
+            foreach area [dict get $areas $key] {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {!$hit} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # Macro input pins over the antenna ratio on the routed wires
@@ -100,11 +158,12 @@ proc eco_route {label} {
         eco_place_and_route ${label}_antenna
     }
 
-    # The speed grade takes one pass in a process: in runs G07, G08 and G09 a
-    # second repair_antennas in the same process stopped OpenROAD with signal
-    # 11 (RepairAntennas::setDiodeLoc). Its routed repair counts the antenna
-    # violations that remain, and its next round repairs them.
-    set passes [expr {$::level eq "bmc_90" ? 1 : 3}]
+    # One pass in a process: a second repair_antennas in the same process
+    # stopped OpenROAD with signal 11 (RepairAntennas::setDiodeLoc) in the
+    # speed grade's runs G07, G08 and G09 and in the base's run R19. The
+    # routed repair counts the antenna violations that remain, and its next
+    # round repairs them.
+    set passes 1
     for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1

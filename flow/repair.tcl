@@ -57,11 +57,8 @@ if {$level eq "bmc_90"} {
     unset_case_analysis [get_ports {test_mode scan_en}]
 }
 # and the antenna violations that the last round's single pass left
-set antennas 0
-if {$level eq "bmc_90"} {
-    set antennas [check_antennas]
-    puts "round $round: antenna violations on the routed wires: $antennas"
-}
+set antennas [check_antennas]
+puts "round $round: antenna violations on the routed wires: $antennas"
 if {$slew + $capacity + [llength $slow_clocks] + $setup_late + $antennas == 0} {
     puts "round $round: clean"
     exit
