@@ -160,10 +160,11 @@ proc eco_route {label} {
 
     # One pass in a process: a second repair_antennas in the same process
     # stopped OpenROAD with signal 11 (RepairAntennas::setDiodeLoc) in the
-    # speed grade's runs G07, G08 and G09 and in the base's run R19. The
-    # routed repair counts the antenna violations that remain, and its next
-    # round repairs them.
-    set passes 1
+    # speed grade's runs G07, G08 and G09. The routed repair of the other
+    # levels makes none after its own edits, since the first one after them
+    # stopped the same way in the base's run R19, and repairs the violations
+    # at the start of its next round instead.
+    set passes [expr {[info exists ::eco_antenna_passes] ? $::eco_antenna_passes : 1}]
     for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
