@@ -136,10 +136,27 @@ proc macro_antenna_pins {report} {
 
 proc eco_route {label} {
     eco_place_and_route $label
+    eco_macro_antennas $label
 
-    # A macro pin over the ratio gets a buffer just off the macro's edge
-    # instead of a diode, which the antenna repair crashed placing beside an
-    # SRAM. The buffer drives only that pin.
+    # One pass in a process: a second repair_antennas in the same process
+    # stopped OpenROAD with signal 11 (RepairAntennas::setDiodeLoc) in the
+    # speed grade's runs G07, G08 and G09. The routed repair of the other
+    # levels makes none after its own edits, since the first one after them
+    # stopped the same way in the base's run R19, and repairs the violations
+    # at the start of its next round instead.
+    set passes [expr {[info exists ::eco_antenna_passes] ? $::eco_antenna_passes : 1}]
+    for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+        detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+        incr ::eco_routed
+    }
+    check_antennas -report_file $::reports/${label}_antennas.rpt
+}
+
+# A macro pin over the ratio gets a buffer just off the macro's edge instead
+# of a diode, which the antenna repair crashed placing beside an SRAM. The
+# buffer drives only that pin.
+proc eco_macro_antennas {label} {
     set pins [macro_antenna_pins $::reports/${label}_antennas_macro.rpt]
     if {[llength $pins]} {
         eco_begin
@@ -157,18 +174,4 @@ proc eco_route {label} {
         puts "$label: macro pins over the antenna ratio buffered: $index"
         eco_place_and_route ${label}_antenna
     }
-
-    # One pass in a process: a second repair_antennas in the same process
-    # stopped OpenROAD with signal 11 (RepairAntennas::setDiodeLoc) in the
-    # speed grade's runs G07, G08 and G09. The routed repair of the other
-    # levels makes none after its own edits, since the first one after them
-    # stopped the same way in the base's run R19, and repairs the violations
-    # at the start of its next round instead.
-    set passes [expr {[info exists ::eco_antenna_passes] ? $::eco_antenna_passes : 1}]
-    for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-        detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
-        incr ::eco_routed
-    }
-    check_antennas -report_file $::reports/${label}_antennas.rpt
 }

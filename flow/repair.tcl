@@ -62,6 +62,7 @@ if {$level eq "bmc_90"} {
 set antennas [check_antennas]
 puts "round $round: antenna violations on the routed wires: $antennas"
 if {$antennas && $level ne "bmc_90"} {
+    eco_macro_antennas repair_${round}_start
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     detailed_route -output_drc $reports/repair_${round}_antenna_drc.rpt -verbose 1
     incr ::eco_routed
