@@ -146,11 +146,19 @@ proc eco_route {label} {
     # at the start of its next round instead.
     set passes [expr {[info exists ::eco_antenna_passes] ? $::eco_antenna_passes : 1}]
     for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations [antenna_iterations] -ratio_margin 10
         detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
         incr ::eco_routed
     }
     check_antennas -report_file $::reports/${label}_antennas.rpt
+}
+
+# Iterations of repair_antennas on detailed routes. OpenROAD warns that it
+# should make one there (GRT-0121), and the base's run R19 stopped with signal
+# 11 in RepairAntennas::setDiodeLoc at five, at the start of a round too. The
+# speed grade keeps five, as built in run G16.
+proc antenna_iterations {} {
+    return [expr {$::level eq "bmc_90" ? 5 : 1}]
 }
 
 # A macro pin over the ratio gets a buffer just off the macro's edge instead

@@ -63,7 +63,7 @@ set antennas [check_antennas]
 puts "round $round: antenna violations on the routed wires: $antennas"
 if {$antennas && $level ne "bmc_90"} {
     eco_macro_antennas repair_${round}_start
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations [antenna_iterations] -ratio_margin 10
     detailed_route -output_drc $reports/repair_${round}_antenna_drc.rpt -verbose 1
     incr ::eco_routed
     puts "round $round: antenna violations after the antenna pass: [check_antennas]"
