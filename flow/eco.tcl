@@ -138,27 +138,23 @@ proc eco_route {label} {
     eco_place_and_route $label
     eco_macro_antennas $label
 
-    # One pass in a process: a second repair_antennas in the same process
-    # stopped OpenROAD with signal 11 (RepairAntennas::setDiodeLoc) in the
-    # speed grade's runs G07, G08 and G09. The routed repair of the other
-    # levels makes none after its own edits, since the first one after them
-    # stopped the same way in the base's run R19, and repairs the violations
-    # at the start of its next round instead.
-    set passes [expr {[info exists ::eco_antenna_passes] ? $::eco_antenna_passes : 1}]
-    for {set pass 0} {$pass < $passes && [check_antennas]} {incr pass} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations [antenna_iterations] -ratio_margin 10
-        detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
-        incr ::eco_routed
+    # The speed grade keeps repair_antennas, one pass in a process, as built
+    # in run G16: a second pass in the same process stopped OpenROAD with
+    # signal 11 (RepairAntennas::setDiodeLoc) in its runs G07, G08 and G09.
+    if {$::level eq "bmc_90"} {
+        if {[check_antennas]} {
+            repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+            detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
+            incr ::eco_routed
+        }
+    } else {
+        set report $::reports/${label}_antennas.rpt
+        for {set pass 0} {$pass < 3 && [check_antennas -report_file $report]} {incr pass} {
+            own_diodes $label $pass $report
+            incr ::eco_routed
+        }
     }
     check_antennas -report_file $::reports/${label}_antennas.rpt
-}
-
-# Iterations of repair_antennas on detailed routes. OpenROAD warns that it
-# should make one there (GRT-0121), and the base's run R19 stopped with signal
-# 11 in RepairAntennas::setDiodeLoc at five, at the start of a round too. The
-# speed grade keeps five, as built in run G16.
-proc antenna_iterations {} {
-    return [expr {$::level eq "bmc_90" ? 5 : 1}]
 }
 
 # A macro pin over the ratio gets a buffer just off the macro's edge instead
@@ -174,12 +170,97 @@ proc eco_macro_antennas {label} {
             set box [[$iterm getInst] getBBox]
             set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 5000 : [$box yMax] + 5000}]
             set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            while {[[ord::get_db_block] findInst ${label}_antenna_$index] ne "NULL"} { incr index }
             insert_buffer -net [string map {[ \\[ ] \\]} [[$iterm getNet] getName]] -load_pins [get_pins $name] \
                 -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name ${label}_antenna_$index -net_name ${label}_antenna_${index}_net
             incr index
         }
-        puts "$label: macro pins over the antenna ratio buffered: $index"
+        puts "$label: macro pins over the antenna ratio buffered: [llength $pins]"
         eco_place_and_route ${label}_antenna
     }
+}
+
+# ------------------------------------------------------------------------------
+# Own antenna diodes
+# ------------------------------------------------------------------------------
+
+# repair_antennas stopped with signal 11 in RepairAntennas::setDiodeLoc on the
+# ECO's routes, and on the base's routed repair in run R19, in a fresh process
+# too. Outside the speed grade a diode goes beside each violating gate from
+# here. Macro pins are buffered before (eco_macro_antennas).
+
+proc is_diode {inst} { return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}] }
+
+proc clamp_to_core {inst x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Only the cells in free, which must be placed, move
+proc legalize_only {free} {
+    set moving {}
+    foreach inst $free { dict set moving $inst 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc reroute {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+}
+
+# Gate pins that check_antennas reports as violating
+proc violating_gates {report} {
+    set channel [open $report]
+    set gates {}
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} { lappend gates $pin }
+    }
+    close $channel
+    return $gates
+}
+
+# One pass: a diode beside each gate that the report lists, legalized alone,
+# and the nets routed again
+proc own_diodes {label pass report} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    global_route -start_incremental
+    set diodes {}
+    set nets {}
+    set index 0
+    foreach name [violating_gates $report] {
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "$label: no instance for the antenna pin $name" }
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        while {[$block findInst ${label}_diode_${pass}_$index] ne "NULL"} { incr index }
+        set diode [odb::dbInst_create $block $diode_master ${label}_diode_${pass}_$index]
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        clamp_to_core $diode {*}[$inst getLocation]
+        lappend diodes $diode
+        lappend nets [$iterm getNet]
+    }
+    puts "$label: pass $pass: diodes added: [llength $diodes]"
+    legalize_only $diodes
+    reroute [lsort -unique $nets]
+    detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1
 }

@@ -56,18 +56,9 @@ if {$level eq "bmc_90"} {
     puts "round $round: $setup_late endpoints with negative setup slack, worst $worst"
     unset_case_analysis [get_ports {test_mode scan_en}]
 }
-# and the antenna violations that the last round's routes left. Other levels
-# repair them here, before any edit of this round. The speed grade repairs
-# them after its edits, as in run G16.
+# and the antenna violations that the last round's routes left
 set antennas [check_antennas]
 puts "round $round: antenna violations on the routed wires: $antennas"
-if {$antennas && $level ne "bmc_90"} {
-    eco_macro_antennas repair_${round}_start
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations [antenna_iterations] -ratio_margin 10
-    detailed_route -output_drc $reports/repair_${round}_antenna_drc.rpt -verbose 1
-    incr ::eco_routed
-    puts "round $round: antenna violations after the antenna pass: [check_antennas]"
-}
 if {$slew + $capacity + [llength $slow_clocks] + $setup_late + $antennas == 0} {
     puts "round $round: clean"
     exit
@@ -359,7 +350,6 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 if {$setup_late} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-set ::eco_antenna_passes [expr {$level eq "bmc_90" ? 1 : 0}]
 eco_route repair
 if {$::eco_routed == 0} {
     puts "round $round: nothing changed"
