@@ -559,7 +559,8 @@ RTL.
    Base, test release    signoff-bench-ready      29 of 30     17 of 20     2           99.59%    99.46%
    Base                  signoff-bench-mux        29 of 30     17 of 20     2           99.59%    99.46%
    One-pipe derivative   signoff-one-pipe         27 of 30     17 of 20     1           99.39%    98.68%
-   Speed grade           signoff-90 (G02)         27 of 30     17 of 20     2           99.60%    98.92%
+   Speed grade, earlier  signoff-90 (G02)         27 of 30     17 of 20     2           99.60%    98.92%
+   Speed grade           signoff-90 (G16)         28 of 30     17 of 20     2           99.60%    99.47%
    ====================  =======================  ===========  ===========  ==========  ========  ========
 
 In ``signoff-bench-mux`` 968 of 972 lines and 370 of 372 branches are
@@ -727,6 +728,13 @@ survivors under other numbers, and the reasons given in sections 7.1 and 7.2
 hold for the speed grade as well. The sixth changes a register of the
 CORDIC's two-cycle iteration. The bench was locked for release 1.2, so no run
 was added or changed for the speed grade.
+
+In the sign-off of run G16, on the mended RTL of commit a3ff8a1, the draw
+holds no mutant of the band-reset synchronizer's reset, and five mutants
+survive: 9 (the CORDIC register, the table's 10), 12 (``u_update_gate``),
+93, 106 and 108, with 98 and 105 proved equivalent. That is
+28 of 30 over all modules and 17 of 20 in control, with 99.60% of lines and
+99.47% of branches covered. The reasons below hold under the new numbers.
 
 .. list-table:: Surviving mutants of the speed grade
    :header-rows: 1
