@@ -226,6 +226,28 @@ the last column.
      - clean
      - 406,345
      - ``release-1.2.rst``
+   * - R18 first layout of the mended RTL
+     - 9767f44
+     - GDS, whole sign-off run: SIGNOFF FAIL on DRC (one npc.2 marker beside an ``and2_0``) and on setup of ``rst_band_n`` into ``u_band_reset_core.stage1`` in ``shift`` and ``capture``; own checks pass
+     - 41,705 placed with diodes
+     - +1.116 in func at ss; −4.111 in shift and capture at ss
+     - 0 in func; −4.111 in each test mode
+     - +0.084 at ff in every mode
+     - 0
+     - 1 (npc.2)
+     - 404,517
+     - ``reset-sync.rst``
+   * - R19 base on the mended RTL
+     - a3ff8a1 to routing, ba6316e from the routed repair on
+     - GDS, routed repair clean in four rounds, whole sign-off run: SIGNOFF FAIL in clocks (port-register skew of clk_core 0.571 ns against 0.5 at ss) and slack (hold −0.004 ns at ff, ``scan_in[5]`` to ``u_ring.ring_out_data[19]/SCD``)
+     - 42,136 placed with diodes
+     - +0.715 in func at ss
+     - 0 in every mode
+     - −0.004 at ff in every mode
+     - 0
+     - clean
+     - 408,718
+     - ``reset-sync.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -303,6 +325,28 @@ the last column.
      - clean
      - 408,118
      - ``release-1.2.rst``
+   * - E08 ECO revision on R18
+     - 9767f44, on the base of R18
+     - GDS; sign-off not run, since the base's SDC and padding changed
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - ``reset-sync.rst``
+   * - E09 ECO revision on R19
+     - ba6316e, on the base of R19
+     - GDS, whole sign-off run: SIGNOFF FAIL on the base's two misses (port-register skew 0.572 ns, hold −0.004 ns at ff); ``frozen`` and equivalence pass, 248 ECO cells
+     - 42,544 placed with diodes
+     - +0.715 in func at ss
+     - 0 in every mode
+     - −0.004 at ff in every mode
+     - 0
+     - clean
+     - 410,586
+     - ``reset-sync.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -347,6 +391,28 @@ the last column.
      - clean
      - 310,370
      - ``release-1.2.rst``
+   * - P05 one-pipe derivative on the mended RTL, first layout
+     - 9767f44
+     - GDS, routed repair clean in three rounds; sign-off not run, since the SDC and padding changed
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``reset-sync.rst``
+   * - P06 one-pipe derivative on the mended RTL
+     - a3ff8a1 to routing, ba6316e from the routed repair on
+     - routed with no overflow and 0 router violations; the routed repair's rounds each stopped at DRT-1231 (``u_regs.set_count[11]/RESET_B``), and the second round was stopped unfinished; no sign-off
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``reset-sync.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction
@@ -501,6 +567,28 @@ the last column.
      - clean
      - 409,580
      - ``release-1.2.rst``
+   * - G15 speed grade on the mended RTL, first layout
+     - 9767f44
+     - GDS, routed repair clean in four rounds; sign-off not run, since the SDC and padding changed
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``reset-sync.rst``
+   * - G16 speed grade on the mended RTL
+     - a3ff8a1
+     - GDS, routed repair clean in three rounds, whole sign-off run: SIGNOFF PASS, own checks pass
+     - 42,385 placed with diodes
+     - +0.124 in func at ss (core 11.111 ns)
+     - 0 in every mode
+     - +0.026 at ff in every mode (an SRAM data pin, estimate)
+     - 0
+     - clean
+     - 409,694
+     - ``reset-sync.rst``
    * - S01 base with 100 spare clusters of sdfrtp_2 flops
      - 3a2e3b5
      - scan stage, stopped: repair sized four fixed spare flops up over their neighbours (DPL-0033)

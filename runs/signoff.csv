@@ -1,47 +1,47 @@
 name,figure,value
 bmc,bench_frame_set_cycles,2084
-bmc,cell_area_um2,406345
+bmc,cell_area_um2,408718
 bmc,core_area_um2,5.93696e+06
 bmc,die_area_um2,6.04347e+06
-bmc,excepted_endpoints,80
+bmc,excepted_endpoints,44
 bmc,exceptions,20
-bmc,hold_slack_ns,0.077357
+bmc,hold_slack_ns,-0.003959
 bmc,max_delays_ns,10
 bmc,period_ns,13.333
-bmc,power_mw,124.902
-bmc,setup_slack_ns,0.835041
-bmc,synth_cells,35666
-bmc,timed_endpoints,29081
-bmc,wire_length_um,2.08712e+06
+bmc,power_mw,125.77
+bmc,setup_slack_ns,0.714741
+bmc,synth_cells,35629
+bmc,timed_endpoints,29050
+bmc,wire_length_um,2.11559e+06
 bmc_90,bench_frame_set_cycles,2084
-bmc_90,cell_area_um2,409585
+bmc_90,cell_area_um2,409694
 bmc_90,core_area_um2,5.94712e+06
 bmc_90,die_area_um2,6.0537e+06
-bmc_90,excepted_endpoints,46
+bmc_90,excepted_endpoints,42
 bmc_90,exceptions,20
-bmc_90,hold_slack_ns,0.071589
+bmc_90,hold_slack_ns,0.026302
 bmc_90,max_delays_ns,10
 bmc_90,period_ns,11.111
-bmc_90,power_mw,137.556
-bmc_90,setup_slack_ns,0.062588
-bmc_90,synth_cells,36031
-bmc_90,timed_endpoints,29400
-bmc_90,wire_length_um,2.10884e+06
+bmc_90,power_mw,138.254
+bmc_90,setup_slack_ns,0.123522
+bmc_90,synth_cells,35990
+bmc_90,timed_endpoints,29385
+bmc_90,wire_length_um,2.10226e+06
 bmc_eco,bench_frame_set_cycles,2084
-bmc_eco,cell_area_um2,408118
+bmc_eco,cell_area_um2,410586
 bmc_eco,core_area_um2,5.93696e+06
 bmc_eco,die_area_um2,6.04347e+06
-bmc_eco,eco_cells,247
-bmc_eco,excepted_endpoints,80
+bmc_eco,eco_cells,248
+bmc_eco,excepted_endpoints,44
 bmc_eco,exceptions,20
-bmc_eco,hold_slack_ns,0.077468
+bmc_eco,hold_slack_ns,-0.003903
 bmc_eco,max_delays_ns,10
 bmc_eco,period_ns,13.333
-bmc_eco,power_mw,124.9
-bmc_eco,setup_slack_ns,0.783184
-bmc_eco,synth_cells,39564
-bmc_eco,timed_endpoints,29081
-bmc_eco,wire_length_um,2.07884e+06
+bmc_eco,power_mw,125.772
+bmc_eco,setup_slack_ns,0.714741
+bmc_eco,synth_cells,39694
+bmc_eco,timed_endpoints,29050
+bmc_eco,wire_length_um,2.108e+06
 bmc_one_pipe,bench_frame_set_cycles,3911
 bmc_one_pipe,cell_area_um2,310370
 bmc_one_pipe,core_area_um2,4.92446e+06

@@ -12,15 +12,15 @@ with two butterfly pipes, its port-retargeting ECO `bmc_eco`, the
 one-pipe derivative `bmc_one_pipe`, which has eight macros and half the
 throughput on 83% of the die area, and the speed grade `bmc_90`, the base
 with its core clock at 90 MHz (section "Speed grade at 90 MHz"). Release
-1.3, in progress, adds spare cells to the base and a fifth level, the
-metal-only revision `bmc_metal` (section "Release 1.3 in progress").
+1.3, in progress, mends two faults of the RTL that the four levels share,
+and lays every level out again (section "Release 1.3 in progress").
 
-![Routed block](runs/route.png)
+![Routed block](runs/route-r19.png)
 
-The picture is the routed base revision of run R14: the four snapshot buffers
-on the west edge, the two pipes' work banks north and south of the central
-logic, the accumulator in the south-east and the coefficient table in the
-north-east corner. The vertical band between the north and south work banks
+The picture is the routed base revision on the mended RTL, run R19: the
+four snapshot buffers on the west edge, the two pipes' work banks north and
+south of the central logic, the accumulator in the south-east and the
+coefficient table in the north-east corner. The vertical band between the north and south work banks
 is the channel that carries most nets between the centre and the north edge.
 
 ## Release 1.2
@@ -43,78 +43,104 @@ then built the hand-off views of all four in that clone. The final DEFs of
 `bmc`, `bmc_eco` and `bmc_one_pipe` equal those of release 1.1; of their
 sign-off figures only the coverage counts (two more RTL lines and branches,
 all covered, from `GRADE`) and the bench's simulation time differ
-(`runs/release-1.2.rst`). Later commits add the records of the run, this
-README and the documents, and change no input of a flow stage or of a
-sign-off check. Release 1.1 was commit 70f646c (run R16), release 1.0
-commit d84ed64 (runs R14 and R15).
+(`runs/release-1.2.rst`). Release 1.1 was commit 70f646c (run R16), release
+1.0 commit d84ed64 (runs R14 and R15). Release 1.2 carries the two faults of
+the RTL that release 1.3 mends.
 
 ## Release 1.3 in progress
 
-Release 1.3 is not signed off, and release 1.2 above remains the release.
-The work of release 1.3 in the tree so far is listed below.
+Release 1.3 is not yet released, and release 1.2 above remains the release.
+It mends two faults of the RTL that every level shares (commit e5733f2):
 
-- The base carries 135 spare clusters, placed after global placement and
-  fixed before detailed placement, each with two scan flops, drive-2 gates,
-  a delay cell, a diode and a tie cell (section 8.1 of the Gostyn-BMC Block
-  Specification), and drives every output from a buffer at its pin. The
-  floorplan check counts the clusters, measures their reach over every
-  placed cell, holds them out of the macro keep-outs and the middle of the
-  work-bank channels, and traces the spare flops' clock leaves, resets and
-  chains; its self-test gains the case `spares`.
+- The `STATUS` set count stepped two cycles after the epoch count and bit 1,
+  so a read near the end of a set could return a state that no order of set
+  completions gives (0x00140701 between 0x00140603 and 0x00150701). The
+  sequencer now steps all three fields at the edge that starts the cycle in
+  which the set's last pair is accumulated (Gostyn-BMC Interface
+  Specification, section 5).
+- The core's copy of the band reset was asserted asynchronously into the
+  sequencer, whose epoch end and commands feed registers that only the core
+  reset clears, so a band reset falling just before a `clk_core` edge could
+  tear the epoch count, the stream's epoch number or a command.
+  `u_band_reset_core` is now a two-flop synchronizer of `clk_core` that takes
+  `rst_band_n` as data at both edges and is cleared by the core reset alone.
+  In test mode the sequencer follows `rst_core_n`, and the synchronizer takes
+  `rst_core_n` as data (commit a3ff8a1), so `rst_band_n` reaches no core flop
+  there (Gostyn-BMC Block Specification, section 5).
+
+The bench's `ring` run reads `STATUS` back to back across every set end of
+ten epochs, and its `reset_band` run sweeps the band reset over an epoch end
+in steps of a fraction of a core cycle and holds the outcome to the second
+`clk_core` edge after the assertion. Both fail on the RTL of commit c3491dc
+and pass on the mended RTL, and `reset_core` now also times the rise of
+`ring_in_ready` after a release in each mode, which catches a mutant that
+every earlier run missed. `make check-reset-paths` times the
+resets of the synthesized netlist into `clk_core` registers at ss; it fails
+on commit c3491dc, where `rst_band_n` reached the asynchronous pins of
+`u_band_reset_core`, and passes on every level now (section 8 of the
+Gostyn-BMC Verification Plan). The documents also gained the corrections of
+the interface specification that the design already kept: the burst
+promise, the derivative's gap between bursts, read latencies, the ring
+handshake and the cycles of each reset.
+
+Every level was laid out again on the mended RTL (`runs/reset-sync.rst`).
+The first layout, run R18 at commit 9767f44, failed its sign-off on setup
+of `rst_band_n` into the synchronizer's first stage in the test modes and on
+one npc.2 marker beside an `and2_0`, which commit a3ff8a1 and the padding
+of `and2_0` at every level (fd8ccfa) mend. In the second layout the routed
+repair of the base and the derivative stopped in OpenROAD's
+`repair_antennas` (signal 11) and its router (DRT-1231), so both now place
+their own antenna diodes, as the ECO stage did (ba6316e), and route again
+the nets of the cells beside a change when the router finds no pin access
+(1fffe79).
+
+The runs of the mended RTL and their sign-off are below. R19 and P06 were
+built from commit a3ff8a1 through routing and from commit ba6316e on, G16
+from commit a3ff8a1, and E09 by `make eco` on R19 at commit ba6316e; each
+`signoff run` was whole, with `--record`, and not under the release bars.
+
+| Level | Run | Sign-off | Setup at ss (func) | Hold at ff | Routed |
+|---|---|---|---|---|---|
+| `bmc` | R19 | SIGNOFF FAIL in `clocks` and `slack`, now the two rows of `signoff/pending`: port-register skew on clk_core 0.571 ns against 0.5 ns at ss, and hold −0.004 ns at ff from `scan_in[5]` to `u_ring.ring_out_data[19]/SCD`; every other check passed | +0.715 ns | −0.004 ns | 42,136 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_eco` | E09 | SIGNOFF FAIL in `clocks` and `slack` on the base's two misses (0.572 ns of skew, hold −0.004 ns), listed in `signoff/pending`; `frozen` and equivalence passed, with 248 ECO cells by the sign-off's count, and every other check passed | +0.715 ns | −0.004 ns | 42,544 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_90` | G16 | SIGNOFF PASS, 29 checks; every own check passed | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
+| `bmc_one_pipe` | P06 | not run: routed with 0 router violations, but each round of its routed repair stopped in the router at `u_regs.set_count[11]/RESET_B` (DRT-1231), and the second round's reroute was stopped unfinished | | | |
+
+Release 1.3 is therefore not signed off: the base and its ECO revision miss
+the port-register skew and one hold path by small margins, which need a new
+tree balance or an ECO on the routed database, and neither was run, and the
+derivative has no routed layout of the mended RTL.
+
+### Spare cells and the metal-only revision
+
+Release 1.3 was also to add spare clusters to the base and a fifth level,
+the metal-only revision `bmc_metal`. That work waits until the mend is
+signed off. Its scripts and patches stay in the tree, outside the build and
+CI: the flow places spares, drives outputs from buffers at their pins and
+builds `bmc_metal` only with `SPARES=1` (0 by default). Commit c3491dc is
+the last at which the build and CI included them, and they run as they
+stand there. At later commits only `make metal-src` was run, and every patch
+in `eco/` still applies.
+
+- The base with spares carries 135 clusters, placed after global placement
+  and fixed before detailed placement, each with two scan flops, drive-2
+  gates, a delay cell, a diode and a tie cell (section 8.1 of the Gostyn-BMC
+  Block Specification). The floorplan check counts them, measures their
+  reach, holds them out of the keep-outs and traces their clocks, resets and
+  chains; its self-test case `spares` runs with `SPARES=1`.
 - The metal-only revision's change request (section 10 of the Gostyn-BMC
   Interface Specification) is a patch of the RTL, the model, the cases and
-  the bench in `eco/`, which `make metal-src` applies to a copy. Its bench
-  passes its twelve runs, with 99.6% of lines and 98.9% of branches covered
-  and the base's five mutant survivors (runs M-bench-1 and M-mut-1, section
-  9 of the Gostyn-BMC Verification Plan).
-- `make metal` maps the patched RTL's changed cones onto spare cells of the
-  routed base, connects them, routes the changed nets with every other net
-  held as routed, repairs antennas with spare diodes and writes the views.
-- CI runs the metal-only revision's model check and bench as a fourth part.
+  the bench in `eco/`, which `make metal-src` applies to a copy. `make
+  metal` maps the patched RTL's changed cones onto spare cells of the routed
+  base and routes the changed nets with every other net held.
 
 Runs S01 to S06 (`runs/spares.rst`) built the base with spares, and none
-has yet passed the routed repair. The spare flops first stretched the clock
-tree (S02), and a repair buffer stood out of reach of every cluster (S03).
-S04 placed the clusters as now, passed every spare item of the floorplan
-check on its placed and tree databases, and kept clk_core at 3.147 ns mean
-and 3.316 ns largest at ss after the tree stage. The logic checks of the
-sign-off on its routed database passed equivalence and crossings and failed
-the structure check on two tie cells in each control cluster, since fixed.
-Its routing took 44 min against 19 in release 1.2, and the routed repair,
-which split 23 long legs of the spare branches over the slew limit, left
-123 router violations after 43 passes, so it was stopped. Repeaters on the
-spare legs at the tree stage took the largest clk_core arrival over the
-3.5 ns cap: 3.505 ns with one every 600 µm (S05) and 3.583 ns with one a
-millimetre (S06), where legs with and without a repeater share a branch.
-With as many repeaters on every leg of a branch as its longest leg needs,
-the tree stage alone on S06's scan database (trial C07) read 3.176 ns mean
-and 3.336 ns largest, under the cap; no routing was run on that tree. S06
-itself took 68 min to route, and its routed repair, which split only 6
-clock legs, still began with 9,876 router violations against 1,338 in
-release 1.2, so the clusters' own routing through the central band is the
-next thing to reduce.
-
-The scripts of `make metal` were tried by hand on S04's routed database
-(trials M00 and M01, `runs/metal.rst`). M00 mapped the change onto 57 gates
-and 3 flops in 11 clusters and routed the changed nets with every other net
-held: the sign-off's `frozen` check passed with `nets_rerouted` equal to the
-142 nets routed, and equivalence proved the flags and bit 39 of the stream
-but not the two bits of the `ID` read, whose cone the patch had cut at the
-next-state multiplexers of rarely written registers. With register outputs
-preferred as cut points, M01 passed `equiv` (6 of 6) and `frozen` (9 of 9,
-no cell changed, 140 nets routed again). A released reset net of the spare
-flops stayed over the antenna ratio after three diode passes, and no timing
-or hold check was run on either trial.
-
-Not done: a routed base with spares through the routed repair, and so the
-sign-off of `bmc`, `bmc_eco` and `bmc_metal`, their own checks and views,
-hold and antenna closure of the metal-only fix, the release run of all five
-levels, and the integration notes of the spares and the metal-only
-revision. `make signoff` builds and signs off `bmc_metal` after the ECO
-revision, but `make views` does not yet build its views. The flow changes of release 1.3 act on the base alone:
-`bmc_one_pipe` and `bmc_90`, rebuilt from the RTL through the tree stage,
-equal release 1.2's there (`runs/spares.rst`, section 7), and were not
-routed.
+passed the routed repair: the spare flops stretched the clock tree towards
+its 3.5 ns cap, and the clusters' own routing through the central band left
+9,876 router violations at the start of S06's routed repair, against 1,338
+in release 1.2. Trials M00 and M01 (`runs/metal.rst`) mapped the change
+onto spare cells of S04's routed base, and M01 passed equivalence and the
+`frozen` check; no timing or hold check was run on either.
 
 ## Targets and results
 
@@ -222,12 +248,13 @@ It is signed off in release 1.2 (run G14).
 
 ## Closed and open
 
-The figures above are from the release run of release 1.2 (runs R17, E07,
-G14 and P04) at commit 3582d4a, on the RTL frozen at commit 3abac57
-(section 6.3 of the Gostyn-BMC Block Specification) with the parameter
-`GRADE` added for the speed grade. Those of `bmc`, `bmc_eco` and
-`bmc_one_pipe` equal the figures of release 1.1 but for the coverage counts
-and the bench's time.
+The figures of the section "Targets and results" are from the release run
+of release 1.2 (runs R17, E07, G14 and P04) at commit 3582d4a, on the RTL
+frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
+Specification) with the parameter `GRADE` added for the speed grade. Those
+of release 1.3 in its own section are from runs R19, E09, G16 and P06 on the
+RTL of commit a3ff8a1, built at the commits that section names; the later
+commits change the documents, the records and this README.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run, the derivative's findings
@@ -246,8 +273,19 @@ G14, P04); a self-test that shows each own check failing on a bad input;
 the integration notes.
 
 Open:
+- release 1.3's sign-off: the base (R19) misses the port-register skew of
+  clk_core (0.571 ns against 0.5 ns at ss) and hold at ff by 0.004 ns on one
+  scan input path, both listed in `signoff/pending`; the derivative (P06)
+  has no routed repair that ended, since the router found no access point
+  at `u_regs.set_count[11]/RESET_B` after each round's edits, so it has no
+  GDS or sign-off of the mended RTL; `make views` and one `make signoff`
+  from a clean clone were not run for release 1.3;
+- the spare cells and the metal-only revision of section "Spare cells and
+  the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
-  with their reasons in section 7 of the Gostyn-BMC Verification Plan; the
+  with their reasons in section 7 of the Gostyn-BMC Verification Plan (the
+  same two in the draw of the mended RTL, whose survivors 12 and 92 are
+  argued equivalent there); the
   derivative's own draw leaves mutant 104 (the base's 106) as a miss and five
   survivors argued equivalent there;
 - the SRAM macros have a typical view only, so every SRAM path, the SRAM
@@ -264,29 +302,31 @@ Open:
   is far from its pin, so it runs until a round changes nothing; at the
   ports `scripts/output_slew.tcl` reads 0.519 ns at most (`coef_data[46]`,
   R16). The derivative drives every output from a buffer at its pin, and
-  reads 0.117 ns at most (P03). The base of release 1.3 does so too, but
-  none of its runs has reached the routed repair's end;
-- the items of section "Release 1.3 in progress" that are not done;
+  reads 0.117 ns at most (P03). The base with spares (`SPARES=1`) does so
+  too, but none of its runs reached the routed repair's end;
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
-- `duplicates --change` reports no repeat added since release 1.1; over the
-  whole tree it lists repeats in the frozen RTL, the locked bench and the
-  flow scripts, among them the check of the spare channel width in each
-  level's case of `flow/floorplan.tcl`, left so that the stage inputs stay
-  as released;
-- the speed grade's setup slack at ss is +0.102 ns (G14), the smallest of
-  the four levels, on the lane's product tree 0;
-- OpenROAD's `repair_antennas` stops with signal 11 at its second call in
-  one process on the speed grade's routed database (runs G03, G07 to G09);
-  the speed grade's routed repair runs one antenna pass in each process;
+- `duplicates --change --base c3491dc` lists seven pairs of lines of the
+  same shape that release 1.3's changes added, four of them marked
+  boilerplate, in the bench, its SRAM model and two bad-input recipes of
+  the self-test; over the whole tree it lists repeats in the RTL, the bench
+  and the flow scripts, among them the check of the spare channel width in
+  each level's case of `flow/floorplan.tcl`;
+- the speed grade's setup slack at ss is +0.102 ns in G14 and +0.124 ns in
+  G16, the smallest of the levels, on the lane's product tree 0;
+- OpenROAD's `repair_antennas` stops with signal 11 in
+  `RepairAntennas::setDiodeLoc` on routed databases (speed grade G03, G07 to
+  G09; ECO stage; base R19, in a fresh process too); the speed grade's
+  routed repair runs one pass in each process, and the other levels place
+  their own diodes;
 - the speed grade's mutant draw leaves mutants 106 and 108 (the base's 104
   and 106) as misses, and four survivors argued equivalent, one of them
   (10, a CORDIC register bit) new (section 7.3 of the Gostyn-BMC
   Verification Plan); the bench is locked for this release, so no run was
   added;
-- the speed grade's hold slack is +0.072 ns at ff (G14), at an SRAM data
-  pin, whose figure rests on the typical view.
+- the speed grade's hold slack is +0.072 ns at ff in G14 and +0.026 ns in
+  G16, at an SRAM data pin, whose figure rests on the typical view.
 
 ## Use
 
@@ -303,15 +343,21 @@ The flow is driven by make, one stage a target, each saving a database under
     make bench-one-pipe              # the derivative's design check and bench
     make bench-90                    # the speed grade's design check and bench
     make eco                         # the ECO revision from the routed base
-    make metal-src                   # the metal-only revision's patched sources
-    make metal-model                 # its model check and cases
-    make metal-cases                 # its eco/cases.patch from eco/model.patch
-    make bench-metal                 # its design check and bench
-    make metal                       # its layout on the routed base
+    make check-reset-paths           # resets into clk_core registers, at ss
     make views                       # hand-off views of every level
     make signoff                     # every level's sign-off and own checks
     make signoff RELEASE=1           # the same under the release bars
     make ci                          # what CI runs
+
+The spare cells and the metal-only revision are built only with `SPARES=1`
+on the command line, and were last run at commit c3491dc:
+
+    make SPARES=1 place              # the base with spare clusters
+    make metal-src                   # the metal-only revision's patched sources
+    make metal-model                 # its model check and cases
+    make metal-cases                 # its eco/cases.patch from eco/model.patch
+    make bench-metal                 # its design check and bench
+    make SPARES=1 metal              # its layout on the routed base with spares
 
 `make signoff RELEASE=1` from a clean checkout took 2 h 18 min on 15
 threads (release run R17). The base reached its GDS in 47 min, of which
@@ -322,25 +368,24 @@ Beside them on 7 threads the speed grade reached its GDS in 55 min (routing
 19 min; the derivative then reached its GDS in 39 min, and its `signoff`
 run took 15 min. `make views` took 9 min for the four levels.
 
-Tests: CI runs `make ci` (through `.ci/run`), in four parts side by side,
-the three levels' on 4 threads each and the metal-only revision's on 3. The
-base's part runs the model check, the four-state run,
+Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side,
+one for each level on 4 threads. The base's part runs the model check, the
+four-state run,
 `signoff run signoff/bmc.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, which places the spare clusters, with its
-floorplan check and `signoff run --early` on the placed database; the
-derivative's runs `signoff run --only lock,design,bench`, its flow through
-global placement with its floorplan check and `signoff run --early`; the
-speed grade's runs the same with its own four-state run; the metal-only
-revision's runs `make metal-model` and
-`signoff run signoff/bmc_metal.toml --only lock,design,bench` on the patched
-copy. The self-test of the checks that need no routed database follows,
-with the spare case and the derivative's and the speed grade's floorplan and
-four-state cases among its eight. The model check writes the generated
+flow through global placement with its floorplan check, the reset-path
+check on the synthesized netlist and `signoff run --early` on the placed
+database; the derivative's runs `signoff run --only lock,design,bench`, its
+flow through global placement with its floorplan check, the reset-path check
+and `signoff run --early`; the speed grade's runs the same with its own
+four-state run. The self-test of the checks that need no routed database
+follows, with the derivative's and the speed grade's floorplan and
+four-state cases and the reset-path case among its eight. The model check writes the generated
 cases to `build/model/cases` and compares them with `tests/cases`, which the
 other parts' lock checks read at the same time. From a clean clone of
-commit 9cf997a with an empty HOME it passed in 13 min 27 s (807 s), with the
-routing of run S06 on 8 threads beside it; later commits change documents,
-records and the tree stage, which CI does not run.
+commit de79ae7 with an empty HOME it passed in 20 min 50 s (1,250 s), with
+three layouts routing beside it; the later commits change the routed
+repair, the ECO stage's diode procedures, the documents and the records,
+which CI does not run.
 
 ## Tools
 
@@ -361,9 +406,10 @@ others can be given on the make command line.
 | `THREADS` | the Makefile, which passes it to OpenROAD and `signoff -j` and exports it to the flow and check scripts | 8 by default |
 | `LEVEL` | the Makefile and `flow/level.tcl`, which build under `build/LEVEL` | `bmc` by default, `bmc_one_pipe` or `bmc_90` |
 | `RELEASE` | `make signoff`, where `RELEASE=1` gives every sign-off run the release bars | unset by default |
+| `SPARES` | the Makefile, the flow and `checks/selftest.sh`; with `SPARES=1` the base carries the spare clusters and output buffers, `make signoff` builds the metal-only revision, `make ci` runs its part on `METAL_CI_THREADS` and the self-test adds its case `spares` | 0 by default |
 | `ONE_PIPE_THREADS` | `make signoff`, for the speed grade's and then the derivative's part beside the base's | 7 by default |
 | `CI_THREADS` | `make ci`, for each of the three levels' parts, which run side by side | 4 by default |
-| `METAL_CI_THREADS` | `make ci`, for the metal-only revision's part beside them | 3 by default |
+| `METAL_CI_THREADS` | `make ci` with `SPARES=1`, for the metal-only revision's part beside the levels' | 3 by default |
 | `BUILD`, `ECO`, `ONE_PIPE`, `GRADE_90`, `PARASITICS`, `WORK` | `checks/selftest.sh`, for the build folders and parasitics that it copies and the folder it works in | set by the self-test targets, or folders under `build/` |
 | `BMC_MODEL_FAULT` | `model/check_model.py`, which injects the named error to show the check failing | unset by default |
 
