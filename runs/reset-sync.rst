@@ -285,4 +285,5 @@ commit ba6316e. Its sign-off failed on the base's two misses, which its
 
 Its equivalence with the base passed, and the sign-off counted 248 ECO
 cells (166 added and 82 moved, 397 nets routed again), against the
-specification's 1,000.
+specification's 1,000. Every own check of the revision passed, its
+self-test's two cases among them.
