@@ -381,11 +381,12 @@ four-state run. The self-test of the checks that need no routed database
 follows, with the derivative's and the speed grade's floorplan and
 four-state cases and the reset-path case among its eight. The model check writes the generated
 cases to `build/model/cases` and compares them with `tests/cases`, which the
-other parts' lock checks read at the same time. From a clean clone of
-commit de79ae7 with an empty HOME it passed in 20 min 50 s (1,250 s), with
-three layouts routing beside it; the later commits change the routed
-repair, the ECO stage's diode procedures, the documents and the records,
-which CI does not run.
+other parts' lock checks read at the same time. From a clean clone with an
+empty HOME it passed at commit de79ae7 in 20 min 50 s (1,250 s), with three
+layouts routing beside it, at commit ba6316e, which holds the last change of
+the flow, in 17 min 9 s (1,029 s), and at commit b7f1ca7, which adds the
+pending list, in 17 min 13 s (1,033 s); the later commits change the
+records and this README.
 
 ## Tools
 
