@@ -153,12 +153,13 @@ $(BUILD)/route.odb: $(ROUTE_STAMP) $(BUILD)/cts.odb | $(LOGS)
 	$(call run_openroad,route)
 
 # Electrical repair on the extracted wires of the routed database, in up to
-# four rounds, each extracted again, since antenna diodes load the nets that
+# six rounds, each extracted again, since antenna diodes load the nets that
 # a round routes again. The rounds stop once one is clean or changes nothing.
-# Hold and removal in each mode follow. Each level takes up to six rounds,
-# since a round makes one antenna pass: in run G10 the speed grade's fourth
-# round still repaired slew and an antenna, and sign-off found three pins at
-# 0.7551 ns.
+# Each level takes up to six rounds, since a round makes one antenna pass: in
+# run G10 the speed grade's fourth round still repaired slew and an antenna,
+# and sign-off found three pins at 0.7551 ns. Hold and removal in each mode
+# follow, with both corners loaded and then with the fast corner alone
+# (flow/route_hold.tcl).
 REPAIR_ROUNDS := 1 2 3 4 5 6
 
 $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
@@ -175,9 +176,15 @@ $(BUILD)/repair.odb: $(FINISH_STAMP) $(BUILD)/route.odb | $(LOGS)
 	FAST=1 $(call run_openroad,extract)
 	MODE=func $(call run_corner,route_hold,func)
 	FAST=1 $(call run_openroad,extract)
+	MODE=func FAST_ALONE=1 $(call run_corner,route_hold,func_ff)
+	FAST=1 $(call run_openroad,extract)
 	MODE=shift $(call run_corner,route_hold,shift)
 	FAST=1 $(call run_openroad,extract)
+	MODE=shift FAST_ALONE=1 $(call run_corner,route_hold,shift_ff)
+	FAST=1 $(call run_openroad,extract)
 	MODE=capture $(call run_corner,route_hold,capture)
+	FAST=1 $(call run_openroad,extract)
+	MODE=capture FAST_ALONE=1 $(call run_corner,route_hold,capture_ff)
 
 $(BUILD)/final.odb: $(FINISH_STAMP) $(BUILD)/repair.odb | $(LOGS)
 	$(call run_openroad,finish)

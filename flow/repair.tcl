@@ -8,8 +8,10 @@ source flow/setup.tcl
 apply_settings
 source flow/eco.tcl
 set ::clock_tree_built 1
-read_sdc $func_sdc
+# Parasitics come before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks as it is read.
 read_spef $build/repair_ss_100C_1v60.spef
+read_sdc $func_sdc
 
 # Slew is held to 0.73 ns here, under the SDC's 0.75 ns, since sign-off's own
 # extraction of run R11 read 0.7507 ns at a pin that this stage read under 0.75
@@ -291,24 +293,42 @@ puts "round $round: SRAM data pins buffered: $off"
 # A leaf net that the router took round a channel, such as 1.5 mm of mostly
 # met1 up the channel between u_work10 and u_work11 to a single register,
 # gets a clock buffer halfway along, and so does a clock gate's branch over
-# the slew limit. Hold is repaired after the rounds.
-set clock_split 0
+# the slew limit. Hold is repaired after the rounds. The slow pins of one net
+# are split together, behind one buffer halfway between the driver and their
+# centre: in run R19 each of six legs of one branch took a pad of its own,
+# which left the branch without its five pads and its registers 0.57 ns
+# before the mean at ss.
+set slow_nets {}
 foreach name $slow_clocks {
     set iterm [find_iterm $name]
     set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend slow_nets $net [list $iterm $name]
+}
+set clock_split 0
+dict for {net loads} $slow_nets {
     set driver NULL
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} { set driver $other }
     }
     if {$driver eq "NULL"} continue
     lassign [pin_location $driver] dx dy
-    lassign [pin_location $iterm] lx ly
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+        lassign [pin_location [lindex $load 0]] x y
+        set lx [expr {$lx + $x / double([llength $loads])}]
+        set ly [expr {$ly + $y / double([llength $loads])}]
+    }
     set x [expr {($dx + $lx) / 2.0}]
     set y [expr {($dy + $ly) / 2.0}]
+    set iterms [lmap load $loads { lindex $load 0 }]
+    set names  [lmap load $loads { lindex $load 1 }]
 
     # Where the branch buffer is led by a pad cell, that pad moves out to the
-    # middle of the leg instead of a new buffer, so the latency stays. A new
-    # buffer on a padded branch raised the core insertion to 3.60 ns at ss.
+    # middle of the legs instead of a new buffer, so the latency of the legs
+    # stays. A new buffer on a padded branch raised the core insertion to
+    # 3.60 ns at ss.
     set branch [$driver getInst]
     set branch_input [$branch findITerm A]
     set pad_net [expr {$branch_input eq "NULL" ? "NULL" : [$branch_input getNet]}]
@@ -325,7 +345,7 @@ foreach name $slow_clocks {
         [$pad findITerm A] disconnect
         [$pad findITerm A] connect $net
         foreach other [$net getITerms] {
-            if {$other eq $iterm || [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            if {$other in $iterms || [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
                 $other disconnect
                 $other connect $pad_net
             }
@@ -334,11 +354,11 @@ foreach name $slow_clocks {
         $pad setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
         $pad setPlacementStatus PLACED
         lappend ::eco_nets $feed
-        puts "round $round: [$pad getName] moved to the middle of the leg to $name"
+        puts "round $round: [$pad getName] moved to the middle of the legs to [join $names {, }]"
         incr clock_split
         continue
     }
-    insert_buffer -net [$net getName] -load_pins [get_pins $name] \
+    insert_buffer -net [$net getName] -load_pins [get_pins $names] \
         -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name leaf_${round}_$clock_split -net_name leaf_${round}_${clock_split}_net

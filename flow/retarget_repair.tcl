@@ -19,9 +19,11 @@ apply_settings
 source flow/eco.tcl
 source flow/retarget_route.tcl
 set ::clock_tree_built 1
-read_sdc constraints/bmc_eco_$mode.sdc
+# Parasitics come before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks as it is read.
 read_spef -corner ss build/bmc_eco/retarget_ss_100C_1v60.spef
 read_spef -corner ff build/bmc_eco/retarget_ff_n40C_1v95.spef
+read_sdc constraints/bmc_eco_$mode.sdc
 
 set build   build/bmc_eco
 set reports $build/reports
