@@ -79,10 +79,10 @@ proc eco_place_and_route {label} {
     }
 }
 
-# The pin of the last DRT-1231 in the newest log, and the cells within 5 um
+# The pin of the last DRT-1231 in the newest log of the level, and the cells within 5 um
 # across and one row of its cell, changed ones marked
 proc eco_report_pin_access {} {
-    set logs [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]}}}} [glob -nocomplain build/*/logs/*.log]]
+    set logs [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]}}}} [glob -nocomplain $::build/logs/*.log]]
     if {![llength $logs]} { puts "DRT-1231: no log to read"; return }
     set file [open [lindex $logs end]]
     set text [read $file]
