@@ -57,20 +57,24 @@ proc eco_place_and_route {label} {
 
     # The router can stop at a pin for which it finds no access point
     # (DRT-1231), on a net that the edits did not touch, as in the
-    # derivative's first routed repair of run P06. The error names the pin in
-    # the log alone, so every net of the cells beside a changed cell is routed
-    # again, and the router runs once more.
-    # The database before each failed attempt is kept for study, and the pin
-    # that the newest log names is reported with the cells around it.
+    # derivative's routed repair of runs P06 and P07, where the pin's net was
+    # not among those routed again and its routes ran across the pin. The
+    # nets of the named pins' cells are routed again first, then also every
+    # net of the cells beside a changed cell. The database before each failed
+    # attempt is kept for study.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1} message]} break
-        if {$message eq "DRT-1231"} {
-            write_db $::build/${label}_drt1231_$attempt.odb
-            eco_report_pin_access
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::reports/${label}_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$message ne "DRT-1231" || $attempt == 4} { error $message }
+        write_db $::build/${label}_drt1231_$attempt.odb
+        set nets [eco_pin_access_nets $output]
+        puts "$label: $message, nets of the cells at the named pins: [llength $nets]"
+        if {$attempt >= 3 || ![llength $nets]} {
+            set nets [lsort -unique [concat $nets [eco_neighbour_nets]]]
+            puts "$label: $message, with the nets beside the changed cells: [llength $nets]"
         }
-        if {$attempt == 3 || $message ne "DRT-1231"} { error $message }
-        set nets [eco_neighbour_nets]
-        puts "$label: $message, nets beside the changed cells routed again: [llength $nets]"
         global_route -start_incremental
         foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -79,28 +83,31 @@ proc eco_place_and_route {label} {
     }
 }
 
-# The pin of the last DRT-1231 in the newest log of the level, and the cells within 5 um
-# across and one row of its cell, changed ones marked
-proc eco_report_pin_access {} {
-    set logs [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]}}}} [glob -nocomplain $::build/logs/*.log]]
-    if {![llength $logs]} { puts "DRT-1231: no log to read"; return }
-    set file [open [lindex $logs end]]
-    set text [read $file]
-    close $file
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
-    if {![llength $found]} { puts "DRT-1231: no pin named in [lindex $logs end]"; return }
-    set pin [lindex $found end]
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { puts "DRT-1231: no cell for $pin"; return }
-    set box [$inst getBBox]
-    puts "DRT-1231: $pin, [[$inst getMaster] getName] [$inst getOrient] at ([$box xMin] [$box yMin]), [expr {[eco_unchanged $inst] ? "unchanged" : "changed"}]"
-    foreach other [[ord::get_db_block] getInsts] {
-        set near [$other getBBox]
-        if {$other eq $inst || [$near xMax] < [$box xMin] - 5000 || [$near xMin] > [$box xMax] + 5000
-            || [$near yMax] < [$box yMin] - 2720 || [$near yMin] > [$box yMax] + 2720} continue
-        puts "DRT-1231:   [$other getName] [[$other getMaster] getName] [$other getOrient] ([$near xMin] [$near yMin] [$near xMax] [$near yMax])\
-              [expr {[eco_unchanged $other] ? "" : "changed"}]"
+# Signal nets of the cells whose pins a router output names in DRT-1231, and
+# of the cells within 5 um across and one row of them
+proc eco_pin_access_nets {output} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output] {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            puts "DRT-1231: no cell for $pin"
+            continue
+        }
+        set box [$inst getBBox]
+        puts "DRT-1231: $pin, [[$inst getMaster] getName] at ([$box xMin] [$box yMin]),\
+              [expr {[eco_unchanged $inst] ? "unchanged" : "changed"}]"
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - 5000 || [$near xMin] > [$box xMax] + 5000
+                || [$near yMax] < [$box yMin] - 2720 || [$near yMin] > [$box yMax] + 2720} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+            }
+        }
     }
+    return [dict keys $nets]
 }
 
 # Signal nets of the cells within 2 um across and one row of a changed cell
