@@ -10,9 +10,6 @@ source flow/clock_report.tcl
 source flow/timing_report.tcl
 apply_settings
 set ::clock_tree_built 1
-# Parasitics come before the constraints: the port budgets count from the
-# register nearest the mean clock arrival, which the SDC picks as it is read.
-estimate_parasitics -placement
 read_sdc $func_sdc
 # The speed grade keeps the delay cells for hold repair alone: in runs G05 and
 # G06 a buffer on the lane's multiplicand select became a delay cell in this

@@ -20,10 +20,8 @@ source flow/setup.tcl
 source flow/corners.tcl
 apply_settings
 set ::clock_tree_built 1
-# Parasitics come before the constraints: the port budgets count from the
-# register nearest the mean clock arrival, which the SDC picks as it is read.
-estimate_parasitics -placement
 read_sdc constraints/bmc_$mode.sdc
+estimate_parasitics -placement
 
 puts "$mode: worst hold and removal slack before repair [format %.3f [worst_slack -min]] ns"
 report_checks -path_delay min -group_path_count 10 -format end
