@@ -358,6 +358,29 @@ dict for {net loads} $slow_nets {
         incr clock_split
         continue
     }
+
+    # A clock buffer gets a copy at the centre of its slow pins instead, fed
+    # from its own input, so that those pins keep their stage count. In run
+    # P07 a new buffer ahead of two registers of u_capture in each of two
+    # rounds left them 0.77 ns after the band clock's mean at ss.
+    if {$branch_input ne "NULL" && $pad_net ne "NULL" && [string match sky130_fd_sc_hd__clkbuf_* [[$branch getMaster] getName]]} {
+        set master [$branch getMaster]
+        set copy [odb::dbInst_create $block $master leaf_${round}_$clock_split]
+        [$copy findITerm A] connect $pad_net
+        set copy_net [odb::dbNet_create $block leaf_${round}_${clock_split}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {round($lx - [$master getWidth] / 2.0)}] [expr {round($ly - [$master getHeight] / 2.0)}]
+        $copy setPlacementStatus PLACED
+        lappend ::eco_nets $net $pad_net
+        puts "round $round: [$branch getName] copied to [$copy getName] at the centre of [join $names {, }]"
+        incr clock_split
+        continue
+    }
     insert_buffer -net [$net getName] -load_pins [get_pins $names] \
         -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
