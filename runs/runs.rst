@@ -248,6 +248,17 @@ the last column.
      - clean
      - 408,718
      - ``reset-sync.rst``
+   * - R20 base, routed repair again on R19's routes
+     - a3ff8a1 to routing, fafa6a7 from the routed repair on, sign-off at f9f3415
+     - GDS, routed repair clean in four rounds, whole sign-off run: SIGNOFF PASS, own checks pass
+     - 42,130 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 408,567
+     - ``port-skew.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -347,6 +358,17 @@ the last column.
      - clean
      - 410,586
      - ``reset-sync.rst``
+   * - E10 ECO revision on R20
+     - fafa6a7, on the base of R20, sign-off at f9f3415
+     - GDS, whole sign-off run: SIGNOFF PASS, ``frozen`` and equivalence pass, 248 ECO cells, own checks pass
+     - 42,538 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 410,435
+     - ``port-skew.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -413,6 +435,17 @@ the last column.
      - not run
      - not recorded
      - ``reset-sync.rst``
+   * - P07 one-pipe derivative, routed repair again on P06's routes
+     - a3ff8a1 to routing, fafa6a7 from the routed repair on, sign-off at f9f3415
+     - GDS, routed repair clean in five rounds, whole sign-off run: SIGNOFF FAIL in ``clocks`` (clk_band port skew 0.771 ns at ss); own insertion check failed (clk_band 3.190 ns against 3.0 ns)
+     - 31,103 placed with diodes
+     - +0.669 in func at ss
+     - 0 in every mode
+     - +0.093 at ff in every mode
+     - 0
+     - clean
+     - 308,189
+     - ``port-skew.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction
@@ -589,6 +622,17 @@ the last column.
      - clean
      - 409,694
      - ``reset-sync.rst``
+   * - G17 speed grade, routed repair again on G16's routes
+     - a3ff8a1 to routing, fafa6a7 from the routed repair on
+     - GDS whose DEF and netlist equal G16's; no sign-off run, G16's stands
+     - as G16
+     - as G16
+     - as G16
+     - as G16
+     - 0
+     - as G16
+     - as G16
+     - ``port-skew.rst``
    * - S01 base with 100 spare clusters of sdfrtp_2 flops
      - 3a2e3b5
      - scan stage, stopped: repair sized four fixed spare flops up over their neighbours (DPL-0033)

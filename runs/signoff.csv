@@ -1,18 +1,18 @@
 name,figure,value
 bmc,bench_frame_set_cycles,2084
-bmc,cell_area_um2,408718
+bmc,cell_area_um2,408567
 bmc,core_area_um2,5.93696e+06
 bmc,die_area_um2,6.04347e+06
 bmc,excepted_endpoints,44
 bmc,exceptions,20
-bmc,hold_slack_ns,-0.003959
+bmc,hold_slack_ns,0.061943
 bmc,max_delays_ns,10
 bmc,period_ns,13.333
-bmc,power_mw,125.77
-bmc,setup_slack_ns,0.714741
+bmc,power_mw,125.558
+bmc,setup_slack_ns,0.69902
 bmc,synth_cells,35629
 bmc,timed_endpoints,29050
-bmc,wire_length_um,2.11559e+06
+bmc,wire_length_um,2.11018e+06
 bmc_90,bench_frame_set_cycles,2084
 bmc_90,cell_area_um2,409694
 bmc_90,core_area_um2,5.94712e+06
@@ -28,31 +28,31 @@ bmc_90,synth_cells,35990
 bmc_90,timed_endpoints,29385
 bmc_90,wire_length_um,2.10226e+06
 bmc_eco,bench_frame_set_cycles,2084
-bmc_eco,cell_area_um2,410586
+bmc_eco,cell_area_um2,410435
 bmc_eco,core_area_um2,5.93696e+06
 bmc_eco,die_area_um2,6.04347e+06
 bmc_eco,eco_cells,248
 bmc_eco,excepted_endpoints,44
 bmc_eco,exceptions,20
-bmc_eco,hold_slack_ns,-0.003903
+bmc_eco,hold_slack_ns,0.061998
 bmc_eco,max_delays_ns,10
 bmc_eco,period_ns,13.333
-bmc_eco,power_mw,125.772
-bmc_eco,setup_slack_ns,0.714741
-bmc_eco,synth_cells,39694
+bmc_eco,power_mw,125.56
+bmc_eco,setup_slack_ns,0.69902
+bmc_eco,synth_cells,39677
 bmc_eco,timed_endpoints,29050
-bmc_eco,wire_length_um,2.108e+06
+bmc_eco,wire_length_um,2.10261e+06
 bmc_one_pipe,bench_frame_set_cycles,3911
-bmc_one_pipe,cell_area_um2,310370
+bmc_one_pipe,cell_area_um2,308189
 bmc_one_pipe,core_area_um2,4.92446e+06
 bmc_one_pipe,die_area_um2,5.02149e+06
-bmc_one_pipe,excepted_endpoints,44
+bmc_one_pipe,excepted_endpoints,46
 bmc_one_pipe,exceptions,20
-bmc_one_pipe,hold_slack_ns,0.09855
+bmc_one_pipe,hold_slack_ns,0.092943
 bmc_one_pipe,max_delays_ns,10
 bmc_one_pipe,period_ns,13.333
-bmc_one_pipe,power_mw,98.3143
-bmc_one_pipe,setup_slack_ns,0.319007
-bmc_one_pipe,synth_cells,26396
-bmc_one_pipe,timed_endpoints,22718
-bmc_one_pipe,wire_length_um,1.70992e+06
+bmc_one_pipe,power_mw,97.5525
+bmc_one_pipe,setup_slack_ns,0.669163
+bmc_one_pipe,synth_cells,26340
+bmc_one_pipe,timed_endpoints,22706
+bmc_one_pipe,wire_length_um,1.70099e+06

@@ -15,9 +15,9 @@ with its core clock at 90 MHz (section "Speed grade at 90 MHz"). Release
 1.3, in progress, mends two faults of the RTL that the four levels share,
 and lays every level out again (section "Release 1.3 in progress").
 
-![Routed block](runs/route-r19.png)
+![Routed block](runs/route-r20.png)
 
-The picture is the routed base revision on the mended RTL, run R19: the
+The picture is the routed base revision on the mended RTL, run R20: the
 four snapshot buffers on the west edge, the two pipes' work banks north and
 south of the central logic, the accumulator in the south-east and the
 coefficient table in the north-east corner. The vertical band between the north and south work banks
@@ -96,20 +96,32 @@ the nets of the cells beside a change when the router finds no pin access
 
 The runs of the mended RTL and their sign-off are below. R19 and P06 were
 built from commit a3ff8a1 through routing and from commit ba6316e on, G16
-from commit a3ff8a1, and E09 by `make eco` on R19 at commit ba6316e; each
-`signoff run` was whole, with `--record`, and not under the release bars.
+from commit a3ff8a1, and E09 by `make eco` on R19 at commit ba6316e. R19 and
+E09 missed the port-register skew of clk_core and one hold path at ff, and
+P06's routed repair did not end. Commit 25b9eef mends the causes in the
+routed repair (`runs/port-skew.rst`). It had moved each clock pad of one
+branch into a single leg, which left the ring's input registers 0.57 ns
+early, so the slow legs of one net now share one pad. Its hold stage read
+the SDC before the extracted parasitics, so the port budgets counted from a
+register picked without wires, and each mode is now also checked with the
+fast corner alone. R20, G17 and P07 took the routed repair again from the
+routed databases of R19, G16 and P06 at commit fafa6a7, and E10 is `make
+eco` on R20. Each `signoff run` was whole, with `--record`, at commit
+f9f3415, which adds only the empty pending list, and not under the release
+bars.
 
 | Level | Run | Sign-off | Setup at ss (func) | Hold at ff | Routed |
 |---|---|---|---|---|---|
-| `bmc` | R19 | SIGNOFF FAIL in `clocks` and `slack`, now the two rows of `signoff/pending`: port-register skew on clk_core 0.571 ns against 0.5 ns at ss, and hold −0.004 ns at ff from `scan_in[5]` to `u_ring.ring_out_data[19]/SCD`; every other check passed | +0.715 ns | −0.004 ns | 42,136 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_eco` | E09 | SIGNOFF FAIL in `clocks` and `slack` on the base's two misses (0.572 ns of skew, hold −0.004 ns), listed in `signoff/pending`; `frozen` and equivalence passed, with 248 ECO cells by the sign-off's count, and every other check passed | +0.715 ns | −0.004 ns | 42,544 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_90` | G16 | SIGNOFF PASS, 29 checks; every own check passed | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
-| `bmc_one_pipe` | P06 | not run: routed with 0 router violations, but each round of its routed repair stopped in the router at `u_regs.set_count[11]/RESET_B` (DRT-1231), and the second round's reroute was stopped unfinished | | | |
+| `bmc` | R20 | SIGNOFF PASS, 29 checks; every own check passed; port-register skew 0.313 ns | +0.699 ns | +0.062 ns | 42,130 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_eco` | E10 | SIGNOFF PASS, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_90` | G17 | the final DEF and netlist equal G16's, whose sign-off passed (29 checks) with every own check | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
+| `bmc_one_pipe` | P07 | SIGNOFF FAIL in `clocks` alone: two registers of `u_capture` 0.771 ns after the band clock's mean at ss (0.5 ns allowed), and 3.190 ns of insertion against the 3.0 ns cap (own check) | +0.669 ns | +0.093 ns | 31,103 cells with diodes, 0 router violations, DRC and LVS clean |
 
-Release 1.3 is therefore not signed off: the base and its ECO revision miss
-the port-register skew and one hold path by small margins, which need a new
-tree balance or an ECO on the routed database, and neither was run, and the
-derivative has no routed layout of the mended RTL.
+P07's routed repair had put a new clock buffer ahead of those two
+registers in each of two rounds. Commit eac349e copies a slow leaf's clock
+buffer to the centre of its slow pins instead, fed from the buffer's own
+input, so the pins keep their stage count; R20 and G17 split no such leaf.
+Run P08 takes the derivative's routed repair again at that commit.
 
 ### Spare cells and the metal-only revision
 
@@ -252,7 +264,7 @@ The figures of the section "Targets and results" are from the release run
 of release 1.2 (runs R17, E07, G14 and P04) at commit 3582d4a, on the RTL
 frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
 Specification) with the parameter `GRADE` added for the speed grade. Those
-of release 1.3 in its own section are from runs R19, E09, G16 and P06 on the
+of release 1.3 in its own section are from runs R20, E10, G17 and P07 on the
 RTL of commit a3ff8a1, built at the commits that section names; the later
 commits change the documents, the records and this README.
 
@@ -273,13 +285,13 @@ G14, P04); a self-test that shows each own check failing on a bad input;
 the integration notes.
 
 Open:
-- release 1.3's sign-off: the base (R19) misses the port-register skew of
-  clk_core (0.571 ns against 0.5 ns at ss) and hold at ff by 0.004 ns on one
-  scan input path, both listed in `signoff/pending`; the derivative (P06)
-  has no routed repair that ended, since the router found no access point
-  at `u_regs.set_count[11]/RESET_B` after each round's edits, so it has no
-  GDS or sign-off of the mended RTL; `make views` and one `make signoff`
-  from a clean clone were not run for release 1.3;
+- release 1.3's sign-off of the derivative: P07 misses the port-register
+  skew of clk_band (0.771 ns against 0.5 ns at ss) and the band clock's
+  3.0 ns insertion cap (3.190 ns, own check) on two registers of
+  `u_capture`, and its rerun P08 at commit eac349e was not finished when
+  this README was written; the base R20, its ECO revision E10 and the
+  speed grade G17 (whose layout equals G16's) are signed off; `make views`
+  and one `make signoff` from a clean clone were not run for release 1.3;
 - the spare cells and the metal-only revision of section "Spare cells and
   the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
@@ -415,7 +427,7 @@ others can be given on the make command line.
 | `BMC_MODEL_FAULT` | `model/check_model.py`, which injects the named error to show the check failing | unset by default |
 
 The Makefile sets `PIPES`, `CORNER`, `MODE`, `ROUND`, `DATABASE`, `SPEF`,
-`SDC`, `COPY`, `IMAGE` and `FAST` for each tool run it starts, so they need
+`SDC`, `COPY`, `IMAGE`, `FAST` and `FAST_ALONE` for each tool run it starts, so they need
 not be set by hand. `scripts/timing_map.tcl`, `scripts/output_slew.tcl` and
 `scripts/congestion_image.tcl` are run by hand; each names its variables in
 its header.
