@@ -48,6 +48,9 @@ proc eco_place_and_route {label} {
         }
     }
     foreach net $::eco_nets { dict set touched $net 1 }
+    set pins {}
+    if {[info exists ::level] && [dict exists $::eco_pin_access_pins $::level]} { set pins [dict get $::eco_pin_access_pins $::level] }
+    foreach net [eco_nets_around_pins $pins] { dict set touched $net 1 }
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -69,7 +72,7 @@ proc eco_place_and_route {label} {
         if {!$failed} break
         if {$message ne "DRT-1231" || $attempt == 4} { error $message }
         write_db $::build/${label}_drt1231_$attempt.odb
-        set nets [eco_pin_access_nets $output]
+        set nets [eco_nets_around_pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output] { set pin }]]
         puts "$label: $message, nets of the cells at the named pins: [llength $nets]"
         if {$attempt >= 3 || ![llength $nets]} {
             set nets [lsort -unique [concat $nets [eco_neighbour_nets]]]
@@ -83,19 +86,28 @@ proc eco_place_and_route {label} {
     }
 }
 
-# Signal nets of the cells whose pins a router output names in DRT-1231, and
-# of the cells within 5 um across and one row of them
-proc eco_pin_access_nets {output} {
+# Pins whose cells lost their access point in the router of a routed round
+# (DRT-1231) while their nets kept routes across them. The nets of the cells
+# around them are routed again in every round of their level, since the
+# router stopped at u_regs.set_count[11]/RESET_B again in the second round
+# of run P08 after the first had routed them again.
+set eco_pin_access_pins {
+    bmc_one_pipe {{u_regs.set_count\[11\]/RESET_B}}
+}
+
+# Signal nets of the cells of the pins, and of the cells within 5 um across
+# and one row of them
+proc eco_nets_around_pins {pins} {
     set block [ord::get_db_block]
     set nets {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output] {
+    foreach pin $pins {
         set inst [$block findInst [file dirname $pin]]
         if {$inst eq "NULL"} {
-            puts "DRT-1231: no cell for $pin"
+            puts "pin access: no cell for $pin"
             continue
         }
         set box [$inst getBBox]
-        puts "DRT-1231: $pin, [[$inst getMaster] getName] at ([$box xMin] [$box yMin]),\
+        puts "pin access: $pin, [[$inst getMaster] getName] at ([$box xMin] [$box yMin]),\
               [expr {[eco_unchanged $inst] ? "unchanged" : "changed"}]"
         foreach other [$block getInsts] {
             set near [$other getBBox]
