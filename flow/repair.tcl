@@ -39,6 +39,7 @@ foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_slew} { lappend slow_clocks [get_full_name $pin] }
 }
 puts "round $round: [llength $slow_clocks] register clock pins over $clock_slew ns: $slow_clocks"
+set slow_registers $slow_clocks
 
 # The speed grade also repairs setup here. After its first layout (run G02)
 # sign-off read -0.118 ns at four endpoints of the lane's product tree 0,
@@ -359,11 +360,15 @@ dict for {net loads} $slow_nets {
         continue
     }
 
-    # A clock buffer gets a copy at the centre of its slow pins instead, fed
-    # from its own input, so that those pins keep their stage count. In run
-    # P07 a new buffer ahead of two registers of u_capture in each of two
-    # rounds left them 0.77 ns after the band clock's mean at ss.
-    if {$branch_input ne "NULL" && $pad_net ne "NULL" && [string match sky130_fd_sc_hd__clkbuf_* [[$branch getMaster] getName]]} {
+    # A leaf buffer whose slow pins are all register clock pins gets a copy
+    # at their centre instead, fed from its own input, so that those pins
+    # keep their stage count. In run P07 a new buffer ahead of two registers
+    # of u_capture in each of two rounds left them 0.77 ns after the band
+    # clock's mean at ss. A branch buffer is not copied: in run P09 a copy of
+    # clk_core_branch_34 hung on its tap's net stretched that net, and every
+    # later round split it again.
+    set leaf_pins [expr {[llength [lmap name $names { if {$name in $slow_registers} continue; set name }]] == 0}]
+    if {$leaf_pins && $branch_input ne "NULL" && $pad_net ne "NULL" && [string match sky130_fd_sc_hd__clkbuf_* [[$branch getMaster] getName]]} {
         set master [$branch getMaster]
         set copy [odb::dbInst_create $block $master leaf_${round}_$clock_split]
         [$copy findITerm A] connect $pad_net
