@@ -370,6 +370,21 @@ dict for {net loads} $slow_nets {
     set leaf_pins [expr {[llength [lmap name $names { if {$name in $slow_registers} continue; set name }]] == 0}]
     if {$leaf_pins && $branch_input ne "NULL" && $pad_net ne "NULL" && [string match sky130_fd_sc_hd__clkbuf_* [[$branch getMaster] getName]]} {
         set master [$branch getMaster]
+
+        # Where every load but the diodes is slow, the buffer itself moves,
+        # since a copy would leave it driving nothing (run P10)
+        set others [lmap other [$net getITerms] {
+            if {![$other isInputSignal] || $other in $iterms || [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+            set other
+        }]
+        if {![llength $others]} {
+            $branch setLocation [expr {round($lx - [$master getWidth] / 2.0)}] [expr {round($ly - [$master getHeight] / 2.0)}]
+            $branch setPlacementStatus PLACED
+            lappend ::eco_nets $net $pad_net
+            puts "round $round: [$branch getName] moved to the centre of [join $names {, }]"
+            incr clock_split
+            continue
+        }
         set copy [odb::dbInst_create $block $master leaf_${round}_$clock_split]
         [$copy findITerm A] connect $pad_net
         set copy_net [odb::dbNet_create $block leaf_${round}_${clock_split}_net]
