@@ -14,29 +14,36 @@ digitizer. It takes the four 100 MHz complex bands on its west edge, estimates
 a correction coefficient for each of the 96 overlap bin pairs and a delay for
 each of the three overlap regions, and streams them to the band combiner. The
 control ring and the test controller connect on the south edge. The block is
-one flat sky130hd level with ten SRAM macros, and run R14 routed it with
-39,564 cells and 2,380 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
+one flat sky130hd level with ten SRAM macros, and run R20 routed it with
+39,677 cells and 2,453 antenna diodes on a die of 3,103.16 x 1,947.52 µm. The
 core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 100 MHz, and the two are asynchronous.
 
 Two revisions ship, and they differ only as the table below shows. The table
 also lists the one-pipe derivative, which has half their throughput on a
 smaller die (section 9), and the 90 MHz speed grade (section 10). Release
-1.2 (runs R17, E07, G14 and P04) signed off all four, with final layouts of
-``bmc``, ``bmc_eco`` and ``bmc_one_pipe`` equal to those of release 1.1 and,
-for the first two, of release 1.0 (runs R14 and E05), whose figures this
-document gives.
+1.2 (runs R17, E07, G14 and P04) signed off all four.
 
 .. table:: Revisions
 
-   ================  ==================  ====================================  ==================================
-   Revision          Coefficient stream  Band input and coefficient budgets    Sign-off
-   ================  ==================  ====================================  ==================================
-   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17
-   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07
-   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04
-   ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14
-   ================  ==================  ====================================  ==================================
+   ================  ==================  ====================================  ================================  ==========================================
+   Revision          Coefficient stream  Band input and coefficient budgets    Sign-off, releases 1.0 to 1.2     Sign-off, release 1.3
+   ================  ==================  ====================================  ================================  ==========================================
+   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17  SIGNOFF PASS, run R20
+   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07  SIGNOFF PASS, run E10
+   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04    SIGNOFF PASS, run P10
+   ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14             run G17, equal to G16 (SIGNOFF PASS)
+   ================  ==================  ====================================  ================================  ==========================================
+
+Release 1.3, which is still in progress, lays every level out again on RTL
+that mends two faults common to all levels. Its runs R20 of ``bmc`` and E10
+of ``bmc_eco`` ended in SIGNOFF PASS, although not under the release bars.
+The final DEF and netlist of run G17 of ``bmc_90`` equal those of run G16,
+whose sign-off passed. Run P07 of ``bmc_one_pipe`` failed its sign-off on
+the port-register skew of ``clk_band``, and run P10 then passed. This
+document gives the figures of runs R20, E10 and G16 unless a table or
+sentence names another run. Section 9 keeps the derivative's figures of
+release 1.1 (run P03).
 
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
@@ -53,7 +60,7 @@ coefficient budgets of section 3.
 2 Pins
 ======
 
-Every pin lies on the die edge, centred on a routing track. In run R10 the
+Every pin lies on the die edge, centred on a routing track. In run R20 the
 west pins are met3 shapes of 0.80 x 0.30 µm and the south and north pins met2
 shapes of 0.14 x 0.49 µm, and the ECO places its east pins on met3 in the same
 way. Each revision has a pin-order file, in which every line gives an edge, a
@@ -77,9 +84,10 @@ listed below.
    ===========  =====  =====  ============  ======================  ==========================
 
 The port groups of the base revision are listed below in order along each
-edge, as the routed database of run R14 holds them.
+edge, as the routed database of run R20 holds them. The positions are those
+of run R14.
 
-.. table:: Port groups of ``bmc``, run R14
+.. table:: Port groups of ``bmc``, run R20
 
    =====  =====  ====================  ===  ======  ============  ======================
    Edge   Order  Port                  Dir  Width   Clock         Position (µm)
@@ -118,9 +126,9 @@ The east edge of the base has no signal pins. Bit n of ``scan_in`` and
 In the ECO revision only the coefficient stream moves, and the north edge is
 left without signal pins. The rule that places the pins puts the stream on
 the met3 tracks below, 5.44 or 6.12 µm apart, as the routed database of
-run E05 holds them.
+run E10 holds them. The positions are those of run E05.
 
-.. table:: Port groups of ``bmc_eco`` that differ from ``bmc``, run E05
+.. table:: Port groups of ``bmc_eco`` that differ from ``bmc``, run E10
 
    =====  =====  ====================  ===  ======  ============  ======================
    Edge   Order  Port                  Dir  Width   Clock         Position (µm)
@@ -200,57 +208,56 @@ them (Gostyn-BMC Interface Specification, section 9).
 4.2 Insertion delay
 -------------------
 
-The figures in this section were measured in run R14, the release run of
-both revisions from a clean checkout. The project's own insertion check
-measured the late arrival of the rising edge at every register and SRAM
-clock pin on its own extraction of the R14 database, in ``func``. The test
-modes gave the same figures.
+The figures in this section were measured in run R20, the base's layout of
+release 1.3. The project's own insertion check measured the late arrival of
+the rising edge at every register and SRAM clock pin on its own extraction
+of the R20 database, in ``func``. The test modes gave the same figures.
 
-.. table:: Insertion delay at the clock sinks, own check, run R14
+.. table:: Insertion delay at the clock sinks, own check, run R20
 
    ============  ==============  ========  ========  =====
    Clock         Corner          Largest   Mean      Sinks
    ============  ==============  ========  ========  =====
-   ``clk_core``  ss_100C_1v60    3.094 ns  2.866 ns  4,230
-   ``clk_core``  tt_025C_1v80    1.757 ns  1.611 ns  4,230
-   ``clk_core``  ff_n40C_1v95    1.179 ns  1.082 ns  4,230
-   ``clk_band``  ss_100C_1v60    2.701 ns  2.363 ns  122
-   ``clk_band``  tt_025C_1v80    1.487 ns  1.303 ns  122
-   ``clk_band``  ff_n40C_1v95    0.981 ns  0.869 ns  122
+   ``clk_core``  ss_100C_1v60    3.348 ns  3.019 ns  4,228
+   ``clk_core``  tt_025C_1v80    1.882 ns  1.687 ns  4,228
+   ``clk_core``  ff_n40C_1v95    1.259 ns  1.129 ns  4,228
+   ``clk_band``  ss_100C_1v60    2.675 ns  2.373 ns  122
+   ``clk_band``  tt_025C_1v80    1.463 ns  1.308 ns  122
+   ``clk_band``  ff_n40C_1v95    0.979 ns  0.872 ns  122
    ============  ==============  ========  ========  =====
 
 The largest ``clk_core`` arrival at ss is at
-``u_ring.out_skid_data[5]/CLK``, 0.406 ns under its cap. The SRAM clock pins are sinks of
+``u_ring.in_skid_data[11]/CLK``, 0.152 ns under its cap. The SRAM clock pins are sinks of
 both trees, and their load comes from the typical view of the SRAMs. The
-largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap3``), so the
+largest ``clk_band`` arrival is at such a pin (port 0 of ``u_snap1``), so the
 ``clk_band`` figures are estimates.
 
 4.3 Port registers
 ------------------
 
-The sign-off run of R14 measured the mean clock arrival and the skew over the
+The sign-off run of R20 measured the mean clock arrival and the skew over the
 registers that face the ports, in ``func``. The mean arrival is the reference
 of every budget in section 3.
 
-.. table:: Clock arrival at the port registers in ``func``, run R14
+.. table:: Clock arrival at the port registers in ``func``, run R20
 
    ============  ==============  =========  ============  ========
    Clock         Corner          Registers  Mean arrival  Skew
    ============  ==============  =========  ============  ========
-   ``clk_core``  ss_100C_1v60    202        2.732 ns      0.217 ns
-   ``clk_core``  tt_025C_1v80    202        1.536 ns      0.140 ns
-   ``clk_core``  ff_n40C_1v95    202        1.032 ns      0.093 ns
-   ``clk_band``  ss_100C_1v60    98         2.242 ns      0.203 ns
-   ``clk_band``  tt_025C_1v80    98         1.236 ns      0.113 ns
-   ``clk_band``  ff_n40C_1v95    98         0.825 ns      0.082 ns
+   ``clk_core``  ss_100C_1v60    202        2.878 ns      0.313 ns
+   ``clk_core``  tt_025C_1v80    202        1.609 ns      0.187 ns
+   ``clk_core``  ff_n40C_1v95    202        1.078 ns      0.123 ns
+   ``clk_band``  ss_100C_1v60    98         2.253 ns      0.192 ns
+   ``clk_band``  tt_025C_1v80    98         1.242 ns      0.107 ns
+   ``clk_band``  ff_n40C_1v95    98         0.828 ns      0.079 ns
    ============  ==============  =========  ============  ========
 
 The skew limit is 0.5 ns in ``func`` and 1.2 ns in the test modes. With the
-scan ports counted (515 core and 118 band registers), the same run measured a
-skew of 0.217 ns on ``clk_core`` and 0.204 ns on ``clk_band`` at ss in
+scan ports counted (513 core and 118 band registers), the same run measured a
+skew of 0.313 ns on ``clk_core`` and 0.192 ns on ``clk_band`` at ss in
 ``shift`` and ``capture``. The ECO revision keeps the base's tree. In run
-E05 its own insertion check found the figures of section 4.2 within 1 ps,
-and its sign-off run measured the same mean arrivals and 0.217 ns of skew on
+E10 its own insertion check found the figures of section 4.2 within 1 ps,
+and its sign-off run measured the same mean arrivals and 0.313 ns of skew on
 ``clk_core`` at ss.
 
 5 Resets
@@ -317,16 +324,16 @@ its 10 ns budget. The sequencer then follows ``rst_core_n``, and
 ``u_band_reset_core`` takes ``rst_core_n`` as data in place of ``rst_band_n``,
 so no reset path crosses between the test clocks.
 
-The sign-off runs of R14 and E05 found the worst recovery and removal slack
-below, the same in ``shift`` and ``capture``, and run R15 repeated them.
+The sign-off runs of R20 and E10 found the worst recovery and removal slack
+below, the same in ``shift`` and ``capture``.
 
-.. table:: Test-mode recovery and removal, runs R14 and E05
+.. table:: Test-mode recovery and removal, runs R20 and E10
 
    ========  ============  ===========  ===========  ==================================================
    Check     Corner        ``bmc``      ``bmc_eco``  Worst path
    ========  ============  ===========  ===========  ==================================================
-   recovery  ss_100C_1v60  +20.940 ns   +20.926 ns   ``rst_core_n`` to ``u_updater.coef_data[29]``
-   removal   ff_n40C_1v95  +0.190 ns    +0.190 ns    ``rst_band_n`` to ``u_band_reset.stage2``
+   recovery  ss_100C_1v60  +21.763 ns   +21.766 ns   ``rst_core_n`` to ``u_updater.coef_data[20]``
+   removal   ff_n40C_1v95  +0.086 ns    +0.086 ns    ``rst_core_n`` to ``u_core_reset.stage2``
    ========  ============  ===========  ===========  ==================================================
 
 6 Scan and Test Modes
@@ -353,20 +360,20 @@ scan input pin, and buffers each chain at both of its pins. Chain 0 holds the
 band flops and shifts on ``clk_band``. Chains 1 to 7 hold the core flops in
 seven strips from west to east and shift on ``clk_core``. No chain mixes the
 clocks, and no chain ends on the first stage of a synchronizer. The lengths
-below are those of run R14, in which the own scan check shifted every chain
-in simulation of the final netlist and found all 4,332 flops on the chains.
+below are those of run R20, in which the own scan check shifted every chain
+in simulation of the final netlist and found all 4,330 flops on the chains.
 
-.. table:: Scan chains, run R14
+.. table:: Scan chains, run R20
 
    =====  ============  ===============  ================  =====
    Chain  Clock         Input            Output            Flops
    =====  ============  ===============  ================  =====
    0      ``clk_band``  ``scan_in[0]``   ``scan_out[0]``   118
-   1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   601
-   2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   605
-   3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   602
+   1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   603
+   2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   603
+   3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   601
    4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   601
-   5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   602
+   5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   601
    6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   601
    7      ``clk_core``  ``scan_in[7]``   ``scan_out[7]``   602
    =====  ============  ===============  ================  =====
@@ -381,9 +388,10 @@ The block has two supply nets, ``VPWR`` and ``VGND``, to which the SRAMs'
 ``vccd1`` and ``vssd1`` are joined. Their pins are met5 straps 1.6 µm wide that
 run east to west across the whole die at a pitch of 27.2 µm, with a 1.6 µm
 square at each die edge. The straps alternate, and the table gives the
-centres of the first and last of each net in run R10.
+centres of the first and last of each net in run R20, which are those of
+run R10.
 
-.. table:: met5 supply straps, run R10
+.. table:: met5 supply straps, run R20
 
    ========  =======  ============  ============
    Net       Straps   First y (µm)  Last y (µm)
@@ -406,16 +414,16 @@ Specification, section 6.2). The drops below were measured with the activity
 of the ``workload`` bench run at tt_025C_1v80. The SRAM power comes from the
 typical view, so they are estimates.
 
-.. table:: Static IR drop, run R14 (estimates)
+.. table:: Static IR drop, run R20 (estimates)
 
    ========  ===============  ==============================
    Rail      Largest drop     Where
    ========  ===============  ==============================
-   ``VPWR``  0.36% (6.43 mV)  ``u_work00``, (1,248.67, 326.45)
-   ``VGND``  0.35% (6.36 mV)  ``u_work10``, (1,248.67, 1,616.75)
+   ``VPWR``  0.36% (6.45 mV)  ``u_work00``, (1,248.67, 326.45)
+   ``VGND``  0.36% (6.40 mV)  ``u_work10``, (1,248.67, 1,616.75)
    ========  ===============  ==============================
 
-The same run gave 124.9 mW for the block, of which 88.0 mW is the SRAMs'
+The same run gave 125.6 mW for the block, of which 88.0 mW is the SRAMs'
 typical view, so that figure is an estimate too.
 
 8 SRAM Views
@@ -429,8 +437,8 @@ table ``u_coef``). Their timing and power views exist at TT_1p8V_25C only,
 and every corner uses that view. Every figure that rests on it is an
 estimate. Among them are every path into or out of an SRAM, the power and IR
 drop of section 7, and the largest ``clk_band`` insertion of section 4.2. The
-worst hold slack at an SRAM pin in run R14, +0.081 ns at ff_n40C_1v95,
-ends at ``u_snap2`` pin ``din0[18]`` from ``u_capture.sample_word2[18]`` and
+worst hold slack at an SRAM pin in run R20, +0.084 ns at ff_n40C_1v95,
+ends at ``u_snap2`` pin ``din0[20]`` from ``u_capture.sample_word2[20]`` and
 is an estimate as well.
 
 The constraints and the sign-off limits give the SRAMs these margins in
@@ -710,9 +718,11 @@ so that no view takes its delays from another corner.
 10 90 MHz Speed Grade
 =====================
 
-The speed grade ``bmc_90`` is signed off in release 1.2 (run G14, the
-speed grade's part of the release run; record ``runs/release-1.2.rst``).
-The figures of this section are G14's unless another run is named.
+Release 1.2 signed off the speed grade ``bmc_90`` in run G14. Release 1.3
+laid it out again in run G16, whose sign-off passed, and run G17 then took
+its routed repair again with a final DEF and netlist equal to G16's. The
+figures of this section are those of run G16 (G17 equal) unless another run
+is named.
 
 10.1 When to choose it
 ----------------------
@@ -735,7 +745,7 @@ edge.
 .. table:: Outline of ``bmc_90`` against the base's
 
    =====================  ==============================  ==============================
-   Item                   ``bmc_90`` (run G14)            ``bmc`` (run R17)
+   Item                   ``bmc_90`` (run G16)            ``bmc`` (run R20)
    =====================  ==============================  ==============================
    Die                    3,104.08 x 1,950.24 µm          3,103.16 x 1,947.52 µm
    Core                   3,083.84 x 1,928.48 µm          3,082.92 x 1,925.76 µm
@@ -747,10 +757,10 @@ speed grade takes the base's pin-order file ``flow/bmc.pins``, so each port
 keeps its edge, order and span as a fraction of the edge (section 2). The
 positions scale with the die, which is 0.92 µm wider and 2.72 µm taller, so
 a pin moves by less than 3 µm against the base's. The west pins are on met3
-and the south and north pins on met2. In run G14 the ports stood as
-follows, as in the first layout (run G02).
+and the south and north pins on met2. In run G16 the ports stand as
+follows, at the positions of run G14 and of the first layout (run G02).
 
-.. table:: Port groups of ``bmc_90``, run G14
+.. table:: Port groups of ``bmc_90``, run G16
 
    =====  ====================  ====  ======================
    Edge   Port                  Bits  Position (µm)
@@ -792,65 +802,66 @@ are those of section 4.1. The port budgets in ns are those of section 3, so
 the block's share of the core period shrinks: a ring path keeps 4.777 ns
 after the budget and the setup uncertainty, a coefficient output 5.477 ns,
 and the band inputs 5.7 ns as before. The reset and test pins take a quarter
-of the core period, 2.778 ns. Run G14's own insertion check measured the
-same figures in every mode:
+of the core period, 2.778 ns. Run G16's own insertion check measured the
+figures below, the same in every mode.
 
-.. table:: Insertion delay of ``bmc_90``, own check, run G14
+.. table:: Insertion delay of ``bmc_90``, own check, run G16
 
    ============  ==============  ========  ========  ======
    Clock         Corner          Largest   Mean      Cap
    ============  ==============  ========  ========  ======
-   ``clk_core``  ss_100C_1v60    3.057 ns  2.904 ns  3.5 ns
-   ``clk_core``  tt_025C_1v80    1.732 ns  1.625 ns  3.5 ns
-   ``clk_core``  ff_n40C_1v95    1.162 ns  1.089 ns  3.5 ns
-   ``clk_band``  ss_100C_1v60    2.666 ns  2.428 ns  3.0 ns
-   ``clk_band``  tt_025C_1v80    1.460 ns  1.341 ns  3.0 ns
-   ``clk_band``  ff_n40C_1v95    0.976 ns  0.891 ns  3.0 ns
+   ``clk_core``  ss_100C_1v60    3.283 ns  3.078 ns  3.5 ns
+   ``clk_core``  tt_025C_1v80    1.826 ns  1.717 ns  3.5 ns
+   ``clk_core``  ff_n40C_1v95    1.218 ns  1.151 ns  3.5 ns
+   ``clk_band``  ss_100C_1v60    2.676 ns  2.399 ns  3.0 ns
+   ``clk_band``  tt_025C_1v80    1.465 ns  1.325 ns  3.0 ns
+   ``clk_band``  ff_n40C_1v95    0.980 ns  0.881 ns  3.0 ns
    ============  ==============  ========  ========  ======
 
-Its sign-off run measured a mean arrival at the port registers of 2.768 ns
-on ``clk_core`` and 2.307 ns on ``clk_band`` at ss, with 0.169 and
-0.144 ns of skew, and a largest clock-pin slew of 110 ps at tt. The port
+Its sign-off run measured a mean arrival at the port registers of 2.934 ns
+on ``clk_core`` and 2.279 ns on ``clk_band`` at ss, with 0.211 and
+0.166 ns of skew, and a largest clock-pin slew of 113 ps at tt. The port
 registers are the base's, and the ring's sit at their pins. Each output is
-driven from a cell at its pin, as in the derivative; the largest output
-slew at ss at 20 fF was 0.117 ns (``coef_data[38]``,
+driven from a cell at its pin, as in the derivative, and the largest output
+slew at ss at 20 fF was 0.116 ns (``coef_data[5]``,
 ``scripts/output_slew.tcl``). The worst setup slack in ``func`` was
-+0.102 ns at ss (the lane's product tree 0), +2.700 ns at tt and
-+3.469 ns at ff; the test modes had +7.461 ns at ss; the worst hold slack
-was +0.072 ns at ff, at an SRAM data pin (an estimate, from the SRAMs'
++0.124 ns at ss (at ``u_lane.product_carry_q[0][49]``), +2.435 ns at tt and
++3.295 ns at ff, and the test modes had +7.472 ns at ss. The worst hold slack
+was +0.026 ns at ff, at an SRAM data pin (an estimate, from the SRAMs'
 typical view).
 
 10.4 Scan, supplies and power
 -----------------------------
 
-The scan stage stitches eight chains as in the base: in run G14, 118 band
-flops in chain 0 and 4,268 core flops in chains 1 to 7 of 609 to 613, each
-shifted in simulation by the own check. The
+The scan stage stitches eight chains as in the base. In run G16 chain 0
+holds 118 band flops and chains 1 to 7 hold 4,266 core flops, 609 to 611
+each, and the own check shifted each chain in simulation. The
 power grid is the base's script on this outline: 70 met5 straps of
 ``VPWR`` (y from 38.08 to 1,914.88 µm) and 71 of ``VGND`` (24.48 to
 1,928.48 µm), which the chip feeds at both ends, x = 0.80 and 3,103.28 µm.
-With the ``workload`` run's activity at 90 MHz the sign-off of run G14
-computed 137.6 mW at tt, of which 93.4 mW in the SRAMs' typical view and
-15.5 mW in the clock network, against 124.9 mW for the base at 75 MHz
-(run R17); these are estimates. The static IR drop was 0.39% (7.09 mV) on
-``VPWR`` and 0.39% (6.96 mV) on ``VGND``, both at ``u_work10``.
+With the ``workload`` run's activity at 90 MHz the sign-off of run G16
+computed 138.3 mW at tt, of which 93.4 mW in the SRAMs' typical view and
+16.3 mW in the clock network, against 125.6 mW for the base at 75 MHz
+(run R20). These are estimates. The static IR drop was 0.39% (7.10 mV) on
+``VPWR`` and 0.39% (6.98 mV) on ``VGND``, both at ``u_work10``.
 
 10.5 Views
 ----------
 
 ``make views`` writes the speed grade's views under ``build/bmc_90/views/``
 with the files of section 9.7, its functional SDC being
-``constraints/bmc_90_func.sdc``. They were built in the clone of the
-release run of release 1.2 with the other levels' views. At
-``coef_data[0]`` the rising clock-to-output at the tables' smallest slew and
-load is 4.590 ns at ss, 2.479 ns at tt and 1.615 ns at ff.
+``constraints/bmc_90_func.sdc``. The views of run G14 were built in the
+clone of the release run of release 1.2 with the other levels' views. In
+their timing models the rising clock-to-output at ``coef_data[0]`` at the
+tables' smallest slew and load is 4.590 ns at ss, 2.479 ns at tt and
+1.615 ns at ff.
 
 11 Not Checked
 ==============
 
 The items below have not been checked, or were checked only in part.
 
-* Sections 6 and 7 give the base's figures only. In run E05 the ECO
+* Sections 6 and 7 give the base's figures only. In run E10 the ECO
   revision's chains had the base's lengths, and its IR drop and power equal
   the base's to the figures given there.
 * No flat timing was run with the combiner, the control ring or the chip. The

@@ -229,3 +229,112 @@ ahead of a branch buffer still move, and drivers that are no buffer, such
 as a clock gate, still take a new buffer. R20 and G17 split no leaf of that
 kind, so the change leaves them as they are. Run P08 takes the derivative's
 routed repair again from P06's routed database at that commit.
+
+5. Runs P08 and P09: the derivative again
+=========================================
+
+P08 took the derivative's routed repair again from P06's routed database in
+a clone of commit eac349e on 4 threads. Its first round copied the two leaf
+buffers of ``u_capture``'s sample clock to the centres of their slow pins:
+
+.. code-block:: text
+
+   round 1: clkbuf_split_30 copied to leaf_1_0 at the centre of u_capture.sample_word0[0]/CLK, u_capture.sample_word0[5]/CLK
+   round 1: clkbuf_3_3__f_u_capture.clk_sample copied to leaf_1_1 at the centre of u_capture.sample_word0[17]/CLK, ...
+
+The router stopped at ``u_regs.set_count[11]/RESET_B`` again. The retry of
+commit b5ab5ea routed the 26 nets around it again and the router finished,
+but it restarted from some 20,000 violations and the round took 3,270 s, as
+long as P07's round with 657 nets. The second round stopped at the same pin
+once more, so the targeted retry does not last beyond its round. P08 was
+stopped in that retry, and make removed its unfinished database.
+
+Commit f07dbd8 lists the pin for the derivative, and every routed round of
+that level routes the 26 nets around it again with its own edits, before the
+router's first attempt. P09 took the routed repair again from P06's routed
+database at that commit on 5 threads. Its first round routed 156 nets with
+no stop, and the router went from 122 violations to none in a few
+iterations. That round also copied ``clk_core_branch_34`` to the centre of
+an SRAM gate's clock pad and its diodes, on the net of its tap. The tap's
+net then ran long, the second round put a new buffer ahead of its branches,
+and every later round copied that buffer again without curing the slew:
+
+.. code-block:: text
+
+   round 3: leaf_2_010713 copied to leaf_3_0 at the centre of leaf_1_2/A, repair_diode_0_5/DIODE, clk_core_branch_10_clock_pad_0/A, clk_core_branch_36/A, ...
+   round 6: 11 slew and 0 capacitance violations at ss_100C_1v60
+   repair: violations left after the last round, see build/bmc_one_pipe/logs/repair_6.log
+
+P09 was stopped after its sixth round, with no sign-off. Commit 0c344b9
+copies a buffer only where every slow pin of its net is a register clock
+pin, so a branch buffer takes a new buffer again, as in P07. P10 takes the
+routed repair again from P06's routed database at that commit on 5 threads.
+
+6. Rebuild from a clean clone
+=============================
+
+Runs R21, E11 and G18 rebuilt the base, its ECO revision and the speed
+grade from the RTL in a clean clone of commit c817b2e with an empty build
+folder, each level by ``make LEVEL=... signoff-level`` with ``--record`` on
+the thread counts of R19 and G16 (6 for the base, 4 for the speed grade),
+side by side. Their final DEFs equal those of R20, E10 and G16 line for line,
+so the routed databases of R19 and G16 and the routed repair of R20 are what
+that commit builds. Stage time to GDS was 6,006 s for the base and 6,542 s
+for the speed grade. R21 and G18 ended in SIGNOFF PASS, and every own check
+of both passed in the same runs.
+
+7. Run P10
+==========
+
+P10's routed repair ended clean in three rounds (1,978 s of stage time with
+the hold passes), with no stop in the router. Its first round copied the two
+leaf buffers of ``u_capture``'s sample clock and put a new buffer on the
+branch of ``clk_core_branch_34``, as P07 had, and no later round split a
+clock pin. Every hold pass read +0.059 ns. The sign-off passed:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 540 s
+   PASS  clocks       24 of 24 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 1623 s
+   SIGNOFF PASS bmc_one_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The port registers now lie within 0.385 ns of the mean on clk_core and
+0.255 ns on clk_band at ss, and the own insertion check read clk_band at
+2.630 ns largest (cap 3.0 ns) and clk_core at 3.213 ns (cap 3.5 ns). That
+check failed one item in every mode and corner, however:
+
+.. code-block:: text
+
+   FAIL  func    ss_100C_1v60  parasitics 2 clock-network drivers not fully annotated clkbuf_3_3__f_u_capture.clk_sample/X clkbuf_split_30/X
+
+Each copy had taken every register of its net, so the two original leaf
+buffers were left driving nothing. Every other own check of the derivative
+passed. Commit a855575 moves such a buffer to the centre of its registers
+instead of copying it, and run P11 takes the routed repair again at that
+commit.
+
+.. list-table:: The derivative's runs on the mended RTL, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - P07
+     - P10
+   * - Port-register skew at ss, clk_core and clk_band
+     - 0.366 and 0.771 ns (fail)
+     - 0.385 and 0.255 ns
+   * - Insertion at ss, clk_band largest (own check)
+     - 3.190 ns (fail)
+     - 2.630 ns
+   * - Setup, func at ss
+     - +0.669 ns
+     - +0.694 ns
+   * - Hold at ff, every mode
+     - +0.093 ns
+     - +0.059 ns
+   * - Cells placed with diodes
+     - 31,103
+     - 31,053
+   * - Power at tt, of which SRAMs (estimate)
+     - 97.6 and 72.2 mW
+     - 97.5 and 72.2 mW

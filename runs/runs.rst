@@ -259,6 +259,17 @@ the last column.
      - clean
      - 408,567
      - ``port-skew.rst``
+   * - R21 base from a clean clone
+     - c817b2e
+     - GDS, whole sign-off run: SIGNOFF PASS, own checks pass; final DEF equal to R20's
+     - 42,130 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 408,567
+     - ``port-skew.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -369,6 +380,17 @@ the last column.
      - clean
      - 410,435
      - ``port-skew.rst``
+   * - E11 ECO revision on R21
+     - c817b2e, on the base of R21
+     - GDS whose final DEF equals E10's, whole sign-off run: SIGNOFF PASS, own checks pass
+     - 42,538 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 410,435
+     - ``port-skew.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -445,6 +467,39 @@ the last column.
      - 0
      - clean
      - 308,189
+     - ``port-skew.rst``
+   * - P08 one-pipe derivative, leaf buffers copied
+     - a3ff8a1 to routing, eac349e from the routed repair on
+     - routed repair: the router stopped at DRT-1231 in rounds 1 and 2, each retry about 50 minutes; stopped in round 2, no GDS
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``port-skew.rst``
+   * - P09 one-pipe derivative, pin access nets routed in every round
+     - a3ff8a1 to routing, f07dbd8 from the routed repair on
+     - routed repair: no DRT-1231, but a copied branch buffer left 11 slew violations after round 6; stopped, no GDS
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``port-skew.rst``
+   * - P10 one-pipe derivative, only leaf buffers copied
+     - a3ff8a1 to routing, 0c344b9 from the routed repair on
+     - GDS, routed repair clean in three rounds, whole sign-off run: SIGNOFF PASS; own insertion check failed its parasitics item (two leaf buffers left driving nothing), every other own check passed
+     - 31,053 placed with diodes
+     - +0.694 in func at ss
+     - 0 in every mode
+     - +0.059 at ff in every mode
+     - 0
+     - clean
+     - 307,965
      - ``port-skew.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
@@ -632,6 +687,17 @@ the last column.
      - 0
      - as G16
      - as G16
+     - ``port-skew.rst``
+   * - G18 speed grade from a clean clone
+     - c817b2e
+     - GDS, whole sign-off run: SIGNOFF PASS, own checks pass; final DEF equal to G16's
+     - 42,385 placed with diodes
+     - +0.124 in func at ss (core 11.111 ns)
+     - 0 in every mode
+     - +0.026 at ff in every mode (an SRAM data pin, estimate)
+     - 0
+     - clean
+     - 409,694
      - ``port-skew.rst``
    * - S01 base with 100 spare clusters of sdfrtp_2 flops
      - 3a2e3b5

@@ -94,34 +94,41 @@ their own antenna diodes, as the ECO stage did (ba6316e), and route again
 the nets of the cells beside a change when the router finds no pin access
 (1fffe79).
 
-The runs of the mended RTL and their sign-off are below. R19 and P06 were
-built from commit a3ff8a1 through routing and from commit ba6316e on, G16
-from commit a3ff8a1, and E09 by `make eco` on R19 at commit ba6316e. R19 and
-E09 missed the port-register skew of clk_core and one hold path at ff, and
-P06's routed repair did not end. Commit 25b9eef mends the causes in the
+R19 and E09 then missed the port-register skew of clk_core and one hold
+path at ff, and P06's routed repair did not end. The causes lay in the
 routed repair (`runs/port-skew.rst`). It had moved each clock pad of one
 branch into a single leg, which left the ring's input registers 0.57 ns
-early, so the slow legs of one net now share one pad. Its hold stage read
-the SDC before the extracted parasitics, so the port budgets counted from a
-register picked without wires, and each mode is now also checked with the
-fast corner alone. R20, G17 and P07 took the routed repair again from the
-routed databases of R19, G16 and P06 at commit fafa6a7, and E10 is `make
-eco` on R20. Each `signoff run` was whole, with `--record`, at commit
-f9f3415, which adds only the empty pending list, and not under the release
-bars.
+early, and its hold stage read the SDC before the extracted parasitics, so
+the port budgets counted from a register picked without wires. Commit
+25b9eef splits the slow legs of one net behind one pad, reads the
+parasitics first and checks each mode once more with the fast corner
+alone. In the derivative the router lost the access point of
+`u_regs.set_count[11]/RESET_B` in every round, and two registers of
+`u_capture` took a new clock buffer in each of two rounds and arrived
+0.771 ns after the band clock's mean. Commits f07dbd8, 0c344b9 and a855575
+route the nets around that pin again in every round of the derivative and
+move or copy a slow leaf buffer to its registers instead of adding a
+stage.
 
-| Level | Run | Sign-off | Setup at ss (func) | Hold at ff | Routed |
+The runs below took the routed repair again from the routed databases of
+R19, G16 and P06 (commit a3ff8a1 to routing), and E10 is `make eco` on R20.
+R21, E11 and G18 rebuilt the base, its ECO revision and the speed grade from
+the RTL in a clean clone of commit c817b2e, and their final DEFs equal those
+of R20, E10 and G16. Each `signoff run` was whole, with `--record`, and not
+under the release bars.
+
+| Level | Runs | Sign-off | Setup at ss (func) | Hold at ff | Routed |
 |---|---|---|---|---|---|
-| `bmc` | R20 | SIGNOFF PASS, 29 checks; every own check passed; port-register skew 0.313 ns | +0.699 ns | +0.062 ns | 42,130 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_eco` | E10 | SIGNOFF PASS, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_90` | G17 | the final DEF and netlist equal G16's, whose sign-off passed (29 checks) with every own check | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
-| `bmc_one_pipe` | P07 | SIGNOFF FAIL in `clocks` alone: two registers of `u_capture` 0.771 ns after the band clock's mean at ss (0.5 ns allowed), and 3.190 ns of insertion against the 3.0 ns cap (own check) | +0.669 ns | +0.093 ns | 31,103 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc` | R20 (fafa6a7), R21 (clean clone of c817b2e) | SIGNOFF PASS in both, 29 checks; every own check passed; port-register skew 0.313 ns | +0.699 ns | +0.062 ns | 42,130 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_eco` | E10 on R20, E11 on R21 | SIGNOFF PASS in E10, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_90` | G16 (a3ff8a1), G17 (fafa6a7), G18 (clean clone of c817b2e) | SIGNOFF PASS in G16 and G18, 29 checks; every own check passed | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
+| `bmc_one_pipe` | P10 (0c344b9) | SIGNOFF PASS, 29 checks; port-register skew 0.385 ns (clk_core) and 0.255 ns (clk_band); every own check passed but one item of the insertion check, two clock buffers that drive nothing | +0.694 ns | +0.059 ns | 31,053 cells with diodes, 0 router violations, DRC and LVS clean |
 
-P07's routed repair had put a new clock buffer ahead of those two
-registers in each of two rounds. Commit eac349e copies a slow leaf's clock
-buffer to the centre of its slow pins instead, fed from the buffer's own
-input, so the pins keep their stage count; R20 and G17 split no such leaf.
-Run P08 takes the derivative's routed repair again at that commit.
+P10's own insertion check failed one item: two leaf buffers whose every
+register had moved to their copies were left driving nothing. Commit
+a855575 moves such a buffer instead of copying it, and run P11 takes the
+derivative's routed repair again at that commit; it had not ended when this
+README was written.
 
 ### Spare cells and the metal-only revision
 
@@ -264,9 +271,11 @@ The figures of the section "Targets and results" are from the release run
 of release 1.2 (runs R17, E07, G14 and P04) at commit 3582d4a, on the RTL
 frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
 Specification) with the parameter `GRADE` added for the speed grade. Those
-of release 1.3 in its own section are from runs R20, E10, G17 and P07 on the
-RTL of commit a3ff8a1, built at the commits that section names; the later
-commits change the documents, the records and this README.
+of release 1.3 in its own section are from runs R20, E10, G16 and P10 on the
+RTL of commit a3ff8a1, built at the commits that section names, and runs
+R21, E11 and G18 of a clean clone of commit c817b2e repeat the first three.
+The later commits change the routed repair of the derivative alone, the
+documents, the records and this README.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run, the derivative's findings
@@ -285,13 +294,11 @@ G14, P04); a self-test that shows each own check failing on a bad input;
 the integration notes.
 
 Open:
-- release 1.3's sign-off of the derivative: P07 misses the port-register
-  skew of clk_band (0.771 ns against 0.5 ns at ss) and the band clock's
-  3.0 ns insertion cap (3.190 ns, own check) on two registers of
-  `u_capture`, and its rerun P08 at commit eac349e was not finished when
-  this README was written; the base R20, its ECO revision E10 and the
-  speed grade G17 (whose layout equals G16's) are signed off; `make views`
-  and one `make signoff` from a clean clone were not run for release 1.3;
+- release 1.3's derivative: P10 is signed off, but its own insertion check
+  fails on two clock buffers that drive nothing, and P11 had not ended; `make views` was run for
+  the base and its ECO revision (R20 and E10) only, and no single `make
+  signoff` has rebuilt every level from one commit, since the derivative's
+  routed repair changed after commit c817b2e;
 - the spare cells and the metal-only revision of section "Spare cells and
   the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
@@ -319,10 +326,11 @@ Open:
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
-- `duplicates --change --base c3491dc` lists seven pairs of lines of the
-  same shape that release 1.3's changes added, four of them marked
-  boilerplate, in the bench, its SRAM model and two bad-input recipes of
-  the self-test; over the whole tree it lists repeats in the RTL, the bench
+- `duplicates --change --base c3491dc` lists eight pairs that release
+  1.3's changes added: seven of lines of the same shape, four of them
+  marked boilerplate, in the bench, its SRAM model and two bad-input
+  recipes of the self-test, and the centre of a net's late loads, which
+  `flow/repair.tcl` computes for long legs and again for clock legs; over the whole tree it lists repeats in the RTL, the bench
   and the flow scripts, among them the check of the spare channel width in
   each level's case of `flow/floorplan.tcl`;
 - the speed grade's setup slack at ss is +0.102 ns in G14 and +0.124 ns in
@@ -397,8 +405,10 @@ other parts' lock checks read at the same time. From a clean clone with an
 empty HOME it passed at commit de79ae7 in 20 min 50 s (1,250 s), with three
 layouts routing beside it, at commit ba6316e, which holds the last change of
 the flow, in 17 min 9 s (1,029 s), and at commit b7f1ca7, which adds the
-pending list, in 17 min 13 s (1,033 s); the later commits change the
-records and this README.
+pending list, in 17 min 13 s (1,033 s). At commit 0c344b9 it passed in
+24 min 31 s on 3 threads a part, at low priority beside three layouts and
+their sign-off; the later commits change the routed repair, which CI does
+not reach, the records and this README.
 
 ## Tools
 
