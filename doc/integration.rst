@@ -31,7 +31,7 @@ smaller die (section 9), and the 90 MHz speed grade (section 10). Release
    ================  ==================  ====================================  ================================  ==========================================
    ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17  SIGNOFF PASS, run R20
    ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07  SIGNOFF PASS, run E10
-   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04    SIGNOFF PASS, run P10
+   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04    SIGNOFF PASS, run P11
    ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14             run G17, equal to G16 (SIGNOFF PASS)
    ================  ==================  ====================================  ================================  ==========================================
 
@@ -40,7 +40,7 @@ that mends two faults common to all levels. Its runs R20 of ``bmc`` and E10
 of ``bmc_eco`` ended in SIGNOFF PASS, although not under the release bars.
 The final DEF and netlist of run G17 of ``bmc_90`` equal those of run G16,
 whose sign-off passed. Run P07 of ``bmc_one_pipe`` failed its sign-off on
-the port-register skew of ``clk_band``, and run P10 then passed. This
+the port-register skew of ``clk_band``, and run P11 then passed. This
 document gives the figures of runs R20, E10 and G16 unless a table or
 sentence names another run. Section 9 keeps the derivative's figures of
 release 1.1 (run P03).

@@ -338,3 +338,36 @@ commit.
    * - Power at tt, of which SRAMs (estimate)
      - 97.6 and 72.2 mW
      - 97.5 and 72.2 mW
+
+8. Run P11
+==========
+
+P11 took the routed repair again from P06's routed database at commit
+a855575 on 6 threads. Its first round moved the two leaf buffers to the
+centres of their registers, since every load of each was slow:
+
+.. code-block:: text
+
+   round 1: clkbuf_split_30 moved to the centre of u_capture.sample_word0[0]/CLK, u_capture.sample_word0[5]/CLK
+   round 1: clkbuf_3_3__f_u_capture.clk_sample moved to the centre of u_capture.sample_word0[17]/CLK, ...
+
+The repair ended clean in three rounds with no stop in the router, and every
+hold pass read +0.093 ns (1,497 s of stage time). The sign-off passed:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 349 s
+   PASS  clocks       24 of 24 items passed, 407 s
+   PASS  drc          3 of 3 items passed, 1609 s
+   SIGNOFF PASS bmc_one_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of the derivative passed after it, among them the insertion
+check (clk_core 3.213 ns largest and 2.808 ns mean at ss, clk_band 2.493 and
+2.350 ns, no clock driver without parasitics), the scan shift through eight
+chains, the utilization (44.99% at the start, 46.76% final, 47.73% with
+taps), both four-state runs, the reset-path check and the largest output
+slew (0.116 ns at ``coef_data[13]``). Setup is +0.694 ns in func at ss and
+hold +0.093 ns at ff, and the port registers lie within 0.385 ns of the
+mean on clk_core and 0.174 ns on clk_band at ss. P11 has 31,050 cells placed
+with diodes (307,917 um2 of cells), 0 router violations, and DRC and LVS
+are clean. ``make views`` built its hand-off views.

@@ -501,6 +501,17 @@ the last column.
      - clean
      - 307,965
      - ``port-skew.rst``
+   * - P11 one-pipe derivative, leaf buffers moved
+     - a3ff8a1 to routing, a855575 from the routed repair on
+     - GDS, routed repair clean in three rounds, whole sign-off run: SIGNOFF PASS, own checks pass
+     - 31,050 placed with diodes
+     - +0.694 in func at ss
+     - 0 in every mode
+     - +0.093 at ff in every mode
+     - 0
+     - clean
+     - 307,917
+     - ``port-skew.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction

@@ -43,16 +43,16 @@ bmc_eco,synth_cells,39677
 bmc_eco,timed_endpoints,29050
 bmc_eco,wire_length_um,2.10261e+06
 bmc_one_pipe,bench_frame_set_cycles,3911
-bmc_one_pipe,cell_area_um2,307965
+bmc_one_pipe,cell_area_um2,307917
 bmc_one_pipe,core_area_um2,4.92446e+06
 bmc_one_pipe,die_area_um2,5.02149e+06
 bmc_one_pipe,excepted_endpoints,46
 bmc_one_pipe,exceptions,20
-bmc_one_pipe,hold_slack_ns,0.059078
+bmc_one_pipe,hold_slack_ns,0.093153
 bmc_one_pipe,max_delays_ns,10
 bmc_one_pipe,period_ns,13.333
-bmc_one_pipe,power_mw,97.528
-bmc_one_pipe,setup_slack_ns,0.693975
+bmc_one_pipe,power_mw,97.5206
+bmc_one_pipe,setup_slack_ns,0.693971
 bmc_one_pipe,synth_cells,26340
 bmc_one_pipe,timed_endpoints,22706
-bmc_one_pipe,wire_length_um,1.6996e+06
+bmc_one_pipe,wire_length_um,1.6995e+06

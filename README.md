@@ -120,15 +120,22 @@ under the release bars.
 | Level | Runs | Sign-off | Setup at ss (func) | Hold at ff | Routed |
 |---|---|---|---|---|---|
 | `bmc` | R20 (fafa6a7), R21 (clean clone of c817b2e) | SIGNOFF PASS in both, 29 checks; every own check passed; port-register skew 0.313 ns | +0.699 ns | +0.062 ns | 42,130 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_eco` | E10 on R20, E11 on R21 | SIGNOFF PASS in E10, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_eco` | E10 on R20, E11 on R21 | SIGNOFF PASS in both, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
 | `bmc_90` | G16 (a3ff8a1), G17 (fafa6a7), G18 (clean clone of c817b2e) | SIGNOFF PASS in G16 and G18, 29 checks; every own check passed | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
-| `bmc_one_pipe` | P10 (0c344b9) | SIGNOFF PASS, 29 checks; port-register skew 0.385 ns (clk_core) and 0.255 ns (clk_band); every own check passed but one item of the insertion check, two clock buffers that drive nothing | +0.694 ns | +0.059 ns | 31,053 cells with diodes, 0 router violations, DRC and LVS clean |
+| `bmc_one_pipe` | P10 (0c344b9), P11 (a855575) | SIGNOFF PASS in P10 and P11, 29 checks; in P11 every own check passed, port-register skew 0.385 ns (clk_core) and 0.174 ns (clk_band) | +0.694 ns | +0.093 ns | 31,050 cells with diodes, 0 router violations, DRC and LVS clean |
 
-P10's own insertion check failed one item: two leaf buffers whose every
-register had moved to their copies were left driving nothing. Commit
-a855575 moves such a buffer instead of copying it, and run P11 takes the
-derivative's routed repair again at that commit; it had not ended when this
-README was written.
+P10 (commit 0c344b9) passed its sign-off, but its own insertion check
+failed one item, since two leaf buffers whose every register had moved to
+their copies were left driving nothing. Commit a855575 moves such a buffer
+instead of copying it, and P11 is the derivative's routed repair at that
+commit. `make views` built the hand-off views of R20, E10, G18 and P11.
+
+Every level of release 1.3 is therefore signed off, each by its own runs,
+and `signoff/pending` is empty. The commits after c817b2e change only what
+the derivative's routed repair does with a slow leaf buffer and at
+`u_regs.set_count[11]`. By their logs, R20 and G16 split no such leaf, so
+the flow at a855575 would build the same base and speed grade, but that
+was not run.
 
 ### Spare cells and the metal-only revision
 
@@ -271,7 +278,7 @@ The figures of the section "Targets and results" are from the release run
 of release 1.2 (runs R17, E07, G14 and P04) at commit 3582d4a, on the RTL
 frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
 Specification) with the parameter `GRADE` added for the speed grade. Those
-of release 1.3 in its own section are from runs R20, E10, G16 and P10 on the
+of release 1.3 in its own section are from runs R20, E10, G16 and P11 on the
 RTL of commit a3ff8a1, built at the commits that section names, and runs
 R21, E11 and G18 of a clean clone of commit c817b2e repeat the first three.
 The later commits change the routed repair of the derivative alone, the
@@ -294,11 +301,10 @@ G14, P04); a self-test that shows each own check failing on a bad input;
 the integration notes.
 
 Open:
-- release 1.3's derivative: P10 is signed off, but its own insertion check
-  fails on two clock buffers that drive nothing, and P11 had not ended; `make views` was run for
-  the base and its ECO revision (R20 and E10) only, and no single `make
-  signoff` has rebuilt every level from one commit, since the derivative's
-  routed repair changed after commit c817b2e;
+- release 1.3 is not released: no single `make signoff` has rebuilt every
+  level from one commit, since the derivative's routed repair changed after
+  commit c817b2e, at which R21, E11 and G18 were built, and none of its
+  sign-off runs was under the release bars;
 - the spare cells and the metal-only revision of section "Spare cells and
   the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
