@@ -297,7 +297,9 @@ of the four levels; the outlines and floorplans of the derivative and the
 speed grade, held by the floorplan check in CI; the clock trees under their
 insertion caps; the sign-off of the four levels from one clean-checkout
 `make signoff` under the release bars, with an empty pending list (R17, E07,
-G14, P04); a self-test that shows each own check failing on a bad input;
+G14, P04); release 1.3's sign-off of every level by whole runs of its own
+(R20 and R21, E10 and E11, G16 and G18, P11), with every own check
+passing; a self-test that shows each own check failing on a bad input;
 the integration notes.
 
 Open:
@@ -305,6 +307,16 @@ Open:
   level from one commit, since the derivative's routed repair changed after
   commit c817b2e, at which R21, E11 and G18 were built, and none of its
   sign-off runs was under the release bars;
+- the route stage and the test-mode hold of the tree stage read the SDC
+  before any parasitics, so their port budgets count from a register picked
+  without wires; the routed repair and its hold passes, which read the
+  extracted parasitics first, repair what they leave (`runs/port-skew.rst`);
+- the router of the derivative's routed repair loses the access point of
+  `u_regs.set_count[11]/RESET_B` (DRT-1231) while the pin's net keeps its
+  routes, for a cause not found; `flow/eco.tcl` lists the pin for that
+  level and routes the nets around it again in every round;
+- the Integration Notes give the derivative's figures of release 1.1
+  (run P03), and those of R20, E10 and G16 for the other levels;
 - the spare cells and the metal-only revision of section "Spare cells and
   the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
