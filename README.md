@@ -425,8 +425,9 @@ layouts routing beside it, at commit ba6316e, which holds the last change of
 the flow, in 17 min 9 s (1,029 s), and at commit b7f1ca7, which adds the
 pending list, in 17 min 13 s (1,033 s). At commit 0c344b9 it passed in
 24 min 31 s on 3 threads a part, at low priority beside three layouts and
-their sign-off; the later commits change the routed repair, which CI does
-not reach, the records and this README.
+their sign-off, and at commit 2f389bd, which holds the last change of the
+flow and the records of release 1.3, in 21 min 51 s (1,311 s) on an idle
+machine; the later commits change this README.
 
 ## Tools
 
