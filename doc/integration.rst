@@ -264,10 +264,13 @@ and its sign-off run measured the same mean arrivals and 0.313 ns of skew on
 ========
 
 Each domain has an active-low reset pin. In its own domain a reset is asserted
-asynchronously and released through a two-flop synchronizer on the second edge
-of that synchronizer's clock. The core sees both edges of ``rst_band_n``
-through a synchronizer of its own. The minimum lengths and effects below are
-those of the Gostyn-BMC Interface Specification, section 7.
+asynchronously and released through a two-flop synchronizer, nominally on
+the second edge of that synchronizer's clock. The core sees both edges of
+``rst_band_n`` through a synchronizer of its own. The minimum lengths and
+effects below are those of the Gostyn-BMC Interface Specification, section 7,
+and each count of clock edges below is nominal: it can be one more when the
+reset edge falls inside the setup and hold window of the first clock edge
+after it, as that section states.
 
 .. table:: Resets
 

@@ -458,6 +458,10 @@ accumulator words and sets every coefficient to 1 + j0 (512 cycles), and
 ``STATUS`` bit 0 is set when that ends. No port accepts a transfer while the
 logic behind it is in reset.
 
+Each count of clock edges after a reset edge in this section holds when that
+reset edge meets the setup and hold time of the first clock edge after it;
+otherwise the count can be one more.
+
 .. list-table:: Effect of each reset
    :header-rows: 1
 

@@ -379,7 +379,9 @@ core sees it. Each is a two-flop synchronizer of the receiving clock, bounded
 by a 10 ns maximum delay. The core's copy of the band reset takes
 ``rst_band_n`` as data and is cleared by the core reset alone, so every path
 from it is a timed ``clk_core`` path. The sequencer sees both edges of
-``rst_band_n`` at the second ``clk_core`` edge after them. An epoch whose
+``rst_band_n`` at the second ``clk_core`` edge after them, or at the third
+when an edge of ``rst_band_n`` falls inside the setup and hold window of the
+first (Gostyn-BMC Interface Specification, section 7). An epoch whose
 ``coef_epoch`` cycle starts at or before the edge that shows the assertion
 completes with its ``coef_epoch`` and stream, and a later one is abandoned.
 

@@ -87,7 +87,7 @@ reason = "band reset, released through bmc_reset_sync"
 scheme = "other"
 from   = ["rst_band_n", "rst_core_n"]
 modes  = ["shift", "capture"]
-reason = "in the test modes the reset synchronizers are bypassed and each reset pin clears only the flops of its own clock, so the shift and capture constraints time it as an input of that clock, with recovery and removal checked against its 10 ns budget; rst_band_n also reaches the D input of the core copy's first stage, a clk_band to clk_core path under the same 10 ns bound"
+reason = "in the test modes the reset synchronizers are bypassed and each reset pin clears only the flops of its own clock, so the shift and capture constraints time it as an input of that clock, with recovery and removal checked against its 10 ns budget; in the test modes the core's band-reset synchronizer takes rst_core_n as data, so rst_band_n reaches no core flop"
 
 # ------------------------------------------------------------------------------
 # Scan
