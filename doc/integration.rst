@@ -40,10 +40,10 @@ that mends two faults common to all levels. Its runs R20 of ``bmc`` and E10
 of ``bmc_eco`` ended in SIGNOFF PASS, although not under the release bars.
 The final DEF and netlist of run G17 of ``bmc_90`` equal those of run G16,
 whose sign-off passed. Run P07 of ``bmc_one_pipe`` failed its sign-off on
-the port-register skew of ``clk_band``, and run P11 then passed. This
-document gives the figures of runs R20, E10 and G16 unless a table or
-sentence names another run. Section 9 keeps the derivative's figures of
-release 1.1 (run P03).
+the port-register skew of ``clk_band``, and run P11 then passed, also not
+under the release bars. This document gives the figures of runs R20, E10
+and G16, and section 9 those of run P11, unless a table or sentence names
+another run.
 
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
@@ -474,13 +474,13 @@ so an epoch of a given number of sets takes nearly twice as long. The die is
 .. table:: Throughput and area of the two levels
 
    ====================  ================  =========================
-   Figure                ``bmc``, R16      ``bmc_one_pipe``, P03
+   Figure                ``bmc``, R20      ``bmc_one_pipe``, P11
    ====================  ================  =========================
    Core cycles per set   2,084             3,911
    Limit per set         2,200             4,400
    Die area              6.043 mm²         5.021 mm²
    SRAM macros           10                8
-   Routed cells          39,564            29,721
+   Routed cells          39,677            29,482
    ====================  ================  =========================
 
 A chip that can accept half the throughput takes ``bmc_one_pipe`` and saves
@@ -489,11 +489,10 @@ when the combiner lies east of the block (section 1). The derivative has no
 port-retargeting revision, so its coefficient stream leaves on the north
 edge only.
 
-Run P03, the derivative's part of the release run R16, built it from the RTL
-to GDS and ended in SIGNOFF PASS under the release bars, with 30 checks
-passed and four not applicable, and every own check passed. Its final DEF
-and every sign-off figure equal those of run P01, the derivative's first
-layout.
+Run P11 is the derivative's layout of release 1.3. It took the routed
+repair again on the routes of run P06, and its sign-off ended in SIGNOFF
+PASS with 29 checks passed and five not applicable, although not under the
+release bars. Every own check passed after it.
 
 9.2 Outline and pins
 --------------------
@@ -502,27 +501,28 @@ The sign-off holds the die area between 5,021,000 and 5,022,000 µm², which
 keeps the outline of the first floorplan. The outline is given below with the
 figures of the routed block.
 
-.. table:: Outline of ``bmc_one_pipe``, run P03
+.. table:: Outline of ``bmc_one_pipe``, run P11
 
-   =====================  ==========================================================
+   =====================  =============================================================
    Item                   Value
-   =====================  ==========================================================
+   =====================  =============================================================
    Die                    2,827.16 x 1,776.16 µm (5.021 mm²)
    Core                   2,806.92 x 1,754.40 µm, inset 10.12 µm in x and 10.88 µm in y
    Starting utilization   44.99%
-   Final utilization      47.78% with taps
-   Routed cells           29,721 and 1,803 antenna diodes
-   Signal wire            1.71 m on met1 to met4
-   =====================  ==========================================================
+   Final utilization      46.76%, 47.73% with taps
+   Routed cells           29,482 and 1,568 antenna diodes
+   Signal wire            1.70 m on met1 to met4
+   =====================  =============================================================
 
 The derivative takes the pin-order file of the base, ``flow/bmc.pins``, so
 each port keeps its edge, its order and its span as a fraction of the edge
 (section 2). The positions scale with the smaller die. The west pins are on
 met3 and the south and north pins on met2, and the east edge has no signal
 pins. Direction, width and clock of each port are those of ``bmc``. The port
-groups are listed below as the routed database holds them.
+groups are listed below as the routed database of run P11 holds them. No pin
+has moved since run P03.
 
-.. table:: Port groups of ``bmc_one_pipe``, run P03
+.. table:: Port groups of ``bmc_one_pipe``, run P11
 
    =====  =====  ====================  ====  ======================
    Edge   Order  Port                  Bits  Position (µm)
@@ -563,18 +563,18 @@ measured the late arrival of the rising edge at each register and SRAM clock
 pin, on its own extraction of the routed database. The three modes gave the
 same figures.
 
-.. table:: Insertion delay of ``bmc_one_pipe`` at the clock sinks, own check, run P03
+.. table:: Insertion delay of ``bmc_one_pipe`` at the clock sinks, own check, run P11
 
-   ============  ==============  ========  ========  ======  =====  ==============================
+   ============  ==============  ========  ========  ======  =====  =================================
    Clock         Corner          Largest   Mean      Cap     Sinks  Largest at
-   ============  ==============  ========  ========  ======  =====  ==============================
-   ``clk_core``  ss_100C_1v60    3.174 ns  3.008 ns  3.5 ns  3,229  ``u_updater.step[3]/CLK``
-   ``clk_core``  tt_025C_1v80    1.754 ns  1.671 ns  3.5 ns  3,229  ``u_ring.head_data[11]/CLK``
-   ``clk_core``  ff_n40C_1v95    1.175 ns  1.117 ns  3.5 ns  3,229  ``u_ring.head_data[11]/CLK``
-   ``clk_band``  ss_100C_1v60    2.624 ns  2.455 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
-   ``clk_band``  tt_025C_1v80    1.458 ns  1.368 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
-   ``clk_band``  ff_n40C_1v95    0.963 ns  0.908 ns  3.0 ns  122    ``u_capture.sample_word1[20]/CLK``
-   ============  ==============  ========  ========  ======  =====  ==============================
+   ============  ==============  ========  ========  ======  =====  =================================
+   ``clk_core``  ss_100C_1v60    3.213 ns  2.808 ns  3.5 ns  3,227  ``u_snap1.read_data1[23]/CLK``
+   ``clk_core``  tt_025C_1v80    1.810 ns  1.570 ns  3.5 ns  3,227  ``u_snap1.read_data1[23]/CLK``
+   ``clk_core``  ff_n40C_1v95    1.185 ns  1.050 ns  3.5 ns  3,227  ``u_snap1.read_data1[23]/CLK``
+   ``clk_band``  ss_100C_1v60    2.493 ns  2.350 ns  3.0 ns  122    ``u_capture.sample_word0[0]/CLK``
+   ``clk_band``  tt_025C_1v80    1.399 ns  1.310 ns  3.0 ns  122    ``u_capture.sample_word0[0]/CLK``
+   ``clk_band``  ff_n40C_1v95    0.923 ns  0.870 ns  3.0 ns  122    ``u_capture.sample_word0[0]/CLK``
+   ============  ==============  ========  ========  ======  =====  =================================
 
 The largest arrival of each tree is at a register. The sinks include the 16
 SRAM clock pins, whose load and arrival come from the typical view of the
@@ -585,22 +585,24 @@ registers as in section 4.3, in ``func`` and in the test modes, where the
 scan ports add registers. The modes gave the same means and skew. The mean
 arrival is the reference of the budgets in section 3.
 
-.. table:: Clock arrival at the port registers of ``bmc_one_pipe``, run P03
+.. table:: Clock arrival at the port registers of ``bmc_one_pipe``, run P11
 
    ============  ==============  ==============  ============  ========
    Clock         Corner          Registers       Mean arrival  Skew
                                  (func, test)
    ============  ==============  ==============  ============  ========
-   ``clk_core``  ss_100C_1v60    202, 508        2.866 ns      0.124 ns
-   ``clk_core``  tt_025C_1v80    202, 508        1.593 ns      0.080 ns
-   ``clk_core``  ff_n40C_1v95    202, 508        1.065 ns      0.056 ns
-   ``clk_band``  ss_100C_1v60    99, 118         2.340 ns      0.256 ns
-   ``clk_band``  tt_025C_1v80    99, 118         1.305 ns      0.149 ns
-   ``clk_band``  ff_n40C_1v95    99, 118         0.866 ns      0.098 ns
+   ``clk_core``  ss_100C_1v60    202, 507        2.676 ns      0.385 ns
+   ``clk_core``  tt_025C_1v80    202, 507        1.496 ns      0.228 ns
+   ``clk_core``  ff_n40C_1v95    202, 507        1.001 ns      0.128 ns
+   ``clk_band``  ss_100C_1v60    99, 118         2.238 ns      0.174 ns
+   ``clk_band``  tt_025C_1v80    99, 118         1.247 ns      0.107 ns
+   ``clk_band``  ff_n40C_1v95    99, 118         0.829 ns      0.070 ns
    ============  ==============  ==============  ============  ========
 
-The largest register clock-pin slew of run P03 at tt was 95.7 ps
-(``u_capture.sample_word3[13]/CLK``), against a limit of 150 ps.
+The skew of ``clk_core`` is set by ``u_snap1.read_data1[23]``, the latest
+port register, and that of ``clk_band`` by ``u_capture.sample_word3[8]``, the
+earliest. The largest register clock-pin slew of run P11 at tt was 85.3 ps
+(``u_updater.delay_real[16]/CLK``), against a limit of 150 ps.
 
 9.4 Scan chains
 ---------------
@@ -609,18 +611,21 @@ The scan stage stitches eight chains as in the base (section 6). Chain 0
 holds the band flops and shifts on ``clk_band``, chains 1 to 7 hold the core
 flops and shift on ``clk_core``, and bit n of ``scan_in`` and ``scan_out``
 belongs to chain n. The own scan check shifted each chain in simulation of
-the final netlist and found all scan flops on the chains.
+the final netlist and passed. The chains hold 3,333 flops, which are all the
+flops of the netlist.
 
-.. table:: Scan chains of ``bmc_one_pipe``, run P03
+.. table:: Scan chains of ``bmc_one_pipe``, run P11
 
-   ======  ============  =====
+   ======  ============  ========
    Chain   Clock         Flops
-   ======  ============  =====
+   ======  ============  ========
    0       ``clk_band``  118
-   1       ``clk_core``  463
-   2 to 7  ``clk_core``  459 each
-   all                   3,335
-   ======  ============  =====
+   1       ``clk_core``  462
+   2, 3    ``clk_core``  459 each
+   4       ``clk_core``  458
+   5 to 7  ``clk_core``  459 each
+   all                   3,333
+   ======  ============  ========
 
 9.5 Supplies
 ------------
@@ -629,7 +634,7 @@ The power grid is built by the base's script, so its met5 straps run east to
 west across the whole die and alternate between the nets with the width and
 pitch of section 7. The derivative's straps are listed below.
 
-.. table:: met5 supply straps of ``bmc_one_pipe``, run P03
+.. table:: met5 supply straps of ``bmc_one_pipe``, run P11
 
    ========  ======  ============  ============
    Net       Straps  First y (µm)  Last y (µm)
@@ -639,23 +644,23 @@ pitch of section 7. The derivative's straps are listed below.
    ========  ======  ============  ============
 
 The chip must feed every strap at both ends. The sign-off takes ideal
-supplies at x = 0.80 and 2,826.36 µm on each strap, 128 points on ``VPWR``
-and 130 on ``VGND``. The static IR drop limit and the 5 mW counted for each
-macro are those of section 7. Power and IR drop were computed with the
-activity of the ``workload`` bench run (``+set_cycles=4800``) at
-tt_025C_1v80. The SRAM power comes from the typical view, so the figures
-below are estimates.
+supplies at the pin squares of both ends (x = 0.80 and 2,826.36 µm), 128
+points on ``VPWR`` and 130 on ``VGND``. The static IR drop limit and the
+5 mW counted for each macro are those of section 7. Power and IR drop were
+computed with the activity of the ``workload`` bench run
+(``+set_cycles=4800``) at tt_025C_1v80. The SRAM power comes from the
+typical view, so the figures below are estimates.
 
-.. table:: Power and static IR drop of ``bmc_one_pipe``, run P03 (estimates)
+.. table:: Power and static IR drop of ``bmc_one_pipe``, run P11 (estimates)
 
-   ======================  ==================================================
+   ======================  ====================================================
    Figure                  Value
-   ======================  ==================================================
-   Power of the block      98.3 mW
+   ======================  ====================================================
+   Power of the block      97.5 mW
    Power of the SRAMs      72.2 mW, typical view
-   Largest ``VPWR`` drop   0.35% (6.38 mV) at ``u_snap2``, (1,244.99, 1,006.93)
-   Largest ``VGND`` drop   0.33% (5.99 mV) at ``u_snap2``, (1,244.99, 1,006.93)
-   ======================  ==================================================
+   Largest ``VPWR`` drop   0.35% (6.33 mV) at ``u_snap2``, (1,244.99, 1,006.93)
+   Largest ``VGND`` drop   0.33% (5.94 mV) at ``u_snap2``, (1,244.99, 1,006.93)
+   ======================  ====================================================
 
 9.6 Timing
 ----------
@@ -663,23 +668,25 @@ below are estimates.
 The derivative is timed in the three modes of section 6 at the corners of
 section 4.1. The worst slack of each check is given below, with the path at
 the corner of the smallest. The shift and capture modes gave the same
-figures. No path in the table touches an SRAM, and paths into or out of an
-SRAM are estimates (section 8).
+figures. No path in the table touches an SRAM. The hold slack at ss and tt
+ends at an SRAM data pin (``u_snap1`` pin ``din0[14]`` from
+``u_capture.sample_word1[14]``), so those two figures are estimates
+(section 8).
 
-.. table:: Worst slack of ``bmc_one_pipe``, run P03
+.. table:: Worst slack of ``bmc_one_pipe``, run P11
 
-   ========  ==========  ==========  ==========  ==========  ==================================================================
+   ========  ==========  ==========  ==========  ==========  ======================================================================
    Check     Mode        ss          tt          ff          Worst path
-   ========  ==========  ==========  ==========  ==========  ==================================================================
-   setup     ``func``    +0.319 ns   +3.583 ns   +4.617 ns   ``u_updater.u_cordic.iteration[0]`` to ``u_updater.u_cordic.x[23]``
-   hold      ``func``    +0.425 ns   +0.193 ns   +0.099 ns   ``u_pipe0.token_store[0]`` to ``u_pipe0.token_store[1]``
-   recovery  ``func``    +1.387 ns   +3.795 ns   +4.746 ns   ``rst_core_n`` to ``u_core_reset.stage1``
-   removal   ``func``    +0.565 ns   +0.309 ns   +0.181 ns   ``u_band_reset.stage2`` to ``u_capture.sample_count[0]``
-   setup     test modes  +7.408 ns   +8.704 ns   +9.175 ns   ``u_sequencer.frame_ack[1]`` to ``u_capture.u_ack1_sync.stage1``
-   hold      test modes  +0.425 ns   +0.193 ns   +0.099 ns   ``u_pipe0.token_store[0]`` to ``u_pipe0.token_store[1]``
-   recovery  test modes  +20.825 ns  +24.536 ns  +26.022 ns  ``rst_core_n`` to ``u_updater.coef_data[38]``
-   removal   test modes  +0.671 ns   +0.358 ns   +0.251 ns   ``rst_band_n`` to ``u_band_reset.stage2``
-   ========  ==========  ==========  ==========  ==========  ==================================================================
+   ========  ==========  ==========  ==========  ==========  ======================================================================
+   setup     ``func``    +0.694 ns   +4.025 ns   +4.744 ns   ``u_updater.u_cordic.iteration[1]`` to ``u_updater.u_cordic.x[18]``
+   hold      ``func``    +0.380 ns   +0.189 ns   +0.093 ns   ``u_pipe0.token_bottom[2][2]`` to ``u_pipe0.token_bottom[1][2]``
+   recovery  ``func``    +2.071 ns   +4.136 ns   +4.958 ns   ``rst_core_n`` to ``u_core_reset.stage1``
+   removal   ``func``    +0.563 ns   +0.305 ns   +0.173 ns   ``u_band_reset.stage2`` to ``u_capture.frame_ready[0]``
+   setup     test modes  +7.782 ns   +8.888 ns   +9.311 ns   ``u_capture.frame_ready[1]`` to ``u_sequencer.u_ready1_sync.stage1``
+   hold      test modes  +0.380 ns   +0.189 ns   +0.093 ns   ``u_pipe0.token_bottom[2][2]`` to ``u_pipe0.token_bottom[1][2]``
+   recovery  test modes  +21.130 ns  +24.671 ns  +26.122 ns  ``rst_core_n`` to ``u_updater.coef_valid``
+   removal   test modes  +0.588 ns   +0.321 ns   +0.225 ns   ``rst_band_n`` to ``u_band_reset.stage1``
+   ========  ==========  ==========  ==========  ==========  ======================================================================
 
 9.7 Module name and views
 -------------------------
@@ -712,11 +719,13 @@ are listed below.
    ==========================  ===========================================================
 
 The SRAM arcs of each timing model come from the typical view at all
-three corners, and the first line of each model says so. In the clone of
-the release run of release 1.2, ``make views THREADS=8`` built the views of
-the four levels in 515 s, each level's parasitics, routed timing and SDC in
-an OpenROAD session of their own corner, and each timing model in another,
-so that no view takes its delays from another corner.
+three corners, and the first line of each model says so. The folder also
+holds ``bmc_model.sdc``, the ``func`` constraints without the port drivers
+that the timing models are written with, which is not a hand-off view. The
+views of run P11 took 178 s in six OpenROAD sessions. Each corner's
+parasitics, routed timing and SDC are written in a session of their own and
+each timing model in another, so that no view takes its delays from another
+corner.
 
 10 90 MHz Speed Grade
 =====================
