@@ -891,7 +891,6 @@ The items below have not been checked, or were checked only in part.
   value assigned from a conditional, so the derivative's four-state run reads
   its RTL as Yosys elaborates it without mapping. The four-state run of its
   final netlist reads the netlist itself.
-* The worst hold slack at an SRAM pin is given for the base only (section 8).
 * The speed grade ``bmc_90`` was signed off with its core clock at
   11.111 ns only. No run timed it with the base's 13.333 ns core clock.
 
