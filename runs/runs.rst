@@ -270,6 +270,17 @@ the last column.
      - clean
      - 408,567
      - ``port-skew.rst``
+   * - R22 base, release run of release 1.3
+     - e2b8251
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass; final DEF equal to R20's
+     - 42,130 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 408,567
+     - ``release-1.3.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -391,6 +402,17 @@ the last column.
      - clean
      - 410,435
      - ``port-skew.rst``
+   * - E12 ECO revision, release run of release 1.3
+     - e2b8251, on the base of R22
+     - GDS whose final DEF equals E10's, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass
+     - 42,538 placed with diodes
+     - +0.699 in func at ss
+     - 0 in every mode
+     - +0.062 at ff in every mode
+     - 0
+     - clean
+     - 410,435
+     - ``release-1.3.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -512,6 +534,17 @@ the last column.
      - clean
      - 307,917
      - ``port-skew.rst``
+   * - P12 one-pipe derivative, release run of release 1.3
+     - e2b8251
+     - GDS from the RTL, routed repair clean in three rounds, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass; final DEF equal to P11's
+     - 31,050 placed with diodes
+     - +0.694 in func at ss
+     - 0 in every mode
+     - +0.093 at ff in every mode
+     - 0
+     - clean
+     - 307,917
+     - ``release-1.3.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction
@@ -710,6 +743,17 @@ the last column.
      - clean
      - 409,694
      - ``port-skew.rst``
+   * - G19 speed grade, release run of release 1.3
+     - e2b8251
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass; final DEF equal to G16's
+     - 42,385 placed with diodes
+     - +0.124 in func at ss (core 11.111 ns)
+     - 0 in every mode
+     - +0.026 at ff in every mode (an SRAM data pin, estimate)
+     - 0
+     - clean
+     - 409,694
+     - ``release-1.3.rst``
    * - S01 base with 100 spare clusters of sdfrtp_2 flops
      - 3a2e3b5
      - scan stage, stopped: repair sized four fixed spare flops up over their neighbours (DPL-0033)

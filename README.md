@@ -12,45 +12,47 @@ with two butterfly pipes, its port-retargeting ECO `bmc_eco`, the
 one-pipe derivative `bmc_one_pipe`, which has eight macros and half the
 throughput on 83% of the die area, and the speed grade `bmc_90`, the base
 with its core clock at 90 MHz (section "Speed grade at 90 MHz"). Release
-1.3, in progress, mends two faults of the RTL that the four levels share,
-and lays every level out again (section "Release 1.3 in progress").
+1.3 mends two faults of the RTL that the four levels share, and every level
+is laid out again and signed off under the release bars (section
+"Release 1.3").
 
 ![Routed block](runs/route-r20.png)
 
-The picture is the routed base revision on the mended RTL, run R20: the
+The picture is the routed base revision on the mended RTL, run R20, whose
+final DEF the release run R22 rebuilt byte for byte: the
 four snapshot buffers on the west edge, the two pipes' work banks north and
 south of the central logic, the accumulator in the south-east and the
 coefficient table in the north-east corner. The vertical band between the north and south work banks
 is the channel that carries most nets between the centre and the north edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 3582d4a, and it holds all four levels. Runs R17, E07,
-G14 and P04 are one `make signoff THREADS=8 RELEASE=1` from a clean clone
-of that commit with an empty build folder: the base and its ECO revision on
-8 threads, and the speed grade and then the derivative beside them on 7,
-each from the RTL to GDS. It ended with exit status 0 after 2 h 18 min (8,276 s).
-Every whole `signoff` run, under the release bars and with the lock and the
-record compared, ended in SIGNOFF PASS:
+Release 1.3 is commit e2b8251, and it holds all four levels. Runs R22, E12,
+G19 and P12 are one `make signoff THREADS=8 ONE_PIPE_THREADS=7 RELEASE=1`
+from a clean clone of that commit with an empty build folder: the base and
+its ECO revision on 8 threads, and the speed grade and then the derivative
+beside them on 7, each from the RTL to GDS. It ended with exit status 0
+after 4 h 0 min (14,383 s). Every whole `signoff` run, under the release
+bars and with the lock and the record compared, ended in SIGNOFF PASS:
 
     SIGNOFF PASS bmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bmc_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bmc_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bmc_one_pipe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every own check of the four levels passed in the same run, and `make views`
-then built the hand-off views of all four in that clone. The final DEFs of
-`bmc`, `bmc_eco` and `bmc_one_pipe` equal those of release 1.1; of their
-sign-off figures only the coverage counts (two more RTL lines and branches,
-all covered, from `GRADE`) and the bench's simulation time differ
-(`runs/release-1.2.rst`). Release 1.1 was commit 70f646c (run R16), release
-1.0 commit d84ed64 (runs R14 and R15). Release 1.2 carries the two faults of
-the RTL that release 1.3 mends.
+Every own check of the four levels passed in the same run. The final DEFs
+and netlists equal those of runs R20, E10, G16 and P11, and of the figures
+of the four sign-off reports only the bench's simulation time differs
+(`runs/release-1.3.rst`). The derivative was built from its RTL in one run
+for the first time on the mended RTL, since P11 had taken the routed
+repair on the routes of an earlier commit. Release 1.2 was commit 3582d4a
+(runs R17, E07, G14 and P04), release 1.1 commit 70f646c (run R16) and
+release 1.0 commit d84ed64 (runs R14 and R15).
 
-## Release 1.3 in progress
+### Changes of release 1.3
 
-Release 1.3 is not yet released, and release 1.2 above remains the release.
-It mends two faults of the RTL that every level shares (commit e5733f2):
+Release 1.3 mends two faults of the RTL that every level shares (commit
+e5733f2):
 
 - The `STATUS` set count stepped two cycles after the epoch count and bit 1,
   so a read near the end of a set could return a state that no order of set
@@ -110,38 +112,21 @@ route the nets around that pin again in every round of the derivative and
 move or copy a slow leaf buffer to its registers instead of adding a
 stage.
 
-The runs below took the routed repair again from the routed databases of
-R19, G16 and P06 (commit a3ff8a1 to routing), and E10 is `make eco` on R20.
-R21, E11 and G18 rebuilt the base, its ECO revision and the speed grade from
-the RTL in a clean clone of commit c817b2e, and their final DEFs equal those
-of R20, E10 and G16. Each `signoff run` was whole, with `--record`, and not
-under the release bars.
-
-| Level | Runs | Sign-off | Setup at ss (func) | Hold at ff | Routed |
-|---|---|---|---|---|---|
-| `bmc` | R20 (fafa6a7), R21 (clean clone of c817b2e) | SIGNOFF PASS in both, 29 checks; every own check passed; port-register skew 0.313 ns | +0.699 ns | +0.062 ns | 42,130 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_eco` | E10 on R20, E11 on R21 | SIGNOFF PASS in both, 30 checks with `frozen` and equivalence, 248 ECO cells by the sign-off's count; every own check passed | +0.699 ns | +0.062 ns | 42,538 cells with diodes, 0 router violations, DRC and LVS clean |
-| `bmc_90` | G16 (a3ff8a1), G17 (fafa6a7), G18 (clean clone of c817b2e) | SIGNOFF PASS in G16 and G18, 29 checks; every own check passed | +0.124 ns (11.111 ns) | +0.026 ns (an SRAM data pin, estimate) | 42,385 cells with diodes, 0 router violations |
-| `bmc_one_pipe` | P10 (0c344b9), P11 (a855575) | SIGNOFF PASS in P10 and P11, 29 checks; in P11 every own check passed, port-register skew 0.385 ns (clk_core) and 0.174 ns (clk_band) | +0.694 ns | +0.093 ns | 31,050 cells with diodes, 0 router violations, DRC and LVS clean |
-
-P10 (commit 0c344b9) passed its sign-off, but its own insertion check
+Runs R20, E10, G16 and P11 took the routed repair again from the routed
+databases of R19, G16 and P06 (commit a3ff8a1 to routing), and all four
+passed their whole sign-off runs, not under the release bars. Run P10
+(commit 0c344b9) had passed its sign-off too, but its own insertion check
 failed one item, since two leaf buffers whose every register had moved to
 their copies were left driving nothing. Commit a855575 moves such a buffer
-instead of copying it, and P11 is the derivative's routed repair at that
-commit. `make views` built the hand-off views of R20, E10, G18 and P11.
-
-Every level of release 1.3 is therefore signed off, each by its own runs,
-and `signoff/pending` is empty. The commits after c817b2e change only what
-the derivative's routed repair does with a slow leaf buffer and at
-`u_regs.set_count[11]`. By their logs, R20 and G16 split no such leaf, so
-the flow at a855575 would build the same base and speed grade, but that
-was not run.
+instead of copying it. The release run then rebuilt all four layouts from
+the RTL at one commit (section "Release 1.3"), and `signoff/pending` is
+empty.
 
 ### Spare cells and the metal-only revision
 
 Release 1.3 was also to add spare clusters to the base and a fifth level,
-the metal-only revision `bmc_metal`. That work waits until the mend is
-signed off. Its scripts and patches stay in the tree, outside the build and
+the metal-only revision `bmc_metal`. That work was set aside for the mend
+and is not part of the release. Its scripts and patches stay in the tree, outside the build and
 CI: the flow places spares, drives outputs from buffers at their pins and
 builds `bmc_metal` only with `SPARES=1` (0 by default). Commit c3491dc is
 the last at which the build and CI included them, and they run as they
@@ -275,13 +260,10 @@ It is signed off in release 1.2 (run G14).
 ## Closed and open
 
 The figures of the section "Targets and results" are from the release run
-of release 1.2 (runs R17, E07, G14 and P04) at commit 3582d4a, on the RTL
+of release 1.3 (runs R22, E12, G19 and P12) at commit e2b8251, on the RTL
 frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
-Specification) with the parameter `GRADE` added for the speed grade. Those
-of release 1.3 in its own section are from runs R20, E10, G16 and P11 on the
-RTL of commit a3ff8a1, built at the commits that section names, and runs
-R21, E11 and G18 of a clean clone of commit c817b2e repeat the first three.
-The later commits change the routed repair of the derivative alone, the
+Specification) with the parameter `GRADE` added for the speed grade and the
+two mends of commits e5733f2 and a3ff8a1. The later commits change the
 documents, the records and this README.
 
 Closed: the specification, the interface specification and the design
@@ -295,18 +277,14 @@ the three modes of each level; the flow from synthesis to GDS for the three
 built levels from one set of scripts, the ECO stage, and the hand-off views
 of the four levels; the outlines and floorplans of the derivative and the
 speed grade, held by the floorplan check in CI; the clock trees under their
-insertion caps; the sign-off of the four levels from one clean-checkout
-`make signoff` under the release bars, with an empty pending list (R17, E07,
-G14, P04); release 1.3's sign-off of every level by whole runs of its own
-(R20 and R21, E10 and E11, G16 and G18, P11), with every own check
-passing; a self-test that shows each own check failing on a bad input;
-the integration notes.
+insertion caps; the sign-off of the four levels of release 1.3 from one
+clean-checkout `make signoff` under the release bars, with an empty pending
+list and every own check passing (R22, E12, G19, P12), as release 1.2's
+was (R17, E07, G14, P04); a self-test that shows each own check failing on
+a bad input; the integration notes, with the derivative's figures of run
+P11, whose layout P12 repeats.
 
 Open:
-- release 1.3 is not released: no single `make signoff` has rebuilt every
-  level from one commit, since the derivative's routed repair changed after
-  commit c817b2e, at which R21, E11 and G18 were built, and none of its
-  sign-off runs was under the release bars;
 - the route stage and the test-mode hold of the tree stage read the SDC
   before any parasitics, so their port budgets count from a register picked
   without wires; the routed repair and its hold passes, which read the
@@ -315,8 +293,6 @@ Open:
   `u_regs.set_count[11]/RESET_B` (DRT-1231) while the pin's net keeps its
   routes, for a cause not found; `flow/eco.tcl` lists the pin for that
   level and routes the nets around it again in every round;
-- the Integration Notes give the derivative's figures of release 1.1
-  (run P03), and those of R20, E10 and G16 for the other levels;
 - the spare cells and the metal-only revision of section "Spare cells and
   the metal-only revision", outside the build and CI since commit c3491dc;
 - mutants 104 and 106 survive the base's bench, and are listed as misses
@@ -334,13 +310,12 @@ Open:
 - the ECO stage places its own antenna diodes, since `repair_antennas` stops
   on its routes, and its floorplan check reads a copy of the database without
   signal wires (`runs/eco.rst`);
-- in the released base the routed repair still reads `coef_data[37]` at
-  0.73 ns, its own limit (sign-off's is 0.75 ns), because the port's driver
-  is far from its pin, so it runs until a round changes nothing; at the
-  ports `scripts/output_slew.tcl` reads 0.519 ns at most (`coef_data[46]`,
-  R16). The derivative drives every output from a buffer at its pin, and
-  reads 0.117 ns at most (P03). The base with spares (`SPARES=1`) does so
-  too, but none of its runs reached the routed repair's end;
+- the base drives its outputs from cells away from their pins, so
+  `scripts/output_slew.tcl` reads up to 0.483 ns at the ports
+  (`coef_data[46]`, R22) against the specification's 0.75 ns. The
+  derivative and the speed grade drive every output from a cell at its pin
+  and read 0.116 ns at most (P12, G19). The base with spares (`SPARES=1`)
+  does so too, but none of its runs reached the routed repair's end;
 - Icarus Verilog rejects the sequencer's one-pipe branch, so the
   derivative's four-state run reads its RTL as Yosys elaborates it
   (section 8 of the Gostyn-BMC Verification Plan);
@@ -351,20 +326,19 @@ Open:
   `flow/repair.tcl` computes for long legs and again for clock legs; over the whole tree it lists repeats in the RTL, the bench
   and the flow scripts, among them the check of the spare channel width in
   each level's case of `flow/floorplan.tcl`;
-- the speed grade's setup slack at ss is +0.102 ns in G14 and +0.124 ns in
-  G16, the smallest of the levels, on the lane's product tree 0;
+- the speed grade's setup slack at ss is +0.124 ns (G19), the smallest of
+  the levels, on the lane's product tree 0;
 - OpenROAD's `repair_antennas` stops with signal 11 in
   `RepairAntennas::setDiodeLoc` on routed databases (speed grade G03, G07 to
   G09; ECO stage; base R19, in a fresh process too); the speed grade's
   routed repair runs one pass in each process, and the other levels place
   their own diodes;
-- the speed grade's mutant draw leaves mutants 106 and 108 (the base's 104
-  and 106) as misses, and four survivors argued equivalent, one of them
-  (10, a CORDIC register bit) new (section 7.3 of the Gostyn-BMC
-  Verification Plan); the bench is locked for this release, so no run was
-  added;
-- the speed grade's hold slack is +0.072 ns at ff in G14 and +0.026 ns in
-  G16, at an SRAM data pin, whose figure rests on the typical view.
+- the speed grade's mutant draw on the mended RTL leaves mutants 106 and
+  108 (the base's 104 and 106) as misses, and survivors 9 (a CORDIC
+  register bit), 12 and 93 argued equivalent (section 7.3 of the Gostyn-BMC
+  Verification Plan); the bench is locked, so no run was added;
+- the speed grade's hold slack is +0.026 ns at ff (G19), at an SRAM data
+  pin, whose figure rests on the typical view.
 
 ## Use
 
@@ -397,14 +371,15 @@ on the command line, and were last run at commit c3491dc:
     make bench-metal                 # its design check and bench
     make SPARES=1 metal              # its layout on the routed base with spares
 
-`make signoff RELEASE=1` from a clean checkout took 2 h 18 min on 15
-threads (release run R17). The base reached its GDS in 47 min, of which
-routing took 19 min and the routed repair 12 min, and its whole `signoff`
-run took 19 min; the ECO stage took 9 min and its `signoff` run 18 min.
-Beside them on 7 threads the speed grade reached its GDS in 55 min (routing
-18 min, routed repair 24 min in five rounds) and its `signoff` run took
-19 min; the derivative then reached its GDS in 39 min, and its `signoff`
-run took 15 min. `make views` took 9 min for the four levels.
+`make signoff THREADS=8 ONE_PIPE_THREADS=7 RELEASE=1` from a clean
+checkout took 4 h 0 min (release run of release 1.3). The base reached its
+GDS in 89 min, of which routing took 38 min and the routed repair with its
+hold passes 33 min, and its whole `signoff` run took 36 min. The ECO stage
+took 19 min and its `signoff` run 36 min. Beside them on 7 threads the
+speed grade reached its GDS in 85 min (routing 44 min, routed repair 22 min
+in three rounds) and its `signoff` run took 36 min. The derivative then
+reached its GDS in 74 min (routing 40 min), and its `signoff` run took
+26 min. DRC takes most of each `signoff` run. VIEWS_SENTENCE
 
 Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side,
 one for each level on 4 threads. The base's part runs the model check, the
