@@ -171,39 +171,40 @@ onto spare cells of S04's routed base, and M01 passed equivalence and the
 ## Targets and results
 
 The table below gives each target of the Gostyn-BMC Block Specification with
-the figure measured on each level. The base's figures are from run R22 and
-the speed grade's from run G19, both of release 1.3's release run at commit
-e2b8251. The ECO revision's figures are still those of run E07 and the
-derivative's those of run P04, from the release run of release 1.2. The
-speed grade's targets are the base's but for its core clock and its outline.
-The SRAM macros have a typical timing and power view only, so the figures
-that rest on it are estimates: the hold slack at an SRAM pin, the insertion
-delay of `clk_band`, whose largest arrival is at an SRAM clock pin, the
-static IR drop and the power.
+the figure measured on each level in release 1.3's release run,
+`make signoff THREADS=8 ONE_PIPE_THREADS=7 RELEASE=1` in a clean clone of
+commit e2b8251. In that run the base is run R22, its ECO revision run E12,
+the derivative run P12 and the speed grade run G19. The speed grade's
+targets are the base's but for its core clock and its outline. The SRAM
+macros have a typical timing and power view only, so the figures that rest
+on it are estimates. They are the hold slacks at an SRAM pin, the static IR
+drop, the power and the insertion delays, whose sinks include the SRAM clock
+pins. The largest `clk_band` arrival is at such a pin in every level but the
+derivative.
 
-| Target | Specification | `bmc` (R22) | `bmc_eco` (E07) | `bmc_one_pipe` (P04) | `bmc_90` (G19) |
+| Target | Specification | `bmc` (R22) | `bmc_eco` (E12) | `bmc_one_pipe` (P12) | `bmc_90` (G19) |
 |---|---|---|---|---|---|
-| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.699 ns worst setup slack in func at ss, +4.159 ns at tt, +4.887 ns at ff | +0.783 ns at ss, +3.328 ns at tt, +3.814 ns at ff | +0.319 ns at ss, +3.583 ns at tt, +4.617 ns at ff | core 11.111 ns: +0.124 ns at ss, +2.435 ns at tt, +3.295 ns at ff |
-| Hold | met at every corner | +0.062 ns at ff (a ring input register), +0.120 ns at tt and +0.291 ns at ss (an SRAM address pin, estimate), in every mode | +0.077 ns at ff, +0.124 ns at tt and +0.245 ns at ss, as the base | +0.099 ns at ff, +0.193 ns at tt, +0.425 ns at ss, in every mode | +0.026 ns at ff, +0.045 ns at tt and +0.143 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
-| Scan modes | 25 MHz shift and capture | +7.411 ns setup at ss; recovery and removal met | +7.440 ns setup at ss; recovery and removal met | +7.408 ns setup at ss; recovery and removal met | +7.472 ns setup at ss; recovery and removal met |
+| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.699 ns worst setup slack in func at ss, +4.159 ns at tt, +4.887 ns at ff | +0.699 ns at ss, +3.455 ns at tt, +3.887 ns at ff | +0.694 ns at ss, +4.025 ns at tt, +4.744 ns at ff | core 11.111 ns: +0.124 ns at ss, +2.435 ns at tt, +3.295 ns at ff |
+| Hold | met at every corner | +0.062 ns at ff (a ring input register), +0.120 ns at tt and +0.291 ns at ss (an SRAM address pin, estimate), in every mode | +0.062 ns at ff (a ring input register), +0.127 ns at tt (an SRAM address pin, estimate) and +0.295 ns at ss (an SRAM data pin, estimate), in every mode | +0.093 ns at ff (a pipe register), +0.189 ns at tt and +0.380 ns at ss (an SRAM data pin, estimate), in every mode | +0.026 ns at ff, +0.045 ns at tt and +0.143 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
+| Scan modes | 25 MHz shift and capture | +7.411 ns setup at ss; recovery and removal met | +7.411 ns setup at ss; recovery and removal met | +7.782 ns setup at ss; recovery and removal met | +7.472 ns setup at ss; recovery and removal met |
 | Port budgets | base and derivative: band 4.0 ns in, ring 6.0 ns in and out, coefficients 5.3 ns out; ECO: band 5.0 ns in, coefficients 7.3 ns out | met in func at every corner | met in func at every corner | met in func at every corner | the base's, met in func at every corner |
-| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.019 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 2.867 ns mean, 3.094 ns largest at ss; clk_band 2.363 and 2.701 ns; every corner and mode (own check) | clk_core 3.008 ns mean, 3.174 ns largest at ss; clk_band 2.455 and 2.624 ns; every corner and mode (own check) | clk_core 3.078 ns mean, 3.283 ns largest at ss; clk_band 2.399 and 2.676 ns; every corner and mode (own check) |
-| Port-register skew | reported | 0.313 ns | 0.217 ns | 0.256 ns | 0.211 ns |
-| Largest output slew | 0.75 ns at ss at 20 fF | 0.483 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | 0.238 ns (`ring_out_data[3]`), the same script on R15's ECO database, whose final DEF E07 equals | 0.117 ns (`coef_data[43]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[5]`), each output driven from a cell at its pin |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.019 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 3.020 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 2.808 ns mean, 3.213 ns largest at ss; clk_band 2.350 and 2.493 ns; every corner and mode (own check) | clk_core 3.078 ns mean, 3.283 ns largest at ss; clk_band 2.399 and 2.676 ns; every corner and mode (own check) |
+| Port-register skew | reported | 0.313 ns | 0.313 ns | 0.385 ns | 0.211 ns |
+| Largest output slew | 0.75 ns at ss at 20 fF | 0.483 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | not measured in the release run | 0.116 ns (`coef_data[13]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[5]`), each output driven from a cell at its pin |
 | Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | 3,911 cycles per set, the derivative's `workload` | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
-| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,677 and 2,453 diodes routed | 39,719 and 2,615 diodes routed | 26,396 after synthesis, 29,721 and 1,803 diodes routed | 35,990 after synthesis, 42,385 placed with diodes |
-| ECO size | at most 1,000 cells added or moved | | 247 by the sign-off count (390 added, 166 moved, 17 resized by the stage's own count) | |  |
+| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,677 and 2,453 diodes routed | 39,843 and 2,695 diodes routed | 26,340 after synthesis, 29,482 and 1,568 diodes routed | 35,990 after synthesis, 42,385 placed with diodes |
+| ECO size | at most 1,000 cells added or moved | | 248 by the sign-off count (408 added, 148 moved, 3 resized by the stage's own count) | |  |
 | Equivalence | ECO netlist equal to the base's | | proved | |  |
-| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.89% final with taps | the base's outline, 47.88% final with taps | 2,827.16 x 1,776.16 µm die (5.021 mm²), 44.99% starting, 47.78% final with taps | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.83% final with taps |
-| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | routed on met1 to met4, 2.08 m of wire, 0 router violations | routed on met1 to met4, 1.71 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations |
+| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.89% final with taps | the base's outline, 47.92% final with taps | 2,827.16 x 1,776.16 µm die (5.021 mm²), 44.99% starting, 47.73% final with taps | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.83% final with taps |
+| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations | routed on met1 to met4, 1.70 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations |
 | DRC, LVS, antennas | clean | pass | pass | pass | pass |
 | Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode |
-| Clock-pin slew | 150 ps at tt | 96 ps | 104 ps | 96 ps | 113 ps |
-| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | 0.36% (6.43 mV) | 0.35% (6.38 mV) | 0.39% (7.10 mV) |
-| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 124.9 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 98.3 mW, of which 72.2 mW is the SRAMs' typical view (estimate) | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 98.9%, the same bench | 99.4% of lines, 98.7% of branches | 99.6% of lines, 99.5% of branches |
-| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 93.3% and 85%, the same draw | 90.0% of 30 over all modules, 85% of 20 in control, its own draw | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
-| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | 8 chains: 118 band flops, and 3,217 core flops in 7 chains of 459 to 463, each shifted in simulation (own check) | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
+| Clock-pin slew | 150 ps at tt | 96 ps | 96 ps | 85 ps | 113 ps |
+| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | 0.36% (6.45 mV) | 0.35% (6.33 mV) | 0.39% (7.10 mV) |
+| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 97.5 mW, of which 72.2 mW is the SRAMs' typical view (estimate) | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 99.5%, the same bench | 99.4% of lines, 99.2% of branches | 99.6% of lines, 99.5% of branches |
+| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 96.7% and 85%, the same draw | 96.7% of 30 over all modules, 85% of 20 in control, its own draw | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | 8 chains: 118 band flops, and 3,215 core flops in 7 chains of 458 to 462, each shifted in simulation (own check) | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
 
 ## ECO revision
 
