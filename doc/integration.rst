@@ -22,28 +22,27 @@ core clock ``clk_core`` runs at 75 MHz and the band clock ``clk_band`` at
 Two revisions ship, and they differ only as the table below shows. The table
 also lists the one-pipe derivative, which has half their throughput on a
 smaller die (section 9), and the 90 MHz speed grade (section 10). Release
-1.2 (runs R17, E07, G14 and P04) signed off all four.
+1.3 (runs R22, E12, G19 and P12) signed off all four under the release
+bars, as release 1.2 (runs R17, E07, G14 and P04) had.
 
 .. table:: Revisions
 
    ================  ==================  ====================================  ================================  ==========================================
    Revision          Coefficient stream  Band input and coefficient budgets    Sign-off, releases 1.0 to 1.2     Sign-off, release 1.3
    ================  ==================  ====================================  ================================  ==========================================
-   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17  SIGNOFF PASS, run R20
-   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07  SIGNOFF PASS, run E10
-   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04    SIGNOFF PASS, run P11
-   ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14             run G17, equal to G16 (SIGNOFF PASS)
+   ``bmc``           north edge, met2    base                                  SIGNOFF PASS, runs R14, R16, R17  SIGNOFF PASS, runs R20 and R22
+   ``bmc_eco``       east edge, met3     longer (section 3)                    SIGNOFF PASS, runs E05, E06, E07  SIGNOFF PASS, runs E10 and E12
+   ``bmc_one_pipe``  north edge, met2    base                                  SIGNOFF PASS, runs P03 and P04    SIGNOFF PASS, runs P11 and P12
+   ``bmc_90``        north edge, met2    base, with an 11.111 ns core clock    SIGNOFF PASS, run G14             SIGNOFF PASS, runs G16 and G19
    ================  ==================  ====================================  ================================  ==========================================
 
-Release 1.3, which is still in progress, lays every level out again on RTL
-that mends two faults common to all levels. Its runs R20 of ``bmc`` and E10
-of ``bmc_eco`` ended in SIGNOFF PASS, although not under the release bars.
-The final DEF and netlist of run G17 of ``bmc_90`` equal those of run G16,
-whose sign-off passed. Run P07 of ``bmc_one_pipe`` failed its sign-off on
-the port-register skew of ``clk_band``, and run P11 then passed, also not
-under the release bars. This document gives the figures of runs R20, E10
-and G16, and section 9 those of run P11, unless a table or sentence names
-another run.
+Release 1.3 lays every level out again on RTL that mends two faults common
+to all levels. Its release run (R22, E12, G19 and P12) rebuilt the four
+levels from the RTL and ended in SIGNOFF PASS at each, and their final DEFs
+and netlists equal those of runs R20, E10, G16 and P11. This document gives
+the figures of runs R20, E10 and G16, and section 9 those of run P11,
+unless a table or sentence names another run, and each figure holds for
+the release run as well.
 
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,

@@ -157,7 +157,17 @@ The scan chains of the base and its revision hold 118, 603, 603, 601,
 five of 609, and those of the derivative 118, 462, 459, 459, 458, 459, 459
 and 459, each shifted in simulation. The largest output slew at ss was
 0.483 ns (``coef_data[46]``) in the base, 0.116 ns in the speed grade
-(``coef_data[5]``) and in the derivative (``coef_data[13]``).
+(``coef_data[5]``) and in the derivative (``coef_data[13]``). The ECO
+revision's own checks do not include it, and ``scripts/output_slew.tcl``,
+run by hand on E12's final database with its own check's parasitics at ss
+after the release run, read 0.236 ns at ``ring_out_data[1]``.
+
+``make views THREADS=8`` then built the hand-off views of the four levels
+in the same clone in 740 s, with exit status 0. Each corner's parasitics,
+timing and SDC came from an OpenROAD session of that corner alone, and each
+timing model from another. The base's rising clock-to-output at
+``coef_data[0]`` reads 4.623, 2.508 and 1.648 ns at ss, tt and ff at the
+tables' smallest slew and load.
 
 Not run in this release run: the spare cells and the metal-only revision,
 which the build leaves out without ``SPARES=1``, and CI, which was run on

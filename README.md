@@ -175,7 +175,7 @@ derivative.
 | Port budgets | base and derivative: band 4.0 ns in, ring 6.0 ns in and out, coefficients 5.3 ns out; ECO: band 5.0 ns in, coefficients 7.3 ns out | met in func at every corner | met in func at every corner | met in func at every corner | the base's, met in func at every corner |
 | Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.019 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 3.020 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 2.808 ns mean, 3.213 ns largest at ss; clk_band 2.350 and 2.493 ns; every corner and mode (own check) | clk_core 3.078 ns mean, 3.283 ns largest at ss; clk_band 2.399 and 2.676 ns; every corner and mode (own check) |
 | Port-register skew | reported | 0.313 ns | 0.313 ns | 0.385 ns | 0.211 ns |
-| Largest output slew | 0.75 ns at ss at 20 fF | 0.483 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | not measured in the release run | 0.116 ns (`coef_data[13]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[5]`), each output driven from a cell at its pin |
+| Largest output slew | 0.75 ns at ss at 20 fF | 0.483 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | 0.236 ns (`ring_out_data[1]`), the same script run by hand on E12's final database and its own check's parasitics after the release run | 0.116 ns (`coef_data[13]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[5]`), each output driven from a cell at its pin |
 | Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | 3,911 cycles per set, the derivative's `workload` | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
 | Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,677 and 2,453 diodes routed | 39,843 and 2,695 diodes routed | 26,340 after synthesis, 29,482 and 1,568 diodes routed | 35,990 after synthesis, 42,385 placed with diodes |
 | ECO size | at most 1,000 cells added or moved | | 248 by the sign-off count (408 added, 148 moved, 3 resized by the stage's own count) | |  |
@@ -384,7 +384,8 @@ took 19 min and its `signoff` run 36 min. Beside them on 7 threads the
 speed grade reached its GDS in 85 min (routing 44 min, routed repair 22 min
 in three rounds) and its `signoff` run took 36 min. The derivative then
 reached its GDS in 74 min (routing 40 min), and its `signoff` run took
-26 min. DRC takes most of each `signoff` run. VIEWS_SENTENCE
+26 min. DRC takes most of each `signoff` run. `make views THREADS=8` then took
+12 min for the four levels.
 
 Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side,
 one for each level on 4 threads. The base's part runs the model check, the
