@@ -490,8 +490,10 @@ edge only.
 
 Run P11 is the derivative's layout of release 1.3. It took the routed
 repair again on the routes of run P06, and its sign-off ended in SIGNOFF
-PASS with 29 checks passed and five not applicable, although not under the
-release bars. Every own check passed after it.
+PASS with 29 checks passed and five not applicable. Every own check passed
+after it. Run P12 of the release run rebuilt it from the RTL with a final
+DEF and netlist equal to P11's, and passed its sign-off under the release
+bars.
 
 9.2 Outline and pins
 --------------------
@@ -730,10 +732,10 @@ corner.
 =====================
 
 Release 1.2 signed off the speed grade ``bmc_90`` in run G14. Release 1.3
-laid it out again in run G16, whose sign-off passed, and run G17 then took
-its routed repair again with a final DEF and netlist equal to G16's. The
-figures of this section are those of run G16 (G17 equal) unless another run
-is named.
+laid it out again in run G16, whose sign-off passed, and run G19 of the
+release run rebuilt it from the RTL with a final DEF and netlist equal to
+G16's and passed its sign-off under the release bars. The figures of this
+section are those of run G16 (G19 equal) unless another run is named.
 
 10.1 When to choose it
 ----------------------

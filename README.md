@@ -40,7 +40,8 @@ bars and with the lock and the record compared, ended in SIGNOFF PASS:
     SIGNOFF PASS bmc_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bmc_one_pipe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every own check of the four levels passed in the same run. The final DEFs
+Every own check of the four levels passed in the same run, and `make
+views` then built the hand-off views of all four in that clone. The final DEFs
 and netlists equal those of runs R20, E10, G16 and P11, and of the figures
 of the four sign-off reports only the bench's simulation time differs
 (`runs/release-1.3.rst`). The derivative was built from its RTL in one run
