@@ -409,7 +409,9 @@ pending list, in 17 min 13 s (1,033 s). At commit 0c344b9 it passed in
 24 min 31 s on 3 threads a part, at low priority beside three layouts and
 their sign-off, and at commit 2f389bd, which holds the last change of the
 flow and the records of release 1.3, in 21 min 51 s (1,311 s) on an idle
-machine; the later commits change this README.
+machine. At commit ca881dd, after the release run of release 1.3, it
+passed in 19 min 28 s (1,168 s) on an idle machine; the later commits change
+the documents and this README.
 
 ## Tools
 
