@@ -31,6 +31,7 @@ BUILD   := build/$(LEVEL)
 LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+PYTHON_EXE   ?= python3
 
 export PIPES THREADS LEVEL SPARES
 
@@ -55,6 +56,7 @@ LEVEL_SOURCES := $(patsubst rtl/bmc.sv,$(LEVEL_TOP),$(SOURCES))
 
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+CELL_LEFS := $(BUILD)/lib/sky130_fd_sc_hd.lef $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
 
 # Content stamps
 # A stage's stamp holds the hash of its inputs, the stamp of the stage before
@@ -67,7 +69,7 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
           rm -f $$folder/$(1).new; echo $$folder/$(1))
 
 SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES)$(if $(filter bmc_90,$(LEVEL)), GRADE=$(GRADE)))
-FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/bmc.pins $(FUNC_SDC))
+FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/antenna_lef.awk flow/bmc.pins $(FUNC_SDC))
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl flow/spares.tcl,SPARES=$(SPARES))
 PLACE_STAMP        := $(call stamp,place,$(GLOBAL_PLACE_STAMP) flow/place.tcl flow/image.tcl,SPARES=$(SPARES))
@@ -121,10 +123,20 @@ $(BUILD)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 	mkdir -p $(dir $@)
 	sed '/^ *max_transition *: *0.04 *;/d' $< > $@
 
+# The flow and sign-off read copies of the cell and SRAM abstracts with the
+# antenna gate areas of flow/antenna_lef.awk
+$(BUILD)/lib/sky130_fd_sc_hd.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/antenna_lef.awk
+	mkdir -p $(dir $@)
+	awk -f flow/antenna_lef.awk $< > $@
+
+$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/antenna_lef.awk
+	mkdir -p $(dir $@)
+	awk -f flow/antenna_lef.awk $< > $@
+
 $(BUILD)/synth.v: $(SYNTH_STAMP) | $(LOGS)
 	$(call run_yosys,synth)
 
-$(BUILD)/floorplan.odb: $(FLOORPLAN_STAMP) $(BUILD)/synth.v $(SRAM_LIBS) | $(LOGS)
+$(BUILD)/floorplan.odb: $(FLOORPLAN_STAMP) $(BUILD)/synth.v $(SRAM_LIBS) $(CELL_LEFS) | $(LOGS)
 	$(call run_openroad,floorplan)
 
 $(BUILD)/pdn.odb: $(PDN_STAMP) $(BUILD)/floorplan.odb | $(LOGS)
@@ -732,9 +744,9 @@ report-output-slew: $(BUILD)/final.odb $(CHECKS)/parasitics/ss_100C_1v60.spef
 # name that its functional SDC carries and the name that its test-mode SDCs
 # carry
 define own_checks
-.PHONY: check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate-final$(1)
+.PHONY: check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate-final$(1) check-gds-antenna$(1)
 
-own-checks$(1): check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate fourstate-final$(1)
+own-checks$(1): check-scan$(1) check-insertion$(1) check-utilization$(1) check-clock-slew$(1) fourstate fourstate-final$(1) check-gds-antenna$(1)
 
 check-scan$(1): $(2)/final.v
 	python3 checks/scan_shift.py $$< --order $(2)/scan_chains.txt --out $(3)/scan
@@ -772,6 +784,15 @@ check-clock-slew$(1):
 	    1) echo "pass  clock slew  no SDC limits clock-path slew" ;; \
 	    *) echo "FAIL  clock slew  the SDCs could not be read"; exit 1 ;; \
 	esac
+
+# Antenna ratios on the final GDS, with the metal and gates inside the SRAMs,
+# which sign-off's antenna check knows only from their abstracts
+check-gds-antenna$(1): $(2)/final.gds $(2)/final.def $$(CELL_LEFS)
+	mkdir -p $(3)/antenna
+	$$(PYTHON_EXE) checks/gds_antenna.py --gds $(2)/final.gds --def $(2)/final.def --lef $$(CELL_LEFS) \
+	    --threads $$(THREADS) --report $(3)/antenna/gds_antenna.rpt > $(3)/antenna/gds_antenna.log 2>&1 \
+	    || { tail -n 20 $(3)/antenna/gds_antenna.log; exit 1; }
+	grep -E '^(pass|FAIL) ' $(3)/antenna/gds_antenna.log
 
 fourstate-final$(1): $(2)/final.v
 	mkdir -p $(3)/fourstate

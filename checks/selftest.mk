@@ -17,7 +17,7 @@ selftest-early: $(BUILD)/global_place.odb
 	$(MAKE) LEVEL=bmc_one_pipe build/bmc_one_pipe/global_place.odb
 	$(MAKE) LEVEL=bmc_90 build/bmc_90/global_place.odb
 	BUILD=$(BUILD) ONE_PIPE=build/bmc_one_pipe GRADE_90=build/bmc_90 bash checks/selftest.sh \
-	    clock-slew fourstate fourstate-one-pipe fourstate-90 floorplan reset-paths $(if $(filter 1,$(SPARES)),spares) floorplan-one-pipe floorplan-90
+	    clock-slew fourstate fourstate-one-pipe fourstate-90 floorplan reset-paths gds-antenna $(if $(filter 1,$(SPARES)),spares) floorplan-one-pipe floorplan-90
 
 # The ECO revision's own cases
 selftest-eco: $(BUILD)/final.odb $(ECO)/final.odb $(ECO)/bmc_eco.pins

@@ -6,7 +6,7 @@
 # Usage: checks/selftest.sh [case ...]
 #
 # The cases are scan, insertion, utilization, clock-slew, fourstate,
-# fourstate-one-pipe, fourstate-final, floorplan, reset-paths and, with SPARES=1, spares, all of them by default,
+# fourstate-one-pipe, fourstate-final, floorplan, reset-paths, gds-antenna and, with SPARES=1, spares, all of them by default,
 # and the ECO revision's macros and floorplan-eco, the one-pipe derivative's
 # floorplan-one-pipe, and the speed grade's fourstate-90 and floorplan-90.
 # BUILD names the build folder to copy from, ECO the ECO revision's,
@@ -33,7 +33,7 @@ work=$(realpath -m "${WORK:-build/selftest}")
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
-    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan reset-paths)
+    cases=(scan insertion utilization clock-slew fourstate fourstate-one-pipe fourstate-final floorplan reset-paths gds-antenna)
     # The spare clusters exist only in a base built with SPARES=1
     if [ "${SPARES:-0}" = 1 ]; then cases+=(spares); fi
 fi
@@ -250,6 +250,40 @@ bad_macros() {
     ln -s "$build/final.odb" "$1/build/bmc/final.odb"
 }
 
+bad_gds_antenna() {
+    python3 - "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds" "$1/build/bmc" <<'EOF'
+import sys
+
+import klayout.db as db
+
+kit, folder = sys.argv[1:]
+cells = db.Layout()
+cells.read(kit)
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("bmc")
+inverter = layout.create_cell("sky130_fd_sc_hd__inv_1")
+inverter.copy_tree(cells.cell("sky130_fd_sc_hd__inv_1"))
+top.insert(db.CellInstArray(inverter.cell_index(), db.Trans()))
+
+# Via stack on the input's label, then 1 mm of met3 with no driver
+label = next(shape.text for shape in inverter.shapes(layout.layer(67, 5)).each()
+             if shape.is_text() and shape.text.string == "A")
+x, y = label.x, label.y
+for (number, datatype), half in [((67, 44), 85), ((68, 20), 250), ((68, 44), 75), ((69, 20), 250),
+                                 ((69, 44), 100), ((70, 20), 250)]:
+    top.shapes(layout.layer(number, datatype)).insert(db.Box(x - half, y - half, x + half, y + half))
+top.shapes(layout.layer(70, 20)).insert(db.Box(x, y - 150, x + 1000000, y + 150))
+layout.write(f"{folder}/final.gds")
+
+open(f"{folder}/final.def", "w").write(
+    "VERSION 5.8 ;\nDESIGN bmc ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+    "COMPONENTS 1 ;\n    - u_probe sky130_fd_sc_hd__inv_1 + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n"
+    "NETS 1 ;\n    - probe_net ( u_probe A ) + USE SIGNAL ;\nEND NETS\nEND DESIGN\n")
+print(f"inv_1 input at ({x / 1000:.3f}, {y / 1000:.3f}) um with 1 mm of met3")
+EOF
+}
+
 bad_floorplan_eco() {
     ln -s "$build/final.odb" "$1/build/bmc_eco/final.odb"
     ln -s "$eco/bmc_eco.pins" "$1/build/bmc_eco/bmc_eco.pins"
@@ -310,6 +344,10 @@ expected[floorplan-one-pipe]='^FAIL arrangement '
 input[floorplan-90]="a speed-grade global placement with u_acc moved 40 um west"
 target[floorplan-90]="-o build/bmc_90/place.odb check-floorplan LEVEL=bmc_90"
 expected[floorplan-90]='^FAIL keep-outs '
+
+input[gds-antenna]="a GDS of one inv_1 whose input carries 1 mm of met3 and no driver"
+target[gds-antenna]="-o build/bmc/final.gds -o build/bmc/final.def check-gds-antenna"
+expected[gds-antenna]='^met3  ratio [0-9]+ against 400 .*u_probe/A \(net probe_net\)'
 
 input[macros]="an ECO database with u_acc moved 40 um west"
 target[macros]="-o build/bmc/final.odb -o build/bmc_eco/final.odb check-macros-eco"

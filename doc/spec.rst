@@ -652,6 +652,33 @@ floorplan check holds for this level. The power grid, pin order and clock
 scripts are the base's. The supplies are fed at the west and east ends of
 the derivative's own met5 straps.
 
+6.6 Antenna rules
+-----------------
+
+Every level is held to the antenna ratios of the technology LEF on li1 and
+met1 to met4: for each part of a net that a layer joins before the layers
+above it are made, that layer's side area over the gate area of the part,
+against the limit for the diffusion that the same part joins. A diode
+therefore protects only the layers from the one that joins it upwards, and
+adds diffusion but no gate. A ``diode_2`` (0.4347 µm²) raises a metal
+layer's limit by about 174.
+
+The flow and sign-off read run-time copies of the cell and SRAM abstracts
+(``flow/antenna_lef.awk``). The kit's ``diode_2`` abstract gives its pin a
+gate area equal to its diffusion, which the cell does not have, and the copy
+removes it. The SRAM abstracts state no antenna values, so each SRAM input
+pin of the copy has a gate area of 0.06 µm², that of a small gate, and a net
+into an SRAM is repaired like any other. The repair after global routing
+gives a net a jumper to the next layer up where it can, and diodes where it
+cannot. The routed repair and the ECO stage put beside each gate that is
+still over its limit as many diodes as its worst ratio needs, with a fifth
+more. The speed grade's routed repair and hold passes run
+``repair_antennas`` instead.
+
+Sign-off's antenna check knows the SRAMs only from these abstracts. The
+project's own check (``checks/gds_antenna.py``) measures the same ratios on
+the final GDS, with the metal, gates and drivers inside the SRAMs.
+
 7 Speed grade at 90 MHz
 =======================
 

@@ -273,21 +273,30 @@ proc reroute {nets} {
     global_route -end_incremental
 }
 
-# Gate pins that check_antennas reports as violating
+# Gate pins that check_antennas reports as violating, each with the number of
+# diodes that its worst ratio needs. Under the technology LEF's tables a
+# diode_2 (0.4347 um2) raises a metal's side-area limit by 174 and a cut's
+# area limit by 15.7; a fifth more is added, and at most 24 go on a pin.
 proc violating_gates {report} {
     set channel [open $report]
     set gates {}
     set pin ""
+    set ratio 0.0
     foreach line [split [read $channel] \n] {
         if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
-        if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} { lappend gates $pin }
+        if {[regexp {Partial area ratio:\s*([0-9.]+)} $line -> ratio]} continue
+        if {$pin eq "" || ![regexp {Required ratio:\s*([0-9.]+)\s+\((Side area|Gate area)\)\s+\(VIOLATED\)} $line -> limit kind]} continue
+        set step [expr {$kind eq "Side area" ? 174.0 : 15.7}]
+        set count [expr {min(24, int(ceil(1.2 * ($ratio - $limit) / $step)))}]
+        set count [expr {max(1, $count)}]
+        if {![dict exists $gates $pin] || [dict get $gates $pin] < $count} { dict set gates $pin $count }
     }
     close $channel
     return $gates
 }
 
-# One pass: a diode beside each gate that the report lists, legalized alone,
-# and the nets routed again
+# One pass: the diodes that each gate in the report needs, beside it and
+# legalized alone, and the nets routed again
 proc own_diodes {label pass report} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -295,17 +304,19 @@ proc own_diodes {label pass report} {
     set diodes {}
     set nets {}
     set index 0
-    foreach name [violating_gates $report] {
+    dict for {name count} [violating_gates $report] {
         set split [string last / $name]
         set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
         if {$inst eq "NULL"} { error "$label: no instance for the antenna pin $name" }
         if {[[$inst getMaster] isBlock]} continue
         set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-        while {[$block findInst ${label}_diode_${pass}_$index] ne "NULL"} { incr index }
-        set diode [odb::dbInst_create $block $diode_master ${label}_diode_${pass}_$index]
-        [$diode findITerm DIODE] connect [$iterm getNet]
-        clamp_to_core $diode {*}[$inst getLocation]
-        lappend diodes $diode
+        for {set added 0} {$added < $count} {incr added} {
+            while {[$block findInst ${label}_diode_${pass}_$index] ne "NULL"} { incr index }
+            set diode [odb::dbInst_create $block $diode_master ${label}_diode_${pass}_$index]
+            [$diode findITerm DIODE] connect [$iterm getNet]
+            clamp_to_core $diode {*}[$inst getLocation]
+            lappend diodes $diode
+        }
         lappend nets [$iterm getNet]
     }
     puts "$label: pass $pass: diodes added: [llength $diodes]"

@@ -2,11 +2,14 @@
 # floorplan.tcl    Outline, macros, keep-outs, rows, taps and pins of bmc
 # ==============================================================================
 
+source flow/level.tcl
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+# Copies with the antenna gate areas of flow/antenna_lef.awk (Makefile)
+read_lef $build/lib/sky130_fd_sc_hd.lef
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+    read_lef $build/lib/$sram.lef
 }
 source flow/setup.tcl
 

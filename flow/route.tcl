@@ -21,22 +21,6 @@ if {$level ne "bmc_90"} {
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# SRAM antenna gate area
-# ------------------------------------------------------------------------------
-
-# The SRAM abstracts state no gate area, so long nets into them would pass the
-# antenna check unprotected. Each input pin is given the 0.06 um2 of a small
-# gate, which makes repair protect the nets that reach it.
-foreach sram $srams {
-    foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-        if {[$mterm getDefaultAntennaModel] eq "NULL"} {
-            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
-        }
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 

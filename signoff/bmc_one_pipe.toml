@@ -28,13 +28,16 @@ gds   = "build/bmc_one_pipe/final.gds"
 # ------------------------------------------------------------------------------
 
 # The kit's models print every access, so the bench uses quiet models with the
-# same pins and timing.
+# same pins and timing. The abstracts are the flow's copies, whose inputs
+# carry antenna gate area (flow/antenna_lef.awk).
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/bmc_one_pipe/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/models/sram_1rw1r_model.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/bmc_one_pipe/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/models/sram_1rw1r_model.v"]
 
 # ------------------------------------------------------------------------------
