@@ -12,23 +12,23 @@ import klayout.db as db
 # Rules
 # ------------------------------------------------------------------------------
 
-# Layers of sky130A (number, datatype) and the technology LEF's thickness and
-# side-area ratio against diffusion area (ANTENNADIFFSIDEAREARATIO PWL)
-DIFF, TAP, POLY, LICON = (65, 20), (65, 44), (66, 20), (66, 44)
-CONDUCTORS = [
-    ("li1",  (67, 20), (67, 16), 0.1),
-    ("mcon", (67, 44), None,     None),
-    ("met1", (68, 20), (68, 16), 0.35),
-    ("via",  (68, 44), None,     None),
-    ("met2", (69, 20), (69, 16), 0.35),
-    ("via2", (69, 44), None,     None),
-    ("met3", (70, 20), (70, 16), 0.8),
-    ("via3", (70, 44), None,     None),
-    ("met4", (71, 20), (71, 16), 0.8),
-]
+# Layers of sky130A as (number, datatype): drawing, pin and label of each
+# conductor, and the technology LEF's thickness and side-area ratio against
+# diffusion area (ANTENNADIFFSIDEAREARATIO PWL)
+DIFF, POLY, LICON = (65, 20), (66, 20), (66, 44)
 LI_RATIO    = [(0, 75), (0.0125, 75), (0.0225, 85.125), (22.5, 10200)]
 METAL_RATIO = [(0, 400), (0.0125, 400), (0.0225, 2609), (22.5, 11600)]
-LABELS = [(67, 5), (68, 5), (69, 5), (70, 5), (71, 5)]
+CONDUCTORS = [
+    ("li1",  (67, 20), (67, 16), (67, 5), 0.1,  LI_RATIO),
+    ("mcon", (67, 44), None,     None,    None, None),
+    ("met1", (68, 20), (68, 16), (68, 5), 0.35, METAL_RATIO),
+    ("via",  (68, 44), None,     None,    None, None),
+    ("met2", (69, 20), (69, 16), (69, 5), 0.35, METAL_RATIO),
+    ("via2", (69, 44), None,     None,    None, None),
+    ("met3", (70, 20), (70, 16), (70, 5), 0.8,  METAL_RATIO),
+    ("via3", (70, 44), None,     None,    None, None),
+    ("met4", (71, 20), (71, 16), (71, 5), 0.8,  METAL_RATIO),
+]
 
 
 def pwl(table, x):
@@ -103,12 +103,14 @@ def main():
     print(f"gds antenna: {args.gds}, top cell {top.name}", flush=True)
 
     def layer(number):
-        return layout.find_layer(*number) if layout.find_layer(*number) is not None else layout.layer(*number)
+        found = layout.find_layer(*number)
+        return found if found is not None else layout.layer(*number)
 
     violations = []
     checked = 0
+    empty = []
     wanted = args.layers.split(",")
-    for stage, (name, drawing, pin, thickness) in enumerate(CONDUCTORS):
+    for stage, (name, _, _, _, thickness, table) in enumerate(CONDUCTORS):
         if thickness is None or name not in wanted:
             continue
         l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
@@ -130,23 +132,20 @@ def main():
 
         # Conductors up to this one, pins merged with the drawing
         below = licon
-        conductor = None
-        for index, (other, other_drawing, other_pin, _) in enumerate(CONDUCTORS[:stage + 1]):
-            shapes = l2n.make_layer(layer(other_drawing), other)
-            if other_pin is not None:
-                shapes = shapes + l2n.make_layer(layer(other_pin), other + "_pin")
+        for other, drawing, pin, label, _, _ in CONDUCTORS[:stage + 1]:
+            shapes = l2n.make_layer(layer(drawing), other)
+            if pin is not None:
+                shapes = shapes + l2n.make_layer(layer(pin), other + "_pin")
                 l2n.register(shapes, other + "_all")
             l2n.connect(shapes)
             l2n.connect(below, shapes)
-            below = shapes
-            conductor = shapes
-            label = LABELS[[c[0] for c in CONDUCTORS if c[3] is not None].index(other)] if other_pin is not None else None
             if label is not None:
                 texts = l2n.make_text_layer(layer(label), other + "_label")
                 l2n.connect(shapes, texts)
+            below = shapes
+        conductor = below
 
         l2n.extract_netlist()
-        table = LI_RATIO if name == "li1" else METAL_RATIO
         expression = (
             "var g = area; var s = perimeter(metal) * thickness; var d = area(sd);"
             "put('gate', g); put('side', s); put('diff', d); put('cluster', net.cluster_id); put('circuit', net.qname);"
@@ -156,9 +155,9 @@ def main():
         netlist = l2n.netlist()
         seen = set()
         for polygon in result.each():
-            properties = polygon.properties() if hasattr(polygon, "properties") else {}
-            cluster = properties.get("cluster")
-            circuit = properties.get("circuit")
+            properties = polygon.properties()
+            cluster = properties["cluster"]
+            circuit = properties["circuit"]
             if (circuit, cluster) in seen:
                 continue
             seen.add((circuit, cluster))
@@ -183,8 +182,10 @@ def main():
                     instance = places.get(key, f"{master}@({box.left:.2f},{box.bottom:.2f})")
                     if pin_name in inputs.get(master, ()):
                         loads.append((instance, pin_name))
-            violations.append((name, ratio, limit, g, s, d, loads, polygon.bbox().center() if hasattr(polygon, "bbox") else None))
+            violations.append((name, ratio, limit, g, s, d, loads, polygon.bbox().center()))
         print(f"gds antenna: {name}: {len(seen)} partial nets with a gate", flush=True)
+        if not seen:
+            empty.append(name)
 
     violations.sort(key=lambda item: -item[1] / item[2])
     with open(args.report, "w") as report:
@@ -197,8 +198,8 @@ def main():
     if violations:
         print(f"FAIL  gds antenna  {len(violations)} partial nets over the ratio, see {args.report}")
         return 1
-    if checked == 0:
-        print("FAIL  gds antenna  no partial net with a gate was read")
+    if empty:
+        print(f"FAIL  gds antenna  no partial net with a gate was read on {', '.join(empty)}")
         return 1
     print(f"pass  gds antenna  {checked} partial nets within the ratio")
     return 0
