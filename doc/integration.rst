@@ -44,6 +44,26 @@ the figures of runs R20, E10 and G16, and section 9 those of run P11,
 unless a table or sentence names another run, and each figure holds for
 the release run as well.
 
+Commit eefaa34 lays every level out again so that the antenna ratios hold in
+the GDS, with the SRAMs' contents counted (Gostyn-BMC Block Specification,
+section 6.6). In its runs R23, E13, G20 and P13 each level has the
+outline, macro places and pin positions of release 1.3, which the floorplan
+stage takes from the same files, and more antenna diodes, so that cells,
+routes and timing differ a little. The other figures of this document were
+not measured again on these layouts. The table gives the main figures of
+the four runs.
+
+.. table:: Layouts of commit eefaa34
+
+   ================  ===  ====================  ============================  ===================  =================
+   Revision          Run  Cells and diodes      Setup at ss, hold at ff (ns)  Port-register skew   Sign-off
+   ================  ===  ====================  ============================  ===================  =================
+   ``bmc``           R23  39,685 and 3,232      +0.675, +0.061                0.311 ns             SIGNOFF PASS
+   ``bmc_eco``       E13  @E_INT_CELLS@         @E_INT_SLACK@                 @E_INT_SKEW@         @E_INT_SO@
+   ``bmc_one_pipe``  P13  @P_INT_CELLS@         @P_INT_SLACK@                 @P_INT_SKEW@         @P_INT_SO@
+   ``bmc_90``        G20  40,066 and 3,317      +0.133, +0.081                0.216 ns             SIGNOFF PASS
+   ================  ===  ====================  ============================  ===================  =================
+
 The ECO revision is made by a script from the routed database of the base.
 It moves the 50 pins of the coefficient stream (``coef_data[47:0]``,
 ``coef_valid`` and ``coef_epoch``) to the east edge and routes their nets

@@ -791,18 +791,15 @@ flow files into a folder of its own under ``build/selftest``, puts the bad
 input into that copy's build folder and runs the check's own make target
 there. A case passes only when the check stops with an error and prints the
 line that names the fault, so a crash or a failure of another item does not
-count. ``own-checks`` includes the self-test, which holds nine cases (ten
+count. ``own-checks`` includes the self-test, which holds ten cases (eleven
 with ``SPARES=1``), and ``ci`` includes ``selftest-early``, which holds the
-eight cases that need no routed database (nine with ``SPARES=1``).
+nine cases that need no routed database (ten with ``SPARES=1``).
 
 The table below gives each case with the line that its check printed. The
-cases that need a routed database were last run on the outputs of the last
-routed build, and the whole self-test has not been run since the
-synchronized band reset, for which no routed build exists yet. In run
-``selftest-early-interlock`` (``make selftest-early THREADS=3`` at commit
-610f896, with ``SPARES=0``) the eight early cases passed in 43 s together,
-with OpenROAD on three threads, after 21 min of synthesis and global
-placement of the three levels, and printed the lines below.
+nine early cases printed these lines in CI on a clean clone of commit
+eefaa34 with an empty HOME, where they passed in 78 s together. The cases
+that need a routed database printed theirs in the base's own checks of run
+R23.
 
 .. list-table:: Self-test cases
    :header-rows: 1
@@ -819,11 +816,11 @@ placement of the three levels, and printed the lines below.
    * - ``check-insertion``, func at ss_100C_1v60
      - The slow-corner parasitics with the resistance of every ``clk_band``
        net scaled by 20.
-     - ``FAIL  func    ss_100C_1v60  clk_band  max 6.781 ns at
-       u_snap3.g_2kbyte.u_macro/clk0, mean 2.464 ns over 122 sinks, cap 3.0 ns``
+     - ``FAIL  func    ss_100C_1v60  clk_band  max 3.262 ns at
+       u_snap0.g_2kbyte.u_macro/clk0, mean 2.456 ns over 122 sinks, cap 3.0 ns``
    * - ``check-utilization``
      - The floorplan database with its core 1/30 narrower.
-     - ``FAIL  start    46.58% = (296,808 um2 of cells + 2,376,255 um2 of
+     - ``FAIL  start    46.57% = (296,389 um2 of cells + 2,376,255 um2 of
        macros) / 5,739,065 um2 of core, target 45 +- 0.1``
    * - ``check-clock-slew``
      - The functional SDC with ``set_max_transition 0.5 -clock_path
@@ -840,6 +837,12 @@ placement of the three levels, and printed the lines below.
    * - ``check-floorplan``
      - The global placement with ``u_acc`` moved 40 µm west.
      - ``FAIL keep-outs              158 rows within 5 um of a macro``
+   * - ``check-gds-antenna``
+     - A GDS of one ``inv_1`` whose input carries 1 mm of met3 and no
+       driver, with a DEF that names the cell ``u_probe`` and its net
+       ``probe_net``.
+     - ``met3  ratio 6469 against 400  gate 0.2475 um2  side 1601.2 um2
+       diffusion 0.000 um2  u_probe/A (net probe_net)``
    * - ``fourstate``, ``LEVEL=bmc_one_pipe``
      - The RTL with the reset value of ``u_store.init_done`` removed, elaborated
        for the one-pipe derivative.
@@ -868,9 +871,9 @@ mapping. Each ``if`` is then a multiplexer that passes an unknown select on
 as unknown, which is no more optimistic than the ``if``. That run passed in
 run P01's tree and failed on the bad input above in 27 s.
 
-The insertion case slows the band clock, because on the last routed build the
-core clock was already over its cap in that mode and corner, at 3.700 ns
-against 3.5 ns. A check that cannot read its input is not among the cases.
+The insertion case slows the band clock: in run R23 it took the largest
+``clk_band`` arrival at ss from 2.675 ns to 3.262 ns, over the cap of
+3.0 ns. A check that cannot read its input is not among the cases.
 The clock-slew check fails when it cannot read the SDC files, since grep's
 status for a missing file is told apart from no match.
 

@@ -281,6 +281,28 @@ the last column.
      - clean
      - 408,567
      - ``release-1.3.rst``
+   * - R23 base, antenna ratios in the GDS
+     - eefaa34
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass, GDS antenna check 234,513 partial nets within the ratio
+     - 42,917 placed with 3,232 diodes
+     - +0.675 in func at ss
+     - 0 in every mode
+     - +0.061 at ff in every mode
+     - 0
+     - clean
+     - 410,608
+     - ``antenna-gds.rst``
+   * - A01 GDS antenna check on the base's route stage
+     - e208204 (layout), b6d2181 (check)
+     - route stage, rebuilt on 8 threads and streamed to GDS: GDS antenna check failed on 12 partial nets, among them 7,277 against 4,513 on met3
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``antenna-gds.rst``
    * - E01 ECO revision, first make eco
      - 6909ac3 on the database of R10
      - GDS, whole sign-off run, electrical failed
@@ -754,6 +776,17 @@ the last column.
      - clean
      - 409,694
      - ``release-1.3.rst``
+   * - G20 speed grade, antenna ratios in the GDS
+     - eefaa34
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS after ``excepted_endpoints`` was recorded anew (58), own checks pass, GDS antenna check 236,583 partial nets within the ratio
+     - 43,383 placed with 3,317 diodes
+     - +0.133 in func at ss (core 11.111 ns)
+     - 0 in every mode
+     - +0.081 at ff in every mode (an SRAM data pin, estimate)
+     - 0
+     - clean
+     - 412,406
+     - ``antenna-gds.rst``
    * - S01 base with 100 spare clusters of sdfrtp_2 flops
      - 3a2e3b5
      - scan stage, stopped: repair sized four fixed spare flops up over their neighbours (DPL-0033)

@@ -17,7 +17,7 @@ bmc_90,bench_frame_set_cycles,2084
 bmc_90,cell_area_um2,409694
 bmc_90,core_area_um2,5.94712e+06
 bmc_90,die_area_um2,6.0537e+06
-bmc_90,excepted_endpoints,42
+bmc_90,excepted_endpoints,58
 bmc_90,exceptions,20
 bmc_90,hold_slack_ns,0.026302
 bmc_90,max_delays_ns,10

@@ -6,7 +6,7 @@ them with a windowed 256-point FFT, correlates the 96 bin pairs in which
 neighbouring bands overlap, and at each epoch end steps one complex
 coefficient per pair by NLMS, fits a delay per overlap region, and streams the
 results to the band combiner. It is one flat sky130hd block, `bmc`, with ten
-SRAM macros and about 39,600 standard cells, clocked at 75 MHz (core) and
+SRAM macros and about 39,700 standard cells, clocked at 75 MHz (core) and
 100 MHz (band). Four levels ship from the same RTL: the base `bmc`
 with two butterfly pipes, its port-retargeting ECO `bmc_eco`, the
 one-pipe derivative `bmc_one_pipe`, which has eight macros and half the
@@ -14,16 +14,46 @@ throughput on 83% of the die area, and the speed grade `bmc_90`, the base
 with its core clock at 90 MHz (section "Speed grade at 90 MHz"). Release
 1.3 mends two faults of the RTL that the four levels share, and every level
 is laid out again and signed off under the release bars (section
-"Release 1.3").
+"Release 1.3"). Commit eefaa34 mends the antenna ratios of the GDS, which
+release 1.3 broke on met2 to met4 where sign-off did not look, and every
+level is laid out again (section "Antenna ratios in the GDS").
 
-![Routed block](runs/route-r20.png)
+![Routed block](runs/route-r23.png)
 
-The picture is the routed base revision on the mended RTL, run R20, whose
-final DEF the release run R22 rebuilt byte for byte: the
+The picture is the routed base revision of run R23 at commit eefaa34: the
 four snapshot buffers on the west edge, the two pipes' work banks north and
 south of the central logic, the accumulator in the south-east and the
 coefficient table in the north-east corner. The vertical band between the north and south work banks
 is the channel that carries most nets between the centre and the north edge.
+
+## Antenna ratios in the GDS
+
+The final GDS of every level of release 1.3 broke the technology LEF's
+antenna ratios on met2 to met4, while the flow's `check_antennas` and
+sign-off's antenna check passed. The base's worst net, into
+`u_lane.addend[30]/D`, read 7,289 on met3 against 4,513. The kit's cell
+abstract gives the pin of `diode_2` a gate area equal to its diffusion, so
+OpenROAD and sign-off counted every diode as gate too, and the more diodes
+a net had, the lower its ratio read: 234 on that net, with eleven diodes.
+The SRAM abstracts state no antenna values, so nets into the SRAMs were not
+judged at all (`runs/antenna-gds.rst`, section 2 of the Gostyn-BMC Block
+Specification's section 6.6).
+
+- The flow and sign-off read run-time copies of the cell and SRAM abstracts
+  (`flow/antenna_lef.awk`): the diode's pin has no gate area, and every
+  input pin without one, each SRAM input among them, has 0.06 µm².
+- The routed repair and the ECO stage put beside each gate still over its
+  limit as many diodes as its ratio needs, with a fifth more.
+- The own check `make check-gds-antenna` measures the ratios on the final
+  GDS, with the SRAMs' own metal and gates, layer by layer (li1 to met4).
+  On the base's route stage of commit e208204 (run A01) it failed on 12
+  partial nets, and its self-test case fails on one inverter with 1 mm of
+  met3 on its input.
+
+Runs R23, E13, G20 and P13 are one `make signoff THREADS=8
+ONE_PIPE_THREADS=7 RELEASE=1` at commit eefaa34 from an empty build folder,
+the derivative's stages to the tree built beforehand by the same commit.
+ANTENNA_RESULTS_TBD
 
 ## Release 1.3
 
@@ -157,40 +187,40 @@ onto spare cells of S04's routed base, and M01 passed equivalence and the
 ## Targets and results
 
 The table below gives each target of the Gostyn-BMC Block Specification with
-the figure measured on each level in release 1.3's release run,
-`make signoff THREADS=8 ONE_PIPE_THREADS=7 RELEASE=1` in a clean clone of
-commit e2b8251. In that run the base is run R22, its ECO revision run E12,
-the derivative run P12 and the speed grade run G19. The speed grade's
-targets are the base's but for its core clock and its outline. The SRAM
-macros have a typical timing and power view only, so the figures that rest
-on it are estimates. They are the hold slacks at an SRAM pin, the static IR
-drop, the power and the insertion delays, whose sinks include the SRAM clock
-pins. The largest `clk_band` arrival is at such a pin in every level but the
-derivative.
+the figure measured on each level in the run of commit eefaa34,
+`make signoff THREADS=8 ONE_PIPE_THREADS=7 RELEASE=1` from an empty build
+folder (section "Antenna ratios in the GDS"). In that run the base is run
+R23, its ECO revision run E13, the derivative run P13 and the speed grade
+run G20. The speed grade's targets are the base's but for its core clock
+and its outline. The SRAM macros have a typical timing and power view only,
+so the figures that rest on it are estimates. They are the hold slacks at an
+SRAM pin, the static IR drop, the power and the insertion delays, whose
+sinks include the SRAM clock pins. The largest `clk_band` arrival is at such
+a pin in every level but the derivative.
 
-| Target | Specification | `bmc` (R22) | `bmc_eco` (E12) | `bmc_one_pipe` (P12) | `bmc_90` (G19) |
+| Target | Specification | `bmc` (R23) | `bmc_eco` (E13) | `bmc_one_pipe` (P13) | `bmc_90` (G20) |
 |---|---|---|---|---|---|
-| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.699 ns worst setup slack in func at ss, +4.159 ns at tt, +4.887 ns at ff | +0.699 ns at ss, +3.455 ns at tt, +3.887 ns at ff | +0.694 ns at ss, +4.025 ns at tt, +4.744 ns at ff | core 11.111 ns: +0.124 ns at ss, +2.435 ns at tt, +3.295 ns at ff |
-| Hold | met at every corner | +0.062 ns at ff (a ring input register), +0.120 ns at tt and +0.291 ns at ss (an SRAM address pin, estimate), in every mode | +0.062 ns at ff (a ring input register), +0.127 ns at tt (an SRAM address pin, estimate) and +0.295 ns at ss (an SRAM data pin, estimate), in every mode | +0.093 ns at ff (a pipe register), +0.189 ns at tt and +0.380 ns at ss (an SRAM data pin, estimate), in every mode | +0.026 ns at ff, +0.045 ns at tt and +0.143 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
-| Scan modes | 25 MHz shift and capture | +7.411 ns setup at ss; recovery and removal met | +7.411 ns setup at ss; recovery and removal met | +7.782 ns setup at ss; recovery and removal met | +7.472 ns setup at ss; recovery and removal met |
+| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.675 ns worst setup slack in func at ss, +4.160 ns at tt, +4.889 ns at ff | @E_SETUP@ | @P_SETUP@ | core 11.111 ns: +0.133 ns at ss, +2.434 ns at tt, +3.295 ns at ff |
+| Hold | met at every corner | +0.061 ns at ff (a ring input register) and +0.140 ns at tt (an SRAM address pin, estimate), in every mode; at ss +0.300 ns in func (an SRAM data pin, estimate) and +0.267 ns in the test modes (a reset synchronizer's removal check) | @E_HOLD@ | @P_HOLD@ | +0.081 ns at ff, +0.148 ns at tt and +0.285 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
+| Scan modes | 25 MHz shift and capture | +7.410 ns setup at ss; recovery and removal met | @E_SCAN@ | @P_SCAN@ | +7.475 ns setup at ss; recovery and removal met |
 | Port budgets | base and derivative: band 4.0 ns in, ring 6.0 ns in and out, coefficients 5.3 ns out; ECO: band 5.0 ns in, coefficients 7.3 ns out | met in func at every corner | met in func at every corner | met in func at every corner | the base's, met in func at every corner |
-| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.019 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 3.020 ns mean, 3.348 ns largest at ss; clk_band 2.373 and 2.675 ns; every corner and mode (own check) | clk_core 2.808 ns mean, 3.213 ns largest at ss; clk_band 2.350 and 2.493 ns; every corner and mode (own check) | clk_core 3.078 ns mean, 3.283 ns largest at ss; clk_band 2.399 and 2.676 ns; every corner and mode (own check) |
-| Port-register skew | reported | 0.313 ns | 0.313 ns | 0.385 ns | 0.211 ns |
-| Largest output slew | 0.75 ns at ss at 20 fF | 0.483 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | 0.236 ns (`ring_out_data[1]`), the same script run by hand on E12's final database and its own check's parasitics after the release run | 0.116 ns (`coef_data[13]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[5]`), each output driven from a cell at its pin |
-| Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | 3,911 cycles per set, the derivative's `workload` | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
-| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,677 and 2,453 diodes routed | 39,843 and 2,695 diodes routed | 26,340 after synthesis, 29,482 and 1,568 diodes routed | 35,990 after synthesis, 42,385 placed with diodes |
-| ECO size | at most 1,000 cells added or moved | | 248 by the sign-off count (408 added, 148 moved, 3 resized by the stage's own count) | |  |
-| Equivalence | ECO netlist equal to the base's | | proved | |  |
-| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.89% final with taps | the base's outline, 47.92% final with taps | 2,827.16 x 1,776.16 µm die (5.021 mm²), 44.99% starting, 47.73% final with taps | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.83% final with taps |
-| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations | routed on met1 to met4, 1.70 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations |
-| DRC, LVS, antennas | clean | pass | pass | pass | pass |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.022 ns mean, 3.348 ns largest at ss; clk_band 2.370 and 2.675 ns; every corner and mode (own check) | @E_INS@ | @P_INS@ | clk_core 3.078 ns mean, 3.268 ns largest at ss; clk_band 2.401 and 2.676 ns; every corner and mode (own check) |
+| Port-register skew | reported | 0.311 ns | @E_SKEW@ | @P_SKEW@ | 0.216 ns |
+| Largest output slew | 0.75 ns at ss at 20 fF | 0.496 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | @E_SLEW@ | @P_SLEW@ | 0.116 ns (`coef_data[41]`), each output driven from a cell at its pin |
+| Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | @P_CYC@ | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
+| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,685 and 3,232 diodes routed | @E_CELLS@ | @P_CELLS@ | 35,990 after synthesis, 40,066 and 3,317 diodes routed |
+| ECO size | at most 1,000 cells added or moved | | @E_SIZE@ | |  |
+| Equivalence | ECO netlist equal to the base's | | @E_EQ@ | |  |
+| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.92% final with taps | @E_UTIL@ | @P_UTIL@ | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.87% final with taps |
+| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | @E_WIRE@ | @P_WIRE@ | routed on met1 to met4, 2.10 m of wire, 0 router violations |
+| DRC, LVS, antennas | clean | pass; the own GDS antenna check passes (234,513 partial nets) | @E_ANT@ | @P_ANT@ | pass; the own GDS antenna check passes (236,583 partial nets) |
 | Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode |
-| Clock-pin slew | 150 ps at tt | 96 ps | 96 ps | 85 ps | 113 ps |
-| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | 0.36% (6.45 mV) | 0.35% (6.33 mV) | 0.39% (7.10 mV) |
-| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 97.5 mW, of which 72.2 mW is the SRAMs' typical view (estimate) | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 99.5%, the same bench | 99.4% of lines, 99.2% of branches | 99.6% of lines, 99.5% of branches |
-| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 96.7% and 85%, the same draw | 96.7% of 30 over all modules, 85% of 20 in control, its own draw | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
-| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | 8 chains: 118 band flops, and 3,215 core flops in 7 chains of 458 to 462, each shifted in simulation (own check) | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
+| Clock-pin slew | 150 ps at tt | 102 ps | @E_CSLEW@ | @P_CSLEW@ | 113 ps |
+| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | @E_IR@ | @P_IR@ | 0.39% (7.11 mV) |
+| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | @E_PWR@ | @P_PWR@ | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 99.5%, the same bench | @P_COV@ | 99.6% of lines, 99.5% of branches |
+| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 96.7% and 85%, the same draw | @P_MUT@ | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | @P_CHAINS@ | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
 
 ## ECO revision
 
@@ -265,12 +295,12 @@ It is signed off in release 1.2 (run G14).
 
 ## Closed and open
 
-The figures of the section "Targets and results" are from the release run
-of release 1.3 (runs R22, E12, G19 and P12) at commit e2b8251, on the RTL
-frozen at commit 3abac57 (section 6.3 of the Gostyn-BMC Block
-Specification) with the parameter `GRADE` added for the speed grade and the
-two mends of commits e5733f2 and a3ff8a1. The later commits change the
-documents, the records and this README.
+The figures of the section "Targets and results" are from runs R23, E13,
+G20 and P13 at commit eefaa34, on the RTL frozen at commit 3abac57 (section
+6.3 of the Gostyn-BMC Block Specification) with the parameter `GRADE` added
+for the speed grade and the two mends of commits e5733f2 and a3ff8a1. The
+later commits change the documents, the records, `runs/signoff.csv` and
+this README.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run, the derivative's findings
@@ -286,11 +316,18 @@ speed grade, held by the floorplan check in CI; the clock trees under their
 insertion caps; the sign-off of the four levels of release 1.3 from one
 clean-checkout `make signoff` under the release bars, with an empty pending
 list and every own check passing (R22, E12, G19, P12), as release 1.2's
-was (R17, E07, G14, P04); a self-test that shows each own check failing on
+was (R17, E07, G14, P04); @CLOSED_ANT@; a self-test that shows each own check failing on
 a bad input; the integration notes, with the derivative's figures of run
 P11, whose layout P12 repeats.
 
 Open:
+@OPEN_ANT@- the routed repair's splits of long legs and of clock pins count the
+  antenna diodes of a net among its loads: in R23's first round
+  `clk_core_branch_51_clock_pad_0` was moved to the middle of 22 diode pins
+  and one clock gate input;
+- the scripts of the metal-only revision (`flow/metal_antenna.tcl`,
+  `flow/metal_finish.tcl`), outside the build, still read the kit's
+  abstracts, in which the diode's pin has gate area, and not the copies;
 - the route stage and the test-mode hold of the tree stage read the SDC
   before any parasitics, so their port budgets count from a register picked
   without wires; the routed repair and its hold passes, which read the
@@ -386,7 +423,11 @@ speed grade reached its GDS in 85 min (routing 44 min, routed repair 22 min
 in three rounds) and its `signoff` run took 36 min. The derivative then
 reached its GDS in 74 min (routing 40 min), and its `signoff` run took
 26 min. DRC takes most of each `signoff` run. `make views THREADS=8` then took
-12 min for the four levels.
+12 min for the four levels. At commit eefaa34, with the antenna repair, the
+same target took longer (runs R23 to P13): the base reached its GDS in
+2 h 41 min (routing 58 min, routed repair 65 min in four rounds), the speed
+grade in 97 min (routing 52 min), and the derivative's routing took 68 min.
+@USE_TIMES@The own GDS antenna check takes 10 to 15 minutes a level.
 
 Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side,
 one for each level on 4 threads. The base's part runs the model check, the
@@ -399,7 +440,8 @@ flow through global placement with its floorplan check, the reset-path check
 and `signoff run --early`; the speed grade's runs the same with its own
 four-state run. The self-test of the checks that need no routed database
 follows, with the derivative's and the speed grade's floorplan and
-four-state cases and the reset-path case among its eight. The model check writes the generated
+four-state cases, the reset-path case and the GDS antenna case among its
+nine. The model check writes the generated
 cases to `build/model/cases` and compares them with `tests/cases`, which the
 other parts' lock checks read at the same time. From a clean clone with an
 empty HOME it passed at commit de79ae7 in 20 min 50 s (1,250 s), with three
@@ -410,8 +452,11 @@ pending list, in 17 min 13 s (1,033 s). At commit 0c344b9 it passed in
 their sign-off, and at commit 2f389bd, which holds the last change of the
 flow and the records of release 1.3, in 21 min 51 s (1,311 s) on an idle
 machine. At commit ca881dd, after the release run of release 1.3, it
-passed in 19 min 28 s (1,168 s) on an idle machine; the later commits change
-the documents and this README.
+passed in 19 min 28 s (1,168 s) on an idle machine. At commit eefaa34,
+which holds the last change of the flow and the checks, it passed in
+27 min 17 s (1,637 s) at the lowest priority beside three layouts and their
+sign-off; the later commits change the documents, the records and this
+README.
 
 ## Tools
 
