@@ -59,8 +59,8 @@ the four runs.
    Revision          Run  Cells and diodes      Setup at ss, hold at ff (ns)  Port-register skew   Sign-off
    ================  ===  ====================  ============================  ===================  =================
    ``bmc``           R23  39,685 and 3,232      +0.675, +0.061                0.311 ns             SIGNOFF PASS
-   ``bmc_eco``       E13  @E_INT_CELLS@         @E_INT_SLACK@                 @E_INT_SKEW@         @E_INT_SO@
-   ``bmc_one_pipe``  P13  @P_INT_CELLS@         @P_INT_SLACK@                 @P_INT_SKEW@         @P_INT_SO@
+   ``bmc_eco``       E13  39,848 and 3,474      +0.675, +0.061                0.310 ns             SIGNOFF PASS
+   ``bmc_one_pipe``  P13  29,486 and 2,550      +0.647, +0.097                0.177 ns             SIGNOFF PASS
    ``bmc_90``        G20  40,066 and 3,317      +0.133, +0.081                0.216 ns             SIGNOFF PASS
    ================  ===  ====================  ============================  ===================  =================
 

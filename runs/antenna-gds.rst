@@ -9,16 +9,13 @@ Runs A01, R23, E13, G20 and P13: Antenna Ratios in the GDS
 1. Fault
 ========
 
-The final GDS of every level of release 1.3 broke the antenna ratios of the
-technology LEF on met2 to met4, while the flow's ``check_antennas`` and
-sign-off's antenna check passed. The nets named were each a long wire on the
-gate's side of a partial net, which diodes joined, with the driver joined
-only through a higher layer: for example ``net8057`` into
-``u_lane.addend[30]/D``, 7,289 against 4,513 on met3 in the base's final
-GDS, and ``net8509`` into ``_30618_/A0`` of the derivative, 6,175 against
-4,513 on met3.
+The layouts of release 1.3 broke the antenna ratios of the technology LEF in
+the GDS, while the flow's ``check_antennas`` and sign-off's antenna check
+passed. Each net over the limit carried a long wire on the gate's side of a
+partial net, which diodes joined, with the driver joined only through a
+higher layer.
 
-Run A01 measured the same fault with the project's new check. It streamed
+Run A01 measured the fault with the project's new check. It streamed
 the base's route database, rebuilt at commit e208204 on 8 threads, to GDS
 and ran ``checks/gds_antenna.py`` of commit b6d2181 on it (li1 to met4, 3
 threads, about 6 minutes). The check failed on 12 partial nets. For each,
@@ -141,7 +138,9 @@ the same.
 
 Runs R23, E13, G20 and P13 are one ``make signoff THREADS=8
 ONE_PIPE_THREADS=7 RELEASE=1`` at commit eefaa34 with an empty build
-folder, started at 18:47: the base ``bmc`` on 8 threads (run R23) and then
+folder, started at 18:47 and ended at 00:18 with exit status 2 after
+19,847 s (5 h 31 min), for the one record item of G20's first whole run
+(section 4.1): the base ``bmc`` on 8 threads (run R23) and then
 its ECO revision (run E13), and beside them on 7 threads the speed grade
 (run G20) and then the derivative (run P13), each from the RTL to GDS. The
 derivative's stages up to the tree were built at 20:10 by ``make
@@ -158,7 +157,7 @@ changes and mended them with ``repair_antennas``. The target's whole
 sign-off run ended at 21:08 in SIGNOFF FAIL on one item of ``record``:
 ``excepted_endpoints`` read 58 against 42 in ``runs/signoff.csv``. The two
 exceptions from the reset ports reach 16 endpoints each in ``func`` at ss,
-where G19's reached 8. OpenSTA, run by hand on G20's netlist with the
+against 8 each in the figure recorded from G19. OpenSTA, run by hand on G20's netlist with the
 functional SDC, lists 12 endpoints behind ``rst_core_n``, of which nine are
 ``DIODE`` pins of antenna diodes on the port's net, and four behind
 ``rst_band_n``. ``signoff run signoff/bmc_90.toml --only exceptions
@@ -215,11 +214,115 @@ The base's ``exceptions`` figures, renewed by ``signoff run signoff/bmc.toml
 --only exceptions --record`` while its whole run went on, equalled those
 recorded (44 excepted endpoints).
 
-ECO_TBD
+4.3 ECO revision, run E13
+-------------------------
 
-ONE_PIPE_TBD
+The ECO stage made the revision from R23's routed database in 1,680 s of
+stage time, with its GDS at 23:08. Its own count gives 405 cells added, of
+them 242 diodes, 222 moved, of them 137 diodes, 5 resized and 440 nets
+routed again. Its whole sign-off run, with the release bars, ended at
+23:49; the sign-off counted 163 added, 85 moved and 5 resized cells (248,
+at most 1,000) and 439 nets routed again, and its renewed ``exceptions``
+figures equalled those recorded (44):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  antenna      1 of 1 items passed, 455 s
+   PASS  frozen       6 of 6 items passed, 672 s
+   PASS  drc          3 of 3 items passed, 2448 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bmc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of the revision passed, its self-test's two cases among
+them:
+
+.. code-block:: text
+
+   pass  gds antenna  235220 partial nets within the ratio
+
+``scripts/output_slew.tcl``, run by hand on E13's final database with its
+own check's parasitics at ss, read 0.236 ns at ``ring_out_data[1]``.
+
+4.4 Derivative, run P13
+-----------------------
+
+The derivative's part of the target started at 21:33, once the speed
+grade's own checks had ended, and took the stages up to the tree as built
+beforehand. Routing took 4,107 s and the routed repair 2,640 s, clean in its
+fifth round, with hold passes of 100 s, and its GDS was written at 23:32.
+Its whole sign-off run, with the release bars, ended at 23:59, and its
+renewed ``exceptions`` figures equalled those recorded (46):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 218 s
+   PASS  lvs          11 of 11 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1615 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bmc_one_pipe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of the derivative passed:
+
+.. code-block:: text
+
+   pass  gds antenna  180544 partial nets within the ratio
 
 5. Result
 =========
 
-RESULT_TBD
+The four levels of commit eefaa34 passed their whole sign-off runs under
+the release bars, and every own check, the GDS antenna check of each final
+GDS among them. The table gives their main figures against those of release
+1.3. Hold figures at an SRAM pin and the power rest on the SRAMs' typical
+view and are estimates.
+
+.. list-table:: Levels of commit eefaa34 against release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Placed cells, of them diodes
+     - Setup at ss
+     - Hold at ff
+     - Port-register skew at ss
+     - GDS antenna check
+   * - ``bmc``
+     - R23 (R22)
+     - 42,917, 3,232 (42,130, 2,453)
+     - +0.675 ns (+0.699 ns)
+     - +0.061 ns (+0.062 ns)
+     - 0.311 ns (0.313 ns)
+     - 234,513 partial nets within the ratio
+   * - ``bmc_eco``
+     - E13 (E12)
+     - 43,322, 3,474 (42,538, 2,695)
+     - +0.675 ns (+0.699 ns)
+     - +0.061 ns (+0.062 ns)
+     - 0.310 ns (0.313 ns)
+     - 235,220 partial nets within the ratio
+   * - ``bmc_90``
+     - G20 (G19)
+     - 43,383, 3,317 (42,385)
+     - +0.133 ns (+0.124 ns), core clock 11.111 ns
+     - +0.081 ns (+0.026 ns), an SRAM data pin, estimate
+     - 0.216 ns (0.211 ns)
+     - 236,583 partial nets within the ratio
+   * - ``bmc_one_pipe``
+     - P13 (P12)
+     - 32,036, 2,550 (31,050, 1,568)
+     - +0.647 ns (+0.694 ns)
+     - +0.097 ns (+0.093 ns)
+     - 0.177 ns (0.385 ns)
+     - 180,544 partial nets within the ratio
+
+The diodes cost time: the base's routing took 3,501 s against R22's 2,276 s,
+and its routed repair 3,910 s in four rounds. They also count as loads in the
+routed repair's splits of long legs and clock pins: in R23's first round
+``clk_core_branch_51_clock_pad_0`` was moved to the middle of 22 diode pins
+and one clock buffer input.
+
+Not run: ``make views`` at commit eefaa34, the spare cells and the
+metal-only revision, whose scripts outside the build still read the kit's
+abstracts, and CI, which was run on its own (on a clean clone of eefaa34,
+passed in 1,637 s).

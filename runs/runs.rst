@@ -435,6 +435,17 @@ the last column.
      - clean
      - 410,435
      - ``release-1.3.rst``
+   * - E13 ECO revision, antenna ratios in the GDS
+     - eefaa34, on the base of R23
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass, GDS antenna check 235,220 partial nets within the ratio
+     - 163 added, 85 moved, 5 resized by the sign-off count; 43,322 placed with 3,474 diodes
+     - +0.675 in func at ss
+     - 0 in every mode
+     - +0.061 at ff in every mode
+     - not run
+     - clean
+     - 412,443
+     - ``antenna-gds.rst``
    * - P01 one-pipe derivative, first layout
      - 981f5ff
      - GDS, whole sign-off run: all but ``record`` passed (no row yet), own checks but a fixed SRAM clock-pin count
@@ -567,6 +578,17 @@ the last column.
      - clean
      - 307,917
      - ``release-1.3.rst``
+   * - P13 one-pipe derivative, antenna ratios in the GDS
+     - eefaa34
+     - GDS, whole sign-off run under the release bars: SIGNOFF PASS, own checks pass, GDS antenna check 180,544 partial nets within the ratio
+     - 32,036 placed with 2,550 diodes
+     - +0.647 in func at ss
+     - 0 in every mode
+     - +0.097 at ff in every mode
+     - 0
+     - clean
+     - 310,396
+     - ``antenna-gds.rst``
    * - G01 release 1.1's routed base timed at 90 MHz
      - b4d86a4
      - timing of R15's final database under ``constraints/bmc_90_func.sdc``, own extraction

@@ -28,16 +28,17 @@ is the channel that carries most nets between the centre and the north edge.
 
 ## Antenna ratios in the GDS
 
-The final GDS of every level of release 1.3 broke the technology LEF's
-antenna ratios on met2 to met4, while the flow's `check_antennas` and
-sign-off's antenna check passed. The base's worst net, into
-`u_lane.addend[30]/D`, read 7,289 on met3 against 4,513. The kit's cell
+The layouts of release 1.3 broke the technology LEF's antenna ratios on
+met3 and met4 in the GDS, while the flow's `check_antennas` and sign-off's
+antenna check passed. Streamed to GDS, the base's route stage at commit
+e208204 (run A01) had 12 partial nets over the limit, among them the net
+into `u_lane.addend[30]/D` at 7,277 on met3 against 4,513. The kit's cell
 abstract gives the pin of `diode_2` a gate area equal to its diffusion, so
 OpenROAD and sign-off counted every diode as gate too, and the more diodes
 a net had, the lower its ratio read: 234 on that net, with eleven diodes.
 The SRAM abstracts state no antenna values, so nets into the SRAMs were not
-judged at all (`runs/antenna-gds.rst`, section 2 of the Gostyn-BMC Block
-Specification's section 6.6).
+judged at all (`runs/antenna-gds.rst`; Gostyn-BMC Block Specification,
+section 6.6).
 
 - The flow and sign-off read run-time copies of the cell and SRAM abstracts
   (`flow/antenna_lef.awk`): the diode's pin has no gate area, and every
@@ -53,7 +54,18 @@ Specification's section 6.6).
 Runs R23, E13, G20 and P13 are one `make signoff THREADS=8
 ONE_PIPE_THREADS=7 RELEASE=1` at commit eefaa34 from an empty build folder,
 the derivative's stages to the tree built beforehand by the same commit.
-ANTENNA_RESULTS_TBD
+The base and the speed grade passed their whole sign-off runs under the
+release bars, and every own check, with the GDS antenna check finding every
+partial net within its ratio: 234,513 in R23 and 236,583 in G20. The speed
+grade's first whole run failed one record item, the endpoints under the
+exceptions (58 against 42), since the net of `rst_core_n` now carries nine
+diodes, whose pins count as endpoints of the reset ports' exceptions;
+`signoff run --only exceptions --record` wrote the figure, and a second
+whole run passed. For that one item the target ended with exit status 2
+after 5 h 31 min.
+The ECO revision and the derivative passed their whole sign-off runs under
+the release bars, and every own check: the GDS antenna check found 235,220
+partial nets within the ratio in E13 and 180,544 in P13.
 
 ## Release 1.3
 
@@ -200,27 +212,27 @@ a pin in every level but the derivative.
 
 | Target | Specification | `bmc` (R23) | `bmc_eco` (E13) | `bmc_one_pipe` (P13) | `bmc_90` (G20) |
 |---|---|---|---|---|---|
-| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.675 ns worst setup slack in func at ss, +4.160 ns at tt, +4.889 ns at ff | @E_SETUP@ | @P_SETUP@ | core 11.111 ns: +0.133 ns at ss, +2.434 ns at tt, +3.295 ns at ff |
-| Hold | met at every corner | +0.061 ns at ff (a ring input register) and +0.140 ns at tt (an SRAM address pin, estimate), in every mode; at ss +0.300 ns in func (an SRAM data pin, estimate) and +0.267 ns in the test modes (a reset synchronizer's removal check) | @E_HOLD@ | @P_HOLD@ | +0.081 ns at ff, +0.148 ns at tt and +0.285 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
-| Scan modes | 25 MHz shift and capture | +7.410 ns setup at ss; recovery and removal met | @E_SCAN@ | @P_SCAN@ | +7.475 ns setup at ss; recovery and removal met |
+| Core and band clocks | 13.333 ns and 10.0 ns at ss_100C_1v60 | +0.675 ns worst setup slack in func at ss, +4.160 ns at tt, +4.889 ns at ff | +0.675 ns at ss, +3.458 ns at tt, +3.889 ns at ff | +0.647 ns at ss, +4.047 ns at tt, +4.746 ns at ff | core 11.111 ns: +0.133 ns at ss, +2.434 ns at tt, +3.295 ns at ff |
+| Hold | met at every corner | +0.061 ns at ff (a ring input register) and +0.140 ns at tt (an SRAM address pin, estimate), in every mode; at ss +0.300 ns in func (an SRAM data pin, estimate) and +0.267 ns in the test modes (a reset synchronizer's removal check) | +0.061 ns at ff (a ring input register) and +0.140 ns at tt (an SRAM address pin, estimate), in every mode; at ss +0.300 ns in func (an SRAM data pin, estimate) and +0.268 ns in the test modes (a reset synchronizer's removal check) | +0.097 ns at ff (a pipe register), +0.188 ns at tt and +0.379 ns at ss (an SRAM data pin, estimate), in every mode | +0.081 ns at ff, +0.148 ns at tt and +0.285 ns at ss, each at an SRAM data or address pin (estimates), in every mode |
+| Scan modes | 25 MHz shift and capture | +7.410 ns setup at ss; recovery and removal met | +7.410 ns setup at ss; recovery and removal met | +7.782 ns setup at ss; recovery and removal met | +7.475 ns setup at ss; recovery and removal met |
 | Port budgets | base and derivative: band 4.0 ns in, ring 6.0 ns in and out, coefficients 5.3 ns out; ECO: band 5.0 ns in, coefficients 7.3 ns out | met in func at every corner | met in func at every corner | met in func at every corner | the base's, met in func at every corner |
-| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.022 ns mean, 3.348 ns largest at ss; clk_band 2.370 and 2.675 ns; every corner and mode (own check) | @E_INS@ | @P_INS@ | clk_core 3.078 ns mean, 3.268 ns largest at ss; clk_band 2.401 and 2.676 ns; every corner and mode (own check) |
-| Port-register skew | reported | 0.311 ns | @E_SKEW@ | @P_SKEW@ | 0.216 ns |
-| Largest output slew | 0.75 ns at ss at 20 fF | 0.496 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | @E_SLEW@ | @P_SLEW@ | 0.116 ns (`coef_data[41]`), each output driven from a cell at its pin |
-| Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | @P_CYC@ | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
-| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,685 and 3,232 diodes routed | @E_CELLS@ | @P_CELLS@ | 35,990 after synthesis, 40,066 and 3,317 diodes routed |
-| ECO size | at most 1,000 cells added or moved | | @E_SIZE@ | |  |
-| Equivalence | ECO netlist equal to the base's | | @E_EQ@ | |  |
-| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.92% final with taps | @E_UTIL@ | @P_UTIL@ | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.87% final with taps |
-| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | @E_WIRE@ | @P_WIRE@ | routed on met1 to met4, 2.10 m of wire, 0 router violations |
-| DRC, LVS, antennas | clean | pass; the own GDS antenna check passes (234,513 partial nets) | @E_ANT@ | @P_ANT@ | pass; the own GDS antenna check passes (236,583 partial nets) |
+| Insertion delay | at most 3.5 ns core, 3.0 ns band at ss | clk_core 3.022 ns mean, 3.348 ns largest at ss; clk_band 2.370 and 2.675 ns; every corner and mode (own check) | clk_core 3.022 ns mean, 3.348 ns largest at ss; clk_band 2.370 and 2.675 ns; every corner and mode (own check) | clk_core 2.817 ns mean, 2.994 ns largest at ss; clk_band 2.350 and 2.494 ns; every corner and mode (own check) | clk_core 3.078 ns mean, 3.268 ns largest at ss; clk_band 2.401 and 2.676 ns; every corner and mode (own check) |
+| Port-register skew | reported | 0.311 ns | 0.310 ns | 0.177 ns | 0.216 ns |
+| Largest output slew | 0.75 ns at ss at 20 fF | 0.496 ns (`coef_data[46]`, `scripts/output_slew.tcl`) | 0.236 ns (`ring_out_data[1]`), the same script run by hand on E13's final database and its own check's parasitics at ss | 0.116 ns (`coef_data[13]`), each output driven from a buffer at its pin | 0.116 ns (`coef_data[41]`), each output driven from a cell at its pin |
+| Throughput | base at most 2,200, derivative at most 4,400 core cycles per set | 2,084 cycles per set, RTL bench `workload` | 2,084, the same bench | 3,911 cycles per set, the derivative's `workload` | 2,084 cycles per set at 11.111 ns, the locked bench's `workload` |
+| Cells | base about 37,000; derivative about 27,500, at most 55,000 | 35,629 after synthesis, 39,685 and 3,232 diodes routed | 39,848 and 3,474 diodes routed | 26,340 after synthesis, 29,486 and 2,550 diodes routed | 35,990 after synthesis, 40,066 and 3,317 diodes routed |
+| ECO size | at most 1,000 cells added or moved | | 248 by the sign-off count (163 added, 85 moved, 5 resized); 405 added, of them 242 diodes, and 222 moved, of them 137 diodes, by the stage's own count | |  |
+| Equivalence | ECO netlist equal to the base's | | proved | |  |
+| Outline | 1.6:1 at 45% starting utilization | 3,103.16 x 1,947.52 µm die (6.043 mm²), 45.02% starting, 47.92% final with taps | the base's outline, 47.95% final with taps | 2,827.16 x 1,776.16 µm die (5.021 mm²), 44.99% starting, 47.78% final with taps | 3,104.08 x 1,950.24 µm die (6.054 mm²), 44.97% starting, 47.87% final with taps |
+| Layers | signals on met1 to met4 | routed on met1 to met4, 2.11 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations | routed on met1 to met4, 1.70 m of wire, 0 router violations | routed on met1 to met4, 2.10 m of wire, 0 router violations |
+| DRC, LVS, antennas | clean | pass; the own GDS antenna check passes (234,513 partial nets) | pass; the own GDS antenna check passes (235,220 partial nets) | pass; the own GDS antenna check passes (180,544 partial nets) | pass; the own GDS antenna check passes (236,583 partial nets) |
 | Slew and capacitance | 0.75 ns, and the cells' and macros' limits | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode | pass at every corner and mode |
-| Clock-pin slew | 150 ps at tt | 102 ps | @E_CSLEW@ | @P_CSLEW@ | 113 ps |
-| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | @E_IR@ | @P_IR@ | 0.39% (7.11 mV) |
-| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | @E_PWR@ | @P_PWR@ | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 99.5%, the same bench | @P_COV@ | 99.6% of lines, 99.5% of branches |
-| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 96.7% and 85%, the same draw | @P_MUT@ | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
-| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | @P_CHAINS@ | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
+| Clock-pin slew | 150 ps at tt | 102 ps | 102 ps | 85 ps | 113 ps |
+| Static IR drop | at most 3% per rail | 0.36% (6.45 mV) | 0.36% (6.45 mV) | 0.35% (6.33 mV) | 0.39% (7.11 mV) |
+| Power | reported with the workload's activity | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 125.6 mW, of which 88.0 mW is the SRAMs' typical view (estimate) | 97.5 mW, of which 72.2 mW is the SRAMs' typical view (estimate) | 138.3 mW at 90 MHz, of which 93.4 mW is the SRAMs' typical view (estimate) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% and 99.5%, the same bench | 99.4% of lines, 99.2% of branches | 99.6% of lines, 99.5% of branches |
+| Mutants | the specification's bars | 96.7% of 30 over all modules, 85% of 20 in control | 96.7% and 85%, the same draw | 96.7% of 30 over all modules, 85% of 20 in control, its own draw | 93.3% of 30 over all modules, 85% of 20 in control, its own draw |
+| Scan chains | full scan | 8 chains: 118 band flops, and 4,212 core flops in 7 chains of 601 to 603, each shifted in simulation (own check) | the base's 8 chains, each shifted in simulation (own check) | 8 chains: 118 band flops, and 3,215 core flops in 7 chains of 458 to 462, each shifted in simulation (own check) | 8 chains: 118 band flops, and 4,266 core flops in 7 chains of 609 to 611, each shifted in simulation (own check) |
 
 ## ECO revision
 
@@ -316,15 +328,16 @@ speed grade, held by the floorplan check in CI; the clock trees under their
 insertion caps; the sign-off of the four levels of release 1.3 from one
 clean-checkout `make signoff` under the release bars, with an empty pending
 list and every own check passing (R22, E12, G19, P12), as release 1.2's
-was (R17, E07, G14, P04); @CLOSED_ANT@; a self-test that shows each own check failing on
+was (R17, E07, G14, P04); the antenna ratios of the four levels' GDS, SRAM contents included, by the own GDS check, and their whole sign-off runs under the release bars at commit eefaa34 (R23, E13, G20, P13); a self-test that shows each own check failing on
 a bad input; the integration notes, with the derivative's figures of run
-P11, whose layout P12 repeats.
+P11, whose layout P12 repeats, and the main figures of the layouts of commit
+eefaa34.
 
 Open:
-@OPEN_ANT@- the routed repair's splits of long legs and of clock pins count the
+- the routed repair's splits of long legs and of clock pins count the
   antenna diodes of a net among its loads: in R23's first round
   `clk_core_branch_51_clock_pad_0` was moved to the middle of 22 diode pins
-  and one clock gate input;
+  and one clock buffer input;
 - the scripts of the metal-only revision (`flow/metal_antenna.tcl`,
   `flow/metal_finish.tcl`), outside the build, still read the kit's
   abstracts, in which the diode's pin has gate area, and not the copies;
@@ -427,7 +440,7 @@ reached its GDS in 74 min (routing 40 min), and its `signoff` run took
 same target took longer (runs R23 to P13): the base reached its GDS in
 2 h 41 min (routing 58 min, routed repair 65 min in four rounds), the speed
 grade in 97 min (routing 52 min), and the derivative's routing took 68 min.
-@USE_TIMES@The own GDS antenna check takes 10 to 15 minutes a level.
+The base's whole `signoff` run took 45 min, the ECO stage 28 min and its `signoff` run 40 min, the speed grade's `signoff` run 44 min and the derivative's 27 min. The own GDS antenna check takes 10 to 15 minutes a level.
 
 Tests: CI runs `make ci` (through `.ci/run`), in three parts side by side,
 one for each level on 4 threads. The base's part runs the model check, the
