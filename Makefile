@@ -69,6 +69,7 @@ stamp = $(shell folder=$(or $(4),$(STAMPS)) && mkdir -p $$folder && \
           rm -f $$folder/$(1).new; echo $$folder/$(1))
 
 SYNTH_STAMP        := $(call stamp,synth,flow/level.tcl flow/synth.tcl $(SOURCES),PIPES=$(PIPES)$(if $(filter bmc_90,$(LEVEL)), GRADE=$(GRADE)))
+LEF_STAMP          := $(call stamp,lef,flow/antenna_lef.awk)
 FLOORPLAN_STAMP    := $(call stamp,floorplan,$(SYNTH_STAMP) flow/level.tcl flow/setup.tcl flow/floorplan.tcl flow/antenna_lef.awk flow/bmc.pins $(FUNC_SDC))
 PDN_STAMP          := $(call stamp,pdn,$(FLOORPLAN_STAMP) flow/pdn.tcl)
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(PDN_STAMP) flow/global_place.tcl flow/spares.tcl,SPARES=$(SPARES))
@@ -124,12 +125,12 @@ $(BUILD)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 	sed '/^ *max_transition *: *0.04 *;/d' $< > $@
 
 # The flow and sign-off read copies of the cell and SRAM abstracts with the
-# antenna gate areas of flow/antenna_lef.awk
-$(BUILD)/lib/sky130_fd_sc_hd.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/antenna_lef.awk
+# antenna gate areas of flow/antenna_lef.awk, remade when its content changes
+$(BUILD)/lib/sky130_fd_sc_hd.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(LEF_STAMP)
 	mkdir -p $(dir $@)
 	awk -f flow/antenna_lef.awk $< > $@
 
-$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/antenna_lef.awk
+$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef $(LEF_STAMP)
 	mkdir -p $(dir $@)
 	awk -f flow/antenna_lef.awk $< > $@
 

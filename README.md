@@ -311,8 +311,10 @@ The figures of the section "Targets and results" are from runs R23, E13,
 G20 and P13 at commit eefaa34, on the RTL frozen at commit 3abac57 (section
 6.3 of the Gostyn-BMC Block Specification) with the parameter `GRADE` added
 for the speed grade and the two mends of commits e5733f2 and a3ff8a1. The
-later commits change the documents, the records, `runs/signoff.csv` and
-this README.
+later commits change the documents, the records, `runs/signoff.csv`, this
+README and the Makefile's rule for the abstracts' copies, which now follows
+the content of `flow/antenna_lef.awk` and not its date, as every stage
+does.
 
 Closed: the specification, the interface specification and the design
 review table, each finding with its test or run, the derivative's findings
